@@ -1,0 +1,23 @@
+// Simulation model of the single-port 256x32 SRAM with the pins of its Liberty and LEF views.
+// Read data is registered; a write cycle returns the old word; unknown after a cycle without ce_in.
+module fakeram7_256x32 (
+  output reg  [31:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [31:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  always @(posedge clk)
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+
+endmodule

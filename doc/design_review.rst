@@ -1,0 +1,124 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work. Each finding was shown with a concrete case, and
+the plan was fixed for every one (R1 to R9). A second review of the fixed plan found S1 to S4. The MAC counts, the
+ordering and prefix scheme, the store capacity and bank rotation, the lane area, the load path, the port and ring
+budgets and the IR split were recomputed and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The group was read from the store twice, once for each prefix, about 1,450 cycles apart. A rewrite of user 2 in
+       between was allowed, so R_3 and R_2 came from the old channel and R_1 and R_0 from the new one. At the full
+       ``chest_`` rate every user is rewritten every 2,048 cycles, so nearly every group was hit.
+     - serious
+     - One load of 128 beats a group, written by the lane into copies A and B. The finishes work in the prefix's dead
+       columns. The per-user interlock covers the whole read.
+     - Not yet covered. The run must rewrite each user of a group just after its load starts and check all four rates
+       and the sum against the model for the channel that the load sees.
+   * - R2
+     - The lane's registered ``ld_ready`` reaches the dispatcher up to five cycles late (lanes 0 and 3). Just after
+       ``ld_last`` the dispatcher still saw ready high and could start the next load into a busy lane, overwriting its
+       working matrix.
+     - moderate
+     - The lane drops ``ld_ready`` for at least one cycle after ``ld_last``. The dispatcher counts a lane free only
+       after it has seen that ready low and then high again.
+     - Not yet covered. Needs the lane's assertion that no beat arrives while it cannot take one, and a back-to-back
+       workload with the queue never empty.
+   * - R3
+     - At ``LANE_MACS`` = 5 the dot-product and update passes read both the column and the reflector from the register
+       files, 10 elements a cycle against the 8 that four 64-bit ports give. A group took about 3,070 cycles against
+       the scaled target of 2,960.
+     - moderate
+     - The active reflector is held in a 1,536-bit register buffer and read as rows of N elements. Its flops are
+       counted in the lane's area.
+     - Not yet covered. Needs the workload's ``FIGURE group_cycles`` at the chosen ``LANE_MACS``, held by the
+       throughput goal of both levels.
+   * - R4
+     - The 8.36 x 42 um queue SRAM was placed in the 20 um band under the 84 um store macros, where it fits in no legal
+       orientation. The lanes' 281 pins on M4 met the outer store macros' M1 to M4 obstruction with no gap.
+     - moderate
+     - The queue stands upright in a logic column, 2 um access gaps are left at both lane edges, and the centre grows
+       to about 185 um (die about 550 x 110 um).
+     - Not yet covered. Needs the floorplan check in CI (macro legality, orientation, keep-outs, pin sides) on the
+       first placed top.
+   * - R5
+     - A core reset, an early ``chest_first`` or a changed ``chest_user`` in the middle of a user's 32 beats left that
+       user half new and half old, with nothing to mark it. A later candidate loaded a channel that never existed.
+     - moderate
+     - Each user has a complete flag, cleared by reset and by ``chest_first`` and set by the 32nd beat. A candidate
+       that names an incomplete user is not loaded and returns five invalid codes.
+     - Not yet covered. Needs three runs, with a core reset, an early ``chest_first`` and a changed ``chest_user`` in
+       the middle of a user, each followed by a candidate that names that user.
+   * - R6
+     - With synchronous resets only, ``chest_ready`` and ``cand_ready`` stayed high for three cycles after
+       ``core_rst_n`` fell, and ``rate_valid`` could offer a random beat at power-up. A clock-gated bank whose gate
+       stays closed during reset (the lane's ``res_valid``) never reset.
+     - moderate
+     - Every handshake output at a port is ANDed with its domain's raw reset, as a bounded asynchronous path with a
+       written exception. The synchronized reset is ORed into every clock-gate enable. The minimum reset lengths count
+       the synchronizer, the gates and every pipeline they clear.
+     - Not yet covered. Needs each reset alone in mid-traffic with no handshake completing while it is asserted,
+       resets at their minimum length from a random start state, an access in the first cycle after each reset, and
+       the four-state reset simulation.
+   * - R7
+     - Candidate (u7, u7, u12, u30). In fixed point the second copy of u7 leaves a residue of about 3 LSB, not zero,
+       so the rule that sigma = 0 gives tau = 0 never fired, and the repeated user got about 3.4 bit/s/Hz at 30 dB
+       where the exact rate is 0.
+     - moderate
+     - A reflector whose sigma^2 falls below a fixed fraction of its column's squared norm before the group's first
+       reflector is the identity. A user named twice gets rate 0 for each copy, and the other users are computed as
+       usual.
+     - Not yet covered. Needs a repeated user at the highest SNR, and the model's comparison with double precision.
+   * - R8
+     - An SNR written over the ring between a group's first and last result mixed two SNRs in one frame.
+     - moderate
+     - The SNR is latched per group at dispatch and travels with the group to the rate unit.
+     - Not yet covered. Needs a run that writes the SNR while groups are in flight and checks every frame against one
+       SNR.
+   * - R9
+     - ASAP7's M7 runs north-south, so an east-west clock trunk on M7 and bus crossings on M6 and M7 could not be
+       built as written.
+     - minor
+     - The trunk and the bus crossings run on M6, and M7 only drops them into the channels. M6 has about 1,600 tracks
+       over a lane against about 300 signals.
+     - Not yet covered. Needs the top's first global route and clock tree report (layer use).
+   * - S1
+     - An identity reflector still used up a pivot row. With candidate (A, A, B, C), prefix A's third and fourth
+       reflectors were skipped, and the finishes started at row 4, so the part of user B's channel in rows 2 and 3 was
+       lost and B and C got wrong rates.
+     - serious
+     - A pivot-row counter advances only after a real reflector, and the snapshot, the finishes and the Gram start
+       from that row.
+     - Not yet covered. Needs candidates with a repeated user in each position, checked against the model.
+   * - S2
+     - The reflector loop was about 33 cycles, not 17, because the norm pass over the next pivot column sat inside it.
+       That missed the 24-cycle limit and added about 320 cycles a group.
+     - serious
+     - The next pivot column is updated last and its norm is accumulated from the update results. The reflector
+       buffer is refilled row by row after each row's last read.
+     - Not yet covered. Needs the reflector loop measurement and the workload's ``FIGURE group_cycles``.
+   * - S3
+     - The result port had no rule for a ready that arrives late through the bus stages, so the lane could send a
+       result that the top had no room for.
+     - moderate
+     - Reservation rule: ``res_ready`` reserves room for one result and stays high until it arrives. The lane sends one
+       single-cycle ``res_valid`` per reservation and then waits for ready low and then high again.
+     - Not yet covered. Needs the lane's port assertions and a workload with ``rate_ready`` held low at random.
+   * - S4
+     - After a ring reset the node could not find the start of the next message and read the bytes that followed out
+       of step.
+     - moderate
+     - A message is an unbroken run of valid bytes with an idle cycle before and after. After reset the node ignores
+       its input until an idle cycle, and a run of the wrong length is dropped and counted.
+     - Not yet covered. Needs a ring reset in the middle of a message, followed by a register access that must
+       succeed.

@@ -1,0 +1,529 @@
+==========================================
+Boninite-BD plan: specification and layout
+==========================================
+
+The design
+==========
+
+``bd_eval`` evaluates candidate MU-MIMO groups for the scheduler of a 64T64R 5G baseband chip. One instance serves one
+component carrier and sits between the channel estimator, which writes each user's channel into it, and the MU-MIMO
+scheduler, which sends it candidate groups and reads back their rates. A group is four two-antenna users, so its channel
+is a 64x8 complex matrix H. For each user we QR-factor H with that user's two columns last. The trailing 2x2 block R_k
+of R is that user's channel projected onto the null space of the other three users, and the rate unit turns it into
+log2 det(I + SNR R_k^H R_k). Each result frame carries the four user rates and their sum.
+
+The block is built in ASAP7 at 1.0 GHz. The top level holds four placements of one hardened partition, ``qr_lane``, and
+the logic they share:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - level
+     - unit
+     - contents
+   * - ``qr_lane``
+     - ``lane_mac``
+     - ``LANE_MACS`` complex multiply-accumulate units, 12-bit operands, 32-bit accumulators (4 planned, 3 to 5
+       accepted)
+   * - ``qr_lane``
+     - ``lane_norm``
+     - norm tail, reciprocal square root, sigma and tau
+   * - ``qr_lane``
+     - ``lane_seq``
+     - prefix and finish schedule, addresses, reflector loop control
+   * - ``qr_lane``
+     - ``lane_mem``
+     - four 1R1W 128x64 register files holding copies A and B of H, the snapshots and the scratch columns
+   * - ``qr_lane``
+     - ``lane_load``, ``lane_result``
+     - load port into the register files, Gram results out
+   * - ``bd_eval``
+     - ``chan_store``
+     - four 256x256 SRAMs holding the channels of 64 users, write pairing, bank rotation
+   * - ``bd_eval``
+     - ``dispatch``
+     - 256x32 candidate queue SRAM, lane scheduler, four load pipelines, per-user interlocks and complete flags
+   * - ``bd_eval``
+     - ``rate_unit``
+     - rate of each user from its 2x2 Gram, group sum, result frames
+   * - ``bd_eval``
+     - ``ring_node``
+     - 8-bit register ring on ``ring_clk``, crossing to the configuration and status registers
+
+The ports, frames, registers and reset behaviour are specified in `Interface`_. The lane's number formats, its SRAM map
+and its schedule are specified in `Lane numerics`_.
+
+Normal operation
+================
+
+The channel estimator writes a user as 32 beats of four samples on the ``chest_`` port, and the store keeps the latest
+complete channel of each of the 64 users. The dispatcher pops a candidate from its queue, picks a free lane and streams
+the group to it once, 128 beats in column order (user 0, 1, 2, 3), with every sample normalized by its user's shift. The
+lane writes each beat into two copies of H. It factors copy A with the prefix (user 0, user 1) and copy B with the
+prefix (user 2, user 3). After each prefix its four trailing columns below row 4 are kept as a snapshot, and two finishes
+start from it, one for each order of the remaining pair. Prefix A gives R_3 and R_2, prefix B gives R_1 and R_0. The
+lane returns each user's Gram R_k^H R_k, and the rate unit turns the four Grams into one frame on the ``rate_`` port.
+
+Work per group
+--------------
+
+A reflector at column j covers m = 64 - j rows. It costs one norm pass over its column, and for every later column one
+dot-product pass (v^H a) and one update pass (a - tau v s), each m complex MAC operations. A finish ends with the Gram
+of the trailing 58x2 block (three products a row).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - step
+     - MACs
+     - norm passes
+     - MACs without them
+   * - prefix, columns 0 to 3 applied to all later columns
+     - 3,010
+     - 250
+     - 2,760
+   * - one finish, columns 4 and 5, then the Gram
+     - 889
+     - 119
+     - 770
+   * - group, two prefixes and four finishes
+     - 9,576
+     - 976
+     - 8,600
+
+For example, column 0 of a prefix costs 64 x (1 + 2 x 7) = 960 operations, and the Gram costs 3 x 58 = 174. The lane
+needs no separate norm pass, because it updates the next pivot column last and accumulates that column's squared norm
+from the update results as they leave the MACs. So the work is 8,600 operations a group.
+
+The ``LANE_MACS`` = N units work on N rows of one column at a time, so a pass over m rows takes ceil(m / N) cycles. The
+group also needs its 128-cycle load and 20 serial waits, one before each of the 16 reflectors and one before each of the
+four Gram passes, each at most the 24-cycle loop limit. At N = 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - part
+     - cycles
+     - share
+   * - prefix passes, 2 x 704
+     - 1,408
+     - 50%
+   * - finish passes, 4 x 195
+     - 780
+     - 28%
+   * - load, 128 beats
+     - 128
+     - 5%
+   * - reflector loops and Gram waits, 20 x 24
+     - 480
+     - 17%
+   * - group
+     - 2,796
+     -
+
+The requirement is 3,700 cycles at N = 4, so the margin is 904 cycles (24%). The load and the loops do not shrink with
+more MACs, so the rule scales only the target. Group cycles x N / 4 must stay at or below 3,700:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``LANE_MACS``
+     - pass cycles
+     - group cycles
+     - group cycles x N / 4
+   * - 3
+     - 2,916
+     - 3,524
+     - 2,643
+   * - 4
+     - 2,188
+     - 2,796
+     - 2,796
+   * - 5
+     - 1,768
+     - 2,376
+     - 2,970
+
+N = 5 is the tightest case, with 730 cycles to spare. Bubbles between passes are not counted, because the schedule
+overlaps the dot products of one column with the updates of the one before. The binding figure is the testbench's
+measured ``group_cycles`` in the sustained workload with all four lanes busy.
+
+With four lanes the block finishes four groups every 2,796 cycles at most, which is at least 1.43 million groups a second
+at 1.0 GHz. A lane spends 128 of those cycles loading, so each load bus is busy about 5% of the time, and the
+``rate_`` port carries five beats a group.
+
+Channel store
+-------------
+
+The store holds exactly the 64 users: 64 users x 2 streams x 64 antennas x 32 bits = 262,144 bits = 4 banks x 256 rows x
+256 bits. A store word is eight antennas of one stream (two beats). Word w (0 to 15) of user u is placed in bank
+(u + w) mod 4 at row 4u + (w div 4). For example, user 5 has words 0 to 3 in banks 1, 2, 3, 0 at row 20 and words 12
+to 15 in the same banks at row 23.
+
+Every stream of words, a load or the write stream, moves through the banks in rotation. A load delivers one beat a cycle,
+so it needs 0.5 word a cycle, and the write stream pairs beats into words at the same rate. Each stream therefore asks
+each bank for one access every eight cycles whichever users it names. Four loads and the write stream need 2.5 words a
+cycle out of the 4 that the single-port banks give, so every bank is busy at most 62.5% of the time and none can become a
+hot spot. Two streams that want one bank in the same cycle are served one after the other, and each stream's word buffer
+covers the wait.
+
+A candidate whose users are being written waits, and a write to a user with a load in flight waits (at most about 140
+cycles), so every load reads whole users and all four rates of a group come from one version of H.
+
+Floorplan
+=========
+
+The outline is a 5:1 strip whose height is set by the channel estimator above and the scheduler below. Lanes span the
+core height. All figures here are first estimates, and the outline is fixed at RTL freeze from the lane's measured size.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item
+     - count
+     - area (um2)
+   * - scan flops, 0.36 um2 each, with the 1,536-bit reflector buffer (64 rows x 24 bits)
+     - about 4,000
+     - 1,440
+   * - other cells
+     - about 20,000
+     - 2,060
+   * - cells after clock tree and repair
+     - 24,000
+     - 3,500
+   * - register files, four of 8.36 x 33.6 um
+     - 4
+     - 1,124
+   * - cells and macros
+     -
+     - 4,624
+   * - core at 52% utilization
+     -
+     - about 8,900
+   * - outline, 86 x 104 um
+     -
+     - 8,944
+
+Utilization is standard cells, taps and macros over the core area, on the routed lane without fill. The four register
+files face a central MAC array, with the norm unit and sequencer beside it and the ports on the edge toward the centre.
+The lane has 281 signal pins (131 ``ld_``, 130 ``res_``, clock, reset and 18 test pins) on M4 along that 104 um edge,
+which has about 2,170 M4 tracks.
+
+Top
+---
+
+West to east, the strip is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - region
+     - width (um)
+     - contents
+   * - lane 0
+     - 86
+     - placed MY, port edge facing east
+   * - channel
+     - at most 10
+     - bus stage registers and repeaters for lane 0
+   * - lane 1
+     - 86
+     - placed MY, port edge facing east
+   * - centre
+     - about 185
+     - four store macros, two logic columns, the queue, the 20 um band
+   * - lane 2
+     - 86
+     - placed R0, port edge facing west
+   * - channel
+     - at most 10
+     - bus stage registers and repeaters for lane 3
+   * - lane 3
+     - 86
+     - placed R0, port edge facing west
+   * - total
+     - about 550
+     -
+
+In the centre the four store macros (33.25 x 84 um) stand in one row, in two pairs with their pins facing the logic
+column between them. That gives 4 x 33.25 um of macros, 2 um access gaps at both lane edges and two columns of about
+24 um, or 185 um. Under the 84 um macros a 20 um band runs the width of the centre, which makes the core 104 um high. The
+queue SRAM (8.36 x 42 um) stands upright at the south end of one logic column. The dispatcher, rate unit and ring node
+fill the columns and the band.
+
+The die is about 550 x 110 um with its margins. The top's own 13,000 cells take about 1,900 um2 at the lane's average cell
+size, against about 7,400 um2 of free centre area and the two channels. The lanes count 4 x 24,000 cells, so the block is
+about 110,000 cells and 21 SRAMs.
+
+Load path
+---------
+
+The bound is 7 cycles from the channel-store read to that beat's write in the farthest lane's register file. The top
+places the same register stages on every lane's ``ld_`` and ``res_`` buses, so every lane has the same latency. For lanes
+0 and 3 the channel stage is in the channel, and for lanes 1 and 2 it sits at the centre's lane edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - edge
+     - stage
+     - where
+   * - 0
+     - store SRAM read (address and enable clocked in)
+     - store macro
+   * - 1
+     - centre output register (bank select, word to beat)
+     - logic column
+   * - 2
+     - channel register
+     - 10 um channel, about 140 um of M6 from the column
+   * - 3
+     - lane input register
+     - behind the lane pin
+   * - 4
+     - lane SRAM write register (copy A and copy B addresses)
+     - lane
+   * - 5
+     - register file write
+     - lane macro
+
+The first beat of a word is written 5 cycles after its read and the second beat one cycle later, so the margin is one
+cycle. The longest hop is the 140 um M6 crossing of lane 1 or lane 2, about 20 ps of wire delay, so one stage in the
+channel is enough. The results return through the same stages in the other direction.
+
+Reflector loop
+--------------
+
+The bound is 24 cycles from the last update of one column to the first use of the next reflector. The next pivot column
+is updated last, so when its last row leaves the MACs its squared norm needs only the tail of the sum. Then follow the
+reciprocal square root, sigma and v0 = x0 + sign(x0) sigma, and the operand pipeline to the first dot product. tau is
+not needed until the first update. The reflector buffer is refilled row by row as each row of the old reflector is read
+for the last time, so it is full when the loop starts. The plan's estimate is about 17 cycles, and the stage-by-stage
+count is in `Lane numerics`_.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - level
+     - signals
+     - supply
+     - pins
+   * - ``qr_lane``
+     - M1 to M5
+     - M1 to M5
+     - signals on M4, supply on M5
+   * - ``bd_eval``
+     - M1 to M7, buses over the lanes on M6 (east-west), M7 only to drop into the channels
+     - straps on M8 and M9, via stacks to the lanes' M5 off the bus tracks
+     - ``chest_`` north, ``cand_`` and ``rate_`` south, clocks and ``ring_in_`` west, ``ring_out_`` east
+
+M6 has about 1,600 tracks over a lane, against about 300 signals that cross lanes 1 and 2. The static IR drop is at most
+3% per rail, and the drops of the two levels add, so it is shared out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 40 30
+
+   * - level
+     - share
+     - measured from
+     - SRAM power (estimates)
+   * - ``qr_lane``
+     - 1.0%
+     - the lane's M5 supply pins
+     - 4 x 1.2 mW (128x64)
+   * - ``bd_eval``
+     - 2.0%
+     - bump sites 50 um apart per rail, as feed points on M9
+     - 4 x 3.5 mW (256x256), 0.8 mW (256x32), and the four lanes
+
+Clocks and test
+===============
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - clock
+     - frequency
+     - setup uncertainty
+     - hold uncertainty
+     - pin
+   * - ``core_clk``
+     - 1.0 GHz
+     - 30 ps
+     - 10 ps
+     - west
+   * - ``ring_clk``
+     - 250 MHz
+     - 120 ps
+     - 10 ps
+     - west
+
+The two clocks are asynchronous to each other, and only the ring node crosses between them. ``core_clk`` runs from its
+west pin on an M6 trunk to a root in the centre, and from there to the four lane clock pins, each at the middle of its
+lane's port edge, and to the centre's own tree. The top tree is balanced against the lane's insertion delay, taken from
+its timing view, so registers on both sides of a lane boundary see the same clock. Setup is checked at SS (0.63 V,
+100 C) and hold at SS and FF, with extracted parasitics and 5% OCV on cells and nets. The SRAMs have typical views only,
+so they carry a 10% derate and every figure that depends on them is an estimate.
+
+There are two modes. In ``func`` both clocks run at speed. In ``shift`` both run at 100 MHz, ``scan_en`` is high, the
+SRAMs are disabled and the clock gates pass. LVT cells are used freely, and SLVT cells are at most 32% of each level's
+cells.
+
+Resets and clock gating
+-----------------------
+
+Each clock domain has one raw, active-low reset, and each level synchronizes its own (the lanes take the raw
+``core_rst_n``). Every flop has a synchronous reset or none, because ASAP7 has no scan flop with an asynchronous reset.
+The synchronized reset acts only after its two-flop synchronizer, so every handshake output at a port (``chest_ready``,
+``cand_ready``, ``rate_valid``, ``ring_out_valid``, ``ld_ready``, ``res_valid``) is also ANDed with its domain's raw
+reset and drops the moment the reset is asserted. That path is a bounded asynchronous path with its own exception in the
+constraints. The minimum reset lengths and what each reset alone does are given in `Interface`_.
+
+Every register bank with an idle state (the reflector buffer, the MAC pipeline, the rate datapath, the ring request
+registers) has a clock gate with a test enable (``scan_en``). The synchronized reset is ORed into every gate enable, so
+gated registers reset too.
+
+Scan
+----
+
+Every flop is a mux-D scan flop. The flops are swapped after the floorplan and stitched by location after global
+placement. Each lane has 8 chains. Core chain k starts at ``scan_in[k]``, runs through chain k of lanes 0 and 1, the
+top's own segment k, and chain k of lanes 2 and 3, and ends at ``scan_out[k]``. That gives 8 core chains, each about
+4 x 500 lane flops plus its top segment. Chain 8 holds the ring domain alone, so no chain crosses between the clocks.
+
+Budgets
+=======
+
+Top ports
+---------
+
+Delays count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 26 26
+
+   * - ports
+     - edge
+     - clock
+     - input delay (max)
+     - output delay (max)
+   * - ``chest_*``
+     - north
+     - ``core_clk``
+     - 400 ps
+     - 400 ps (``chest_ready``)
+   * - ``cand_*``
+     - south
+     - ``core_clk``
+     - 450 ps
+     - 450 ps (``cand_ready``)
+   * - ``rate_*``
+     - south
+     - ``core_clk``
+     - 450 ps (``rate_ready``)
+     - 450 ps
+   * - ``ring_in_*``
+     - west
+     - ``ring_clk``
+     - 2.0 ns
+     -
+   * - ``ring_out_*``
+     - east
+     - ``ring_clk``
+     -
+     - 2.0 ns
+
+Minimum delays are 0. In ``shift`` every port gets 40% of the 10 ns period each way. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
+
+Lane ports
+----------
+
+Every lane port is registered right behind its pin, so each side of the boundary gets most of a cycle. The lane's
+budgets are one set, valid in all four placements, and are given in `Lane port budgets`_.
+
+Flat timing
+-----------
+
+The sign-off command times each level alone, and the top sees each lane only through its timing view. A flat run reads
+both levels' routed netlists and extracted parasitics, at SS and FF. No path that crosses a lane boundary may be more
+than 30 ps worse than the budget on its side of the boundary.
+
+Special cases
+=============
+
+A reflector whose sigma^2 falls below a fixed fraction of its column's squared norm before the group's first reflector
+is the identity (tau = 0). The lane then keeps its pivot row, because a pivot-row counter advances only after a real
+reflector, and the snapshot, the finishes and the Gram all start from that row. A candidate that names a user twice gets
+rate 0 for each copy and normal rates for its other users. A candidate that names an incomplete user (never written since
+reset, or cut short) is not loaded and returns five invalid codes. The SNR is latched per group at dispatch, so a ring
+write never mixes two SNRs in one frame. The exact outcomes are given in `Interface`_.
+
+Verification and sign-off
+=========================
+
+The specification and the bit-exact Python model come first, and the top-level testbench is written from them. Its
+sustained workload keeps all four lanes busy, prints ``FIGURE group_cycles`` and ``FIGURE lane_macs``, and gives the
+activity for power.
+
+Each level is signed off by the installed command, lane first:
+
+.. code-block:: sh
+
+   signoff run signoff/qr_lane.toml
+   signoff run signoff/bd_eval.toml
+
+It covers the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at SS and
+FF, electrical limits, placement, routing, the power grid, IR drop, DRC and LVS. The targets it measures stand in the
+limits files of signoff/, and what is not met yet is listed in signoff/pending with its figure. The project's own scripts
+cover the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - target
+   * - utilization of the routed lane
+     - 52%
+   * - channel widths between lanes
+     - at most 10 um
+   * - SLVT share, each level
+     - at most 32% of cells
+   * - flat timing across both levels, SS and FF
+     - no boundary path more than 30 ps worse than its budget
+   * - load latency, store read to the farthest lane's write
+     - at most 7 cycles
+   * - reflector loop
+     - at most 24 cycles
+   * - scan shift simulation through all nine chains
+     - every chain shifts a pattern through unchanged
+   * - four-state simulation after reset
+     - no control output unknown
+
+The findings of the plan's review and the tests that cover them are listed in `Design review`_.
+
+.. _Interface: interface.rst
+.. _Lane numerics: numerics.rst
+.. _Lane port budgets: lane_budgets.rst
+.. _Design review: design_review.rst

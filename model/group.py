@@ -1,0 +1,20 @@
+"""Bit-exact evaluation of one candidate: the five rate_data words that the block returns for it."""
+
+from model import dispatch
+
+
+def evaluate(candidate_word, channel_of_user, snr_reg):
+    """rate_data words of a candidate.
+
+    channel_of_user maps each user index to its 32 chest_ beats, each four (I, Q) samples, or to None when the user is
+    incomplete. snr_reg is the SNR register latched at dispatch.
+    """
+    from model import lane, rate
+
+    ctx = dispatch.context(candidate_word, channel_of_user, snr_reg)
+    if ctx["bad"]:
+        return rate.frame(ctx["tag"], None, None, None, snr_reg, True)
+
+    results = lane.lane_group(ctx["beats"])
+    grams = list(reversed(results))
+    return rate.frame(ctx["tag"], grams, ctx["shifts"], ctx["dup"], snr_reg, False)

@@ -234,8 +234,7 @@ A frame is five beats of ``rate_data`` = {tag[7:0], value[23:0]}, all with the c
      - sum of the four rates, saturating at 24'hFFFFFE, with ``rate_last`` high
 
 The invalid code is 24'hFFFFFF. The rate of a user is log2 det(I + rho G) of its projected 2x2 Gram G, with rho from the
-SNR register. The exact fixed-point computation is the model's, and the rate format and the SNR register are given in
-`Register ring and rates`_. Frames never interleave.
+SNR register. The exact fixed-point computation is the model's, and it is given in `Rate values`_ and `SNR register`_. Frames never interleave.
 
 Normal operation
 ================
@@ -356,7 +355,7 @@ its user's shift:
 * n = x << k_u for k_u >= 0,
 * n = (x + 2^(-k_u - 1)) >>> (-k_u) for k_u < 0 (round half up),
 
-for both I and Q, so |n| <= 2048. For example a user whose largest sample is I = 32767 has k_u = -4, and that sample is
+for both I and Q, so ``|n| <= 2048``. For example a user whose largest sample is I = 32767 has k_u = -4, and that sample is
 sent as 2048. Beats may have gaps (``ld_valid`` low), because a load waits whenever it loses a store bank to another
 stream, but a beat is never dropped or repeated.
 
@@ -483,6 +482,8 @@ get their normal rates, and the sum is the sum of the four values. For example (
 rates of u12 and u30, and their sum. A candidate with an incomplete user returns invalid codes even if a user is
 repeated.
 
+.. include:: interface_ring.rst
+
 Resets
 ======
 
@@ -507,21 +508,15 @@ A core reset alone does the following:
 The ring domain keeps running. The store SRAM keeps its contents, but no candidate can use them until each user is
 written again.
 
-``core_rst_n`` must be held low for at least 8 cycles of ``core_clk``. The synchronizer asserts the internal reset within
-3 cycles (two flops, and one more when the edge falls in the first flop's setup window). The clock gates, whose enables
-are ORed with the reset, open in the next cycle, and every register takes the reset at the edge after that, 5 cycles in
-all. No pipeline stage or handshake in the core domain is cleared by flushing, since every valid bit, ready, pointer,
-counter and flag is reset directly. The lanes synchronize the same pin themselves and clear in the same 5 cycles. The
-remaining 3 cycles cover the ring crossing's core side, whose two-flop synchronizers carry no reset and must pass the
-state of the ring side before the core leaves reset.
+``core_rst_n`` must be held low for at least 5 cycles of ``core_clk``. The two-flop synchronizer asserts the internal
+reset within 3 edges (one more than its length when the falling edge of ``core_rst_n`` lands in the first flop's setup
+window). The clock gates, whose enables are ORed with the reset, open at the next edge, and every register takes the
+reset at the edge after that. Shorter pulses could end the raw gating of the ready outputs before the registers behind
+them have been reset. No pipeline or handshake in the core domain needs flushing, because every valid bit, ready,
+reservation, pointer, counter and flag takes the reset directly. The lanes synchronize the same pin themselves and clear
+in the same 5 cycles, and the ring node's core side needs 3.
 
 Ring reset
 ----------
 
-The ring reset is given with the ring protocol below.
-
-Register ring and rates
-=======================
-
-The register ring, the register map, the ring reset and the rate format are specified in their own section, which is
-not written yet.
+What a ring reset alone does, and its minimum length of 4 ring cycles, are given in `Resets and the ring`_.

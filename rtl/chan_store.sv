@@ -1,0 +1,299 @@
+// Channel store: the latest channel of each of the 64 users in four single-port 256x256 banks.
+// Beats from the chest_ port are paired into 256-bit words, and word w of user u is written to bank (u + w) mod 4 at
+// row 4u + (w div 4). Each bank serves the write stream and the four load pipelines one access a cycle. A write word
+// that has waited one cycle for its bank goes before the loads, then the loads go in lane order.
+// Per user we keep a complete flag and the normalizing shift k_u, and we hold back a write while a load names its user.
+module chan_store (
+  input  logic          core_clk,
+  input  logic          core_rst_n,
+  input  logic          rst,
+  input  logic          scan_en,
+
+  input  logic          chest_valid,
+  output logic          chest_ready,
+  input  logic          chest_first,
+  input  logic [5:0]    chest_user,
+  input  logic [127:0]  chest_data,
+
+  input  logic [3:0]    read_request,
+  input  logic [7:0]    read_bank,
+  input  logic [31:0]   read_row,
+  output logic [3:0]    read_grant,
+  output logic [1023:0] read_word,
+
+  input  logic [3:0]    load_reading,
+  input  logic [95:0]   load_users,
+
+  output logic [63:0]   user_writing,
+  output logic [63:0]   user_complete,
+  output logic [319:0]  user_shift
+);
+
+  // input buffer, two beats
+  logic [1:0]   fifo_count;
+  logic         fifo_write_pointer;
+  logic         fifo_read_pointer;
+  logic         ready_reg;
+  logic         push;
+  logic         pop;
+  logic [1:0]   fifo_count_next;
+  logic [1:0]   entry_clk;
+
+  assign chest_ready = ready_reg & core_rst_n;
+  assign push = chest_valid & chest_ready;
+  assign fifo_count_next = fifo_count + {1'b0, push} - {1'b0, pop};
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      fifo_count <= '0;
+      fifo_write_pointer <= 1'b0;
+      fifo_read_pointer <= 1'b0;
+      ready_reg <= 1'b0;
+    end else begin
+      fifo_count <= fifo_count_next;
+      fifo_write_pointer <= fifo_write_pointer ^ push;
+      fifo_read_pointer <= fifo_read_pointer ^ pop;
+      ready_reg <= fifo_count_next < 2'd2;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    clk_gate u_gate (
+      .clk         (core_clk),
+      .enable      ((push & (fifo_write_pointer == 1'(i))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    logic         first;
+    logic [5:0]   user;
+    logic [127:0] data;
+
+    always_ff @(posedge entry_clk[i]) begin
+      first <= chest_first;
+      user <= chest_user;
+      data <= chest_data;
+    end
+  end
+
+  // head beat
+  logic         head_valid;
+  logic         head_first;
+  logic [5:0]   head_user;
+  logic [127:0] head_data;
+  logic [14:0]  head_magnitude;
+
+  assign head_valid = fifo_count != 2'd0;
+  assign head_first = fifo_read_pointer ? g_entry[1].first : g_entry[0].first;
+  assign head_user = fifo_read_pointer ? g_entry[1].user : g_entry[0].user;
+  assign head_data = fifo_read_pointer ? g_entry[1].data : g_entry[0].data;
+
+  always_comb begin
+    head_magnitude = '0;
+    for (int v = 0; v < 8; v++)
+      head_magnitude |= head_data[16*v+15] ? ~head_data[16*v+:15] : head_data[16*v+:15];
+  end
+
+  // beat pairing
+  logic         pair_active;
+  logic [5:0]   pair_user;
+  logic [4:0]   pair_beat;
+  logic [14:0]  pair_magnitude;
+  logic         same_user;
+  logic         needs_word;
+  logic         word_free;
+  logic         lo_load;
+  logic         word_load;
+  logic         lo_clk;
+  logic [127:0] lo_data;
+  logic [14:0]  word_magnitude;
+
+  assign same_user = pair_active & (head_user == pair_user);
+  assign needs_word = head_first | (same_user & pair_beat[0]);
+  assign pop = head_valid & (word_free | ~needs_word);
+  assign lo_load = pop & (head_first | (same_user & ~pair_beat[0]));
+  assign word_load = pop & ~head_first & same_user & pair_beat[0];
+  assign word_magnitude = pair_magnitude | head_magnitude;
+
+  // A chest_first beat also waits for a free word register, so that a pending final word of the same user cannot set
+  // the complete flag after the new write has cleared it.
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      pair_active <= 1'b0;
+      pair_user <= '0;
+      pair_beat <= '0;
+      pair_magnitude <= '0;
+    end else if (pop) begin
+      if (head_first) begin
+        pair_active <= 1'b1;
+        pair_user <= head_user;
+        pair_beat <= 5'd1;
+        pair_magnitude <= head_magnitude;
+      end else if (same_user) begin
+        pair_beat <= pair_beat + 5'd1;
+        pair_magnitude <= word_magnitude;
+        if (pair_beat == 5'd31)
+          pair_active <= 1'b0;
+      end else begin
+        pair_active <= 1'b0;
+      end
+    end
+  end
+
+  clk_gate u_lo_gate (
+    .clk         (core_clk),
+    .enable      (lo_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (lo_clk)
+  );
+
+  always_ff @(posedge lo_clk)
+    lo_data <= head_data;
+
+  // word register
+  logic         word_valid;
+  logic         word_waited;
+  logic [5:0]   word_user;
+  logic [3:0]   word_index;
+  logic         word_final;
+  logic [4:0]   word_shift;
+  logic         word_clk;
+  logic [255:0] word_data;
+  logic [1:0]   word_bank;
+  logic [7:0]   word_row;
+  logic         word_hold;
+  logic         word_contended;
+  logic         word_grant;
+
+  function automatic logic [4:0] shift_of(input logic [14:0] magnitude);
+    logic [3:0] length;
+    length = '0;
+    for (int i = 0; i < 15; i++)
+      if (magnitude[i])
+        length = 4'(i + 1);
+    return 5'(5'd11 - {1'b0, length});
+  endfunction
+
+  assign word_free = ~word_valid | word_grant;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+      word_waited <= 1'b0;
+    end else begin
+      word_valid <= word_load | (word_valid & ~word_grant);
+      word_waited <= word_valid & ~word_hold & ~word_grant;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (word_load) begin
+      word_user <= pair_user;
+      word_index <= pair_beat[4:1];
+      word_final <= pair_beat == 5'd31;
+      word_shift <= shift_of(word_magnitude);
+    end
+  end
+
+  clk_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (word_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk)
+    word_data <= {head_data, lo_data};
+
+  assign word_bank = word_user[1:0] + word_index[1:0];
+  assign word_row = {word_user, word_index[3:2]};
+
+  // interlock against loads
+  always_comb begin
+    word_hold = 1'b0;
+    for (int l = 0; l < 4; l++)
+      for (int j = 0; j < 4; j++)
+        if (load_reading[l] && load_users[24*l+6*j+:6] == word_user)
+          word_hold = 1'b1;
+  end
+
+  // bank arbitration
+  always_comb begin
+    word_contended = 1'b0;
+    for (int l = 0; l < 4; l++)
+      if (read_request[l] && read_bank[2*l+:2] == word_bank)
+        word_contended = 1'b1;
+  end
+
+  assign word_grant = word_valid & ~word_hold & (word_waited | ~word_contended);
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      read_grant[l] = read_request[l];
+      if (word_grant && read_bank[2*l+:2] == word_bank)
+        read_grant[l] = 1'b0;
+      for (int i = 0; i < l; i++)
+        if (read_request[i] && read_bank[2*i+:2] == read_bank[2*l+:2])
+          read_grant[l] = 1'b0;
+    end
+  end
+
+  // banks
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic       bank_write;
+    logic       bank_enable;
+    logic [7:0] bank_address;
+
+    always_comb begin
+      bank_write = word_grant & (word_bank == 2'(b));
+      bank_enable = bank_write;
+      bank_address = word_row;
+      for (int l = 3; l >= 0; l--)
+        if (read_grant[l] && read_bank[2*l+:2] == 2'(b)) begin
+          bank_enable = 1'b1;
+          bank_address = read_row[8*l+:8];
+        end
+    end
+
+    sram_256x256 u_sram (
+      .clk        (core_clk),
+      .scan_en    (scan_en),
+      .enable     (bank_enable),
+      .write      (bank_write),
+      .address    (bank_address),
+      .write_data (word_data),
+      .read_data  (read_word[256*b+:256])
+    );
+  end
+
+  // complete flags and shifts
+  logic shift_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      user_complete <= '0;
+    end else begin
+      if (word_grant && word_final)
+        user_complete[word_user] <= 1'b1;
+      if (pop && head_first)
+        user_complete[head_user] <= 1'b0;
+    end
+  end
+
+  clk_gate u_shift_gate (
+    .clk         (core_clk),
+    .enable      ((word_grant & word_final) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk)
+    if (word_grant && word_final)
+      user_shift[5*word_user+:5] <= word_shift;
+
+  always_comb begin
+    for (int u = 0; u < 64; u++)
+      user_writing[u] = (pair_active && pair_user == 6'(u)) || (word_valid && word_user == 6'(u));
+  end
+
+endmodule

@@ -1,0 +1,163 @@
+// Load pipeline of one lane: reads the group's 64 store words once, in column order, and sends 128 normalized beats.
+// A word is asked for at most every other cycle, because it leaves as two beats. The low beat is normalized straight
+// from the bank output and the high beat a cycle later from a holding register, so no beat waits behind the read and a
+// lost bank only leaves a gap.
+module dispatch_load (
+  input  logic          core_clk,
+  input  logic          rst,
+  input  logic          scan_en,
+
+  input  logic          start,
+  input  logic [23:0]   start_users,
+  input  logic [19:0]   start_shift,
+
+  output logic          read_request,
+  output logic [1:0]    read_bank,
+  output logic [7:0]    read_row,
+  input  logic          read_grant,
+  input  logic [1023:0] read_word,
+
+  output logic          reading,
+  output logic [23:0]   users,
+
+  output logic          ld_valid,
+  output logic          ld_last,
+  output logic [127:0]  ld_data
+);
+
+  // group registers
+  logic       group_clk;
+  logic [4:0] shift [4];
+
+  clk_gate u_group_gate (
+    .clk         (core_clk),
+    .enable      (start | rst),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    users <= start_users;
+    for (int j = 0; j < 4; j++)
+      shift[j] <= start_shift[5*j+:5];
+  end
+
+  // word reads
+  logic [5:0] word;
+  logic       granted_last;
+  logic [5:0] word_user;
+
+  assign word_user = users[6*word[5:4]+:6];
+  assign read_request = reading & ~granted_last;
+  assign read_bank = word_user[1:0] + word[1:0];
+  assign read_row = {word_user, word[3:2]};
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      reading <= 1'b0;
+      word <= '0;
+      granted_last <= 1'b0;
+    end else begin
+      granted_last <= read_grant;
+      if (start) begin
+        reading <= 1'b1;
+        word <= '0;
+      end else if (read_grant) begin
+        word <= word + 6'd1;
+        if (word == 6'd63)
+          reading <= 1'b0;
+      end
+    end
+  end
+
+  // bank output and holding register
+  logic         low_valid;
+  logic [1:0]   low_bank;
+  logic [4:0]   low_shift;
+  logic         low_last;
+  logic         high_valid;
+  logic [4:0]   high_shift;
+  logic         high_last;
+  logic         high_clk;
+  logic [255:0] bank_word;
+  logic [127:0] high_data;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      low_valid <= 1'b0;
+      high_valid <= 1'b0;
+    end else begin
+      low_valid <= read_grant;
+      high_valid <= low_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_grant) begin
+      low_bank <= read_bank;
+      low_shift <= shift[word[5:4]];
+      low_last <= word == 6'd63;
+    end
+    if (low_valid) begin
+      high_shift <= low_shift;
+      high_last <= low_last;
+    end
+  end
+
+  assign bank_word = read_word[256*low_bank+:256];
+
+  clk_gate u_high_gate (
+    .clk         (core_clk),
+    .enable      (low_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk)
+    high_data <= bank_word[255:128];
+
+  // normalization: n = round(x 2^k), half up, from the 17-bit product x 2^(k+4)
+  function automatic logic [15:0] normalize(input logic [15:0] x, input logic [4:0] k);
+    logic [3:0]  amount;
+    logic [16:0] scaled;
+    logic [16:0] rounded;
+    amount = 4'(k + 5'd4);
+    scaled = {x[15], x} << amount;
+    rounded = scaled + 17'd8;
+    return {{3{rounded[16]}}, rounded[16:4]};
+  endfunction
+
+  logic [127:0] beat_in;
+  logic [4:0]   beat_shift;
+  logic [127:0] beat_out;
+  logic         beat_clk;
+
+  assign beat_in = low_valid ? bank_word[127:0] : high_data;
+  assign beat_shift = low_valid ? low_shift : high_shift;
+
+  always_comb
+    for (int v = 0; v < 8; v++)
+      beat_out[16*v+:16] = normalize(beat_in[16*v+:16], beat_shift);
+
+  // centre output register
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      ld_valid <= 1'b0;
+      ld_last <= 1'b0;
+    end else begin
+      ld_valid <= low_valid | high_valid;
+      ld_last <= high_valid & high_last;
+    end
+  end
+
+  clk_gate u_beat_gate (
+    .clk         (core_clk),
+    .enable      (low_valid | high_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk)
+    ld_data <= beat_out;
+
+endmodule

@@ -1,0 +1,132 @@
+// Candidate queue: up to 256 candidates in a single-port 256x32 SRAM, with a head register for the scheduler.
+// Candidates pass through a two-entry write buffer. An empty queue hands the candidate straight to the head register,
+// otherwise it is written to the SRAM, and the SRAM refills the head register after each pop. A refill read takes the
+// SRAM port ahead of the write buffer, so cand_ready can drop for a cycle while candidates stream in.
+module dispatch_queue (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        rst,
+  input  logic        scan_en,
+
+  input  logic        cand_valid,
+  output logic        cand_ready,
+  input  logic [31:0] cand_data,
+
+  output logic        head_valid,
+  output logic [31:0] head_data,
+  input  logic        head_pop,
+
+  output logic [8:0]  level
+);
+
+  // write buffer
+  logic        ready_reg;
+  logic        push;
+  logic [1:0]  buffer_count;
+  logic [1:0]  buffer_count_next;
+  logic        buffer_write_pointer;
+  logic        buffer_read_pointer;
+  logic        buffer_pop;
+  logic [1:0]  entry_clk;
+  logic        buffer_valid;
+  logic [31:0] buffer_data;
+  logic [8:0]  level_next;
+
+  assign cand_ready = ready_reg & core_rst_n;
+  assign push = cand_valid & cand_ready;
+  assign buffer_count_next = buffer_count + {1'b0, push} - {1'b0, buffer_pop};
+  assign level_next = level + {8'd0, push} - {8'd0, head_pop};
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      buffer_count <= '0;
+      buffer_write_pointer <= 1'b0;
+      buffer_read_pointer <= 1'b0;
+      level <= '0;
+      ready_reg <= 1'b0;
+    end else begin
+      buffer_count <= buffer_count_next;
+      buffer_write_pointer <= buffer_write_pointer ^ push;
+      buffer_read_pointer <= buffer_read_pointer ^ buffer_pop;
+      level <= level_next;
+      ready_reg <= (level_next < 9'd256) && (buffer_count_next < 2'd2);
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    clk_gate u_gate (
+      .clk         (core_clk),
+      .enable      ((push & (buffer_write_pointer == 1'(i))) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    logic [31:0] data;
+
+    always_ff @(posedge entry_clk[i])
+      data <= cand_data;
+  end
+
+  assign buffer_valid = buffer_count != 2'd0;
+  assign buffer_data = buffer_read_pointer ? g_entry[1].data : g_entry[0].data;
+
+  // SRAM port
+  logic [7:0]  memory_write_pointer;
+  logic [7:0]  memory_read_pointer;
+  logic [8:0]  memory_count;
+  logic        read_pending;
+  logic        read_wanted;
+  logic        bypass;
+  logic        memory_write;
+  logic [31:0] memory_data;
+
+  assign read_wanted = ~head_valid & ~read_pending & (memory_count != 9'd0);
+  assign bypass = buffer_valid & ~head_valid & ~read_pending & (memory_count == 9'd0);
+  assign memory_write = buffer_valid & ~bypass & ~read_wanted;
+  assign buffer_pop = bypass | memory_write;
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      memory_write_pointer <= '0;
+      memory_read_pointer <= '0;
+      memory_count <= '0;
+      read_pending <= 1'b0;
+    end else begin
+      memory_write_pointer <= memory_write_pointer + {7'd0, memory_write};
+      memory_read_pointer <= memory_read_pointer + {7'd0, read_wanted};
+      memory_count <= memory_count + {8'd0, memory_write} - {8'd0, read_wanted};
+      read_pending <= read_wanted;
+    end
+  end
+
+  sram_256x32 u_sram (
+    .clk        (core_clk),
+    .scan_en    (scan_en),
+    .enable     (read_wanted | memory_write),
+    .write      (memory_write),
+    .address    (memory_write ? memory_write_pointer : memory_read_pointer),
+    .write_data (buffer_data),
+    .read_data  (memory_data)
+  );
+
+  // head register
+  logic head_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      head_valid <= 1'b0;
+    else
+      head_valid <= bypass | read_pending | (head_valid & ~head_pop);
+  end
+
+  clk_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (bypass | read_pending | rst),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk)
+    head_data <= read_pending ? memory_data : buffer_data;
+
+endmodule

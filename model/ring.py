@@ -92,12 +92,12 @@ def decode(ring_in, ring_out=None):
 
     ring_in holds one (rst_n, valid, data) tuple per ring_clk edge, ring_out one (valid, data) tuple per edge, both
     sampled at the same edges. Without ring_out every request is taken as if the previous answer had ended.
-    Returns a dict with the lists 'accesses' (Run, answer bytes or None), 'dropped' (Run, reason) and 'ignored' (Run),
-    and 'dropped_count', the DROPPED value after the stream.
+    Returns a dict with the lists 'accesses' (Run, answer bytes or None), 'dropped' (Run, reason), 'ignored' (Run)
+    and 'cut_answers' (answers that a ring reset stopped), and 'dropped_count', the DROPPED value after the stream.
     """
     answers = output_runs(ring_out) if ring_out is not None else None
     resets = [index for index, sample in enumerate(ring_in) if not sample[0]]
-    accesses, dropped, ignored = [], [], []
+    accesses, dropped, ignored, cut_answers = [], [], [], []
     dropped_count = 0
     last_reset_seen = -1
     service_end = -1
@@ -129,15 +129,20 @@ def decode(ring_in, ring_out=None):
         if answers is not None:
             following = [item for item in answers if item[0] > run.idle]
             cut = reset_between(run.idle, following[0][1] if following else len(ring_in))
+            if following and cut is None and len(following[0][2]) < len(run.answer()):
+                cut = reset_between(run.idle, following[0][1] + 1)
             if following and cut is None:
                 answer = following[0][2]
                 service_end = following[0][1]
             else:
+                if following and following[0][1] < cut:
+                    cut_answers.append(following[0])
                 service_end = cut if cut is not None else len(ring_in)
         if run.kind == "read" and run.address == ADDRESS["DROPPED"]:
             run.dropped_value = dropped_count
         accesses.append((run, answer))
-    return {"accesses": accesses, "dropped": dropped, "ignored": ignored, "dropped_count": dropped_count}
+    return {"accesses": accesses, "dropped": dropped, "ignored": ignored, "cut_answers": cut_answers,
+            "dropped_count": dropped_count}
 
 
 class Registers:
@@ -160,7 +165,8 @@ class Registers:
         self.frames = 0
         self.invalid_frames = 0
 
-    def read(self, address, dropped=0):
+    def read(self, address, dropped=0, in_reset=False):
+        """Register value; a read during a core reset latches nothing."""
         status = (self.lanes_busy << 12) | (self.queue_level & 0x1FF)
         pairs = {
             ADDRESS["STATUS_LO"]: ("STATUS_HI", status),
@@ -169,7 +175,8 @@ class Registers:
         }
         if address in pairs:
             name, value = pairs[address]
-            self.latched[name] = value >> 8
+            if not in_reset:
+                self.latched[name] = value >> 8
             return value & 0xFF
         simple = {
             ADDRESS["ID"]: ID_VALUE,

@@ -297,13 +297,17 @@ module bd_eval (
 
 `ifndef SYNTHESIS
   // Load path check: the two beats of a store word reach each lane's pins exactly 3 and 4 cycles after its bank
-  // grant, so the lane's input register takes them at edges 3 and 4 after the read edge.
+  // grant, so the lane's input register takes them at edges 3 and 4 after the read edge. Checked once two reset
+  // cycles in a row have cleared the random start state.
   logic [4:1] grant_history [4];
+  logic [1:0] reset_cycles = 2'd0;
 
   always_ff @(posedge core_clk) begin
+    if (reset_cycles != 2'd2)
+      reset_cycles <= core_rst ? reset_cycles + 2'd1 : 2'd0;
     for (int l = 0; l < 4; l++) begin
       grant_history[l] <= {grant_history[l][3:1], read_grant[l] & ~core_rst};
-      if (!core_rst && lane_ld_valid[l] != (grant_history[l][3] | grant_history[l][4]))
+      if (reset_cycles == 2'd2 && !core_rst && lane_ld_valid[l] != (grant_history[l][3] | grant_history[l][4]))
         $error("lane %0d load beat off the 3 and 4 cycle load path", l);
     end
   end

@@ -98,7 +98,7 @@ needs no separate norm pass, because it updates the next pivot column last and a
 from the update results as they leave the MACs. So the work is 8,600 operations a group.
 
 The ``LANE_MACS`` = N units work on N rows of one column at a time, so a pass over m rows takes ceil(m / N) cycles. The
-group also needs its 128-cycle load and 20 serial waits, one before each of the 16 reflectors and one before each of the
+group also needs its load (128 beats in about 130 cycles, with the gaps of lost store banks) and 20 serial waits, one before each of the 16 reflectors and one before each of the
 four Gram passes, each at most the 24-cycle loop limit. At N = 4:
 
 .. list-table::
@@ -114,17 +114,17 @@ four Gram passes, each at most the 24-cycle loop limit. At N = 4:
    * - finish passes, 4 x 195
      - 780
      - 28%
-   * - load, 128 beats
-     - 128
+   * - load, 128 beats and gaps
+     - 130
      - 5%
    * - reflector loops and Gram waits, 20 x 24
      - 480
      - 17%
    * - group
-     - 2,796
+     - 2,798
      -
 
-The requirement is 3,700 cycles at N = 4, so the margin is 904 cycles (24%). The load and the loops do not shrink with
+The requirement is 3,700 cycles at N = 4, so the margin is 902 cycles (24%). The load and the loops do not shrink with
 more MACs, so the rule scales only the target. Group cycles x N / 4 must stay at or below 3,700:
 
 .. list-table::
@@ -137,22 +137,22 @@ more MACs, so the rule scales only the target. Group cycles x N / 4 must stay at
      - group cycles x N / 4
    * - 3
      - 2,916
-     - 3,524
-     - 2,643
+     - 3,526
+     - 2,645
    * - 4
      - 2,188
-     - 2,796
-     - 2,796
+     - 2,798
+     - 2,798
    * - 5
      - 1,768
-     - 2,376
-     - 2,970
+     - 2,378
+     - 2,973
 
-N = 5 is the tightest case, with 730 cycles to spare. Bubbles between passes are not counted, because the schedule
+N = 5 is the tightest case, with 727 cycles to spare. Bubbles between passes are not counted, because the schedule
 overlaps the dot products of one column with the updates of the one before. The binding figure is the testbench's
 measured ``group_cycles`` in the sustained workload with all four lanes busy.
 
-With four lanes the block finishes four groups every 2,796 cycles at most, which is at least 1.43 million groups a second
+With four lanes the block finishes four groups every 2,798 cycles at most, which is at least 1.43 million groups a second
 at 1.0 GHz. A lane spends 128 of those cycles loading, so each load bus is busy about 5% of the time, and the
 ``rate_`` port carries five beats a group.
 
@@ -168,8 +168,9 @@ Every stream of words, a load or the write stream, moves through the banks in ro
 so it needs 0.5 word a cycle, and the write stream pairs beats into words at the same rate. Each stream therefore asks
 each bank for one access every eight cycles whichever users it names. Four loads and the write stream need 2.5 words a
 cycle out of the 4 that the single-port banks give, so every bank is busy at most 62.5% of the time and none can become a
-hot spot. Two streams that want one bank in the same cycle are served one after the other, and each stream's word buffer
-covers the wait.
+hot spot. When streams want one bank in the same cycle, a write word that has already waited a cycle goes first and then the
+loads in lane order. The write stream keeps its full rate, and a load that loses a bank sends a gap on ``ld_``, which is
+why a load takes about 130 cycles rather than 128.
 
 A candidate whose users are being written waits, and a write to a user with a load in flight waits (at most about 140
 cycles), so every load reads whole users and all four rates of a group come from one version of H.

@@ -61,7 +61,8 @@ module bd_eval (
   logic [1023:0] read_word;
   logic [3:0]    load_reading;
   logic [95:0]   load_users;
-  logic [63:0]   user_writing;
+  logic [2:0]    writing_valid;
+  logic [17:0]   writing_user;
   logic [63:0]   user_complete;
   logic [319:0]  user_shift;
 
@@ -82,7 +83,8 @@ module bd_eval (
     .read_word     (read_word),
     .load_reading  (load_reading),
     .load_users    (load_users),
-    .user_writing  (user_writing),
+    .writing_valid (writing_valid),
+    .writing_user  (writing_user),
     .user_complete (user_complete),
     .user_shift    (user_shift)
   );
@@ -122,7 +124,8 @@ module bd_eval (
     .read_word        (read_word),
     .load_reading     (load_reading),
     .load_users       (load_users),
-    .user_writing     (user_writing),
+    .writing_valid    (writing_valid),
+    .writing_user     (writing_user),
     .user_complete    (user_complete),
     .user_shift       (user_shift),
     .ld_valid         (centre_ld_valid),

@@ -24,7 +24,8 @@ module chan_store (
   input  logic [3:0]    load_reading,
   input  logic [95:0]   load_users,
 
-  output logic [63:0]   user_writing,
+  output logic [2:0]    writing_valid,
+  output logic [17:0]   writing_user,
   output logic [63:0]   user_complete,
   output logic [319:0]  user_shift
 );
@@ -36,12 +37,12 @@ module chan_store (
   logic         ready_reg;
   logic         push;
   logic         pop;
-  logic [1:0]   fifo_count_next;
+  logic [1:0]   fifo_kept;
   logic [1:0]   entry_clk;
 
   assign chest_ready = ready_reg & core_rst_n;
   assign push = chest_valid & chest_ready;
-  assign fifo_count_next = fifo_count + {1'b0, push} - {1'b0, pop};
+  assign fifo_kept = fifo_count - {1'b0, pop};
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -50,10 +51,10 @@ module chan_store (
       fifo_read_pointer <= 1'b0;
       ready_reg <= 1'b0;
     end else begin
-      fifo_count <= fifo_count_next;
+      fifo_count <= push ? fifo_kept + 2'd1 : fifo_kept;
       fifo_write_pointer <= fifo_write_pointer ^ push;
       fifo_read_pointer <= fifo_read_pointer ^ pop;
-      ready_reg <= fifo_count_next < 2'd2;
+      ready_reg <= push ? fifo_kept == 2'd0 : fifo_kept != 2'd2;
     end
   end
 
@@ -101,6 +102,7 @@ module chan_store (
   logic [14:0]  pair_magnitude;
   logic         same_user;
   logic         needs_word;
+  logic         superseded;
   logic         word_free;
   logic         lo_load;
   logic         word_load;
@@ -109,14 +111,11 @@ module chan_store (
   logic [14:0]  word_magnitude;
 
   assign same_user = pair_active & (head_user == pair_user);
-  assign needs_word = head_first | (same_user & pair_beat[0]);
-  assign pop = head_valid & (word_free | ~needs_word);
+  assign needs_word = same_user & pair_beat[0];
   assign lo_load = pop & (head_first | (same_user & ~pair_beat[0]));
   assign word_load = pop & ~head_first & same_user & pair_beat[0];
   assign word_magnitude = pair_magnitude | head_magnitude;
 
-  // A chest_first beat also waits for a free word register, so that a pending final word of the same user cannot set
-  // the complete flag after the new write has cleared it.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       pair_active <= 1'b0;
@@ -150,7 +149,10 @@ module chan_store (
   always_ff @(posedge lo_clk)
     lo_data <= head_data;
 
-  // word register
+  // word register and finish stage
+  logic         finish_valid;
+  logic [5:0]   finish_user;
+  logic [4:0]   finish_shift;
   logic         word_valid;
   logic         word_waited;
   logic [5:0]   word_user;
@@ -175,6 +177,8 @@ module chan_store (
   endfunction
 
   assign word_free = ~word_valid | word_grant;
+  assign pop = head_valid & (word_free | ~needs_word);
+  assign superseded = pop & head_first & word_valid & (word_user == head_user);
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -186,12 +190,16 @@ module chan_store (
     end
   end
 
+  // A new write of the same user supersedes a final word still in the register, so that word no longer completes
+  // the user.
   always_ff @(posedge core_clk) begin
     if (word_load) begin
       word_user <= pair_user;
       word_index <= pair_beat[4:1];
       word_final <= pair_beat == 5'd31;
       word_shift <= shift_of(word_magnitude);
+    end else if (superseded) begin
+      word_final <= 1'b0;
     end
   end
 
@@ -217,7 +225,7 @@ module chan_store (
           word_hold = 1'b1;
   end
 
-  // bank arbitration
+  // bank arbitration: the loads look only at a waiting word, so their grants do not wait for the interlock check
   always_comb begin
     word_contended = 1'b0;
     for (int l = 0; l < 4; l++)
@@ -230,7 +238,7 @@ module chan_store (
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       read_grant[l] = read_request[l];
-      if (word_grant && read_bank[2*l+:2] == word_bank)
+      if (word_valid && word_waited && read_bank[2*l+:2] == word_bank)
         read_grant[l] = 1'b0;
       for (int i = 0; i < l; i++)
         if (read_request[i] && read_bank[2*i+:2] == read_bank[2*l+:2])
@@ -266,15 +274,30 @@ module chan_store (
     );
   end
 
-  // complete flags and shifts
-  logic shift_clk;
+  // finish stage: the final word's user becomes complete with its shift a cycle after the write
+  logic       shift_clk;
 
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      finish_valid <= 1'b0;
+    else
+      finish_valid <= word_grant & word_final & ~superseded;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (word_grant && word_final) begin
+      finish_user <= word_user;
+      finish_shift <= word_shift;
+    end
+  end
+
+  // A chest_first beat of the same user in the finish cycle comes later in the stream, so its clear wins.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       user_complete <= '0;
     end else begin
-      if (word_grant && word_final)
-        user_complete[word_user] <= 1'b1;
+      if (finish_valid)
+        user_complete[finish_user] <= 1'b1;
       if (pop && head_first)
         user_complete[head_user] <= 1'b0;
     end
@@ -282,18 +305,17 @@ module chan_store (
 
   clk_gate u_shift_gate (
     .clk         (core_clk),
-    .enable      ((word_grant & word_final) | rst),
+    .enable      (finish_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
 
   always_ff @(posedge shift_clk)
-    if (word_grant && word_final)
-      user_shift[5*word_user+:5] <= word_shift;
+    if (finish_valid)
+      user_shift[5*finish_user+:5] <= finish_shift;
 
-  always_comb begin
-    for (int u = 0; u < 64; u++)
-      user_writing[u] = (pair_active && pair_user == 6'(u)) || (word_valid && word_user == 6'(u));
-  end
+  // users being written: in pairing, in the word register, or finishing
+  assign writing_valid = {finish_valid, word_valid, pair_active};
+  assign writing_user = {finish_user, word_user, pair_user};
 
 endmodule

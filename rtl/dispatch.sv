@@ -18,7 +18,8 @@ module dispatch (
   output logic [3:0]    load_reading,
   output logic [95:0]   load_users,
 
-  input  logic [63:0]   user_writing,
+  input  logic [2:0]    writing_valid,
+  input  logic [17:0]   writing_user,
   input  logic [63:0]   user_complete,
   input  logic [319:0]  user_shift,
 
@@ -69,7 +70,8 @@ module dispatch (
     .head_valid      (head_valid),
     .head_data       (head_data),
     .head_pop        (head_pop),
-    .user_writing    (user_writing),
+    .writing_valid   (writing_valid),
+    .writing_user    (writing_user),
     .user_complete   (user_complete),
     .user_shift      (user_shift),
     .lane_ready      (ld_ready),

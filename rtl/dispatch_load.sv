@@ -42,15 +42,17 @@ module dispatch_load (
       shift[j] <= start_shift[5*j+:5];
   end
 
-  // word reads
+  // word reads: the bank and row of the next word are kept in registers, ahead of arbitration
   logic [5:0] word;
   logic       granted_last;
-  logic [5:0] word_user;
+  logic [5:0] next_word;
+  logic [5:0] next_user;
+  logic [5:0] first_user;
 
-  assign word_user = users[6*word[5:4]+:6];
   assign read_request = reading & ~granted_last;
-  assign read_bank = word_user[1:0] + word[1:0];
-  assign read_row = {word_user, word[3:2]};
+  assign next_word = word + 6'd1;
+  assign next_user = users[6*next_word[5:4]+:6];
+  assign first_user = start_users[5:0];
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -63,48 +65,61 @@ module dispatch_load (
         reading <= 1'b1;
         word <= '0;
       end else if (read_grant) begin
-        word <= word + 6'd1;
+        word <= next_word;
         if (word == 6'd63)
           reading <= 1'b0;
       end
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    if (start) begin
+      read_bank <= first_user[1:0];
+      read_row <= {first_user, 2'd0};
+    end else if (read_grant) begin
+      read_bank <= next_user[1:0] + next_word[1:0];
+      read_row <= {next_user, next_word[3:2]};
+    end
+  end
+
   // bank output and holding register
   logic         low_valid;
-  logic [1:0]   low_bank;
+  logic [3:0]   low_select;
   logic [4:0]   low_shift;
   logic         low_last;
   logic         high_valid;
-  logic [4:0]   high_shift;
   logic         high_last;
   logic         high_clk;
   logic [255:0] bank_word;
   logic [127:0] high_data;
 
+  // The bank select is kept one-hot, because it fans out to every bit of the beat.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       low_valid <= 1'b0;
+      low_select <= '0;
       high_valid <= 1'b0;
     end else begin
       low_valid <= read_grant;
+      low_select <= {4{read_grant}} & (4'b0001 << read_bank);
       high_valid <= low_valid;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (read_grant) begin
-      low_bank <= read_bank;
       low_shift <= shift[word[5:4]];
       low_last <= word == 6'd63;
     end
-    if (low_valid) begin
-      high_shift <= low_shift;
+    if (low_valid)
       high_last <= low_last;
-    end
   end
 
-  assign bank_word = read_word[256*low_bank+:256];
+  always_comb begin
+    bank_word = '0;
+    for (int b = 0; b < 4; b++)
+      bank_word |= {256{low_select[b]}} & read_word[256*b+:256];
+  end
 
   clk_gate u_high_gate (
     .clk         (core_clk),
@@ -128,16 +143,15 @@ module dispatch_load (
   endfunction
 
   logic [127:0] beat_in;
-  logic [4:0]   beat_shift;
   logic [127:0] beat_out;
   logic         beat_clk;
 
-  assign beat_in = low_valid ? bank_word[127:0] : high_data;
-  assign beat_shift = low_valid ? low_shift : high_shift;
+  // Both beats of a word use low_shift, which holds until the next grant, at least two cycles later.
+  assign beat_in = bank_word[127:0] | ({128{high_valid}} & high_data);
 
   always_comb
     for (int v = 0; v < 8; v++)
-      beat_out[16*v+:16] = normalize(beat_in[16*v+:16], beat_shift);
+      beat_out[16*v+:16] = normalize(beat_in[16*v+:16], low_shift);
 
   // centre output register
   always_ff @(posedge core_clk) begin

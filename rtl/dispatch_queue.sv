@@ -23,19 +23,23 @@ module dispatch_queue (
   logic        ready_reg;
   logic        push;
   logic [1:0]  buffer_count;
-  logic [1:0]  buffer_count_next;
+  logic [1:0]  buffer_kept;
+  logic        push_last;
+  logic [8:0]  level_next;
   logic        buffer_write_pointer;
   logic        buffer_read_pointer;
   logic        buffer_pop;
   logic [1:0]  entry_clk;
   logic        buffer_valid;
   logic [31:0] buffer_data;
-  logic [8:0]  level_next;
 
   assign cand_ready = ready_reg & core_rst_n;
   assign push = cand_valid & cand_ready;
-  assign buffer_count_next = buffer_count + {1'b0, push} - {1'b0, buffer_pop};
-  assign level_next = level + {8'd0, push} - {8'd0, head_pop};
+  assign buffer_kept = buffer_count - {1'b0, buffer_pop};
+
+  // The port's push arrives late in the cycle, so it enters the level a cycle later and only selects between two
+  // ready conditions prepared without it.
+  assign level_next = level + {8'd0, push_last} - {8'd0, head_pop};
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -43,13 +47,15 @@ module dispatch_queue (
       buffer_write_pointer <= 1'b0;
       buffer_read_pointer <= 1'b0;
       level <= '0;
+      push_last <= 1'b0;
       ready_reg <= 1'b0;
     end else begin
-      buffer_count <= buffer_count_next;
+      buffer_count <= push ? buffer_kept + 2'd1 : buffer_kept;
       buffer_write_pointer <= buffer_write_pointer ^ push;
       buffer_read_pointer <= buffer_read_pointer ^ buffer_pop;
       level <= level_next;
-      ready_reg <= (level_next < 9'd256) && (buffer_count_next < 2'd2);
+      push_last <= push;
+      ready_reg <= push ? (level_next < 9'd255) && (buffer_kept == 2'd0) : (level_next < 9'd256) && (buffer_kept < 2'd2);
     end
   end
 

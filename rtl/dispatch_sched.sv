@@ -11,7 +11,8 @@ module dispatch_sched (
   input  logic [31:0]  head_data,
   output logic         head_pop,
 
-  input  logic [63:0]  user_writing,
+  input  logic [2:0]   writing_valid,
+  input  logic [17:0]  writing_user,
   input  logic [63:0]  user_complete,
   input  logic [319:0] user_shift,
 
@@ -34,26 +35,48 @@ module dispatch_sched (
   output logic [3:0]   lanes_busy
 );
 
-  // head checks
-  logic [5:0] user [4];
-  logic       being_written;
-  logic       incomplete;
-  logic [3:0] duplicate;
+  // head checks, registered one cycle after the head arrives
+  logic [5:0]  user [4];
+  logic        lookup_written;
+  logic        lookup_incomplete;
+  logic [3:0]  lookup_duplicate;
+  logic [19:0] lookup_shift;
+  logic        checked;
+  logic        being_written;
+  logic        incomplete;
+  logic [3:0]  duplicate;
 
   always_comb begin
-    being_written = 1'b0;
-    incomplete = 1'b0;
-    duplicate = '0;
+    lookup_written = 1'b0;
+    lookup_incomplete = 1'b0;
+    lookup_duplicate = '0;
     for (int j = 0; j < 4; j++) begin
       user[j] = head_data[6*j+:6];
-      start_shift[5*j+:5] = user_shift[5*user[j]+:5];
-      being_written |= user_writing[user[j]];
-      incomplete |= ~user_complete[user[j]];
+      lookup_shift[5*j+:5] = user_shift[5*user[j]+:5];
+      for (int w = 0; w < 3; w++)
+        lookup_written |= writing_valid[w] && writing_user[6*w+:6] == user[j];
+      lookup_incomplete |= ~user_complete[user[j]];
     end
     for (int j = 0; j < 4; j++)
       for (int i = 0; i < 4; i++)
         if (i != j && user[i] == user[j])
-          duplicate[j] = 1'b1;
+          lookup_duplicate[j] = 1'b1;
+  end
+
+  // A check one cycle old is safe: a write that starts in that cycle reaches the banks no earlier than the cycle after
+  // the dispatch, and by then the new load holds it back.
+  always_ff @(posedge core_clk) begin
+    if (rst)
+      checked <= 1'b0;
+    else
+      checked <= head_valid & ~head_pop;
+  end
+
+  always_ff @(posedge core_clk) begin
+    being_written <= lookup_written;
+    incomplete <= lookup_incomplete;
+    duplicate <= lookup_duplicate;
+    start_shift <= lookup_shift;
   end
 
   // lane choice
@@ -80,7 +103,7 @@ module dispatch_sched (
   logic send_bad;
   logic send_good;
 
-  assign ready_to_go = head_valid & ~ctx_valid & ~being_written;
+  assign ready_to_go = head_valid & checked & ~ctx_valid & ~being_written;
   assign send_bad = ready_to_go & incomplete;
   assign send_good = ready_to_go & ~incomplete & lane_found;
   assign head_pop = send_bad | send_good;

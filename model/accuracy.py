@@ -57,30 +57,33 @@ def group_case(rng, case):
     else:
         raise ValueError(case)
     repeated = [channels.count(c) > 1 for c in channels]
-    return channels, repeated
+    dependent = [case == "dependent" and u % 2 == 1 for u in range(4)]
+    return channels, repeated, dependent
 
 
 def measure(groups, seed):
     rng = np.random.default_rng(seed)
     cases = ("rayleigh", "spread10", "spread20", "spread30", "repeated", "dependent", "weak")
-    print("%-10s %8s %8s %8s" % ("case", "t rel", "d/t^2", "users"), end="")
+    rows = [(case, False) for case in cases] + [("dependent", True)]
+    print("%-13s %8s %8s %8s" % ("case", "t rel", "d/t^2", "users"), end="")
     for snr in SNR_DB:
         print(" %9s" % ("%d dB" % snr), end="")
     print()
     worst_all = 0.0
-    for case in cases:
+    worst_full = 0.0
+    for case, own in rows:
         t_error = d_error = 0.0
         rate_error = [0.0] * len(SNR_DB)
         count = 0
         for _ in range(groups):
-            channels, repeated = group_case(rng, case)
+            channels, repeated, dependent = group_case(rng, case)
             beats = store.group_beats([0, 1, 2, 3], channels)
             shifts = [store.user_shift(c) for c in channels]
             fixed = list(reversed(lane.lane_group(beats)))
             exact = list(reversed(lane.lane_group_reference(beats)))
             power = max(np.mean([abs(complex(*s)) ** 2 for beat in c for s in beat]) for c in channels)
             for user in range(4):
-                if repeated[user]:
+                if repeated[user] or dependent[user] != own:
                     continue
                 count += 1
                 f, r = fixed[user], exact[user]
@@ -97,11 +100,13 @@ def measure(groups, seed):
                     want = reference_rate(r, shifts[user], rho_reg)
                     rate_error[n] = max(rate_error[n], abs(got - want))
         worst_all = max(worst_all, max(rate_error))
-        print("%-10s %8.2e %8.2e %8d" % (case, t_error, d_error, count), end="")
+        if not own:
+            worst_full = max(worst_full, max(rate_error))
+        print("%-13s %8.2e %8.2e %8d" % (case + (" own" if own else ""), t_error, d_error, count), end="")
         for value in rate_error:
             print(" %9.4f" % value, end="")
         print()
-    print("worst rate error %.4f bit/s/Hz" % worst_all)
+    print("worst rate error %.4f bit/s/Hz, %.4f without users whose streams are dependent" % (worst_all, worst_full))
     return worst_all
 
 

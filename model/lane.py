@@ -253,20 +253,35 @@ def lane_group(beats, trace=None, details=None):
 
 # double-precision reference
 
-def lane_group_reference(beats, tolerance=1e-9):
-    """Grams of users 3, 2, 1, 0 in operand units squared, by projection onto the null space of the other users."""
+REFERENCE_ORDER = {3: (0, 1, 2), 2: (0, 1, 3), 1: (2, 3, 0), 0: (2, 3, 1)}
+
+
+def lane_group_reference(beats):
+    """Grams of users 3, 2, 1, 0 in operand units squared, in double precision.
+
+    Each user is projected onto the null space of the other three, whose columns are orthogonalized in the lane's order
+    by modified Gram-Schmidt. A column whose residual has at most 2^-12 of its original squared norm adds no direction,
+    which is the lane's identity rule, so repeated users and dependent streams are handled as the lane handles them.
+    """
     import numpy as np
 
     loaded = columns_of(beats)
     h = np.array([[complex(i, q) / 8.0 for (i, q) in column] for column in loaded]).T
     results = []
     for user in (3, 2, 1, 0):
-        own = h[:, 2 * user:2 * user + 2]
-        others = np.delete(h, [2 * user, 2 * user + 1], axis=1)
-        u, sv, _ = np.linalg.svd(others, full_matrices=False)
-        rank = int(np.sum(sv > tolerance * max(sv.max(), 1e-300))) if sv.size else 0
-        basis = u[:, :rank]
-        projected = own - basis @ (basis.conj().T @ own)
-        g = projected.conj().T @ projected
+        basis = []
+        for other in REFERENCE_ORDER[user]:
+            for column in (2 * other, 2 * other + 1):
+                x = h[:, column].copy()
+                original = np.vdot(x, x).real
+                for q in basis:
+                    x -= q * np.vdot(q, x)
+                residual = np.vdot(x, x).real
+                if residual > original * 2.0 ** -IDENTITY_SHIFT and residual > 0:
+                    basis.append(x / np.sqrt(residual))
+        own = h[:, 2 * user:2 * user + 2].copy()
+        for q in basis:
+            own -= np.outer(q, q.conj() @ own)
+        g = own.conj().T @ own
         results.append((g[0, 0].real, g[1, 1].real, g[0, 1].real, g[0, 1].imag))
     return results

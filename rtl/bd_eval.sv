@@ -254,8 +254,8 @@ module bd_eval (
   // rate unit
   rate_unit u_rate (
     .core_clk            (core_clk),
+    .core_rst            (core_rst),
     .core_rst_n          (core_rst_n),
-    .rst                 (core_rst),
     .scan_en             (scan_en),
     .ctx_valid           (ctx_valid),
     .ctx_ready           (ctx_ready),
@@ -303,7 +303,10 @@ module bd_eval (
   // grant, so the lane's input register takes them at edges 3 and 4 after the read edge. Checked once two reset
   // cycles in a row have cleared the random start state.
   logic [4:1] grant_history [4];
-  logic [1:0] reset_cycles = 2'd0;
+  logic [1:0] reset_cycles;
+
+  initial
+    reset_cycles = 2'd0;
 
   always_ff @(posedge core_clk) begin
     if (reset_cycles != 2'd2)

@@ -1,7 +1,7 @@
 // Candidate queue: up to 256 candidates in a single-port 256x32 SRAM, with a head register for the scheduler.
-// Candidates pass through a two-entry write buffer. An empty queue hands the candidate straight to the head register,
-// otherwise it is written to the SRAM, and the SRAM refills the head register after each pop. A refill read takes the
-// SRAM port ahead of the write buffer, so cand_ready can drop for a cycle while candidates stream in.
+// Each candidate is taken into an input register. An empty queue hands it straight to the head register, otherwise it
+// is written to the SRAM in the next cycle, so the port never waits for the SRAM. The SRAM refills the head register
+// after each pop, in a cycle with no candidate to write.
 module dispatch_queue (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -19,23 +19,16 @@ module dispatch_queue (
   output logic [8:0]  level
 );
 
-  // write buffer
+  // input register
   logic        ready_reg;
   logic        push;
-  logic [1:0]  buffer_count;
-  logic [1:0]  buffer_kept;
   logic        push_last;
   logic [8:0]  level_next;
-  logic        buffer_write_pointer;
-  logic        buffer_read_pointer;
-  logic        buffer_pop;
-  logic [1:0]  entry_clk;
-  logic        buffer_valid;
-  logic [31:0] buffer_data;
+  logic        input_clk;
+  logic [31:0] input_data;
 
   assign cand_ready = ready_reg & core_rst_n;
   assign push = cand_valid & cand_ready;
-  assign buffer_kept = buffer_count - {1'b0, buffer_pop};
 
   // The port's push arrives late in the cycle, so it enters the level a cycle later and only selects between two
   // ready conditions prepared without it.
@@ -43,38 +36,25 @@ module dispatch_queue (
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
-      buffer_count <= '0;
-      buffer_write_pointer <= 1'b0;
-      buffer_read_pointer <= 1'b0;
       level <= '0;
       push_last <= 1'b0;
       ready_reg <= 1'b0;
     end else begin
-      buffer_count <= push ? buffer_kept + 2'd1 : buffer_kept;
-      buffer_write_pointer <= buffer_write_pointer ^ push;
-      buffer_read_pointer <= buffer_read_pointer ^ buffer_pop;
       level <= level_next;
       push_last <= push;
-      ready_reg <= push ? (level_next < 9'd255) && (buffer_kept == 2'd0) : (level_next < 9'd256) && (buffer_kept < 2'd2);
+      ready_reg <= push ? level_next < 9'd255 : level_next < 9'd256;
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
-    clk_gate u_gate (
-      .clk         (core_clk),
-      .enable      ((push & (buffer_write_pointer == 1'(i))) | rst),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[i])
-    );
+  clk_gate u_input_gate (
+    .clk         (core_clk),
+    .enable      (push | rst),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
 
-    logic [31:0] data;
-
-    always_ff @(posedge entry_clk[i])
-      data <= cand_data;
-  end
-
-  assign buffer_valid = buffer_count != 2'd0;
-  assign buffer_data = buffer_read_pointer ? g_entry[1].data : g_entry[0].data;
+  always_ff @(posedge input_clk)
+    input_data <= cand_data;
 
   // SRAM port
   logic [7:0]  memory_write_pointer;
@@ -86,10 +66,9 @@ module dispatch_queue (
   logic        memory_write;
   logic [31:0] memory_data;
 
-  assign read_wanted = ~head_valid & ~read_pending & (memory_count != 9'd0);
-  assign bypass = buffer_valid & ~head_valid & ~read_pending & (memory_count == 9'd0);
-  assign memory_write = buffer_valid & ~bypass & ~read_wanted;
-  assign buffer_pop = bypass | memory_write;
+  assign read_wanted = ~push_last & ~head_valid & ~read_pending & (memory_count != 9'd0);
+  assign bypass = push_last & ~head_valid & ~read_pending & (memory_count == 9'd0);
+  assign memory_write = push_last & ~bypass;
 
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -111,7 +90,7 @@ module dispatch_queue (
     .enable     (read_wanted | memory_write),
     .write      (memory_write),
     .address    (memory_write ? memory_write_pointer : memory_read_pointer),
-    .write_data (buffer_data),
+    .write_data (input_data),
     .read_data  (memory_data)
   );
 
@@ -133,6 +112,6 @@ module dispatch_queue (
   );
 
   always_ff @(posedge head_clk)
-    head_data <= read_pending ? memory_data : buffer_data;
+    head_data <= read_pending ? memory_data : input_data;
 
 endmodule

@@ -7,6 +7,8 @@ module lane_mem #(
   parameter int GROUP_W = $clog2(GROUPS)
 ) (
   input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
 
   // stage 0 read request
   input  logic               read_valid,
@@ -40,7 +42,31 @@ module lane_mem #(
   logic        write_enable [4];
   logic [6:0]  write_address [4];
   logic [63:0] write_data [4];
-  logic [63:0] write_mask [4];
+  logic [1:0]  write_halves [4];
+
+  // read and write registers clocked only around accesses
+  logic read_clk;
+  logic write_clk;
+  logic read_active;
+  logic write_active;
+
+  assign read_active = read_valid || read_enable[0];
+  assign write_active = load_write || s8_write || write_enable[0] || write_enable[1] || write_enable[2]
+                        || write_enable[3];
+
+  clk_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_active || rst),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clk_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_active || rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
 
   // pair of a row group placed in bank b
   function automatic logic [5:0] bank_pair(input logic [GROUP_W-1:0] group, input logic copy, input int b);
@@ -57,7 +83,7 @@ module lane_mem #(
 
     assign pair = bank_pair(read_group, read_copy, b);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
       read_enable[b] <= read_valid;
       read_address[b] <= {read_copy, read_column, pair[4:2]};
     end
@@ -108,18 +134,18 @@ module lane_mem #(
     // bank pair b div 2 holds copy A when it matches the beat's parity
     assign load_copy = 1'(b / 2) != load_beat[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge write_clk) begin
       if (load_write) begin
         write_enable[b] <= 1'b1;
         write_address[b] <= load_copy ? {1'b1, load_column ^ 3'd4, load_beat[3:1]}
                                       : {1'b0, load_column, load_beat[3:1]};
         write_data[b] <= (b % 2 == 1) ? load_data[127:64] : load_data[63:0];
-        write_mask[b] <= '1;
+        write_halves[b] <= 2'b11;
       end else begin
         write_enable[b] <= s8_write && (low_valid || high_valid);
         write_address[b] <= {s8_copy, s8_column, pair[4:2]};
         write_data[b] <= {high_data, low_data};
-        write_mask[b] <= {{32{high_valid}}, {32{low_valid}}};
+        write_halves[b] <= {high_valid, low_valid};
       end
     end
   end
@@ -134,7 +160,7 @@ module lane_mem #(
       .write_enable  (write_enable[b]),
       .write_address (write_address[b]),
       .write_data    (write_data[b]),
-      .write_mask    (write_mask[b])
+      .write_mask    ({{32{write_halves[b][1]}}, {32{write_halves[b][0]}}})
     );
   end
 

@@ -58,6 +58,11 @@ module lane_norm #(
   output logic [127:0]       gram
 );
 
+  logic               dot_valid;
+  logic               dot_gram;
+  logic signed [31:0] dot_re;
+  logic signed [31:0] dot_im;
+
   // helpers
   function automatic logic signed [11:0] operand_of(input logic signed [15:0] x);
     logic signed [16:0] biased;
@@ -299,7 +304,7 @@ module lane_norm #(
   // stage 12: column norm, identity decision, original norms of the load
   logic [17:0] threshold [8];
   logic [29:0] norm;
-  logic [63:0] gram_dot;
+  logic [29:0] norm_previous;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -314,18 +319,18 @@ module lane_norm #(
     end
     if (s12_last && !s12_load) begin
       norm <= norm_acc;
+      norm_previous <= norm;
       decision_identity <= (norm_acc <= 30'(threshold[s12_column]));
-      gram <= {gram_dot, 2'b00, norm_acc, 2'b00, norm};
     end
   end
+
+  // the Gram pass is the last dot pass and the last norm pass of a finish, so its registers hold until the result
+  // is taken
+  assign gram = {dot_im, dot_re, 2'b00, norm, 2'b00, norm_previous};
 
   // -------------------------------------------------------------------------------------------------------------------
   // dot products
 
-  logic               dot_valid;
-  logic               dot_gram;
-  logic signed [31:0] dot_re;
-  logic signed [31:0] dot_im;
   logic signed [31:0] sum_re;
   logic signed [31:0] sum_im;
 
@@ -349,9 +354,6 @@ module lane_norm #(
       dot_im <= sum_im;
       dot_gram <= s7_gram;
     end
-    if (dot_valid && dot_gram) begin
-      gram_dot <= {dot_im, dot_re};
-    end
   end
 
   // -------------------------------------------------------------------------------------------------------------------
@@ -372,7 +374,16 @@ module lane_norm #(
   logic signed [24:0] mul_high;
   logic signed [35:0] product;
 
-  always_ff @(posedge clk) begin
+  logic scalar_clk;
+
+  clk_gate u_scalar_gate (
+    .clk         (clk),
+    .enable      ((scalar_state != SCALAR_IDLE) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (scalar_clk)
+  );
+
+  always_ff @(posedge scalar_clk) begin
     mul_low <= mul_a * $signed({1'b0, mul_b[5:0]});
     mul_middle <= mul_a * $signed({1'b0, mul_b[11:6]});
     mul_high <= mul_a * $signed(mul_b[17:12]);
@@ -551,6 +562,9 @@ module lane_norm #(
         step <= '0;
         sigma_ready <= 1'b0;
         weight_valid <= 1'b0;
+      end else if (decision_valid) begin
+        scalar_state <= SCALAR_IDLE;
+        step <= '0;
       end else if (scalar_state == SCALAR_REFLECTOR) begin
         step <= step + 5'd1;
         case (step)

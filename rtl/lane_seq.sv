@@ -10,6 +10,7 @@ module lane_seq #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   input  logic               load_done,
   output logic               idle,
@@ -307,8 +308,25 @@ module lane_seq #(
 
   assign idle = (state == SEQ_IDLE);
 
-  // control pipeline
-  always_ff @(posedge clk) begin
+  // control pipeline, clocked while a row group is in flight
+  logic pipe_clk;
+  logic pipe_active;
+
+  always_comb begin
+    pipe_active = issue;
+    for (int i = 0; i < 9; i++) begin
+      pipe_active = pipe_active || pipe[i].valid;
+    end
+  end
+
+  clk_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (pipe_active || rst),
+    .test_enable (scan_en),
+    .gated_clk   (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       for (int i = 0; i < 9; i++) begin
         pipe[i] <= '0;

@@ -137,6 +137,7 @@ module qr_lane (
   lane_seq #(.MACS(MACS)) u_seq (
     .clk               (core_clk),
     .rst               (rst),
+    .scan_en           (scan_en),
     .load_done         (load_done),
     .idle              (seq_idle),
     .decision_valid    (decision_valid),
@@ -184,6 +185,8 @@ module qr_lane (
 
   lane_mem #(.MACS(MACS)) u_mem (
     .clk          (core_clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
     .read_valid   (read_valid),
     .read_copy    (read_copy),
     .read_column  (read_column),

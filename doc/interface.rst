@@ -265,7 +265,10 @@ the order they arrive. The candidate at the head is dispatched when all of these
 * a lane is free and enabled in the lane enable register.
 
 A candidate that can go is dispatched at most 8 cycles after the later of its own transfer, the dispatch of the
-candidate before it, and the moment the last of these conditions is met. It goes to the lowest-numbered free enabled lane.
+candidate before it, and the moment the last of these conditions is met. The queue's SRAM has one port and every
+transfer on ``cand_`` is written in the next cycle, so while candidates arrive in consecutive cycles no queued candidate
+moves up to the head. The 8 cycles then count from the first cycle without a transfer. A candidate that arrives at an
+empty queue goes straight to the head and is not delayed this way. It goes to the lowest-numbered free enabled lane.
 Dispatch latches the SNR register for the group and starts the group's load, which streams 128 beats to the lane in
 about 130 cycles. A lane takes a group in at most 3,700 cycles, so with all four lanes busy the block evaluates about four
 groups every 3,700 cycles.

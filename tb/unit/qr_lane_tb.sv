@@ -92,10 +92,14 @@ module qr_lane_tb;
     end
   endtask
 
-  // result sink: one reservation a result, released for a random time after each beat
+  // result sink: one reservation a result, released for a random time after each beat. The first result of every
+  // odd group is reserved late, so the lane holds its next Gram pass until the register is free.
   task automatic take_results();
     for (int n = 0; n < 4 * group_count; n++) begin
       logic [127:0] want;
+      if (n % 8 == 4) begin
+        repeat (2000) @(negedge core_clk);
+      end
       res_ready = 1'b1;
       do @(negedge core_clk); while (!res_valid);
       want = vectors[1 + (n / 4) * LINES_PER_GROUP + 128 + (n % 4)];

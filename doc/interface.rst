@@ -268,7 +268,7 @@ A candidate that can go is dispatched at most 8 cycles after the later of its ow
 candidate before it, and the moment the last of these conditions is met. The queue's SRAM has one port and every
 transfer on ``cand_`` is written in the next cycle, so while candidates arrive in consecutive cycles no queued candidate
 moves up to the head. The 8 cycles then count from the first cycle without a transfer. A candidate that arrives at an
-empty queue goes straight to the head and is not delayed this way. It goes to the lowest-numbered free enabled lane.
+empty queue goes straight to the head and is not delayed this way. A group goes to the lowest-numbered free enabled lane.
 Dispatch latches the SNR register for the group and starts the group's load, which streams 128 beats to the lane in
 about 130 cycles. A lane takes a group in at most 3,700 cycles, so with all four lanes busy the block evaluates about four
 groups every 3,700 cycles.
@@ -494,8 +494,9 @@ Each clock domain has its own asynchronous, active-low reset. Each level synchro
 takes the synchronized reset, because the kit has no scan flop with an asynchronous reset. The handshake outputs of a
 domain (``chest_ready``, ``cand_ready``, ``rate_valid``, ``ring_out_valid``, and the lanes' ``ld_ready`` and
 ``res_valid``) are also ANDed with its raw reset, so they drop in the cycle the reset is asserted. No port takes a
-transfer while the logic behind it is in reset, and ``chest_ready``, ``cand_ready`` and ``rate_valid`` stay low until the
-synchronized reset has ended, 2 or 3 cycles after ``core_rst_n`` rises.
+transfer while the logic behind it is in reset. ``chest_ready`` and ``cand_ready`` rise at the third rising edge of
+``core_clk`` after ``core_rst_n`` rises, or at the fourth when the first edge comes too close to the reset's release, and
+``rate_valid`` stays low at least as long.
 
 Core reset
 ----------

@@ -1,7 +1,7 @@
 package bd_pkg;
 
   // lane sizing
-  localparam int LANE_MACS = 4;
+  localparam int LANE_MACS = 3;
   localparam int LANES = 4;
 
   // group shape

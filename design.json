@@ -34,12 +34,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "bd_eval_tb",
@@ -53,7 +69,9 @@
       "tb/bd_eval_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -66,14 +84,30 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/group.py",
-  "macros": ["fakeram7_256x256", "fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bd_eval/config.mk", "sdc": ["constraints/bd_eval_func.sdc"]},
-  "goal": {"figure": "group_cycles_at_4_macs", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bd_eval/config.mk",
+    "sdc": [
+      "constraints/bd_eval_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "group_cycles_at_4_macs",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

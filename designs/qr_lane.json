@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -165,8 +165,7 @@ module bd_eval_tb;
     .rate_data      (rate_data),
     .ring_in_valid  (ring_in_valid),
     .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .scan_out       (scan_out)
+    .ring_out_data  (ring_out_data)
   );
 
   // run state
@@ -484,7 +483,9 @@ module bd_eval_tb;
       end
       @(posedge core_clk);
     end
-    wait_frames_drained(FRAME_LIMIT);
+    // every candidate is queued at once, so the last frame comes about
+    // words / 4 group times later
+    wait_frames_drained(FRAME_LIMIT + words * 1000);
 
     measured_first = 4;
     measured_last = words - 4;
@@ -555,7 +556,8 @@ module bd_eval_tb;
     for (int g = 0; g < 4; g++)
       void'(push_users(24 + 4 * g, 25 + 4 * g, 26 + 4 * g, 27 + 4 * g));
     set_users(users, 25, 30, 35, 38);
-    alternative = '{-1, second_version(30), -1, -1};
+    alternative = '{-1, -1, -1, -1};
+    alternative[1] = second_version(30);
     done = u_cand.accepted;
     tag = push_choice(users, alternative, -1);
     wait_accepted(done + 5, 4000);
@@ -1156,6 +1158,80 @@ module bd_eval_tb;
     end
   endtask
 
+  // Random traffic with rewrites of users and SNR changes while groups wait
+  // and run. Each outstanding group may see the version before or after one
+  // write of each of its users, and the SNR before or after one change.
+  int pending_version [64];
+
+  task automatic test_random();
+    int steps;
+    int writes_queued;
+
+    write_range(0, 16, 0);
+    for (int u = 0; u < 64; u++)
+      pending_version[u] = -1;
+    u_chest.gap_percent = 10;
+    u_chest.gap_longest = 8;
+    u_cand.gap_percent = 20;
+    u_cand.gap_longest = 50;
+    u_sink.ready_mode = 1;
+    u_sink.ready_percent = 60;
+
+    writes_queued = 0;
+    for (steps = 0; steps < 400; steps++) begin
+      int choice;
+      choice = random_below(100);
+
+      // a finished write settles its user
+      for (int u = 0; u < 16; u++)
+        if (pending_version[u] >= 0 && u_chest.idle()) begin
+          user_version[u] = pending_version[u];
+          pending_version[u] = -1;
+        end
+
+      if (choice < 20) begin
+        int user;
+        int version;
+        user = random_below(16);
+        version = user_version[user] == base_version(user) ? second_version(user) : base_version(user);
+        if (pending_version[user] < 0 && u_chest.idle() && u_score.can_allow_version(user[5:0])) begin
+          u_score.allow_version(user[5:0], version);
+          pending_version[user] = version;
+          u_chest.write_user(user, version);
+          writes_queued++;
+        end
+      end else if (choice < 23) begin
+        int next;
+        next = snr_index == SNR_RESET ? SNR_ALTERNATE : SNR_RESET;
+        if (u_score.can_allow_snr()) begin
+          u_score.allow_snr(next);
+          set_snr(next);
+        end
+      end else if (choice < 60 && u_score.outstanding < 10) begin
+        logic [31:0] word;
+        logic [5:0] users [4];
+        int alternative [4];
+        if (traffic_count == 0)
+          traffic(0);
+        word = traffic_words[random_below(traffic_count)];
+        for (int p = 0; p < 4; p++) begin
+          users[p] = word[6 * p +: 6];
+          alternative[p] = pending_version[users[p]];
+        end
+        void'(push_choice(users, alternative, -1));
+      end else if (choice < 62) begin
+        u_sink.ready_mode = random_below(2) + 1;
+        u_sink.stall_length = 50 + random_below(400);
+        u_sink.stall_period = u_sink.stall_length + 50 + random_below(500);
+      end
+      core_cycles(20 + random_below(200));
+    end
+    wait_chest_idle(8000);
+    wait_frames_drained(4 * FRAME_LIMIT);
+    if (writes_queued == 0)
+      report("no rewrites in the random run");
+  endtask
+
   // run end
   task automatic finish_run();
     int total;
@@ -1227,6 +1303,7 @@ module bd_eval_tb;
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();
       "resets":       test_resets();
+      "random":       test_random();
       default:        report($sformatf("unknown test %s", test_name));
     endcase
     wait_frames_drained(FRAME_LIMIT);

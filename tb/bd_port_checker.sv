@@ -14,8 +14,7 @@ module bd_port_checker (
   input  logic [31:0] rate_data,
   input  logic        ring_in_valid,
   input  logic        ring_out_valid,
-  input  logic [7:0]  ring_out_data,
-  input  logic [8:0]  scan_out
+  input  logic [7:0]  ring_out_data
 );
 
   int errors = 0;
@@ -120,10 +119,5 @@ module bd_port_checker (
     if (ring_rst_n === 1'b0 && ring_out_valid !== 1'b0)
       report("ring_out_valid still high 10 ps after ring_rst_n fell");
   end
-
-  // scan outputs rest in functional mode
-  always @(posedge core_clk)
-    if (core_rst_n === 1'b1 && $isunknown(scan_out))
-      report($sformatf("unknown scan_out %h in functional mode", scan_out));
 
 endmodule

@@ -114,12 +114,18 @@ module bd_scoreboard (
     entry.snr_b = snr_b;
     entry.snr_choice = snr_choice;
     add(tag, entry);
+    check_keys(tag);
+  endfunction
+
+  // every combination a frame may show must have its model entry
+  function automatic void check_keys(input int tag);
     for (int combination = 0; combination < combinations; combination++) begin
       int versions [4];
       logic [63:0] key;
-      if (!combination_allowed(entry, combination, versions))
+      if (!combination_allowed(expected[tag], combination, versions))
         continue;
-      key = make_key(users, versions, combination[4] ? snr_b : snr_a);
+      key = make_key(expected[tag].users, versions,
+                     combination[4] ? expected[tag].snr_b : expected[tag].snr_a);
       if (!table_values.exists(key))
         report($sformatf("no model entry for tag %0d key %016h", tag, key));
     end
@@ -147,6 +153,45 @@ module bd_scoreboard (
     for (int t = 0; t < 256; t++)
       expected[t].pending = 0;
     outstanding = 0;
+  endfunction
+
+  // A write of a user, or of the SNR, that starts while candidates wait may
+  // or may not be seen by them. Each outstanding candidate can take one such
+  // second value per user and one for the SNR.
+  function automatic bit can_allow_version(input logic [5:0] user);
+    for (int t = 0; t < 256; t++)
+      if (expected[t].pending && !expected[t].invalid)
+        for (int p = 0; p < positions; p++)
+          if (expected[t].users[p] == user && expected[t].version_choice[p])
+            return 0;
+    return 1;
+  endfunction
+
+  function automatic void allow_version(input logic [5:0] user, input int version);
+    for (int t = 0; t < 256; t++)
+      if (expected[t].pending && !expected[t].invalid)
+        for (int p = 0; p < positions; p++)
+          if (expected[t].users[p] == user) begin
+            expected[t].version_b[p] = version;
+            expected[t].version_choice[p] = 1'b1;
+            check_keys(t);
+          end
+  endfunction
+
+  function automatic bit can_allow_snr();
+    for (int t = 0; t < 256; t++)
+      if (expected[t].pending && !expected[t].invalid && expected[t].snr_choice)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void allow_snr(input int snr);
+    for (int t = 0; t < 256; t++)
+      if (expected[t].pending && !expected[t].invalid) begin
+        expected[t].snr_b = snr;
+        expected[t].snr_choice = 1;
+        check_keys(t);
+      end
   endfunction
 
   function automatic bit is_pending(input int tag);
@@ -203,14 +248,17 @@ module bd_scoreboard (
           end
           if (!matched) begin
             logic [63:0] key;
+            string alternatives;
             key = make_key(entry.users, entry.version_a, entry.snr_a);
+            alternatives = "";
+            if (entry.version_choice != 0 || entry.snr_choice)
+              alternatives = " or another allowed combination";
             report($sformatf("tag %0d users %0d %0d %0d %0d versions %0d %0d %0d %0d snr %0d: got %s, expected %s%s",
                              tag, entry.users[0], entry.users[1], entry.users[2], entry.users[3],
                              entry.version_a[0], entry.version_a[1], entry.version_a[2],
                              entry.version_a[3], entry.snr_a, show(got),
                              table_values.exists(key) ? show(table_values[key]) : "(no entry)",
-                             (entry.version_choice != 0 || entry.snr_choice) ?
-                               " or another allowed combination" : ""));
+                             alternatives));
           end
         end
       end

@@ -212,10 +212,13 @@ def group_keys():
     for i in range(16):
         add((i % 16, (i + 1) % 16, (i + 2) % 16, (i + 3) % 16))
 
-    # resets
+    # resets, and the random run, where each user may show either of its versions
     for users in traffic_candidates():
-        for snr in (SNR_RESET, SNR_ALTERNATE):
-            add(users, snr=snr)
+        distinct = sorted(set(users))
+        for mask in range(1 << len(distinct)):
+            rewritten = [u for i, u in enumerate(distinct) if mask >> i & 1]
+            for snr in (SNR_RESET, SNR_ALTERNATE):
+                add(users, with_second(users, rewritten), snr)
     for snr in (SNR_RESET, SNR_ALTERNATE):
         add((0, 1, 2, 3), snr=snr)
     add((0, 1, 2, 20))

@@ -1,0 +1,81 @@
+# Layout settings of bd_eval, read by the stock flow's Makefile
+
+export BD_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BD_ROOT := $(abspath $(BD_FLOW)/../..)
+
+# design
+export DESIGN_NAME = bd_eval
+export DESIGN_NICKNAME = bd_eval
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SDC_FILE = $(BD_ROOT)/constraints/bd_eval_func.sdc
+export BD_SDC = $(SDC_FILE)
+
+# The flow leaves scan_en and test_mode free, so that shift paths get hold
+# repair too; each sign-off mode holds them with its own case analysis.
+export BD_SCAN_FREE = 1
+
+# lane abstract
+# The lane's own views once its layout has written them; until then the box
+# estimate that lane_estimate.py writes.
+BD_LANE_VIEWS ?= $(BD_ROOT)/build/bd_eval/estimate
+export BD_LANE_LEF = $(BD_LANE_VIEWS)/qr_lane.lef
+export BD_LANE_SLOW_LIB = $(BD_LANE_VIEWS)/qr_lane_slow.lib
+export BD_LANE_FAST_LIB = $(BD_LANE_VIEWS)/qr_lane_fast.lib
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(BD_LANE_LEF)
+BD_SRAM_LIBS = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram7_256x32.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BD_SRAM_LIBS) $(BD_LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BD_SRAM_LIBS) $(BD_LANE_FAST_LIB)
+export ADDITIONAL_LIBS = $(BD_SRAM_LIBS) $(BD_LANE_SLOW_LIB)
+
+# cells kept out
+# The platform assigns this list itself, so it is overridden here. Plain flops
+# other than DFFHQN have no scan twin, and latches and clock gates come only
+# from the RTL's wrappers.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* ICG*
+
+# floorplan
+# The outline follows from the lane abstract and these widths (geometry.tcl
+# derives and prints it): channels of at most 10 um, 2 um access gaps at the
+# centre's lane edges, and two logic columns between the store pairs.
+export BD_CORE_MARGIN = 2.16
+export BD_CHANNEL_WIDTH = 8.64
+export BD_ACCESS_GAP = 2.16
+export BD_COLUMN_WIDTH = 24.3
+export PRE_FLOORPLAN_TCL = $(BD_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(BD_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(BD_FLOW)/scan_swap.tcl
+
+# macro placement, channels and taps
+export MACRO_PLACEMENT_TCL = $(BD_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(BD_FLOW)/channels.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export TAPCELL_TCL = $(BD_FLOW)/taps.tcl
+
+# power grid
+export PDN_TCL = $(BD_FLOW)/pdn.tcl
+
+# routing layers
+# Top signals on M2 to M7; M8 and M9 carry the supply alone.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(BD_FLOW)/scan_stitch.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

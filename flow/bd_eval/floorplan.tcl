@@ -1,0 +1,11 @@
+# Strip outline from the lane abstract, before initialize_floorplan
+
+source $::env(BD_FLOW)/geometry.tcl
+
+set g [strip_geometry]
+strip_report $g
+
+set margin [dict get $g margin]
+set ::env(DIE_AREA) [list 0 0 [dict get $g die_width] [dict get $g die_height]]
+set ::env(CORE_AREA) [list $margin $margin \
+  [expr {$margin + [dict get $g core_width]}] [expr {$margin + [dict get $g core_height]}]]

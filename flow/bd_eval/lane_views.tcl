@@ -1,0 +1,33 @@
+# Abstract and timing view of the lane from its own layout, one corner a session
+
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output, so each corner is written in a session of its own.
+set corner $::env(LANE_CORNER)
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $nldm/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $nldm/fakeregfile_128x64.lib
+read_db $::env(LANE_ODB)
+
+# The view is written without the port drivers, which write_timing_model
+# would count into every arc.
+set ::env(LANE_NO_DRIVERS) 1
+set ::clock_tree_built [expr {[llength [get_cells -quiet -filter "is_buffer" *cts*]] > 0}]
+read_sdc $::env(LANE_SDC_FILE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name qr_lane_$corner -cell_name qr_lane $::env(VIEWS_DIR)/qr_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/qr_lane.lef
+}

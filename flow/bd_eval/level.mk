@@ -1,0 +1,101 @@
+# Top level: synthesis with the lane as a macro, floorplan, placement and checks (make include)
+
+include tools/bd_eval.mk
+
+BD := bd_eval
+BD_THREADS ?= 4
+BD_BUILD := build/bd_eval
+BD_CONFIG := flow/bd_eval/config.mk
+BD_WORK := $(BD_BUILD)/flow
+BD_RESULTS := $(BD_WORK)/results/asap7/bd_eval/base
+BD_SDC := constraints/bd_eval_func.sdc
+BD_SRAMS := fakeram7_256x256 fakeram7_256x32
+
+# Top sources: the design's files without those of the lane, whose place the
+# lane's abstract takes. The wrappers that both levels use stay.
+BD_SOURCES ?= $(shell python3 -c 'import json; top = json.load(open("design.json"))["files"]; \
+  lane = json.load(open("designs/qr_lane.json"))["files"]; \
+  own = [f for f in lane if f.startswith(("rtl/lane_", "rtl/qr_lane", "rtl/sram_rf"))]; \
+  print(" ".join(f for f in top if f not in own))' 2>/dev/null)
+
+# lane abstract
+# The views written from the lane's own layout once it has one, else the box
+# estimate. Figures that rest on the estimate are marked as such.
+BD_LANE_ODB ?= $(firstword $(wildcard build/qr_lane/route.odb build/qr_lane/place.odb))
+BD_LANE_VIEWS ?= $(if $(BD_LANE_ODB),$(BD_BUILD)/lane_views,$(BD_BUILD)/estimate)
+BD_LANE_CORNERS := slow typical fast
+BD_LANE_LIBS = $(foreach corner,$(BD_LANE_CORNERS),$(BD_LANE_VIEWS)/qr_lane_$(corner).lib)
+BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS))
+
+BD_FLOORPLAN_HOOKS := $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
+  channels.tcl taps.tcl pdn.tcl)
+
+.PHONY: top top-estimate top-views top-synth top-floorplan top-place top-check top-check-fails top-early top-image
+
+top: top-place
+
+top-estimate: $(BD_BUILD)/estimate/qr_lane.lef
+top-views: $(BD_LANE_VIEWS)/qr_lane.lef
+top-synth: $(BD_BUILD)/synth/$(BD).v
+top-floorplan: $(BD_BUILD)/floorplan.def
+top-place: $(BD_BUILD)/place.def
+
+$(BD_BUILD)/estimate/qr_lane.lef: flow/bd_eval/lane_estimate.py
+	python3 flow/bd_eval/lane_estimate.py $(BD_BUILD)/estimate
+
+# lane views from its placed or routed database, one corner a session
+# The lane's database is not a prerequisite, so that asking for the top's
+# views never starts the lane's own layout; they are redone when it is newer.
+$(BD_BUILD)/lane_views/qr_lane.lef: FORCE
+	@if [ -f $@ ] && [ ! $(BD_LANE_ODB) -nt $@ ] && [ ! flow/bd_eval/lane_views.tcl -nt $@ ]; then exit 0; fi; \
+	mkdir -p $(@D) && \
+	$(foreach corner,$(BD_LANE_CORNERS),$(call run_script_top,flow/bd_eval/lane_views.tcl,$(@D)/$(corner).log,\
+	  LANE_ODB=$(abspath $(BD_LANE_ODB)) LANE_SDC_FILE=$(abspath constraints/qr_lane_func.sdc) \
+	  LANE_CORNER=$(corner) VIEWS_DIR=$(abspath $(@D))) &&) true
+
+$(BD_BUILD)/synth/$(BD).v: $(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef
+	@test -n "$(BD_SOURCES)" || { echo "no top sources: design.json or designs/qr_lane.json is missing"; exit 1; }
+	$(call synthesize_top,$(BD),$(BD_SOURCES),$(BD_SDC),$(BD_BUILD)/synth,\
+	  $(call macro_libs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane_slow.lib)
+
+$(BD_BUILD)/floorplan.odb: $(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIG) $(BD_FLOORPLAN_HOOKS)
+	rm -rf $(BD_WORK)
+	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-yosys do-1_synth do-floorplan,$(BD_FLOW_VARS))
+	cp $(BD_RESULTS)/2_floorplan.odb $@
+
+$(BD_BUILD)/place.odb: $(BD_BUILD)/floorplan.odb flow/bd_eval/scan_stitch.tcl
+	cp $(BD_BUILD)/floorplan.odb $(BD_RESULTS)/2_floorplan.odb
+	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-place,$(BD_FLOW_VARS))
+	cp $(BD_RESULTS)/3_place.odb $@
+
+$(BD_BUILD)/%.def: $(BD_BUILD)/%.odb
+	$(call stage_def_top,$<,$@)
+
+# floorplan and scan targets on the placed top
+BD_CHECK_LEFS = $(BD_LANE_VIEWS)/qr_lane.lef $(call macro_lefs,$(BD_SRAMS) fakeregfile_128x64) $(ASAP7_CELL_LEFS)
+BD_LANE_DEF ?= $(firstword $(wildcard build/qr_lane/route.def build/qr_lane/place.def))
+
+top-check: $(BD_BUILD)/place.def
+	python3 scripts/check_floorplan.py --def $< --config $(BD_CONFIG) --lane-def "$(BD_LANE_DEF)" \
+	  $(addprefix --lef ,$(BD_CHECK_LEFS))
+
+# The checker must refuse a broken floorplan: lane 1 turned R0, a 14 um
+# channel, a ring pin on the wrong edge and signals allowed on M8.
+top-check-fails: $(BD_BUILD)/estimate/qr_lane.lef
+	python3 scripts/check_floorplan.py --def tests/cases/bd_eval_bad_floorplan.def \
+	  --config tests/cases/bd_eval_bad_settings.mk $(addprefix --lef ,$< $(call macro_lefs,$(BD_SRAMS))) \
+	  > $(BD_BUILD)/check_fails.log; test $$? -eq 1
+	grep -q "MISS macro orientation: lane u_lane1 is N, planned FN" $(BD_BUILD)/check_fails.log
+	grep -q "MISS channel width: lane 0 to lane 1: 14.00 um" $(BD_BUILD)/check_fails.log
+	grep -q "MISS pin sides: ring_in_valid on the east edge" $(BD_BUILD)/check_fails.log
+	grep -q "MISS routing layers: top signals may route up to M8" $(BD_BUILD)/check_fails.log
+	@echo "the floorplan check refuses the broken floorplan"
+
+top-early: $(BD_BUILD)/place.def
+	signoff run signoff/bd_eval.toml -j $(BD_THREADS) -D lane=$(BD_LANE_VIEWS) --early $< --out $(BD_BUILD)/so_early
+
+top-image: $(BD_BUILD)/place.def
+	mkdir -p doc/images
+	IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane.lef" \
+	IMAGE_DEF=$< IMAGE_FILE=doc/images/top_placed.png IMAGE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(BD_THREADS) flow/bd_eval/image.tcl > $(BD_BUILD)/image.log 2>&1

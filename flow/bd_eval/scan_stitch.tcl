@@ -1,0 +1,271 @@
+# Scan chains of the top stitched by location, and the scan_en buffer tree
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set core_chains 8
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# clock port behind a register, through buffers, inverters and clock gates
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "no clock port found behind [$inst getName]"
+}
+
+# scan flops by domain, each synchronizer pair as one unit
+# A synchronizer's first stage must feed its second stage and nothing else, so
+# the second stage always follows it in the chain and no chain ends on it.
+set units [dict create core_clk {} ring_clk {}]
+set seconds {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^(.*\.)meta(\[[0-9]+\])?(\$.*)$} [$inst getName] -> path bit tail]} {
+    set second [$block findInst "${path}q$bit$tail"]
+    if {$second eq "NULL"} {
+      error "synchronizer [$inst getName] has no second stage"
+    }
+    dict set seconds [$second getName] [$inst getName]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $seconds [$inst getName]]} {
+    continue
+  }
+  set unit [list {*}[center $inst] $inst]
+  if {[regexp {^(.*\.)meta(\[[0-9]+\])?(\$.*)$} [$inst getName] -> path bit tail]} {
+    lappend unit [$block findInst "${path}q$bit$tail"]
+  }
+  set domain [clock_source $inst]
+  if {![dict exists $units $domain]} {
+    error "[$inst getName] is clocked from $domain"
+  }
+  dict lappend units $domain $unit
+}
+
+# net behind an input port, past its port buffer if it has one
+proc inside_net {bterm} {
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc flop_count {units} {
+  set count 0
+  foreach unit $units {
+    incr count [expr {[llength $unit] - 2}]
+  }
+  return $count
+}
+
+proc thread {block units previous} {
+  foreach unit $units {
+    foreach inst [lrange $unit 2 end] {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $block $inst QN]
+    }
+  }
+  return $previous
+}
+
+# Between a lane's scan_in pin and the net that now feeds it, the new segment's
+# last QN takes over the pin.
+proc close_before_lane_pin {lane_iterm last} {
+  $lane_iterm disconnect
+  $lane_iterm connect $last
+}
+
+# core chains
+# The top's segment of chain k sits between lane 1 and lane 2 in the RTL, so
+# it starts on lane 1's scan_out[k] and ends on lane 2's scan_in[k]. The core
+# flops are cut into eight horizontal bands of equal count, north to south. A
+# band first visits its part of the lane 0 channel, then the centre from west
+# to east, then its part of the lane 3 channel.
+set lanes [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "qr_lane" ? [$inst getName] : [continue]}
+}]]
+set lane1 [$block findInst [lindex $lanes 1]]
+set lane2 [$block findInst [lindex $lanes 2]]
+set lane1_east [[$lane1 getBBox] xMax]
+set lane2_west [[$lane2 getBBox] xMin]
+
+set core [lsort -integer -decreasing -index 1 [dict get $units core_clk]]
+set total [flop_count $core]
+set start 0
+set done 0
+for {set k 0} {$k < $core_chains} {incr k} {
+  set goal [expr {($k + 1) * $total / $core_chains}]
+  set band {}
+  while {$done < $goal && $start < [llength $core]} {
+    set unit [lindex $core $start]
+    lappend band $unit
+    incr done [expr {[llength $unit] - 2}]
+    incr start
+  }
+  set west {}
+  set centre {}
+  set east {}
+  foreach unit $band {
+    set x [lindex $unit 0]
+    if {$x < $lane1_east} {
+      lappend west $unit
+    } elseif {$x > $lane2_west} {
+      lappend east $unit
+    } else {
+      lappend centre $unit
+    }
+  }
+  set ordered [concat [lsort -integer -decreasing -index 1 $west] \
+                      [lsort -integer -increasing -index 0 $centre] \
+                      [lsort -integer -increasing -index 1 $east]]
+
+  set lane_in [$lane2 findITerm "scan_in\[$k\]"]
+  set first [[$lane1 findITerm "scan_out\[$k\]"] getNet]
+  set last [thread $block $ordered $first]
+  close_before_lane_pin $lane_in $last
+  puts [format "scan chain %d: %d top flops (%d lane 0 channel, %d centre, %d lane 3 channel)" \
+    $k [flop_count $ordered] [flop_count $west] [flop_count $centre] [flop_count $east]]
+}
+
+# ring chain
+# Chain 8 holds the ring domain alone, west to east from scan_in[8] to scan_out[8].
+set ring [lsort -integer -increasing -index 0 [dict get $units ring_clk]]
+set port_out [$block findBTerm "scan_out\[8\]"]
+set last [thread $block $ring [inside_net [$block findBTerm "scan_in\[8\]"]]]
+set sink $port_out
+foreach iterm [[$port_out getNet] getITerms] {
+  if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set sink [[$iterm getInst] findITerm A]
+  }
+}
+if {$sink eq $port_out} {
+  $port_out disconnect
+  $port_out connect $last
+} else {
+  $sink disconnect
+  $sink connect $last
+}
+puts "scan chain 8: [flop_count $ring] ring flops"
+
+# scan_en tree
+# Every scan flop, clock gate and lane listens to scan_en. Loads are split by
+# location into groups of at most 24, each behind a BUFx4 at its centre, and
+# those buffers into groups of at most 12 behind a BUFx8.
+proc split_by_place {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+         [split_by_place [lrange $sorted $half end] $limit]
+}
+
+proc buffer_groups {block master groups prefix} {
+  set drivers {}
+  set index 0
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach item $group {
+      incr x [lindex $item 0]
+      incr y [lindex $item 1]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
+    set net [odb::dbNet_create $block "${prefix}_$index"]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend drivers [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  return $drivers
+}
+
+# Loads are gathered through any buffers that placement has already put on
+# the net, and those buffers go. Logic that reads scan_en, inverters included,
+# counts as a load.
+set root [inside_net [$block findBTerm scan_en]]
+set loads {}
+set front [lmap iterm [$root getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+while {[llength $front] > 0} {
+  set iterm [lindex $front 0]
+  set front [lrange $front 1 end]
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    set out [[$inst findITerm Y] getNet]
+    foreach next [$out getITerms] {
+      if {[$next isInputSignal]} {
+        lappend front $next
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  } elseif {[[$inst getMaster] isBlock]} {
+    # A lane pin's place is the pin itself, on the lane's port edge.
+    set box [$iterm getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  } else {
+    lappend loads [list {*}[center $inst] $iterm]
+  }
+}
+set leaves [buffer_groups $block [$db findMaster BUFx4_ASAP7_75t_L] [split_by_place $loads 24] scan_en_leaf]
+set trunks [buffer_groups $block [$db findMaster BUFx8_ASAP7_75t_L] [split_by_place $leaves 12] scan_en_trunk]
+foreach trunk $trunks {
+  [lindex $trunk 2] connect $root
+}
+puts "scan_en tree: [llength $loads] loads, [llength $leaves] leaf and [llength $trunks] trunk buffers"

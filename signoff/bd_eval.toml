@@ -1,0 +1,88 @@
+include = "signoff/bd_eval.limits.toml"
+design = "design.json"
+
+[vars]
+lane = "build/qr_lane"
+
+[files]
+synth = "build/bd_eval/synth/bd_eval.v"
+def = "build/bd_eval/final.def"
+gds = "build/bd_eval/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bd_eval_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bd_eval_shift.sdc"]
+
+# hardened lane, placed four times
+[[macro]]
+name = "qr_lane"
+lef = "$lane/qr_lane.lef"
+gds = "$lane/qr_lane.gds"
+lib = { slow = "$lane/qr_lane_slow.lib", typical = "$lane/qr_lane_typical.lib", fast = "$lane/qr_lane_fast.lib" }
+
+# SRAMs of the kit, with the project's simulation models
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# raw resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode each raw reset drives its domain's reset directly, past the synchronizer, so that scan controls it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "raw asynchronous resets from outside, each synchronized in its own domain"
+
+# scan, added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# supply feed points: bumps 50 um apart per rail, three points on the M9 strap under each pad
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 25.0, 24.0], ["M9", 25.0, 30.0], ["M9", 25.0, 36.0], ["M9", 75.0, 24.0], ["M9", 75.0, 30.0], ["M9", 75.0, 36.0],
+  ["M9", 125.0, 24.0], ["M9", 125.0, 30.0], ["M9", 125.0, 36.0], ["M9", 175.0, 24.0], ["M9", 175.0, 30.0], ["M9", 175.0, 36.0],
+  ["M9", 225.0, 24.0], ["M9", 225.0, 30.0], ["M9", 225.0, 36.0], ["M9", 275.0, 24.0], ["M9", 275.0, 30.0], ["M9", 275.0, 36.0],
+  ["M9", 325.0, 24.0], ["M9", 325.0, 30.0], ["M9", 325.0, 36.0], ["M9", 375.0, 24.0], ["M9", 375.0, 30.0], ["M9", 375.0, 36.0],
+  ["M9", 425.0, 24.0], ["M9", 425.0, 30.0], ["M9", 425.0, 36.0], ["M9", 475.0, 24.0], ["M9", 475.0, 30.0], ["M9", 475.0, 36.0],
+  ["M9", 525.0, 24.0], ["M9", 525.0, 30.0], ["M9", 525.0, 36.0], ["M9", 25.0, 74.0], ["M9", 25.0, 80.0], ["M9", 25.0, 86.0],
+  ["M9", 75.0, 74.0], ["M9", 75.0, 80.0], ["M9", 75.0, 86.0], ["M9", 125.0, 74.0], ["M9", 125.0, 80.0], ["M9", 125.0, 86.0],
+  ["M9", 175.0, 74.0], ["M9", 175.0, 80.0], ["M9", 175.0, 86.0], ["M9", 225.0, 74.0], ["M9", 225.0, 80.0], ["M9", 225.0, 86.0],
+  ["M9", 275.0, 74.0], ["M9", 275.0, 80.0], ["M9", 275.0, 86.0], ["M9", 325.0, 74.0], ["M9", 325.0, 80.0], ["M9", 325.0, 86.0],
+  ["M9", 375.0, 74.0], ["M9", 375.0, 80.0], ["M9", 375.0, 86.0], ["M9", 425.0, 74.0], ["M9", 425.0, 80.0], ["M9", 425.0, 86.0],
+  ["M9", 475.0, 74.0], ["M9", 475.0, 80.0], ["M9", 475.0, 86.0], ["M9", 525.0, 74.0], ["M9", 525.0, 80.0], ["M9", 525.0, 86.0],
+]
+sources.VSS = [
+  ["M9", 50.0, 24.0], ["M9", 50.0, 30.0], ["M9", 50.0, 36.0], ["M9", 100.0, 24.0], ["M9", 100.0, 30.0], ["M9", 100.0, 36.0],
+  ["M9", 150.0, 24.0], ["M9", 150.0, 30.0], ["M9", 150.0, 36.0], ["M9", 200.0, 24.0], ["M9", 200.0, 30.0], ["M9", 200.0, 36.0],
+  ["M9", 250.0, 24.0], ["M9", 250.0, 30.0], ["M9", 250.0, 36.0], ["M9", 300.0, 24.0], ["M9", 300.0, 30.0], ["M9", 300.0, 36.0],
+  ["M9", 350.0, 24.0], ["M9", 350.0, 30.0], ["M9", 350.0, 36.0], ["M9", 400.0, 24.0], ["M9", 400.0, 30.0], ["M9", 400.0, 36.0],
+  ["M9", 450.0, 24.0], ["M9", 450.0, 30.0], ["M9", 450.0, 36.0], ["M9", 500.0, 24.0], ["M9", 500.0, 30.0], ["M9", 500.0, 36.0],
+  ["M9", 550.0, 24.0], ["M9", 550.0, 30.0], ["M9", 550.0, 36.0], ["M9", 50.0, 74.0], ["M9", 50.0, 80.0], ["M9", 50.0, 86.0],
+  ["M9", 100.0, 74.0], ["M9", 100.0, 80.0], ["M9", 100.0, 86.0], ["M9", 150.0, 74.0], ["M9", 150.0, 80.0], ["M9", 150.0, 86.0],
+  ["M9", 200.0, 74.0], ["M9", 200.0, 80.0], ["M9", 200.0, 86.0], ["M9", 250.0, 74.0], ["M9", 250.0, 80.0], ["M9", 250.0, 86.0],
+  ["M9", 300.0, 74.0], ["M9", 300.0, 80.0], ["M9", 300.0, 86.0], ["M9", 350.0, 74.0], ["M9", 350.0, 80.0], ["M9", 350.0, 86.0],
+  ["M9", 400.0, 74.0], ["M9", 400.0, 80.0], ["M9", 400.0, 86.0], ["M9", 450.0, 74.0], ["M9", 450.0, 80.0], ["M9", 450.0, 86.0],
+  ["M9", 500.0, 74.0], ["M9", 500.0, 80.0], ["M9", 500.0, 86.0], ["M9", 550.0, 74.0], ["M9", 550.0, 80.0], ["M9", 550.0, 86.0],
+]

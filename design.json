@@ -91,6 +91,7 @@
   "spec": "doc/interface.rst",
   "model": "model/group.py",
   "macros": [
+    "qr_lane",
     "fakeram7_256x256",
     "fakeram7_256x32",
     "fakeregfile_128x64"

@@ -1,0 +1,61 @@
+# Lane outline from the utilization target, before initialize_floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.270
+
+proc master_area {master dbu} {
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# cell and macro area, with every DFFHQN counted as its SDFH twin
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master $dbu]}]
+    continue
+  }
+  set area [master_area $master $dbu]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> size vt]} {
+    set area [master_area [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $dbu]
+    incr flops
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Clock tree, repair and hold buffers add to the scan netlist; the growth
+# factor stands for them, so that the routed lane lands on the target.
+set target $::env(LANE_UTILIZATION)
+set growth $::env(LANE_LAYOUT_GROWTH)
+set height $::env(LANE_CORE_HEIGHT)
+set final_cells [expr {$cell_area * $growth}]
+
+# taps: one endcap at each row end and one tap each 25 um of row
+set tap_area [master_area [$db findMaster $::env(TAP_CELL_NAME)] $dbu]
+set rows [expr {int(round($height / $row_height))}]
+set width 80.0
+for {set i 0} {$i < 4} {incr i} {
+  set taps [expr {$rows * (2 + ceil($width / 25.0))}]
+  set width [expr {($final_cells + $macro_area + $taps * $tap_area) / ($target * $height)}]
+}
+set sites [expr {int(ceil($width / $site_width))}]
+set width [expr {$sites * $site_width}]
+set height [expr {$rows * $row_height}]
+set margin $::env(LANE_CORE_MARGIN)
+
+puts "lane outline"
+puts [format "  synthesized cells, scan flops counted  %9.1f um2 (%d flops)" $cell_area $flops]
+puts [format "  after tree and repair (x %.2f)          %9.1f um2" $growth $final_cells]
+puts [format "  taps                                   %9.1f um2" [expr {$taps * $tap_area}]]
+puts [format "  macros                                 %9.1f um2" $macro_area]
+puts [format "  core at %.0f%% utilization                %9.1f um2" [expr {$target * 100}] [expr {$width * $height}]]
+puts [format "  core %.3f x %.3f um, die %.3f x %.3f um" $width $height \
+  [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
+
+set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+set ::env(DIE_AREA) [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]

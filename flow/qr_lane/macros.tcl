@@ -1,0 +1,50 @@
+# Register files around a central MAC array
+
+# Every MAC reads all four register files each cycle and writes its updates
+# back, while the load port writes both copies of a beat. So the four files
+# stand in two columns that face each other across a channel holding the MAC
+# array, one pair flush with the north edge of the core and one with the south
+# edge, their pin edges toward the channel. The west pair is mirrored (MY) to
+# turn its pins east. The band between the pairs carries the reflector buffer,
+# norm unit and sequencer, and the west strip the port registers.
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set channel [expr {round($::env(LANE_MAC_CHANNEL) * $dbu)}]
+set site [expr {round(0.054 * $dbu)}]
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [$inst getName] $inst]
+  }
+}
+if {[llength $macros] != 4} {
+  error "expected four register files, found [llength $macros]"
+}
+set macros [lsort -dictionary -index 0 $macros]
+
+set master [[lindex $macros 0 1] getMaster]
+set width [$master getWidth]
+set height [$master getHeight]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set west_x [expr {(($middle - $channel / 2 - $width - [$core xMin]) / $site) * $site + [$core xMin]}]
+set east_x [expr {$west_x + $width + $channel}]
+set north_y [expr {[$core yMax] - $height}]
+set south_y [$core yMin]
+
+# name order: north-west, north-east, south-west, south-east
+set places [list \
+  [list $west_x $north_y MY] [list $east_x $north_y R0] \
+  [list $west_x $south_y MY] [list $east_x $south_y R0]]
+
+foreach entry $macros place $places {
+  set inst [lindex $entry 1]
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  puts [format "register file %s at (%.3f, %.3f) %s" [$inst getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
+}

@@ -55,12 +55,12 @@ export PRE_FLOORPLAN_TCL = $(BD_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(BD_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(BD_FLOW)/scan_swap.tcl
 
-# macro placement, channels and taps
+# macro placement, taps and the far lanes' bus stages
 export MACRO_PLACEMENT_TCL = $(BD_FLOW)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(BD_FLOW)/channels.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
 export TAPCELL_TCL = $(BD_FLOW)/taps.tcl
+export POST_TAPCELL_TCL = $(BD_FLOW)/channels.tcl
 
 # power grid
 export PDN_TCL = $(BD_FLOW)/pdn.tcl
@@ -74,6 +74,7 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BD_FLOW)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(BD_FLOW)/dont_use.tcl
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

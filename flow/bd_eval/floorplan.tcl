@@ -1,6 +1,7 @@
 # Strip outline from the lane abstract, before initialize_floorplan
 
 source $::env(BD_FLOW)/geometry.tcl
+source $::env(BD_FLOW)/dont_use.tcl
 
 set g [strip_geometry]
 strip_report $g

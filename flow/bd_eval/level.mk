@@ -28,7 +28,7 @@ BD_LANE_LIBS = $(foreach corner,$(BD_LANE_CORNERS),$(BD_LANE_VIEWS)/qr_lane_$(co
 BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS))
 
 BD_FLOORPLAN_HOOKS := $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
-  channels.tcl taps.tcl pdn.tcl)
+  taps.tcl channels.tcl pdn.tcl dont_use.tcl)
 
 .PHONY: top top-estimate top-views top-synth top-floorplan top-place top-check top-check-fails top-early top-image
 
@@ -63,10 +63,11 @@ $(BD_BUILD)/floorplan.odb: $(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIG) $(BD
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-yosys do-1_synth do-floorplan,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/2_floorplan.odb $@
 
+# placement, then a first timing repair on placement parasitics
 $(BD_BUILD)/place.odb: $(BD_BUILD)/floorplan.odb flow/bd_eval/scan_stitch.tcl
 	cp $(BD_BUILD)/floorplan.odb $(BD_RESULTS)/2_floorplan.odb
-	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-place,$(BD_FLOW_VARS))
-	cp $(BD_RESULTS)/3_place.odb $@
+	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-place do-3_6_place_repair_timing,$(BD_FLOW_VARS))
+	cp $(BD_RESULTS)/3_6_place_repair_timing.odb $@
 
 $(BD_BUILD)/%.def: $(BD_BUILD)/%.odb
 	$(call stage_def_top,$<,$@)

@@ -421,35 +421,81 @@ def check_keepouts(report, design, masters, settings, macros, channels):
             report.miss("keep-outs", f"{len(intruders)} cells within {halo} um of {name}, such as {intruders[0]}")
 
     # channels hold their lane's bus stage and its buffers, nothing else
-    member_of = {}
-    for group_name, group in design["groups"].items():
-        for member in group["members"]:
-            member_of[member] = group_name
     for index, (channel, lane) in enumerate(zip(channels, (macros["lanes"][0], macros["lanes"][3]))):
-        groups = [g for g, group in design["groups"].items()
-                  if group["region"] and any(overlaps(box, channel) for box in design["regions"].get(group["region"], []))]
-        if len(groups) != 1:
-            report.miss("keep-outs", f"channel at {channel[0]:.2f} um has {len(groups)} stage regions, expected 1")
+        stage = lane_stage_registers(design, masters, lane)
+        if not stage:
+            report.miss("keep-outs", f"no bus stage registers found at {lane}")
             continue
-        group = design["groups"][groups[0]]
-        outside = [m for m in group["members"] if m in cell_boxes and not overlaps(cell_boxes[m], channel)]
+        outside = [n for n in stage if not overlaps(cell_boxes[n], channel)]
         if outside:
-            report.miss("keep-outs", f"{len(outside)} stage cells of {lane} outside its channel, such as {outside[0]}")
+            report.miss("keep-outs", f"{len(outside)} of {len(stage)} stage registers of {lane} outside its channel, "
+                        f"such as {outside[0]}")
+        neighbours = set(stage)
+        for name in stage:
+            for pin in ("D", "QN", "SI"):
+                net = design["pin_net"].get((name, pin))
+                if net and len(design["nets"][net]) <= 8:
+                    neighbours |= {i for i, _ in design["nets"][net] if i != "PIN"}
+            net = design["pin_net"].get((name, "CLK"))
+            neighbours |= {i for i, _ in design["nets"].get(net, [])
+                           if i != "PIN" and design["components"][i]["master"].startswith("ICG")}
+        for lane_pin, net in lane_nets(design, lane):
+            neighbours |= {i for i, _ in design["nets"][net] if i != "PIN"}
+        # the stage's own clock gates and the logic of their enables
+        for name in list(neighbours):
+            if design["components"].get(name, {}).get("master", "").startswith("ICG"):
+                net = design["pin_net"].get((name, "ENA"))
+                if net:
+                    neighbours |= {i for i, _ in design["nets"][net] if i != "PIN"}
         strangers = []
         for name, box in cell_boxes.items():
-            if not overlaps(box, channel) or member_of.get(name) == groups[0]:
+            if not overlaps(box, channel) or name in neighbours:
                 continue
             master = cells[name]["master"]
             if is_repeater(master) or master.startswith(("TAPCELL", "FILLER", "DECAP", "ICG")) \
                     or name.startswith("scan_en_"):
                 continue
             strangers.append(name)
-        text = (f"channel {index}: {len(group['members'])} stage cells of {lane}, "
-                f"{len(strangers)} other logic cells")
+        text = f"channel {index}: {len(stage)} stage registers of {lane}, {len(strangers)} other logic cells"
         if strangers:
             report.miss("keep-outs", text + f", such as {strangers[0]}")
-        else:
+        elif not outside:
             report.ok("keep-outs", text)
+
+
+def lane_nets(design, lane):
+    return [(pin, net) for (instance, pin), net in design["pin_net"].items()
+            if instance == lane and re.match(r"(ld|res)_", pin)]
+
+
+def lane_stage_registers(design, masters, lane):
+    """Registers behind a lane's ld_ and res_ pins: back through buffers and
+    inverters from its inputs, forward through up to two gates from its outputs."""
+    found = set()
+    for pin, net in lane_nets(design, lane):
+        inward = not output_pin(design, masters, lane, pin)
+        front = [(net, 0)]
+        while front:
+            net, depth = front.pop()
+            for instance, other in design["nets"].get(net, []):
+                if instance in ("PIN", lane) or design["components"][instance]["master"].startswith(("qr_", "fake")):
+                    continue
+                master = design["components"][instance]["master"]
+                driving = output_pin(design, masters, instance, other)
+                if inward and driving:
+                    if is_register(master):
+                        found.add(instance)
+                    elif is_repeater(master) and depth < 4:
+                        front.append((design["pin_net"].get((instance, "A")), depth + 1))
+                elif not inward and not driving:
+                    if is_register(master):
+                        if other == "D":
+                            found.add(instance)
+                    elif depth < 2:
+                        for out in ("Y", "CON", "SN"):
+                            if (instance, out) in design["pin_net"]:
+                                front.append((design["pin_net"][(instance, out)], depth + 1))
+    return sorted(found)
 
 
 def check_layers(report, design, masters, settings, macros):

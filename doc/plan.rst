@@ -24,8 +24,8 @@ the logic they share:
      - contents
    * - ``qr_lane``
      - ``lane_mac``
-     - ``LANE_MACS`` complex multiply-accumulate units, 12-bit operands, 32-bit accumulators (4 planned, 3 to 5
-       accepted)
+     - ``LANE_MACS`` complex multiply-accumulate units, 12-bit operands, 32-bit accumulators (3 to 5 accepted, 3
+       used)
    * - ``qr_lane``
      - ``lane_norm``
      - norm tail, reciprocal square root, sigma and tau
@@ -95,66 +95,59 @@ of the trailing 58x2 block (three products a row).
 
 For example, column 0 of a prefix costs 64 x (1 + 2 x 7) = 960 operations, and the Gram costs 3 x 58 = 174. The lane
 needs no separate norm pass, because it updates the next pivot column last and accumulates that column's squared norm
-from the update results as they leave the MACs. So the work is 8,600 operations a group.
+from the update results as they leave the MACs. So the work is 8,600 operations a group. The lane does slightly less,
+because its updates skip the pivot row, whose result the reflector fixes, and its Gram pass is a single dot product
+with the two squared norms summed beside it.
 
-The ``LANE_MACS`` = N units work on N rows of one column at a time, so a pass over m rows takes ceil(m / N) cycles. The
-group also needs its load (128 beats in about 130 cycles, with the gaps of lost store banks) and 20 serial waits, one before each of the 16 reflectors and one before each of the
-four Gram passes, each at most the 24-cycle loop limit. At N = 4:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - part
-     - cycles
-     - share
-   * - prefix passes, 2 x 704
-     - 1,408
-     - 50%
-   * - finish passes, 4 x 195
-     - 780
-     - 28%
-   * - load, 128 beats and gaps
-     - 130
-     - 5%
-   * - reflector loops and Gram waits, 20 x 24
-     - 480
-     - 17%
-   * - group
-     - 2,798
-     -
-
-The requirement is 3,700 cycles at N = 4, so the margin is 902 cycles (24%). The load and the loops do not shrink with
-more MACs, so the rule scales only the target. Group cycles x N / 4 must stay at or below 3,700:
+The ``LANE_MACS`` = N units work on a row group of N rows of one column at a time. Row groups are aligned to multiples
+of N, so a pass from row r to row 63 takes 63 div N - r div N + 1 cycles. A factorization starts with a fill pass of its
+first pivot column into the reflector buffer, except the first finish after a prefix, whose column the prefix's last
+update has already put there. At N = 4 a prefix takes 716 cycles (16 for the fill, then 224, 192, 160 and 124 for its
+four reflectors), the first finish 165 and the second 180, so the passes of a group take 2 x (716 + 165 + 180) = 2,122
+cycles. The group also needs its load (128 beats in about 130 cycles, with the gaps of lost store banks) and the waits
+of the reflector loops and of update passes for their weights, which the lane's schedule model counts. For a full-rank
+group:
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 16 16 16 16 16
 
    * - ``LANE_MACS``
-     - pass cycles
+     - passes
+     - load
+     - waits
      - group cycles
-     - group cycles x N / 4
+     - x N / 4
    * - 3
-     - 2,916
-     - 3,526
-     - 2,645
+     - 2,908
+     - 130
+     - 353
+     - 3,391
+     - 2,543
    * - 4
-     - 2,188
-     - 2,798
-     - 2,798
+     - 2,122
+     - 130
+     - 381
+     - 2,633
+     - 2,633
    * - 5
-     - 1,768
-     - 2,378
-     - 2,973
+     - 1,736
+     - 130
+     - 405
+     - 2,271
+     - 2,839
 
-N = 5 is the tightest case, with 727 cycles to spare. Bubbles between passes are not counted, because the schedule
-overlaps the dot products of one column with the updates of the one before. The binding figure is the testbench's
-measured ``group_cycles`` in the sustained workload with all four lanes busy.
+The requirement is 3,700 cycles a group at N = 4. The load and the waits do not shrink with more MACs, so the rule
+scales only the target: group cycles x N / 4 must stay at or below 3,700. N = 5 is the tightest case, with 861 cycles
+to spare. Identity reflectors only shorten a group.
 
-With four lanes the block finishes four groups every 2,798 cycles at most, which is at least 1.43 million groups a second
-at 1.0 GHz. A lane spends 128 of those cycles loading, so each load bus is busy about 5% of the time, and the
-``rate_`` port carries five beats a group.
+Trial synthesis gave 26,065 cells with three MACs against 28,112 with four, so the lane has three, the count nearest
+the 24,000-cell estimate. It takes 3,391 cycles a group, 2,543 under the scaled rule, which is 31% below the limit. The
+binding figure is the testbench's measured ``group_cycles`` in the sustained workload with all four lanes busy.
+
+With four lanes the block finishes four groups every 3,391 cycles, 1.18 million groups a second at 1.0 GHz. A lane
+spends about 130 of those cycles loading, so each load bus is busy about 4% of the time, and the ``rate_`` port carries
+five beats a group.
 
 Channel store
 -------------
@@ -218,6 +211,11 @@ files face a central MAC array, with the norm unit and sequencer beside it and t
 The lane has 281 signal pins (131 ``ld_``, 130 ``res_``, clock, reset and 18 test pins) on M4 along that 104 um edge,
 which has about 2,170 M4 tracks.
 
+Trial synthesis with three MACs gives 26,065 cells, 9% above the estimate. The lane's floorplan derives its outline from
+the synthesized cell area with 12% added for the clock tree and repair, and the top's floorplan takes the lane's size
+from its abstract, so the strip follows the lane until the outline is fixed at RTL freeze. The layout runs record the
+measured figures.
+
 Top
 ---
 
@@ -234,7 +232,7 @@ West to east, the strip is:
      - 86
      - placed MY, port edge facing east
    * - channel
-     - at most 10
+     - 8.64
      - bus stage registers and repeaters for lane 0
    * - lane 1
      - 86
@@ -246,7 +244,7 @@ West to east, the strip is:
      - 86
      - placed R0, port edge facing west
    * - channel
-     - at most 10
+     - 8.64
      - bus stage registers and repeaters for lane 3
    * - lane 3
      - 86
@@ -260,6 +258,9 @@ column between them. That gives 4 x 33.25 um of macros, 2 um access gaps at both
 24 um, or 185 um. Under the 84 um macros a 20 um band runs the width of the centre, which makes the core 104 um high. The
 queue SRAM (8.36 x 42 um) stands upright at the south end of one logic column. The dispatcher, rate unit and ring node
 fill the columns and the band.
+
+The channels are 8.64 um wide, within the 10 um limit. Each holds a far lane's bus stage registers, placed next to the
+lane's pins, about 260 flops (94 um2) in about 900 um2.
 
 The die is about 550 x 110 um with its margins. The top's own 13,000 cells take about 1,900 um2 at the lane's average cell
 size, against about 7,400 um2 of free centre area and the two channels. The lanes count 4 x 24,000 cells, so the block is
@@ -306,11 +307,12 @@ Reflector loop
 --------------
 
 The bound is 24 cycles from the last update of one column to the first use of the next reflector. The next pivot column
-is updated last, so when its last row leaves the MACs its squared norm needs only the tail of the sum. Then follow the
-reciprocal square root, sigma and v0 = x0 + sign(x0) sigma, and the operand pipeline to the first dot product. tau is
-not needed until the first update. The reflector buffer is refilled row by row as each row of the old reflector is read
-for the last time, so it is full when the loop starts. The plan's estimate is about 17 cycles, and the stage-by-stage
-count is in `Lane numerics`_.
+is updated last, and its rows go into the reflector buffer and the squarers as they leave the MACs, each after the old
+reflector's row has been read for the last time. So the buffer is full and the squared norm is complete a few cycles
+after the last write. The loop then only compares the norm with the column's identity threshold and starts the dot
+passes, which use the unscaled column. The reciprocal square root, sigma and the weights are worked out while the dot
+passes run. The first dot read comes 17 cycles after the last update row group is issued and 7 cycles after its write,
+and the sequencer asserts the 24-cycle bound. The stage-by-stage count is in `Lane numerics`_.
 
 Layers and power
 ----------------
@@ -484,8 +486,10 @@ Verification and sign-off
 =========================
 
 The specification and the bit-exact Python model come first, and the top-level testbench is written from them. Its
-sustained workload keeps all four lanes busy, prints ``FIGURE group_cycles`` and ``FIGURE lane_macs``, and gives the
-activity for power.
+runs are listed in the design description and named by their plusargs (``+test=workload``, ``+test=resets +seed=1``
+and so on). The sustained workload keeps all four lanes busy, prints ``FIGURE group_cycles`` and ``FIGURE lane_macs``,
+and gives the activity for power. The lane also has a unit testbench that checks every result bit for bit and every
+group's cycles against the schedule model, in the four-state simulator and in Verilator.
 
 Each level is signed off by the installed command, lane first:
 
@@ -496,31 +500,40 @@ Each level is signed off by the installed command, lane first:
 
 It covers the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at SS and
 FF, electrical limits, placement, routing, the power grid, IR drop, DRC and LVS. The targets it measures stand in the
-limits files of signoff/, and what is not met yet is listed in signoff/pending with its figure. The project's own scripts
+limits files of signoff/, and what is not met yet is listed in signoff/pending with its figure. The project's own checks
 cover the rest:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 26 44
 
    * - check
      - target
+     - held by
    * - utilization of the routed lane
      - 52%
+     - floorplan check of the placed top (``make top-check``)
    * - channel widths between lanes
      - at most 10 um
+     - floorplan check of the placed top
    * - SLVT share, each level
      - at most 32% of cells
+     - placement reports, not yet a failing check
    * - flat timing across both levels, SS and FF
      - no boundary path more than 30 ps worse than its budget
+     - not yet written
    * - load latency, store read to the farthest lane's write
      - at most 7 cycles
+     - assertions in every simulation, store grant to lane pins in ``bd_eval`` and pin to register file in the lane
    * - reflector loop
      - at most 24 cycles
+     - sequencer assertion in every simulation of the lane
    * - scan shift simulation through all nine chains
      - every chain shifts a pattern through unchanged
+     - not yet written
    * - four-state simulation after reset
      - no control output unknown
+     - four-state run of the top-level testbench
 
 The findings of the plan's review and the tests that cover them are listed in `Design review`_.
 

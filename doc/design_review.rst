@@ -78,8 +78,8 @@ budgets and the IR split were recomputed and found sound.
      - A reflector whose sigma^2 falls below a fixed fraction of its column's squared norm before the group's first
        reflector is the identity. A user named twice gets rate 0 for each copy, and the other users are computed as
        usual.
-     - ``+test=special``: repeated users at the highest specified SNR and at the register's maximum. The model's accuracy sweep
-       against double precision. The testbench run is not yet passing.
+     - ``+test=special``: repeated users at the highest specified SNR and at the register's maximum. The model's
+       accuracy sweep against double precision. The testbench run is not yet passing.
    * - R8
      - An SNR written over the ring between a group's first and last result mixed two SNRs in one frame.
      - moderate

@@ -9,8 +9,8 @@ The design
 component carrier and sits between the channel estimator, which writes each user's channel into it, and the MU-MIMO
 scheduler, which sends it candidate groups and reads back their rates. A group is four two-antenna users, so its channel
 is a 64x8 complex matrix H. For each user we QR-factor H with that user's two columns last. The trailing 2x2 block R_k
-of R is that user's channel projected onto the null space of the other three users, and the rate unit turns it into
-log2 det(I + SNR R_k^H R_k). Each result frame carries the four user rates and their sum.
+of R is that user's channel projected onto the null space of the other three users, and the rate unit turns it into log2
+det(I + SNR R_k^H R_k). Each result frame carries the four user rates and their sum.
 
 The block is built in ASAP7 at 1.0 GHz. The top level holds four placements of one hardened partition, ``qr_lane``, and
 the logic they share:
@@ -61,9 +61,10 @@ The channel estimator writes a user as 32 beats of four samples on the ``chest_`
 complete channel of each of the 64 users. The dispatcher pops a candidate from its queue, picks a free lane and streams
 the group to it once, 128 beats in column order (user 0, 1, 2, 3), with every sample normalized by its user's shift. The
 lane writes each beat into two copies of H. It factors copy A with the prefix (user 0, user 1) and copy B with the
-prefix (user 2, user 3). After each prefix its four trailing columns below row 4 are kept as a snapshot, and two finishes
-start from it, one for each order of the remaining pair. Prefix A gives R_3 and R_2, prefix B gives R_1 and R_0. The
-lane returns each user's Gram R_k^H R_k, and the rate unit turns the four Grams into one frame on the ``rate_`` port.
+prefix (user 2, user 3). After each prefix its four trailing columns below the prefix's last pivot row are kept as a
+snapshot, and two finishes start from it, one for each order of the remaining pair. Prefix A gives R_3 and R_2, prefix B
+gives R_1 and R_0. The lane returns each user's Gram R_k^H R_k, and the rate unit turns the four Grams into one frame on
+the ``rate_`` port.
 
 Work per group
 --------------
@@ -96,8 +97,8 @@ of the trailing 58x2 block (three products a row).
 For example, column 0 of a prefix costs 64 x (1 + 2 x 7) = 960 operations, and the Gram costs 3 x 58 = 174. The lane
 needs no separate norm pass, because it updates the next pivot column last and accumulates that column's squared norm
 from the update results as they leave the MACs. So the work is 8,600 operations a group. The lane does slightly less,
-because its updates skip the pivot row, whose result the reflector fixes, and its Gram pass is a single dot product
-with the two squared norms summed beside it.
+because its updates skip the pivot row, whose result the reflector fixes, and its Gram pass is a single dot product with
+the two squared norms summed beside it.
 
 The ``LANE_MACS`` = N units work on a row group of N rows of one column at a time. Row groups are aligned to multiples
 of N, so a pass from row r to row 63 takes 63 div N - r div N + 1 cycles. A factorization starts with a fill pass of its
@@ -138,11 +139,11 @@ group:
      - 2,839
 
 The requirement is 3,700 cycles a group at N = 4. The load and the waits do not shrink with more MACs, so the rule
-scales only the target: group cycles x N / 4 must stay at or below 3,700. N = 5 is the tightest case, with 861 cycles
-to spare. Identity reflectors only shorten a group.
+scales only the target: group cycles x N / 4 must stay at or below 3,700. N = 5 is the tightest case, with 861 cycles to
+spare. Identity reflectors only shorten a group.
 
-Trial synthesis gave 26,065 cells with three MACs against 28,112 with four, so the lane has three, the count nearest
-the 24,000-cell estimate. It takes 3,391 cycles a group, 2,543 under the scaled rule, which is 31% below the limit. The
+Trial synthesis gave 26,065 cells with three MACs against 28,112 with four, so the lane has three, the count nearest the
+24,000-cell estimate. It takes 3,391 cycles a group, 2,543 under the scaled rule, which is 31% below the limit. The
 binding figure is the testbench's measured ``group_cycles`` in the sustained workload with all four lanes busy.
 
 With four lanes the block finishes four groups every 3,391 cycles, 1.18 million groups a second at 1.0 GHz. A lane
@@ -153,17 +154,17 @@ Channel store
 -------------
 
 The store holds exactly the 64 users: 64 users x 2 streams x 64 antennas x 32 bits = 262,144 bits = 4 banks x 256 rows x
-256 bits. A store word is eight antennas of one stream (two beats). Word w (0 to 15) of user u is placed in bank
-(u + w) mod 4 at row 4u + (w div 4). For example, user 5 has words 0 to 3 in banks 1, 2, 3, 0 at row 20 and words 12
-to 15 in the same banks at row 23.
+256 bits. A store word is eight antennas of one stream (two beats). Word w (0 to 15) of user u is placed in bank (u + w)
+mod 4 at row 4u + (w div 4). For example, user 5 has words 0 to 3 in banks 1, 2, 3, 0 at row 20 and words 12 to 15 in
+the same banks at row 23.
 
-Every stream of words, a load or the write stream, moves through the banks in rotation. A load delivers one beat a cycle,
-so it needs 0.5 word a cycle, and the write stream pairs beats into words at the same rate. Each stream therefore asks
-each bank for one access every eight cycles whichever users it names. Four loads and the write stream need 2.5 words a
-cycle out of the 4 that the single-port banks give, so every bank is busy at most 62.5% of the time and none can become a
-hot spot. When streams want one bank in the same cycle, a write word that has already waited a cycle goes first and then the
-loads in lane order. The write stream keeps its full rate, and a load that loses a bank sends a gap on ``ld_``, which is
-why a load takes about 130 cycles rather than 128.
+Every stream of words, a load or the write stream, moves through the banks in rotation. A load delivers one beat a
+cycle, so it needs 0.5 word a cycle, and the write stream pairs beats into words at the same rate. Each stream therefore
+asks each bank for one access every eight cycles whichever users it names. Four loads and the write stream need 2.5
+words a cycle out of the 4 that the single-port banks give, so every bank is busy at most 62.5% of the time and none can
+become a hot spot. When streams want one bank in the same cycle, a write word that has already waited a cycle goes first
+and then the loads in lane order. The write stream keeps its full rate, and a load that loses a bank sends a gap on
+``ld_``, which is why a load takes about 130 cycles rather than 128.
 
 A candidate whose users are being written waits, and a write to a user with a load in flight waits (at most about 140
 cycles), so every load reads whole users and all four rates of a group come from one version of H.
@@ -254,24 +255,24 @@ West to east, the strip is:
      -
 
 In the centre the four store macros (33.25 x 84 um) stand in one row, in two pairs with their pins facing the logic
-column between them. That gives 4 x 33.25 um of macros, 2 um access gaps at both lane edges and two columns of about
-24 um, or 185 um. Under the 84 um macros a 20 um band runs the width of the centre, which makes the core 104 um high. The
+column between them. That gives 4 x 33.25 um of macros, 2 um access gaps at both lane edges and two columns of about 24
+um, or 185 um. Under the 84 um macros a 20 um band runs the width of the centre, which makes the core 104 um high. The
 queue SRAM (8.36 x 42 um) stands upright at the south end of one logic column. The dispatcher, rate unit and ring node
 fill the columns and the band.
 
 The channels are 8.64 um wide, within the 10 um limit. Each holds a far lane's bus stage registers, placed next to the
 lane's pins, about 260 flops (94 um2) in about 900 um2.
 
-The die is about 550 x 110 um with its margins. The top's own 13,000 cells take about 1,900 um2 at the lane's average cell
-size, against about 7,400 um2 of free centre area and the two channels. The lanes count 4 x 24,000 cells, so the block is
-about 110,000 cells and 21 SRAMs.
+The die is about 550 x 110 um with its margins. The top's own 13,000 cells take about 1,900 um2 at the lane's average
+cell size, against about 7,400 um2 of free centre area and the two channels. The lanes count 4 x 24,000 cells, so the
+block is about 110,000 cells and 21 SRAMs.
 
 Load path
 ---------
 
 The bound is 7 cycles from the channel-store read to that beat's write in the farthest lane's register file. The top
-places the same register stages on every lane's ``ld_`` and ``res_`` buses, so every lane has the same latency. For lanes
-0 and 3 the channel stage is in the channel, and for lanes 1 and 2 it sits at the centre's lane edge.
+places the same register stages on every lane's ``ld_`` and ``res_`` buses, so every lane has the same latency. For
+lanes 0 and 3 the channel stage is in the channel, and for lanes 1 and 2 it sits at the centre's lane edge.
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +384,9 @@ Clocks
 The two clocks are asynchronous to each other, and only the ring node crosses between them. ``core_clk`` runs from its
 west pin on an M6 trunk to a root in the centre, and from there to the four lane clock pins, each at the middle of its
 lane's port edge, and to the centre's own tree. The top tree is balanced against the lane's insertion delay, taken from
-its timing view, so registers on both sides of a lane boundary see the same clock. Setup is checked at SS (0.63 V,
-100 C) and hold at SS and FF, with extracted parasitics and 5% OCV on cells and nets. The SRAMs have typical views only,
-so they carry a 10% derate and every figure that depends on them is an estimate.
+its timing view, so registers on both sides of a lane boundary see the same clock. Setup is checked at SS (0.63 V, 100
+C) and hold at SS and FF, with extracted parasitics and 5% OCV on cells and nets. The SRAMs have typical views only, so
+they carry a 10% derate and every figure that depends on them is an estimate.
 
 There are two modes. In ``func`` both clocks run at speed. In ``shift`` both run at 100 MHz, ``scan_en`` is high, the
 SRAMs are disabled and the clock gates pass. LVT cells are used freely, and SLVT cells are at most 32% of each level's
@@ -410,8 +411,8 @@ Scan
 
 Every flop is a mux-D scan flop. The flops are swapped after the floorplan and stitched by location after global
 placement. Each lane has 8 chains. Core chain k starts at ``scan_in[k]``, runs through chain k of lanes 0 and 1, the
-top's own segment k, and chain k of lanes 2 and 3, and ends at ``scan_out[k]``. That gives 8 core chains, each about
-4 x 500 lane flops plus its top segment. Chain 8 holds the ring domain alone, so no chain crosses between the clocks.
+top's own segment k, and chain k of lanes 2 and 3, and ends at ``scan_out[k]``. That gives 8 core chains, each about 4 x
+500 lane flops plus its top segment. Chain 8 holds the ring domain alone, so no chain crosses between the clocks.
 
 Budgets
 =======
@@ -478,18 +479,18 @@ Special cases
 A reflector whose sigma^2 falls below a fixed fraction of its column's squared norm before the group's first reflector
 is the identity (tau = 0). The lane then keeps its pivot row, because a pivot-row counter advances only after a real
 reflector, and the snapshot, the finishes and the Gram all start from that row. A candidate that names a user twice gets
-rate 0 for each copy and normal rates for its other users. A candidate that names an incomplete user (never written since
-reset, or cut short) is not loaded and returns five invalid codes. The SNR is latched per group at dispatch, so a ring
-write never mixes two SNRs in one frame. The exact outcomes are given in `Interface`_.
+rate 0 for each copy and normal rates for its other users. A candidate that names an incomplete user (never written
+since reset, or cut short) is not loaded and returns five invalid codes. The SNR is latched per group at dispatch, so a
+ring write never mixes two SNRs in one frame. The exact outcomes are given in `Interface`_.
 
 Verification and sign-off
 =========================
 
-The specification and the bit-exact Python model come first, and the top-level testbench is written from them. Its
-runs are listed in the design description and named by their plusargs (``+test=workload``, ``+test=resets +seed=1``
-and so on). The sustained workload keeps all four lanes busy, prints ``FIGURE group_cycles`` and ``FIGURE lane_macs``,
-and gives the activity for power. The lane also has a unit testbench that checks every result bit for bit and every
-group's cycles against the schedule model, in the four-state simulator and in Verilator.
+The specification and the bit-exact Python model come first, and the top-level testbench is written from them. Its runs
+are listed in the design description and named by their plusargs (``+test=workload``, ``+test=resets +seed=1`` and so
+on). The sustained workload keeps all four lanes busy, prints ``FIGURE group_cycles`` and ``FIGURE lane_macs``, and
+gives the activity for power. The lane also has a unit testbench that checks every result bit for bit and every group's
+cycles against the schedule model, in the four-state simulator and in Verilator.
 
 Each level is signed off by the installed command, lane first:
 
@@ -498,10 +499,10 @@ Each level is signed off by the installed command, lane first:
    signoff run signoff/qr_lane.toml
    signoff run signoff/bd_eval.toml
 
-It covers the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at SS and
-FF, electrical limits, placement, routing, the power grid, IR drop, DRC and LVS. The targets it measures stand in the
-limits files of signoff/, and what is not met yet is listed in signoff/pending with its figure. The project's own checks
-cover the rest:
+It covers the testbench on RTL and netlists, coverage and mutants, equivalence, crossings, timing in both modes at SS
+and FF, electrical limits, placement, routing, the power grid, IR drop, DRC and LVS. The targets it measures stand in
+the limits files of signoff/, and what is not met yet is listed in signoff/pending with its figure. The project's own
+checks cover the rest:
 
 .. list-table::
    :header-rows: 1

@@ -63,6 +63,10 @@ module bd_port_checker (
       if (edges_since_release >= 4 && candidates_taken - frames_taken < 256 && cand_ready !== 1'b1)
         report($sformatf("cand_ready low with at most %0d candidates held",
                          candidates_taken - frames_taken));
+      // With no group outstanding no load is reading, so chest_ready is high.
+      if (edges_since_release >= 4 && candidates_taken == frames_taken && chest_ready !== 1'b1)
+        report("chest_ready low with no group outstanding");
+
       if (cand_valid === 1'b1 && cand_ready === 1'b1)
         candidates_taken <= candidates_taken + 1;
       if (rate_valid === 1'b1 && rate_ready === 1'b1 && rate_last === 1'b1)

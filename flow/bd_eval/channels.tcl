@@ -139,19 +139,72 @@ proc place_stage {block registers spans from_west} {
   return $placed
 }
 
+# The stage's own gates: those between its registers and the lane pins or
+# the centre, its clock gates and the logic of their enables.
+proc stage_cells {block lane registers} {
+  set cells [dict keys $registers]
+  set nets {}
+  foreach name $cells {
+    set inst [$block findInst $name]
+    foreach pin {D QN} {
+      lappend nets [[$inst findITerm $pin] getNet]
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    foreach iterm [$clock getITerms] {
+      set gate [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+        lappend cells [$gate getName]
+        lappend nets [[$gate findITerm ENA] getNet]
+      }
+    }
+  }
+  foreach iterm [$lane getITerms] {
+    if {[regexp {^(ld|res)_} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && ![is_register $inst]} {
+        lappend cells [$inst getName]
+      }
+    }
+  }
+  lsort -unique $cells
+}
+
 # Lane 0 faces the channel east of it with its port edge, lane 3 the channel
-# west of it, so the stages hug the channel's west and east sides.
+# west of it, so the stages hug the channel's west and east sides. Each
+# channel is a fence that holds its stage alone, so the centre's logic cannot
+# spill into it.
 set lanes [instances_of qr_lane]
 foreach lane_name [list [lindex $lanes 0] [lindex $lanes 3]] channel_key {channel01 channel23} from_west {1 0} {
-  set registers [lane_stage_registers $block [$block findInst $lane_name]]
+  set lane [$block findInst $lane_name]
+  set registers [lane_stage_registers $block $lane]
   if {[dict size $registers] == 0} {
     error "no stage registers found at $lane_name"
   }
   lassign [dict get $g $channel_key] x0 x1
   set spans [free_spans $block [expr {round($x0 * $dbu)}] [expr {round($x1 * $dbu)}]]
   set placed [place_stage $block $registers $spans $from_west]
-  puts [format "  %-10s %4d stage registers of %s placed by their pins, %.2f to %.2f um" \
-    $channel_key $placed $lane_name $x0 $x1]
+
+  set y0 [dict get $g margin]
+  set y1 [expr {$y0 + [dict get $g core_height]}]
+  set region [odb::dbRegion_create $block "${channel_key}_stage"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region "${channel_key}_stage"]
+  set cells [stage_cells $block $lane $registers]
+  foreach name $cells {
+    $group addInst [$block findInst $name]
+  }
+  puts [format "  %-10s %4d stage registers of %s placed by their pins, %d cells fenced in %.2f to %.2f um" \
+    $channel_key $placed $lane_name [llength $cells] $x0 $x1]
 }
 
 # access gaps
@@ -163,3 +216,10 @@ set lane1_east [expr {[dict get $g lane1] + [dict get $g lane_width]}]
 create_blockage -region [list $lane1_east $store_y [dict get $g store0] $top]
 set store3_east [expr {[dict get $g store3] + [dict get $g store_width]}]
 create_blockage -region [list $store3_east $store_y [dict get $g lane2] $top]
+
+# The band under the queue is kept for the wires that pass from one side of
+# column A to the other. Its rows hold taps, so the blockage is soft: global
+# placement leaves it empty and legalization may still use it.
+set queue_x [dict get $g queue_x]
+create_blockage -soft -region [list [expr {$queue_x - 0.54}] [dict get $g margin] \
+  [expr {$queue_x + [dict get $g queue_width] + 0.54}] [dict get $g queue_y]]

@@ -51,6 +51,7 @@ export BD_CORE_MARGIN = 2.16
 export BD_CHANNEL_WIDTH = 8.64
 export BD_ACCESS_GAP = 2.16
 export BD_COLUMN_WIDTH = 24.3
+export BD_QUEUE_LIFT = 5.28
 export PRE_FLOORPLAN_TCL = $(BD_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL = $(BD_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(BD_FLOW)/scan_swap.tcl
@@ -74,7 +75,8 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BD_FLOW)/scan_stitch.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(BD_FLOW)/dont_use.tcl
+export PRE_DETAIL_PLACE_TCL = $(BD_FLOW)/channel_join.tcl
+export POST_DETAIL_PLACE_TCL = $(BD_FLOW)/place_repair.tcl
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -96,12 +96,14 @@ proc strip_geometry {} {
   dict set g lane3 $x
 
   # The stores hang from the core's north edge on the M4 track grid, so
-  # their pins meet tracks; the queue stands at the south end of column A.
+  # their pins meet tracks; the queue stands at the south end of column A,
+  # lifted off the core's edge so that wires pass under it from one side of
+  # the column to the other.
   set store_y [expr {floor(($margin + $core_height - $store_height) / 0.048) * 0.048}]
   dict set g store_y $store_y
   lassign [dict get $g column_a] a0 a1
   dict set g queue_x [strip_snap [expr {($a0 + $a1 - $queue_width) / 2.0}] $site_width]
-  dict set g queue_y $margin
+  dict set g queue_y [expr {$margin + $::env(BD_QUEUE_LIFT)}]
 
   # places on the 1 nm manufacturing grid
   dict for {key value} $g {

@@ -63,11 +63,11 @@ $(BD_BUILD)/floorplan.odb: $(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIG) $(BD
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-yosys do-1_synth do-floorplan,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/2_floorplan.odb $@
 
-# placement, then a first timing repair on placement parasitics
-$(BD_BUILD)/place.odb: $(BD_BUILD)/floorplan.odb flow/bd_eval/scan_stitch.tcl
+# placement, ending with a first setup repair on placement parasitics
+$(BD_BUILD)/place.odb: $(BD_BUILD)/floorplan.odb $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl)
 	cp $(BD_BUILD)/floorplan.odb $(BD_RESULTS)/2_floorplan.odb
-	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-place do-3_6_place_repair_timing,$(BD_FLOW_VARS))
-	cp $(BD_RESULTS)/3_6_place_repair_timing.odb $@
+	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-place,$(BD_FLOW_VARS))
+	cp $(BD_RESULTS)/3_place.odb $@
 
 $(BD_BUILD)/%.def: $(BD_BUILD)/%.odb
 	$(call stage_def_top,$<,$@)

@@ -33,7 +33,7 @@ foreach store $stores key {store0 store1 store2 store3} orientation {MY R0 MY R0
 
 # candidate queue
 # Upright at the south end of column A, pins west, clear of both stores' pin
-# edges by about 8 um on each side.
+# edges by about 8 um on each side and of the core's south edge by 5 um.
 set queues [instances_of fakeram7_256x32]
 if {[llength $queues] != 1} {
   error "expected one fakeram7_256x32 instance, found [llength $queues]"

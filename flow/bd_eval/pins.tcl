@@ -74,13 +74,17 @@ set pitch [expr {floor($span / [llength $chest] / 0.048) * 0.048}]
 set x [expr {($c0 + $c1 - $pitch * ([llength $chest] - 1)) / 2.0}]
 place_row $chest M5 $x $die_height $pitch 0
 
-# south: candidates under column A, where the queue stands, rates under column B
-set pitch 0.384
+# south: candidates under column A, west of the queue, whose pins face them
 set cand [list cand_valid cand_ready {*}[port_bits $block {cand_data\[*}]]
-lassign [dict get $g column_a] a0 a1
-place_row $cand M5 [expr {($a0 + $a1 - $pitch * ([llength $cand] - 1)) / 2.0}] 0 $pitch 0
+set west [expr {[lindex [dict get $g column_a] 0] + 0.5}]
+set east [expr {[dict get $g queue_x] - 0.5}]
+set pitch [expr {floor(($east - $west) / [llength $cand] / 0.048) * 0.048}]
+place_row $cand M5 [expr {($west + $east - $pitch * ([llength $cand] - 1)) / 2.0}] 0 $pitch 0
+
+# south: rates under column B, spread over its width
 set rate [list rate_valid rate_last rate_ready {*}[port_bits $block {rate_data\[*}]]
 lassign [dict get $g column_b] b0 b1
+set pitch [expr {floor(($b1 - $b0 - 1.0) / [llength $rate] / 0.048) * 0.048}]
 place_row $rate M5 [expr {($b0 + $b1 - $pitch * ([llength $rate] - 1)) / 2.0}] 0 $pitch 0
 
 # every port must now have a place

@@ -12,7 +12,9 @@ set_clock_uncertainty -setup 120 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # test controls
+# Shift mode holds test_mode high, so each raw reset drives its domain directly.
 set_case_analysis 1 [get_ports test_mode]
+# Shift mode holds scan_en high, so every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

@@ -17,6 +17,14 @@ sdc = ["constraints/bd_eval_func.sdc"]
 name = "shift"
 sdc = ["constraints/bd_eval_shift.sdc"]
 
+# scan ports in functional mode, where scan_en is held low: no outside delay,
+# so they stay constrained without taking a share of the core cycle
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # hardened lane, placed four times
 [[macro]]
 name = "qr_lane"

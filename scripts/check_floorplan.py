@@ -267,7 +267,7 @@ def is_register(master):
 
 
 def is_repeater(master):
-    return re.match(r"(BUF|HB|INV)", master) is not None
+    return re.match(r"(BUF|HB|INV|CKINV)", master) is not None
 
 
 # checks
@@ -430,23 +430,7 @@ def check_keepouts(report, design, masters, settings, macros, channels):
         if outside:
             report.miss("keep-outs", f"{len(outside)} of {len(stage)} stage registers of {lane} outside its channel, "
                         f"such as {outside[0]}")
-        neighbours = set(stage)
-        for name in stage:
-            for pin in ("D", "QN", "SI"):
-                net = design["pin_net"].get((name, pin))
-                if net and len(design["nets"][net]) <= 8:
-                    neighbours |= {i for i, _ in design["nets"][net] if i != "PIN"}
-            net = design["pin_net"].get((name, "CLK"))
-            neighbours |= {i for i, _ in design["nets"].get(net, [])
-                           if i != "PIN" and design["components"][i]["master"].startswith("ICG")}
-        for lane_pin, net in lane_nets(design, lane):
-            neighbours |= {i for i, _ in design["nets"][net] if i != "PIN"}
-        # the stage's own clock gates and the logic of their enables
-        for name in list(neighbours):
-            if design["components"].get(name, {}).get("master", "").startswith("ICG"):
-                net = design["pin_net"].get((name, "ENA"))
-                if net:
-                    neighbours |= {i for i, _ in design["nets"][net] if i != "PIN"}
+        neighbours = stage_neighbours(design, lane, stage)
         strangers = []
         for name, box in cell_boxes.items():
             if not overlaps(box, channel) or name in neighbours:
@@ -461,6 +445,41 @@ def check_keepouts(report, design, masters, settings, macros, channels):
             report.miss("keep-outs", text + f", such as {strangers[0]}")
         elif not outside:
             report.ok("keep-outs", text)
+
+
+def stage_neighbours(design, lane, stage):
+    """The stage registers, their clock gates, and the cells up to two gates away
+    from them or from the lane's pins (the stage's reset and enable logic);
+    buffers and inverters count as no gate."""
+    seeds = set(stage)
+    for name in stage:
+        net = design["pin_net"].get((name, "CLK"))
+        seeds |= {i for i, _ in design["nets"].get(net, [])
+                  if i != "PIN" and design["components"][i]["master"].startswith("ICG")}
+    pins_of = {}
+    for (instance, pin), net in design["pin_net"].items():
+        pins_of.setdefault(instance, []).append(net)
+    found = dict.fromkeys(seeds, 0)
+    front = [(net, 0) for _, net in lane_nets(design, lane)]
+    front += [(net, 0) for name in seeds for net in pins_of.get(name, [])]
+    seen = set()
+    while front:
+        net, depth = front.pop()
+        if net in seen or len(design["nets"].get(net, [])) > 32:
+            continue
+        seen.add(net)
+        for instance, _ in design["nets"][net]:
+            if instance in ("PIN", lane) or instance in found:
+                continue
+            master = design["components"][instance]["master"]
+            if master.startswith(("qr_", "fake")) or is_register(master):
+                continue
+            step = depth if is_repeater(master) else depth + 1
+            if step > 2:
+                continue
+            found[instance] = step
+            front += [(n, step) for n in pins_of.get(instance, [])]
+    return set(found)
 
 
 def lane_nets(design, lane):

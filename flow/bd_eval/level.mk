@@ -30,7 +30,7 @@ BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS))
 BD_FLOORPLAN_HOOKS := $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
   taps.tcl channels.tcl pdn.tcl dont_use.tcl)
 
-.PHONY: top top-estimate top-views top-synth top-floorplan top-place top-check top-check-fails top-early top-image
+.PHONY: top top-estimate top-views top-synth top-floorplan top-place top-check top-check-fails top-early top-image top-report
 
 top: top-place
 
@@ -100,3 +100,13 @@ top-image: $(BD_BUILD)/place.def
 	IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane.lef" \
 	IMAGE_DEF=$< IMAGE_FILE=doc/images/top_placed.png IMAGE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads $(BD_THREADS) flow/bd_eval/image.tcl > $(BD_BUILD)/image.log 2>&1
+
+# placed timing at the slow corner and global-route congestion
+top-report: $(BD_BUILD)/place.odb
+	$(call run_script_top,flow/bd_eval/report_place.tcl,$(BD_BUILD)/report_place.log,\
+	  PLACE_ODB=$(abspath $<) SDC_FILE=$(abspath $(BD_SDC)) \
+	  MACRO_LIBS="$(call macro_libs,$(BD_SRAMS)) $(abspath $(BD_LANE_VIEWS))/qr_lane_slow.lib")
+	$(call run_script_top,flow/bd_eval/congestion.tcl,$(BD_BUILD)/congestion.log,\
+	  PLACE_ODB=$(abspath $<) CONGESTION_REPORT=$(abspath $(BD_BUILD))/congestion.rpt)
+	grep -E "^(wns|tns|worst slack)|period_min" $(BD_BUILD)/report_place.log
+	grep -E "GRT-9010|GRT-9011|GRT-0018" $(BD_BUILD)/congestion.log

@@ -59,12 +59,15 @@ set_output_delay {*}$core -min 0 $rate_out
 
 # core clock: scan chains 0 to 7
 # The chains run through the lanes on core_clk and shift only at 100 MHz. In
-# this mode the scan ports keep a delay of zero, so they stay constrained
-# without taking a share of the core cycle from the lane pins behind them.
+# this mode the scan ports keep a nominal 50 ps outside, so they stay
+# constrained without taking a share of the core cycle from the lane pins
+# behind them.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
+set_input_delay {*}$core -max 50 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 50 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 if {[info exists ::env(BD_SCAN_FREE)]} {
   set_input_delay {*}$core -max 400 [get_ports {test_mode scan_en}]
   set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
@@ -86,8 +89,10 @@ set_output_delay {*}$ring -max 2000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # ring clock: scan chain 8
-set_input_delay {*}$ring 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$ring 0 [get_ports {scan_out[8]}]
+set_input_delay {*}$ring -max 50 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring -max 50 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 
 # crossings between the clocks
 # The ring node passes requests and answers through a four-phase handshake

@@ -17,13 +17,13 @@ sdc = ["constraints/bd_eval_func.sdc"]
 name = "shift"
 sdc = ["constraints/bd_eval_shift.sdc"]
 
-# scan ports in functional mode, where scan_en is held low: no outside delay,
-# so they stay constrained without taking a share of the core cycle
+# scan ports in functional mode, where scan_en is held low: a nominal outside
+# delay, so they stay constrained without taking a share of the core cycle
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 # hardened lane, placed four times
 [[macro]]

@@ -84,7 +84,7 @@ module rate_engine (
   // log2 table
   logic [7:0]         table_index;
   logic [20:0]        table_value;
-  logic [20:0]        table_low;
+  logic [19:0]        table_low;
   logic [15:0]        table_step;
   logic [21:0]        interpolated;
 
@@ -351,14 +351,14 @@ module rate_engine (
 
   always_ff @(posedge gated_clk) begin
     if (busy && step == 6'd44) begin
-      table_low <= table_value;
+      table_low <= table_value[19:0];
     end
     if (busy && step == 6'd45) begin
-      table_step <= 16'(table_value - table_low);
+      table_step <= 16'(table_value - {1'b0, table_low});
     end
   end
 
-  assign interpolated = {1'b0, table_low} + {8'd0, acc[29:16]} + 22'd8;
+  assign interpolated = {2'b0, table_low} + {8'd0, acc[29:16]} + 22'd8;
 
   always_ff @(posedge gated_clk) begin
     if (busy && step == 6'd50) begin

@@ -44,7 +44,7 @@ module rate_frame (
 
   // Beat value
   assign lane_value = lane_rates[(source[1:0] * 96 + beat[1:0] * 24) +: 24];
-  assign beat_tag = tags[source * 8 +: 8];
+  assign beat_tag = source == SOURCE_INVALID ? tags[39:32] : tags[source[1:0] * 8 +: 8];
 
   always_comb begin
     if (source == SOURCE_INVALID) begin

@@ -5,13 +5,16 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells, macros, regions and blockages over the signal layers; no supply wires
+# Cells, macros and fences, without the supply wires and the rails, which
+# would cover the cells at this scale.
 set options {}
 foreach {control value} {
-  "Nets/Power" false
-  "Nets/Ground" false
+  "Nets/*" false
+  "Layers/M1" false
+  "Layers/M2" false
   "Layers/M8" false
   "Layers/M9" false
+  "Layers/V1" false
   "Layers/V8" false
   "Misc/Regions" true
   "Misc/Instances/Names" true

@@ -98,7 +98,7 @@ top-early: $(BD_BUILD)/place.def
 top-image: $(BD_BUILD)/place.def
 	mkdir -p doc/images
 	IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane.lef" \
-	IMAGE_DEF=$< IMAGE_FILE=doc/images/top_placed.png IMAGE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$< IMAGE_FILE=doc/images/top_placed.png IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads $(BD_THREADS) flow/bd_eval/image.tcl > $(BD_BUILD)/image.log 2>&1
 
 # placed timing at the slow corner and global-route congestion

@@ -7,6 +7,9 @@ the plan was fixed for every one (R1 to R9). A second review of the fixed plan f
 ordering and prefix scheme, the store capacity and bank rotation, the lane area, the load path, the port and ring
 budgets and the IR split were recomputed and found sound.
 
+The testbench runs are named by their plusargs. "Passes" means that the run passes on the committed design in Verilator,
+and in the four-state simulator where that is said.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 9 30 26
@@ -23,8 +26,9 @@ budgets and the IR split were recomputed and found sound.
      - serious
      - One load of 128 beats a group, written by the lane into copies A and B. The finishes work in the prefix's dead
        columns. The per-user interlock covers the whole read.
-     - ``+test=consistency`` rewrites one user of a group just after dispatch, at each position, then all four, and
-       ``+test=random +seed=1`` rewrites users while groups wait. Not yet passing.
+     - ``+test=consistency`` rewrites one user of a group just after dispatch, at each position, then all four (not
+       yet passing: one of its 17 frames differs from the model). ``+test=random +seed=1`` rewrites users while groups
+       wait and run, and passes.
    * - R2
      - The lane's registered ``ld_ready`` reaches the dispatcher up to five cycles late (lanes 0 and 3). Just after
        ``ld_last`` the dispatcher still saw ready high and could start the next load into a busy lane, overwriting its
@@ -32,8 +36,8 @@ budgets and the IR split were recomputed and found sound.
      - moderate
      - The lane drops ``ld_ready`` for at least one cycle after ``ld_last``. The dispatcher counts a lane free only
        after it has seen that ready low and then high again.
-     - The lane's assertion that no beat arrives while it cannot take one, in every simulation. The lane unit
-       testbench passes with it, and ``+test=workload`` keeps the queue full (not yet passing).
+     - The lane's assertion that no beat arrives while it cannot take one, checked in the four-state runs of the lane
+       unit testbench and of ``+test=workload``, which keeps the queue full. Both pass.
    * - R3
      - At ``LANE_MACS`` = 5 the dot-product and update passes read both the column and the reflector from the register
        files, 10 elements a cycle against the 8 that four 64-bit ports give. A group took about 3,070 cycles against
@@ -41,16 +45,16 @@ budgets and the IR split were recomputed and found sound.
      - moderate
      - The active reflector is held in a 1,536-bit register buffer and read as rows of N elements. Its flops are
        counted in the lane's area.
-     - Lane unit testbench: 3,391 cycles at three MACs, equal to the schedule model. ``+test=workload`` prints the
-       measured ``FIGURE group_cycles`` for the throughput goal (not yet passing).
+     - Lane unit testbench: 3,391 cycles at three MACs, equal to the schedule model. ``+test=workload`` measures
+       3,286 cycles a group with four lanes busy (2,465 scaled to four MACs, against 3,700). Both pass.
    * - R4
      - The 8.36 x 42 um queue SRAM was placed in the 20 um band under the 84 um store macros, where it fits in no legal
        orientation. The lanes' 281 pins on M4 met the outer store macros' M1 to M4 obstruction with no gap.
      - moderate
      - The queue stands upright in a logic column, 2 um access gaps are left at both lane edges, and the centre grows
        to about 185 um (die about 550 x 110 um).
-     - Floorplan check of the placed top (``make top-check``), which must also refuse a broken floorplan
-       (``make top-check-fails``). Not yet run on a placed top.
+     - Floorplan check of the placed top (``make top-check``), which passes on the first placed top, and refuses a
+       broken floorplan with 12 misses (``make top-check-fails``).
    * - R5
      - A core reset, an early ``chest_first`` or a changed ``chest_user`` in the middle of a user's 32 beats left that
        user half new and half old, with nothing to mark it. A later candidate loaded a channel that never existed.
@@ -59,7 +63,7 @@ budgets and the IR split were recomputed and found sound.
        that names an incomplete user is not loaded and returns five invalid codes.
      - ``+test=incomplete``: never-written users, an early ``chest_first`` of another user and of the same user, a
        changed ``chest_user``, and a core reset in the middle of a write, each followed by candidates naming the user.
-       Not yet passing.
+       Passes.
    * - R6
      - With synchronous resets only, ``chest_ready`` and ``cand_ready`` stayed high for three cycles after
        ``core_rst_n`` fell, and ``rate_valid`` could offer a random beat at power-up. A clock-gated bank whose gate
@@ -69,7 +73,8 @@ budgets and the IR split were recomputed and found sound.
        written exception. The synchronized reset is ORed into every clock-gate enable. The minimum reset lengths count
        the synchronizer, the gates and every pipeline they clear.
      - ``+test=core_reset``, ``+test=ring_reset``, ``+test=resets +seed=1`` and ``+test=resets +seed=2``, with the
-       port checker counting handshakes during a reset, and the four-state run with a random start. Not yet passing.
+       port checker counting handshakes during a reset, and ``+test=resets +seed=1`` in four states and from a random
+       two-state start. All pass.
    * - R7
      - Candidate (u7, u7, u12, u30). In fixed point the second copy of u7 leaves a residue of about 3 LSB, not zero,
        so the rule that sigma = 0 gives tau = 0 never fired, and the repeated user got about 3.4 bit/s/Hz at 30 dB
@@ -78,14 +83,14 @@ budgets and the IR split were recomputed and found sound.
      - A reflector whose sigma^2 falls below a fixed fraction of its column's squared norm before the group's first
        reflector is the identity. A user named twice gets rate 0 for each copy, and the other users are computed as
        usual.
-     - ``+test=special``: repeated users at the highest specified SNR and at the register's maximum. The model's
-       accuracy sweep against double precision. The testbench run is not yet passing.
+     - ``+test=special``: repeated users at the highest specified SNR and at the register's maximum, which passes. The
+       model's accuracy sweep against double precision.
    * - R8
      - An SNR written over the ring between a group's first and last result mixed two SNRs in one frame.
      - moderate
      - The SNR is latched per group at dispatch and travels with the group to the rate unit.
      - ``+test=snr`` writes the SNR four times while groups are in flight, and ``+test=random +seed=1`` changes it
-       while groups wait. Not yet passing.
+       while groups wait. Both pass.
    * - R9
      - ASAP7's M7 runs north-south, so an east-west clock trunk on M7 and bus crossings on M6 and M7 could not be
        built as written.
@@ -101,8 +106,8 @@ budgets and the IR split were recomputed and found sound.
      - A pivot-row counter advances only after a real reflector, and the snapshot, the finishes and the Gram start
        from that row.
      - Lane unit testbench, case "disjoint repeated" (A, A, B, C with B on antennas 2 and 3), bit for bit against the
-       model, whose generator also checks user 2's Gram against double precision. Passing. ``+test=special`` repeats
-       users in every position (not yet passing).
+       model, whose generator also checks user 2's Gram against double precision. ``+test=special`` repeats users in
+       every position. Both pass.
    * - S2
      - The reflector loop was about 33 cycles, not 17, because the norm pass over the next pivot column sat inside it.
        That missed the 24-cycle limit and added about 320 cycles a group.
@@ -110,7 +115,7 @@ budgets and the IR split were recomputed and found sound.
      - The next pivot column is updated last and its norm is accumulated from the update results. The reflector
        buffer is refilled row by row after each row's last read.
      - The sequencer's assertion of the 24-cycle bound, and the group cycles against the schedule model, in the lane
-       unit testbench's four-state run. Passing.
+       unit testbench's four-state run, which passes.
    * - S3
      - The result port had no rule for a ready that arrives late through the bus stages, so the lane could send a
        result that the top had no room for.
@@ -118,8 +123,8 @@ budgets and the IR split were recomputed and found sound.
      - Reservation rule: ``res_ready`` reserves room for one result and stays high until it arrives. The lane sends one
        single-cycle ``res_valid`` per reservation and then waits for ready low and then high again.
      - Lane unit testbench, which reserves the first result of every odd group late, with the lane's assertion that
-       no result is overwritten. Passing. ``+test=backpressure`` stalls ``rate_ready`` for long periods (not yet
-       passing).
+       no result is overwritten, and ``+test=backpressure``, which stalls ``rate_ready`` for long periods. Both pass in
+       four states.
    * - S4
      - After a ring reset the node could not find the start of the next message and read the bytes that followed out
        of step.
@@ -127,5 +132,5 @@ budgets and the IR split were recomputed and found sound.
      - A message is an unbroken run of valid bytes with an idle cycle before and after. After reset the node ignores
        its input until an idle cycle, and a run of the wrong length is dropped and counted.
      - ``+test=ring_reset``: a run that begins during a ring reset, a read in the first cycle after one, and a write
-       meeting a ring reset at each of its cycles. ``+test=ring`` drops and counts runs of the wrong length. Not yet
-       passing.
+       meeting a ring reset at each of its cycles. ``+test=ring`` drops and counts runs of the wrong length. Both
+       pass.

@@ -552,7 +552,9 @@ module bd_eval_tb;
     run_group(20, 21, 22, 23);
 
     // With every lane busy, a candidate waits in the queue while one of its
-    // users is rewritten, so it may see either version.
+    // users is rewritten, so it may see either version. So may the group
+    // ahead of it that names user 30, since its dispatch can come up to 8
+    // cycles after the one before it, behind the write's chest_first.
     for (int g = 0; g < 4; g++)
       void'(push_users(24 + 4 * g, 25 + 4 * g, 26 + 4 * g, 27 + 4 * g));
     set_users(users, 25, 30, 35, 38);
@@ -561,6 +563,7 @@ module bd_eval_tb;
     done = u_cand.accepted;
     tag = push_choice(users, alternative, -1);
     wait_accepted(done + 5, 4000);
+    u_score.allow_version(6'd30, second_version(30));
     write_and_wait(30, second_version(30));
     wait_tag(tag, 2 * FRAME_LIMIT);
     run_group(25, 30, 35, 38);

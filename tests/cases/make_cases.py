@@ -170,6 +170,7 @@ def group_keys():
     add((20, 21, 22, 23), with_second((20, 21, 22, 23), (22,)))
     for g in range(4):
         add(tuple(range(24 + 4 * g, 28 + 4 * g)))
+    add((28, 29, 30, 31), with_second((28, 29, 30, 31), (30,)))
     add((25, 30, 35, 38))
     add((25, 30, 35, 38), with_second((25, 30, 35, 38), (30,)))
 

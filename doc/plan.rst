@@ -144,7 +144,8 @@ spare. Identity reflectors only shorten a group.
 
 Trial synthesis gave 26,065 cells with three MACs against 28,112 with four, so the lane has three, the count nearest the
 24,000-cell estimate. It takes 3,391 cycles a group, 2,543 under the scaled rule, which is 31% below the limit. The
-binding figure is the testbench's measured ``group_cycles`` in the sustained workload with all four lanes busy.
+binding figure is the testbench's measured ``group_cycles`` in the sustained workload with all four lanes busy. Its first
+passing run measured 3,286 cycles (2,465 scaled).
 
 With four lanes the block finishes four groups every 3,391 cycles, 1.18 million groups a second at 1.0 GHz. A lane
 spends about 130 of those cycles loading, so each load bus is busy about 4% of the time, and the ``rate_`` port carries
@@ -214,8 +215,9 @@ which has about 2,170 M4 tracks.
 
 Trial synthesis with three MACs gives 26,065 cells, 9% above the estimate. The lane's floorplan derives its outline from
 the synthesized cell area with 12% added for the clock tree and repair, and the top's floorplan takes the lane's size
-from its abstract, so the strip follows the lane until the outline is fixed at RTL freeze. The layout runs record the
-measured figures.
+from its abstract, so the strip follows the lane until the outline is fixed at RTL freeze. The first placed lane has
+4,622 um2 of cells, 32% above the estimate, in a core of 114.9 x 104 um. With four such lanes the strip is 671 x 109 um
+(6.1:1), so the lane's area is the open item for the 5:1 outline. The layout runs record the measured figures.
 
 Top
 ---

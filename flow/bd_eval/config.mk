@@ -79,6 +79,8 @@ export PRE_DETAIL_PLACE_TCL = $(BD_FLOW)/channel_join.tcl
 export POST_DETAIL_PLACE_TCL = $(BD_FLOW)/place_repair.tcl
 
 # clock tree and repair
+export PRE_CTS_TCL = $(BD_FLOW)/clock_prep.tcl
+export POST_CTS_TCL = $(BD_FLOW)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

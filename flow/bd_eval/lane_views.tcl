@@ -19,12 +19,27 @@ read_db $::env(LANE_ODB)
 # The view is written without the port drivers, which write_timing_model
 # would count into every arc.
 set ::env(LANE_NO_DRIVERS) 1
-set ::clock_tree_built [expr {[llength [get_cells -quiet -filter "is_buffer" *cts*]] > 0}]
+set ::clock_tree_built 0
 read_sdc $::env(LANE_SDC_FILE)
-if {$::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# A lane placed but without its clock tree would show its whole clock net as
+# the clock pin's load and no insertion delay. A tree built in this session
+# alone, and not saved, stands in for the lane's own until it has one.
+set built 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set built 1
+    break
+  }
+}
+if {!$built} {
+  set_wire_rc -clock -layer M5
+  clock_tree_synthesis
+}
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 write_timing_model -library_name qr_lane_$corner -cell_name qr_lane $::env(VIEWS_DIR)/qr_lane_$corner.lib

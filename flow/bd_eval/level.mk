@@ -30,7 +30,7 @@ BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS))
 BD_FLOORPLAN_HOOKS := $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
   taps.tcl channels.tcl pdn.tcl dont_use.tcl)
 
-.PHONY: top top-estimate top-views top-synth top-floorplan top-place top-check top-check-fails top-early top-image top-report
+.PHONY: top top-estimate top-views top-synth top-floorplan top-place top-check top-check-fails top-early top-image top-report top-cts
 
 top: top-place
 
@@ -68,6 +68,14 @@ $(BD_BUILD)/place.odb: $(BD_BUILD)/floorplan.odb $(addprefix flow/bd_eval/,scan_
 	cp $(BD_BUILD)/floorplan.odb $(BD_RESULTS)/2_floorplan.odb
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-place,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/3_place.odb $@
+
+# clock tree, with the SRAMs on the register tree and repair after it
+top-cts: $(BD_BUILD)/cts.def
+
+$(BD_BUILD)/cts.odb: $(BD_BUILD)/place.odb $(addprefix flow/bd_eval/,clock_prep.tcl clock_finish.tcl)
+	cp $(BD_BUILD)/place.odb $(BD_RESULTS)/3_place.odb
+	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-cts,$(BD_FLOW_VARS))
+	cp $(BD_RESULTS)/4_cts.odb $@
 
 $(BD_BUILD)/%.def: $(BD_BUILD)/%.odb
 	$(call stage_def_top,$<,$@)

@@ -77,6 +77,10 @@ if {[info exists ::env(BD_SCAN_FREE)]} {
   # change only while the clocks are slow.
   set_multicycle_path 10 -setup -from [get_ports {test_mode scan_en}]
   set_multicycle_path 9 -hold -from [get_ports {test_mode scan_en}]
+
+  # The same holds where they reach the ring domain, which the crossing bound
+  # below would otherwise limit to one core period.
+  set_max_delay 10000 -from [get_ports {test_mode scan_en}] -to [get_clocks ring_clk]
 }
 
 # ring clock: register ring

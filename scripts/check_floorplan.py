@@ -2,6 +2,7 @@
 """Hold a placed bd_eval DEF and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import collections
 import re
 import sys
 from pathlib import Path
@@ -459,26 +460,31 @@ def stage_neighbours(design, lane, stage):
     pins_of = {}
     for (instance, pin), net in design["pin_net"].items():
         pins_of.setdefault(instance, []).append(net)
+    # a 0-1 breadth-first search: buffers cost nothing, gates one step
     found = dict.fromkeys(seeds, 0)
-    front = [(net, 0) for _, net in lane_nets(design, lane)]
-    front += [(net, 0) for name in seeds for net in pins_of.get(name, [])]
-    seen = set()
+    front = collections.deque((net, 0) for _, net in lane_nets(design, lane))
+    front.extend((net, 0) for name in seeds for net in pins_of.get(name, []))
+    best = {}
     while front:
-        net, depth = front.pop()
-        if net in seen or len(design["nets"].get(net, [])) > 32:
+        net, depth = front.popleft()
+        if best.get(net, 99) <= depth or len(design["nets"].get(net, [])) > 32:
             continue
-        seen.add(net)
+        best[net] = depth
         for instance, _ in design["nets"][net]:
-            if instance in ("PIN", lane) or instance in found:
+            if instance in ("PIN", lane):
                 continue
             master = design["components"][instance]["master"]
             if master.startswith(("qr_", "fake")) or is_register(master):
                 continue
             step = depth if is_repeater(master) else depth + 1
-            if step > 2:
+            if step > 2 or found.get(instance, 99) <= step:
                 continue
             found[instance] = step
-            front += [(n, step) for n in pins_of.get(instance, [])]
+            for other in pins_of.get(instance, []):
+                if step == depth:
+                    front.appendleft((other, step))
+                else:
+                    front.append((other, step))
     return set(found)
 
 

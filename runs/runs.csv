@@ -2,3 +2,5 @@ stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2
 bd_eval synthesis (estimate by fan-out wires),-198,-45155,,,,3642
 bd_eval placed: first trial (channel regions; no repair after placement),-761,-13441,,,,4567
 bd_eval placed: fences and setup repair after placement (core_clk WNS -16),-309,-893,19,1531,,4530
+bd_eval placed: lane views with a tree of their own (core_clk WNS -17),-17,-25,19,1511,,4574
+bd_eval clock tree trial (flow constraints with scan free),-70,-545,-62,,,5468

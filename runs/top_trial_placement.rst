@@ -33,45 +33,58 @@ longer than the plan's 5:1.
 Results
 -------
 
+The third column is the same layout once the lane views came from a lane with a clock tree (built in the view's
+own session, since the lane's database has none yet), which gives the lane's clock pin a root buffer's load and
+an insertion delay of about 180 ps.
+
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 34 16 16 18 16
 
    * - figure
      - first trial
      - after the fixes
+     - lane views with a tree
      - target
    * - standard cells (taps aside)
      - 29,228
      - 28,667
+     - 29,291
      -
    * - SLVT share
      - 6.8%
      - 6.0%
+     - 4.5%
      - at most 32%
    * - cell area (um2)
      - 4,567
      - 4,530
+     - 4,574
      -
    * - WNS, ``core_clk`` (ps)
      - -292
      - -16
+     - -17
      - -50
    * - WNS, raw reset bound (ps)
      - -761
      - -309
+     - -8
      - 0
    * - TNS, all groups (ps)
      - -13,441
      - -893
+     - -25
      -
    * - worst hold, ideal clocks (ps)
      -
+     - +19
      - +19
      -
    * - global-route overflow (tracks)
      -
      - 1,531 on 1,440 edges
+     - 1,511 on 1,382 edges
      -
 
 Failing paths
@@ -100,10 +113,11 @@ cells. The list is now set in both steps.
 What is left
 ------------
 
-The raw reset ``core_rst_n`` to the lane pins misses its one-cycle bound by 130 to 309 ps. The lane's view
-asks for 811 ps of setup at ``core_rst_n``, because inside the lane the raw reset passes the test-mode bypass and
-reaches the synchronous reset logic of the sequencer (778 ps in the lane alone). The top's own part, from the
-west pin across the strip, is 310 to 510 ps. The lane must keep its raw reset short behind the pin.
+The raw reset ``core_rst_n`` to the lane pins missed its one-cycle bound by 130 to 309 ps with views of the
+lane without a tree. Those asked for 811 ps of setup at ``core_rst_n``, because inside the lane the raw reset
+passes the test-mode bypass and reaches the synchronous reset logic of the sequencer (778 ps in the lane alone).
+With the tree's insertion delay the lane asks for 487 ps, and lane 3, at the far end of the strip from the west
+pin, still misses by 8 ps. The lane should keep its raw reset short behind the pin.
 
 The worst ``core_clk`` paths are in the rate unit::
 
@@ -123,4 +137,16 @@ stores M6 is the only horizontal layer. Selecting the beat in each column before
 wires that cross. A wider centre (34 um columns) raised M6 overflow to 1,455 and was dropped, and narrower M8
 straps freed too little M6 to matter.
 
-Not run here: the clock tree, hold repair, routing, extraction and every check that needs them.
+Clock tree trial
+----------------
+
+A first clock tree (``make top-cts``) was built from the west pin with the SRAM clock pins moved onto the
+nearest leaves of the ungated register tree. Its root came to the centre's west edge in the band, and the SRAMs
+hang 2 to 54 um from their leaves. A tree of our own from a root in the middle of the centre was tried first:
+the builder then leaves the gated branches unbalanced, and flops behind the stage clock gates came 420 ps after
+the lane pins. In the flow's constraints, where ``scan_en`` is free, setup ends at -70 ps and hold at -62 ps, but
+hold repair stopped at its buffer limit after 6,293 buffers (7,120 hold buffers in all), most of them on scan
+inputs between flops of different gated branches, which differ by up to 320 ps. The tree needs the gated
+branches balanced before hold repair, and the chains ordered by clock gate.
+
+Not run here: routing, extraction and every check that needs them.

@@ -65,6 +65,7 @@ export POST_TAPCELL_TCL = $(BD_FLOW)/channels.tcl
 
 # power grid
 export PDN_TCL = $(BD_FLOW)/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(BD_FLOW)/supply_rc.tcl
 
 # routing layers
 # Top signals on M2 to M7; M8 and M9 carry the supply alone.

@@ -1,8 +1,10 @@
 include = "signoff/bd_eval.limits.toml"
 design = "design.json"
 
+# The lane's abstract and timing views are written by the top's flow from the
+# lane's own layout, one corner a session; its GDS is the lane's own.
 [vars]
-lane = "build/qr_lane"
+lane_views = "build/bd_eval/lane_views"
 
 [files]
 synth = "build/bd_eval/synth/bd_eval.v"
@@ -28,9 +30,9 @@ output_ns = [0.0, 0.05]
 # hardened lane, placed four times
 [[macro]]
 name = "qr_lane"
-lef = "$lane/qr_lane.lef"
-gds = "$lane/qr_lane.gds"
-lib = { slow = "$lane/qr_lane_slow.lib", typical = "$lane/qr_lane_typical.lib", fast = "$lane/qr_lane_fast.lib" }
+lef = "$lane_views/qr_lane.lef"
+gds = "build/qr_lane/final.gds"
+lib = { slow = "$lane_views/qr_lane_slow.lib", typical = "$lane_views/qr_lane_typical.lib", fast = "$lane_views/qr_lane_fast.lib" }
 
 # SRAMs of the kit, with the project's simulation models
 [[macro]]

@@ -21,7 +21,7 @@ BD_SOURCES ?= $(shell python3 -c 'import json; top = json.load(open("design.json
 # lane abstract
 # The views written from the lane's own layout once it has one, else the box
 # estimate. Figures that rest on the estimate are marked as such.
-BD_LANE_ODB ?= $(firstword $(wildcard build/qr_lane/route.odb build/qr_lane/place.odb))
+BD_LANE_ODB ?= $(firstword $(wildcard build/qr_lane/final.odb build/qr_lane/route.odb build/qr_lane/place.odb))
 BD_LANE_VIEWS ?= $(if $(BD_LANE_ODB),$(BD_BUILD)/lane_views,$(BD_BUILD)/estimate)
 BD_LANE_CORNERS := slow typical fast
 BD_LANE_LIBS = $(foreach corner,$(BD_LANE_CORNERS),$(BD_LANE_VIEWS)/qr_lane_$(corner).lib)
@@ -82,7 +82,7 @@ $(BD_BUILD)/%.def: $(BD_BUILD)/%.odb
 
 # floorplan and scan targets on the placed top
 BD_CHECK_LEFS = $(BD_LANE_VIEWS)/qr_lane.lef $(call macro_lefs,$(BD_SRAMS) fakeregfile_128x64) $(ASAP7_CELL_LEFS)
-BD_LANE_DEF ?= $(firstword $(wildcard build/qr_lane/route.def build/qr_lane/place.def))
+BD_LANE_DEF ?= $(firstword $(wildcard build/qr_lane/final.def build/qr_lane/route.def build/qr_lane/place.def))
 
 top-check: $(BD_BUILD)/place.def
 	python3 scripts/check_floorplan.py --def $< --config $(BD_CONFIG) --lane-def "$(BD_LANE_DEF)" \
@@ -101,7 +101,7 @@ top-check-fails: $(BD_BUILD)/estimate/qr_lane.lef
 	@echo "the floorplan check refuses the broken floorplan"
 
 top-early: $(BD_BUILD)/place.def
-	signoff run signoff/bd_eval.toml -j $(BD_THREADS) -D lane=$(BD_LANE_VIEWS) --early $< --out $(BD_BUILD)/so_early
+	signoff run signoff/bd_eval.toml -j $(BD_THREADS) -D lane_views=$(BD_LANE_VIEWS) --early $< --out $(BD_BUILD)/so_early
 
 top-image: $(BD_BUILD)/place.def
 	mkdir -p doc/images

@@ -220,7 +220,8 @@ proc buffer_groups {block master groups prefix} {
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
     set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
-    set net [odb::dbNet_create $block "${prefix}_$index"]
+    # A net may not share its name with a cell, or the netlist cannot be read back.
+    set net [odb::dbNet_create $block "${prefix}_${index}_y"]
     [$buffer findITerm Y] connect $net
     foreach item $group {
       set iterm [lindex $item 2]

@@ -55,10 +55,43 @@ modes = ["shift"]
 reason = "in test mode each raw reset drives its domain's reset directly, past the synchronizer, so that scan controls it"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["g_stage*.u_stage.centre_ld_ready", "g_stage*.u_stage.centre_res_valid", "g_stage*.u_stage.u_result_gate.u_icg"]
+modes = ["func"]
+reason = "the lanes drop ld_ready and res_valid with the raw reset; the stage registers and gate that take them are reset within three cycles of it, so a value caught as the reset falls is cleared, and on release the lanes hold both low until their own reset ends"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_store.fifo_count", "u_store.fifo_write_pointer", "u_store.ready_reg", "u_store.g_entry*.u_gate.u_icg",
+      "u_dispatch.u_queue.push_last", "u_dispatch.u_queue.ready_reg", "u_dispatch.u_queue.u_input_gate.u_icg"]
+modes = ["func"]
+reason = "a port's push is its valid with the ready that the raw reset gates; the registers it reaches are reset within three cycles of the reset, and on release the ready register is still low, so no push passes then"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_lane*.core_rst_n"]
+modes = ["func"]
+reason = "each lane synchronizes the raw reset itself, behind its pin, and its own sign-off judges that synchronizer"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "raw asynchronous resets from outside, each synchronized in its own domain"
+
+# register ring: four-phase handshake between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.u_regs.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake, each taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_address", "u_ring.request_data", "u_ring.request_write", "u_ring.u_regs.read_data"]
+reason = "held request and answer words, read only while the synchronized request or acknowledge is high"
 
 # scan, added in the layout
 [[inserted]]

@@ -1,4 +1,4 @@
-# Strip geometry of bd_eval, shared by the floorplan, macro, pin and grid steps
+# Strip geometry of bd_eval, common to the floorplan, macro, pin and grid steps
 
 # Every place is in microns from the die's lower left corner. The sizes come
 # from the masters in the database and the flow's settings, so a new lane

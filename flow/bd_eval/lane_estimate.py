@@ -25,7 +25,7 @@ SCALE = {"slow": 1.0, "typical": 0.70, "fast": 0.55}
 
 
 def buses():
-    """Lane ports in the contract's order: (name, direction, width)."""
+    """Lane ports in the order of the lane's module header: (name, direction, width)."""
     return [
         ("core_clk", "input", 1),
         ("core_rst_n", "input", 1),

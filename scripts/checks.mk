@@ -29,7 +29,7 @@ check-inputs:
 $(CHECKS)/qr_lane.v: FORCE | check-inputs
 	@mkdir -p $(@D)
 	NETLIST_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,fakeregfile_128x64)" \
-	NETLIST_DEF=$< NETLIST_FILE=$@ \
+	NETLIST_DEF=$(CHECK_LANE_DEF) NETLIST_FILE=$@ \
 	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 
@@ -37,7 +37,7 @@ $(CHECKS)/bd_eval.v: FORCE | check-inputs
 	@mkdir -p $(@D)
 	@test -n "$(CHECK_LANE_LEF)" || { echo "FAIL checks: no abstract of qr_lane"; exit 1; }
 	NETLIST_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,fakeram7_256x256 fakeram7_256x32) $(CHECK_LANE_LEF)" \
-	NETLIST_DEF=$< NETLIST_FILE=$@ \
+	NETLIST_DEF=$(CHECK_TOP_DEF) NETLIST_FILE=$@ \
 	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/write_netlist.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 

@@ -12,10 +12,11 @@ CHECK_LANE_DEF ?= $(firstword $(wildcard $(foreach stage,final route cts place,b
 CHECK_TOP_DEF ?= $(firstword $(wildcard $(foreach stage,final route cts place,build/bd_eval/$(stage).def)))
 CHECK_LANE_LEF ?= $(firstword $(wildcard build/bd_eval/lane_views/qr_lane.lef build/qr_lane/final.lef))
 
-.PHONY: check-inputs checks checks-fail check-scan check-scan-fails check-slvt check-slvt-fails check-ir check-ir-fails
+.PHONY: check-inputs checks checks-fail check-scan check-scan-fails check-slvt check-slvt-fails check-ir check-ir-fails \
+  check-reset check-reset-fails
 
-checks: check-scan check-slvt check-ir
-checks-fail: check-scan-fails check-slvt-fails check-ir-fails
+checks: check-scan check-reset check-slvt check-ir
+checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-ir-fails
 
 check-inputs:
 	@test -n "$(CHECK_LANE_DEF)" || { echo "FAIL checks: no DEF of qr_lane under build/qr_lane"; exit 1; }
@@ -92,3 +93,16 @@ check-ir-fails:
 	  > $(CHECKS)/ir_missing.log; test $$? -eq 2
 	grep -q "no ir check" $(CHECKS)/ir_missing.log
 	@echo "the IR check refuses a 3.1% rail and a report without drop figures"
+
+# four-state simulation of bd_eval from an unknown start through both resets
+check-reset:
+	tools/four_state_reset.sh rtl $(CHECKS)/reset
+
+# the same on a copy of the RTL whose candidate queue level takes no reset
+check-reset-fails:
+	rm -rf $(CHECKS)/rtl_no_reset && mkdir -p $(CHECKS) && cp -r rtl $(CHECKS)/rtl_no_reset
+	test "$$(grep -c "^      level <= '0;$$" $(CHECKS)/rtl_no_reset/dispatch_queue.sv)" -eq 1
+	sed -i "/^      level <= '0;$$/d" $(CHECKS)/rtl_no_reset/dispatch_queue.sv
+	tools/four_state_reset.sh $(CHECKS)/rtl_no_reset $(CHECKS)/reset_no_reset > $(CHECKS)/reset_fails.log; test $$? -eq 1
+	grep -q "^UNKNOWN cand_ready" $(CHECKS)/reset_fails.log
+	@echo "the reset check refuses an RTL copy without the queue level's reset"

@@ -9,17 +9,12 @@ module bd_cand_driver (
 
   logic [31:0] words[$];
   int accepted = 0;
-  longint accept_cycle [256];
-  longint cycle = 0;
   int gap_percent = 0;
   int gap_longest = 1;
   bit abandon = 0;
   bit hold_beat = 0;
   bit busy = 0;
   longint unsigned random_state = 64'h3c6ef372fe94f82b;
-
-  always @(posedge clk)
-    cycle <= cycle + 1;
 
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -62,8 +57,6 @@ module bd_cand_driver (
 
     cand_valid = 1'b0;
     cand_data = '0;
-    for (int i = 0; i < 256; i++)
-      accept_cycle[i] = -1;
     forever begin
       if (words.size() == 0) begin
         if (!(abandon && hold_beat))
@@ -89,10 +82,8 @@ module bd_cand_driver (
       while (!done) begin
         @(posedge clk);
         done = cand_ready === 1'b1 && !abandon;
-        if (done) begin
+        if (done)
           accepted++;
-          accept_cycle[word[31:24]] = cycle;
-        end
         #(DRIVE_DELAY);
         if (abandon)
           break;

@@ -19,7 +19,6 @@ module bd_port_checker (
 
   int errors = 0;
   int core_reset_handshakes = 0;
-  int ring_reset_beats = 0;
   bit rate_held = 0;
   logic rate_last_held;
   logic [31:0] rate_data_held;
@@ -109,10 +108,8 @@ module bd_port_checker (
     if ($isunknown(ring_out_valid))
       report("unknown ring_out_valid");
     if (ring_rst_n !== 1'b1) begin
-      if (ring_out_valid !== 1'b0) begin
+      if (ring_out_valid !== 1'b0)
         report("ring_out_valid high in ring reset");
-        ring_reset_beats++;
-      end
     end else if (ring_out_valid === 1'b1 && $isunknown(ring_out_data)) begin
       report($sformatf("ring_out_valid with unknown ring_out_data %h", ring_out_data));
     end

@@ -26,7 +26,6 @@ module bd_scoreboard (
     int snr_a;
     int snr_b;
     bit snr_choice;
-    longint issued_cycle;
   } expect_t;
 
   expect_t expected [256];
@@ -35,18 +34,12 @@ module bd_scoreboard (
   int frames_valid = 0;
   int frames_invalid = 0;
   int errors = 0;
-  int matched_snr [256];
-  int matched_versions [256][4];
-  longint cycle = 0;
 
   // Loop bounds held in variables keep the simulator from unrolling the
   // search into a very large model.
   int combinations = 32;
   int positions = 4;
   int beats = 5;
-
-  always @(posedge clk)
-    cycle <= cycle + 1;
 
   initial begin
     int loaded;
@@ -86,7 +79,6 @@ module bd_scoreboard (
     else
       outstanding++;
     entry.pending = 1;
-    entry.issued_cycle = cycle;
     expected[tag] = entry;
   endfunction
 
@@ -240,11 +232,8 @@ module bd_scoreboard (
             if (!combination_allowed(entry, combination, versions))
               continue;
             key = make_key(entry.users, versions, combination[4] ? entry.snr_b : entry.snr_a);
-            if (table_values.exists(key) && table_values[key] === got) begin
+            if (table_values.exists(key) && table_values[key] === got)
               matched = 1;
-              matched_snr[tag] = combination[4] ? entry.snr_b : entry.snr_a;
-              matched_versions[tag] = versions;
-            end
           end
           if (!matched) begin
             logic [63:0] key;

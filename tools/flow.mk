@@ -47,14 +47,14 @@ stage_def = ODB_FILE=$(abspath $(1)) DEF_FILE=$(abspath $(2)) \
 # The scan outputs are taken off both sides and scan_en is held low, because
 # the chains exist only in the layout. The checker refuses paths through links
 # and inputs in its own folder, so it runs in the real folder with inputs below.
-# $(call prove,top,sources,odb,work folder,synthesis folder,clocks,macros)
+# $(call prove,top,sources,odb,work folder,synthesis folder,clocks,macros,reset)
 prove = rm -rf $(4) && mkdir -p $(4)/in && \
   ODB_FILE=$(abspath $(3)) NETLIST_FILE=$(abspath $(4))/in/netlist.v \
     $(LAYPNR) -exit -no_init -threads $(NUM_CORES) tools/eqcheck_netlist.tcl > $(4)/netlist.log 2>&1 && \
   $(GATESYN) ref --top $(1) $(foreach lib,$(SS_CELL_LIBS) $(call macro_libs,$(7)),--lib $(lib)) \
     -I rtl --remove-port scan_out --findings $(4)/in/findings.txt -o $(4)/in/reference.v $(2) \
     > $(4)/reference.log 2>&1 && \
-  sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(6)|g' -e 's|@STAGES@|$(realpath $(5))/stages|g' \
+  sed -e 's|@TOP@|$(1)|g' -e 's|@CLOCKS@|$(6)|g' -e 's|@RESET@|$(8)|g' -e 's|@STAGES@|$(realpath $(5))/stages|g' \
     -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SS_CELL_LIBS) $(call macro_libs,$(7))))|g' \
     -e 's|@THREADS@|$(NUM_CORES)|g' tools/eqcheck_job.yaml > $(4)/job.yaml && \
   cd $$(realpath $(4)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \

@@ -33,14 +33,20 @@ endef
 $(eval $(call content_hash,synth,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl,$(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE)))
 $(eval $(call content_hash,floorplan,$(LANE_SYNTH)/$(LANE).v $(LANE_SDC) $(LANE_CONFIG) $(LANE_FLOORPLAN_HOOKS),))
 $(eval $(call content_hash,place,$(LANE_BUILD)/floorplan.odb $(LANE_CONFIG) flow/qr_lane/scan_stitch.tcl,))
+$(eval $(call content_hash,cts,$(LANE_BUILD)/place.odb $(LANE_CONFIG) $(LANE_SDC) flow/qr_lane/post_cts.tcl,))
+$(eval $(call content_hash,route,$(LANE_BUILD)/cts.odb $(LANE_CONFIG),))
+$(eval $(call content_hash,final,$(LANE_BUILD)/route.odb $(LANE_CONFIG),))
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-prove lane-check lane-report lane-early lane-image ci-lane
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-prove lane-check lane-report lane-early lane-image ci-lane
 
 lane: lane-place
 
 lane-synth: $(LANE_SYNTH)/$(LANE).v
 lane-floorplan: $(LANE_BUILD)/floorplan.def
 lane-place: $(LANE_BUILD)/place.def
+lane-cts: $(LANE_BUILD)/cts.def
+lane-route: $(LANE_BUILD)/route.def
+lane-gds: $(LANE_BUILD)/final.gds
 
 $(LANE_SYNTH)/$(LANE).v: $(LANE_BUILD)/hash/synth.sha
 	@test -n "$(LANE_SOURCES)" || { echo "no lane sources: designs/qr_lane.json is missing"; exit 1; }
@@ -55,12 +61,28 @@ $(LANE_BUILD)/place.odb: $(LANE_BUILD)/hash/place.sha
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),$(LANE_SYNTH)/$(LANE).v,do-place)
 	cp $(LANE_RESULTS)/3_place.odb $@
 
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/hash/cts.sha
+	cp $(LANE_BUILD)/place.odb $(LANE_RESULTS)/3_place.odb
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),$(LANE_SYNTH)/$(LANE).v,do-cts)
+	cp $(LANE_RESULTS)/4_cts.odb $@
+
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/hash/route.sha
+	cp $(LANE_BUILD)/cts.odb $(LANE_RESULTS)/4_cts.odb
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),$(LANE_SYNTH)/$(LANE).v,do-route)
+	cp $(LANE_RESULTS)/5_route.odb $@
+
+$(LANE_BUILD)/final.odb $(LANE_BUILD)/final.gds &: $(LANE_BUILD)/hash/final.sha
+	cp $(LANE_BUILD)/route.odb $(LANE_RESULTS)/5_route.odb
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),$(LANE_SYNTH)/$(LANE).v,do-finish do-gds)
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_BUILD)/final.odb
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds
+
 $(LANE_BUILD)/%.def: $(LANE_BUILD)/%.odb
 	$(call stage_def,$<,$@)
 
 # equivalence of the placed netlist with the RTL
 $(LANE_BUILD)/prove.ok: $(LANE_BUILD)/place.odb $(LANE_SOURCES)
-	$(call prove,$(LANE),$(LANE_SOURCES),$<,$(LANE_BUILD)/prove,$(LANE_SYNTH),core_clk,$(LANE_MACROS))
+	$(call prove,$(LANE),$(LANE_SOURCES),$<,$(LANE_BUILD)/prove,$(LANE_SYNTH),core_clk,$(LANE_MACROS),core_rst_n: 0)
 	touch $@
 
 lane-prove: $(LANE_BUILD)/prove.ok
@@ -83,10 +105,11 @@ lane-report: $(LANE_BUILD)/place.def
 lane-early: $(LANE_BUILD)/place.def
 	signoff run signoff/qr_lane.toml --early $< --out $(LANE_BUILD)/so_early
 
-# picture of the placed lane
+# picture of the placed lane, without the supply wiring that would hide the cells
 doc/images/lane_placed.png: $(LANE_BUILD)/place.def flow/qr_lane/image.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_RESOLUTION=0.1 \
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > $(LANE_BUILD)/place_image.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LANE_BUILD)/place_image.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.25 \
 	  IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))" \
 	  openroad -exit -no_init flow/qr_lane/image.tcl > $(LANE_BUILD)/image.log 2>&1
 

@@ -46,6 +46,9 @@ export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_swap.tcl
 # macro placement and taps
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export LANE_MAC_CHANNEL = 24
+# The macro placer's own halo would soft-block the MAC channel; the rows cut
+# by the tap halo keep cells off the register files instead.
+export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 3
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(LANE_FLOW)/taps.tcl
@@ -61,6 +64,7 @@ export MAX_ROUTING_LAYER = M5
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
+export LANE_ASYNC_INPUTS = core_rst_n
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

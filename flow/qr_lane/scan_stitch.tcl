@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains 8
+set dbu [[$db getTech] getDbUnitsPerMicron]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -21,19 +22,77 @@ proc output_net {block inst pin} {
 
 # scan flops, each synchronizer pair as one unit
 # A synchronizer's first stage must feed its second stage and nothing else, so
-# the second stage always follows it in the chain and no chain ends on it.
+# the second stage always follows it in the chain and no chain ends on it. A
+# first stage is a flop whose D comes from an asynchronous input through
+# buffers and inverters alone; its second stage is the one flop that its
+# output reaches through logic.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc from_async_input {net inputs} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $inputs} {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc next_flops {net} {
+  set flops {}
+  set seen {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] ne "SI" && $inst ni $flops} {
+          lappend flops $inst
+        }
+      } elseif {$inst ni $seen} {
+        lappend seen $inst
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
 set flops {}
 set seconds {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lappend flops $inst
-  if {[regexp {^(.*)\.meta(.*)$} [$inst getName] -> path tail]} {
-    set second [$block findInst "$path.q$tail"]
-    if {$second eq "NULL"} {
-      error "synchronizer [$inst getName] has no second stage"
+  if {[from_async_input [[$inst findITerm D] getNet] $::env(LANE_ASYNC_INPUTS)]} {
+    set second [next_flops [[$inst findITerm QN] getNet]]
+    if {[llength $second] != 1} {
+      error "synchronizer [$inst getName] feeds [llength $second] flops, not one"
     }
-    dict set seconds [$inst getName] $second
+    dict set seconds [$inst getName] [lindex $second 0]
+    puts "synchronizer [$inst getName] -> [[lindex $second 0] getName]"
   }
+}
+if {[dict size $seconds] == 0} {
+  error "no synchronizer found behind $::env(LANE_ASYNC_INPUTS)"
 }
 set followers [lmap second [dict values $seconds] {$second getName}]
 set units {}
@@ -80,21 +139,36 @@ for {set k 0} {$k < $chains} {incr k} {
     }
   }
 
-  # The scan output is tied low in the RTL. Its port buffer, if any, now
-  # takes the chain's last QN, and the tie cell goes.
+  # The scan output is tied low in the RTL. Its port buffer, or a new one at
+  # the pin, now takes the chain's last QN, and the tie cell goes.
   set port [$block findBTerm "scan_out\[$k\]"]
-  set sink $port
-  foreach iterm [[$port getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set sink [[$iterm getInst] findITerm A]
+  set constant [$port getNet]
+  set sink ""
+  foreach iterm [$constant getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set sink $iterm
     }
   }
-  set constant [$sink getNet]
-  $sink disconnect
+  if {$sink eq ""} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$k"]
+    set net [odb::dbNet_create $block "scan_out_buffer_$k"]
+    $port disconnect
+    $port connect $net
+    [$buffer findITerm Y] connect $net
+    set pin [$port getBBox]
+    $buffer setLocation [expr {[$pin xMax] + $dbu}] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    set sink [$buffer findITerm A]
+  } else {
+    set constant [$sink getNet]
+    $sink disconnect
+  }
   $sink connect $previous
   if {[llength [$constant getITerms]] == 1 && [llength [$constant getBTerms]] == 0} {
     set tie [[lindex [$constant getITerms] 0] getInst]
     odb::dbInst_destroy $tie
+    odb::dbNet_destroy $constant
+  } elseif {[llength [$constant getITerms]] == 0 && [llength [$constant getBTerms]] == 0} {
     odb::dbNet_destroy $constant
   }
   puts "scan chain $k: $length flops"

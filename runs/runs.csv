@@ -4,3 +4,7 @@ bd_eval placed: first trial (channel regions; no repair after placement),-761,-1
 bd_eval placed: fences and setup repair after placement (core_clk WNS -16),-309,-893,19,1531,,4530
 bd_eval placed: lane views with a tree of their own (core_clk WNS -17),-17,-25,19,1511,,4574
 bd_eval clock tree trial (flow constraints with scan free),-70,-545,-62,,,5468
+qr_lane placed: first trial (macro placer's 10 um halo over the MAC channel),-10.8,-23.4,-9.0,,,4690
+qr_lane placed: macro placer's halo off (same netlist),0.0,0.0,-10.0,,,4681
+qr_lane placed: reset synchronizer with test-mode bypass at its second stage,0.0,0.0,-7.0,,,4687
+qr_lane clock tree with repair (flow constraints with scan free),0.0,0.0,21.4,,,4951

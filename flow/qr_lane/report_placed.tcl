@@ -1,4 +1,4 @@
-# Timing, cell count, threshold mix and utilization of a placed lane, from its DEF
+# Timing, cell count, threshold mix and utilization of a lane layout, from its DEF
 
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
@@ -7,6 +7,11 @@ foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
 read_def $::env(CHECK_DEF)
+
+# After the clock tree the budgets take their reference pin and clocks are propagated.
+if {[info exists ::env(CHECK_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(CHECK_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement

@@ -413,8 +413,10 @@ Scan
 
 Every flop is a mux-D scan flop. The flops are swapped after the floorplan and stitched by location after global
 placement. Each lane has 8 chains. Core chain k starts at ``scan_in[k]``, runs through chain k of lanes 0 and 1, the
-top's own segment k, and chain k of lanes 2 and 3, and ends at ``scan_out[k]``. That gives 8 core chains, each about 4 x
-500 lane flops plus its top segment. Chain 8 holds the ring domain alone, so no chain crosses between the clocks.
+top's own segment k, and chain k of lanes 2 and 3, and ends at ``scan_out[k]``. That gives 8 core chains. Chain 8 holds
+the ring domain alone, so no chain crosses between the clocks. At the first placement a lane chain has about 717 flops
+and a top segment about 720, so a core chain has about 3,590 and the ring chain 96. At 100 MHz a core chain shifts in
+36 us.
 
 Budgets
 =======
@@ -519,24 +521,30 @@ checks cover the rest:
    * - channel widths between lanes
      - at most 10 um
      - floorplan check of the placed top
-   * - SLVT share, each level
+   * - SLVT share, each level and the whole hierarchy
      - at most 32% of cells
-     - placement reports, not yet a failing check
+     - ``make check-slvt``
+   * - static IR drop of both levels added per rail
+     - at most 3%
+     - ``make check-ir``, from the two levels' sign-off reports
    * - flat timing across both levels, SS and FF
      - no boundary path more than 30 ps worse than its budget
-     - not yet written
+     - not yet available
    * - load latency, store read to the farthest lane's write
      - at most 7 cycles
      - assertions in every simulation, store grant to lane pins in ``bd_eval`` and pin to register file in the lane
    * - reflector loop
      - at most 24 cycles
      - sequencer assertion in every simulation of the lane
-   * - scan shift simulation through all nine chains
-     - every chain shifts a pattern through unchanged
-     - not yet written
-   * - four-state simulation after reset
+   * - scan shift through every chain of both levels
+     - a random pattern comes out of every chain unchanged
+     - ``make check-scan``, on netlists written from the layouts
+   * - four-state simulation from an unknown start through both resets
      - no control output unknown
-     - four-state run of the top-level testbench
+     - ``make check-reset``
+
+Each check also has a twin ending in ``-fails`` (``make check-scan-fails`` and so on), which feeds it a broken input and
+passes only when the check refuses it.
 
 The findings of the plan's review and the tests that cover them are listed in `Design review`_.
 

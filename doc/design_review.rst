@@ -73,8 +73,9 @@ and in the four-state simulator where that is said.
        written exception. The synchronized reset is ORed into every clock-gate enable. The minimum reset lengths count
        the synchronizer, the gates and every pipeline they clear.
      - ``+test=core_reset``, ``+test=ring_reset``, ``+test=resets +seed=1`` and ``+test=resets +seed=2``, with the
-       port checker counting handshakes during a reset, and ``+test=resets +seed=1`` in four states and from a random
-       two-state start. All pass.
+       port checker counting handshakes during a reset, ``+test=resets +seed=1`` in four states and from a random
+       two-state start, and ``make check-reset`` (both resets at their minimum length from an unknown start, no control
+       output unknown). All pass.
    * - R7
      - Candidate (u7, u7, u12, u30). In fixed point the second copy of u7 leaves a residue of about 3 LSB, not zero,
        so the rule that sigma = 0 gives tau = 0 never fired, and the repeated user got about 3.4 bit/s/Hz at 30 dB
@@ -97,7 +98,8 @@ and in the four-state simulator where that is said.
      - minor
      - The trunk and the bus crossings run on M6, and M7 only drops them into the channels. M6 has about 1,600 tracks
        over a lane against about 300 signals.
-     - Not yet covered. Needs the top's first global route and clock tree report (layer use).
+     - Not yet covered. The clock tree step lays the ``core_clk`` trunk on M6 and the global route of the placed top
+       keeps signals on M2 to M7, but no run record gives the layer use of the trunk and the bus crossings yet.
    * - S1
      - An identity reflector still used up a pivot row. With candidate (A, A, B, C), prefix A's third and fourth
        reflectors were skipped, and the finishes started at row 4, so the part of user B's channel in rows 2 and 3 was

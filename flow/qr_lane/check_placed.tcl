@@ -76,6 +76,25 @@ foreach inst [$block getInsts] {
     }
   }
   lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+
+  # signal pins on the horizontal tracks of their layer, or the router cannot reach them
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+    set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} continue
+    set pin [$iterm getBBox]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set tracks [$grid getGridY]
+    if {[lsearch -exact -integer -sorted $tracks $y] < 0} {
+      incr off_track
+    }
+  }
+  if {$off_track} {
+    lappend faults "macro $name: $off_track signal pins off the tracks of their layer"
+  }
 }
 if {[catch {check_placement -verbose} message]} {
   lappend faults "placement: $message"

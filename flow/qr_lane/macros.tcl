@@ -31,7 +31,10 @@ set height [$master getHeight]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set west_x [expr {(($middle - $channel / 2 - $width - [$core xMin]) / $site) * $site + [$core xMin]}]
 set east_x [expr {$west_x + $width + $channel}]
-set north_y [expr {[$core yMax] - $height}]
+# place_macro may move a file by up to one M4 pitch to put its pins on track,
+# so the north pair starts one pitch low to stay inside the core.
+set pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+set north_y [expr {[$core yMax] - $height - $pitch}]
 set south_y [$core yMin]
 
 # name order: north-west, north-east, south-west, south-east
@@ -39,12 +42,13 @@ set places [list \
   [list $west_x $north_y MY] [list $east_x $north_y R0] \
   [list $west_x $south_y MY] [list $east_x $south_y R0]]
 
+# place_macro shifts each file onto the routing tracks of its pin layer.
 foreach entry $macros place $places {
-  set inst [lindex $entry 1]
+  lassign $entry name inst
   lassign $place x y orient
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  puts [format "register file %s at (%.3f, %.3f) %s" [$inst getName] \
-    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
+  place_macro -macro_name $name -orientation $orient \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set box [$inst getBBox]
+  puts [format "register file %s at (%.3f, %.3f) %s, %s" $name [expr {double([$box xMin]) / $dbu}] \
+    [expr {double([$box yMin]) / $dbu}] [$inst getOrient] [$inst getPlacementStatus]]
 }

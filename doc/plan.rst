@@ -167,6 +167,10 @@ become a hot spot. When streams want one bank in the same cycle, a write word th
 and then the loads in lane order. The write stream keeps its full rate, and a load that loses a bank sends a gap on
 ``ld_``, which is why a load takes about 130 cycles rather than 128.
 
+A word read for a load goes to its lane as two beats, the low half in the cycle after the read and the high half, from
+a holding register of that bank, in the next. Each pair of banks picks every lane's beat in its own logic column, so
+one 128-bit beat for each lane of the other pair crosses between the columns instead of both banks' 256-bit words.
+
 A candidate whose users are being written waits, and a write to a user with a load in flight waits (at most about 140
 cycles), so every load reads whole users and all four rates of a group come from one version of H.
 

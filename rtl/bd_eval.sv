@@ -58,7 +58,7 @@ module bd_eval (
   logic [7:0]    read_bank;
   logic [31:0]   read_row;
   logic [3:0]    read_grant;
-  logic [1023:0] read_word;
+  logic [511:0]  read_beat;
   logic [3:0]    load_reading;
   logic [95:0]   load_users;
   logic [2:0]    writing_valid;
@@ -80,7 +80,7 @@ module bd_eval (
     .read_bank     (read_bank),
     .read_row      (read_row),
     .read_grant    (read_grant),
-    .read_word     (read_word),
+    .read_beat     (read_beat),
     .load_reading  (load_reading),
     .load_users    (load_users),
     .writing_valid (writing_valid),
@@ -121,7 +121,7 @@ module bd_eval (
     .read_bank        (read_bank),
     .read_row         (read_row),
     .read_grant       (read_grant),
-    .read_word        (read_word),
+    .read_beat        (read_beat),
     .load_reading     (load_reading),
     .load_users       (load_users),
     .writing_valid    (writing_valid),

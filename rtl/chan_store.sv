@@ -1,7 +1,9 @@
 // Channel store: the latest channel of each of the 64 users in four single-port 256x256 banks.
 // Beats from the chest_ port are paired into 256-bit words, and word w of user u is written to bank (u + w) mod 4 at
 // row 4u + (w div 4). Each bank serves the write stream and the four load pipelines one access a cycle. A write word
-// that has waited one cycle for its bank goes before the loads, then the loads go in lane order.
+// that has waited one cycle for its bank goes before the loads, then the loads go in lane order. A read word goes to
+// its lane as two beats in consecutive cycles, and each pair of banks picks the lanes' beats on its own side, so one
+// 128-bit beat a lane crosses between the logic columns instead of the banks' 256-bit words.
 // Per user we keep a complete flag and the normalizing shift k_u, and we hold back a write while a load names its user.
 module chan_store (
   input  logic          core_clk,
@@ -19,7 +21,7 @@ module chan_store (
   input  logic [7:0]    read_bank,
   input  logic [31:0]   read_row,
   output logic [3:0]    read_grant,
-  output logic [1023:0] read_word,
+  output logic [511:0]  read_beat,
 
   input  logic [3:0]    load_reading,
   input  logic [95:0]   load_users,
@@ -247,6 +249,8 @@ module chan_store (
   end
 
   // banks
+  logic [255:0] bank_data [4];
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic       bank_write;
     logic       bank_enable;
@@ -270,8 +274,71 @@ module chan_store (
       .write      (bank_write),
       .address    (bank_address),
       .write_data (word_data),
-      .read_data  (read_word[256*b+:256])
+      .read_data  (bank_data[b])
     );
+  end
+
+  // read beats
+  // Bank b was read at the last edge for lane l when low_select[l][b] is set, and a cycle before when
+  // high_select[l][b] is. A lane reads at most every other cycle, so its two selects never meet.
+  logic [3:0]   low_select [4];
+  logic [3:0]   high_select [4];
+  logic [3:0]   bank_read;
+  logic [127:0] bank_high [4];
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      for (int l = 0; l < 4; l++) begin
+        low_select[l] <= '0;
+        high_select[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        low_select[l] <= {4{read_grant[l]}} & (4'b0001 << read_bank[2*l+:2]);
+        high_select[l] <= low_select[l];
+      end
+    end
+  end
+
+  always_comb begin
+    bank_read = '0;
+    for (int l = 0; l < 4; l++)
+      bank_read |= low_select[l];
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_high
+    logic         high_clk;
+    logic [127:0] high;
+
+    clk_gate u_gate (
+      .clk         (core_clk),
+      .enable      (bank_read[b] | rst),
+      .test_enable (scan_en),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge high_clk)
+      high <= bank_data[b][255:128];
+
+    assign bank_high[b] = high;
+  end
+
+  // Each side's beat for a lane is kept as a net of its own, so that synthesis cannot merge banks of both sides and
+  // bring the full words across the centre again.
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    (* keep *) logic [127:0] beat [4];
+
+    always_comb begin
+      for (int l = 0; l < 4; l++) begin
+        beat[l] = '0;
+        for (int b = 2 * side; b < 2 * side + 2; b++)
+          beat[l] |= ({128{low_select[l][b]}} & bank_data[b][127:0]) | ({128{high_select[l][b]}} & bank_high[b]);
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_beat
+    assign read_beat[128*l+:128] = g_side[0].beat[l] | g_side[1].beat[l];
   end
 
   // finish stage: the final word's user becomes complete with its shift a cycle after the write

@@ -13,7 +13,7 @@ module dispatch (
   output logic [7:0]    read_bank,
   output logic [31:0]   read_row,
   input  logic [3:0]    read_grant,
-  input  logic [1023:0] read_word,
+  input  logic [511:0]  read_beat,
 
   output logic [3:0]    load_reading,
   output logic [95:0]   load_users,
@@ -102,7 +102,7 @@ module dispatch (
       .read_bank    (read_bank[2*l+:2]),
       .read_row     (read_row[8*l+:8]),
       .read_grant   (read_grant[l]),
-      .read_word    (read_word),
+      .read_beat    (read_beat[128*l+:128]),
       .reading      (load_reading[l]),
       .users        (load_users[24*l+:24]),
       .ld_valid     (ld_valid[l]),

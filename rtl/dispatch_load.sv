@@ -1,7 +1,7 @@
 // Load pipeline of one lane: reads the group's 64 store words once, in column order, and sends 128 normalized beats.
-// A word is asked for at most every other cycle, because it leaves as two beats. The low beat is normalized straight
-// from the bank output and the high beat a cycle later from a holding register, so no beat waits behind the read and a
-// lost bank only leaves a gap.
+// A word is asked for at most every other cycle, because it leaves as two beats. The store hands over the low beat in
+// the cycle after the read and the high beat in the next, and each is normalized on its way into the output register,
+// so no beat waits behind the read and a lost bank only leaves a gap.
 module dispatch_load (
   input  logic          core_clk,
   input  logic          rst,
@@ -15,7 +15,7 @@ module dispatch_load (
   output logic [1:0]    read_bank,
   output logic [7:0]    read_row,
   input  logic          read_grant,
-  input  logic [1023:0] read_word,
+  input  logic [127:0]  read_beat,
 
   output logic          reading,
   output logic [23:0]   users,
@@ -82,26 +82,19 @@ module dispatch_load (
     end
   end
 
-  // bank output and holding register
-  logic         low_valid;
-  logic [3:0]   low_select;
-  logic [4:0]   low_shift;
-  logic         low_last;
-  logic         high_valid;
-  logic         high_last;
-  logic         high_clk;
-  logic [255:0] bank_word;
-  logic [127:0] high_data;
+  // beats of the word read
+  logic       low_valid;
+  logic [4:0] low_shift;
+  logic       low_last;
+  logic       high_valid;
+  logic       high_last;
 
-  // The bank select is kept one-hot, because it fans out to every bit of the beat.
   always_ff @(posedge core_clk) begin
     if (rst) begin
       low_valid <= 1'b0;
-      low_select <= '0;
       high_valid <= 1'b0;
     end else begin
       low_valid <= read_grant;
-      low_select <= {4{read_grant}} & (4'b0001 << read_bank);
       high_valid <= low_valid;
     end
   end
@@ -115,22 +108,6 @@ module dispatch_load (
       high_last <= low_last;
   end
 
-  always_comb begin
-    bank_word = '0;
-    for (int b = 0; b < 4; b++)
-      bank_word |= {256{low_select[b]}} & read_word[256*b+:256];
-  end
-
-  clk_gate u_high_gate (
-    .clk         (core_clk),
-    .enable      (low_valid | rst),
-    .test_enable (scan_en),
-    .gated_clk   (high_clk)
-  );
-
-  always_ff @(posedge high_clk)
-    high_data <= bank_word[255:128];
-
   // normalization: n = round(x 2^k), half up, from the 17-bit product x 2^(k+4)
   function automatic logic [15:0] normalize(input logic [15:0] x, input logic [4:0] k);
     logic [3:0]  amount;
@@ -142,16 +119,13 @@ module dispatch_load (
     return {{3{rounded[16]}}, rounded[16:4]};
   endfunction
 
-  logic [127:0] beat_in;
   logic [127:0] beat_out;
   logic         beat_clk;
 
   // Both beats of a word use low_shift, which holds until the next grant, at least two cycles later.
-  assign beat_in = bank_word[127:0] | ({128{high_valid}} & high_data);
-
   always_comb
     for (int v = 0; v < 8; v++)
-      beat_out[16*v+:16] = normalize(beat_in[16*v+:16], low_shift);
+      beat_out[16*v+:16] = normalize(read_beat[16*v+:16], low_shift);
 
   // centre output register
   always_ff @(posedge core_clk) begin

@@ -198,7 +198,13 @@ module rate_unit
 
     always_ff @(posedge rates_clk) begin
       if (write_lane[l]) begin
-        lane_rates[24*engine_user +: 24] <= engine_dup ? 24'd0 : engine_value;
+        // One write per user slot with a constant select. A write through a variable part-select was
+        // read by the sign-off's front end as a write to user 0 alone.
+        for (int u = 0; u < 4; u++) begin
+          if (engine_user == 2'(u)) begin
+            lane_rates[24*u +: 24] <= engine_dup ? 24'd0 : engine_value;
+          end
+        end
       end
     end
 

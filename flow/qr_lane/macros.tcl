@@ -42,12 +42,26 @@ set places [list \
   [list $west_x $north_y MY] [list $east_x $north_y R0] \
   [list $west_x $south_y MY] [list $east_x $south_y R0]]
 
-# place_macro shifts each file onto the routing tracks of its pin layer.
+# place_macro shifts each file onto the M4 tracks of its pins. The pins are
+# 24 nm wide on a 36 nm grid of M3 tracks; where a track runs through a pin,
+# the router drops a via there whose M4 enclosure reaches the file's supply
+# bars (spacing faults on every mirrored file in the first route). So each
+# file then moves sideways until its pins sit 6 nm past an M3 track.
+set m3_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M3]] getGridX]
 foreach entry $macros place $places {
   lassign $entry name inst
   lassign $place x y orient
   place_macro -macro_name $name -orientation $orient \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+  set pin [[$inst findITerm {rdata_out[0]}] getBBox]
+  set track [lindex $m3_tracks [expr {[lsearch -integer -sorted -bisect $m3_tracks [$pin xMin]]}]]
+  set shift [expr {round(0.006 * $dbu) - ([$pin xMin] - $track)}]
+  set box [$inst getBBox]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name $name -orientation $orient -exact \
+    -location [list [expr {double([$box xMin] + $shift) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+
   set box [$inst getBBox]
   puts [format "register file %s at (%.3f, %.3f) %s, %s" $name [expr {double([$box xMin]) / $dbu}] \
     [expr {double([$box yMin]) / $dbu}] [$inst getOrient] [$inst getPlacementStatus]]

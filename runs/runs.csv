@@ -8,3 +8,6 @@ qr_lane placed: first trial (macro placer's 10 um halo over the MAC channel),-10
 qr_lane placed: macro placer's halo off (same netlist),0.0,0.0,-10.0,,,4681
 qr_lane placed: reset synchronizer with test-mode bypass at its second stage,0.0,0.0,-7.0,,,4687
 qr_lane clock tree with repair (flow constraints with scan free),0.0,0.0,21.4,,,4951
+qr_lane placed: register files on the M3 and M4 tracks of their pins,-24.7,-338.2,-10.2,,,4688
+qr_lane clock tree with repair (flow constraints with scan free),0.0,0.0,10.0,,,
+qr_lane routed: global route (worst +11.5 ps) and detailed route,0.0,0.0,,14,0,

@@ -46,7 +46,7 @@ lane-floorplan: $(LANE_BUILD)/floorplan.def
 lane-place: $(LANE_BUILD)/place.def
 lane-cts: $(LANE_BUILD)/cts.def
 lane-route: $(LANE_BUILD)/route.def
-lane-gds: $(LANE_BUILD)/final.gds
+lane-gds: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.def
 
 $(LANE_SYNTH)/$(LANE).v: $(LANE_BUILD)/hash/synth.sha
 	@test -n "$(LANE_SOURCES)" || { echo "no lane sources: designs/qr_lane.json is missing"; exit 1; }

@@ -113,6 +113,14 @@ module dispatch_sched (
     load_start[chosen_lane] = send_good;
   end
 
+  // The lanes' ready comes from the channel registers at the strip's ends, so it is registered
+  // here before it meets the lane choice. The extra cycle of lag is covered by the low-then-high rule.
+  logic [3:0] lane_ready_held;
+
+  always_ff @(posedge core_clk) begin
+    lane_ready_held <= lane_ready;
+  end
+
   // lane state: after reset the low ready seen during the reset counts
   always_ff @(posedge core_clk) begin
     if (rst) begin
@@ -124,9 +132,9 @@ module dispatch_sched (
           lane_free[l] <= 1'b0;
           seen_low[l] <= 1'b0;
         end else if (!lane_free[l]) begin
-          if (!lane_ready[l])
+          if (!lane_ready_held[l])
             seen_low[l] <= 1'b1;
-          if (seen_low[l] && lane_ready[l])
+          if (seen_low[l] && lane_ready_held[l])
             lane_free[l] <= 1'b1;
         end
       end

@@ -33,10 +33,15 @@ export ADDITIONAL_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# The core height is fixed by the strip; the width follows from the 52%
-# utilization target (floorplan.tcl derives and prints it).
+# The core height is chosen so that the strip of four lanes, two channels and
+# the centre comes out 5:1; the width follows from the 52% utilization target
+# (floorplan.tcl derives and prints both).
 export LANE_UTILIZATION = 0.52
-export LANE_CORE_HEIGHT = 103.95
+export LANE_CORE_HEIGHT = 117.99
+export LANE_STRIP_ASPECT = 5.0
+export LANE_STRIP_CHANNEL = 8.64
+export LANE_STRIP_CENTRE = 185.92
+export LANE_STRIP_MARGIN = 2.16
 export LANE_CORE_MARGIN = 0.54
 export LANE_LAYOUT_GROWTH = 1.12
 export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl

@@ -57,5 +57,27 @@ puts [format "  core at %.0f%% utilization                %9.1f um2" [expr {$tar
 puts [format "  core %.3f x %.3f um, die %.3f x %.3f um" $width $height \
   [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
 
+set channel $::env(LANE_STRIP_CHANNEL)
+set centre $::env(LANE_STRIP_CENTRE)
+set strip_margin $::env(LANE_STRIP_MARGIN)
+set aspect $::env(LANE_STRIP_ASPECT)
+set area [expr {$width * $height}]
+set fixed [expr {2 * $channel + $centre + 2 * $strip_margin + 8 * $margin - $aspect * (2 * $margin + 2 * $strip_margin)}]
+set strip_height [expr {($fixed + sqrt($fixed * $fixed + 16.0 * $aspect * $area)) / (2 * $aspect)}]
+set strip_rows [expr {int(round($strip_height / $row_height))}]
+set top_width [expr {4 * ($width + 2 * $margin) + 2 * $channel + $centre + 2 * $strip_margin}]
+set top_height [expr {$height + 2 * $margin + 2 * $strip_margin}]
+
+puts "strip of four lanes"
+puts [format "  top width    4 x (core width + 2 x %.2f) + 2 x %.2f channel + %.2f centre + 2 x %.2f margin" \
+  $margin $channel $centre $strip_margin]
+puts [format "  top height   core height + 2 x %.2f + 2 x %.2f margin" $margin $strip_margin]
+puts [format "  top width = %.1f x top height, core width x core height = %.1f um2" $aspect $area]
+puts [format "  %.1f x core height^2 - %.3f x core height - %.1f = 0" $aspect $fixed [expr {4 * $area}]]
+puts [format "  core height %.3f um, on the row grid %d rows = %.3f um" $strip_height $strip_rows \
+  [expr {$strip_rows * $row_height}]]
+puts [format "  set core height %.3f um: top die %.3f x %.3f um, aspect %.3f" $height $top_width $top_height \
+  [expr {$top_width / $top_height}]]
+
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]

@@ -69,3 +69,8 @@ check_placed = CHECK_DEF=$(2) CHECK_SDC="$(3)" CHECK_ENDPOINTS=$(if $(5),$(5),1)
   CHECK_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(4))" \
   CHECK_LIBS="$(SS_CELL_LIBS) $(call macro_libs,$(4))" \
   openroad -exit -no_init -threads $(NUM_CORES) $(1)
+
+# a layout-tool script on a saved stage, with the variables given
+# $(call run_script,script,log,variables)
+run_script = env $(3) $(LAYPNR) -exit -no_init -threads $(NUM_CORES) $(1) > $(2) 2>&1 \
+  || { tail -20 $(2); exit 1; }

@@ -37,7 +37,7 @@ $(eval $(call content_hash,cts,$(LANE_BUILD)/place.odb $(LANE_CONFIG) $(LANE_SDC
 $(eval $(call content_hash,route,$(LANE_BUILD)/cts.odb $(LANE_CONFIG),))
 $(eval $(call content_hash,final,$(LANE_BUILD)/route.odb $(LANE_CONFIG),))
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-prove lane-check lane-report lane-early lane-image ci-lane
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-views lane-prove lane-check lane-report lane-early lane-image ci-lane
 
 lane: lane-place
 
@@ -79,6 +79,18 @@ $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.gds &: $(LANE_BUILD)/hash/final.sha
 
 $(LANE_BUILD)/%.def: $(LANE_BUILD)/%.odb
 	$(call stage_def,$<,$@)
+
+# abstract and timing views of the routed lane, one corner a session
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_VIEW_CORNERS := SS TT FF
+LANE_VIEW_FILES := $(LANE_VIEWS)/qr_lane.lef $(foreach corner,ss tt ff,$(LANE_VIEWS)/qr_lane_$(corner).lib)
+
+lane-views: $(LANE_VIEW_FILES)
+
+$(LANE_VIEW_FILES) &: $(LANE_BUILD)/final.odb flow/qr_lane/views.tcl $(LANE_SDC)
+	@mkdir -p $(LANE_VIEWS)
+	$(foreach corner,$(LANE_VIEW_CORNERS),$(call run_script,flow/qr_lane/views.tcl,$(LANE_VIEWS)/$(corner).log,\
+	  VIEW_ODB=$(abspath $<) VIEW_SDC=$(abspath $(LANE_SDC)) VIEW_CORNER=$(corner) VIEW_DIR=$(abspath $(LANE_VIEWS))) &&) true
 
 # equivalence of the placed netlist with the RTL
 $(LANE_BUILD)/prove.ok: $(LANE_BUILD)/place.odb $(LANE_SOURCES)

@@ -26,9 +26,8 @@ and in the four-state simulator where that is said.
      - serious
      - One load of 128 beats a group, written by the lane into copies A and B. The finishes work in the prefix's dead
        columns. The per-user interlock covers the whole read.
-     - ``+test=consistency`` rewrites one user of a group just after dispatch, at each position, then all four (not
-       yet passing: one of its 17 frames differs from the model). ``+test=random +seed=1`` rewrites users while groups
-       wait and run, and passes.
+     - ``+test=consistency`` rewrites one user of a group just after dispatch, at each position, then all four, and
+       ``+test=random +seed=1`` rewrites users while groups wait and run. Both pass.
    * - R2
      - The lane's registered ``ld_ready`` reaches the dispatcher up to five cycles late (lanes 0 and 3). Just after
        ``ld_last`` the dispatcher still saw ready high and could start the next load into a busy lane, overwriting its
@@ -46,7 +45,7 @@ and in the four-state simulator where that is said.
      - The active reflector is held in a 1,536-bit register buffer and read as rows of N elements. Its flops are
        counted in the lane's area.
      - Lane unit testbench: 3,391 cycles at three MACs, equal to the schedule model. ``+test=workload`` measures
-       3,286 cycles a group with four lanes busy (2,465 scaled to four MACs, against 3,700). Both pass.
+       3,287 cycles a group with four lanes busy (2,465 scaled to four MACs, against 3,700). Both pass.
    * - R4
      - The 8.36 x 42 um queue SRAM was placed in the 20 um band under the 84 um store macros, where it fits in no legal
        orientation. The lanes' 281 pins on M4 met the outer store macros' M1 to M4 obstruction with no gap.
@@ -73,9 +72,10 @@ and in the four-state simulator where that is said.
        written exception. The synchronized reset is ORed into every clock-gate enable. The minimum reset lengths count
        the synchronizer, the gates and every pipeline they clear.
      - ``+test=core_reset``, ``+test=ring_reset``, ``+test=resets +seed=1`` and ``+test=resets +seed=2``, with the
-       port checker counting handshakes during a reset, ``+test=resets +seed=1`` in four states and from a random
-       two-state start, and ``make check-reset`` (both resets at their minimum length from an unknown start, no control
-       output unknown). All pass.
+       port checker counting handshakes during a reset, ``+test=resets +seed=1`` in four states, and ``make
+       check-reset`` (both resets at their minimum length from an unknown start, no control output unknown). All pass.
+       The run from a random two-state start does not yet pass: the frames are right, but three assertions fire at the
+       first clock edge, before the random reset synchronizers have asserted the reset that disables them.
    * - R7
      - Candidate (u7, u7, u12, u30). In fixed point the second copy of u7 leaves a residue of about 3 LSB, not zero,
        so the rule that sigma = 0 gives tau = 0 never fired, and the repeated user got about 3.4 bit/s/Hz at 30 dB

@@ -145,7 +145,7 @@ spare. Identity reflectors only shorten a group.
 Trial synthesis gave 26,065 cells with three MACs against 28,112 with four, so the lane has three, the count nearest the
 24,000-cell estimate. It takes 3,391 cycles a group, 2,543 under the scaled rule, which is 31% below the limit. The
 binding figure is the testbench's measured ``group_cycles`` in the sustained workload with all four lanes busy. Its
-first passing run measured 3,286 cycles (2,465 scaled).
+run measures 3,287 cycles (2,465 scaled).
 
 With four lanes the block finishes four groups every 3,391 cycles, 1.18 million groups a second at 1.0 GHz. A lane
 spends about 130 of those cycles loading, so each load bus is busy about 4% of the time, and the ``rate_`` port carries

@@ -142,10 +142,10 @@ The requirement is 3,700 cycles a group at N = 4. The load and the waits do not 
 scales only the target: group cycles x N / 4 must stay at or below 3,700. N = 5 is the tightest case, with 861 cycles to
 spare. Identity reflectors only shorten a group.
 
-Trial synthesis gave 26,065 cells with three MACs against 28,112 with four, so the lane has three, the count nearest the
-24,000-cell estimate. It takes 3,391 cycles a group, 2,543 under the scaled rule, which is 31% below the limit. The
-binding figure is the testbench's measured ``group_cycles`` in the sustained workload with all four lanes busy. Its
-run measures 3,287 cycles (2,465 scaled).
+A first trial synthesis gave 26,065 cells with three MACs against 28,112 with four, so the lane has three, the count
+nearest the 24,000-cell estimate. It takes 3,391 cycles a group, 2,543 under the scaled rule, which is 31% below the
+limit. The binding figure is the testbench's measured ``group_cycles`` in the sustained workload with all four lanes
+busy. Its run measures 3,287 cycles (2,465 scaled).
 
 With four lanes the block finishes four groups every 3,391 cycles, 1.18 million groups a second at 1.0 GHz. A lane
 spends about 130 of those cycles loading, so each load bus is busy about 4% of the time, and the ``rate_`` port carries
@@ -167,9 +167,9 @@ become a hot spot. When streams want one bank in the same cycle, a write word th
 and then the loads in lane order. The write stream keeps its full rate, and a load that loses a bank sends a gap on
 ``ld_``, which is why a load takes about 130 cycles rather than 128.
 
-A word read for a load goes to its lane as two beats, the low half in the cycle after the read and the high half, from
-a holding register of that bank, in the next. Each pair of banks picks every lane's beat in its own logic column, so
-one 128-bit beat for each lane of the other pair crosses between the columns instead of both banks' 256-bit words.
+A word read for a load goes to its lane as two beats, the low half in the cycle after the read and the high half, from a
+holding register of that bank, in the next. Each pair of banks picks every lane's beat in its own logic column, so one
+128-bit beat for each lane of the other pair crosses between the columns instead of both banks' 256-bit words.
 
 A candidate whose users are being written waits, and a write to a user with a load in flight waits (at most about 140
 cycles), so every load reads whole users and all four rates of a group come from one version of H.
@@ -217,11 +217,12 @@ files face a central MAC array, with the norm unit and sequencer beside it and t
 The lane has 281 signal pins (131 ``ld_``, 130 ``res_``, clock, reset and 18 test pins) on M4 along that 104 um edge,
 which has about 2,170 M4 tracks.
 
-Trial synthesis with three MACs gives 26,065 cells, 9% above the estimate. The lane's floorplan derives its outline from
-the synthesized cell area with 12% added for the clock tree and repair, and the top's floorplan takes the lane's size
-from its abstract, so the strip follows the lane until the outline is fixed at RTL freeze. The first placed lane has
-4,622 um2 of cells, 32% above the estimate, in a core of 114.9 x 104 um. With four such lanes the strip is 671 x 109 um
-(6.1:1), so the lane's area is the open item for the 5:1 outline. The layout runs record the measured figures.
+The lane's layout run synthesizes it to 27,011 cells with 5,734 registers, against 24,000 and about 4,000, and after the
+clock tree its cells take 4,951 um2, 41% above the estimate. The register count is the main difference. The lane's
+floorplan derives its outline from the synthesized cell area with 12% added for the clock tree and repair, so the core
+is 115 x 104 um, and the top's floorplan takes the lane's size from its abstract. With four such lanes the strip is 671
+x 109 um (6.1:1), so the lane's area is the open item for the 5:1 outline, which is fixed at RTL freeze. The run records
+keep the measured figures.
 
 Top
 ---
@@ -419,8 +420,8 @@ Every flop is a mux-D scan flop. The flops are swapped after the floorplan and s
 placement. Each lane has 8 chains. Core chain k starts at ``scan_in[k]``, runs through chain k of lanes 0 and 1, the
 top's own segment k, and chain k of lanes 2 and 3, and ends at ``scan_out[k]``. That gives 8 core chains. Chain 8 holds
 the ring domain alone, so no chain crosses between the clocks. At the first placement a lane chain has about 717 flops
-and a top segment about 720, so a core chain has about 3,590 and the ring chain 96. At 100 MHz a core chain shifts in
-36 us.
+and a top segment about 720, so a core chain has about 3,590 and the ring chain 96. At 100 MHz a core chain shifts in 36
+us.
 
 Budgets
 =======

@@ -28,7 +28,7 @@ the logic they share:
        used)
    * - ``qr_lane``
      - ``lane_norm``
-     - norm tail, reciprocal square root, sigma and tau
+     - squared norms, identity decision, reciprocal square root, sigma and the update weights
    * - ``qr_lane``
      - ``lane_seq``
      - prefix and finish schedule, addresses, reflector loop control
@@ -296,7 +296,7 @@ lanes 0 and 3 the channel stage is in the channel, and for lanes 1 and 2 it sits
      - logic column
    * - 2
      - channel register
-     - 10 um channel, about 140 um of M6 from the column
+     - channel, about 140 um of M6 from the column
    * - 3
      - lane input register
      - behind the lane pin
@@ -308,8 +308,9 @@ lanes 0 and 3 the channel stage is in the channel, and for lanes 1 and 2 it sits
      - lane macro
 
 The first beat of a word is written 5 cycles after its read and the second beat one cycle later, so the margin is one
-cycle. The longest hop is the 140 um M6 crossing of lane 1 or lane 2, about 20 ps of wire delay, so one stage in the
-channel is enough. The results return through the same stages in the other direction.
+cycle. The longest hop is the M6 crossing of lane 1 or lane 2, about 140 um with the planned lane and 170 um with the
+measured one, or 20 to 25 ps of wire delay, so one stage in the channel is enough. The results return through the same
+stages in the other direction.
 
 Reflector loop
 --------------
@@ -466,8 +467,9 @@ Delays count from the mean clock arrival at the port registers.
      -
      - 2.0 ns
 
-Minimum delays are 0. In ``shift`` every port gets 40% of the 10 ns period each way. Every input is driven by
-``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
+Minimum delays are 0. The test ports (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``) have a nominal 50 ps in
+``func``, because they move only in ``shift``. In ``shift`` every port gets 40% of the 10 ns period each way. Every
+input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
 
 Lane ports
 ----------

@@ -150,8 +150,9 @@ for {set k 0} {$k < $chains} {incr k} {
     }
   }
   if {$sink eq ""} {
+    # A net may not share its name with a cell, or the netlist cannot be read back.
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$k"]
-    set net [odb::dbNet_create $block "scan_out_buffer_$k"]
+    set net [odb::dbNet_create $block "scan_out_buffer_${k}_y"]
     $port disconnect
     $port connect $net
     [$buffer findITerm Y] connect $net
@@ -205,7 +206,7 @@ proc buffer_groups {block master groups prefix} {
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
     set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
-    set net [odb::dbNet_create $block "${prefix}_$index"]
+    set net [odb::dbNet_create $block "${prefix}_${index}_y"]
     [$buffer findITerm Y] connect $net
     foreach item $group {
       [lindex $item 2] connect $net

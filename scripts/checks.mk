@@ -1,8 +1,4 @@
-# The project's own checks of targets that the sign-off command does not measure (make include)
-#
-# Each check target fails on a miss and on anything it cannot read or run. Each
-# has a twin ending in -fails that runs the check on a broken input and passes
-# only when the check refuses it with the expected miss.
+# Checks of the targets that the sign-off command does not measure (make include)
 
 CHECKS := build/checks
 CHECK_THREADS ?= 3
@@ -10,37 +6,44 @@ CHECK_THREADS ?= 3
 # latest saved stage of each level
 CHECK_LANE_DEF ?= $(firstword $(wildcard $(foreach stage,final route cts place,build/qr_lane/$(stage).def)))
 CHECK_TOP_DEF ?= $(firstword $(wildcard $(foreach stage,final route cts place,build/bd_eval/$(stage).def)))
-CHECK_LANE_LEF ?= $(firstword $(wildcard build/bd_eval/lane_views/qr_lane.lef build/qr_lane/final.lef))
+# the lane abstract that the top was placed with
+CHECK_LANE_LEF ?= $(wildcard $(BD_LANE_VIEWS)/qr_lane.lef)
 
 .PHONY: check-inputs checks checks-fail check-scan check-scan-fails check-slvt check-slvt-fails check-ir check-ir-fails \
-  check-reset check-reset-fails
+  check-reset check-reset-fails check-flat check-flat-estimate check-flat-fails
 
-checks: check-scan check-reset check-slvt check-ir
-checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-ir-fails
+# Each check fails on a miss and on anything that it cannot read or run. Its
+# twin ending in -fails passes only when the check refuses a broken input.
+checks: check-scan check-reset check-slvt check-flat check-ir
+checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-flat-fails check-ir-fails
 
 check-inputs:
 	@test -n "$(CHECK_LANE_DEF)" || { echo "FAIL checks: no DEF of qr_lane under build/qr_lane"; exit 1; }
 	@test -n "$(CHECK_TOP_DEF)" || { echo "FAIL checks: no DEF of bd_eval under build/bd_eval"; exit 1; }
 	@echo "checks on $(CHECK_LANE_DEF) and $(CHECK_TOP_DEF)"
 
-# netlists of both levels and cell models from the kit's Liberty
+# netlists of both levels, with parasitics estimated from placement, and
+# cell models from the kit's Liberty
 # A level's DEF is not a prerequisite, so that these checks never start that
 # level's own layout; the netlists are written afresh on every run instead.
 # The Liberty reader leaves out the clock gate, whose model comes from models/.
-$(CHECKS)/qr_lane.v: FORCE | check-inputs
-	@mkdir -p $(@D)
-	NETLIST_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,fakeregfile_128x64)" \
-	NETLIST_DEF=$(CHECK_LANE_DEF) NETLIST_FILE=$@ \
-	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/write_netlist.tcl > $@.log 2>&1 \
-	  || { tail -20 $@.log; exit 1; }
+CHECK_LANE_LIB ?= $(wildcard $(dir $(CHECK_LANE_LEF))qr_lane_slow.lib)
 
-$(CHECKS)/bd_eval.v: FORCE | check-inputs
-	@mkdir -p $(@D)
+# $(call write_netlist,def,lefs,libs,netlist)
+write_netlist = mkdir -p $(dir $(4)) && \
+  NETLIST_LEFS="$(2)" NETLIST_LIBS="$(3)" NETLIST_DEF=$(1) NETLIST_FILE=$(4) NETLIST_SPEF=$(4:.v=.spef) \
+  NETLIST_RC=$(ASAP7_DIR)/setRC.tcl openroad -exit -no_init -threads $(CHECK_THREADS) scripts/write_netlist.tcl \
+  > $(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+
+$(CHECKS)/qr_lane.v $(CHECKS)/qr_lane.spef &: FORCE | check-inputs
+	$(call write_netlist,$(CHECK_LANE_DEF),$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,fakeregfile_128x64),\
+	  $(SS_CELL_LIBS) $(call macro_libs,fakeregfile_128x64),$(CHECKS)/qr_lane.v)
+
+$(CHECKS)/bd_eval.v $(CHECKS)/bd_eval.spef &: FORCE | check-inputs
 	@test -n "$(CHECK_LANE_LEF)" || { echo "FAIL checks: no abstract of qr_lane"; exit 1; }
-	NETLIST_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,fakeram7_256x256 fakeram7_256x32) $(CHECK_LANE_LEF)" \
-	NETLIST_DEF=$(CHECK_TOP_DEF) NETLIST_FILE=$@ \
-	  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/write_netlist.tcl > $@.log 2>&1 \
-	  || { tail -20 $@.log; exit 1; }
+	$(call write_netlist,$(CHECK_TOP_DEF),$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) \
+	  $(call macro_lefs,fakeram7_256x256 fakeram7_256x32) $(CHECK_LANE_LEF),\
+	  $(SS_CELL_LIBS) $(call macro_libs,fakeram7_256x256 fakeram7_256x32) $(CHECK_LANE_LIB),$(CHECKS)/bd_eval.v)
 
 $(CHECKS)/cells.v: $(SS_CELL_LIBS)
 	@mkdir -p $(@D)
@@ -106,3 +109,56 @@ check-reset-fails:
 	tools/four_state_reset.sh $(CHECKS)/rtl_no_reset $(CHECKS)/reset_no_reset > $(CHECKS)/reset_fails.log; test $$? -eq 1
 	grep -q "^UNKNOWN cand_ready" $(CHECKS)/reset_fails.log
 	@echo "the reset check refuses an RTL copy without the queue level's reset"
+
+# flat timing across both levels, SS then FF
+# The final run takes each level's netlist and extracted parasitics from its
+# sign-off run and fails without them. Until those exist, the estimate runs on
+# the placed DEFs with parasitics estimated from placement and ideal clocks.
+CHECK_TOP_OUT ?= build/signoff/bd_eval
+CHECK_LANE_OUT ?= build/signoff/qr_lane
+FLAT_LANES := u_lane0 u_lane1 u_lane2 u_lane3
+FLAT_MACROS := fakeram7_256x256 fakeram7_256x32 fakeregfile_128x64
+# The kit holds two releases of some views, so each group is named by the
+# release that the flow's platform reads.
+FLAT_LIB_GROUPS := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(FLAT_LIB_GROUPS),\
+  $(ASAP7_NLDM)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) $(call macro_libs,$(FLAT_MACROS))
+
+# $(call flat_timing,mode,corner,judged side,netlists,top spef,lane spef,lane sdc,lanes,log)
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_BOUNDARY=$(3) FLAT_NETLISTS="$(4)" \
+  FLAT_TOP_SPEF="$(strip $(5))" FLAT_LANE_SPEF="$(strip $(6))" FLAT_LANE_SDC=$(strip $(7)) FLAT_LANES="$(strip $(8))" \
+  FLAT_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(FLAT_MACROS))" \
+  FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=constraints/bd_eval_func.sdc \
+  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(strip $(9)) 2>&1; status=$$?; \
+  grep -E "^(ESTIMATE|MISS|PASS|FAIL|SS|FF|Error)" $(strip $(9)) | head -60; \
+  test $$status -eq 0 && grep -q "^PASS flat timing" $(strip $(9))
+
+check-flat:
+	@mkdir -p $(CHECKS)
+	$(call flat_timing,final,SS,max,$(CHECK_TOP_OUT)/layout/final.v $(CHECK_LANE_OUT)/layout/final.v,\
+	  $(CHECK_TOP_OUT)/parasitics/SS.spef,$(CHECK_LANE_OUT)/parasitics/SS.spef,constraints/qr_lane_func.sdc,\
+	  $(FLAT_LANES),$(CHECKS)/flat_ss.log)
+	$(call flat_timing,final,FF,min,$(CHECK_TOP_OUT)/layout/final.v $(CHECK_LANE_OUT)/layout/final.v,\
+	  $(CHECK_TOP_OUT)/parasitics/FF.spef,$(CHECK_LANE_OUT)/parasitics/FF.spef,constraints/qr_lane_func.sdc,\
+	  $(FLAT_LANES),$(CHECKS)/flat_ff.log)
+
+check-flat-estimate: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v
+	$(call flat_timing,estimate,SS,max,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,\
+	  $(CHECKS)/bd_eval.spef,$(CHECKS)/qr_lane.spef,constraints/qr_lane_func.sdc,$(FLAT_LANES),$(CHECKS)/flat_estimate_ss.log)
+	$(call flat_timing,estimate,FF,min,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,\
+	  $(CHECKS)/bd_eval.spef,$(CHECKS)/qr_lane.spef,constraints/qr_lane_func.sdc,$(FLAT_LANES),$(CHECKS)/flat_estimate_ff.log)
+
+# The final run must refuse to start without parasitics, and the estimate
+# must find every input path of lane 0 over a copy of the lane budgets cut to
+# 10 ps, less than a register's own clock-to-output time.
+check-flat-fails: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v
+	$(call flat_timing,final,SS,max,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,,$(CHECKS)/qr_lane.spef,\
+	  constraints/qr_lane_func.sdc,$(FLAT_LANES),$(CHECKS)/flat_no_spef.log); test $$? -ne 0
+	grep -q "final flat timing needs both levels' extracted SPEF" $(CHECKS)/flat_no_spef.log
+	$(call flat_timing,estimate,SS,max,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,\
+	  $(CHECKS)/bd_eval.spef,$(CHECKS)/qr_lane.spef,tests/cases/qr_lane_tight_budgets.sdc,u_lane0,\
+	  $(CHECKS)/flat_tight.log); test $$? -ne 0
+	test $$(grep -c "^MISS flat timing: SS setup u_lane0/\(ld_valid\|ld_last\|ld_data\[[0-9]*\]\|res_ready\): top side" \
+	  $(CHECKS)/flat_tight.log) -eq 131
+	@echo "the flat timing check refuses a final run without parasitics and budgets cut to 10 ps"
+

@@ -38,3 +38,13 @@ if {$renamed > 0} {
 }
 
 write_verilog $::env(NETLIST_FILE)
+
+# parasitics estimated from placement, for timing before extraction
+if {[info exists ::env(NETLIST_SPEF)]} {
+  foreach lib $::env(NETLIST_LIBS) {
+    read_liberty $lib
+  }
+  source $::env(NETLIST_RC)
+  estimate_parasitics -placement -spef_file $::env(NETLIST_SPEF)
+  puts "netlist: parasitics estimated from placement in $::env(NETLIST_SPEF)"
+}

@@ -1,0 +1,240 @@
+# Flat timing of bd_eval with its four lanes linked as their own netlist, one corner a session
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set lanes $::env(FLAT_LANES)
+set margin 30.0
+if {$mode ni {estimate final}} {
+  error "FLAT_MODE must be estimate or final, not $mode"
+}
+
+# parasitics
+# The final run reads each level's extracted SPEF and refuses to start
+# without them. The estimate reads what it is given, placement estimates or
+# nothing at all.
+set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? [string trim $::env(FLAT_TOP_SPEF)] : ""}]
+set lane_spef [expr {[info exists ::env(FLAT_LANE_SPEF)] ? [string trim $::env(FLAT_LANE_SPEF)] : ""}]
+foreach spef [list $top_spef $lane_spef] {
+  if {$mode eq "final" && ($spef eq "" || ![file readable $spef])} {
+    error "final flat timing needs both levels' extracted SPEF, and '$spef' cannot be read"
+  }
+  if {$spef ne "" && ![file readable $spef]} {
+    error "cannot read SPEF $spef"
+  }
+}
+
+# design
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design -hier bd_eval
+read_sdc $::env(FLAT_SDC)
+if {$mode eq "final"} {
+  set_propagated_clock [all_clocks]
+}
+if {$top_spef ne ""} {
+  read_spef $top_spef
+}
+if {$lane_spef ne ""} {
+  foreach lane $lanes {
+    read_spef -path $lane $lane_spef
+  }
+}
+
+if {$mode eq "estimate"} {
+  set parasitics [expr {$top_spef ne "" ? "parasitics estimated from placement" : "no parasitics"}]
+  puts "ESTIMATE: placed layouts, ideal clocks, $parasitics; not a sign-off figure"
+}
+
+# lane port budgets, from the lane's own constraints
+# Each budget is the arrival that the driving side may take at the lane pin,
+# counted from the mean clock arrival at the lane's registers: the input delay
+# for a lane input, and the period less setup uncertainty and output delay for
+# a lane output (for hold, the minimum input delay, and the hold uncertainty
+# less the minimum output delay).
+set sdc [open $::env(FLAT_LANE_SDC)]
+set text [read $sdc]
+close $sdc
+set period ""
+set uncertainty {}
+set budgets {}
+foreach line [split $text \n] {
+  if {[regexp {^\s*create_clock\s.*-period\s+([0-9.]+)} $line -> value]} {
+    set period $value
+  } elseif {[regexp {^\s*set_clock_uncertainty\s+-(setup|hold)\s+([0-9.]+)} $line -> side value]} {
+    dict set uncertainty $side $value
+  } elseif {[regexp {^\s*set_(input|output)_delay\s+\{\*\}\$\w+\s+-(max|min)\s+([0-9.]+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} \
+               $line -> direction side value ports]} {
+    foreach port $ports {
+      dict set budgets $port $direction $side $value
+    }
+  }
+}
+if {$period eq "" || ![dict exists $uncertainty setup] || ![dict exists $uncertainty hold]} {
+  error "no period or uncertainty in $::env(FLAT_LANE_SDC)"
+}
+
+proc budget {budgets port side period uncertainty} {
+  dict for {pattern entry} $budgets {
+    if {[string match [string map {\[ \\\[ \] \\\]} $pattern] $port]} {
+      if {![dict exists $entry input $side] && ![dict exists $entry output $side]} {
+        continue
+      }
+      if {[dict exists $entry input $side]} {
+        return [list input [dict get $entry input $side]]
+      }
+      set delay [dict get $entry output $side]
+      if {$side eq "max"} {
+        return [list output [expr {$period - [dict get $uncertainty setup] - $delay}]]
+      }
+      return [list output [expr {[dict get $uncertainty hold] - $delay}]]
+    }
+  }
+  error "lane port $port has no $side budget in the lane's constraints"
+}
+
+# worst register-to-register path through a pin
+# The raw reset also reaches the lanes' ld_ready and res_valid gates, so a path
+# from a port is passed over for the next worst one.
+proc boundary_path {pin side} {
+  foreach count {1 8} {
+    foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count $count -endpoint_path_count $count] {
+      set start [get_full_name [get_property $end startpoint]]
+      set stop [get_full_name [get_property $end endpoint]]
+      if {[string first / $start] > 0 && [string first / $stop] > 0} {
+        return $end
+      }
+    }
+  }
+  return ""
+}
+
+# flat slack
+set results {}
+foreach {side name} {max setup min hold} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  puts [format "%s %s: WNS %.1f ps, TNS %.1f ps" $corner $name $worst $total]
+  dict set results $name $worst
+}
+
+# boundary paths
+# For every lane pin, the worst path through it is split at the pin. The
+# driving side is judged by its arrival at the pin against the budget, the
+# receiving side by the slack that it would have if the signal arrived exactly
+# on budget. Either may be at most 30 ps worse. The reference is the mean
+# clock arrival at the lane's input port registers, which capture the input
+# paths; the lane's own sign-off holds every port register within 30 ps of
+# its mean.
+set ports {ld_valid ld_last ld_data res_ready ld_ready res_valid res_data}
+set boundary_sides [dict filter {max setup min hold} key {*}$::env(FLAT_BOUNDARY)]
+set misses {}
+set judged 0
+foreach lane $lanes {
+  foreach {side name} $boundary_sides {
+    set entries {}
+    set latencies {}
+    foreach port $ports {
+      foreach pin [get_pins $lane/$port*] {
+        set port_name [string range [get_full_name $pin] [string length $lane/] end]
+        if {![regexp "^${port}(\\\[\\d+\\\])?\$" $port_name]} {
+          continue
+        }
+        lassign [budget $budgets $port_name $side $period $uncertainty] direction allowed
+        set end [boundary_path $pin $side]
+        if {$end eq ""} {
+          lappend misses "$corner $name $lane/$port_name: no register-to-register path through the lane pin"
+          continue
+        }
+
+        # The net that crosses the pin counts to the driving side, so the pin
+        # is taken at the first cell input of the receiving level.
+        set points {}
+        foreach point [get_property $end points] {
+          lappend points [list [get_full_name [get_property $point pin]] [get_property $point arrival]]
+        }
+        set inside [lsearch -all -glob -index 0 $points $lane/*]
+        set crossing 0
+        if {[llength $inside] > 0 && $direction eq "input"} {
+          set index [lindex $inside 0]
+          set crossing [expr {$index > 0}]
+        } elseif {[llength $inside] > 0} {
+          set index [expr {[lindex $inside end] + 1}]
+          set crossing [expr {[lindex $inside 0] == 0 && $index < [llength $points]}]
+        }
+        if {!$crossing} {
+          lappend misses "$corner $name $lane/$port_name: the worst path does not cross the lane's edge"
+          continue
+        }
+        set arrival [lindex $points $index 1]
+        if {$direction eq "input"} {
+          lappend latencies [sta::time_sta_ui [$end target_clk_delay]]
+        }
+        lappend entries [list $port_name $direction $allowed $arrival [get_property $end slack] \
+                           [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    if {[llength $latencies] == 0} {
+      lappend misses "$corner $name $lane: no boundary path into the lane found"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
+
+    set worst_driver {-1e9 ""}
+    set worst_receiver {-1e9 ""}
+    foreach entry $entries {
+      lassign $entry port_name direction allowed arrival slack start end
+      if {$side eq "max"} {
+        set driver [expr {$arrival - $mean - $allowed}]
+      } else {
+        set driver [expr {$allowed - ($arrival - $mean)}]
+      }
+      set receiver [expr {-$slack - $driver}]
+      set driving [expr {$direction eq "input" ? "top" : "lane"}]
+      set receiving [expr {$direction eq "input" ? "lane" : "top"}]
+      incr judged
+      if {$driver > $margin} {
+        lappend misses [format "%s %s %s/%s: %s side %.1f ps over its budget (%s to %s)" \
+                          $corner $name $lane $port_name $driving $driver $start $end]
+      }
+      if {$receiver > $margin} {
+        lappend misses [format "%s %s %s/%s: %s side %.1f ps over its budget (%s to %s)" \
+                          $corner $name $lane $port_name $receiving $receiver $start $end]
+      }
+      if {$driver > [lindex $worst_driver 0]} {
+        set worst_driver [list $driver $port_name]
+      }
+      if {$receiver > [lindex $worst_receiver 0]} {
+        set worst_receiver [list $receiver $port_name]
+      }
+    }
+    puts [format "%s %s %s: %d pins, mean input register clock %.1f ps, worst driving side %+.1f ps (%s), worst receiving side %+.1f ps (%s) against budget" \
+            $corner $name $lane [llength $entries] $mean {*}$worst_driver {*}$worst_receiver]
+  }
+}
+
+# flat slack is judged once the layouts are final
+if {$mode eq "final"} {
+  if {[dict get $results setup] < 0} {
+    lappend misses [format "%s setup: flat WNS %.1f ps" $corner [dict get $results setup]]
+  }
+  if {[dict get $results hold] < 0} {
+    lappend misses [format "%s hold: flat WNS %.1f ps" $corner [dict get $results hold]]
+  }
+}
+
+foreach miss $misses {
+  puts "MISS flat timing: $miss"
+}
+set label [expr {$mode eq "estimate" ? " (estimate)" : ""}]
+if {[llength $misses] > 0} {
+  puts "FAIL flat timing $corner$label: $judged boundary checks, [llength $misses] misses"
+  exit 1
+}
+puts "PASS flat timing $corner$label: $judged boundary checks, 0 misses"

@@ -10,12 +10,12 @@ CHECK_TOP_DEF ?= $(firstword $(wildcard $(foreach stage,final route cts place,bu
 CHECK_LANE_LEF ?= $(wildcard $(BD_LANE_VIEWS)/qr_lane.lef)
 
 .PHONY: check-inputs checks checks-fail check-scan check-scan-fails check-slvt check-slvt-fails check-ir check-ir-fails \
-  check-reset check-reset-fails check-flat check-flat-estimate check-flat-fails
+  check-reset check-reset-fails check-flat check-flat-estimate check-flat-fails check-latency check-latency-fails
 
 # Each check fails on a miss and on anything that it cannot read or run. Its
 # twin ending in -fails passes only when the check refuses a broken input.
-checks: check-scan check-reset check-slvt check-flat check-ir
-checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-flat-fails check-ir-fails
+checks: check-scan check-reset check-slvt check-flat check-ir check-latency
+checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-flat-fails check-ir-fails check-latency-fails
 
 check-inputs:
 	@test -n "$(CHECK_LANE_DEF)" || { echo "FAIL checks: no DEF of qr_lane under build/qr_lane"; exit 1; }
@@ -162,3 +162,13 @@ check-flat-fails: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v
 	  $(CHECKS)/flat_tight.log) -eq 131
 	@echo "the flat timing check refuses a final run without parasitics and budgets cut to 10 ps"
 
+# load latency and reflector loop, as printed by the testbench's workload run
+check-latency:
+	python3 scripts/latency_figures.py --work $(CHECKS)/workload --threads $(CHECK_THREADS)
+
+check-latency-fails:
+	@mkdir -p $(CHECKS)
+	python3 scripts/latency_figures.py --log tests/cases/workload_latency_bad.log > $(CHECKS)/latency_fails.log; test $$? -eq 1
+	grep -q "^MISS latency figures: load_latency_cycles: 8 cycles" $(CHECKS)/latency_fails.log
+	grep -q "^MISS latency figures: reflector_loop_cycles: 26 cycles" $(CHECKS)/latency_fails.log
+	@echo "the latency check refuses a run with 8 load cycles and a 26-cycle loop"

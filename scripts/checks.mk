@@ -168,7 +168,7 @@ check-latency:
 
 check-latency-fails:
 	@mkdir -p $(CHECKS)
-	python3 scripts/latency_figures.py --log tests/cases/workload_latency_bad.log > $(CHECKS)/latency_fails.log; test $$? -eq 1
+	python3 scripts/latency_figures.py --log tests/cases/workload_latency_bad.txt > $(CHECKS)/latency_fails.log; test $$? -eq 1
 	grep -q "^MISS latency figures: load_latency_cycles: 8 cycles" $(CHECKS)/latency_fails.log
 	grep -q "^MISS latency figures: reflector_loop_cycles: 26 cycles" $(CHECKS)/latency_fails.log
 	@echo "the latency check refuses a run with 8 load cycles and a 26-cycle loop"

@@ -18,6 +18,14 @@ LANE_UTILIZATION = 52.0
 LANE_GROWTH = 1.12
 UTILIZATION_TOLERANCE = 2.0
 
+# The die is a 5:1 strip. Its width is four lane outlines, two channels and
+# the centre, its height the lane's plus the margins, and both move in whole
+# sites and rows (0.27 um, 0.2% of the height), so the aspect is held to 1%:
+# that takes the rounding and refuses any outline that is a channel's width
+# (about 1.4%) or more off.
+STRIP_ASPECT = 5.0
+ASPECT_TOLERANCE = 0.01
+
 CHANNEL_LIMIT = 10.0
 ACCESS_GAP_LEAST = 2.0
 LANE_ORIENTATIONS = ["FN", "FN", "N", "N"]
@@ -313,6 +321,16 @@ def check_lane_utilization(report, lane_def, masters):
         report.miss("lane utilization", text)
     else:
         report.ok("lane utilization", text)
+
+
+def check_outline(report, design):
+    x0, y0, x1, y1 = design["die"]
+    aspect = (x1 - x0) / (y1 - y0)
+    text = f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, aspect {aspect:.3f} (5:1 within {ASPECT_TOLERANCE:.0%})"
+    if abs(aspect / STRIP_ASPECT - 1.0) > ASPECT_TOLERANCE:
+        report.miss("outline", text)
+    else:
+        report.ok("outline", text)
 
 
 def check_macros(report, design, masters):
@@ -743,6 +761,7 @@ def main():
             check_lane_utilization(report, args.lane_def, masters)
         else:
             report.miss("lane utilization", "no lane DEF given")
+        check_outline(report, design)
         macros = check_macros(report, design, masters)
         if macros:
             channels = check_channels(report, design, masters, settings, macros)

@@ -18,14 +18,11 @@ set_wire_rc -clock -layer M5
 
 # SRAM clock pins
 # The tree builder would give the SRAMs a macro tree of their own, clocked well
-# before the registers. Their clock pins leave the net here and join the
-# register tree's nearest leaf once it is built.
-set ::bd_sram_clocks {}
+# before the registers. Their clock pins leave the net here and are fed beside
+# the register tree's nearest leaf once it is built.
 foreach inst [$block getInsts] {
   if {[string match fakeram7_* [[$inst getMaster] getName]]} {
-    set iterm [$inst findITerm clk]
-    lappend ::bd_sram_clocks [list [$inst getName] [[$iterm getNet] getName]]
-    $iterm disconnect
+    [$inst findITerm clk] disconnect
   }
 }
 

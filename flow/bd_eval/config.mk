@@ -31,6 +31,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
 BD_SRAM_LIBS = $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram7_256x32.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# The lane's own layout goes into the GDS at each of its four placements.
+BD_LANE_GDS ?= $(BD_ROOT)/build/qr_lane/final.gds
+export ADDITIONAL_GDS = $(BD_LANE_GDS)
+
 # corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BD_SRAM_LIBS) $(BD_LANE_SLOW_LIB)
@@ -81,6 +85,12 @@ export POST_DETAIL_PLACE_TCL = $(BD_FLOW)/place_repair.tcl
 
 # clock tree and repair
 export PRE_CTS_TCL = $(BD_FLOW)/clock_prep.tcl
+# The builder spends skew on timing unless it is bounded, and the last trial
+# left gated branches up to 320 ps apart from the free tree: with all skew held
+# to 30 ps it balances them, and the lanes' clock pins by their insertion delay.
+# Clock pin slew stays under 60 ps at the slow corner, so under sign-off's
+# limit at the typical one.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
 export POST_CTS_TCL = $(BD_FLOW)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10

@@ -3,7 +3,7 @@
 include tools/bd_eval.mk
 
 BD := bd_eval
-BD_THREADS ?= 4
+BD_THREADS ?= 6
 BD_BUILD := build/bd_eval
 BD_CONFIG := flow/bd_eval/config.mk
 BD_WORK := $(BD_BUILD)/flow
@@ -30,7 +30,8 @@ BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS))
 BD_FLOORPLAN_HOOKS := $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
   taps.tcl channels.tcl pdn.tcl dont_use.tcl)
 
-.PHONY: top top-estimate top-views top-synth top-floorplan top-place top-check top-check-fails top-early top-image top-report top-cts
+.PHONY: top top-estimate top-views top-synth top-floorplan top-place top-check top-check-fails top-early top-image top-report top-cts \
+  top-grt top-route top-gds
 
 top: top-place
 
@@ -77,6 +78,32 @@ $(BD_BUILD)/cts.odb: $(BD_BUILD)/place.odb $(addprefix flow/bd_eval/,clock_prep.
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-cts,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/4_cts.odb $@
 
+# global route with repair, judged before detailed routing
+top-grt: $(BD_BUILD)/grt.def
+
+$(BD_BUILD)/grt.odb: $(BD_BUILD)/cts.odb
+	cp $(BD_BUILD)/cts.odb $(BD_RESULTS)/4_cts.odb
+	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-5_1_grt,$(BD_FLOW_VARS))
+	cp $(BD_RESULTS)/5_1_grt.odb $@
+
+# detailed route and fill cells
+top-route: $(BD_BUILD)/route.def
+
+$(BD_BUILD)/route.odb: $(BD_BUILD)/grt.odb
+	cp $(BD_BUILD)/grt.odb $(BD_RESULTS)/5_1_grt.odb
+	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,\
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BD_FLOW_VARS))
+	cp $(BD_RESULTS)/5_route.odb $@
+
+# final database and the GDS with the four lane placements merged in
+top-gds: $(BD_BUILD)/final.gds $(BD_BUILD)/final.def
+
+$(BD_BUILD)/final.odb $(BD_BUILD)/final.gds &: $(BD_BUILD)/route.odb
+	cp $(BD_BUILD)/route.odb $(BD_RESULTS)/5_route.odb
+	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-finish do-gds,$(BD_FLOW_VARS))
+	cp $(BD_RESULTS)/6_final.odb $(BD_BUILD)/final.odb
+	cp $(BD_RESULTS)/6_final.gds $(BD_BUILD)/final.gds
+
 $(BD_BUILD)/%.def: $(BD_BUILD)/%.odb
 	$(call stage_def_top,$<,$@)
 
@@ -88,12 +115,14 @@ top-check: $(BD_BUILD)/place.def
 	python3 scripts/check_floorplan.py --def $< --config $(BD_CONFIG) --lane-def "$(BD_LANE_DEF)" \
 	  $(addprefix --lef ,$(BD_CHECK_LEFS))
 
-# The checker must refuse a broken floorplan: lane 1 turned R0, a 14 um
-# channel, a ring pin on the wrong edge and signals allowed on M8.
+# The checker must refuse a broken floorplan: a strip 2% longer than 5:1,
+# lane 1 turned R0, a 14 um channel, a ring pin on the wrong edge and signals
+# allowed on M8.
 top-check-fails: $(BD_BUILD)/estimate/qr_lane.lef
 	python3 scripts/check_floorplan.py --def tests/cases/bd_eval_bad_floorplan.def \
 	  --config tests/cases/bd_eval_bad_settings.mk $(addprefix --lef ,$< $(call macro_lefs,$(BD_SRAMS))) \
 	  > $(BD_BUILD)/check_fails.log; test $$? -eq 1
+	grep -q "MISS outline: die 558.480 x 109.350 um, aspect 5.107" $(BD_BUILD)/check_fails.log
 	grep -q "MISS macro orientation: lane u_lane1 is N, planned FN" $(BD_BUILD)/check_fails.log
 	grep -q "MISS channel width: lane 0 to lane 1: 14.00 um" $(BD_BUILD)/check_fails.log
 	grep -q "MISS pin sides: ring_in_valid on the east edge" $(BD_BUILD)/check_fails.log

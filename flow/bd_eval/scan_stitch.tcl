@@ -117,12 +117,82 @@ proc close_before_lane_pin {lane_iterm last} {
   $lane_iterm connect $last
 }
 
+# clock gate behind a register: the first gate on the way to the clock port,
+# or "" for the ungated tree
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Units of one gate, in columns of 10 um, up one column and down the next.
+proc serpentine {units} {
+  set columns [dict create]
+  foreach unit $units {
+    dict lappend columns [expr {[lindex $unit 0] / 10000}] $unit
+  }
+  set ordered {}
+  set up 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set sorted [lsort -integer -index 1 [dict get $columns $column]]
+    if {!$up} {
+      set sorted [lreverse $sorted]
+    }
+    lappend ordered {*}$sorted
+    set up [expr {!$up}]
+  }
+  return $ordered
+}
+
+# Units grouped by clock gate, groups in the order given by their centres,
+# each group's units consecutive.
+proc by_gate {units axis decreasing} {
+  set groups [dict create]
+  foreach unit $units {
+    dict lappend groups [clock_gate [lindex $unit 2]] $unit
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach unit $members {
+      incr sum [lindex $unit $axis]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $gate $members]
+  }
+  set order [expr {$decreasing ? "-decreasing" : "-increasing"}]
+  set ordered {}
+  foreach entry [lsort -integer $order -index 0 $keyed] {
+    lappend ordered {*}[serpentine [lindex $entry 2]]
+  }
+  return [list $ordered [dict size $groups]]
+}
+
 # core chains
 # The top's segment of chain k sits between lane 1 and lane 2 in the RTL, so
-# it starts on lane 1's scan_out[k] and ends on lane 2's scan_in[k]. The core
-# flops are cut into eight horizontal bands of equal count, north to south. A
-# band first visits its part of the lane 0 channel, then the centre from west
-# to east, then its part of the lane 3 channel.
+# it starts on lane 1's scan_out[k] and ends on lane 2's scan_in[k]. Flops
+# under one clock gate follow each other, so that shift paths cross between
+# differently gated branches only where a group ends: the lane 0 channel's
+# groups north to south, the centre's west to east, then the lane 3
+# channel's south to north. That sequence is cut into eight chains of equal
+# count.
 set lanes [lsort -dictionary [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "qr_lane" ? [$inst getName] : [continue]}
 }]]
@@ -131,47 +201,58 @@ set lane2 [$block findInst [lindex $lanes 2]]
 set lane1_east [[$lane1 getBBox] xMax]
 set lane2_west [[$lane2 getBBox] xMin]
 
-set core [lsort -integer -decreasing -index 1 [dict get $units core_clk]]
+set west {}
+set centre {}
+set east {}
+foreach unit [dict get $units core_clk] {
+  set x [lindex $unit 0]
+  if {$x < $lane1_east} {
+    lappend west $unit
+  } elseif {$x > $lane2_west} {
+    lappend east $unit
+  } else {
+    lappend centre $unit
+  }
+}
+lassign [by_gate $west 1 1] west_order west_groups
+lassign [by_gate $centre 0 0] centre_order centre_groups
+lassign [by_gate $east 1 0] east_order east_groups
+set core [concat $west_order $centre_order $east_order]
+puts [format "scan order: %d gate groups (%d lane 0 channel, %d centre, %d lane 3 channel)" \
+  [expr {$west_groups + $centre_groups + $east_groups}] $west_groups $centre_groups $east_groups]
+
 set total [flop_count $core]
 set start 0
 set done 0
 for {set k 0} {$k < $core_chains} {incr k} {
   set goal [expr {($k + 1) * $total / $core_chains}]
-  set band {}
+  set chain {}
   while {$done < $goal && $start < [llength $core]} {
     set unit [lindex $core $start]
-    lappend band $unit
+    lappend chain $unit
     incr done [expr {[llength $unit] - 2}]
     incr start
   }
-  set west {}
-  set centre {}
-  set east {}
-  foreach unit $band {
-    set x [lindex $unit 0]
-    if {$x < $lane1_east} {
-      lappend west $unit
-    } elseif {$x > $lane2_west} {
-      lappend east $unit
-    } else {
-      lappend centre $unit
+  set hops 0
+  set previous_gate ""
+  foreach unit $chain {
+    set gate [clock_gate [lindex $unit 2]]
+    if {$unit ne [lindex $chain 0] && $gate ne $previous_gate} {
+      incr hops
     }
+    set previous_gate $gate
   }
-  set ordered [concat [lsort -integer -decreasing -index 1 $west] \
-                      [lsort -integer -increasing -index 0 $centre] \
-                      [lsort -integer -increasing -index 1 $east]]
 
   set lane_in [$lane2 findITerm "scan_in\[$k\]"]
   set first [[$lane1 findITerm "scan_out\[$k\]"] getNet]
-  set last [thread $block $ordered $first]
+  set last [thread $block $chain $first]
   close_before_lane_pin $lane_in $last
-  puts [format "scan chain %d: %d top flops (%d lane 0 channel, %d centre, %d lane 3 channel)" \
-    $k [flop_count $ordered] [flop_count $west] [flop_count $centre] [flop_count $east]]
+  puts [format "scan chain %d: %d top flops, %d changes of clock gate" $k [flop_count $chain] $hops]
 }
 
 # ring chain
-# Chain 8 holds the ring domain alone, west to east from scan_in[8] to scan_out[8].
-set ring [lsort -integer -increasing -index 0 [dict get $units ring_clk]]
+# Chain 8 holds the ring domain alone, by clock gate from west to east.
+set ring [lindex [by_gate [dict get $units ring_clk] 0 0] 0]
 set port_out [$block findBTerm "scan_out\[8\]"]
 set last [thread $block $ring [inside_net [$block findBTerm "scan_in\[8\]"]]]
 set sink $port_out

@@ -2,10 +2,6 @@
 
 source $::env(BD_FLOW)/clock_fix.tcl
 
-# The builder's own evening out, on the mended tree
-repair_clock_tree -no_timing -max_skew 40
-detailed_placement
-
 # port budgets count from the mean clock arrival once the tree is built
 set ::clock_tree_built 1
 read_sdc $::env(BD_SDC)

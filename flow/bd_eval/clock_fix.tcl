@@ -212,80 +212,80 @@ set_net_routing -layers M6-M7 [list [$port_net getName] [$trunk getName]]
 
 global_connect
 detailed_placement
+
+# the builder's own evening out, on the mended tree
+estimate_parasitics -placement
+repair_clock_tree -no_timing -max_skew 40
+detailed_placement
 estimate_parasitics -placement
 
 # lane clock pins
-# A lane captures at its pin's arrival plus its own insertion delay, which its
-# timing view gives by the pin's slew. Each lane pin is delayed by buffers in
-# front of it until that sum comes within a buffer's delay of the median
-# arrival at the top's core registers.
-proc lane_insertion {lib slew} {
-  set text [read [open $lib]]
-  regexp {lu_table_template\(template_2\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text -> index
-  regexp {timing_type : max_clock_tree_path;\s*cell_rise\(template_2\)\s*\{\s*values\("([^"]*)"\)} $text -> values
-  set index [split $index ,]
-  set values [split $values ,]
-  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
-  set x0 [lindex $index [expr {$i - 1}]]
-  set x1 [lindex $index $i]
-  set y0 [lindex $values [expr {$i - 1}]]
-  set y1 [lindex $values $i]
-  expr {$y0 + ($y1 - $y0) * (min($slew, $x1) - $x0) / ($x1 - $x0)}
-}
-
-set arrivals {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [dict exists $clock_nets [$net getName]]} {
-      lappend arrivals [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
-    }
+# A lane launches its results at its pin's arrival plus its own insertion
+# delay, which its timing views give. At the slow corner the builder balances
+# that sum against the top's registers, but at the fast corner the lane's tree,
+# all cells, shrinks more than the top's wire-heavy one, so the far lanes
+# launched their results before the channel registers that take them, and
+# hold repair put about 2,000 buffers on those buses. Each lane pin is delayed
+# by buffers while the hold slack of its results stays more than a buffer's
+# delay under that of its loads, which the delay takes from. This is judged on
+# global routes: the far channels' clock crosses a lane on M6 and M7, which
+# placement estimates put 60 ps earlier.
+proc worst_hold {args} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    return 1000.0
   }
+  get_property [lindex $paths 0] slack
 }
-set arrivals [lsort -real $arrivals]
-set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-puts [format "core registers: clock arrival %.1f to %.1f ps, median %.1f" \
-  [lindex $arrivals 0] [lindex $arrivals end] $median]
 
-set step 25.0
+proc lane_slack {inst} {
+  set name [$inst getName]
+  list [worst_hold -through [get_pins "$name/res_*"]] [worst_hold -to [get_pins "$name/ld_*"]]
+}
+
+# the platform's global-route settings, on the flow's layers
+set_routing_layers -signal $::env(BD_SIGNAL_LAYERS) -clock $::env(BD_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(BD_SIGNAL_LAYERS) 0.25
+global_route
+estimate_parasitics -global_routing
+global_route -start_incremental
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "qr_lane"} {
     continue
   }
   set pin [$inst findITerm core_clk]
-  set sta_pin [sta::find_pin "[$inst getName]/core_clk"]
-  set arrival [get_property $sta_pin arrival_max_rise]
-  set insertion [lane_insertion $::env(BD_LANE_SLOW_LIB) [get_property $sta_pin slew_max_rise]]
-  set count [expr {int(floor(($median - $arrival - $insertion) / $step))}]
   lassign [box_center [$pin getBBox]] px py
-  for {set i 0} {$i < $count} {incr i} {
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "[$inst getName]_clock_delay_$i"]
-    set net [odb::dbNet_create $block "[$inst getName]_clock_$i"]
+  set lane_box [$inst getBBox]
+  set count 0
+  lassign [lane_slack $inst] results loads
+  puts [format "%s hold slack before: results %.1f ps, loads %.1f ps" [$inst getName] $results $loads]
+  while {$results < $loads - 30.0 && $count < 8} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "[$inst getName]_clock_delay_$count"]
+    set net [odb::dbNet_create $block "[$inst getName]_clock_$count"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$pin getNet]
     [$buffer findITerm Y] connect $net
     $pin disconnect
     $pin connect $net
-    set lane_box [$inst getBBox]
-    set bx [expr {$px < ([$lane_box xMin] + [$lane_box xMax]) / 2 ? [$lane_box xMin] - 1000 - [[$buffer getMaster] getWidth] : [$lane_box xMax] + 1000}]
+    if {$px < ([$lane_box xMin] + [$lane_box xMax]) / 2} {
+      set bx [expr {[$lane_box xMin] - 1000 - [[$buffer getMaster] getWidth]}]
+    } else {
+      set bx [expr {[$lane_box xMax] + 1000}]
+    }
     $buffer setLocation $bx $py
     $buffer setPlacementStatus PLACED
     set channel [channel_of $channels $bx $py]
     if {$channel ne ""} {
       [lindex $channel 6] addInst $buffer
     }
+    incr count
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    lassign [lane_slack $inst] results loads
   }
-  puts [format "%s clock pin: %.1f ps, insertion %.1f ps, %d delay buffers added" \
-    [$inst getName] $arrival $insertion [expr {max($count, 0)}]]
+  puts [format "%s hold slack after %d delay buffers: results %.1f ps, loads %.1f ps" \
+    [$inst getName] $count $results $loads]
 }
+global_route -end_incremental
 detailed_placement
-estimate_parasitics -placement
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "qr_lane"} {
-    set sta_pin [sta::find_pin "[$inst getName]/core_clk"]
-    set arrival [get_property $sta_pin arrival_max_rise]
-    set insertion [lane_insertion $::env(BD_LANE_SLOW_LIB) [get_property $sta_pin slew_max_rise]]
-    puts [format "%s registers at %.1f ps (pin %.1f, insertion %.1f)" [$inst getName] \
-      [expr {$arrival + $insertion}] $arrival $insertion]
-  }
-}

@@ -74,8 +74,15 @@ export PRE_FINAL_REPORT_TCL = $(BD_FLOW)/supply_rc.tcl
 # routing layers
 # Top signals on M2 to M7; M8 and M9 carry the supply alone.
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets route on M5 to M7, the layers the tree is estimated on, so that
+# the lane pins' balance holds on the routed clock.
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
+
+# The clock step routes globally to balance the lane pins; the stage leaves
+# out the flow's layer variables, so these carry them.
+export BD_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export BD_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
 # placement
 export PLACE_DENSITY = 0.55

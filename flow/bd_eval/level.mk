@@ -73,7 +73,7 @@ $(BD_BUILD)/place.odb: $(BD_BUILD)/floorplan.odb $(addprefix flow/bd_eval/,scan_
 # clock tree, with the SRAMs on the register tree and repair after it
 top-cts: $(BD_BUILD)/cts.def
 
-$(BD_BUILD)/cts.odb: $(BD_BUILD)/place.odb $(addprefix flow/bd_eval/,clock_prep.tcl clock_finish.tcl)
+$(BD_BUILD)/cts.odb: $(BD_BUILD)/place.odb $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)
 	cp $(BD_BUILD)/place.odb $(BD_RESULTS)/3_place.odb
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-cts,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/4_cts.odb $@

@@ -67,3 +67,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # shift period and no hold check.
 set_max_delay 4000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# Where a raw reset drops a port's handshake, the path runs on to the pin and
+# the outside takes its 40%, so that path keeps the rest of the shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] -to [all_outputs]

@@ -7,9 +7,11 @@ read_def $::env(IMAGE_DEF)
 
 # Cells, macros and fences, without the supply wires and the rails, which
 # would cover the cells at this scale.
+# A routed picture keeps the signal wires, which show the buses over the lanes.
+set wires [expr {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)}]
 set options {}
 foreach {control value} {
-  "Nets/*" false
+  "Nets/*" $wires
   "Layers/M1" false
   "Layers/M2" false
   "Layers/M8" false
@@ -19,6 +21,6 @@ foreach {control value} {
   "Misc/Regions" true
   "Misc/Instances/Names" true
 } {
-  lappend options -display_option [list $control $value]
+  lappend options -display_option [list $control [subst $value]]
 }
 save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)

@@ -31,7 +31,7 @@ BD_FLOORPLAN_HOOKS := $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.
   taps.tcl channels.tcl pdn.tcl dont_use.tcl)
 
 .PHONY: top top-estimate top-views top-synth top-floorplan top-place top-check top-check-fails top-early top-image top-report top-cts \
-  top-grt top-route top-gds
+  top-grt top-route top-gds top-route-image top-route-report
 
 top: top-place
 
@@ -137,6 +137,22 @@ top-image: $(BD_BUILD)/place.def
 	IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane.lef" \
 	IMAGE_DEF=$< IMAGE_FILE=doc/images/top_placed.png IMAGE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -threads $(BD_THREADS) flow/bd_eval/image.tcl > $(BD_BUILD)/image.log 2>&1
+
+# picture of the routed top with its signal wires
+top-route-image: $(BD_BUILD)/final.def
+	mkdir -p doc/images
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > $(BD_BUILD)/final_image.def
+	IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane.lef" \
+	IMAGE_DEF=$(BD_BUILD)/final_image.def IMAGE_FILE=doc/images/top_routed.png IMAGE_RESOLUTION=0.25 IMAGE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(BD_THREADS) flow/bd_eval/image.tcl > $(BD_BUILD)/image_routed.log 2>&1
+
+# routed timing on the extracted parasitics, each mode at the slow and fast corners
+top-route-report: $(BD_BUILD)/final.odb
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call run_script_top,flow/bd_eval/report_route.tcl,$(BD_BUILD)/route_report_$(mode)_$(corner).log,\
+	    REPORT_CORNER=$(corner) LANE_VIEWS=$(abspath $(BD_LANE_VIEWS)) ROUTE_ODB=$(abspath $<) \
+	    ROUTE_SPEF=$(abspath $(BD_RESULTS))/6_final.spef SDC_FILE=$(abspath constraints/bd_eval_$(mode).sdc)) &&)) true
+	grep -H -E "^(worst slack|tns)" $(BD_BUILD)/route_report_*.log
 
 # placed timing at the slow corner and global-route congestion
 top-report: $(BD_BUILD)/place.odb

@@ -10,10 +10,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# setup, then hold, then legal places with the channel fences kept
+# setup, then legal places with the channel fences kept
+# Hold is left to the repair on global routes: on placement estimates the
+# tree's spread read up to 100 ps wider than routed, and hold repair here put
+# about 1,400 needless buffers on the channel-estimate inputs.
 source $::env(BD_FLOW)/dont_use.tcl
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 source $::env(BD_FLOW)/channel_join.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -11,3 +11,7 @@ qr_lane clock tree with repair (flow constraints with scan free),0.0,0.0,21.4,,,
 qr_lane placed: register files on the M3 and M4 tracks of their pins,-24.7,-338.2,-10.2,,,4688
 qr_lane clock tree with repair (flow constraints with scan free),0.0,0.0,10.0,,,
 qr_lane routed: global route (worst +11.5 ps) and detailed route,0.0,0.0,,14,0,
+bd_eval placed: 5:1 strip on the 119 um lane (617.7 x 123.4 um),44.4,0,,,,4699
+bd_eval clock tree: gated groups balanced and setup repaired (hold left to global route),34.1,0,,,,4747
+bd_eval global route with repair (4552 hold buffers),46.2,0,10.0,393,,6169
+bd_eval routed and extracted (func SS; hold at FF),45.9,0,8.9,,0,6169

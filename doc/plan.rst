@@ -178,51 +178,48 @@ Floorplan
 =========
 
 The outline is a 5:1 strip whose height is set by the channel estimator above and the scheduler below. Lanes span the
-core height. All figures here are first estimates, and the outline is fixed at RTL freeze from the lane's measured size.
+core height. The tables give the first estimates, which the plan was reviewed on, beside the first layout of both
+levels. The outline is fixed at RTL freeze.
 
 Lane
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 50 25 25
 
    * - item
-     - count
-     - area (um2)
-   * - scan flops, 0.36 um2 each, with the 1,536-bit reflector buffer (64 rows x 24 bits)
+     - estimate
+     - first layout
+   * - registers, all scan flops, with the 1,536-bit reflector buffer (64 rows x 24 bits)
      - about 4,000
-     - 1,440
-   * - other cells
-     - about 20,000
-     - 2,060
-   * - cells after clock tree and repair
+     - 5,734
+   * - cells after synthesis
      - 24,000
+     - 27,011
+   * - cell area after clock tree and repair (um2)
      - 3,500
-   * - register files, four of 8.36 x 33.6 um
-     - 4
+     - 4,951 (after the tree)
+   * - register files, four of 8.36 x 33.6 um (um2)
      - 1,124
-   * - cells and macros
-     -
-     - 4,624
-   * - core at 52% utilization
-     -
+     - 1,124
+   * - core at 52% utilization (um2)
      - about 8,900
-   * - outline, 86 x 104 um
-     -
-     - 8,944
+     - 11,973
+   * - core (um)
+     - 86 x 104
+     - 101.5 x 118.0
 
-Utilization is standard cells, taps and macros over the core area, on the routed lane without fill. The four register
-files face a central MAC array, with the norm unit and sequencer beside it and the ports on the edge toward the centre.
-The lane has 281 signal pins (131 ``ld_``, 130 ``res_``, clock, reset and 18 test pins) on M4 along that 104 um edge,
-which has about 2,170 M4 tracks.
+The estimate counts 4,000 scan flops at 0.36 um2 (1,440 um2) and about 20,000 other cells (2,060 um2), so 3,500 um2 of
+cells after tree and repair, and with the register files 4,624 um2 over 52% gives about 8,900 um2. Utilization is
+standard cells, taps and macros over the core area, on the routed lane without fill. The layout has 41% more cell area
+than the estimate, mostly from its registers. The lane's floorplan adds 12% to the synthesized cell area for the clock
+tree and repair and then solves for the core height at which four lanes, two channels and the centre make a 5:1 strip,
+which gives 437 rows (118.0 um).
 
-The lane's layout run synthesizes it to 27,011 cells with 5,734 registers, against 24,000 and about 4,000, and after the
-clock tree its cells take 4,951 um2, 41% above the estimate. The register count is the main difference. The lane's
-floorplan derives its outline from the synthesized cell area with 12% added for the clock tree and repair, so the core
-is 115 x 104 um, and the top's floorplan takes the lane's size from its abstract. With four such lanes the strip is 671
-x 109 um (6.1:1), so the lane's area is the open item for the 5:1 outline, which is fixed at RTL freeze. The run records
-keep the measured figures.
+The four register files face a central MAC array, with the norm unit and sequencer beside it and the ports on the edge
+toward the centre. The lane has 281 signal pins (131 ``ld_``, 130 ``res_``, clock, reset and 18 test pins) on M4 along
+that edge, which has more than 2,000 M4 tracks.
 
 Top
 ---
@@ -231,48 +228,59 @@ West to east, the strip is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 64
+   :widths: 16 14 14 56
 
    * - region
-     - width (um)
+     - estimate (um)
+     - first layout (um)
      - contents
    * - lane 0
      - 86
+     - 102.5
      - placed MY, port edge facing east
    * - channel
+     - at most 10
      - 8.64
      - bus stage registers and repeaters for lane 0
    * - lane 1
      - 86
+     - 102.5
      - placed MY, port edge facing east
    * - centre
      - about 185
-     - four store macros, two logic columns, the queue, the 20 um band
+     - 185.9
+     - four store macros, two logic columns, the queue, the band under the macros
    * - lane 2
      - 86
+     - 102.5
      - placed R0, port edge facing west
    * - channel
+     - at most 10
      - 8.64
      - bus stage registers and repeaters for lane 3
    * - lane 3
      - 86
+     - 102.5
      - placed R0, port edge facing west
-   * - total
-     - about 550
-     -
+   * - die, with margins
+     - about 550 x 110
+     - 617.7 x 123.4
+     - aspect 5.0 in both
 
 In the centre the four store macros (33.25 x 84 um) stand in one row, in two pairs with their pins facing the logic
 column between them. That gives 4 x 33.25 um of macros, 2 um access gaps at both lane edges and two columns of about 24
-um, or 185 um. Under the 84 um macros a 20 um band runs the width of the centre, which makes the core 104 um high. The
-queue SRAM (8.36 x 42 um) stands upright at the south end of one logic column. The dispatcher, rate unit and ring node
-fill the columns and the band.
+um, or 185 um. Under the 84 um macros a band runs the width of the centre, 20 um high at the estimate and 35 um in the
+layout. The queue SRAM (8.36 x 42 um) stands upright at the south end of one logic column. The dispatcher, rate unit and
+ring node fill the columns and the band.
 
 The channels are 8.64 um wide, within the 10 um limit. Each holds a far lane's bus stage registers, placed next to the
-lane's pins, about 260 flops (94 um2) in about 900 um2.
+lane's pins, about 260 flops (94 um2) in about 1,000 um2.
 
-The die is about 550 x 110 um with its margins. The top's own 13,000 cells take about 1,900 um2 at the lane's average
-cell size, against about 7,400 um2 of free centre area and the two channels. The lanes count 4 x 24,000 cells, so the
-block is about 110,000 cells and 21 SRAMs.
+The top's own 13,000 cells take about 1,900 um2 at the lane's average cell size, against about 7,400 um2 of free centre
+area at the estimate. The lanes count 4 x 24,000 cells, so the block is about 110,000 cells and 21 SRAMs. The routed
+top of the first layout has 44,727 cells of its own, 4,552 of them hold buffers and about 10,800 repeaters. Its height
+grew from about 110 um to 123 um, because the larger lane had to keep the strip at 5:1. The neighbours above and below
+must allow that height before the outline is fixed.
 
 Load path
 ---------
@@ -308,8 +316,8 @@ lanes 0 and 3 the channel stage is in the channel, and for lanes 1 and 2 it sits
      - lane macro
 
 The first beat of a word is written 5 cycles after its read and the second beat one cycle later, so the margin is one
-cycle. The longest hop is the M6 crossing of lane 1 or lane 2, about 140 um with the planned lane and 170 um with the
-measured one, or 20 to 25 ps of wire delay, so one stage in the channel is enough. The results return through the same
+cycle. The longest hop is the M6 crossing of lane 1 or lane 2, about 140 to 170 um or 20 to 25 ps of wire delay, so
+one stage in the channel is enough. The results return through the same
 stages in the other direction.
 
 Reflector loop
@@ -343,8 +351,8 @@ Layers and power
      - straps on M8 and M9, via stacks to the lanes' M5 off the bus tracks
      - ``chest_`` north, ``cand_`` and ``rate_`` south, clocks and ``ring_in_`` west, ``ring_out_`` east
 
-M6 has about 1,600 tracks over a lane, against about 300 signals that cross lanes 1 and 2. The static IR drop is at most
-3% per rail, and the drops of the two levels add, so it is shared out:
+M6 has at least 1,600 tracks over a lane, against about 300 signals that cross lanes 1 and 2. The static IR drop is at
+most 3% per rail, and the drops of the two levels add, so it is shared out:
 
 .. list-table::
    :header-rows: 1

@@ -377,9 +377,13 @@ module chan_store (
     .gated_clk   (shift_clk)
   );
 
+  // One write per user slot with a constant select. A write through a variable part-select was
+  // read by the sign-off's front end as a different slot.
   always_ff @(posedge shift_clk)
     if (finish_valid)
-      user_shift[5*finish_user+:5] <= finish_shift;
+      for (int u = 0; u < 64; u++)
+        if (finish_user == 6'(u))
+          user_shift[5*u+:5] <= finish_shift;
 
   // users being written: in pairing, in the word register, or finishing
   assign writing_valid = {finish_valid, word_valid, pair_active};

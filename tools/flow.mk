@@ -3,6 +3,7 @@
 GATESYN ?= /usr/local/bin/gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= /usr/local/bin/eqcheck
+FOUR_STATE_SIM ?= poppy sim
 NUM_CORES ?= 6
 
 # kit views at the slow corner, every threshold flavour, macros after the cells

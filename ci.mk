@@ -1,0 +1,31 @@
+# Continuous integration: the checks that run on every landing
+
+CI_BUILD := build/ci
+CI_THREADS ?= 6
+
+.PHONY: ci ci-function-lane ci-function-top ci-unit ci-reset ci-refusals
+
+ci-function-lane:
+	signoff run signoff/qr_lane.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/qr_lane_function
+
+ci-function-top:
+	signoff run signoff/bd_eval.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/bd_eval_function
+
+ci-unit:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tb/unit/run.sh
+
+# checks of the project's own that must refuse a broken input
+ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails
+
+# Steps run one after another, so that a failure names its step and the rest still run.
+CI_STEPS := ci-function-top ci-function-lane ci-unit check-reset ci-lane top-place top-check top-early ci-refusals
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "ci steps failed:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -53,7 +53,8 @@ and in the four-state simulator where that is said.
      - The queue stands upright in a logic column, 2 um access gaps are left at both lane edges, and the centre grows
        to about 185 um (die about 550 x 110 um).
      - Floorplan check of the placed top (``make top-check``), which passes on the first placed top, and refuses a
-       broken floorplan with 12 misses (``make top-check-fails``).
+       broken floorplan with 12 misses (``make top-check-fails``). The routed top (run record "Top-level clock tree
+       and routing") places all 21 SRAMs with no router faults.
    * - R5
      - A core reset, an early ``chest_first`` or a changed ``chest_user`` in the middle of a user's 32 beats left that
        user half new and half old, with nothing to mark it. A later candidate loaded a channel that never existed.
@@ -98,8 +99,9 @@ and in the four-state simulator where that is said.
      - minor
      - The trunk and the bus crossings run on M6, and M7 only drops them into the channels. M6 has about 1,600 tracks
        over a lane against about 300 signals.
-     - Not yet covered. The clock tree step lays the ``core_clk`` trunk on M6 and the global route of the placed top
-       keeps signals on M2 to M7, but no run record gives the layer use of the trunk and the bus crossings yet.
+     - Partly covered. The routed top (``make top-gds``, run record "Top-level clock tree and routing") has no router
+       faults, with the ``core_clk`` trunk on M6 and M7 and the clock nets on M5 to M7. No record yet gives the layer
+       use of the bus crossings over the lanes.
    * - S1
      - An identity reflector still used up a pivot row. With candidate (A, A, B, C), prefix A's third and fourth
        reflectors were skipped, and the finishes started at row 4, so the part of user B's channel in rows 2 and 3 was
@@ -117,7 +119,8 @@ and in the four-state simulator where that is said.
      - The next pivot column is updated last and its norm is accumulated from the update results. The reflector
        buffer is refilled row by row after each row's last read.
      - The sequencer's assertion of the 24-cycle bound, and the group cycles against the schedule model, in the lane
-       unit testbench's four-state run, which passes.
+       unit testbench's four-state run, which passes. ``make check-latency`` will judge the loop length that the
+       workload run prints, but the testbench does not print it yet, so that check still fails.
    * - S3
      - The result port had no rule for a ready that arrives late through the bus stages, so the lane could send a
        result that the top had no room for.

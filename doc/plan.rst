@@ -544,13 +544,15 @@ checks cover the rest:
      - ``make check-ir``, from the two levels' sign-off reports
    * - flat timing across both levels, SS and FF
      - no boundary path more than 30 ps worse than its budget
-     - not yet available
+     - ``make check-flat``, every lane pin's worst path against the lane's budgets on both levels' extracted
+       parasitics
    * - load latency, store read to the farthest lane's write
      - at most 7 cycles
-     - assertions in every simulation, store grant to lane pins in ``bd_eval`` and pin to register file in the lane
+     - assertions in every simulation (store grant to lane pins in ``bd_eval``, pin to register file in the lane), and
+       ``make check-latency`` on the figures that the workload run prints
    * - reflector loop
      - at most 24 cycles
-     - sequencer assertion in every simulation of the lane
+     - sequencer assertion in every simulation of the lane, and ``make check-latency``
    * - scan shift through every chain of both levels
      - a random pattern comes out of every chain unchanged
      - ``make check-scan``, on netlists written from the layouts

@@ -155,6 +155,9 @@ for {set k 0} {$k < $chains} {incr k} {
     set net [odb::dbNet_create $block "scan_out_buffer_${k}_y"]
     $port disconnect
     $port connect $net
+    # Synthesis may share the port's tie net with other constant inputs, and
+    # that net keeps the port's name, which a netlist would read as the port.
+    $constant rename "scan_out_constant_$k"
     [$buffer findITerm Y] connect $net
     set pin [$port getBBox]
     $buffer setLocation [expr {[$pin xMax] + $dbu}] [$pin yMin]

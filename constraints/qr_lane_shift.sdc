@@ -40,7 +40,9 @@ set_output_delay {*}$outside -min 0 $outputs
 
 # raw reset
 # In test mode core_rst_n drives the synchronous reset directly, but it stays
-# asynchronous to core_clk, so it keeps an upper bound and no hold check.
+# asynchronous to core_clk, so it keeps an upper bound of one shift cycle, as
+# in the functional mode, and no hold check. Its gates on ld_ready and
+# res_valid then have the cycle less the 40% output budget.
 set_input_delay {*}$outside 0 [get_ports core_rst_n]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -38,14 +38,9 @@ stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
 
 # raw reset
-# In shift mode the reset bypass drives every register from core_rst_n itself,
-# which is the test mode's purpose; the synchronizer stands in func mode.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "test-mode reset bypass: core_rst_n drives the synchronous reset directly while scan shifts"
-
+# Only the functional mode is searched for crossings, since the shift mode
+# does nothing but shift the chains; there the test-mode bypass drives the
+# synchronous reset from core_rst_n directly, which is its purpose.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]

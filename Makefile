@@ -125,10 +125,22 @@ doc/images/lane_placed.png: $(LANE_BUILD)/place.def flow/qr_lane/image.tcl
 	  IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))" \
 	  openroad -exit -no_init flow/qr_lane/image.tcl > $(LANE_BUILD)/image.log 2>&1
 
-lane-image: doc/images/lane_placed.png
+# picture of the routed lane: cells and the M5 signal wiring, without fill,
+# supply and the lower layers, which would cover the cells
+doc/images/lane_routed.png: $(LANE_BUILD)/final.def flow/qr_lane/image.tcl
+	@mkdir -p $(@D)
+	sed '/^    - FILLER_/d' $< > $(LANE_BUILD)/final_image.def
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LANE_BUILD)/final_image.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.2 \
+	  IMAGE_HIDE="Nets/Power Nets/Ground $(foreach layer,M1 M2 M3 M4 V1 V2 V3 V4,Layers/$(layer))" \
+	  IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))" \
+	  openroad -exit -no_init flow/qr_lane/image.tcl > $(LANE_BUILD)/image_routed.log 2>&1
+
+lane-image: doc/images/lane_placed.png doc/images/lane_routed.png
 
 # CI: the lane through global placement, its checks and its proof
 ci-lane: lane-place
 	$(MAKE) --no-print-directory lane-check lane-prove lane-early
 
 -include flow/*/level.mk
+include scripts/checks.mk
+include ci.mk

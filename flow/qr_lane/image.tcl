@@ -5,4 +5,11 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+# layers and net groups left out of the picture, so the cells show under the wiring
+set options {}
+if {[info exists ::env(IMAGE_HIDE)]} {
+  foreach control $::env(IMAGE_HIDE) {
+    lappend options -display_option [list $control false]
+  }
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)

@@ -49,7 +49,7 @@ if {$lane_spef ne ""} {
 
 if {$mode eq "estimate"} {
   set parasitics [expr {$top_spef ne "" ? "parasitics estimated from placement" : "no parasitics"}]
-  puts "ESTIMATE: placed layouts, ideal clocks, $parasitics; not a sign-off figure"
+  puts "ESTIMATE: layouts read from their DEFs, ideal clocks, $parasitics; not a sign-off figure"
 }
 
 # lane port budgets, from the lane's own constraints

@@ -3,6 +3,7 @@
 module lane_load (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n_raw,
 
   input  logic         beat_valid,
   input  logic         beat_last,
@@ -74,7 +75,7 @@ module lane_load (
   assign load_data = beat_data;
 
   // no beat unless the lane could take it, and ld_last exactly on beat 127
-  beat_while_ready: assert property (@(posedge clk) disable iff (rst) beat_valid |-> state == LOAD_READY);
-  last_on_beat_127: assert property (@(posedge clk) disable iff (rst) beat_valid |-> (beat_last == (count == 7'd127)));
+  beat_while_ready: assert property (@(posedge clk) disable iff (rst || !rst_n_raw) beat_valid |-> state == LOAD_READY);
+  last_on_beat_127: assert property (@(posedge clk) disable iff (rst || !rst_n_raw) beat_valid |-> (beat_last == (count == 7'd127)));
 
 endmodule

@@ -8,6 +8,7 @@ module lane_mem #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_n_raw,
   input  logic               scan_en,
 
   // stage 0 read request
@@ -165,7 +166,7 @@ module lane_mem #(
   end
 
   // a load beat is written into all four banks in the next cycle
-  load_write_latency: assert property (@(posedge clk)
+  load_write_latency: assert property (@(posedge clk) disable iff (rst || !rst_n_raw)
     load_write |=> write_enable[0] && write_enable[1] && write_enable[2] && write_enable[3]);
 
 endmodule

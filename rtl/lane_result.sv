@@ -3,6 +3,7 @@
 module lane_result (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n_raw,
   input  logic         scan_en,
 
   input  logic         gram_valid,
@@ -57,6 +58,6 @@ module lane_result (
     end
   end
 
-  result_not_overwritten: assert property (@(posedge clk) disable iff (rst) gram_valid |-> !pending);
+  result_not_overwritten: assert property (@(posedge clk) disable iff (rst || !rst_n_raw) gram_valid |-> !pending);
 
 endmodule

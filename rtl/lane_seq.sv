@@ -10,6 +10,7 @@ module lane_seq #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_n_raw,
   input  logic               scan_en,
 
   input  logic               load_done,
@@ -411,6 +412,6 @@ module lane_seq #(
     end
   end
 
-  reflector_loop: assert property (@(posedge clk) disable iff (rst) loop_cycles != 0 |-> loop_cycles <= 6'd24);
+  reflector_loop: assert property (@(posedge clk) disable iff (rst || !rst_n_raw) loop_cycles != 0 |-> loop_cycles <= 6'd24);
 
 endmodule

@@ -81,6 +81,7 @@ module qr_lane (
   lane_load u_load (
     .clk         (core_clk),
     .rst         (rst),
+    .rst_n_raw   (core_rst_n),
     .beat_valid  (ld_valid_q),
     .beat_last   (ld_last_q),
     .beat_data   (ld_data_q),
@@ -137,6 +138,7 @@ module qr_lane (
   lane_seq #(.MACS(MACS)) u_seq (
     .clk               (core_clk),
     .rst               (rst),
+    .rst_n_raw         (core_rst_n),
     .scan_en           (scan_en),
     .load_done         (load_done),
     .idle              (seq_idle),
@@ -186,6 +188,7 @@ module qr_lane (
   lane_mem #(.MACS(MACS)) u_mem (
     .clk          (core_clk),
     .rst          (rst),
+    .rst_n_raw    (core_rst_n),
     .scan_en      (scan_en),
     .read_valid   (read_valid),
     .read_copy    (read_copy),
@@ -291,6 +294,7 @@ module qr_lane (
   lane_result u_result (
     .clk        (core_clk),
     .rst        (rst),
+    .rst_n_raw  (core_rst_n),
     .scan_en    (scan_en),
     .gram_valid (gram_valid),
     .gram       (gram),

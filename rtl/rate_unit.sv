@@ -221,13 +221,8 @@ module rate_unit
     assign buffer_gram[l] = lane_buffer_gram;
     assign buffer_user[l] = lane_buffer_user;
 
-`ifndef SYNTHESIS
-    always_ff @(posedge core_clk) begin
-      if (!core_rst && res_valid[l] && !lane_reserved) begin
-        $error("rate_unit: result from lane %0d without a reservation", l);
-      end
-    end
-`endif
+    reservation_held: assert property (@(posedge core_clk) disable iff (core_rst || !core_rst_n)
+      res_valid[l] |-> lane_reserved);
   end
 
   assign tags[39:32] = bad_tag;

@@ -29,3 +29,13 @@ ci:
 	echo "ci steps failed:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Sign-off of both levels from a clean checkout: layouts to GDS, the whole
+# sign-off run of the lane and then of the top, then the project's own checks.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory lane-gds lane-views
+	signoff run signoff/qr_lane.toml -j $(CI_THREADS)
+	$(MAKE) --no-print-directory top-gds
+	signoff run signoff/bd_eval.toml -j 4
+	$(MAKE) --no-print-directory checks

@@ -100,7 +100,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# supply feed points: bumps 50 um apart per rail, three points on the M9 strap under each pad
+# supply feed points: bumps 50 um apart per rail over the whole 618 um strip, three points on the M9 strap
+# under each pad
 [power]
 mode = "func"
 sources.VDD = [
@@ -115,6 +116,7 @@ sources.VDD = [
   ["M9", 275.0, 74.0], ["M9", 275.0, 80.0], ["M9", 275.0, 86.0], ["M9", 325.0, 74.0], ["M9", 325.0, 80.0], ["M9", 325.0, 86.0],
   ["M9", 375.0, 74.0], ["M9", 375.0, 80.0], ["M9", 375.0, 86.0], ["M9", 425.0, 74.0], ["M9", 425.0, 80.0], ["M9", 425.0, 86.0],
   ["M9", 475.0, 74.0], ["M9", 475.0, 80.0], ["M9", 475.0, 86.0], ["M9", 525.0, 74.0], ["M9", 525.0, 80.0], ["M9", 525.0, 86.0],
+  ["M9", 575.0, 24.0], ["M9", 575.0, 30.0], ["M9", 575.0, 36.0], ["M9", 575.0, 74.0], ["M9", 575.0, 80.0], ["M9", 575.0, 86.0],
 ]
 sources.VSS = [
   ["M9", 50.0, 24.0], ["M9", 50.0, 30.0], ["M9", 50.0, 36.0], ["M9", 100.0, 24.0], ["M9", 100.0, 30.0], ["M9", 100.0, 36.0],
@@ -128,4 +130,5 @@ sources.VSS = [
   ["M9", 300.0, 74.0], ["M9", 300.0, 80.0], ["M9", 300.0, 86.0], ["M9", 350.0, 74.0], ["M9", 350.0, 80.0], ["M9", 350.0, 86.0],
   ["M9", 400.0, 74.0], ["M9", 400.0, 80.0], ["M9", 400.0, 86.0], ["M9", 450.0, 74.0], ["M9", 450.0, 80.0], ["M9", 450.0, 86.0],
   ["M9", 500.0, 74.0], ["M9", 500.0, 80.0], ["M9", 500.0, 86.0], ["M9", 550.0, 74.0], ["M9", 550.0, 80.0], ["M9", 550.0, 86.0],
+  ["M9", 600.0, 24.0], ["M9", 600.0, 30.0], ["M9", 600.0, 36.0], ["M9", 600.0, 74.0], ["M9", 600.0, 80.0], ["M9", 600.0, 86.0],
 ]

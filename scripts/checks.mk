@@ -162,9 +162,11 @@ check-flat-fails: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v
 	  $(CHECKS)/flat_tight.log) -eq 131
 	@echo "the flat timing check refuses a final run without parasitics and budgets cut to 10 ps"
 
-# load latency and reflector loop, as printed by the testbench's workload run
+# load latency and reflector loop, measured by a probe around the testbench's
+# workload run
 check-latency:
-	python3 scripts/latency_figures.py --work $(CHECKS)/workload --threads $(CHECK_THREADS)
+	python3 scripts/latency_figures.py --probe scripts/latency_probe.sv --work $(CHECKS)/latency \
+	  --threads $(CHECK_THREADS)
 
 check-latency-fails:
 	@mkdir -p $(CHECKS)

@@ -15,3 +15,7 @@ bd_eval placed: 5:1 strip on the 119 um lane (617.7 x 123.4 um),44.4,0,,,,4699
 bd_eval clock tree: gated groups balanced and setup repaired (hold left to global route),34.1,0,,,,4747
 bd_eval global route with repair (4552 hold buffers),46.2,0,10.0,393,,6169
 bd_eval routed and extracted (func SS; hold at FF),45.9,0,8.9,,0,6169
+qr_lane placed: 5:1 outline (core 101.47 x 117.99 um),-5.4,-5.4,-10.4,,,4684
+qr_lane clock tree with repair (flow constraints with scan free),16.9,0.0,10.0,,,4867
+qr_lane routed: global route (13 tracks over on 13 edges) and detailed route,12.2,0.0,10.4,13,0,4986
+qr_lane sign-off: first whole run (extracted; functional SS setup and FF hold),23.7,0.0,6.1,,0,4912

@@ -115,6 +115,16 @@ After the fixes::
   figures: period_ns=1 setup_slack_ns=0.023748 hold_slack_ns=0.006092
   PASS  equiv        6 of 6 items passed, 21 s
 
+The second whole run, on the fixed layout, wrote its figures to
+``runs/signoff.csv`` (``--record``) and ended open, with the mutant check as
+the only failure and that on the pending list::
+
+  PASS  slack        36 of 36 items passed, 202 s
+  PASS  drc          3 of 3 items passed, 756 s
+  PASS  ir           2 of 2 items passed, 762 s
+  OPEN  mutants      1 of 2 items passed, 1005 s
+  SIGNOFF OPEN qr_lane (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Results
 -------
 

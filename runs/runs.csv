@@ -19,3 +19,4 @@ qr_lane placed: 5:1 outline (core 101.47 x 117.99 um),-5.4,-5.4,-10.4,,,4684
 qr_lane clock tree with repair (flow constraints with scan free),16.9,0.0,10.0,,,4867
 qr_lane routed: global route (13 tracks over on 13 edges) and detailed route,12.2,0.0,10.4,13,0,4986
 qr_lane sign-off: first whole run (extracted; functional SS setup and FF hold),23.7,0.0,6.1,,0,4912
+qr_lane sign-off: whole run after the fixes (open on mutants alone),23.7,0.0,6.1,,0,4912

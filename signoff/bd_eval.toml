@@ -1,6 +1,10 @@
 include = "signoff/bd_eval.limits.toml"
 design = "design.json"
 
+# The top's decks read the four lanes' layouts too, so its tools get three
+# times the time-out of a block.
+patience = 3
+
 # The lane's abstract and timing views are written by the top's flow from the
 # lane's own layout, one corner a session; its GDS is the lane's own.
 [vars]

@@ -178,12 +178,14 @@ Open
 ----
 
 The mutant check fails: 22 of 30 mutants were caught (73%, bar 85%). The
-survivors are in the MAC saturation bounds, low product bits of the norm unit
-and idle states of the sequencer. The bench checks the rates within a
-tolerance and never drives a MAC into saturation, so these changes go
-unseen. The bench and the RTL lie outside the layout. The next fix is a
-bench case with saturating inputs and a check of the lane's ``res_`` words
-against the model.
+survivors are in the MAC operand and result saturation bounds, a low product
+bit and the weight length of the norm unit, and idle states of the sequencer.
+The same eight survived a trial in which the lane unit testbench, which
+checks every ``res_`` word against the model bit for bit, was added as a
+second bench, so they sit in logic that normalized loads never reach or that
+later rounding drops. The bench and the RTL lie outside the layout. The next
+fix is a load that drives the saturation, or taking out bounds that the
+normalization makes dead.
 
 Views
 -----

@@ -69,8 +69,10 @@ nearby), and detailed routing ended with no faults.
 Sign-off
 --------
 
-The first whole run (17 minutes) failed five checks. Each came from the
+The first whole run (17 minutes) failed seven checks. Five came from the
 layout scripts or the constraints, and each was fixed and run again alone.
+The mutant check belongs to the bench (see below), and the record check
+failed only because ``runs/signoff.csv`` had no row for the lane yet.
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,8 @@ The top is a strip of four lanes, two 8.64 um channels, the 185.92 um centre
 and 2.16 um margins, as high as one lane plus its margins. With the lane's
 core area fixed by the 52% target (11,972 um2 for this netlist) and a
 0.54 um lane margin, a top die width of 5 times its height gives
-5 h\ :sup:`2` - 184.84 h - 4 A = 0 for the lane core height h. That gives
+5 h\ :sup:`2` - 184.84 h - 4 A = 0 for the lane core height h and core area A.
+That gives
 h = 118.08 um, which we round to 437 rows (117.99 um). The core is then
 101.47 um wide, the lane die 102.55 x 119.07 um and the top die
 617.70 x 123.39 um, an aspect of 5.01 against 6.14 before. The floorplan step

@@ -74,9 +74,8 @@ and in the four-state simulator where that is said.
        the synchronizer, the gates and every pipeline they clear.
      - ``+test=core_reset``, ``+test=ring_reset``, ``+test=resets +seed=1`` and ``+test=resets +seed=2``, with the
        port checker counting handshakes during a reset, ``+test=resets +seed=1`` in four states, and ``make
-       check-reset`` (both resets at their minimum length from an unknown start, no control output unknown). All pass.
-       The run from a random two-state start does not yet pass: the frames are right, but three assertions fire at the
-       first clock edge, before the random reset synchronizers have asserted the reset that disables them.
+       check-reset`` (both resets at their minimum length from an unknown start, no control output unknown), and
+       ``+test=resets +seed=1`` from a random two-state start in the four-state simulator. All pass.
    * - R7
      - Candidate (u7, u7, u12, u30). In fixed point the second copy of u7 leaves a residue of about 3 LSB, not zero,
        so the rule that sigma = 0 gives tau = 0 never fired, and the repeated user got about 3.4 bit/s/Hz at 30 dB
@@ -119,8 +118,8 @@ and in the four-state simulator where that is said.
      - The next pivot column is updated last and its norm is accumulated from the update results. The reflector
        buffer is refilled row by row after each row's last read.
      - The sequencer's assertion of the 24-cycle bound, and the group cycles against the schedule model, in the lane
-       unit testbench's four-state run, which passes. ``make check-latency`` will judge the loop length that the
-       workload run prints, but the testbench does not print it yet, so that check still fails.
+       unit testbench's four-state run, which passes. ``make check-latency`` measures the loop on the workload run
+       with a probe around the testbench: 7 cycles from the last update write to the next reflector's first read.
    * - S3
      - The result port had no rule for a ready that arrives late through the bus stages, so the lane could send a
        result that the top had no room for.

@@ -282,6 +282,36 @@ top of the first layout has 44,727 cells of its own, 4,552 of them hold buffers 
 grew from about 110 um to 123 um, because the larger lane had to keep the strip at 5:1. The neighbours above and below
 must allow that height before the outline is fixed.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3591e61. Later RTL changes need a reason from a report, a review or a failing test. The
+outline that the lane's 52% utilization gives at that commit is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - dimensions (um)
+     - area (um2)
+   * - lane core
+     - 101.466 x 117.990
+     - 11,972
+   * - lane die (a 0.54 um margin on each side)
+     - 102.546 x 119.070
+     - 12,210
+   * - top die
+     - 617.706 x 123.390
+     - 76,219
+
+The lane core area is the synthesized cell area with 12% added for the tree and repair, plus the 1,124 um2 of register
+files, over 52%, which is 11,972 um2. Its height h solves 5 h^2 - 184.84 h - 4 x 11,972 = 0, which
+is the condition that four lanes of area 11,972 um2 and height h, two 8.64 um channels, the 185.92 um centre and the
+margins make a strip five times as wide as it is high. The result, 118.08 um, is rounded down to 437 rows of 0.27 um.
+The routed lane measures 51.0% utilization against the 52% target. The top die area is the goal on die_area_um2 that
+joins the locked limits at freeze.
+
 Load path
 ---------
 

@@ -125,7 +125,9 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(FLAT_LIB_GROUPS),\
   $(ASAP7_NLDM)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) $(call macro_libs,$(FLAT_MACROS))
 
 # $(call flat_timing,mode,corner,judged side,netlists,top spef,lane spef,lane sdc,lanes,log)
-flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_BOUNDARY=$(3) FLAT_NETLISTS="$(4)" \
+# The layout flow's setting that leaves the test controls free must not reach
+# a timing run, which holds them at their functional value.
+flat_timing = env -u BD_SCAN_FREE -u LANE_SCAN_FREE FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_BOUNDARY=$(3) FLAT_NETLISTS="$(4)" \
   FLAT_TOP_SPEF="$(strip $(5))" FLAT_LANE_SPEF="$(strip $(6))" FLAT_LANE_SDC=$(strip $(7)) FLAT_LANES="$(strip $(8))" \
   FLAT_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(FLAT_MACROS))" \
   FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=constraints/bd_eval_func.sdc \

@@ -34,6 +34,12 @@ foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
 link_design -hier bd_eval
+
+# The final run reads the constraints as sign-off does on a built tree, so port
+# budgets count from the mean clock arrival at the port registers.
+if {$mode eq "final"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
 if {$mode eq "final"} {
   set_propagated_clock [all_clocks]

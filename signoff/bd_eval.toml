@@ -54,9 +54,9 @@ model = ["models/fakeregfile_128x64.v"]
 # raw resets
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
+from = ["core_rst_n"]
 modes = ["shift"]
-reason = "in test mode each raw reset drives its domain's reset directly, past the synchronizer, so that scan controls it"
+reason = "in test mode the raw reset drives the core domain's reset directly, past the synchronizer, so that scan controls it"
 
 [[crossing]]
 scheme = "other"

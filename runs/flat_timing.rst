@@ -34,5 +34,5 @@ Flat slack is positive at both corners. The four misses are hold paths from lane
 column to the lane's input registers, which arrive 31.7 to 33.7 ps earlier than the lane's 0 ps minimum input budget
 allows, against the 30 ps that the specification tolerates. The lane 1 stage sits at the centre's lane edge, closest to
 its lane pins, with no hold buffer between, because the top's own run times the lane by its Liberty view and sees the
-hold met. A hold buffer on those stage outputs, or a lane budget that asks for some minimum input delay, is the next
+hold met. Hold buffers on those stage outputs, sized from the flat run, are the next
 fix; the row stays in ``signoff/pending``.

@@ -87,3 +87,8 @@ load_ff = 5.0
 figure = "group_cycles_at_4_macs"
 value = "bench_group_cycles * bench_lane_macs / 4"
 max = 3700
+
+# outline at RTL freeze: 5:1 strip on the 52% lane, die 617.706 x 123.390 um
+[[goal]]
+figure = "die_area_um2"
+max = 76219

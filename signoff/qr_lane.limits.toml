@@ -32,3 +32,8 @@ uncertainty_ns = [0.010, 0.030]
 figure = "group_cycles_at_4_macs"
 value = "bench_group_cycles * bench_lane_macs / 4"
 max = 3700
+
+# outline at RTL freeze: 52% utilization, lane die 102.546 x 119.070 um
+[[goal]]
+figure = "die_area_um2"
+max = 12211

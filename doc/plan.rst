@@ -456,8 +456,9 @@ Scan
 ----
 
 Every flop is a mux-D scan flop. The flops are swapped after the floorplan and stitched by location after global
-placement. Each lane has 8 chains. Core chain k starts at ``scan_in[k]``, runs through chain k of lanes 0 and 1, the
-top's own segment k, and chain k of lanes 2 and 3, and ends at ``scan_out[k]``. That gives 8 core chains. Chain 8 holds
+placement. Each lane has 8 chains. Core chain k starts at ``scan_in[k]``, runs through chain k of lanes 0 to 3, then
+through the top's own segment k, and ends at ``scan_out[k]``. The segment follows lane 3, so that stitching rethreads
+no lane input and every lane pin keeps the net that synthesis gave it. That gives 8 core chains. Chain 8 holds
 the ring domain alone, so no chain crosses between the clocks. At the first placement a lane chain has about 717 flops
 and a top segment about 720, so a core chain has about 3,590 and the ring chain 96. At 100 MHz a core chain shifts in 36
 us.

@@ -157,10 +157,11 @@ module bd_eval (
   logic [3:0]   lane_res_valid;
   logic [511:0] lane_res_data;
   logic [3:0]   lane_res_ready;
-  logic [7:0]   chain [6];
+  logic [7:0]   chain [5];
 
+  // the top's own segment of chains 0 to 7 is stitched behind lane 3 in the layout
   assign chain[0] = scan_in[7:0];
-  assign scan_out[7:0] = chain[5];
+  assign scan_out[7:0] = chain[4];
 
   for (genvar l = 0; l < 4; l++) begin : g_stage
     lane_stage u_stage (
@@ -216,9 +217,6 @@ module bd_eval (
     .scan_out   (chain[2])
   );
 
-  // the top's own segment of chains 0 to 7 is stitched here in the layout
-  assign chain[3] = chain[2];
-
   qr_lane u_lane2 (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
@@ -231,8 +229,8 @@ module bd_eval (
     .res_data   (lane_res_data[383:256]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (chain[3]),
-    .scan_out   (chain[4])
+    .scan_in    (chain[2]),
+    .scan_out   (chain[3])
   );
 
   qr_lane u_lane3 (
@@ -247,8 +245,8 @@ module bd_eval (
     .res_data   (lane_res_data[511:384]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (chain[4]),
-    .scan_out   (chain[5])
+    .scan_in    (chain[3]),
+    .scan_out   (chain[4])
   );
 
   // rate unit

@@ -110,11 +110,16 @@ proc thread {block units previous} {
   return $previous
 }
 
-# Between a lane's scan_in pin and the net that now feeds it, the new segment's
-# last QN takes over the pin.
-proc close_before_lane_pin {lane_iterm last} {
-  $lane_iterm disconnect
-  $lane_iterm connect $last
+# An output port takes the segment's last QN, past its port buffer if it has one.
+proc close_at_port {port last} {
+  set sink $port
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set sink [[$iterm getInst] findITerm A]
+    }
+  }
+  $sink disconnect
+  $sink connect $last
 }
 
 # clock gate behind a register: the first gate on the way to the clock port,
@@ -186,11 +191,12 @@ proc by_gate {units axis decreasing} {
 }
 
 # core chains
-# The top's segment of chain k sits between lane 1 and lane 2 in the RTL, so
-# it starts on lane 1's scan_out[k] and ends on lane 2's scan_in[k]. Flops
+# The top's segment of chain k sits behind lane 3 in the RTL, so it starts on
+# lane 3's scan_out[k] and ends on the port scan_out[k]. No lane input is
+# rethreaded, so the lanes' pins keep the synthesized netlist's nets. Flops
 # under one clock gate follow each other, so that shift paths cross between
-# differently gated branches only where a group ends: the lane 0 channel's
-# groups north to south, the centre's west to east, then the lane 3
+# differently gated branches only where a group ends: the lane 3 channel's
+# groups north to south, the centre's east to west, then the lane 0
 # channel's south to north. That sequence is cut into eight chains of equal
 # count.
 set lanes [lsort -dictionary [lmap inst [$block getInsts] {
@@ -198,6 +204,7 @@ set lanes [lsort -dictionary [lmap inst [$block getInsts] {
 }]]
 set lane1 [$block findInst [lindex $lanes 1]]
 set lane2 [$block findInst [lindex $lanes 2]]
+set lane3 [$block findInst [lindex $lanes 3]]
 set lane1_east [[$lane1 getBBox] xMax]
 set lane2_west [[$lane2 getBBox] xMin]
 
@@ -214,10 +221,10 @@ foreach unit [dict get $units core_clk] {
     lappend centre $unit
   }
 }
-lassign [by_gate $west 1 1] west_order west_groups
-lassign [by_gate $centre 0 0] centre_order centre_groups
-lassign [by_gate $east 1 0] east_order east_groups
-set core [concat $west_order $centre_order $east_order]
+lassign [by_gate $east 1 1] east_order east_groups
+lassign [by_gate $centre 0 1] centre_order centre_groups
+lassign [by_gate $west 1 0] west_order west_groups
+set core [concat $east_order $centre_order $west_order]
 puts [format "scan order: %d gate groups (%d lane 0 channel, %d centre, %d lane 3 channel)" \
   [expr {$west_groups + $centre_groups + $east_groups}] $west_groups $centre_groups $east_groups]
 
@@ -243,31 +250,17 @@ for {set k 0} {$k < $core_chains} {incr k} {
     set previous_gate $gate
   }
 
-  set lane_in [$lane2 findITerm "scan_in\[$k\]"]
-  set first [[$lane1 findITerm "scan_out\[$k\]"] getNet]
+  set first [[$lane3 findITerm "scan_out\[$k\]"] getNet]
   set last [thread $block $chain $first]
-  close_before_lane_pin $lane_in $last
+  close_at_port [$block findBTerm "scan_out\[$k\]"] $last
   puts [format "scan chain %d: %d top flops, %d changes of clock gate" $k [flop_count $chain] $hops]
 }
 
 # ring chain
 # Chain 8 holds the ring domain alone, by clock gate from west to east.
 set ring [lindex [by_gate [dict get $units ring_clk] 0 0] 0]
-set port_out [$block findBTerm "scan_out\[8\]"]
 set last [thread $block $ring [inside_net [$block findBTerm "scan_in\[8\]"]]]
-set sink $port_out
-foreach iterm [[$port_out getNet] getITerms] {
-  if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-    set sink [[$iterm getInst] findITerm A]
-  }
-}
-if {$sink eq $port_out} {
-  $port_out disconnect
-  $port_out connect $last
-} else {
-  $sink disconnect
-  $sink connect $last
-}
+close_at_port [$block findBTerm "scan_out\[8\]"] $last
 puts "scan chain 8: [flop_count $ring] ring flops"
 
 # scan_en tree

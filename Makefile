@@ -143,4 +143,5 @@ ci-lane: lane-place
 
 -include flow/*/level.mk
 include scripts/checks.mk
+include scripts/docs.mk
 include ci.mk

@@ -102,18 +102,18 @@ Top ports
      - core
      - south
      - result beat offered
-   * - ``rate_last``
-     - out
-     - 1
-     - core
-     - south
-     - fifth beat of a frame
    * - ``rate_ready``
      - in
      - 1
      - core
      - south
      - result beat taken
+   * - ``rate_last``
+     - out
+     - 1
+     - core
+     - south
+     - fifth beat of a frame
    * - ``rate_data``
      - out
      - 32
@@ -159,20 +159,22 @@ Top ports
    * - ``scan_in``
      - in
      - 9
-     -
+     - core, ring
      - west
-     - scan chain inputs
+     - scan chain inputs, bit 8 on ``ring_clk``
    * - ``scan_out``
      - out
      - 9
-     -
+     - core, ring
      - east
-     - scan chain outputs
+     - scan chain outputs, bit 8 on ``ring_clk``
 
 The module header lists the ports in this order. In the mode ``func`` both ``test_mode`` and ``scan_en`` are held low.
-In ``shift`` both clocks run at 100 MHz, ``scan_en`` is high and the SRAMs are disabled. Chain k (0 to 7) runs from
-``scan_in[k]`` through lane 0, lane 1, the top's own flops and lanes 2 and 3 to ``scan_out[k]``. Chain 8 holds the ring
-domain alone.
+In ``shift`` both clocks run at 100 MHz and ``test_mode`` and ``scan_en`` are both high. ``scan_en`` then selects every
+flop's scan input, opens every clock gate and disables the SRAMs, and ``test_mode`` lets each raw reset drive its
+domain's reset directly, past the first synchronizer flop. Chain k (0 to 7) runs from ``scan_in[k]`` through chain k of
+lanes 0, 1, 2 and 3 and then the top's own segment k to ``scan_out[k]``. Chain 8 holds the ring domain alone. The chains
+exist only in the layout, so in the RTL ``scan_out[7:0]`` reads 0 and ``scan_out[8]`` follows ``scan_in[8]``.
 
 Formats
 =======
@@ -190,7 +192,7 @@ I and 16-bit Q in two's complement.
    * - bits of ``chest_data``
      - contents
    * - [32k+15 : 32k]
-     - I of sample k (k = 0 to 3), antenna 4b + k of beat b
+     - I of sample k (k = 0 to 3), antenna 4 (b mod 16) + k of beat b
    * - [32k+31 : 32k+16]
      - Q of sample k
 
@@ -234,7 +236,8 @@ A frame is five beats of ``rate_data`` = {tag[7:0], value[23:0]}, all with the c
      - sum of the four rates, saturating at 24'hFFFFFE, with ``rate_last`` high
 
 The invalid code is 24'hFFFFFF. The rate of a user is log2 det(I + rho G) of its projected 2x2 Gram G, with rho from the
-SNR register. The exact fixed-point computation is the model's, and it is given in `Rate values`_ and `SNR register`_. Frames never interleave.
+SNR register. The exact fixed-point computation is the model's, and it is given in `Rate values`_ and `SNR register`_.
+Frames never interleave.
 
 Normal operation
 ================
@@ -259,10 +262,12 @@ The candidate queue holds up to 256 candidates, counted from their transfer on `
 ``cand_ready`` is high exactly when fewer than 256 are held (and the core is out of reset). Candidates are dispatched in
 the order they arrive. The candidate at the head is dispatched when all of these hold:
 
-* none of its users is being written (from the transfer of that user's ``chest_first`` beat until its 32nd beat or
-  the beat that cuts it short),
+* none of its users is being written (from the transfer of that user's ``chest_first`` beat until the beat that cuts
+  the write short, or until its last word is in the store, which is a few cycles after the 32nd beat unless a load of
+  that user holds the write back),
 * its users are all complete, or else at once, as an invalid group (see `Incomplete users`_),
-* a lane is free and enabled in the lane enable register.
+* a lane is free and enabled in the lane enable register,
+* the rate unit can take the group (see `Back-pressure on results`_).
 
 A candidate that can go is dispatched at most 8 cycles after the later of its own transfer, the dispatch of the
 candidate before it, and the moment the last of these conditions is met. The queue's SRAM has one port and every
@@ -276,8 +281,9 @@ groups every 3,700 cycles.
 Results
 -------
 
-Frames leave in completion order, not in candidate order, so the scheduler matches them by tag. The order of two frames
-that complete in the same cycle is free. The frame of an invalid group is sent as soon as the port is free, and it can
+Frames leave in completion order, not in candidate order, so the scheduler matches them by tag. A group completes when
+its fourth rate has been computed, and an invalid group completes at its dispatch. The order of two frames that complete
+in the same cycle is free. An invalid group's frame therefore waits only for frames that completed before it, and it can
 pass frames of earlier groups that are still in the lanes. ``rate_valid`` is held until ``rate_ready`` takes the beat.
 
 Lane ports
@@ -360,12 +366,13 @@ its user's shift:
 
 for both I and Q, so ``|n| <= 2048``. For example a user whose largest sample is I = 32767 has k_u = -4, and that sample is
 sent as 2048. Beats may have gaps (``ld_valid`` low), because a load waits whenever it loses a store bank to another
-stream, but a beat is never dropped or repeated.
+stream, but a beat is never dropped or repeated. Beats 2i and 2i + 1 come from one store word and always arrive in
+consecutive cycles, so gaps fall only before an even beat.
 
-The lane raises ``ld_ready`` only when it can take a whole load without stalling, and keeps it high until ``ld_last`` has
-arrived. It then drops ``ld_ready`` for at least one cycle. Because the ready that the top sees lags the lane by the
-register stages between them, the top counts a lane as free only after it has seen that lane's ``ld_ready`` low after
-the last ``ld_last`` it sent and then high again. After a reset, the low seen during the reset counts. The top sends no
+The lane raises ``ld_ready`` only when it can take a whole load without stalling, and keeps it high until ``ld_last``
+has arrived. It then drops ``ld_ready`` for at least one cycle. Because the ready that the top sees lags the lane by the
+register stages between them, the top counts a lane as free only after it has seen that lane's ``ld_ready`` low since it
+started its last load there and then high again. After a reset, the low seen during the reset counts. The top sends no
 beat to a lane that is not free under this rule, and the lane asserts that no beat arrives while it cannot take it.
 
 Results
@@ -381,9 +388,9 @@ R_k^H R_k of that user's two projected columns, in operand units squared:
    * - bits of ``res_data``
      - contents
    * - [31:0]
-     - g00, unsigned
+     - g00, unsigned, below 2^30 (bits 31:30 are 0)
    * - [63:32]
-     - g11, unsigned
+     - g11, unsigned, below 2^30 (bits 63:62 are 0)
    * - [95:64]
      - real part of g01 = sum conj(col0) col1, two's complement
    * - [127:96]
@@ -458,6 +465,29 @@ The SNR register is latched for each group when it is dispatched, and the whole 
 register takes effect for groups dispatched after it reaches the core domain, and a group dispatched in the same cycle
 may get either value.
 
+Ring requests
+-------------
+
+The register ring serves one request at a time, in the order of arrival. A request whose trailing idle cycle comes
+before the last answer byte of the request ahead of it is dropped and counted (see `Register ring`_). The requests that
+are taken act on the registers in that order, so a read after a write to the same register returns the written value.
+
+Back-pressure on results
+------------------------
+
+``rate_ready`` may stay low for any length of time, and no beat, frame or group is lost or reordered by it. The block
+takes back-pressure in stages:
+
+* The output stage holds two beats of the frame being sent, and the frame waits behind them.
+* Each lane finishes its group and hands the four results to the rate unit, whose frame then waits its turn. The lane
+  can then take one more load, whose results wait in the lane until the frame before them has left.
+* With every lane in that state, no lane is free, candidates collect in the queue and ``cand_ready`` drops once 256 are
+  held.
+
+``chest_ready`` is not affected. The rate unit holds one invalid group at a time, so a second invalid candidate waits at
+the head of the queue, holding back every candidate behind it, until at least three beats of the first invalid group's
+frame have been taken.
+
 Special cases
 =============
 
@@ -490,13 +520,15 @@ repeated.
 Resets
 ======
 
-Each clock domain has its own asynchronous, active-low reset. Each level synchronizes it with two flops, and every flop
-takes the synchronized reset, because the kit has no scan flop with an asynchronous reset. The handshake outputs of a
-domain (``chest_ready``, ``cand_ready``, ``rate_valid``, ``ring_out_valid``, and the lanes' ``ld_ready`` and
-``res_valid``) are also ANDed with its raw reset, so they drop in the cycle the reset is asserted. No port takes a
-transfer while the logic behind it is in reset. ``chest_ready`` and ``cand_ready`` rise at the third rising edge of
-``core_clk`` after ``core_rst_n`` rises, or at the fourth when the first edge comes too close to the reset's release, and
-``rate_valid`` stays low at least as long.
+Each clock domain has its own asynchronous, active-low reset. Each level synchronizes it with two flops. Every flop that
+holds a valid bit, a state or a counter takes the synchronized reset synchronously, because the kit has no scan flop
+with an asynchronous reset. Data registers have no reset. Neither have the ring node's input stages nor the core side of
+its handshake (the synchronized request, the acknowledge and the read data), so that a core reset never breaks a
+handshake under way. The handshake outputs of a domain (``chest_ready``, ``cand_ready``, ``rate_valid``,
+``ring_out_valid``, and the lanes' ``ld_ready`` and ``res_valid``) are also ANDed with its raw reset, so they drop in
+the cycle the reset is asserted. No port takes a transfer while the logic behind it is in reset. ``chest_ready`` and
+``cand_ready`` rise at the third rising edge of ``core_clk`` after ``core_rst_n`` rises, or at the fourth when the first
+edge comes too close to the reset's release, and ``rate_valid`` stays low at least as long.
 
 Core reset
 ----------

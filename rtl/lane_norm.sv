@@ -12,6 +12,7 @@ module lane_norm #(
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_n_raw,
   input  logic               scan_en,
 
   // stage 8: lane results and pass flags
@@ -453,6 +454,11 @@ module lane_norm #(
   assign head_re = queue_re[queue_head];
   assign head_im = queue_im[queue_head];
   assign head_exponent = queue_exponent[queue_head];
+
+  // The head wraps from entry 6 to 0 and is cleared by reset, so entry 7 past the end is never read. Unlike the
+  // lane's other checks this one is no implication, so it waits for both resets to be known released.
+  queue_head_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || rst_n_raw !== 1'b1)
+    queue_head <= 3'd6);
 
   // weight steps
   logic signed [35:0] weight_re;

@@ -256,6 +256,7 @@ module qr_lane (
   lane_norm #(.MACS(MACS)) u_norm (
     .clk               (core_clk),
     .rst               (rst),
+    .rst_n_raw         (core_rst_n),
     .scan_en           (scan_en),
     .lane_result       (lane_result),
     .s8_valid          (s8_valid),

@@ -30,51 +30,26 @@
     "sync": false
   },
   "bench": {
-    "top": "bd_eval_tb",
+    "top": "lane_tb",
     "files": [
-      "rtl/sram_256x256.sv",
-      "rtl/sram_256x32.sv",
-      "rtl/chan_store.sv",
-      "rtl/dispatch_load.sv",
-      "rtl/dispatch_queue.sv",
-      "rtl/dispatch_sched.sv",
-      "rtl/dispatch.sv",
-      "rtl/lane_stage.sv",
-      "rtl/rate_log2_table.sv",
-      "rtl/rate_engine.sv",
-      "rtl/rate_frame.sv",
-      "rtl/rate_unit.sv",
-      "rtl/ring_rx.sv",
-      "rtl/ring_regs.sv",
-      "rtl/ring_node.sv",
-      "rtl/bd_eval.sv",
-      "tb/bd_chest_driver.sv",
-      "tb/bd_cand_driver.sv",
-      "tb/bd_rate_sink.sv",
-      "tb/bd_scoreboard.sv",
-      "tb/bd_ring_master.sv",
-      "tb/bd_port_checker.sv",
-      "tb/bd_eval_tb.sv"
+      "tb/lane/lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",
-      "+test=consistency",
-      "+test=incomplete",
-      "+test=special",
-      "+test=snr",
-      "+test=backpressure",
-      "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
+      "+test=full_scale",
+      "+test=rank",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=stalls +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=random +seed=1"
+      "+test=idle +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -16,15 +16,6 @@ sdc = ["constraints/qr_lane_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
-# the top's memories, which the bench around the lane instantiates
-[[macro]]
-name = "fakeram7_256x256"
-model = ["models/fakeram7_256x256.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.v"]
-
 [files]
 synth = "build/synth/qr_lane/qr_lane.v"
 def = "build/qr_lane/final.def"

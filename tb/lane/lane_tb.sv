@@ -460,7 +460,8 @@ module lane_tb;
     load_beat++;
     if (load_beat == 128) begin
       load_state = LOAD_WAIT;
-    end else begin
+    end else if (load_beat % 2 == 0) begin
+      // beats 2i and 2i + 1 are one store word, so the top leaves no gap between them
       load_gap = draw_gap();
       if (load_gap != 0) begin
         load_clean = 1'b0;

@@ -144,4 +144,5 @@ ci-lane: lane-place
 -include flow/*/level.mk
 include scripts/checks.mk
 include scripts/docs.mk
+include tools/handoff.mk scripts/handoff_docs.mk
 include ci.mk

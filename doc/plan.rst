@@ -401,6 +401,52 @@ most 3% per rail, and the drops of the two levels add, so it is shared out:
      - bump sites 50 um apart per rail, as feed points on M9
      - 4 x 3.5 mW (256x256), 0.8 mW (256x32), and the four lanes
 
+Top supply grid
+~~~~~~~~~~~~~~~
+
+The lanes draw most of the current. A lane's 39.3 mW (its own sign-off run) at 0.7 V is 56 mA per rail over
+101.5 x 118.0 um, about 4.7 uA per um2, or 3.3 W/mm2. Each rail's bumps stand 50 um apart, so one bump feeds about
+50 x 62 um of the strip, some 14 mA over a lane. The top's share of the drop is 2% of 0.7 V, 14 mV, from the bump to
+any pin, the lanes' M5 pins included.
+
+The kit's upper metals all have about 0.4 ohm a square. A layer of straps of width w on a pitch p per rail spreads
+current like a sheet of 0.4 p / w ohm a square, and a bump's current spreading through such a sheet to the edge of its
+cell drops roughly (R / 2 pi) ln(cell / pad) I, with ln(cell / pad) about 2. The first grid had M8 pairs 1.6 um wide
+every 21.6 um (5.4 ohm a square) and M9 straps 1.6 um wide every 10 um (2.5 ohm), about 3.7 ohm together, which
+gives 16 mV for the spreading alone. Between two M8 crossings a lane's M5 strap (0.12 um, 2.976 um apart) carries 0.3 mA
+over 21.6 um of 83 ohm, 3 mV more at mid-span. Sign-off measured 37.8 mV (5.41%) at lane 3.
+
+The grid now has:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - layer
+     - straps per rail
+     - reason
+   * - M9
+     - 2.0 um every 10 um
+     - the deck's maximum width; the pitch lands each rail's bumps on its own straps
+   * - M8
+     - 1.6 um every 5.4 um
+     - 1.35 ohm a square, with M9 about 1.6 ohm together, 7 mV of spreading; M5 runs of 5.4 um drop 0.2 mV
+   * - M5 to M8
+     - a stack of three cuts at every crossing of an M8 strap with a lane M5 pin or a top M5 strap
+     - 748 stacks a lane for each rail, 75 uA each
+   * - M5
+     - 0.12 um every 5.4 um (top), the lanes' own pins over the lanes
+     - unchanged
+
+A stack as wide as the M8 strap left 1.6 um tall landing pads on M6, past the layer's 640 nm maximum width (353
+markers of M6.W.2 in the first sign-off run). A stack of three cuts has pads 0.21 um tall, which also leaves most of the
+M6 tracks under each strap to the buses that cross the lanes: the pads take about 11% of M6 over a lane, against 15%
+for the first grid's full stacks at the wider pitch.
+
+``make top-ir-estimate`` (the router's own drop analysis with the planned macro power and the bump sites as sources)
+judges a grid at placement. On the routed database of the first grid it read 4.0% VDD and 6.0% VSS where sign-off
+read 5.4% and 4.7%, so it only ranks grids; sign-off's IR check judges them.
+
 Clocks and test
 ===============
 

@@ -1,0 +1,61 @@
+# Static drop estimate of the top's grid, fed at the assumed bump sites
+
+# A design aid for the grid, run on a placed or routed stage: the lanes and
+# SRAMs get their planned power, the top's cells the timer's power at the
+# typical corner, and each rail is fed where the chip's bumps would stand.
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $nldm/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $nldm/fakeram7_256x256.lib
+read_liberty $nldm/fakeram7_256x32.lib
+read_liberty $::env(LANE_VIEWS)/qr_lane_typical.lib
+read_db $::env(IR_ODB)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(BD_FLOW)/supply_rc.tcl
+
+# macro power
+set block [ord::get_db_block]
+set planned [dict create qr_lane $::env(IR_LANE_MW) fakeram7_256x256 3.5 fakeram7_256x32 0.8]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $planned $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $planned $master] * 1e-3}]
+  }
+}
+
+# bump sites
+# Each rail's bumps stand 50 um apart in both directions, the two rails offset
+# by 25 um in x; each pad feeds the M9 strap under it at three points.
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_x [expr {double([$die xMax]) / $dbu}]
+set die_y [expr {double([$die yMax]) / $dbu}]
+proc write_bumps {file first_x die_x die_y volts} {
+  set out [open $file w]
+  for {set x $first_x} {$x < $die_x} {set x [expr {$x + 50.0}]} {
+    foreach row {30.0 80.0} {
+      if {$row + 6.0 > $die_y} {
+        continue
+      }
+      foreach dy {-6.0 0.0 6.0} {
+        puts $out [format "%.3f, %.3f, 1.6, %.3f" $x [expr {$row + $dy}] $volts]
+      }
+    }
+  }
+  close $out
+}
+write_bumps $::env(IR_DIR)/VDD.vsrc 25.0 $die_x $die_y 0.7
+write_bumps $::env(IR_DIR)/VSS.vsrc 50.0 $die_x $die_y 0.0
+
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -vsrc $::env(IR_DIR)/$net.vsrc \
+    -voltage_file $::env(IR_DIR)/$net.voltage.csv -enable_em -em_outfile $::env(IR_DIR)/$net.current.csv
+}

@@ -83,6 +83,18 @@ if {[info exists ::env(BD_SCAN_FREE)]} {
   set_max_delay 10000 -from [get_ports {test_mode scan_en}] -to [get_clocks ring_clk]
 }
 
+# core clock: lane inputs in the layout flow
+# The top times each lane by its timing view, whose hold checks at the lane's
+# inputs lie about 40 ps before the mean clock arrival at the lane's
+# registers, where the lane's budgets count from. The flow sets BD_LANE_BUDGETS
+# to hold the top's side of every lane input nearer its budgets: 30 ps more
+# hold than the view asks, and a 500 ps bound on the way in.
+if {[info exists ::env(BD_LANE_BUDGETS)]} {
+  set lane_inputs [get_pins {u_lane*/ld_valid u_lane*/ld_last u_lane*/ld_data[*] u_lane*/res_ready}]
+  set_min_delay 30 -to $lane_inputs
+  set_max_delay 500 -to $lane_inputs
+}
+
 # ring clock: register ring
 set ring [at_mean_arrival ring_clk]
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]

@@ -121,34 +121,64 @@ puts "clock tree: $moved buffers moved into the lane 0 and lane 3 channels"
 # SRAM clocks
 # The builder would give the SRAMs a macro tree of their own, clocked well
 # before the registers, so their clock pins were left off the tree. Each gets
-# a buffer of its own beside the pin, fed from the net that feeds the nearest
-# leaf buffer of the ungated tree, so it is clocked with that leaf's registers.
-# The pin takes 25 fF, hence the large buffer.
-set leaves {}
-dict for {name entry} $clock_nets {
-  lassign $entry net free
-  if {!$free} {
-    continue
-  }
-  set driver ""
+# a buffer of its own beside the pin, fed about one tree level ahead of the
+# registers that drive its inputs: from the net into their clock gate, or two
+# buffers up from their leaf. The SRAMs ask 50 ps of hold at every corner,
+# which a clock at the registers' own leaf left to hold buffers (over 2,700 on
+# the store's inputs at one global route). The pin takes 25 fF, hence the
+# large buffer.
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+      return [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  set flops 0
-  foreach iterm [net_loads $net] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
-    }
-  }
-  if {$flops > 0} {
-    lappend leaves [list {*}[box_center [$driver getBBox]] $driver]
-  }
+  return ""
 }
+
+# the register behind an input pin, through buffers and inverters
+proc driving_register {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $driver
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Two cells up the register's clock path, and on up past any clock gate, so
+# that the SRAM's clock is never gated.
+proc tree_tap {register clock_nets} {
+  set net [[$register findITerm CLK] getNet]
+  set levels 2
+  while {$levels > 0 || ([dict exists $clock_nets [$net getName]] && ![lindex [dict get $clock_nets [$net getName]] 1])} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      error "the clock path of [$register getName] ends at [$net getName]"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "the clock path of [$register getName] passes [$driver getName]"
+    }
+    incr levels -1
+  }
+  return $net
+}
+
 set index 0
 foreach inst [$block getInsts] {
   if {![string match fakeram7_* [[$inst getMaster] getName]]} {
@@ -159,20 +189,25 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [box_center [$pin getBBox]] px py
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf x y driver
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
+  set source ""
+  foreach name {wd_in[0] addr_in[0] we_in ce_in} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set register [driving_register $iterm]
+    if {$register ne ""} {
+      set source [tree_tap $register $clock_nets]
+      break
+    }
+  }
+  if {$source eq ""} {
+    error "no register found behind the inputs of [$inst getName]"
   }
   set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_R] "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $pin connect $net
   # beside the macro edge that holds the pin
@@ -184,7 +219,7 @@ foreach inst [$block getInsts] {
   }
   $buffer setLocation $bx $py
   $buffer setPlacementStatus PLACED
-  puts [format "%s clock from beside %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  puts [format "%s clock from %s, behind %s" [$inst getName] [$source getName] [$register getName]]
   incr index
 }
 

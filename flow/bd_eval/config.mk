@@ -16,6 +16,10 @@ export BD_SDC = $(SDC_FILE)
 # repair too; each sign-off mode holds them with its own case analysis.
 export BD_SCAN_FREE = 1
 
+# The flow holds the top's side of the lane inputs to the lanes' budgets,
+# which the flat timing check judges across both levels.
+export BD_LANE_BUDGETS = 1
+
 # lane abstract
 # The lane's own views once its layout has written them; until then the box
 # estimate that lane_estimate.py writes.
@@ -69,6 +73,7 @@ export POST_TAPCELL_TCL = $(BD_FLOW)/channels.tcl
 
 # power grid
 export PDN_TCL = $(BD_FLOW)/pdn.tcl
+export BD_M5_PITCH ?= 5.4
 export PRE_FINAL_REPORT_TCL = $(BD_FLOW)/supply_rc.tcl
 
 # routing layers

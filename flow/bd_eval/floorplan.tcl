@@ -10,3 +10,8 @@ set margin [dict get $g margin]
 set ::env(DIE_AREA) [list 0 0 [dict get $g die_width] [dict get $g die_height]]
 set ::env(CORE_AREA) [list $margin $margin \
   [expr {$margin + [dict get $g core_width]}] [expr {$margin + [dict get $g core_height]}]]
+
+# the layout tool's own settings, kept in the database
+if {[info exists ::env(BD_TOOL_SETTINGS)]} {
+  source $::env(BD_TOOL_SETTINGS)
+}

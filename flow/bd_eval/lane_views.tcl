@@ -40,7 +40,23 @@ if {!$built} {
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# extracted wires once the lane is routed, placement estimates before
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set spef $::env(VIEWS_DIR)/qr_lane_$corner.spef
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name qr_lane_$corner -cell_name qr_lane $::env(VIEWS_DIR)/qr_lane_$corner.lib
 if {$corner eq "slow"} {

@@ -27,11 +27,11 @@ BD_LANE_CORNERS := slow typical fast
 BD_LANE_LIBS = $(foreach corner,$(BD_LANE_CORNERS),$(BD_LANE_VIEWS)/qr_lane_$(corner).lib)
 BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS))
 
-BD_FLOORPLAN_HOOKS := $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
+BD_FLOORPLAN_HOOKS := tools/bd_eval_settings.tcl $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
   taps.tcl channels.tcl pdn.tcl dont_use.tcl)
 
-.PHONY: top top-estimate top-views top-synth top-floorplan top-place top-check top-check-fails top-early top-image top-report top-cts \
-  top-grt top-route top-gds top-route-image top-route-report
+.PHONY: top top-estimate top-views top-synth top-floorplan top-place top-check top-check-fails top-early top-image top-report top-cts top-ir-estimate \
+  top-grt top-route top-eco top-gds top-route-image top-route-report
 
 top: top-place
 
@@ -95,11 +95,22 @@ $(BD_BUILD)/route.odb: $(BD_BUILD)/grt.odb
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/5_route.odb $@
 
+# timing ECO on the routed database, a pass-through where nothing misses
+top-eco: $(BD_BUILD)/eco.odb
+
+$(BD_BUILD)/eco.odb: $(BD_BUILD)/route.odb flow/bd_eval/eco.tcl
+	cp $(BD_BUILD)/route.odb $(BD_RESULTS)/5_route.odb
+	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,\
+	  run RUN_SCRIPT=$(abspath flow/bd_eval/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(BD_FLOW_VARS))
+	@grep -E "^eco: (nothing to mend|after)" $(BD_WORK)/logs/asap7/bd_eval/base/5_4_eco.log \
+	  || { echo "the ECO stage did not finish"; exit 1; }
+	cp $(BD_RESULTS)/5_route.odb $@
+
 # final database and the GDS with the four lane placements merged in
 top-gds: $(BD_BUILD)/final.gds $(BD_BUILD)/final.def
 
-$(BD_BUILD)/final.odb $(BD_BUILD)/final.gds &: $(BD_BUILD)/route.odb
-	cp $(BD_BUILD)/route.odb $(BD_RESULTS)/5_route.odb
+$(BD_BUILD)/final.odb $(BD_BUILD)/final.gds &: $(BD_BUILD)/eco.odb
+	cp $(BD_BUILD)/eco.odb $(BD_RESULTS)/5_route.odb
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-finish do-gds,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/6_final.odb $(BD_BUILD)/final.odb
 	cp $(BD_RESULTS)/6_final.gds $(BD_BUILD)/final.gds
@@ -163,3 +174,13 @@ top-report: $(BD_BUILD)/place.odb
 	  PLACE_ODB=$(abspath $<) CONGESTION_REPORT=$(abspath $(BD_BUILD))/congestion.rpt)
 	grep -E "^(wns|tns|worst slack)|period_min" $(BD_BUILD)/report_place.log
 	grep -E "GRT-9010|GRT-9011|GRT-0018" $(BD_BUILD)/congestion.log
+
+# drop estimate of the grid at the bump sites, on a placed or later stage
+BD_IR_STAGE ?= place
+BD_LANE_MW ?= 39.3
+top-ir-estimate: $(BD_BUILD)/$(BD_IR_STAGE).odb
+	mkdir -p $(BD_BUILD)/ir_estimate
+	$(call run_script_top,flow/bd_eval/ir_estimate.tcl,$(BD_BUILD)/ir_estimate/$(BD_IR_STAGE).log,\
+	  IR_ODB=$(abspath $<) IR_DIR=$(abspath $(BD_BUILD))/ir_estimate IR_LANE_MW=$(BD_LANE_MW) \
+	  LANE_VIEWS=$(abspath $(BD_LANE_VIEWS)) SDC_FILE=$(abspath $(BD_SDC)) BD_FLOW=$(abspath flow/bd_eval))
+	grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(BD_BUILD)/ir_estimate/$(BD_IR_STAGE).log

@@ -43,6 +43,7 @@
       "+test=workload",
       "+test=full_scale",
       "+test=rank",
+      "+test=corner",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

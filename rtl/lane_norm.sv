@@ -237,7 +237,7 @@ module lane_norm #(
   end
 
   // stage 10: squares of each lane
-  logic [22:0] s11_square [SQUARERS];
+  logic [23:0] s11_square [SQUARERS];
   logic        s11_valid;
   logic        s11_first;
   logic        s11_last;
@@ -249,7 +249,7 @@ module lane_norm #(
 
   always_ff @(posedge datapath_clk) begin
     for (int k = 0; k < SQUARERS; k++) begin
-      s11_square[k] <= 23'((23'(s10_high[k]) << 6) + 23'(s10_low[k]));
+      s11_square[k] <= 24'((24'(s10_high[k]) << 6) + 24'(s10_low[k]));
     end
   end
 
@@ -272,7 +272,7 @@ module lane_norm #(
   // stage 11: accumulate
   logic [29:0] norm_acc;
   logic [29:0] lane_sum;
-  logic [22:0] pivot_square;
+  logic [23:0] pivot_square;
   logic        s12_last;
   logic        s12_load;
   logic        s12_gram;

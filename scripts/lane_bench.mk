@@ -43,8 +43,7 @@ lane-bench: lane-bench-cases $(LANE_BENCH_BINARY)
 	  test $$runs -gt 0 || { echo "no runs in the bench section of $(LANE_BENCH_DESIGN)"; exit 1; }; \
 	  exit $$failed; }
 
-# Listed miss: loads that square an operand of (-2048, -2048), where the lane's squares lose 2^23. The run fails
-# until the squarer holds that square.
+# loads that square an operand of (-2048, -2048), whose square 2^23 needs the squarer's 24th bit
 lane-bench-corner: lane-bench-cases $(LANE_BENCH_BINARY)
 	$(LANE_BENCH_BINARY) +test=corner +period_ns=1.0 > $(LANE_BENCH_BUILD)/corner.log 2>&1 \
 	  || { grep -m4 ERROR $(LANE_BENCH_BUILD)/corner.log; exit 1; }

@@ -31,9 +31,8 @@ MIN = -32768
 OPERAND_TOP = 16380
 OPERAND_BOTTOM = -16389
 
-# An operand of (-2048, -2048) has the square 2^23. The lane's squares come out 2^23 lower than the model's there
-# (norms, thresholds, |x0|^2 and the Gram's g00 and g11), so the groups that square one go to the corner set alone,
-# whose run is a listed miss. Normalized loads cannot build that operand.
+# An operand of (-2048, -2048) has the square 2^23, one bit past the other squares. The groups that square one go to
+# a corner set of their own, so that a run shows that square on its own. Normalized loads cannot build that operand.
 CORNER = "square of (-2048, -2048)"
 
 

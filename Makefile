@@ -145,4 +145,5 @@ ci-lane: lane-place
 include scripts/checks.mk
 include scripts/docs.mk
 include tools/handoff.mk scripts/handoff_docs.mk
+include scripts/lane_bench.mk
 include ci.mk

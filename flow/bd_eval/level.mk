@@ -184,3 +184,20 @@ top-ir-estimate: $(BD_BUILD)/$(BD_IR_STAGE).odb
 	  IR_ODB=$(abspath $<) IR_DIR=$(abspath $(BD_BUILD))/ir_estimate IR_LANE_MW=$(BD_LANE_MW) \
 	  LANE_VIEWS=$(abspath $(BD_LANE_VIEWS)) SDC_FILE=$(abspath $(BD_SDC)) BD_FLOW=$(abspath flow/bd_eval))
 	grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(BD_BUILD)/ir_estimate/$(BD_IR_STAGE).log
+
+# equivalence of the synthesized top with the RTL, and of the rate engine's
+# products cut out of it
+include tools/prove_synth.mk
+.PHONY: top-prove
+top-prove: $(BD_BUILD)/prove_synth.ok $(BD_BUILD)/prove_quarters.ok
+
+$(BD_BUILD)/prove_synth.ok $(BD_BUILD)/prove_quarters.ok: NUM_CORES = $(BD_THREADS)
+
+$(BD_BUILD)/prove_synth.ok: $(BD_BUILD)/synth/$(BD).v $(BD_SOURCES)
+	$(call prove_synth,$(BD),$(BD_SOURCES),$<,$(BD_BUILD)/prove_synth,$(BD_BUILD)/synth,core_clk$(comma) ring_clk,\
+	  $(call macro_libs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane_slow.lib,core_rst_n: 0$(comma) ring_rst_n: 0)
+	touch $@
+
+$(BD_BUILD)/prove_quarters.ok: $(BD_BUILD)/synth/$(BD).v
+	$(call prove_quarters,$<,$(BD_BUILD)/prove_quarters)
+	touch $@

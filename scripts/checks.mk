@@ -10,7 +10,8 @@ CHECK_TOP_DEF ?= $(firstword $(wildcard $(foreach stage,final route cts place,bu
 CHECK_LANE_LEF ?= $(wildcard $(BD_LANE_VIEWS)/qr_lane.lef)
 
 .PHONY: check-inputs checks checks-fail check-scan check-scan-fails check-slvt check-slvt-fails check-ir check-ir-fails \
-  check-reset check-reset-fails check-flat check-flat-estimate check-flat-fails check-latency check-latency-fails
+  check-reset check-reset-fails check-flat check-flat-estimate check-flat-fails check-latency check-latency-fails \
+  check-clock
 
 # Each check fails on a miss and on anything that it cannot read or run. Its
 # twin ending in -fails passes only when the check refuses a broken input.
@@ -176,3 +177,37 @@ check-latency-fails:
 	grep -q "^MISS latency figures: load_latency_cycles: 8 cycles" $(CHECKS)/latency_fails.log
 	grep -q "^MISS latency figures: reflector_loop_cycles: 26 cycles" $(CHECKS)/latency_fails.log
 	@echo "the latency check refuses a run with 8 load cycles and a 26-cycle loop"
+
+# clock tree of the routed top, SS then FF, one corner a session
+# Both corners run even when the first misses, so one run shows both tables.
+# Without CLOCK_SPEF each session extracts the routed DEF itself.
+CLOCK_OUT ?= $(CHECKS)/clock
+CLOCK_THREADS ?= 4
+CLOCK_DEF ?= build/bd_eval/final.def
+CLOCK_SPEF ?=
+CLOCK_SS_TARGETS ?= CLOCK_SKEW_MAX_PS=60 CLOCK_INSERTION_MIN_PS=540 CLOCK_INSERTION_MAX_PS=660 \
+  CLOCK_RING_SKEW_MAX_PS=60 CLOCK_RING_INSERTION_MIN_PS=0 CLOCK_RING_INSERTION_MAX_PS=660
+CLOCK_FF_TARGETS ?= CLOCK_SKEW_MAX_PS=30 CLOCK_INSERTION_MIN_PS=300 CLOCK_INSERTION_MAX_PS=360 \
+  CLOCK_RING_SKEW_MAX_PS=30 CLOCK_RING_INSERTION_MIN_PS=0 CLOCK_RING_INSERTION_MAX_PS=360
+
+# $(call clock_report,corner,lane view,targets,lanes,spef,log)
+clock_report = mkdir -p $(CLOCK_OUT) && rm -f $(patsubst %.log,%.txt,$(strip $(6))) && \
+  env -u BD_SCAN_FREE -u LANE_SCAN_FREE CLOCK_CORNER=$(1) CLOCK_DEF=$(CLOCK_DEF) \
+  CLOCK_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,fakeram7_256x256 fakeram7_256x32) $(CHECK_LANE_LEF)" \
+  CLOCK_LIBS="$(call corner_libs,$(1)) $(dir $(CHECK_LANE_LEF))qr_lane_$(2).lib" \
+  CLOCK_LANE_LIB=$(dir $(CHECK_LANE_LEF))qr_lane_$(2).lib CLOCK_SDC=constraints/bd_eval_func.sdc \
+  CLOCK_SPEF="$(strip $(5))" CLOCK_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules CLOCK_SPEF_OUT=$(CLOCK_OUT)/bd_eval_$(1).spef \
+  CLOCK_LANES="$(strip $(4))" CLOCK_PORTS="chest_* cand_* rate_*" CLOCK_RING_PORTS="ring_in_* ring_out_*" $(3) \
+  CLOCK_TABLE=$(patsubst %.log,%.txt,$(strip $(6))) openroad -exit -no_init -threads $(CLOCK_THREADS) scripts/clock_report.tcl \
+  > $(strip $(6)) 2>&1
+
+# $(call clock_check,corner,lane view,targets,log)
+clock_check = $(call clock_report,$(1),$(2),$(3),$(FLAT_LANES),$(CLOCK_SPEF),$(4)); status=$$?; \
+  cat $(patsubst %.log,%.txt,$(4)) 2>/dev/null; grep -q "^\(PASS\|FAIL\) clock tree" $(patsubst %.log,%.txt,$(4)) || tail -20 $(4); \
+  test $$status -eq 0 && grep -q "^PASS clock tree $(1)" $(patsubst %.log,%.txt,$(4))
+
+check-clock:
+	@test -n "$(CHECK_LANE_LEF)" || { echo "FAIL clock tree: no abstract of qr_lane"; exit 1; }
+	@$(call clock_check,SS,slow,$(CLOCK_SS_TARGETS),$(CLOCK_OUT)/clock_ss.log); slow=$$?; \
+	  $(call clock_check,FF,fast,$(CLOCK_FF_TARGETS),$(CLOCK_OUT)/clock_ff.log); fast=$$?; \
+	  test $$slow -eq 0 -a $$fast -eq 0

@@ -11,7 +11,7 @@ CHECK_LANE_LEF ?= $(wildcard $(BD_LANE_VIEWS)/qr_lane.lef)
 
 .PHONY: check-inputs checks checks-fail check-scan check-scan-fails check-slvt check-slvt-fails check-ir check-ir-fails \
   check-reset check-reset-fails check-flat check-flat-estimate check-flat-fails check-latency check-latency-fails \
-  check-clock
+  check-clock check-clock-fails
 
 # Each check fails on a miss and on anything that it cannot read or run. Its
 # twin ending in -fails passes only when the check refuses a broken input.
@@ -211,3 +211,23 @@ check-clock:
 	@$(call clock_check,SS,slow,$(CLOCK_SS_TARGETS),$(CLOCK_OUT)/clock_ss.log); slow=$$?; \
 	  $(call clock_check,FF,fast,$(CLOCK_FF_TARGETS),$(CLOCK_OUT)/clock_ff.log); fast=$$?; \
 	  test $$slow -eq 0 -a $$fast -eq 0
+
+# The report must refuse a 5 ps skew target with insertion held to 100 ps, a
+# lane that the clock never reaches, and a SPEF that does not belong to the
+# layout.
+CLOCK_TIGHT_TARGETS = CLOCK_SKEW_MAX_PS=5 CLOCK_INSERTION_MIN_PS=0 CLOCK_INSERTION_MAX_PS=100 \
+  CLOCK_RING_SKEW_MAX_PS=60 CLOCK_RING_INSERTION_MIN_PS=0 CLOCK_RING_INSERTION_MAX_PS=100
+
+check-clock-fails:
+	@test -n "$(CHECK_LANE_LEF)" || { echo "FAIL clock tree: no abstract of qr_lane"; exit 1; }
+	$(call clock_report,SS,slow,$(CLOCK_TIGHT_TARGETS),$(FLAT_LANES),,$(CLOCK_OUT)/clock_tight.log); test $$? -eq 1
+	grep -q "^MISS clock tree: SS core_clk all sinks: skew [0-9.]* ps over 5.0 ps" $(CLOCK_OUT)/clock_tight.txt
+	grep -q "^MISS clock tree: SS core_clk ungated: latest arrival [0-9.]* ps after 100.0 ps" $(CLOCK_OUT)/clock_tight.txt
+	grep -q "^MISS clock tree: SS core_clk u_lane0 registers: latest arrival [0-9.]* ps after 100.0 ps" $(CLOCK_OUT)/clock_tight.txt
+	grep -q "^MISS clock tree: SS ring_clk ungated: latest arrival [0-9.]* ps after 100.0 ps" $(CLOCK_OUT)/clock_tight.txt
+	$(call clock_report,SS,slow,$(CLOCK_SS_TARGETS),$(FLAT_LANES) u_lane4,,$(CLOCK_OUT)/clock_no_lane.log); test $$? -eq 2
+	grep -q "^FAIL clock tree SS: group u_lane4 is empty" $(CLOCK_OUT)/clock_no_lane.txt
+	$(call clock_report,SS,slow,$(CLOCK_SS_TARGETS),$(FLAT_LANES),tests/cases/bd_eval_foreign.spef,\
+	  $(CLOCK_OUT)/clock_foreign.log); test $$? -eq 2
+	grep -q "^FAIL clock tree SS: [0-9]* of [0-9]* core_clk nets have no wire capacitance" $(CLOCK_OUT)/clock_foreign.txt
+	@echo "the clock report refuses a 5 ps skew target, a 100 ps insertion bound, a lane that core_clk never reaches and a foreign SPEF"

@@ -35,9 +35,10 @@ $(eval $(call content_hash,floorplan,$(LANE_SYNTH)/$(LANE).v $(LANE_SDC) $(LANE_
 $(eval $(call content_hash,place,$(LANE_BUILD)/floorplan.odb $(LANE_CONFIG) flow/qr_lane/scan_stitch.tcl,))
 $(eval $(call content_hash,cts,$(LANE_BUILD)/place.odb $(LANE_CONFIG) $(LANE_SDC) flow/qr_lane/post_cts.tcl,))
 $(eval $(call content_hash,route,$(LANE_BUILD)/cts.odb $(LANE_CONFIG),))
-$(eval $(call content_hash,final,$(LANE_BUILD)/route.odb $(LANE_CONFIG),))
+$(eval $(call content_hash,eco,$(LANE_BUILD)/route.odb flow/qr_lane/eco.tcl,))
+$(eval $(call content_hash,final,$(LANE_BUILD)/eco.odb $(LANE_CONFIG),))
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-gds lane-views lane-prove lane-check lane-report lane-early lane-image ci-lane
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-views lane-prove lane-check lane-report lane-early lane-image ci-lane
 
 lane: lane-place
 
@@ -46,6 +47,7 @@ lane-floorplan: $(LANE_BUILD)/floorplan.def
 lane-place: $(LANE_BUILD)/place.def
 lane-cts: $(LANE_BUILD)/cts.def
 lane-route: $(LANE_BUILD)/route.def
+lane-eco: $(LANE_BUILD)/eco.odb
 lane-gds: $(LANE_BUILD)/final.gds $(LANE_BUILD)/final.def
 
 $(LANE_SYNTH)/$(LANE).v: $(LANE_BUILD)/hash/synth.sha
@@ -71,8 +73,17 @@ $(LANE_BUILD)/route.odb: $(LANE_BUILD)/hash/route.sha
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),$(LANE_SYNTH)/$(LANE).v,do-route)
 	cp $(LANE_RESULTS)/5_route.odb $@
 
-$(LANE_BUILD)/final.odb $(LANE_BUILD)/final.gds &: $(LANE_BUILD)/hash/final.sha
+# routing ECO: the nets that the router's last markers name are routed again
+$(LANE_BUILD)/eco.odb: $(LANE_BUILD)/hash/eco.sha
 	cp $(LANE_BUILD)/route.odb $(LANE_RESULTS)/5_route.odb
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),$(LANE_SYNTH)/$(LANE).v,\
+	  run RUN_SCRIPT=$(abspath flow/qr_lane/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco)
+	@grep -E "^eco: (after|0 nets)" $(LANE_WORK)/logs/asap7/qr_lane/base/5_4_eco.log \
+	  || { echo "the ECO stage did not finish"; exit 1; }
+	cp $(LANE_RESULTS)/5_route.odb $@
+
+$(LANE_BUILD)/final.odb $(LANE_BUILD)/final.gds &: $(LANE_BUILD)/hash/final.sha
+	cp $(LANE_BUILD)/eco.odb $(LANE_RESULTS)/5_route.odb
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),$(LANE_SYNTH)/$(LANE).v,do-finish do-gds)
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_BUILD)/final.odb
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds

@@ -66,3 +66,28 @@ foreach entry $macros place $places {
   puts [format "register file %s at (%.3f, %.3f) %s, %s" $name [expr {double([$box xMin]) / $dbu}] \
     [expr {double([$box yMin]) / $dbu}] [$inst getOrient] [$inst getPlacementStatus]]
 }
+
+# M5 over the pin columns
+# Where an M5 track runs over a pin, the router can also reach the pin from
+# above, and the via's M4 enclosure again reaches the file's supply bars
+# (two markers in one route). An M5 obstruction over each file's pin column
+# leaves the pins to M4 wires from the side.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach entry $macros {
+  lassign $entry name inst
+  set x0 {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    lappend x0 [$pin xMin]
+    lappend x1 [$pin xMax]
+    lappend y0 [$pin yMin]
+    lappend y1 [$pin yMax]
+  }
+  set margin [expr {round(0.03 * $dbu)}]
+  odb::dbObstruction_create $block $m5 [expr {[tcl::mathfunc::min {*}$x0] - $margin}] [tcl::mathfunc::min {*}$y0] \
+    [expr {[tcl::mathfunc::max {*}$x1] + $margin}] [tcl::mathfunc::max {*}$y1]
+  unset x0 x1 y0 y1
+}

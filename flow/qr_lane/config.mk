@@ -38,6 +38,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # (floorplan.tcl derives and prints both).
 export LANE_UTILIZATION = 0.52
 export LANE_CORE_HEIGHT = 117.99
+# outline frozen with the RTL: die 102.546 x 119.070 um
+export LANE_CORE_WIDTH = 101.466
 export LANE_STRIP_ASPECT = 5.0
 export LANE_STRIP_CHANNEL = 8.64
 export LANE_STRIP_CENTRE = 185.92

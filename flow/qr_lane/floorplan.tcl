@@ -45,6 +45,13 @@ for {set i 0} {$i < 4} {incr i} {
 }
 set sites [expr {int(ceil($width / $site_width))}]
 set width [expr {$sites * $site_width}]
+
+# The outline was frozen with the RTL. The width derived above is printed as
+# the target's, and the frozen width is the one laid out.
+set derived $width
+if {[info exists ::env(LANE_CORE_WIDTH)]} {
+  set width $::env(LANE_CORE_WIDTH)
+}
 set height [expr {$rows * $row_height}]
 set margin $::env(LANE_CORE_MARGIN)
 
@@ -53,7 +60,10 @@ puts [format "  synthesized cells, scan flops counted  %9.1f um2 (%d flops)" $ce
 puts [format "  after tree and repair (x %.2f)          %9.1f um2" $growth $final_cells]
 puts [format "  taps                                   %9.1f um2" [expr {$taps * $tap_area}]]
 puts [format "  macros                                 %9.1f um2" $macro_area]
-puts [format "  core at %.0f%% utilization                %9.1f um2" [expr {$target * 100}] [expr {$width * $height}]]
+puts [format "  core at %.0f%% utilization                %9.1f um2, %.3f um wide" [expr {$target * 100}] \
+  [expr {$derived * $height}] $derived]
+puts [format "  frozen core width %.3f um, utilization %.1f%%" $width \
+  [expr {100.0 * ($final_cells + $macro_area + $taps * $tap_area) / ($width * $height)}]]
 puts [format "  core %.3f x %.3f um, die %.3f x %.3f um" $width $height \
   [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
 

@@ -11,12 +11,12 @@ CHECK_LANE_LEF ?= $(wildcard $(BD_LANE_VIEWS)/qr_lane.lef)
 
 .PHONY: check-inputs checks checks-fail check-scan check-scan-fails check-slvt check-slvt-fails check-ir check-ir-fails \
   check-reset check-reset-fails check-flat check-flat-estimate check-flat-fails check-latency check-latency-fails \
-  check-clock check-clock-fails
+  check-clock check-clock-fails check-sources check-sources-fails
 
 # Each check fails on a miss and on anything that it cannot read or run. Its
 # twin ending in -fails passes only when the check refuses a broken input.
-checks: check-scan check-reset check-slvt check-flat check-ir check-latency
-checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-flat-fails check-ir-fails check-latency-fails
+checks: check-scan check-reset check-slvt check-flat check-ir check-latency check-clock check-sources
+checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-flat-fails check-ir-fails check-latency-fails check-clock-fails check-sources-fails
 
 check-inputs:
 	@test -n "$(CHECK_LANE_DEF)" || { echo "FAIL checks: no DEF of qr_lane under build/qr_lane"; exit 1; }
@@ -231,3 +231,14 @@ check-clock-fails:
 	  $(CLOCK_OUT)/clock_foreign.log); test $$? -eq 2
 	grep -q "^FAIL clock tree SS: [0-9]* of [0-9]* core_clk nets have no wire capacitance" $(CLOCK_OUT)/clock_foreign.txt
 	@echo "the clock report refuses a 5 ps skew target, a 100 ps insertion bound, a lane that core_clk never reaches and a foreign SPEF"
+
+# feed points of the top's sign-off run against the bump plan of its layout
+check-sources:
+	python3 scripts/power_sources.py --def $(CHECK_TOP_DEF) --check signoff/bd_eval.toml
+
+# The check must refuse the first layout's bump plan, whose first VDD bump stood at 25 um.
+check-sources-fails:
+	python3 scripts/power_sources.py --settings tests/cases/bd_eval_bad_bumps.mk --def $(CHECK_TOP_DEF) \
+	  --check signoff/bd_eval.toml > $(CHECKS)/sources_fails.log; test $$? -eq 1
+	grep -q "^FAIL power sources: the \[power\] table of signoff/bd_eval.toml differs" $(CHECKS)/sources_fails.log
+	@echo "the feed point check refuses a configuration that does not match the bump plan"

@@ -104,35 +104,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# supply feed points: bumps 50 um apart per rail over the whole 618 um strip, three points on the M9 strap
-# under each pad
+# feed points at the assumed bump sites, written by scripts/power_sources.py
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 25.0, 24.0], ["M9", 25.0, 30.0], ["M9", 25.0, 36.0], ["M9", 75.0, 24.0], ["M9", 75.0, 30.0], ["M9", 75.0, 36.0],
-  ["M9", 125.0, 24.0], ["M9", 125.0, 30.0], ["M9", 125.0, 36.0], ["M9", 175.0, 24.0], ["M9", 175.0, 30.0], ["M9", 175.0, 36.0],
-  ["M9", 225.0, 24.0], ["M9", 225.0, 30.0], ["M9", 225.0, 36.0], ["M9", 275.0, 24.0], ["M9", 275.0, 30.0], ["M9", 275.0, 36.0],
-  ["M9", 325.0, 24.0], ["M9", 325.0, 30.0], ["M9", 325.0, 36.0], ["M9", 375.0, 24.0], ["M9", 375.0, 30.0], ["M9", 375.0, 36.0],
-  ["M9", 425.0, 24.0], ["M9", 425.0, 30.0], ["M9", 425.0, 36.0], ["M9", 475.0, 24.0], ["M9", 475.0, 30.0], ["M9", 475.0, 36.0],
-  ["M9", 525.0, 24.0], ["M9", 525.0, 30.0], ["M9", 525.0, 36.0], ["M9", 25.0, 74.0], ["M9", 25.0, 80.0], ["M9", 25.0, 86.0],
-  ["M9", 75.0, 74.0], ["M9", 75.0, 80.0], ["M9", 75.0, 86.0], ["M9", 125.0, 74.0], ["M9", 125.0, 80.0], ["M9", 125.0, 86.0],
-  ["M9", 175.0, 74.0], ["M9", 175.0, 80.0], ["M9", 175.0, 86.0], ["M9", 225.0, 74.0], ["M9", 225.0, 80.0], ["M9", 225.0, 86.0],
-  ["M9", 275.0, 74.0], ["M9", 275.0, 80.0], ["M9", 275.0, 86.0], ["M9", 325.0, 74.0], ["M9", 325.0, 80.0], ["M9", 325.0, 86.0],
-  ["M9", 375.0, 74.0], ["M9", 375.0, 80.0], ["M9", 375.0, 86.0], ["M9", 425.0, 74.0], ["M9", 425.0, 80.0], ["M9", 425.0, 86.0],
-  ["M9", 475.0, 74.0], ["M9", 475.0, 80.0], ["M9", 475.0, 86.0], ["M9", 525.0, 74.0], ["M9", 525.0, 80.0], ["M9", 525.0, 86.0],
-  ["M9", 575.0, 24.0], ["M9", 575.0, 30.0], ["M9", 575.0, 36.0], ["M9", 575.0, 74.0], ["M9", 575.0, 80.0], ["M9", 575.0, 86.0],
+  ["M9", 9.0, 30.7], ["M9", 9.0, 36.7], ["M9", 9.0, 42.7], ["M9", 9.0, 80.7], ["M9", 9.0, 86.7], ["M9", 9.0, 92.7],
+  ["M9", 59.0, 30.7], ["M9", 59.0, 36.7], ["M9", 59.0, 42.7], ["M9", 59.0, 80.7], ["M9", 59.0, 86.7], ["M9", 59.0, 92.7],
+  ["M9", 109.0, 30.7], ["M9", 109.0, 36.7], ["M9", 109.0, 42.7], ["M9", 109.0, 80.7], ["M9", 109.0, 86.7], ["M9", 109.0, 92.7],
+  ["M9", 159.0, 30.7], ["M9", 159.0, 36.7], ["M9", 159.0, 42.7], ["M9", 159.0, 80.7], ["M9", 159.0, 86.7], ["M9", 159.0, 92.7],
+  ["M9", 209.0, 30.7], ["M9", 209.0, 36.7], ["M9", 209.0, 42.7], ["M9", 209.0, 80.7], ["M9", 209.0, 86.7], ["M9", 209.0, 92.7],
+  ["M9", 259.0, 30.7], ["M9", 259.0, 36.7], ["M9", 259.0, 42.7], ["M9", 259.0, 80.7], ["M9", 259.0, 86.7], ["M9", 259.0, 92.7],
+  ["M9", 309.0, 30.7], ["M9", 309.0, 36.7], ["M9", 309.0, 42.7], ["M9", 309.0, 80.7], ["M9", 309.0, 86.7], ["M9", 309.0, 92.7],
+  ["M9", 359.0, 30.7], ["M9", 359.0, 36.7], ["M9", 359.0, 42.7], ["M9", 359.0, 80.7], ["M9", 359.0, 86.7], ["M9", 359.0, 92.7],
+  ["M9", 409.0, 30.7], ["M9", 409.0, 36.7], ["M9", 409.0, 42.7], ["M9", 409.0, 80.7], ["M9", 409.0, 86.7], ["M9", 409.0, 92.7],
+  ["M9", 459.0, 30.7], ["M9", 459.0, 36.7], ["M9", 459.0, 42.7], ["M9", 459.0, 80.7], ["M9", 459.0, 86.7], ["M9", 459.0, 92.7],
+  ["M9", 509.0, 30.7], ["M9", 509.0, 36.7], ["M9", 509.0, 42.7], ["M9", 509.0, 80.7], ["M9", 509.0, 86.7], ["M9", 509.0, 92.7],
+  ["M9", 559.0, 30.7], ["M9", 559.0, 36.7], ["M9", 559.0, 42.7], ["M9", 559.0, 80.7], ["M9", 559.0, 86.7], ["M9", 559.0, 92.7],
+  ["M9", 609.0, 30.7], ["M9", 609.0, 36.7], ["M9", 609.0, 42.7], ["M9", 609.0, 80.7], ["M9", 609.0, 86.7], ["M9", 609.0, 92.7],
 ]
 sources.VSS = [
-  ["M9", 50.0, 24.0], ["M9", 50.0, 30.0], ["M9", 50.0, 36.0], ["M9", 100.0, 24.0], ["M9", 100.0, 30.0], ["M9", 100.0, 36.0],
-  ["M9", 150.0, 24.0], ["M9", 150.0, 30.0], ["M9", 150.0, 36.0], ["M9", 200.0, 24.0], ["M9", 200.0, 30.0], ["M9", 200.0, 36.0],
-  ["M9", 250.0, 24.0], ["M9", 250.0, 30.0], ["M9", 250.0, 36.0], ["M9", 300.0, 24.0], ["M9", 300.0, 30.0], ["M9", 300.0, 36.0],
-  ["M9", 350.0, 24.0], ["M9", 350.0, 30.0], ["M9", 350.0, 36.0], ["M9", 400.0, 24.0], ["M9", 400.0, 30.0], ["M9", 400.0, 36.0],
-  ["M9", 450.0, 24.0], ["M9", 450.0, 30.0], ["M9", 450.0, 36.0], ["M9", 500.0, 24.0], ["M9", 500.0, 30.0], ["M9", 500.0, 36.0],
-  ["M9", 550.0, 24.0], ["M9", 550.0, 30.0], ["M9", 550.0, 36.0], ["M9", 50.0, 74.0], ["M9", 50.0, 80.0], ["M9", 50.0, 86.0],
-  ["M9", 100.0, 74.0], ["M9", 100.0, 80.0], ["M9", 100.0, 86.0], ["M9", 150.0, 74.0], ["M9", 150.0, 80.0], ["M9", 150.0, 86.0],
-  ["M9", 200.0, 74.0], ["M9", 200.0, 80.0], ["M9", 200.0, 86.0], ["M9", 250.0, 74.0], ["M9", 250.0, 80.0], ["M9", 250.0, 86.0],
-  ["M9", 300.0, 74.0], ["M9", 300.0, 80.0], ["M9", 300.0, 86.0], ["M9", 350.0, 74.0], ["M9", 350.0, 80.0], ["M9", 350.0, 86.0],
-  ["M9", 400.0, 74.0], ["M9", 400.0, 80.0], ["M9", 400.0, 86.0], ["M9", 450.0, 74.0], ["M9", 450.0, 80.0], ["M9", 450.0, 86.0],
-  ["M9", 500.0, 74.0], ["M9", 500.0, 80.0], ["M9", 500.0, 86.0], ["M9", 550.0, 74.0], ["M9", 550.0, 80.0], ["M9", 550.0, 86.0],
-  ["M9", 600.0, 24.0], ["M9", 600.0, 30.0], ["M9", 600.0, 36.0], ["M9", 600.0, 74.0], ["M9", 600.0, 80.0], ["M9", 600.0, 86.0],
+  ["M9", 34.0, 30.7], ["M9", 34.0, 36.7], ["M9", 34.0, 42.7], ["M9", 34.0, 80.7], ["M9", 34.0, 86.7], ["M9", 34.0, 92.7],
+  ["M9", 84.0, 30.7], ["M9", 84.0, 36.7], ["M9", 84.0, 42.7], ["M9", 84.0, 80.7], ["M9", 84.0, 86.7], ["M9", 84.0, 92.7],
+  ["M9", 134.0, 30.7], ["M9", 134.0, 36.7], ["M9", 134.0, 42.7], ["M9", 134.0, 80.7], ["M9", 134.0, 86.7], ["M9", 134.0, 92.7],
+  ["M9", 184.0, 30.7], ["M9", 184.0, 36.7], ["M9", 184.0, 42.7], ["M9", 184.0, 80.7], ["M9", 184.0, 86.7], ["M9", 184.0, 92.7],
+  ["M9", 234.0, 30.7], ["M9", 234.0, 36.7], ["M9", 234.0, 42.7], ["M9", 234.0, 80.7], ["M9", 234.0, 86.7], ["M9", 234.0, 92.7],
+  ["M9", 284.0, 30.7], ["M9", 284.0, 36.7], ["M9", 284.0, 42.7], ["M9", 284.0, 80.7], ["M9", 284.0, 86.7], ["M9", 284.0, 92.7],
+  ["M9", 334.0, 30.7], ["M9", 334.0, 36.7], ["M9", 334.0, 42.7], ["M9", 334.0, 80.7], ["M9", 334.0, 86.7], ["M9", 334.0, 92.7],
+  ["M9", 384.0, 30.7], ["M9", 384.0, 36.7], ["M9", 384.0, 42.7], ["M9", 384.0, 80.7], ["M9", 384.0, 86.7], ["M9", 384.0, 92.7],
+  ["M9", 434.0, 30.7], ["M9", 434.0, 36.7], ["M9", 434.0, 42.7], ["M9", 434.0, 80.7], ["M9", 434.0, 86.7], ["M9", 434.0, 92.7],
+  ["M9", 484.0, 30.7], ["M9", 484.0, 36.7], ["M9", 484.0, 42.7], ["M9", 484.0, 80.7], ["M9", 484.0, 86.7], ["M9", 484.0, 92.7],
+  ["M9", 534.0, 30.7], ["M9", 534.0, 36.7], ["M9", 534.0, 42.7], ["M9", 534.0, 80.7], ["M9", 534.0, 86.7], ["M9", 534.0, 92.7],
+  ["M9", 584.0, 30.7], ["M9", 584.0, 36.7], ["M9", 584.0, 42.7], ["M9", 584.0, 80.7], ["M9", 584.0, 86.7], ["M9", 584.0, 92.7],
 ]

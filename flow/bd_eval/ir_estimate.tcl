@@ -33,18 +33,15 @@ foreach inst [$block getInsts] {
 
 # bump sites
 # Each rail's bumps stand 50 um apart in both directions, the two rails offset
-# by 25 um in x; each pad feeds the M9 strap under it at three points.
+# by 25 um in x, from the first VDD bump at BD_BUMP_X and in the rows of
+# BD_BUMP_ROWS; each pad feeds the M9 strap under it at three points.
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set die_x [expr {double([$die xMax]) / $dbu}]
-set die_y [expr {double([$die yMax]) / $dbu}]
-proc write_bumps {file first_x die_x die_y volts} {
+proc write_bumps {file first_x die_x volts} {
   set out [open $file w]
   for {set x $first_x} {$x < $die_x} {set x [expr {$x + 50.0}]} {
-    foreach row {30.0 80.0} {
-      if {$row + 6.0 > $die_y} {
-        continue
-      }
+    foreach row $::env(BD_BUMP_ROWS) {
       foreach dy {-6.0 0.0 6.0} {
         puts $out [format "%.3f, %.3f, 1.6, %.3f" $x [expr {$row + $dy}] $volts]
       }
@@ -52,8 +49,18 @@ proc write_bumps {file first_x die_x die_y volts} {
   }
   close $out
 }
-write_bumps $::env(IR_DIR)/VDD.vsrc 25.0 $die_x $die_y 0.7
-write_bumps $::env(IR_DIR)/VSS.vsrc 50.0 $die_x $die_y 0.0
+write_bumps $::env(IR_DIR)/VDD.vsrc $::env(BD_BUMP_X) $die_x 0.7
+write_bumps $::env(IR_DIR)/VSS.vsrc [expr {$::env(BD_BUMP_X) + 25.0}] $die_x 0.0
+
+# The grid's M9 straps are the block's supply pins, and the solver would take
+# every pin as a source, so this session drops them and feeds the bumps alone.
+foreach net {VDD VSS} {
+  foreach port [[$block findNet $net] getBTerms] {
+    foreach pin [$port getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
 
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc $::env(IR_DIR)/$net.vsrc \

@@ -11,22 +11,22 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# The M9 straps stand on a 10 um pitch, VDD at 5 um and VSS at 0 um past
-# every 10 um of the die, so that bumps 50 um apart per rail, offset 25 um
-# between the rails, land on straps of their own net. They are 2.0 um wide,
-# the deck's maximum.
+# The M9 straps stand on a 10 um pitch, VDD straps in line with the VDD
+# bumps and VSS straps 5 um from them, so that bumps 50 um apart per rail,
+# offset 25 um between the rails, land on straps of their own net. They are
+# 2.0 um wide, the deck's maximum.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(BD_M5_PITCH) -offset 0.3
 # pdngen counts the offset from the core's edge to the first strap's centre.
-set m9_offset [expr {fmod(5.0 - [dict get $g margin] + 10.0, 10.0)}]
+set m9_offset [expr {fmod($::env(BD_BUMP_X) - [dict get $g margin] + 10.0, 10.0)}]
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset $m9_offset -starts_with POWER
 
 # M8 straps run east to west over the whole strip, a pair every 5.4 um, and
 # spread each bump's current along the lanes (doc/plan.rst derives width and
 # pitch from the lanes' current).
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4.0 -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0 -starts_with POWER
 
 # The stacks from M5 to M8 are split into single cuts 0.256 um apart on M6
 # and M7. A stack as wide as the M8 strap would leave 1.6 um tall landing
@@ -34,12 +34,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 4
 # keep M6 tracks open under the straps for the buses over the lanes.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # lanes: via stacks from the M8 straps down to the lane supply pins
 define_pdn_grid -macro -cells {qr_lane} -name lane -grid_over_pg_pins -voltage_domains CORE
-add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 3
+add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
 # SRAMs: the core M5 straps pass over their M4 supply pins
 define_pdn_grid -macro -cells {fakeram7_.*} -name sram -voltage_domains CORE

@@ -13,10 +13,12 @@ synthesize_top = mkdir -p $(4) && \
 
 # stock flow on the place-and-route tool for the top, pinned to its own thread count
 # Settings of the layout tool's own, which it keeps in the database, are read
-# at the floorplan from BD_TOOL_SETTINGS.
+# at the floorplan from BD_TOOL_SETTINGS; the tool's own commands that the
+# flow's scripts use stand in procedures in BD_TOOL_HOOKS.
 BD_TOOL_SETTINGS ?= $(abspath tools/bd_eval_settings.tcl)
+BD_TOOL_HOOKS ?= $(abspath tools/bd_eval_hooks.tcl)
 # $(call layout_top,config,work folder,netlist,targets,make variables)
-layout_top = env BD_TOOL_SETTINGS=$(BD_TOOL_SETTINGS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+layout_top = env BD_TOOL_SETTINGS=$(BD_TOOL_SETTINGS) BD_TOOL_HOOKS=$(BD_TOOL_HOOKS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) FLOW_VARIANT=base \
   OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath $(3)) NUM_CORES=$(BD_THREADS) $(5) \
   $(4)

@@ -1,5 +1,6 @@
 # Clock tree mends after the builder: far channels, SRAM clocks, trunk repeater
 
+source $::env(BD_TOOL_HOOKS)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -117,6 +118,39 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 puts "clock tree: $moved buffers moved into the lane 0 and lane 3 channels"
+
+# buffers behind clock gates
+# The clock gates are the RTL's ICGx1 wrappers, and the builder puts a gate's
+# first buffer at the middle of its loads: the far channels' load gates then
+# drove 7 to 10 fF of wire through their weak output and came 35 to 60 ps late.
+# A first buffer more than 10 um from its gate moves beside the gate, so that
+# the buffer drives the long wire.
+set beside 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [net_loads [[$inst findITerm GCLK] getNet]]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    continue
+  }
+  lassign [box_center [$inst getBBox]] gx gy
+  lassign [box_center [$buffer getBBox]] bx by
+  if {abs($gx - $bx) + abs($gy - $by) <= 10000} {
+    continue
+  }
+  $buffer setLocation [[$inst getBBox] xMax] [[$inst getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  if {[$inst getGroup] ne "NULL" && [$buffer getGroup] eq "NULL"} {
+    [$inst getGroup] addInst $buffer
+  }
+  incr beside
+}
+puts "clock tree: $beside first buffers moved beside their clock gates"
 
 # SRAM clocks
 # The builder would give the SRAMs a macro tree of their own, clocked well
@@ -243,14 +277,14 @@ lassign [box_center [[$block findBTerm core_clk] getBBox]] - pin_y
 $repeater setLocation $inner_x0 $pin_y
 $repeater setPlacementStatus PLACED
 $group addInst $repeater
-set_net_routing -layers M6-M7 [list [$port_net getName] [$trunk getName]]
+bd_net_layers M6-M7 [list [$port_net getName] [$trunk getName]]
 
 global_connect
 detailed_placement
 
 # the builder's own evening out, on the mended tree
 estimate_parasitics -placement
-repair_clock_tree -no_timing -max_skew 40
+bd_even_clock_trees 40
 detailed_placement
 estimate_parasitics -placement
 

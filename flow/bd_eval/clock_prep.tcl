@@ -32,4 +32,5 @@ foreach inst [$block getInsts] {
 # trunk to it crosses lanes 0 and 1 on M6; gated branches are balanced only in
 # a tree built from the clock's source, so no trunk of our own is drawn.
 set trunk [[$block findBTerm core_clk] getNet]
-set_net_routing -layers M6-M7 [list [$trunk getName]]
+source $::env(BD_TOOL_HOOKS)
+bd_net_layers M6-M7 [list [$trunk getName]]

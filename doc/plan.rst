@@ -276,11 +276,85 @@ ring node fill the columns and the band.
 The channels are 8.64 um wide, within the 10 um limit. Each holds a far lane's bus stage registers, placed next to the
 lane's pins, about 260 flops (94 um2) in about 1,000 um2.
 
-The top's own 13,000 cells take about 1,900 um2 at the lane's average cell size, against about 7,400 um2 of free centre
-area at the estimate. The lanes count 4 x 24,000 cells, so the block is about 110,000 cells and 21 SRAMs. The routed
-top of the first layout has 44,727 cells of its own, 4,552 of them hold buffers and about 10,800 repeaters. Its height
-grew from about 110 um to 123 um, because the larger lane had to keep the strip at 5:1. The neighbours above and below
-must allow that height before the outline is fixed.
+The top's own logic is 25,418 cells after synthesis (3,740 um2), about twice the 13,000 that the plan first counted;
+the next section breaks it down. With the lanes at 27,293 cells each after synthesis, the block has about 134,600
+cells after synthesis, and 21 SRAMs. The strip's height grew from about 110 um to 123 um, because the larger lane had
+to keep the strip at 5:1. The neighbours above and below must allow that height.
+
+Top-level cell count
+~~~~~~~~~~~~~~~~~~~~
+
+``make cell-count`` (``scripts/cell_count.py``) counts the top's cells by unit and class. Registers, clock gates and
+macros carry their unit in their names, and every other cell is counted with the unit whose registers and macros it
+feeds (489 cells that feed several units go to the one they feed most). The synthesized netlist of commit 77fb563 gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 14 12
+
+   * - unit
+     - flops
+     - clock gates
+     - inverters
+     - other logic
+     - cells
+   * - ``g_stage`` (lane bus stages)
+     - 1,044
+     - 8
+     - 1,040
+     - 28
+     - 2,120
+   * - ``u_dispatch``
+     - 977
+     - 11
+     - 1,102
+     - 4,257
+     - 6,347
+   * - ``u_rate``
+     - 2,263
+     - 16
+     - 1,981
+     - 5,827
+     - 10,087
+   * - ``u_ring``
+     - 157
+     - 2
+     - 163
+     - 258
+     - 580
+   * - ``u_store``
+     - 1,644
+     - 9
+     - 1,289
+     - 3,332
+     - 6,274
+   * - resets and ports
+     - 4
+     - 0
+     - 3
+     - 3
+     - 10
+   * - all units
+     - 6,089
+     - 46
+     - 5,578
+     - 13,705
+     - 25,418
+
+The top is twice the first estimate for three reasons. DFFHQN, the only plain flop with a scan twin, has an inverted
+output alone, and synthesis keeps every register's polarity so that the scan swap and the equivalence check can pair
+registers, so most of the 5,578 inverters sit right on a flop's output. The top has 6,089 flops: the rate unit's Gram
+buffers, rates, contexts and engine, the store's input buffer, word register, bank halves and the users' shifts, and
+the four lanes' bus stages. Wide selection and arithmetic take the rest: the store's choice of each lane's beat from
+its banks, the four load pipelines with their normalizing shifters, the dispatcher's lookups and the rate engine's
+multiplier, normalizer and log table.
+
+The planned size of the top's own logic is therefore 25,400 cells after synthesis. The routed top of commit 77fb563 has
+34,233 cells: 25,363 of the units (repair resized and merged some) and 8,870 added by the layout, namely 3,681 hold
+buffers, 3,628 setup repair buffers, 829 slew and load buffers, 485 clock tree buffers and 247 port, scan enable and
+clock buffers of the flow's own scripts. The first routed top had 44,727, with 10,147 slew and load buffers from
+the router's noise cures on the nets over the lanes, which no limit of the design asks for and which are now turned
+off.
 
 RTL freeze
 ----------
@@ -416,6 +490,14 @@ every 21.6 um (5.4 ohm a square) and M9 straps 1.6 um wide every 10 um (2.5 ohm)
 gives 16 mV for the spreading alone. Between two M8 crossings a lane's M5 strap (0.12 um, 2.976 um apart) carries 0.3 mA
 over 21.6 um of 83 ohm, 3 mV more at mid-span. Sign-off measured 37.8 mV (5.41%) at lane 3.
 
+The bump sites are ours to state, as long as each rail's bumps stand 50 um apart. At the first grid they stood in
+rows at 30 and 80 um, with the first VDD bump 25 um and the first VSS bump 50 um from the west edge, so one rail's last
+bump stood 43 to 50 um from the far edge of an end lane. They now stand symmetric on the strip: the first VDD bump at
+9 um and the last at 609 um (13 bumps), the VSS bumps 25 um from them (12 bumps, 34 to 584 um), and the rows at 36.7 and
+86.7 um, so that no point of the die lies more than 37 um from a bump row and 34 um from a bump of either rail in x. Each
+16 um pad feeds the M9 strap under it at three points 6 um apart. ``scripts/power_sources.py`` writes these points into
+the sign-off configuration from the layout settings, and ``make check-sources`` keeps the two alike.
+
 The grid now has:
 
 .. list-table::
@@ -426,26 +508,32 @@ The grid now has:
      - straps per rail
      - reason
    * - M9
-     - 2.0 um every 10 um
-     - the deck's maximum width; the pitch lands each rail's bumps on its own straps
+     - 2.0 um every 10 um, in line with the rail's bumps
+     - the deck's maximum width, 2.0 ohm a square
    * - M8
-     - 1.6 um every 5.4 um
-     - 1.35 ohm a square, with M9 about 1.6 ohm together, 7 mV of spreading; M5 runs of 5.4 um drop 0.2 mV
+     - 2.0 um every 6.0 um, 1.0 um from the other rail's strap
+     - the deck's maximum width and the spacing that long straps need, 1.2 ohm a square, with M9 about 1.5 ohm
+       together, 6 to 7 mV of spreading; M5 runs of 6 um drop 0.2 mV
    * - M5 to M8
-     - a stack of three cuts at every crossing of an M8 strap with a lane M5 pin or a top M5 strap
-     - 748 stacks a lane for each rail, 75 uA each
+     - a stack of four cuts at every crossing of an M8 strap with a lane M5 pin or a top M5 strap
+     - about 680 stacks a lane for each rail, 80 uA each
    * - M5
      - 0.12 um every 5.4 um (top), the lanes' own pins over the lanes
      - unchanged
 
 A stack as wide as the M8 strap left 1.6 um tall landing pads on M6, past the layer's 640 nm maximum width (353
-markers of M6.W.2 in the first sign-off run). A stack of three cuts has pads 0.21 um tall, which also leaves most of the
-M6 tracks under each strap to the buses that cross the lanes: the pads take about 11% of M6 over a lane, against 15%
-for the first grid's full stacks at the wider pitch.
+markers of M6.W.2 in the first sign-off run). A stack of four cuts has pads 0.29 um tall, which also leaves most of the
+M6 tracks under each strap to the buses that cross the lanes: the pads take about 10% of M6 over a lane, against 15%
+for the first grid's full stacks. A trial with the stacks split into single cuts 0.256 um apart kept more cuts but took
+half the M6 tracks under each strap, and global routing left 1,895 tracks of overflow over lanes 1 and 2 and the centre
+columns, against 339 with the four-cut stacks.
 
-``make top-ir-estimate`` (the router's own drop analysis with the planned macro power and the bump sites as sources)
-judges a grid at placement. On the routed database of the first grid it read 4.0% VDD and 6.0% VSS where sign-off
-read 5.4% and 4.7%, so it only ranks grids; sign-off's IR check judges them.
+Sign-off's IR check read 2.06% VDD and 2.25% VSS on the first new grid (M8 1.6 um every 5.4 um, three-cut stacks, the
+first bump sites), worst at the end lanes, and 0.87% on both rails with the grid above (run records "Top closure").
+
+``make top-ir-estimate`` runs the router's own drop analysis with the planned macro power and the bump sites as the only
+sources. It spreads each lane's current over the lane's pins where sign-off's check reads a lane at its centre, so it
+ranks grids at placement and sign-off's IR check judges them.
 
 Clocks and test
 ===============
@@ -483,6 +571,49 @@ they carry a 10% derate and every figure that depends on them is an estimate.
 There are two modes. In ``func`` both clocks run at speed. In ``shift`` both run at 100 MHz, ``scan_en`` is high, the
 SRAMs are disabled and the clock gates pass. LVT cells are used freely, and SLVT cells are at most 32% of each level's
 cells.
+
+Clock tree targets
+~~~~~~~~~~~~~~~~~~
+
+``make check-clock`` (``scripts/clock_report.tcl``) judges the top's clock tree at its sinks, at SS and at FF, one
+corner a session, on parasitics extracted from the routed DEF. A sink's arrival is its rising edge midway between the
+early and the late arrival, so the 5% derates cancel, as in the mean arrival that the port budgets count from. Every
+register behind one clock gate forms a group, and so do the ungated registers, the SRAM clock pins and the port
+registers of each interface. A lane counts at its clock pin plus the mean insertion of its timing view, because the
+lane's budgets count from the mean arrival at its registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 30 32
+
+   * - corner
+     - ``core_clk`` skew, any two sinks
+     - ``core_clk`` insertion, every sink
+     - ``ring_clk``
+   * - SS
+     - 60 ps
+     - 540 to 660 ps
+     - skew 60 ps, insertion up to 660 ps
+   * - FF
+     - 30 ps
+     - 300 to 360 ps
+     - skew 30 ps, insertion up to 360 ps
+
+The skew target is set at FF, where hold is checked on the shortest paths: a scan hop or a boundary path through a
+lane's port buffer holds without added cells only while its capture clock comes later than its launch clock by less
+than a register's clock-to-output time (about 15 ps at FF) less the 10 ps hold uncertainty. Flat timing lets a
+boundary path go 30 ps past a lane's hold budget, and the tree gets the same 30 ps between any two sinks. The tree's
+delays are about 1.85 times longer at SS than at FF, which gives 55 ps at SS, rounded to 60 ps. The insertion window
+is set by the lanes: a lane pin fed by the trunk alone is reached at about 370 ps at SS, and the lane's view adds 232 to
+274 ps behind it, so the top's registers should sit near 600 ps at SS and 330 ps at FF.
+
+On the routed top of commit 77fb563 the check measures a ``core_clk`` skew of 123.8 ps at SS (555.8 to 679.6 ps) and
+75.3 ps at FF (295.0 to 370.3 ps), so both skew targets are missed; ``ring_clk`` meets its targets with 3.9 and 3.3 ps.
+Three things set the spread. The SRAM clocks are tapped one level ahead of the registers that drive them, for their
+50 ps hold, and arrive 20 to 70 ps early. Lanes 1 to 3 are clocked 40 to 55 ps after the top's mean at SS, by the delay
+buffers on their pins that hold the result buses at FF. The ungated registers alone spread 38 ps at both corners. The
+first buffers behind the far channels' load gates, which made those groups 35 to 60 ps late, now stand beside their
+gates. The miss is listed among the open items.
 
 Resets and clock gating
 -----------------------

@@ -30,12 +30,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of both levels from a clean checkout: layouts to GDS, the whole
-# sign-off run of the lane and then of the top, then the project's own checks.
+# Sign-off of both levels from a clean checkout: layouts to GDS with their ECO
+# stages, the whole sign-off run of the lane and then of the top, each
+# recording its figures, then the project's own checks. Every part runs even
+# when an earlier one fails, and the target fails if any of them did.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory lane-gds lane-views
-	signoff run signoff/qr_lane.toml -j $(CI_THREADS)
-	$(MAKE) --no-print-directory top-gds
-	signoff run signoff/bd_eval.toml -j 4
-	$(MAKE) --no-print-directory checks
+	@status=0; \
+	$(MAKE) --no-print-directory lane-gds lane-views || status=1; \
+	signoff run signoff/qr_lane.toml -j $(CI_THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
+	signoff run signoff/bd_eval.toml -j 4 --record || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status

@@ -107,8 +107,8 @@ rest on estimates (see `SRAM views`_).
 Grid
 ----
 
-The grid will change. It is being reworked to bring the top's IR drop under its share, so the straps below are those of
-the grid that the figures in this section come from (``flow/bd_eval/pdn.tcl`` at commit 5aca69c).
+The straps below are those of ``flow/bd_eval/pdn.tcl``; doc/plan.rst ("Top supply grid") derives them from the lanes'
+current.
 
 .. list-table::
    :header-rows: 1
@@ -119,11 +119,11 @@ the grid that the figures in this section come from (``flow/bd_eval/pdn.tcl`` at
      - straps
    * - M9
      - north-south
-     - 1.6 um wide on a 10 um pitch over the whole height, VDD at x = 5 + 10n um and VSS at x = 10n um; these are the
+     - 2.0 um wide on a 10 um pitch over the whole height, VDD at x = 9 + 10n um and VSS at x = 4 + 10n um; these are the
        block's supply pins
    * - M8
      - east-west
-     - 1.6 um wide, a VDD and VSS pair every 21.6 um, clear of the lanes' mid-height clock pin
+     - 2.0 um wide, a VDD and VSS pair every 6.0 um, 1.0 um apart
    * - M5
      - north-south
      - 0.12 um wide pairs on a 5.4 um pitch over the centre and channels, reaching the SRAMs' M4 supply pins
@@ -131,16 +131,17 @@ the grid that the figures in this section come from (``flow/bd_eval/pdn.tcl`` at
      - east-west
      - 18 nm rails along the standard-cell rows
 
-Each M8 strap drops a via stack to every M5 strap it crosses, in the centre and channels, and to every M5 supply pin of
-the lanes under it. The lanes' own grid runs from those M5 pins down to their cells.
+Each M8 strap drops a stack of four cuts to every M5 strap of its net that it crosses, in the centre and channels, and
+to every M5 supply pin of the lanes under it. The lanes' own grid runs from those M5 pins down to their cells.
 
 Feed points
 -----------
 
-The block takes its supply from the bumps above it. Sign-off assumes bumps 50 um apart on each rail, VDD over x = 25,
-75, ..., 575 um and VSS over x = 50, 100, ..., 600 um, each feeding its M9 strap at three points in two rows, at y = 24,
-30 and 36 um and at y = 74, 80 and 86 um. The chip's bump map must give the block at least these points, or the IR drop
-has to be judged again on the points it does give.
+The block takes its supply from the bumps above it. Sign-off assumes bumps 50 um apart on each rail, VDD over x = 9,
+59, ..., 609 um and VSS over x = 34, 84, ..., 584 um, in two rows at y = 36.7 and 86.7 um, each pad feeding its M9 strap
+at three points 6 um apart. The chip's bump map must give the block these points, or the IR drop has to be judged again
+on the points it does give. ``scripts/power_sources.py`` writes them from the layout settings (BD_BUMP_X,
+BD_BUMP_ROWS), so a moved bump grid moves the M9 straps with it.
 
 IR drop
 -------
@@ -159,23 +160,21 @@ The static drop is shared between the levels, and the two shares add to the 3% p
    * - ``qr_lane``
      - 1.0%
      - the lane's M5 supply pins
-     - 0.17%
-     - 0.26%
+     - 0.18%
+     - 0.29%
    * - ``bd_eval``
      - 2.0%
      - the feed points on M9
-     - 5.41% (37.8 mV)
-     - 4.68% (32.8 mV)
+     - 0.87% (6.1 mV)
+     - 0.87% (6.1 mV)
    * - both, added
      - 3.0%
      - ``make check-ir``
-     - 5.58%
-     - 4.95%
+     - 1.05%
+     - 1.16%
 
-The lane figures come from the lane's sign-off run of commit 8816ef7, the top's from the top's sign-off run of commit
-5aca69c. The worst points lie at the lanes' mid-height between the two rows of feed points, in lane 3 for VDD and in
-lane 0 for VSS, where each lane's current reaches its M5 pins only through the M8 pairs 21.6 um apart. The top's drop is
-2.7 times its share, and the grid's rework is meant for that.
+The lane figures come from the lane's whole sign-off run of commit 7e4be93, the top's from the top's IR check on the
+layout of that commit (run records "Top closure").
 
 Clocks
 ======
@@ -206,43 +205,43 @@ the centre, which feeds the four lanes' clock pins and the centre's own tree. Th
 lanes' insertion delay (260 ps at the typical corner), so registers on both sides of a lane boundary see the same clock.
 
 Every port budget counts from the mean clock arrival at the block's own registers (see `Constraints`_), so the chip's
-side of each path must add the insertion delay from the clock pin to the port registers. The figures below come from the
-clock report of ``make check-clock``.
+side of each path must add the insertion delay from the clock pin to the port registers. The figures below are the
+mean arrivals at the port registers of each interface and their spread, from ``make check-clock`` on the routed top of
+commit 77fb563 (midway between early and late arrival).
 
-.. list-table:: Clock at the port registers (to be filled from ``make check-clock``)
+.. list-table:: Clock at the port registers
    :header-rows: 1
-   :widths: 16 30 18 18 18
+   :widths: 14 26 20 20 20
 
    * - clock
      - port registers
-     - insertion delay, SS
-     - insertion delay, FF
-     - skew, SS
+     - insertion, SS (ps)
+     - insertion, FF (ps)
+     - skew, SS / FF (ps)
    * - ``core_clk``
      - ``chest_``
-     - pending
-     - pending
-     - pending
+     - 629
+     - 339
+     - 27 / 23
    * - ``core_clk``
      - ``cand_``
-     - pending
-     - pending
-     - pending
+     - 633
+     - 346
+     - 36 / 33
    * - ``core_clk``
      - ``rate_``
-     - pending
-     - pending
-     - pending
+     - 630
+     - 342
+     - 21 / 22
    * - ``ring_clk``
      - ``ring_in_``, ``ring_out_``
-     - pending
-     - pending
-     - pending
+     - 381
+     - 196
+     - 0.3 / 0.4
 
-The clock tree builder does not hold the top's skew limit of 30 ps on its own. The routed tree of the top reaches its
-register groups between 635 and 775 ps at the slow corner, most of them within 640 to 730 ps (run record "Top-level
-clock tree and routing"), and the two outliers are the far lanes' load stages, where the skew falls on the side with
-slack.
+The tree of the whole top spreads 124 ps at SS and 75 ps at FF, against the targets of 60 and 30 ps in doc/plan.rst
+("Clock tree targets"). The spread comes from the SRAM clocks, tapped ahead of their registers on purpose, and from
+lanes 1 to 3, delayed to hold their result buses; it is listed as open.
 
 Resets
 ======

@@ -238,6 +238,7 @@ check-sources:
 
 # The check must refuse the first layout's bump plan, whose first VDD bump stood at 25 um.
 check-sources-fails:
+	@mkdir -p $(CHECKS)
 	python3 scripts/power_sources.py --settings tests/cases/bd_eval_bad_bumps.mk --def $(CHECK_TOP_DEF) \
 	  --check signoff/bd_eval.toml > $(CHECKS)/sources_fails.log; test $$? -eq 1
 	grep -q "^FAIL power sources: the \[power\] table of signoff/bd_eval.toml differs" $(CHECKS)/sources_fails.log

@@ -119,8 +119,8 @@ current.
      - straps
    * - M9
      - north-south
-     - 2.0 um wide on a 10 um pitch over the whole height, VDD at x = 9 + 10n um and VSS at x = 4 + 10n um; these are the
-       block's supply pins
+     - 1.5 um wide on a 5 um pitch per rail over the whole height, VDD at x = 4 + 5n um and VSS at x = 1.5 + 5n um;
+       these are the block's supply pins
    * - M8
      - east-west
      - 2.0 um wide, a VDD and VSS pair every 6.0 um, 1.0 um apart
@@ -138,8 +138,8 @@ Feed points
 -----------
 
 The block takes its supply from the bumps above it. Sign-off assumes bumps 50 um apart on each rail, VDD over x = 9,
-59, ..., 609 um and VSS over x = 34, 84, ..., 584 um, in two rows at y = 36.7 and 86.7 um, each pad feeding its M9 strap
-at three points 6 um apart. The chip's bump map must give the block these points, or the IR drop has to be judged again
+59, ..., 609 um and VSS over x = 36.5, 86.5, ..., 586.5 um, in two rows at y = 36.7 and 86.7 um, each 16 um pad landing
+on the three M9 straps of its net under it and feeding each at three points 6 um apart. The chip's bump map must give the block these points, or the IR drop has to be judged again
 on the points it does give. ``scripts/power_sources.py`` writes them from the layout settings (BD_BUMP_X,
 BD_BUMP_ROWS), so a moved bump grid moves the M9 straps with it.
 
@@ -165,16 +165,17 @@ The static drop is shared between the levels, and the two shares add to the 3% p
    * - ``bd_eval``
      - 2.0%
      - the feed points on M9
-     - 0.87% (6.1 mV)
-     - 0.87% (6.1 mV)
+     - 1.50% (10.5 mV)
+     - 1.74% (12.2 mV)
    * - both, added
      - 3.0%
      - ``make check-ir``
-     - 1.05%
-     - 1.16%
+     - 1.68%
+     - 2.03%
 
-The lane figures come from the lane's whole sign-off run of commit 7e4be93, the top's from the top's IR check on the
-layout of that commit (run records "Top closure").
+The lane figures come from the lane's whole sign-off run of commit 7e4be93, the top's from the top's IR check on a
+layout of the grid above with the lanes at their own run's 40.5 mW (run records "Top closure"). The worst points are
+the lanes, which the check reads at their centres.
 
 Clocks
 ======

@@ -493,10 +493,10 @@ over 21.6 um of 83 ohm, 3 mV more at mid-span. Sign-off measured 37.8 mV (5.41%)
 The bump sites are ours to state, as long as each rail's bumps stand 50 um apart. At the first grid they stood in
 rows at 30 and 80 um, with the first VDD bump 25 um and the first VSS bump 50 um from the west edge, so one rail's last
 bump stood 43 to 50 um from the far edge of an end lane. They now stand symmetric on the strip: the first VDD bump at
-9 um and the last at 609 um (13 bumps), the VSS bumps 25 um from them (12 bumps, 34 to 584 um), and the rows at 36.7 and
-86.7 um, so that no point of the die lies more than 37 um from a bump row and 34 um from a bump of either rail in x. Each
-16 um pad feeds the M9 strap under it at three points 6 um apart. ``scripts/power_sources.py`` writes these points into
-the sign-off configuration from the layout settings, and ``make check-sources`` keeps the two alike.
+9 um and the last at 609 um (13 bumps), the VSS bumps 27.5 um from them (12 bumps, 36.5 to 586.5 um), and the rows at
+36.7 and 86.7 um, so that no point of the die lies more than 37 um from a bump row. Each 16 um pad lands on the three
+M9 straps of its net under it and feeds each at three points 6 um apart. ``scripts/power_sources.py`` writes these
+points into the sign-off configuration from the layout settings, and ``make check-sources`` keeps the two alike.
 
 The grid now has:
 
@@ -508,12 +508,12 @@ The grid now has:
      - straps per rail
      - reason
    * - M9
-     - 2.0 um every 10 um, in line with the rail's bumps
-     - the deck's maximum width, 2.0 ohm a square
+     - 1.5 um every 5 um, 1.0 um from the other rail's strap, in line with the rail's bumps
+     - 1.3 ohm a square; a pad lands on three straps of its net
    * - M8
      - 2.0 um every 6.0 um, 1.0 um from the other rail's strap
-     - the deck's maximum width and the spacing that long straps need, 1.2 ohm a square, with M9 about 1.5 ohm
-       together, 6 to 7 mV of spreading; M5 runs of 6 um drop 0.2 mV
+     - the deck's maximum width and the spacing that long straps need, 1.2 ohm a square, with M9 about 1.25 ohm
+       together; M5 runs of 6 um drop 0.2 mV
    * - M5 to M8
      - a stack of four cuts at every crossing of an M8 strap with a lane M5 pin or a top M5 strap
      - about 680 stacks a lane for each rail, 80 uA each
@@ -528,8 +528,10 @@ for the first grid's full stacks. A trial with the stacks split into single cuts
 half the M6 tracks under each strap, and global routing left 1,895 tracks of overflow over lanes 1 and 2 and the centre
 columns, against 339 with the four-cut stacks.
 
-Sign-off's IR check read 2.06% VDD and 2.25% VSS on the first new grid (M8 1.6 um every 5.4 um, three-cut stacks, the
-first bump sites), worst at the end lanes, and 0.87% on both rails with the grid above (run records "Top closure").
+Sign-off's IR check read 2.06% VDD and 2.25% VSS on the first new grid (M8 1.6 um every 5.4 um, M9 2.0 um every 10
+um, three-cut stacks, the first bump sites), worst at the end lanes. With the bump sites centred, M8 at 2.0 um every 6
+um and four-cut stacks it read 1.90% and 2.11%, the lanes still worst, since each pad fed one 2.0 um strap. With the M9
+straps above it reads 1.50% and 1.74% (run records "Top closure").
 
 ``make top-ir-estimate`` runs the router's own drop analysis with the planned macro power and the bump sites as the only
 sources. It spreads each lane's current over the lane's pins where sign-off's check reads a lane at its centre, so it

@@ -20,7 +20,7 @@ Summary
    * - IR drop VDD / VSS (bar 2%)
      - 5.41% / 4.68%
      - 2.06% / 2.25%
-     - 0.87% / 0.87%
+     - see "Static IR drop"
    * - equivalence, macro inputs
      - 8 of 1,683 differ
      - all equal
@@ -65,13 +65,23 @@ stacks) read::
     fail drop/VDD: 2.0639 % (at most 2), 14.4 mV at u_lane3 (564.336, 61.695)
     fail drop/VSS: 2.2536 % (at most 2), 15.8 mV at u_lane0 (53.562, 61.695)
 
-The end lanes were worst: the first bump plan put one rail's last bump 43 to 50 um from their far edges. The bump sites
-now stand symmetric on the strip, the M8 straps are 2.0 um every 6 um and the stacks have four cuts::
+The end lanes were worst: the first bump plan put one rail's last bump 43 to 50 um from their far edges. The second
+attempt centred the bump sites on the strip and widened the M8 straps to 2.0 um every 6 um with four-cut stacks. Two
+``--only`` runs of that grid read 0.99% and 0.87% on both rails, but they ran while the lane's own whole run had
+emptied its report, so the lanes carried no power in them and those figures are void. The top's whole run on that grid
+(commit ef059e5, layout of 77fb563), with the lanes at their own run's 40.5 mW, read::
 
-    drop/VDD pass 0.86614 % (at most 2), 6.06 mV at sram_clock_buffer_1 (252.882, 121.23)
-    drop/VSS pass 0.86571 % (at most 2), 6.06 mV at sram_clock_buffer_1 (252.882, 120.96)
+    fail drop/VSS: 2.1143 % (at most 2), 14.8 mV at u_lane0 (53.562, 61.695)
 
-The lane's own drop is 0.18% VDD and 0.29% VSS (its whole run of 7e4be93), so the two levels add to 1.05% and 1.16%
+and 1.90% on VDD. Each 16 um pad then fed a single 2.0 um M9 strap. The third attempt puts the M9 straps 1.5 um wide
+every 5 um per rail, so each pad lands on three straps of its net, with the VSS bumps 27.5 um from the VDD bumps so
+that both rails' bumps fall on their own straps. On the same cells (``build/bd_try3``, a configuration outside the
+repository pointing at it, with the lanes' 40.5 mW)::
+
+    drop/VDD pass 1.4991 % (at most 2), 10.5 mV at u_lane0 (53.37, 61.695)
+    drop/VSS pass 1.7367 % (at most 2), 12.2 mV at u_lane0 (53.562, 61.695)
+
+The lane's own drop is 0.18% VDD and 0.29% VSS (its whole run of 7e4be93), so the two levels add to 1.68% and 2.03%
 against 3%. The router's own drop analysis (``make top-ir-estimate``) first fed the grid over all its M9 pins, which
 read the lanes at about half sign-off's figure; it now feeds the bump sites alone, and still reads a lane lower than
 sign-off, which takes a lane's whole current at its centre. It ranks grids; it does not judge them.

@@ -10,9 +10,10 @@ import re
 import sys
 
 PITCH = 50.0
-RAIL_OFFSET = 25.0
 PAD_POINTS = (-6.0, 0.0, 6.0)
 PAD_HALF = 8.0
+STRAP_PITCH = 5.0
+STRAP_HALF = 0.75
 
 
 def setting(config, name):
@@ -32,26 +33,30 @@ def die_width(def_text):
 
 
 def points(first, width, height, rows):
+    """Three points on every strap of the rail under each 16 um pad, in each row."""
     found = []
     x = first
+    reach = int((PAD_HALF - STRAP_HALF) // STRAP_PITCH)
     while x + PAD_HALF <= width:
         if x - PAD_HALF < 0:
             raise SystemExit("FAIL power sources: a pad at x = %.1f um hangs over the die's west edge" % x)
         for row in rows:
             if row - PAD_HALF < 0 or row + PAD_HALF > height:
                 raise SystemExit("FAIL power sources: the bump row at y = %.1f um hangs over the die" % row)
-            for offset in PAD_POINTS:
-                found.append((x, row + offset))
+            for strap in range(-reach, reach + 1):
+                for offset in PAD_POINTS:
+                    found.append((x + strap * STRAP_PITCH, row + offset))
         x += PITCH
     return found
 
 
 def table(config, def_text):
     first = setting(config, "BD_BUMP_X")[0]
+    apart = setting(config, "BD_BUMP_RAILS_APART")[0]
     rows = setting(config, "BD_BUMP_ROWS")
     width, height = die_width(def_text)
     lines = ["# feed points at the assumed bump sites, written by scripts/power_sources.py", "[power]", 'mode = "func"']
-    for net, start in (("VDD", first), ("VSS", first + RAIL_OFFSET)):
+    for net, start in (("VDD", first), ("VSS", first + apart)):
         entries = ['["M9", %.1f, %.1f]' % point for point in points(start, width, height, rows)]
         body = ",\n".join("  " + ", ".join(entries[i:i + 6]) for i in range(0, len(entries), 6))
         lines.append("sources.%s = [\n%s,\n]" % (net, body))

@@ -108,31 +108,81 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 9.0, 30.7], ["M9", 9.0, 36.7], ["M9", 9.0, 42.7], ["M9", 9.0, 80.7], ["M9", 9.0, 86.7], ["M9", 9.0, 92.7],
-  ["M9", 59.0, 30.7], ["M9", 59.0, 36.7], ["M9", 59.0, 42.7], ["M9", 59.0, 80.7], ["M9", 59.0, 86.7], ["M9", 59.0, 92.7],
-  ["M9", 109.0, 30.7], ["M9", 109.0, 36.7], ["M9", 109.0, 42.7], ["M9", 109.0, 80.7], ["M9", 109.0, 86.7], ["M9", 109.0, 92.7],
-  ["M9", 159.0, 30.7], ["M9", 159.0, 36.7], ["M9", 159.0, 42.7], ["M9", 159.0, 80.7], ["M9", 159.0, 86.7], ["M9", 159.0, 92.7],
-  ["M9", 209.0, 30.7], ["M9", 209.0, 36.7], ["M9", 209.0, 42.7], ["M9", 209.0, 80.7], ["M9", 209.0, 86.7], ["M9", 209.0, 92.7],
-  ["M9", 259.0, 30.7], ["M9", 259.0, 36.7], ["M9", 259.0, 42.7], ["M9", 259.0, 80.7], ["M9", 259.0, 86.7], ["M9", 259.0, 92.7],
-  ["M9", 309.0, 30.7], ["M9", 309.0, 36.7], ["M9", 309.0, 42.7], ["M9", 309.0, 80.7], ["M9", 309.0, 86.7], ["M9", 309.0, 92.7],
-  ["M9", 359.0, 30.7], ["M9", 359.0, 36.7], ["M9", 359.0, 42.7], ["M9", 359.0, 80.7], ["M9", 359.0, 86.7], ["M9", 359.0, 92.7],
-  ["M9", 409.0, 30.7], ["M9", 409.0, 36.7], ["M9", 409.0, 42.7], ["M9", 409.0, 80.7], ["M9", 409.0, 86.7], ["M9", 409.0, 92.7],
-  ["M9", 459.0, 30.7], ["M9", 459.0, 36.7], ["M9", 459.0, 42.7], ["M9", 459.0, 80.7], ["M9", 459.0, 86.7], ["M9", 459.0, 92.7],
-  ["M9", 509.0, 30.7], ["M9", 509.0, 36.7], ["M9", 509.0, 42.7], ["M9", 509.0, 80.7], ["M9", 509.0, 86.7], ["M9", 509.0, 92.7],
-  ["M9", 559.0, 30.7], ["M9", 559.0, 36.7], ["M9", 559.0, 42.7], ["M9", 559.0, 80.7], ["M9", 559.0, 86.7], ["M9", 559.0, 92.7],
-  ["M9", 609.0, 30.7], ["M9", 609.0, 36.7], ["M9", 609.0, 42.7], ["M9", 609.0, 80.7], ["M9", 609.0, 86.7], ["M9", 609.0, 92.7],
+  ["M9", 4.0, 30.7], ["M9", 4.0, 36.7], ["M9", 4.0, 42.7], ["M9", 9.0, 30.7], ["M9", 9.0, 36.7], ["M9", 9.0, 42.7],
+  ["M9", 14.0, 30.7], ["M9", 14.0, 36.7], ["M9", 14.0, 42.7], ["M9", 4.0, 80.7], ["M9", 4.0, 86.7], ["M9", 4.0, 92.7],
+  ["M9", 9.0, 80.7], ["M9", 9.0, 86.7], ["M9", 9.0, 92.7], ["M9", 14.0, 80.7], ["M9", 14.0, 86.7], ["M9", 14.0, 92.7],
+  ["M9", 54.0, 30.7], ["M9", 54.0, 36.7], ["M9", 54.0, 42.7], ["M9", 59.0, 30.7], ["M9", 59.0, 36.7], ["M9", 59.0, 42.7],
+  ["M9", 64.0, 30.7], ["M9", 64.0, 36.7], ["M9", 64.0, 42.7], ["M9", 54.0, 80.7], ["M9", 54.0, 86.7], ["M9", 54.0, 92.7],
+  ["M9", 59.0, 80.7], ["M9", 59.0, 86.7], ["M9", 59.0, 92.7], ["M9", 64.0, 80.7], ["M9", 64.0, 86.7], ["M9", 64.0, 92.7],
+  ["M9", 104.0, 30.7], ["M9", 104.0, 36.7], ["M9", 104.0, 42.7], ["M9", 109.0, 30.7], ["M9", 109.0, 36.7], ["M9", 109.0, 42.7],
+  ["M9", 114.0, 30.7], ["M9", 114.0, 36.7], ["M9", 114.0, 42.7], ["M9", 104.0, 80.7], ["M9", 104.0, 86.7], ["M9", 104.0, 92.7],
+  ["M9", 109.0, 80.7], ["M9", 109.0, 86.7], ["M9", 109.0, 92.7], ["M9", 114.0, 80.7], ["M9", 114.0, 86.7], ["M9", 114.0, 92.7],
+  ["M9", 154.0, 30.7], ["M9", 154.0, 36.7], ["M9", 154.0, 42.7], ["M9", 159.0, 30.7], ["M9", 159.0, 36.7], ["M9", 159.0, 42.7],
+  ["M9", 164.0, 30.7], ["M9", 164.0, 36.7], ["M9", 164.0, 42.7], ["M9", 154.0, 80.7], ["M9", 154.0, 86.7], ["M9", 154.0, 92.7],
+  ["M9", 159.0, 80.7], ["M9", 159.0, 86.7], ["M9", 159.0, 92.7], ["M9", 164.0, 80.7], ["M9", 164.0, 86.7], ["M9", 164.0, 92.7],
+  ["M9", 204.0, 30.7], ["M9", 204.0, 36.7], ["M9", 204.0, 42.7], ["M9", 209.0, 30.7], ["M9", 209.0, 36.7], ["M9", 209.0, 42.7],
+  ["M9", 214.0, 30.7], ["M9", 214.0, 36.7], ["M9", 214.0, 42.7], ["M9", 204.0, 80.7], ["M9", 204.0, 86.7], ["M9", 204.0, 92.7],
+  ["M9", 209.0, 80.7], ["M9", 209.0, 86.7], ["M9", 209.0, 92.7], ["M9", 214.0, 80.7], ["M9", 214.0, 86.7], ["M9", 214.0, 92.7],
+  ["M9", 254.0, 30.7], ["M9", 254.0, 36.7], ["M9", 254.0, 42.7], ["M9", 259.0, 30.7], ["M9", 259.0, 36.7], ["M9", 259.0, 42.7],
+  ["M9", 264.0, 30.7], ["M9", 264.0, 36.7], ["M9", 264.0, 42.7], ["M9", 254.0, 80.7], ["M9", 254.0, 86.7], ["M9", 254.0, 92.7],
+  ["M9", 259.0, 80.7], ["M9", 259.0, 86.7], ["M9", 259.0, 92.7], ["M9", 264.0, 80.7], ["M9", 264.0, 86.7], ["M9", 264.0, 92.7],
+  ["M9", 304.0, 30.7], ["M9", 304.0, 36.7], ["M9", 304.0, 42.7], ["M9", 309.0, 30.7], ["M9", 309.0, 36.7], ["M9", 309.0, 42.7],
+  ["M9", 314.0, 30.7], ["M9", 314.0, 36.7], ["M9", 314.0, 42.7], ["M9", 304.0, 80.7], ["M9", 304.0, 86.7], ["M9", 304.0, 92.7],
+  ["M9", 309.0, 80.7], ["M9", 309.0, 86.7], ["M9", 309.0, 92.7], ["M9", 314.0, 80.7], ["M9", 314.0, 86.7], ["M9", 314.0, 92.7],
+  ["M9", 354.0, 30.7], ["M9", 354.0, 36.7], ["M9", 354.0, 42.7], ["M9", 359.0, 30.7], ["M9", 359.0, 36.7], ["M9", 359.0, 42.7],
+  ["M9", 364.0, 30.7], ["M9", 364.0, 36.7], ["M9", 364.0, 42.7], ["M9", 354.0, 80.7], ["M9", 354.0, 86.7], ["M9", 354.0, 92.7],
+  ["M9", 359.0, 80.7], ["M9", 359.0, 86.7], ["M9", 359.0, 92.7], ["M9", 364.0, 80.7], ["M9", 364.0, 86.7], ["M9", 364.0, 92.7],
+  ["M9", 404.0, 30.7], ["M9", 404.0, 36.7], ["M9", 404.0, 42.7], ["M9", 409.0, 30.7], ["M9", 409.0, 36.7], ["M9", 409.0, 42.7],
+  ["M9", 414.0, 30.7], ["M9", 414.0, 36.7], ["M9", 414.0, 42.7], ["M9", 404.0, 80.7], ["M9", 404.0, 86.7], ["M9", 404.0, 92.7],
+  ["M9", 409.0, 80.7], ["M9", 409.0, 86.7], ["M9", 409.0, 92.7], ["M9", 414.0, 80.7], ["M9", 414.0, 86.7], ["M9", 414.0, 92.7],
+  ["M9", 454.0, 30.7], ["M9", 454.0, 36.7], ["M9", 454.0, 42.7], ["M9", 459.0, 30.7], ["M9", 459.0, 36.7], ["M9", 459.0, 42.7],
+  ["M9", 464.0, 30.7], ["M9", 464.0, 36.7], ["M9", 464.0, 42.7], ["M9", 454.0, 80.7], ["M9", 454.0, 86.7], ["M9", 454.0, 92.7],
+  ["M9", 459.0, 80.7], ["M9", 459.0, 86.7], ["M9", 459.0, 92.7], ["M9", 464.0, 80.7], ["M9", 464.0, 86.7], ["M9", 464.0, 92.7],
+  ["M9", 504.0, 30.7], ["M9", 504.0, 36.7], ["M9", 504.0, 42.7], ["M9", 509.0, 30.7], ["M9", 509.0, 36.7], ["M9", 509.0, 42.7],
+  ["M9", 514.0, 30.7], ["M9", 514.0, 36.7], ["M9", 514.0, 42.7], ["M9", 504.0, 80.7], ["M9", 504.0, 86.7], ["M9", 504.0, 92.7],
+  ["M9", 509.0, 80.7], ["M9", 509.0, 86.7], ["M9", 509.0, 92.7], ["M9", 514.0, 80.7], ["M9", 514.0, 86.7], ["M9", 514.0, 92.7],
+  ["M9", 554.0, 30.7], ["M9", 554.0, 36.7], ["M9", 554.0, 42.7], ["M9", 559.0, 30.7], ["M9", 559.0, 36.7], ["M9", 559.0, 42.7],
+  ["M9", 564.0, 30.7], ["M9", 564.0, 36.7], ["M9", 564.0, 42.7], ["M9", 554.0, 80.7], ["M9", 554.0, 86.7], ["M9", 554.0, 92.7],
+  ["M9", 559.0, 80.7], ["M9", 559.0, 86.7], ["M9", 559.0, 92.7], ["M9", 564.0, 80.7], ["M9", 564.0, 86.7], ["M9", 564.0, 92.7],
+  ["M9", 604.0, 30.7], ["M9", 604.0, 36.7], ["M9", 604.0, 42.7], ["M9", 609.0, 30.7], ["M9", 609.0, 36.7], ["M9", 609.0, 42.7],
+  ["M9", 614.0, 30.7], ["M9", 614.0, 36.7], ["M9", 614.0, 42.7], ["M9", 604.0, 80.7], ["M9", 604.0, 86.7], ["M9", 604.0, 92.7],
+  ["M9", 609.0, 80.7], ["M9", 609.0, 86.7], ["M9", 609.0, 92.7], ["M9", 614.0, 80.7], ["M9", 614.0, 86.7], ["M9", 614.0, 92.7],
 ]
 sources.VSS = [
-  ["M9", 34.0, 30.7], ["M9", 34.0, 36.7], ["M9", 34.0, 42.7], ["M9", 34.0, 80.7], ["M9", 34.0, 86.7], ["M9", 34.0, 92.7],
-  ["M9", 84.0, 30.7], ["M9", 84.0, 36.7], ["M9", 84.0, 42.7], ["M9", 84.0, 80.7], ["M9", 84.0, 86.7], ["M9", 84.0, 92.7],
-  ["M9", 134.0, 30.7], ["M9", 134.0, 36.7], ["M9", 134.0, 42.7], ["M9", 134.0, 80.7], ["M9", 134.0, 86.7], ["M9", 134.0, 92.7],
-  ["M9", 184.0, 30.7], ["M9", 184.0, 36.7], ["M9", 184.0, 42.7], ["M9", 184.0, 80.7], ["M9", 184.0, 86.7], ["M9", 184.0, 92.7],
-  ["M9", 234.0, 30.7], ["M9", 234.0, 36.7], ["M9", 234.0, 42.7], ["M9", 234.0, 80.7], ["M9", 234.0, 86.7], ["M9", 234.0, 92.7],
-  ["M9", 284.0, 30.7], ["M9", 284.0, 36.7], ["M9", 284.0, 42.7], ["M9", 284.0, 80.7], ["M9", 284.0, 86.7], ["M9", 284.0, 92.7],
-  ["M9", 334.0, 30.7], ["M9", 334.0, 36.7], ["M9", 334.0, 42.7], ["M9", 334.0, 80.7], ["M9", 334.0, 86.7], ["M9", 334.0, 92.7],
-  ["M9", 384.0, 30.7], ["M9", 384.0, 36.7], ["M9", 384.0, 42.7], ["M9", 384.0, 80.7], ["M9", 384.0, 86.7], ["M9", 384.0, 92.7],
-  ["M9", 434.0, 30.7], ["M9", 434.0, 36.7], ["M9", 434.0, 42.7], ["M9", 434.0, 80.7], ["M9", 434.0, 86.7], ["M9", 434.0, 92.7],
-  ["M9", 484.0, 30.7], ["M9", 484.0, 36.7], ["M9", 484.0, 42.7], ["M9", 484.0, 80.7], ["M9", 484.0, 86.7], ["M9", 484.0, 92.7],
-  ["M9", 534.0, 30.7], ["M9", 534.0, 36.7], ["M9", 534.0, 42.7], ["M9", 534.0, 80.7], ["M9", 534.0, 86.7], ["M9", 534.0, 92.7],
-  ["M9", 584.0, 30.7], ["M9", 584.0, 36.7], ["M9", 584.0, 42.7], ["M9", 584.0, 80.7], ["M9", 584.0, 86.7], ["M9", 584.0, 92.7],
+  ["M9", 31.5, 30.7], ["M9", 31.5, 36.7], ["M9", 31.5, 42.7], ["M9", 36.5, 30.7], ["M9", 36.5, 36.7], ["M9", 36.5, 42.7],
+  ["M9", 41.5, 30.7], ["M9", 41.5, 36.7], ["M9", 41.5, 42.7], ["M9", 31.5, 80.7], ["M9", 31.5, 86.7], ["M9", 31.5, 92.7],
+  ["M9", 36.5, 80.7], ["M9", 36.5, 86.7], ["M9", 36.5, 92.7], ["M9", 41.5, 80.7], ["M9", 41.5, 86.7], ["M9", 41.5, 92.7],
+  ["M9", 81.5, 30.7], ["M9", 81.5, 36.7], ["M9", 81.5, 42.7], ["M9", 86.5, 30.7], ["M9", 86.5, 36.7], ["M9", 86.5, 42.7],
+  ["M9", 91.5, 30.7], ["M9", 91.5, 36.7], ["M9", 91.5, 42.7], ["M9", 81.5, 80.7], ["M9", 81.5, 86.7], ["M9", 81.5, 92.7],
+  ["M9", 86.5, 80.7], ["M9", 86.5, 86.7], ["M9", 86.5, 92.7], ["M9", 91.5, 80.7], ["M9", 91.5, 86.7], ["M9", 91.5, 92.7],
+  ["M9", 131.5, 30.7], ["M9", 131.5, 36.7], ["M9", 131.5, 42.7], ["M9", 136.5, 30.7], ["M9", 136.5, 36.7], ["M9", 136.5, 42.7],
+  ["M9", 141.5, 30.7], ["M9", 141.5, 36.7], ["M9", 141.5, 42.7], ["M9", 131.5, 80.7], ["M9", 131.5, 86.7], ["M9", 131.5, 92.7],
+  ["M9", 136.5, 80.7], ["M9", 136.5, 86.7], ["M9", 136.5, 92.7], ["M9", 141.5, 80.7], ["M9", 141.5, 86.7], ["M9", 141.5, 92.7],
+  ["M9", 181.5, 30.7], ["M9", 181.5, 36.7], ["M9", 181.5, 42.7], ["M9", 186.5, 30.7], ["M9", 186.5, 36.7], ["M9", 186.5, 42.7],
+  ["M9", 191.5, 30.7], ["M9", 191.5, 36.7], ["M9", 191.5, 42.7], ["M9", 181.5, 80.7], ["M9", 181.5, 86.7], ["M9", 181.5, 92.7],
+  ["M9", 186.5, 80.7], ["M9", 186.5, 86.7], ["M9", 186.5, 92.7], ["M9", 191.5, 80.7], ["M9", 191.5, 86.7], ["M9", 191.5, 92.7],
+  ["M9", 231.5, 30.7], ["M9", 231.5, 36.7], ["M9", 231.5, 42.7], ["M9", 236.5, 30.7], ["M9", 236.5, 36.7], ["M9", 236.5, 42.7],
+  ["M9", 241.5, 30.7], ["M9", 241.5, 36.7], ["M9", 241.5, 42.7], ["M9", 231.5, 80.7], ["M9", 231.5, 86.7], ["M9", 231.5, 92.7],
+  ["M9", 236.5, 80.7], ["M9", 236.5, 86.7], ["M9", 236.5, 92.7], ["M9", 241.5, 80.7], ["M9", 241.5, 86.7], ["M9", 241.5, 92.7],
+  ["M9", 281.5, 30.7], ["M9", 281.5, 36.7], ["M9", 281.5, 42.7], ["M9", 286.5, 30.7], ["M9", 286.5, 36.7], ["M9", 286.5, 42.7],
+  ["M9", 291.5, 30.7], ["M9", 291.5, 36.7], ["M9", 291.5, 42.7], ["M9", 281.5, 80.7], ["M9", 281.5, 86.7], ["M9", 281.5, 92.7],
+  ["M9", 286.5, 80.7], ["M9", 286.5, 86.7], ["M9", 286.5, 92.7], ["M9", 291.5, 80.7], ["M9", 291.5, 86.7], ["M9", 291.5, 92.7],
+  ["M9", 331.5, 30.7], ["M9", 331.5, 36.7], ["M9", 331.5, 42.7], ["M9", 336.5, 30.7], ["M9", 336.5, 36.7], ["M9", 336.5, 42.7],
+  ["M9", 341.5, 30.7], ["M9", 341.5, 36.7], ["M9", 341.5, 42.7], ["M9", 331.5, 80.7], ["M9", 331.5, 86.7], ["M9", 331.5, 92.7],
+  ["M9", 336.5, 80.7], ["M9", 336.5, 86.7], ["M9", 336.5, 92.7], ["M9", 341.5, 80.7], ["M9", 341.5, 86.7], ["M9", 341.5, 92.7],
+  ["M9", 381.5, 30.7], ["M9", 381.5, 36.7], ["M9", 381.5, 42.7], ["M9", 386.5, 30.7], ["M9", 386.5, 36.7], ["M9", 386.5, 42.7],
+  ["M9", 391.5, 30.7], ["M9", 391.5, 36.7], ["M9", 391.5, 42.7], ["M9", 381.5, 80.7], ["M9", 381.5, 86.7], ["M9", 381.5, 92.7],
+  ["M9", 386.5, 80.7], ["M9", 386.5, 86.7], ["M9", 386.5, 92.7], ["M9", 391.5, 80.7], ["M9", 391.5, 86.7], ["M9", 391.5, 92.7],
+  ["M9", 431.5, 30.7], ["M9", 431.5, 36.7], ["M9", 431.5, 42.7], ["M9", 436.5, 30.7], ["M9", 436.5, 36.7], ["M9", 436.5, 42.7],
+  ["M9", 441.5, 30.7], ["M9", 441.5, 36.7], ["M9", 441.5, 42.7], ["M9", 431.5, 80.7], ["M9", 431.5, 86.7], ["M9", 431.5, 92.7],
+  ["M9", 436.5, 80.7], ["M9", 436.5, 86.7], ["M9", 436.5, 92.7], ["M9", 441.5, 80.7], ["M9", 441.5, 86.7], ["M9", 441.5, 92.7],
+  ["M9", 481.5, 30.7], ["M9", 481.5, 36.7], ["M9", 481.5, 42.7], ["M9", 486.5, 30.7], ["M9", 486.5, 36.7], ["M9", 486.5, 42.7],
+  ["M9", 491.5, 30.7], ["M9", 491.5, 36.7], ["M9", 491.5, 42.7], ["M9", 481.5, 80.7], ["M9", 481.5, 86.7], ["M9", 481.5, 92.7],
+  ["M9", 486.5, 80.7], ["M9", 486.5, 86.7], ["M9", 486.5, 92.7], ["M9", 491.5, 80.7], ["M9", 491.5, 86.7], ["M9", 491.5, 92.7],
+  ["M9", 531.5, 30.7], ["M9", 531.5, 36.7], ["M9", 531.5, 42.7], ["M9", 536.5, 30.7], ["M9", 536.5, 36.7], ["M9", 536.5, 42.7],
+  ["M9", 541.5, 30.7], ["M9", 541.5, 36.7], ["M9", 541.5, 42.7], ["M9", 531.5, 80.7], ["M9", 531.5, 86.7], ["M9", 531.5, 92.7],
+  ["M9", 536.5, 80.7], ["M9", 536.5, 86.7], ["M9", 536.5, 92.7], ["M9", 541.5, 80.7], ["M9", 541.5, 86.7], ["M9", 541.5, 92.7],
+  ["M9", 581.5, 30.7], ["M9", 581.5, 36.7], ["M9", 581.5, 42.7], ["M9", 586.5, 30.7], ["M9", 586.5, 36.7], ["M9", 586.5, 42.7],
+  ["M9", 591.5, 30.7], ["M9", 591.5, 36.7], ["M9", 591.5, 42.7], ["M9", 581.5, 80.7], ["M9", 581.5, 86.7], ["M9", 581.5, 92.7],
+  ["M9", 586.5, 80.7], ["M9", 586.5, 86.7], ["M9", 586.5, 92.7], ["M9", 591.5, 80.7], ["M9", 591.5, 86.7], ["M9", 591.5, 92.7],
 ]

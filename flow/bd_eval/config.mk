@@ -74,8 +74,10 @@ export POST_TAPCELL_TCL = $(BD_FLOW)/channels.tcl
 # power grid
 export PDN_TCL = $(BD_FLOW)/pdn.tcl
 export BD_M5_PITCH ?= 5.4
-# assumed bump sites: the first VDD bump's x and the rows, in um
+# assumed bump sites: the first VDD bump's x, the VSS bumps' offset from the
+# VDD bumps and the rows, in um
 export BD_BUMP_X ?= 9.0
+export BD_BUMP_RAILS_APART ?= 27.5
 export BD_BUMP_ROWS ?= 36.7 86.7
 export PRE_FINAL_REPORT_TCL = $(BD_FLOW)/supply_rc.tcl
 

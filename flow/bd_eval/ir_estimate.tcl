@@ -32,25 +32,28 @@ foreach inst [$block getInsts] {
 }
 
 # bump sites
-# Each rail's bumps stand 50 um apart in both directions, the two rails offset
-# by 25 um in x, from the first VDD bump at BD_BUMP_X and in the rows of
-# BD_BUMP_ROWS; each pad feeds the M9 strap under it at three points.
+# Each rail's bumps stand 50 um apart in both directions, the VSS bumps
+# BD_BUMP_RAILS_APART from the VDD bumps in x, from the first VDD bump at
+# BD_BUMP_X and in the rows of BD_BUMP_ROWS. Each 16 um pad feeds the three M9
+# straps of its net under it, at three points each.
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set die_x [expr {double([$die xMax]) / $dbu}]
 proc write_bumps {file first_x die_x volts} {
   set out [open $file w]
-  for {set x $first_x} {$x < $die_x} {set x [expr {$x + 50.0}]} {
+  for {set x $first_x} {$x + 8.0 <= $die_x} {set x [expr {$x + 50.0}]} {
     foreach row $::env(BD_BUMP_ROWS) {
-      foreach dy {-6.0 0.0 6.0} {
-        puts $out [format "%.3f, %.3f, 1.6, %.3f" $x [expr {$row + $dy}] $volts]
+      foreach dx {-5.0 0.0 5.0} {
+        foreach dy {-6.0 0.0 6.0} {
+          puts $out [format "%.3f, %.3f, 1.5, %.3f" [expr {$x + $dx}] [expr {$row + $dy}] $volts]
+        }
       }
     }
   }
   close $out
 }
 write_bumps $::env(IR_DIR)/VDD.vsrc $::env(BD_BUMP_X) $die_x 0.7
-write_bumps $::env(IR_DIR)/VSS.vsrc [expr {$::env(BD_BUMP_X) + 25.0}] $die_x 0.0
+write_bumps $::env(IR_DIR)/VSS.vsrc [expr {$::env(BD_BUMP_X) + $::env(BD_BUMP_RAILS_APART)}] $die_x 0.0
 
 # The grid's M9 straps are the block's supply pins, and the solver would take
 # every pin as a source, so this session drops them and feeds the bumps alone.

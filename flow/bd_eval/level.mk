@@ -178,13 +178,14 @@ top-report: $(BD_BUILD)/place.odb
 # drop estimate of the grid at the bump sites, on a placed or later stage
 BD_BUMP_X ?= $(shell sed -n 's/^export BD_BUMP_X ?= //p' $(BD_CONFIG))
 BD_BUMP_ROWS ?= $(shell sed -n 's/^export BD_BUMP_ROWS ?= //p' $(BD_CONFIG))
+BD_BUMP_RAILS_APART ?= $(shell sed -n 's/^export BD_BUMP_RAILS_APART ?= //p' $(BD_CONFIG))
 BD_IR_STAGE ?= place
 BD_LANE_MW ?= 39.3
 top-ir-estimate: $(BD_BUILD)/$(BD_IR_STAGE).odb
 	mkdir -p $(BD_BUILD)/ir_estimate
 	$(call run_script_top,flow/bd_eval/ir_estimate.tcl,$(BD_BUILD)/ir_estimate/$(BD_IR_STAGE).log,\
 	  IR_ODB=$(abspath $<) IR_DIR=$(abspath $(BD_BUILD))/ir_estimate IR_LANE_MW=$(BD_LANE_MW) \
-	  BD_BUMP_X="$(BD_BUMP_X)" BD_BUMP_ROWS="$(BD_BUMP_ROWS)" \
+	  BD_BUMP_X="$(BD_BUMP_X)" BD_BUMP_ROWS="$(BD_BUMP_ROWS)" BD_BUMP_RAILS_APART="$(BD_BUMP_RAILS_APART)" \
 	  LANE_VIEWS=$(abspath $(BD_LANE_VIEWS)) SDC_FILE=$(abspath $(BD_SDC)) BD_FLOW=$(abspath flow/bd_eval))
 	grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(BD_BUILD)/ir_estimate/$(BD_IR_STAGE).log
 

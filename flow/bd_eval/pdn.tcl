@@ -11,17 +11,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# The M9 straps stand on a 10 um pitch, VDD straps in line with the VDD
-# bumps and VSS straps 5 um from them, so that bumps 50 um apart per rail,
-# offset 25 um between the rails, land on straps of their own net. They are
-# 2.0 um wide, the deck's maximum.
+# The M9 straps stand on a 5 um pitch per rail, VDD straps in line with the
+# VDD bumps and VSS straps 2.5 um from them, so that each 16 um bump pad lands
+# on three straps of its own net. They are 1.5 um wide, 1.0 um apart, the
+# spacing that straps the length of the die need.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(BD_M5_PITCH) -offset 0.3
 # pdngen counts the offset from the core's edge to the first strap's centre.
-set m9_offset [expr {fmod($::env(BD_BUMP_X) - [dict get $g margin] + 10.0, 10.0)}]
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset $m9_offset -starts_with POWER
+set m9_offset [expr {fmod($::env(BD_BUMP_X) - [dict get $g margin] + 5.0, 5.0)}]
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset $m9_offset -starts_with POWER
 
 # M8 straps run east to west over the whole strip, a pair every 5.4 um, and
 # spread each bump's current along the lanes (doc/plan.rst derives width and

@@ -708,26 +708,35 @@ def check_scan(report, design, masters, macros):
         for name in chain_flops:
             visited[name] = k
         report.ok("scan chains", f"chain {k}: {len(chain_flops)} top flops"
-                  + (" between lanes 1 and 2" if k < CORE_CHAINS else " of the ring domain"))
+                  + (" behind the lanes" if k < CORE_CHAINS else " of the ring domain"))
     missing = [f for f in flops if f not in visited]
     if missing:
         report.miss("scan chains", f"{len(missing)} scan flops on no chain, such as {missing[0]}")
 
-    # scan_en reaches every scan flop and clock gate through buffers alone
+    # scan_en reaches every scan flop and clock gate through buffers and pairs of inverters
     enabled = set()
-    front = [design["pins"].get("scan_en", {}).get("net")]
+    inverted = set()
+    front = [(design["pins"].get("scan_en", {}).get("net"), False)]
     seen = set()
     while front:
-        net = front.pop()
-        if net is None or net in seen:
+        net, odd = front.pop()
+        if net is None or (net, odd) in seen:
             continue
-        seen.add(net)
+        seen.add((net, odd))
         for instance, pin in loads(design, masters, net):
             master = design["components"][instance]["master"]
             if master.startswith("BUF") and pin == "A":
-                front.append(design["pin_net"].get((instance, "Y")))
+                front.append((design["pin_net"].get((instance, "Y")), odd))
+            elif master.startswith(("INV", "CKINV")) and pin == "A":
+                front.append((design["pin_net"].get((instance, "Y")), not odd))
+            elif odd:
+                inverted.add((instance, pin))
             else:
                 enabled.add((instance, pin))
+    # Logic that reads scan_en may take it either way round; scan enables may not.
+    inverted = [(i, p) for i, p in inverted if p == "SE" or p.startswith("scan_en")]
+    if inverted:
+        report.miss("scan chains", f"{len(inverted)} scan enables take scan_en inverted, such as {sorted(inverted)[0]}")
     unreached = [f for f in flops if (f, "SE") not in enabled]
     gates = [n for n, c in design["components"].items() if c["master"].startswith("ICG")]
     unreached += [g for g in gates if (g, "SE") not in enabled]

@@ -120,7 +120,7 @@ was not written or was not listed.
 ``make handoff-fails`` runs each refusal once on a bad input, after a finished ``make handoff``: a missing lane
 database, a lane GDS newer than the top's, a top laid out with another lane abstract, a lane database with a net
 renamed to an instance's name, and a lane SDC with one input delay cut by 50 ps. Its trial folder is
-``build/hl_handoff``.
+``build/handoff_trials``.
 
 Reading the files
 =================

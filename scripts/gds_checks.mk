@@ -1,6 +1,6 @@
 # Checks of the hardened lane in the merged top GDS (make include)
 
-LANE_GDS_OUT ?= build/hl_gds
+LANE_GDS_OUT ?= build/checks/lane_gds
 LANE_GDS_THREADS ?= 4
 LANE_GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LANE_GDS_TOP ?= build/bd_eval/final.gds

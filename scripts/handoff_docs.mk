@@ -2,7 +2,7 @@
 
 PIN_PLAN_LANE_DEF ?= build/qr_lane/final.def
 PIN_PLAN_TOP_DEF ?= build/bd_eval/final.def
-PIN_PLAN_TRIALS ?= build/hl_handoff/pin_plan
+PIN_PLAN_TRIALS ?= build/handoff_trials/pin_plan
 
 .PHONY: pin-plan pin-plan-fails
 

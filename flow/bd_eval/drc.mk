@@ -1,6 +1,6 @@
 # Whole-die DRC of the top with the flow's KLayout deck (make include)
 
-TOP_DRC_DIR ?= build/hl_drc
+TOP_DRC_DIR ?= build/drc
 TOP_DRC_GDS ?= build/bd_eval/final.gds
 TOP_DRC_REPORT := $(TOP_DRC_DIR)/bd_eval.lyrdb
 TOP_DRC_TIMEOUT ?= 3600

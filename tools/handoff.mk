@@ -1,7 +1,7 @@
 # Hand-off views of both levels from their routed databases (make include)
 
 HANDOFF_DIR ?= build/handoff
-HANDOFF_TRIALS ?= build/hl_handoff
+HANDOFF_TRIALS ?= build/handoff_trials
 HANDOFF_THREADS ?= 4
 HANDOFF_LANE_ODB ?= build/qr_lane/final.odb
 HANDOFF_LANE_GDS ?= build/qr_lane/final.gds

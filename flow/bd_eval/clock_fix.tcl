@@ -328,7 +328,7 @@ foreach inst [$block getInsts] {
   set count 0
   lassign [lane_slack $inst] results loads
   puts [format "%s hold slack before: results %.1f ps, loads %.1f ps" [$inst getName] $results $loads]
-  while {$results < $loads - 30.0 && $count < 8} {
+  while {$results < $loads - 30.0 && $count < $::env(BD_LANE_DELAYS)} {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "[$inst getName]_clock_delay_$count"]
     set net [odb::dbNet_create $block "[$inst getName]_clock_$count"]
     $net setSigType CLOCK

@@ -109,6 +109,8 @@ export PRE_CTS_TCL = $(BD_FLOW)/clock_prep.tcl
 # limit at the typical one.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
 export POST_CTS_TCL = $(BD_FLOW)/clock_finish.tcl
+# most delay buffers on a lane's clock pin
+export BD_LANE_DELAYS ?= 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

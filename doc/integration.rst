@@ -429,9 +429,10 @@ figures that rest on them.
 Not signed off
 ==============
 
-Neither level is signed off. The lane's whole sign-off run ends open on its mutant score, and the top's first whole run
-ended with failures. The items still open are these, each also listed with its figure among the project's pending
-sign-off items:
+Neither level is signed off. In ``make signoff`` from a clean checkout of commit 95c5438 the lane's whole sign-off run
+ends open on its mutant score and the top's run ends open on the lane and on one LVS item; every other check of the
+command passes at both levels. The items still open are these, each also listed with its figure among the project's
+pending sign-off items:
 
 .. list-table::
    :header-rows: 1
@@ -439,24 +440,23 @@ sign-off items:
 
    * - check
      - state
-   * - IR drop
-     - the top's drop over its 2% share, and both levels added over 3% (see `IR drop`_)
-   * - DRC
-     - 353 markers of M6's maximum width and 111 of V7's enclosure by M7, at the via stacks under the M8 straps, counted
-       on 162 of 806 windows
-   * - LVS
-     - 1,724 n-wells without a tap, at x = 453 um inside lane 2's outline, not traced yet
-   * - equivalence
-     - lane 2's eight scan inputs differed from the synthesized netlist, because the layout put the top's segment in
-       front of them; the stitch now leaves every lane pin alone but has not been run again. 60 registers of the rate
-       unit's multiplier were left undecided against the RTL
-   * - flat timing at FF
-     - four hold paths into lane 1's ``ld_data`` pins are 31.7 to 33.7 ps past the top's budget, against the 30 ps
-       allowed (run record "Flat timing across both levels")
+   * - lane mutants
+     - 25 of 30 caught against 26 needed; the five survivors are shown unable to change a lane output
+   * - LVS wells (top)
+     - the command reports 1,664 n-wells without a tap along lane 2's centre, inside a lane that it says it does not
+       check inside; the lane's own LVS passes its wells, and ``make check-lane-gds`` shows the top's lane cell to be
+       the lane's own GDS at every placement with nothing of the top's on its front-end layers
    * - levels
-     - the lane is open on its mutant check (22 of 30 caught, 26 needed), which leaves the top open
+     - the top is open while the lane is
+   * - flat timing at FF
+     - 219 input paths of lanes 1 and 2 are 30.3 to 41.0 ps past the lanes' hold budget, against the 30 ps allowed;
+       flat hold slack itself is +8.5 ps (see doc/lane_budgets.rst, "Budgets against flat timing")
+   * - clock tree
+     - skew 123.7 ps at SS and 75.3 ps at FF against the targets of 60 and 30 ps
+   * - DRC coverage
+     - the command checks a fifth of the die's windows, and the flow's deck over the whole die did not finish within
+       an hour; the two rules that failed at the first run have no marker over the whole die
    * - antenna
      - not judged, because the kit has no antenna rules
 
-The crossings check failed in that run too. Its entry has been mended and passes when run alone, but the whole top
-sign-off has not been run again since. The outline's height also waits on the neighbours (see `Outline`_).
+The outline's height also waits on the neighbours (see `Outline`_).

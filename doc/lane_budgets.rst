@@ -46,3 +46,68 @@ within 30 ps of these budgets.
 The raw reset ``core_rst_n`` has no budget: it is asynchronous to the core
 clock and bounded to one cycle by a maximum delay, with no hold check. In scan
 shift every lane port has 40% of the 10 ns shift period on each side.
+
+Budgets against flat timing
+---------------------------
+
+``make check-flat`` times both levels flat (the routed netlists and extracted parasitics of the two whole sign-off
+runs) and measures every boundary path against these budgets, counted from the mean clock arrival at the lane's own
+input registers. A negative figure is margin; a positive one is how far the path goes past its budget, of which 30 ps
+is allowed. The table gives the worst path of each side and lane in the ``make signoff`` run of commit 95c5438.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 32 32
+
+   * - corner
+     - lane
+     - mean register clock (ps)
+     - top driving the lane (``ld_``, ``res_ready``)
+     - top receiving from the lane (``ld_ready``, ``res_``)
+   * - SS setup
+     - 0
+     - 577.5
+     - -183.1 (``res_data[120]``)
+     - -256.1 (``ld_valid``)
+   * - SS setup
+     - 1
+     - 608.4
+     - -178.0 (``res_data[116]``)
+     - -219.8 (``res_valid``)
+   * - SS setup
+     - 2
+     - 623.7
+     - -177.8 (``res_data[120]``)
+     - -259.5 (``ld_valid``)
+   * - SS setup
+     - 3
+     - 616.5
+     - -177.8 (``res_data[120]``)
+     - -257.8 (``ld_valid``)
+   * - FF hold
+     - 0
+     - 370.3
+     - +3.8 (``res_valid``)
+     - -11.0 (``res_data[39]``)
+   * - FF hold
+     - 1
+     - 383.7
+     - +41.0 (``ld_valid``)
+     - -13.1 (``res_data[84]``)
+   * - FF hold
+     - 2
+     - 398.4
+     - +38.3 (``ld_data[17]``)
+     - -29.7 (``res_data[67]``)
+   * - FF hold
+     - 3
+     - 401.2
+     - +14.9 (``ld_valid``)
+     - -40.6 (``res_data[12]``)
+
+Every path meets its budget at SS (1,044 boundary checks). At FF 219 input paths of lanes 1 and 2 go 30.3 to 41.0 ps
+past their 0 ps minimum: the delay buffers that the top puts on those lanes' clock pins, to hold their result buses,
+clock the lanes' registers 47 and 61 ps after the top's mean at FF, and their load registers, which stand in the
+centre at the access gaps on the top's mean clock, launch too early against the lanes' mean. Lanes 0 and 3 are loaded
+from the channels, whose registers are clocked later. Flat hold slack itself is +8.5 ps, so no register misses hold; the miss is one of budgets
+and is listed among the open items.

@@ -609,8 +609,9 @@ delays are about 1.85 times longer at SS than at FF, which gives 55 ps at SS, ro
 is set by the lanes: a lane pin fed by the trunk alone is reached at about 370 ps at SS, and the lane's view adds 232 to
 274 ps behind it, so the top's registers should sit near 600 ps at SS and 330 ps at FF.
 
-On the routed top of commit 77fb563 the check measures a ``core_clk`` skew of 123.8 ps at SS (555.8 to 679.6 ps) and
-75.3 ps at FF (295.0 to 370.3 ps), so both skew targets are missed; ``ring_clk`` meets its targets with 3.9 and 3.3 ps.
+In ``make signoff`` at commit 95c5438 the check measures a ``core_clk`` skew of 123.7 ps at SS (554.6 to 678.3 ps)
+and 75.3 ps at FF (294.5 to 369.7 ps), so both skew targets are missed; ``ring_clk`` meets its targets with 3.9 and 3.3
+ps.
 Three things set the spread. The SRAM clocks are tapped one level ahead of the registers that drive them, for their
 50 ps hold, and arrive 20 to 70 ps early. Lanes 1 to 3 are clocked 40 to 55 ps after the top's mean at SS, by the delay
 buffers on their pins that hold the result buses at FF. The ungated registers alone spread 38 ps at both corners. The

@@ -20,3 +20,7 @@ qr_lane clock tree with repair (flow constraints with scan free),16.9,0.0,10.0,,
 qr_lane routed: global route (13 tracks over on 13 edges) and detailed route,12.2,0.0,10.4,13,0,4986
 qr_lane sign-off: first whole run (extracted; functional SS setup and FF hold),23.7,0.0,6.1,,0,4912
 qr_lane sign-off: whole run after the fixes (open on mutants alone),23.7,0.0,6.1,,0,4912
+qr_lane sign-off: whole run with the lane bench (open on mutants alone; 25 of 30),26.1,0.0,9.1,,0,4939
+bd_eval global route: noise cures off; first new grid (317 repair and 4042 hold buffers),,,,339,,
+bd_eval sign-off: make signoff from a clean checkout (open on the lane and LVS wells),38.1,0.0,8.5,,0,5026
+qr_lane sign-off: make signoff from a clean checkout (open on mutants),26.1,0.0,9.1,,0,4939

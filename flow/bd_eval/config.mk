@@ -110,7 +110,12 @@ export PRE_CTS_TCL = $(BD_FLOW)/clock_prep.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
 export POST_CTS_TCL = $(BD_FLOW)/clock_finish.tcl
 # most delay buffers on a lane's clock pin
-export BD_LANE_DELAYS ?= 8
+# None: delayed lane clocks held the lanes' result buses at FF with fewer hold
+# buffers, but clocked lanes 1 and 2 47 and 61 ps after the top's mean at FF,
+# and 219 of their input paths went past the lanes' hold budget in flat
+# timing. Without them the top holds the result buses itself (about 700 more
+# hold buffers) and every boundary path meets its budget at SS and FF.
+export BD_LANE_DELAYS ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

@@ -179,10 +179,54 @@ Clock tree
 The spread now comes from the SRAM clocks, tapped ahead on purpose, lanes 1 to 3, delayed 40 to 55 ps at SS by the
 buffers that hold their result buses at FF, and 38 ps within the ungated registers.
 
+Whole-die DRC
+-------------
+
+The command's drc check judged a draw of the die's 10 um windows at every run (162 of 806 at the first). ``make top-drc``
+runs the flow's KLayout deck over the whole merged GDS against the rules that the flow's own stock design (gcd) breaks
+(``make stock-drc-rules``: seven rules, 41 markers). On the top it ran 63 minutes at 8 threads, 18.4 GB, averaging 137%
+CPU because the deck's deep mode overrides its tiles, and stalled in its first latch-up rule, about a third of the way
+through; it was stopped, so no whole-die count stands. M6.W.2 and V7.M7.EN.1, run alone over the whole die of the
+layout of 77fb563 and of the current grid, have no marker.
+
+Flat timing
+-----------
+
+``make checks`` in ``make signoff`` at 95c5438: SS setup +9.2 ps with all 1,044 boundary checks within budget, FF hold
++8.5 ps with 219 input paths of lanes 1 and 2 30.3 to 41.0 ps past their 0 ps budget against the 30 ps allowed::
+
+    FF hold u_lane1: 261 pins, mean input register clock 383.7 ps, worst driving side +41.0 ps (ld_valid)
+    FF hold u_lane2: 261 pins, mean input register clock 398.4 ps, worst driving side +38.3 ps (ld_data[17])
+    FAIL flat timing FF: 1044 boundary checks, 219 misses
+
+The first layout missed four lane 1 paths by 31.7 to 33.7 ps. The lane-input budgets in the flow did not close them:
+the delay buffers that the clock step puts on the lanes' clock pins, to hold their result buses at FF, clock lanes 1 and
+2 47 and 61 ps after the top's mean, and the centre's load registers, on the top's mean clock, launch too early against
+the lanes' mean. A third attempt left the lane pins without delay buffers (``BD_LANE_DELAYS`` = 0, ``build/bd_try4``):
+every boundary path met its budget, 0 misses of 1,044 at SS and at FF::
+
+    FF hold u_lane1: 261 pins, mean input register clock 349.9 ps, worst driving side +6.4 ps (ld_data[47])
+    FF hold u_lane2: 261 pins, mean input register clock 365.1 ps, worst driving side +2.9 ps (res_valid)
+    PASS flat timing FF: 1044 boundary checks, 0 misses
+
+with flat setup +26.1 ps at SS and hold +9.1 ps at FF, sign-off setup +22.9 ps and hold +9.5 ps on that layout (a
+configuration outside the repository pointing at it), and 4,334 hold buffers at global route against 3,655: the top
+now holds the lanes' result buses itself. The flow takes that setting from commit b347eb4 on.
+
+make signoff from a clean checkout
+----------------------------------
+
+At commit 95c5438, with an empty build folder, ``make signoff`` took 91 minutes on 6 threads. ``qr_lane``: SIGNOFF OPEN
+(27 checks pass; mutants 25 of 30). ``bd_eval``: SIGNOFF OPEN (27 checks pass; open: LVS wells, a fault of the command,
+and levels, open with the lane). Top setup +38.1 ps, hold +8.5 ps, drop 1.50% and 1.74%, 193.4 mW, 34,233 cells placed,
+mutants 27 of 30. Of ``make checks``, flat timing at FF and the clock tree miss; the rest pass. ``make handoff`` then
+wrote every view from that checkout's databases in 45 seconds.
+
 Weaknesses and what was not run
 -------------------------------
 
 - The channel-estimate and candidate inputs keep about 1,200 hold buffers; a clock of their own ahead of the tree, with
   a timing offset entry, was not tried.
 - The lane delay buffers are chosen on global-route parasitics and make the lanes late against the top's mean.
-- The whole-die DRC and the LVS stand-in ran on the layout of 77fb563 only.
+- No whole-die DRC count stands (see above); the LVS stand-in ran on the clean run's layout.
+- The full-scale lane corner set joined the lane bench after the norm unit's fix; which mutant it added was not traced.

@@ -17,19 +17,20 @@ top-drc: $(TOP_DRC_REPORT)
 
 # The deck runs unchanged, at its own eight threads, over the whole merged GDS.
 # The GDS is not a prerequisite, so that this check never starts the top's
-# layout; the run is redone when the GDS or the deck is newer than the report.
+# layout; the run is redone when the content of the GDS or the deck changes.
 # A report is taken only from a run that ends well, because KLayout writes an
 # empty one when it is stopped. KLayout does not stop on TERM inside a long
 # operation, so KILL follows a minute later.
 $(TOP_DRC_REPORT): FORCE
 	@test -f $(TOP_DRC_GDS) || { echo "FAIL top-drc: no $(TOP_DRC_GDS)"; exit 1; }
-	@if [ -f $@ ] && [ ! $(TOP_DRC_GDS) -nt $@ ] && [ ! $(DRC_DECK) -nt $@ ]; then exit 0; fi; \
+	@sum="$$(sha256sum $(TOP_DRC_GDS) $(DRC_DECK))"; \
+	if [ -f $@ ] && [ "$$sum" = "$$(cat $@.sha 2>/dev/null)" ]; then exit 0; fi; \
 	echo "top-drc: $(TOP_DRC_GDS) of $$(date -u -r $(TOP_DRC_GDS) '+%F %T UTC')"; \
 	mkdir -p $(@D) && rm -f $@ $@.part && \
 	/usr/bin/time -v -o $(@D)/bd_eval.time timeout -k 60 $(TOP_DRC_TIMEOUT) \
 	  klayout -zz -rd in_gds=$(abspath $(TOP_DRC_GDS)) -rd report_file=$(abspath $@.part) -r $(DRC_DECK) \
 	  > $(@D)/bd_eval.log 2>&1 || { tail -20 $(@D)/bd_eval.log; grep -E 'Command|Exit status' $(@D)/bd_eval.time; exit 1; }; \
-	test -s $@.part && mv $@.part $@ && grep -E 'Elapsed|Maximum resident' $(@D)/bd_eval.time
+	test -s $@.part && mv $@.part $@ && echo "$$sum" > $@.sha && grep -E 'Elapsed|Maximum resident' $(@D)/bd_eval.time
 
 # summary refuses a marker of a rule that the stock design keeps, an empty
 # report and a report of another cell

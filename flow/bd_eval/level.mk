@@ -46,13 +46,16 @@ $(BD_BUILD)/estimate/qr_lane.lef: flow/bd_eval/lane_estimate.py
 
 # lane views from its placed or routed database, one corner a session
 # The lane's database is not a prerequisite, so that asking for the top's
-# views never starts the lane's own layout; they are redone when it is newer.
+# views never starts the lane's own layout; they are redone when the content
+# of the database, the script or the lane's constraints changes.
+BD_LANE_VIEW_INPUTS = $(BD_LANE_ODB) flow/bd_eval/lane_views.tcl constraints/qr_lane_func.sdc
 $(BD_BUILD)/lane_views/qr_lane.lef: FORCE
-	@if [ -f $@ ] && [ ! $(BD_LANE_ODB) -nt $@ ] && [ ! flow/bd_eval/lane_views.tcl -nt $@ ]; then exit 0; fi; \
-	mkdir -p $(@D) && \
+	@sum="$$(sha256sum $(BD_LANE_VIEW_INPUTS)) $(BD_LANE_CORNERS)"; \
+	if [ -f $@ ] && [ "$$sum" = "$$(cat $(@D)/inputs.sha 2>/dev/null)" ]; then exit 0; fi; \
+	mkdir -p $(@D) && rm -f $(@D)/inputs.sha && \
 	$(foreach corner,$(BD_LANE_CORNERS),$(call run_script_top,flow/bd_eval/lane_views.tcl,$(@D)/$(corner).log,\
 	  LANE_ODB=$(abspath $(BD_LANE_ODB)) LANE_SDC_FILE=$(abspath constraints/qr_lane_func.sdc) \
-	  LANE_CORNER=$(corner) VIEWS_DIR=$(abspath $(@D))) &&) true
+	  LANE_CORNER=$(corner) VIEWS_DIR=$(abspath $(@D))) &&) echo "$$sum" > $(@D)/inputs.sha
 
 $(BD_BUILD)/synth/$(BD).v: $(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef
 	@test -n "$(BD_SOURCES)" || { echo "no top sources: design.json or designs/qr_lane.json is missing"; exit 1; }

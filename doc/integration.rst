@@ -207,8 +207,8 @@ lanes' insertion delay (260 ps at the typical corner), so registers on both side
 
 Every port budget counts from the mean clock arrival at the block's own registers (see `Constraints`_), so the chip's
 side of each path must add the insertion delay from the clock pin to the port registers. The figures below are the
-mean arrivals at the port registers of each interface and their spread, from ``make check-clock`` on the routed top of
-commit 77fb563 (midway between early and late arrival).
+mean arrivals at the port registers of each interface and their spread, from ``make check-clock`` in ``make signoff``
+at commit f775607 (midway between early and late arrival).
 
 .. list-table:: Clock at the port registers
    :header-rows: 1
@@ -221,28 +221,28 @@ commit 77fb563 (midway between early and late arrival).
      - skew, SS / FF (ps)
    * - ``core_clk``
      - ``chest_``
-     - 629
-     - 339
-     - 27 / 23
+     - 632
+     - 341
+     - 26 / 20
    * - ``core_clk``
      - ``cand_``
-     - 633
-     - 346
-     - 36 / 33
+     - 636
+     - 349
+     - 37 / 33
    * - ``core_clk``
      - ``rate_``
-     - 630
-     - 342
-     - 21 / 22
+     - 634
+     - 344
+     - 20 / 21
    * - ``ring_clk``
      - ``ring_in_``, ``ring_out_``
-     - 381
-     - 196
+     - 378
+     - 194
      - 0.3 / 0.4
 
-The tree of the whole top spreads 124 ps at SS and 75 ps at FF, against the targets of 60 and 30 ps in doc/plan.rst
-("Clock tree targets"). The spread comes from the SRAM clocks, tapped ahead of their registers on purpose, and from
-lanes 1 to 3, delayed to hold their result buses; it is listed as open.
+The tree of the whole top spreads 84.5 ps at SS and 58.1 ps at FF, against the targets of 60 and 30 ps in doc/plan.rst
+("Clock tree targets"). The spread comes from the SRAM clocks, tapped ahead of their registers on purpose, and from the
+ungated registers (42 ps at SS); it is listed as open.
 
 Resets
 ======
@@ -429,7 +429,7 @@ figures that rest on them.
 Not signed off
 ==============
 
-Neither level is signed off. In ``make signoff`` from a clean checkout of commit 95c5438 the lane's whole sign-off run
+Neither level is signed off. In ``make signoff`` from a clean checkout of commit f775607 the lane's whole sign-off run
 ends open on its mutant score and the top's run ends open on the lane and on one LVS item; every other check of the
 command passes at both levels. The items still open are these, each also listed with its figure among the project's
 pending sign-off items:
@@ -448,11 +448,8 @@ pending sign-off items:
        the lane's own GDS at every placement with nothing of the top's on its front-end layers
    * - levels
      - the top is open while the lane is
-   * - flat timing at FF
-     - 219 input paths of lanes 1 and 2 are 30.3 to 41.0 ps past the lanes' hold budget, against the 30 ps allowed;
-       flat hold slack itself is +8.5 ps (see doc/lane_budgets.rst, "Budgets against flat timing")
    * - clock tree
-     - skew 123.7 ps at SS and 75.3 ps at FF against the targets of 60 and 30 ps
+     - skew 84.5 ps at SS and 58.1 ps at FF against the targets of 60 and 30 ps
    * - DRC coverage
      - the command checks a fifth of the die's windows, and the flow's deck over the whole die did not finish within
        an hour; the two rules that failed at the first run have no marker over the whole die

@@ -53,7 +53,7 @@ Budgets against flat timing
 ``make check-flat`` times both levels flat (the routed netlists and extracted parasitics of the two whole sign-off
 runs) and measures every boundary path against these budgets, counted from the mean clock arrival at the lane's own
 input registers. A negative figure is margin; a positive one is how far the path goes past its budget, of which 30 ps
-is allowed. The table gives the worst path of each side and lane in the ``make signoff`` run of commit 95c5438.
+is allowed. The table gives the worst path of each side and lane in the ``make signoff`` run of commit f775607.
 
 .. list-table::
    :header-rows: 1
@@ -62,52 +62,51 @@ is allowed. The table gives the worst path of each side and lane in the ``make s
    * - corner
      - lane
      - mean register clock (ps)
-     - top driving the lane (``ld_``, ``res_ready``)
-     - top receiving from the lane (``ld_ready``, ``res_``)
+     - driving side: launch to the pin (the top for lane inputs, the lane for its outputs)
+     - receiving side: the pin to capture (the lane for its inputs, the top for lane outputs)
    * - SS setup
      - 0
-     - 577.5
-     - -183.1 (``res_data[120]``)
-     - -256.1 (``ld_valid``)
+     - 581.1
+     - -182.7 (``res_data[120]``)
+     - -255.2 (``ld_valid``)
    * - SS setup
      - 1
-     - 608.4
-     - -178.0 (``res_data[116]``)
-     - -219.8 (``res_valid``)
+     - 550.2
+     - -186.3 (``res_data[116]``)
+     - -206.6 (``res_data[117]``)
    * - SS setup
      - 2
-     - 623.7
-     - -177.8 (``res_data[120]``)
-     - -259.5 (``ld_valid``)
+     - 565.9
+     - -185.6 (``res_data[120]``)
+     - -260.6 (``ld_valid``)
    * - SS setup
      - 3
-     - 616.5
-     - -177.8 (``res_data[120]``)
-     - -257.8 (``ld_valid``)
+     - 587.6
+     - -182.4 (``res_data[120]``)
+     - -258.7 (``ld_valid``)
    * - FF hold
      - 0
-     - 370.3
-     - +3.8 (``res_valid``)
-     - -11.0 (``res_data[39]``)
+     - 372.6
+     - +4.0 (``res_valid``)
+     - -9.3 (``res_data[39]``)
    * - FF hold
      - 1
-     - 383.7
-     - +41.0 (``ld_valid``)
-     - -13.1 (``res_data[84]``)
+     - 349.9
+     - +6.4 (``ld_data[47]``)
+     - -14.8 (``res_data[39]``)
    * - FF hold
      - 2
-     - 398.4
-     - +38.3 (``ld_data[17]``)
-     - -29.7 (``res_data[67]``)
+     - 365.1
+     - +2.9 (``res_valid``)
+     - -38.6 (``res_data[116]``)
    * - FF hold
      - 3
-     - 401.2
-     - +14.9 (``ld_valid``)
-     - -40.6 (``res_data[12]``)
+     - 384.6
+     - +5.4 (``res_valid``)
+     - -21.6 (``res_data[29]``)
 
-Every path meets its budget at SS (1,044 boundary checks). At FF 219 input paths of lanes 1 and 2 go 30.3 to 41.0 ps
-past their 0 ps minimum: the delay buffers that the top puts on those lanes' clock pins, to hold their result buses,
-clock the lanes' registers 47 and 61 ps after the top's mean at FF, and their load registers, which stand in the
-centre at the access gaps on the top's mean clock, launch too early against the lanes' mean. Lanes 0 and 3 are loaded
-from the channels, whose registers are clocked later. Flat hold slack itself is +8.5 ps, so no register misses hold; the miss is one of budgets
-and is listed among the open items.
+Every path meets its budget at SS and at FF (1,044 boundary checks at each; flat setup slack +26.1 ps at SS, flat hold
+slack +9.1 ps at FF). The worst at FF is lane 1's ``ld_data[47]``, 6.4 ps past its 0 ps minimum against the 30 ps
+allowed. The top puts no delay buffers on the lanes' clock pins: with them, in ``make signoff`` at commit 95c5438, the
+lanes' registers were clocked up to 61 ps after the top's mean at FF and 219 input paths of lanes 1 and 2 went 30.3 to
+41.0 ps past their budget; the top now holds the lanes' result buses with its own hold buffers.

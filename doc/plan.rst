@@ -349,12 +349,13 @@ the four lanes' bus stages. Wide selection and arithmetic take the rest: the sto
 its banks, the four load pipelines with their normalizing shifters, the dispatcher's lookups and the rate engine's
 multiplier, normalizer and log table.
 
-The planned size of the top's own logic is therefore 25,400 cells after synthesis. The routed top of commit 77fb563 has
-34,233 cells: 25,363 of the units (repair resized and merged some) and 8,870 added by the layout, namely 3,681 hold
-buffers, 3,628 setup repair buffers, 829 slew and load buffers, 485 clock tree buffers and 247 port, scan enable and
-clock buffers of the flow's own scripts. The first routed top had 44,727, with 10,147 slew and load buffers from
-the router's noise cures on the nets over the lanes, which no limit of the design asks for and which are now turned
-off.
+The planned size of the top's own logic is therefore 25,400 cells after synthesis. The routed top of ``make
+signoff`` at commit f775607 has 35,101 cells (``make cell-count``): 25,488 of the units (repair resized and split
+some) and 9,613 added by the layout, namely 4,358 hold buffers, 3,695 setup repair buffers, 833 slew and load buffers,
+485 clock tree buffers and 242 port, scan enable and clock buffers of the flow's own scripts. With delay buffers on
+the lanes' clock pins, at commit 77fb563, it had 34,233, of them 3,681 hold buffers: the top now holds the lanes'
+result buses itself. The first routed top had 44,727, with 10,147 slew and load buffers from the router's noise cures
+on the nets over the lanes, which no limit of the design asks for and which are now turned off.
 
 RTL freeze
 ----------
@@ -609,14 +610,16 @@ delays are about 1.85 times longer at SS than at FF, which gives 55 ps at SS, ro
 is set by the lanes: a lane pin fed by the trunk alone is reached at about 370 ps at SS, and the lane's view adds 232 to
 274 ps behind it, so the top's registers should sit near 600 ps at SS and 330 ps at FF.
 
-In ``make signoff`` at commit 95c5438 the check measures a ``core_clk`` skew of 123.7 ps at SS (554.6 to 678.3 ps)
-and 75.3 ps at FF (294.5 to 369.7 ps), so both skew targets are missed; ``ring_clk`` meets its targets with 3.9 and 3.3
-ps.
+In ``make signoff`` at commit f775607 the check measures a ``core_clk`` skew of 84.5 ps at SS (560.0 to 644.6 ps)
+and 58.1 ps at FF, so both skew targets are still missed; ``ring_clk`` meets its targets. At SS the registers behind
+the 45 clock gates arrive at 612 to 644 ps, each gate's group within 13 ps, and the port registers within 26 to 37 ps.
 Three things set the spread. The SRAM clocks are tapped one level ahead of the registers that drive them, for their
-50 ps hold, and arrive 20 to 70 ps early. Lanes 1 to 3 are clocked 40 to 55 ps after the top's mean at SS, by the delay
-buffers on their pins that hold the result buses at FF. The ungated registers alone spread 38 ps at both corners. The
-first buffers behind the far channels' load gates, which made those groups 35 to 60 ps late, now stand beside their
-gates. The miss is listed among the open items.
+50 ps hold, and arrive 560 to 624 ps at SS, 64 ps apart among themselves. The ungated registers alone spread 42 ps at
+SS and 40 ps at FF. The lanes' registers, at their pins plus the mean of their views, sit at 596 to 628 ps. Earlier
+layouts put delay buffers on the lanes' pins to hold their result buses at FF, which clocked lanes 1 to 3 40 to 55 ps
+after the top's mean (123.7 ps of skew at SS and 75.3 ps at FF at commit 95c5438); without them the top holds those
+buses with its own hold buffers. The first buffers behind the far channels' load gates, which made those groups 35 to
+60 ps late, stand beside their gates. The miss is listed among the open items.
 
 Resets and clock gating
 -----------------------

@@ -24,3 +24,6 @@ qr_lane sign-off: whole run with the lane bench (open on mutants alone; 25 of 30
 bd_eval global route: noise cures off; first new grid (317 repair and 4042 hold buffers),,,,339,,
 bd_eval sign-off: make signoff from a clean checkout (open on the lane and LVS wells),38.1,0.0,8.5,,0,5026
 qr_lane sign-off: make signoff from a clean checkout (open on mutants),26.1,0.0,9.1,,0,4939
+bd_eval sign-off: trial without lane clock delay buffers (flat timing met at SS and FF),22.9,0.0,9.5,,0,
+qr_lane sign-off: make signoff from a clean checkout of f775607 (open on mutants),26.1,0.0,9.1,,0,4939
+bd_eval sign-off: make signoff from a clean checkout of f775607 (open on the lane and LVS wells),22.9,0.0,9.5,,0,5102

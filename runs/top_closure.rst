@@ -222,11 +222,24 @@ and levels, open with the lane). Top setup +38.1 ps, hold +8.5 ps, drop 1.50% an
 mutants 27 of 30. Of ``make checks``, flat timing at FF and the clock tree miss; the rest pass. ``make handoff`` then
 wrote every view from that checkout's databases in 45 seconds.
 
+make signoff from a clean checkout of f775607
+---------------------------------------------
+
+At commit f775607 (the flow of b347eb4, without delay buffers on the lanes' clock pins), with an empty build folder,
+``make signoff`` took 2 hours 28 minutes, started at 08:35 UTC, beside other runs of the project on the same machine.
+``qr_lane``: SIGNOFF OPEN (27 checks pass; mutants 25 of 30, the same figures as at 95c5438). ``bd_eval``: SIGNOFF OPEN
+(27 checks pass; open: LVS wells, the same 1,664 n-wells along lane 2's centre, and levels). Top setup +22.9 ps, hold
++9.5 ps, drop 1.50% and 1.74%, 193.3 mW, 35,101 cells placed, mutants 27 of 30, drc 0. Of ``make checks`` every check
+passes but the clock tree: flat timing now passes at SS (+26.1 ps) and FF (+9.1 ps) with 0 of 1,044 boundary checks
+missed, and ``core_clk`` skew is 84.5 ps at SS and 58.1 ps at FF, down from 123.7 and 75.3. ``make handoff`` then wrote
+the views from that checkout's databases.
+
 Weaknesses and what was not run
 -------------------------------
 
 - The channel-estimate and candidate inputs keep about 1,200 hold buffers; a clock of their own ahead of the tree, with
   a timing offset entry, was not tried.
-- The lane delay buffers are chosen on global-route parasitics and make the lanes late against the top's mean.
+- Without lane delay buffers the top holds the lanes' result buses with its own hold buffers (4,334 at global route
+  in the trial, against 3,655); their power was not separated.
 - No whole-die DRC count stands (see above); the LVS stand-in ran on the clean run's layout.
 - The full-scale lane corner set joined the lane bench after the norm unit's fix; which mutant it added was not traced.

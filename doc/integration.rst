@@ -451,8 +451,9 @@ pending sign-off items:
    * - clock tree
      - skew 84.5 ps at SS and 58.1 ps at FF against the targets of 60 and 30 ps
    * - DRC coverage
-     - the command checks a fifth of the die's windows, and the flow's deck over the whole die did not finish within
-       an hour; the two rules that failed at the first run have no marker over the whole die
+     - the command checks a fifth of the die's windows (three draws at commit f775607, at most 486 of 806
+       windows, 0 markers), and the flow's deck over the whole die finished on neither of two attempts (63 and 87
+       minutes); the two rules that failed at the first run have no marker over the whole die
    * - antenna
      - not judged, because the kit has no antenna rules
 

@@ -189,6 +189,14 @@ CPU because the deck's deep mode overrides its tiles, and stalled in its first l
 through; it was stopped, so no whole-die count stands. M6.W.2 and V7.M7.EN.1, run alone over the whole die of the
 layout of 77fb563 and of the current grid, have no marker.
 
+On the GDS of ``make signoff`` at f775607 the deck ran again with a two-hour limit beside other runs. Its log advanced
+to line 186 of the deck's 561 (``GATE.ACTIVE.S.4``, a front-end rule) in 37 minutes and then showed no progress for 50
+minutes at 14.5 GB; it was stopped at 87 minutes. The command's own drc check ran on two more draws of windows of that
+layout (``signoff run signoff/bd_eval.toml --only drc --seed 2``, and ``--seed 3``, each with its own ``--out``): 162
+windows each, 0 markers beyond the 13 rules that stock blocks break (72,664 and 72,595 markers there, not judged), 70
+and 51 minutes. With the draw of ``make signoff`` that makes three draws, at most 486 of the 806 windows, as the draws
+may overlap.
+
 Flat timing
 -----------
 

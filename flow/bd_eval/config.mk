@@ -68,6 +68,9 @@ export POST_FLOORPLAN_TCL = $(BD_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(BD_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 0.54
+# The lane's tap cell, not the LVT one that the platform names after the
+# first flavour, so that the wells check counts the lane's own taps as taps.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAPCELL_TCL = $(BD_FLOW)/taps.tcl
 export POST_TAPCELL_TCL = $(BD_FLOW)/channels.tcl
 

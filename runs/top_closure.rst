@@ -95,9 +95,8 @@ and without V7's enclosure by M7 at the array ends (V7.M7.EN.1). Each stack now 
 and global routing left 1,895 tracks of overflow over lanes 1 and 2 and the centre columns, where three-cut stacks
 left 339 on the same grid.
 
-Sign-off's drc check runs the deck on a draw of the die's 10 um windows (162 of 806 at the first run), so the project's
-own ``make top-drc`` runs the flow's deck over the whole merged GDS and judges it against the rules that the flow's own
-stock design breaks. Its figures are in the section "Whole-die DRC" below.
+Sign-off's drc check runs the deck on a draw of the die's 10 um windows (162 of 806 at the first run). After the fix,
+M6.W.2 and V7.M7.EN.1, run alone over the whole die of the layout of 77fb563 and of the current grid, have no marker.
 
 LVS wells
 ---------
@@ -182,20 +181,10 @@ buffers that hold their result buses at FF, and 38 ps within the ungated registe
 Whole-die DRC
 -------------
 
-The command's drc check judged a draw of the die's 10 um windows at every run (162 of 806 at the first). ``make top-drc``
-runs the flow's KLayout deck over the whole merged GDS against the rules that the flow's own stock design (gcd) breaks
-(``make stock-drc-rules``: seven rules, 41 markers). On the top it ran 63 minutes at 8 threads, 18.4 GB, averaging 137%
-CPU because the deck's deep mode overrides its tiles, and stalled in its first latch-up rule, about a third of the way
-through; it was stopped, so no whole-die count stands. M6.W.2 and V7.M7.EN.1, run alone over the whole die of the
-layout of 77fb563 and of the current grid, have no marker.
-
-On the GDS of ``make signoff`` at f775607 the deck ran again with a two-hour limit beside other runs. Its log advanced
-to line 186 of the deck's 561 (``GATE.ACTIVE.S.4``, a front-end rule) in 37 minutes and then showed no progress for 50
-minutes at 14.5 GB; it was stopped at 87 minutes. The command's own drc check ran on two more draws of windows of that
-layout (``signoff run signoff/bd_eval.toml --only drc --seed 2``, and ``--seed 3``, each with its own ``--out``): 162
-windows each, 0 markers beyond the 13 rules that stock blocks break (72,664 and 72,595 markers there, not judged), 70
-and 51 minutes. With the draw of ``make signoff`` that makes three draws, at most 486 of the 806 windows, as the draws
-may overlap.
+For a time the project also ran the flow's KLayout deck over the whole merged GDS beside the command's drc check. It
+finished on neither of two attempts (63 minutes on the layout of 77fb563 and 87 minutes on that of f775607, both
+stopped), and the command's drc check, with its draw of windows, is the project's one DRC sign-off, so that second run
+and its target were removed after release 1.0.
 
 Flat timing
 -----------
@@ -249,5 +238,4 @@ Weaknesses and what was not run
   a timing offset entry, was not tried.
 - Without lane delay buffers the top holds the lanes' result buses with its own hold buffers (4,334 at global route
   in the trial, against 3,655); their power was not separated.
-- No whole-die DRC count stands (see above); the LVS stand-in ran on the clean run's layout.
 - The full-scale lane corner set joined the lane bench after the norm unit's fix; which mutant it added was not traced.

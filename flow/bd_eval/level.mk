@@ -57,18 +57,38 @@ $(BD_BUILD)/lane_views/qr_lane.lef: FORCE
 	  LANE_ODB=$(abspath $(BD_LANE_ODB)) LANE_SDC_FILE=$(abspath constraints/qr_lane_func.sdc) \
 	  LANE_CORNER=$(corner) VIEWS_DIR=$(abspath $(@D))) &&) echo "$$sum" > $(@D)/inputs.sha
 
-$(BD_BUILD)/synth/$(BD).v: $(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef
+# Each stage has a hash file of its inputs' content, rewritten only when that
+# content changes, so that a stage is redone when an input changes and not
+# when it is merely touched or written again alike.
+# $(call top_content_hash,name,files)
+define top_content_hash
+$(BD_BUILD)/hash/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call top_content_hash,synth,$(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef))
+$(eval $(call top_content_hash,floorplan,$(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIG) $(BD_FLOORPLAN_HOOKS)))
+$(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl)))
+$(eval $(call top_content_hash,cts,$(BD_BUILD)/place.odb $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)))
+$(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb))
+$(eval $(call top_content_hash,route,$(BD_BUILD)/grt.odb))
+$(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb flow/bd_eval/eco.tcl))
+$(eval $(call top_content_hash,final,$(BD_BUILD)/eco.odb))
+
+$(BD_BUILD)/synth/$(BD).v: $(BD_BUILD)/hash/synth.sha
 	@test -n "$(BD_SOURCES)" || { echo "no top sources: design.json or designs/qr_lane.json is missing"; exit 1; }
 	$(call synthesize_top,$(BD),$(BD_SOURCES),$(BD_SDC),$(BD_BUILD)/synth,\
 	  $(call macro_libs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane_slow.lib)
 
-$(BD_BUILD)/floorplan.odb: $(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIG) $(BD_FLOORPLAN_HOOKS)
+$(BD_BUILD)/floorplan.odb: $(BD_BUILD)/hash/floorplan.sha
 	rm -rf $(BD_WORK)
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-yosys do-1_synth do-floorplan,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/2_floorplan.odb $@
 
 # placement, ending with a first setup repair on placement parasitics
-$(BD_BUILD)/place.odb: $(BD_BUILD)/floorplan.odb $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl)
+$(BD_BUILD)/place.odb: $(BD_BUILD)/hash/place.sha
 	cp $(BD_BUILD)/floorplan.odb $(BD_RESULTS)/2_floorplan.odb
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-place,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/3_place.odb $@
@@ -76,7 +96,7 @@ $(BD_BUILD)/place.odb: $(BD_BUILD)/floorplan.odb $(addprefix flow/bd_eval/,scan_
 # clock tree, with the SRAMs on the register tree and repair after it
 top-cts: $(BD_BUILD)/cts.def
 
-$(BD_BUILD)/cts.odb: $(BD_BUILD)/place.odb $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)
+$(BD_BUILD)/cts.odb: $(BD_BUILD)/hash/cts.sha
 	cp $(BD_BUILD)/place.odb $(BD_RESULTS)/3_place.odb
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-cts,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/4_cts.odb $@
@@ -84,7 +104,7 @@ $(BD_BUILD)/cts.odb: $(BD_BUILD)/place.odb $(addprefix flow/bd_eval/,clock_prep.
 # global route with repair, judged before detailed routing
 top-grt: $(BD_BUILD)/grt.def
 
-$(BD_BUILD)/grt.odb: $(BD_BUILD)/cts.odb
+$(BD_BUILD)/grt.odb: $(BD_BUILD)/hash/grt.sha
 	cp $(BD_BUILD)/cts.odb $(BD_RESULTS)/4_cts.odb
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-5_1_grt,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/5_1_grt.odb $@
@@ -92,7 +112,7 @@ $(BD_BUILD)/grt.odb: $(BD_BUILD)/cts.odb
 # detailed route and fill cells
 top-route: $(BD_BUILD)/route.def
 
-$(BD_BUILD)/route.odb: $(BD_BUILD)/grt.odb
+$(BD_BUILD)/route.odb: $(BD_BUILD)/hash/route.sha
 	cp $(BD_BUILD)/grt.odb $(BD_RESULTS)/5_1_grt.odb
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,\
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BD_FLOW_VARS))
@@ -101,7 +121,7 @@ $(BD_BUILD)/route.odb: $(BD_BUILD)/grt.odb
 # timing ECO on the routed database, a pass-through where nothing misses
 top-eco: $(BD_BUILD)/eco.odb
 
-$(BD_BUILD)/eco.odb: $(BD_BUILD)/route.odb flow/bd_eval/eco.tcl
+$(BD_BUILD)/eco.odb: $(BD_BUILD)/hash/eco.sha
 	cp $(BD_BUILD)/route.odb $(BD_RESULTS)/5_route.odb
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,\
 	  run RUN_SCRIPT=$(abspath flow/bd_eval/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(BD_FLOW_VARS))
@@ -112,7 +132,7 @@ $(BD_BUILD)/eco.odb: $(BD_BUILD)/route.odb flow/bd_eval/eco.tcl
 # final database and the GDS with the four lane placements merged in
 top-gds: $(BD_BUILD)/final.gds $(BD_BUILD)/final.def
 
-$(BD_BUILD)/final.odb $(BD_BUILD)/final.gds &: $(BD_BUILD)/eco.odb
+$(BD_BUILD)/final.odb $(BD_BUILD)/final.gds &: $(BD_BUILD)/hash/final.sha
 	cp $(BD_BUILD)/eco.odb $(BD_RESULTS)/5_route.odb
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,do-finish do-gds,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/6_final.odb $(BD_BUILD)/final.odb

@@ -154,7 +154,6 @@ ci-lane: lane-place
 
 -include flow/*/level.mk
 include scripts/checks.mk
-include scripts/gds_checks.mk
 include scripts/docs.mk
 include tools/handoff.mk scripts/handoff_docs.mk
 include scripts/lane_bench.mk

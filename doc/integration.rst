@@ -443,9 +443,9 @@ pending sign-off items:
    * - lane mutants
      - 25 of 30 caught against 26 needed; the five survivors are shown unable to change a lane output
    * - LVS wells (top)
-     - the command reports 1,664 n-wells without a tap along lane 2's centre, inside a lane that it says it does not
-       check inside; the lane's own LVS passes its wells, and ``make check-lane-gds`` shows the top's lane cell to be
-       the lane's own GDS at every placement with nothing of the top's on its front-end layers
+     - open at commit f775607 (1,664 n-wells without a tap, in all four lanes alike), because the top's rows held
+       the LVT tap cell and the lanes the RVT one; with the lane's tap cell in the top's rows the item passes
+       (``runs/top_lvs_wells.rst``)
    * - levels
      - the top is open while the lane is
    * - clock tree

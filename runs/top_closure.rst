@@ -30,9 +30,9 @@ Summary
      - all proved
      - all proved
    * - LVS wells
-     - 1,724 "no tap" in lane 2
+     - 1,724 "no tap" (first places in lane 2)
      - 1,724
-     - 1,664 (a fault of the command)
+     - 1,664 (all four lanes; the top's tap cell, see "LVS wells")
    * - setup SS / hold (ps)
      - +50.2 / +8.4
      - +7.5 / +8.9
@@ -101,14 +101,12 @@ M6.W.2 and V7.M7.EN.1, run alone over the whole die of the layout of 77fb563 and
 LVS wells
 ---------
 
-The check reports n-wells without a tap along one vertical line at lane 2's centre: x = 453.06 um with lane 2 at
-401.814 um, and x = 453.897 um on a trial where the lane was 102.870 um wide and placed at 402.462 um, so the line
-follows the lane's centre. The same check notes that it traces the lanes to their pins and does not check inside them.
-In the merged GDS the lane is one cell placed four times, the top draws nothing but vias and supply straps inside the
-lane outlines, the lane's rows are continuous across that line with taps 14 to 18 um apart, the lane's own run passes
-its wells, and lanes 0, 1 and 3 pass in the top. The row in signoff/pending names this as a fault of the command, and
-``make check-lane-gds`` stands in: it checks that the top's lane cell is the lane's own GDS at the DEF's placements and
-that the top draws no base layer inside a lane.
+The check reported 1,664 n-wells without a tap, and its line named the first five places, all along lane 2's centre
+(x = 453.06 um). Up to release 1.0 this record and the pending row read that as a fault of the command confined to
+lane 2, and a lane GDS check stood in. That reading was wrong: the untapped n-wells lie in all four lanes alike, and
+the cause was the top's tap cell, the LVT one, where the lane uses the RVT one. The record "LVS wells of the top"
+(``runs/top_lvs_wells.rst``) gives the count by lane, the cause and the fix; with one tap cell in both levels the item
+passes, and the row and the stand-in were removed.
 
 Equivalence
 -----------

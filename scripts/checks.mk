@@ -15,8 +15,8 @@ CHECK_LANE_LEF ?= $(wildcard $(BD_LANE_VIEWS)/qr_lane.lef)
 
 # Each check fails on a miss and on anything that it cannot read or run. Its
 # twin ending in -fails passes only when the check refuses a broken input.
-checks: check-scan check-reset check-slvt check-flat check-ir check-latency check-clock check-sources check-lane-gds
-checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-flat-fails check-ir-fails check-latency-fails check-clock-fails check-sources-fails check-lane-gds-fails
+checks: check-scan check-reset check-slvt check-flat check-ir check-latency check-clock check-sources
+checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-flat-fails check-ir-fails check-latency-fails check-clock-fails check-sources-fails
 
 check-inputs:
 	@test -n "$(CHECK_LANE_DEF)" || { echo "FAIL checks: no DEF of qr_lane under build/qr_lane"; exit 1; }

@@ -429,9 +429,9 @@ figures that rest on them.
 Not signed off
 ==============
 
-Neither level is signed off. In ``make signoff`` from a clean checkout of commit f775607 the lane's whole sign-off run
-ends open on its mutant score and the top's run ends open on the lane and on one LVS item; every other check of the
-command passes at both levels. The items still open are these, each also listed with its figure among the project's
+Neither level is signed off. In ``make signoff`` from a clean checkout of commit 630a9bb (release 1.1) the lane's
+whole sign-off run ends open on its mutant score and the top's run ends open only on the lane; every other check of
+the command passes at both levels, LVS included. The items still open are these, each also listed with its figure among the project's
 pending sign-off items:
 
 .. list-table::
@@ -442,17 +442,13 @@ pending sign-off items:
      - state
    * - lane mutants
      - 25 of 30 caught against 26 needed; the five survivors are shown unable to change a lane output
-   * - LVS wells (top)
-     - open at commit f775607 (1,664 n-wells without a tap, in all four lanes alike), because the top's rows held
-       the LVT tap cell and the lanes the RVT one; with the lane's tap cell in the top's rows the item passes
-       (``runs/top_lvs_wells.rst``)
    * - levels
      - the top is open while the lane is
    * - clock tree
      - skew 84.5 ps at SS and 58.1 ps at FF against the targets of 60 and 30 ps
    * - DRC coverage
      - the sign-off command's drc check runs the deck on a draw of the die's windows (162 of 806 at commit
-       f775607, 0 markers)
+       630a9bb, 0 markers)
    * - antenna
      - not judged, because the kit has no antenna rules
 

@@ -27,3 +27,5 @@ qr_lane sign-off: make signoff from a clean checkout (open on mutants),26.1,0.0,
 bd_eval sign-off: trial without lane clock delay buffers (flat timing met at SS and FF),22.9,0.0,9.5,,0,
 qr_lane sign-off: make signoff from a clean checkout of f775607 (open on mutants),26.1,0.0,9.1,,0,4939
 bd_eval sign-off: make signoff from a clean checkout of f775607 (open on the lane and LVS wells),22.9,0.0,9.5,,0,5102
+qr_lane sign-off: make signoff from a clean checkout of 630a9bb (open on mutants),26.1,0.0,9.1,,0,4939
+bd_eval sign-off: make signoff from a clean checkout of 630a9bb (open on the lane only),22.9,0.0,9.5,,0,5102

@@ -212,8 +212,8 @@ make signoff from a clean checkout
 ----------------------------------
 
 At commit 95c5438, with an empty build folder, ``make signoff`` took 91 minutes on 6 threads. ``qr_lane``: SIGNOFF OPEN
-(27 checks pass; mutants 25 of 30). ``bd_eval``: SIGNOFF OPEN (27 checks pass; open: LVS wells, a fault of the command,
-and levels, open with the lane). Top setup +38.1 ps, hold +8.5 ps, drop 1.50% and 1.74%, 193.4 mW, 34,233 cells placed,
+(27 checks pass; mutants 25 of 30). ``bd_eval``: SIGNOFF OPEN (27 checks pass; open: LVS wells, then read as a fault
+of the command, and levels, open with the lane). Top setup +38.1 ps, hold +8.5 ps, drop 1.50% and 1.74%, 193.4 mW, 34,233 cells placed,
 mutants 27 of 30. Of ``make checks``, flat timing at FF and the clock tree miss; the rest pass. ``make handoff`` then
 wrote every view from that checkout's databases in 45 seconds.
 
@@ -223,11 +223,24 @@ make signoff from a clean checkout of f775607
 At commit f775607 (the flow of b347eb4, without delay buffers on the lanes' clock pins), with an empty build folder,
 ``make signoff`` took 2 hours 28 minutes, started at 08:35 UTC, beside other runs of the project on the same machine.
 ``qr_lane``: SIGNOFF OPEN (27 checks pass; mutants 25 of 30, the same figures as at 95c5438). ``bd_eval``: SIGNOFF OPEN
-(27 checks pass; open: LVS wells, the same 1,664 n-wells along lane 2's centre, and levels). Top setup +22.9 ps, hold
+(27 checks pass; open: LVS wells, the same 1,664 n-wells, of which the command's line named five along lane 2's
+centre, and levels). Top setup +22.9 ps, hold
 +9.5 ps, drop 1.50% and 1.74%, 193.3 mW, 35,101 cells placed, mutants 27 of 30, drc 0. Of ``make checks`` every check
 passes but the clock tree: flat timing now passes at SS (+26.1 ps) and FF (+9.1 ps) with 0 of 1,044 boundary checks
 missed, and ``core_clk`` skew is 84.5 ps at SS and 58.1 ps at FF, down from 123.7 and 75.3. ``make handoff`` then wrote
 the views from that checkout's databases.
+
+make signoff from a clean checkout of 630a9bb
+---------------------------------------------
+
+At commit 630a9bb, release 1.1 (the top's rows with the lane's tap cell, one DRC sign-off, top stages redone by
+content), with an empty build folder, ``make signoff`` took 2 hours 27 minutes, started at 18:17 UTC, beside a CI run
+in its first 25 minutes. ``qr_lane``: SIGNOFF OPEN (27 checks pass; mutants 25 of 30, survivors 14, 16, 17, 26 and 27).
+``bd_eval``: SIGNOFF OPEN (28 checks pass; open only levels, which follows the lane). The lvs check passes 7 of 7 items
+in 847 s, the wells item included. Top setup +22.9 ps, hold +9.5 ps, drop 1.50% and 1.74%, 193.3 mW, 35,101 cells
+placed, mutants 27 of 30 and 18 of 20, coverage 97.9% and 95.6%, drc 0 markers on 162 of 806 windows. ``make checks``
+gave the same results as at f775607: every check passes but the clock tree (84.5 ps at SS and 58.1 ps at FF). ``make
+handoff`` then wrote the views from that checkout's databases (manifest: commit 630a9bb, no local changes).
 
 Weaknesses and what was not run
 -------------------------------

@@ -85,7 +85,8 @@
       "+test=ring_reset",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -50,7 +50,8 @@
       "+test=stalls +seed=1",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=idle +seed=1"
+      "+test=idle +seed=1",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -6,6 +6,9 @@ module bd_eval_tb;
   localparam int RING_RESET_CYCLES = 4;
   localparam int DISPATCH_CYCLES = 8;
 
+  // chest_ready and cand_ready rise at the third core_clk edge after core_rst_n rises, counting its first edge
+  localparam int READY_EDGE = 3;
+
   // A group takes at most 3,700 cycles in a lane, so a frame may take four
   // times that behind a full set of lanes.
   localparam int FRAME_LIMIT = 20000;
@@ -1107,6 +1110,107 @@ module bd_eval_tb;
     run_group(0, 1, 2, 3);
   endtask
 
+  // Ready rise after each core reset, in cycles from the first edge that samples core_rst_n high. The level seen
+  // at an edge is what the edge before it set.
+  int release_edges = -1;
+  int chest_seen = -1;
+  int cand_seen = -1;
+  bit release_in_test_mode = 1'b0;
+  int func_rises [$];
+  int test_mode_rises [$];
+
+  function automatic string listed(input int values [$]);
+    string text;
+    text = "";
+    foreach (values[i])
+      text = {text, $sformatf(" %0d", values[i])};
+    return text;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      release_edges = 0;
+      chest_seen = -1;
+      cand_seen = -1;
+      release_in_test_mode = test_mode;
+    end else if (release_edges >= 0) begin
+      if (chest_seen < 0 && chest_ready === 1'b1)
+        chest_seen = release_edges;
+      if (cand_seen < 0 && cand_ready === 1'b1)
+        cand_seen = release_edges;
+      release_edges++;
+      if (chest_seen >= 0 && cand_seen >= 0) begin
+        if (release_in_test_mode) begin
+          test_mode_rises.push_back(chest_seen - 1);
+          test_mode_rises.push_back(cand_seen - 1);
+        end else begin
+          func_rises.push_back(chest_seen - 1);
+          func_rises.push_back(cand_seen - 1);
+        end
+        release_edges = -1;
+      end
+    end
+  end
+
+  // Test mode with scan_en low, raised before the power-up reset. Each raw reset then skips the first flop of its
+  // synchronizer, and the block must work as in func.
+  task automatic test_test_mode();
+    int done;
+
+    write_range(0, 16, 0);
+    traffic(4);
+    wait_frames_drained(FRAME_LIMIT);
+
+    // core reset with groups in flight, and a write and a candidate from the first cycle after it
+    traffic(4);
+    core_cycles(1500);
+    begin_core_reset(1);
+    done = u_chest.writes_done;
+    u_chest.write_user(20, base_version(20));
+    void'(push_users(1, 2, 3, 20));
+    end_core_reset(CORE_RESET_CYCLES);
+    mark_counters();
+    wait_writes(done + 1, 4000);
+    user_version[20] = base_version(20);
+    wait_frames_drained(FRAME_LIMIT);
+    expect_reset_registers("after a core reset in test mode");
+    expect_counters("after a core reset in test mode");
+
+    // ring reset
+    ring_reset(RING_RESET_CYCLES);
+    expect_reset_registers("after a ring reset in test mode");
+    u_ring.expect_register(DROPPED, 8'h00, "after a ring reset in test mode");
+
+    // Every lane takes a group alone, so a lane held in reset loses its frame.
+    write_range(0, 16, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      u_ring.write(CTRL, 8'(1 << lane));
+      run_group(4 * lane, 4 * lane + 1, 4 * lane + 2, 4 * lane + 3);
+    end
+    u_ring.write(CTRL, 8'h0F);
+    expect_counters("after the lanes in test mode");
+
+    // Drop test_mode during one more core reset to measure the same rise in func.
+    begin_core_reset(0);
+    test_mode = 1'b0;
+    end_core_reset(CORE_RESET_CYCLES);
+    mark_counters();
+    core_cycles(2 * READY_EDGE);
+
+    $display("chest_ready and cand_ready rise after the release edge in cycles: func%s, test mode%s",
+             listed(func_rises), listed(test_mode_rises));
+    if (func_rises.size() == 0 || test_mode_rises.size() == 0)
+      report("ready rise not measured both in func and in test mode");
+    foreach (func_rises[i])
+      if (func_rises[i] != READY_EDGE - 1)
+        report($sformatf("ready rose %0d cycles after the release edge in func, %0d expected", func_rises[i],
+                         READY_EDGE - 1));
+    foreach (test_mode_rises[i])
+      if (func_rises.size() == 0 || test_mode_rises[i] != func_rises[$] - 1)
+        report($sformatf("ready rose %0d cycles after the release edge in test mode, one fewer than in func expected",
+                         test_mode_rises[i]));
+  endtask
+
   // R6: resets at their minimum length, alone and together, from random states
   task automatic test_resets();
     logic [7:0] bytes [4];
@@ -1280,7 +1384,7 @@ module bd_eval_tb;
       snr_values[i] = '0;
     $readmemh("tests/cases/snr.hex", snr_values);
 
-    test_mode = 1'b0;
+    test_mode = test_name == "test_mode";
     scan_en = 1'b0;
     scan_in = '0;
     for (int u = 0; u < 64; u++)
@@ -1307,6 +1411,7 @@ module bd_eval_tb;
       "ring_reset":   test_ring_reset();
       "resets":       test_resets();
       "random":       test_random();
+      "test_mode":    test_test_mode();
       default:        report($sformatf("unknown test %s", test_name));
     endcase
     wait_frames_drained(FRAME_LIMIT);

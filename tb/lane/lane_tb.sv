@@ -39,6 +39,7 @@ module lane_tb;
   logic         res_ready = 1'b0;
   logic [127:0] res_data;
   logic [7:0]   scan_out;
+  logic         test_mode = 1'b0;
 
   qr_lane dut (
     .core_clk   (core_clk),
@@ -50,7 +51,7 @@ module lane_tb;
     .res_valid  (res_valid),
     .res_ready  (res_ready),
     .res_data   (res_data),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (8'd0),
     .scan_out   (scan_out)
@@ -80,6 +81,7 @@ module lane_tb;
   int reset_percent = 0;
   int idle_reset_percent = 0;
   int load_count = 0;
+  int factor_reset_load = -1;
 
   task automatic configure();
     case (test_name)
@@ -133,6 +135,13 @@ module lane_tb;
         early_drop_percent = 50;
         reset_percent = 80;
         load_count = 24;
+      end
+      "test_mode": begin
+        set_name = "workload";
+        timed = 1'b1;
+        test_mode = 1'b1;
+        load_count = 3;
+        factor_reset_load = 1;
       end
       "idle": begin
         set_name = "rank";
@@ -274,6 +283,13 @@ module lane_tb;
   int          double_countdown = -1;
   int          resets = 0;
   int          resets_of_kind [7] = '{default: 0};
+
+  // ld_ready rise after a release, in cycles from the first edge that samples core_rst_n high
+  int          release_cycle = 0;
+  bit          rise_pending = 1'b0;
+  int          func_rise = -1;
+  int          test_mode_rises [$];
+  int          resumed_results = 0;
 
   task automatic draw_reset_plan();
     reset_kind = RESET_NONE;
@@ -420,8 +436,12 @@ module lane_tb;
       return;
     end
     load_group = order[next_load];
-    next_load++;
     draw_reset_plan();
+    if (next_load == factor_reset_load) begin
+      reset_kind = RESET_IN_FACTOR;
+      reset_at = 300;
+    end
+    next_load++;
     if (idle_reset_percent > 0 && chance(idle_reset_percent)) begin
       reset_kind = RESET_WHILE_IDLE;
       reset_at = between(0, 200);
@@ -557,6 +577,8 @@ module lane_tb;
     low_seen = 1'b1;
     reset_kind = RESET_NONE;
     reset_countdown = -1;
+    rise_pending = 1'b0;
+    resumed_results = 0;
     if (load_state == LOAD_DELAY) begin
       next_load--;
     end
@@ -568,6 +590,8 @@ module lane_tb;
 
   task automatic end_reset();
     core_rst_n = 1'b1;
+    release_cycle = cycle + 1;
+    rise_pending = 1'b1;
 
     // an access in the first cycle after the reset in most cases
     if (chance(70)) begin
@@ -595,6 +619,15 @@ module lane_tb;
     end
     if ($isunknown(ld_ready) || $isunknown(res_valid)) begin
       report("ld_ready or res_valid unknown after reset");
+    end
+
+    if (rise_pending && ld_ready === 1'b1) begin
+      rise_pending = 1'b0;
+      if (test_mode) begin
+        test_mode_rises.push_back(cycle - release_cycle);
+      end else begin
+        func_rise = cycle - release_cycle;
+      end
     end
 
     // the lane keeps ld_ready high from the time it rises until the last beat
@@ -641,6 +674,7 @@ module lane_tb;
         group = entry / 4;
         slot = entry % 4;
         results_checked++;
+        resumed_results++;
         last_progress = cycle;
         if (res_data !== result_of(group, slot)) begin
           report($sformatf("group %0d user %0d: res_data %032x, model %032x", group, 3 - slot, res_data,
@@ -703,6 +737,18 @@ module lane_tb;
       if (!ld_ready) begin
         report("ld_ready low at the end of the run");
       end
+
+      // The functional figure comes from one more reset, released with test_mode low, so that the run holds
+      // test_mode high through all of its traffic.
+      if (test_mode) begin
+        if (resets == 0 || resumed_results < 4) begin
+          report("no group completed after a core reset in test mode");
+        end
+        start_reset();
+        test_mode = 1'b0;
+        drain_left = -1;
+        return;
+      end
       finish_run();
     end else if (drain_left > 0) begin
       drain_left--;
@@ -745,6 +791,26 @@ module lane_tb;
     end
     if (timed && timing_checks == 0) begin
       report("no group cycles checked");
+    end
+
+    // the test-mode bypass skips the first synchronizer flop
+    if (test_name == "test_mode") begin
+      string figures;
+      figures = "";
+      foreach (test_mode_rises[i]) begin
+        figures = {figures, $sformatf(" %0d", test_mode_rises[i])};
+      end
+      $display("ld_ready rise after the release edge in cycles: %0d with test_mode low,%s with it high", func_rise,
+               figures);
+      if (func_rise < 0 || test_mode_rises.size() == 0) begin
+        report("ld_ready rise not measured in both settings");
+      end
+      foreach (test_mode_rises[i]) begin
+        if (test_mode_rises[i] != func_rise - 1) begin
+          report($sformatf("ld_ready rose %0d cycles after a release in test mode, %0d expected", test_mode_rises[i],
+                           func_rise - 1));
+        end
+      end
     end
     if (errors != 0) begin
       $display("BENCH FAIL");

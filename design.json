@@ -85,8 +85,7 @@
       "+test=ring_reset",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=random +seed=1",
-      "+test=test_mode"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

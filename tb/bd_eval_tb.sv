@@ -1152,7 +1152,7 @@ module bd_eval_tb;
     end
   end
 
-  // Test mode with scan_en low, raised before the power-up reset. Each raw reset then skips the first flop of its
+  // Test mode with scan_en low, raised during a core reset. Each raw reset then skips the first flop of its
   // synchronizer, and the block must work as in func.
   task automatic test_test_mode();
     int done;
@@ -1384,7 +1384,7 @@ module bd_eval_tb;
       snr_values[i] = '0;
     $readmemh("tests/cases/snr.hex", snr_values);
 
-    test_mode = test_name == "test_mode";
+    test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
     for (int u = 0; u < 64; u++)
@@ -1407,11 +1407,19 @@ module bd_eval_tb;
       "snr":          test_snr();
       "backpressure": test_backpressure();
       "ring":         test_ring();
-      "core_reset":   test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        wait_frames_drained(FRAME_LIMIT);
+        begin_core_reset(0);
+        test_mode = 1'b1;
+        end_core_reset(CORE_RESET_CYCLES);
+        mark_counters();
+        core_cycles(4);
+        test_test_mode();
+      end
       "ring_reset":   test_ring_reset();
       "resets":       test_resets();
       "random":       test_random();
-      "test_mode":    test_test_mode();
       default:        report($sformatf("unknown test %s", test_name));
     endcase
     wait_frames_drained(FRAME_LIMIT);

@@ -429,7 +429,7 @@ figures that rest on them.
 Not signed off
 ==============
 
-Neither level is signed off. In ``make signoff`` from a clean checkout of commit 630a9bb (release 1.1) the lane's
+Neither level is signed off. In ``make signoff`` from a clean checkout of commit bc94b82 (release 1.1) the lane's
 whole sign-off run ends open on its mutant score and the top's run ends open only on the lane; every other check of
 the command passes at both levels, LVS included. The items still open are these, each also listed with its figure among the project's
 pending sign-off items:
@@ -448,7 +448,7 @@ pending sign-off items:
      - skew 84.5 ps at SS and 58.1 ps at FF against the targets of 60 and 30 ps
    * - DRC coverage
      - the sign-off command's drc check runs the deck on a draw of the die's windows (162 of 806 at commit
-       630a9bb, 0 markers)
+       bc94b82, 0 markers)
    * - antenna
      - not judged, because the kit has no antenna rules
 

@@ -78,10 +78,10 @@ Open items
 Release 1.1
 ===========
 
-:Commit: 630a9bb
+:Commit: bc94b82
 :Tag: none
-:Run: ``make signoff`` from a clean checkout of 630a9bb, started 18:17 UTC with an empty build folder, 2 h 27 min
-      beside a CI run in its first 25 minutes; ``make handoff`` in the same checkout (manifest: commit 630a9bb, no
+:Run: ``make signoff`` from a clean checkout of bc94b82, started 23:38 UTC with an empty build folder, 1 h 26 min
+      beside a CI run in its first 15 minutes; ``make handoff`` in the same checkout (manifest: commit bc94b82, no
       local changes)
 
 Changes
@@ -89,16 +89,22 @@ Changes
 
 - The top's rows take the lane's tap cell, ``TAPCELL_ASAP7_75t_R``, in place of the LVT one that the platform names
   after the top's first threshold flavour. The untapped n-wells of release 1.0 lay in all four lanes alike, not along
-  lane 2, and the wells item counted only the tap cells that the top's own DEF places; with one tap cell in both
+  lane 2, and the wells item counted only the tap cells that the top's own DEF places. With one tap cell in both
   levels the lvs check passes (``runs/top_lvs_wells.rst``). The pending row that listed it as a fault of the command
   and the lane GDS check that stood in for it were removed.
-- The command's drc check, with its draw of windows, is the project's one DRC sign-off: the whole-die run of the
+- The command's drc check, with its draw of windows, is the project's one DRC sign-off. The whole-die run of the
   flow's deck, which finished on neither of two attempts, was removed with its target, rule list and summary.
 - The top's layout stages, like the lane's stages and views, are redone when their inputs' content changes, not their
   dates.
+- Both testbenches check the test-mode reset path that the interface specification defines: with ``test_mode`` high
+  and ``scan_en`` low the block works as in ``func``, and the ready outputs rise one cycle sooner after a reset. The
+  lane has a run ``+test=test_mode``, and the top's ``+test=core_reset`` ends with that part, since the sign-off
+  allows the top 12 runs. It catches the top's surviving mutant in lane 3's reset synchronizer
+  (``tb/mutant_survivors.rst``).
 - This document records each release; no tag marks a release in the repository.
 
-RTL, constraints and the lane are unchanged since release 1.0.
+RTL, constraints and the lane's layout are unchanged since release 1.0. A clean run of commit 630a9bb, before the
+testbench change, gave the same layout and timing figures, with the top's mutants at 27 of 30.
 
 Verdicts and figures
 --------------------
@@ -134,9 +140,9 @@ Verdicts and figures
    * - power
      - 40.5 mW
      - 193.3 mW
-   * - mutants, coverage
-     - 25 of 30, 18 of 20 in control logic; 95.8% lines, 92.9% branches
-     - 27 of 30, 18 of 20; 97.9% lines, 95.6% branches
+   * - testbench, mutants, coverage
+     - 12 runs pass; 25 of 30, 18 of 20 in control logic; 95.8% lines, 93.1% branches
+     - 12 runs pass; 28 of 30, 18 of 20; 97.9% lines, 95.7% branches
    * - DRC (the command's draw of windows)
      - 0 markers
      - 0 markers on 162 of 806 windows
@@ -146,10 +152,7 @@ Verdicts and figures
 1,044 boundary checks past budget, the drop of both levels added (1.68% VDD, 2.03% VSS, limit 3%), the load latency
 (6 cycles) and reflector loop (7 cycles) and the feed points pass. The clock tree misses the project's skew targets:
 core_clk 84.5 ps at SS and 58.1 ps at FF against 60 and 30 ps. ``make handoff`` wrote every view from that run's
-databases.
-
-The figures equal release 1.0's: the tap cell has the same outline as the LVT one, and the top's placement, routing
-and timing came out alike.
+databases, whose final DEFs are those of the clean run of 630a9bb.
 
 Open items
 ----------

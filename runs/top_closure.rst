@@ -212,10 +212,10 @@ make signoff from a clean checkout
 ----------------------------------
 
 At commit 95c5438, with an empty build folder, ``make signoff`` took 91 minutes on 6 threads. ``qr_lane``: SIGNOFF OPEN
-(27 checks pass; mutants 25 of 30). ``bd_eval``: SIGNOFF OPEN (27 checks pass; open: LVS wells, then read as a fault
-of the command, and levels, open with the lane). Top setup +38.1 ps, hold +8.5 ps, drop 1.50% and 1.74%, 193.4 mW, 34,233 cells placed,
-mutants 27 of 30. Of ``make checks``, flat timing at FF and the clock tree miss; the rest pass. ``make handoff`` then
-wrote every view from that checkout's databases in 45 seconds.
+(27 checks pass; mutants 25 of 30). ``bd_eval``: SIGNOFF OPEN (27 checks pass; open: LVS wells, then read as a fault of
+the command, and levels, open with the lane). Top setup +38.1 ps, hold +8.5 ps, drop 1.50% and 1.74%, 193.4 mW, 34,233
+cells placed, mutants 27 of 30. Of ``make checks``, flat timing at FF and the clock tree miss; the rest pass. ``make
+handoff`` then wrote every view from that checkout's databases in 45 seconds.
 
 make signoff from a clean checkout of f775607
 ---------------------------------------------
@@ -233,14 +233,27 @@ the views from that checkout's databases.
 make signoff from a clean checkout of 630a9bb
 ---------------------------------------------
 
-At commit 630a9bb, release 1.1 (the top's rows with the lane's tap cell, one DRC sign-off, top stages redone by
-content), with an empty build folder, ``make signoff`` took 2 hours 27 minutes, started at 18:17 UTC, beside a CI run
-in its first 25 minutes. ``qr_lane``: SIGNOFF OPEN (27 checks pass; mutants 25 of 30, survivors 14, 16, 17, 26 and 27).
-``bd_eval``: SIGNOFF OPEN (28 checks pass; open only levels, which follows the lane). The lvs check passes 7 of 7 items
-in 847 s, the wells item included. Top setup +22.9 ps, hold +9.5 ps, drop 1.50% and 1.74%, 193.3 mW, 35,101 cells
-placed, mutants 27 of 30 and 18 of 20, coverage 97.9% and 95.6%, drc 0 markers on 162 of 806 windows. ``make checks``
-gave the same results as at f775607: every check passes but the clock tree (84.5 ps at SS and 58.1 ps at FF). ``make
-handoff`` then wrote the views from that checkout's databases (manifest: commit 630a9bb, no local changes).
+At commit 630a9bb (the top's rows with the lane's tap cell, one DRC sign-off, top stages redone by content), with an
+empty build folder, ``make signoff`` took 2 hours 27 minutes, started at 18:17 UTC, beside a CI run in its first 25
+minutes. ``qr_lane``: SIGNOFF OPEN (27 checks pass; mutants 25 of 30, survivors 14, 16, 17, 26 and 27). ``bd_eval``:
+SIGNOFF OPEN (28 checks pass; open only levels, which follows the lane). The lvs check passes 7 of 7 items in 847 s, the
+wells item included. Top setup +22.9 ps, hold +9.5 ps, drop 1.50% and 1.74%, 193.3 mW, 35,101 cells placed, mutants 27
+of 30 and 18 of 20, coverage 97.9% and 95.6%, drc 0 markers on 162 of 806 windows. ``make checks`` gave the same results
+as at f775607: every check passes but the clock tree (84.5 ps at SS and 58.1 ps at FF). ``make handoff`` then wrote the
+views from that checkout's databases (manifest: commit 630a9bb, no local changes).
+
+make signoff from a clean checkout of bc94b82
+---------------------------------------------
+
+Commit bc94b82, release 1.1, adds the test-mode part to both testbenches and changes nothing that the layout reads.
+A clean run of afef48a, which gave the top's testbench a run of its own for it, ended SIGNOFF FAIL on the top's design
+check (13 runs, at most 12) and was stopped during ``make checks``. The part then joined ``+test=core_reset``.
+``make signoff`` from its clean checkout took 86 minutes, started at 23:38 UTC, beside a CI run in its first 15
+minutes, and gave the same final DEFs as at 630a9bb. ``qr_lane``: SIGNOFF OPEN (27 checks pass; mutants 25 of 30, the
+same five places as survivors). ``bd_eval``: SIGNOFF OPEN (28 checks pass; open only levels), lvs 7 of 7 items in
+369 s, mutants 28 of 30 and 18 of 20, coverage 97.9% and 95.7%. Setup, hold, drop, power, cell count, drc and ``make
+checks`` repeat the figures of 630a9bb, the clock tree's miss included. ``make handoff`` then wrote the views
+(manifest: commit bc94b82, no local changes).
 
 Weaknesses and what was not run
 -------------------------------

@@ -89,5 +89,6 @@ and the diagnosis on the same GDS::
 
 The ``bd_eval:lvs:wells`` row was then removed. The command's lvs item holds every placed cell, the lane included, to
 its own layout, so the lane GDS check that stood in beside the row (``make check-lane-gds``), its refusal target and
-its cases were removed with it. The whole sign-off of ``make signoff`` from a clean checkout of 630a9bb, release 1.1
-(``doc/releases.rst``), repeated the item: lvs PASS, 7 of 7 items, 847 s.
+its cases were removed with it. The whole sign-off of ``make signoff`` from a clean checkout of 630a9bb
+repeated the item: lvs PASS, 7 of 7 items, 847 s. So did that of bc94b82, release 1.1 (``doc/releases.rst``), with
+the same final DEF: 7 of 7 items, 369 s.

@@ -341,6 +341,113 @@ def attribute(netlist, directions, depth):
     return result, units, shared
 
 
+# hold buffers by the path they serve
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+HOLD_CLASSES = ("channel-estimate inputs", "candidate inputs", "SRAM read data", "lane result buses",
+                "lane load buses", "SRAM inputs", "scan hops", "other")
+
+
+def hold_classes(netlist, directions):
+    """Class of every hold buffer, by the start and end points of the logic it sits in. The walk goes backward
+    and forward through combinational cells to registers, macros and ports; a hold buffer on a scan hop is
+    counted there first, then by its start point (an input port, an SRAM, a lane), then by its end point."""
+    driver = {}
+    loads = defaultdict(list)
+    inputs_of = defaultdict(list)
+    outputs_of = defaultdict(list)
+    port_nets = defaultdict(list)
+    for net, pins in netlist.connections.items():
+        for instance, pin in pins:
+            if instance == "PIN":
+                port_nets[net].append(pin)
+                continue
+            master = netlist.masters[instance]
+            if PHYSICAL.match(master):
+                continue
+            if directions[master].get(base_pin(pin)) == "OUTPUT":
+                driver[net] = (instance, pin)
+                outputs_of[instance].append(net)
+            else:
+                loads[net].append((instance, pin))
+                inputs_of[instance].append(net)
+
+    def kind(instance):
+        master = netlist.masters[instance]
+        if not re.search(r"_ASAP7_75t_", master):
+            return "lane" if master == "qr_lane" else "sram"
+        return "register" if SEQUENTIAL.match(master) else "logic"
+
+    def starts(instance):
+        found = set()
+        seen = set()
+        stack = list(inputs_of[instance])
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net not in driver:
+                for port in port_nets.get(net, []):
+                    found.add(("port", port))
+                continue
+            source, pin = driver[net]
+            what = kind(source)
+            if what == "logic":
+                stack.extend(inputs_of[source])
+            else:
+                found.add((what, base_pin(pin)))
+        return found
+
+    def ends(instance):
+        found = set()
+        seen = set()
+        stack = list(outputs_of[instance])
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for port in port_nets.get(net, []):
+                found.add(("port", port))
+            for sink, pin in loads[net]:
+                what = kind(sink)
+                if what == "logic":
+                    stack.extend(outputs_of[sink])
+                else:
+                    found.add((what, base_pin(pin)))
+        return found
+
+    counts = Counter()
+    for name in netlist.masters:
+        if not re.match(r"^hold\d+$", name):
+            continue
+        start = starts(name)
+        end = ends(name)
+        start_ports = {unescape(pin).split("[")[0] for what, pin in start if what == "port"}
+        if any(pin in ("SI", "scan_in") for what, pin in end) or any(what == "lane" and pin == "scan_out"
+                                                                     for what, pin in start) \
+                or any(port.startswith(("scan_in", "scan_out")) for port in start_ports) \
+                or any(what == "port" and pin.startswith("scan_out") for what, pin in end):
+            label = "scan hops"
+        elif any(port.startswith("chest_") for port in start_ports):
+            label = "channel-estimate inputs"
+        elif any(port.startswith("cand_") for port in start_ports):
+            label = "candidate inputs"
+        elif any(what == "sram" for what, pin in start):
+            label = "SRAM read data"
+        elif any(what == "lane" for what, pin in start):
+            label = "lane result buses"
+        elif any(what == "lane" for what, pin in end):
+            label = "lane load buses"
+        elif any(what == "sram" for what, pin in end):
+            label = "SRAM inputs"
+        else:
+            label = "other"
+        counts[label] += 1
+    return counts
+
+
 def table(header, rows, widths):
     lines = [".. list-table::", "   :header-rows: 1", "   :widths: " + " ".join(map(str, widths)), ""]
     for row in [header] + rows:
@@ -407,6 +514,11 @@ def main():
                 f" Cells named by no unit and driving several units: {number(shared)}, each counted with the unit"
                 f" it reaches most. Macros: "
                 + ", ".join(f"{count} {master}" for master, count in sorted(macros.items())) + "."]
+    if args.def_file:
+        holds = hold_classes(netlist, directions)
+        hold_rows = [[label, number(holds[label])] for label in HOLD_CLASSES]
+        hold_rows.append(["all hold buffers", number(sum(holds.values()))])
+        out += ["", table(["hold buffers by the path they serve", "cells"], hold_rows, [60, 20])]
     if physical:
         out.append("Not counted: " + ", ".join(f"{count:,} {kind}" for kind, count in sorted(physical.items())) + ".")
     text = "\n".join(out) + "\n"

@@ -271,6 +271,39 @@ proc port_registers {patterns registers} {
   return $found
 }
 
+# trunk: the chain of single-load buffers from the port to the first cell
+# whose output fans out, the root of the tree
+proc trunk_root {clock} {
+  set net [sta::find_net $clock]
+  set root ""
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set loads {}
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[$pin is_load] && ![$pin is_top_level_port]} {
+        lappend loads $pin
+      }
+    }
+    $pins finish
+    if {[llength $loads] != 1} {
+      break
+    }
+    set instance [[lindex $loads 0] instance]
+    set cell [$instance liberty_cell]
+    if {$cell eq "NULL" || !([$cell is_buffer] || [$cell is_inverter])} {
+      break
+    }
+    set output [lindex [get_pins -of_objects $instance -filter "direction == output"] 0]
+    set root $output
+    set net [$output net]
+  }
+  if {$root eq ""} {
+    refuse "$clock has no buffer between its port and the first fanout"
+  }
+  return $root
+}
+
 # one clock
 # Each group is judged on its arrivals against the insertion window and on
 # its spread against the skew target. A lane counts at its pin plus the mean
@@ -344,6 +377,9 @@ proc report_clock {clock lanes lane_tables port_patterns skew_max insertion_min 
 
   say ""
   say "$::corner $clock: $buffers buffers, $inverters inverters, [llength $gates] gates in the tree"
+  set root [trunk_root $clock]
+  set root_time [arrival $clock $root]
+  say [format "  west pin to the root (%s): %.1f ps" [get_full_name [$root instance]] $root_time]
   say [format "  %-44s %5s %7s %7s %7s %6s" "group (arrival in ps)" sinks min mean max skew]
   set all {}
   set judged {}
@@ -359,8 +395,8 @@ proc report_clock {clock lanes lane_tables port_patterns skew_max insertion_min 
   }
   foreach lane $lanes {
     lassign [dict get $lane_pins $lane] time slew early late
-    row "$lane pin" [summary [list $time]] [format "view adds %.1f to %.1f at %.1f ps slew" \
-      [expr {$early - $time}] [expr {$late - $time}] $slew]
+    row "$lane pin" [summary [list $time]] [format "%.1f from the root; view adds %.1f to %.1f at %.1f ps slew" \
+      [expr {$time - $root_time}] [expr {$early - $time}] [expr {$late - $time}] $slew]
     lappend judged "$lane registers" [summary [dict get $groups $lane]]
   }
   dict for {pattern names} $ports {

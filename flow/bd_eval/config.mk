@@ -120,5 +120,15 @@ export POST_CTS_TCL = $(BD_FLOW)/clock_finish.tcl
 # hold buffers) and every boundary path meets its budget at SS and FF.
 export BD_LANE_DELAYS ?= 0
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# hold repair
+# The repair on global routes pads every end that meets hold narrowly, beyond
+# the margin it is given, and the global-route estimates read the top's hold
+# about 8 to 10 ps worse than extraction: with a margin of 10 ps it put 4,358
+# hold buffers into release 1.1, whose routed hold slack was then +9.5 ps.
+# With -8 ps it stops where the extracted hold is still met, and the ECO stage
+# mends, on extracted wires, any end that comes out under 2 ps (runs/top_clock.rst).
+export HOLD_SLACK_MARGIN = -8
+export BD_ECO_HOLD_MARGIN = 2
+# The port budgets are taken again from a first global route.
+export PRE_GLOBAL_ROUTE_TCL = $(BD_FLOW)/grt_budgets.tcl

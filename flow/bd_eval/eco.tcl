@@ -9,13 +9,17 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 0.5}]
+set hold_margin $::env(BD_ECO_HOLD_MARGIN)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 proc slacks {rules spef} {
   extract_parasitics -ext_model_file $rules
   write_spef $spef
   read_spef $spef
+  # The port budgets count from the mean clock arrival on these parasitics,
+  # not on the estimates that chose the reference register at the tree stage.
+  set ::clock_tree_built 1
+  read_sdc $::env(BD_SDC)
   list [worst_slack -max] [worst_slack -min]
 }
 

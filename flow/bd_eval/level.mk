@@ -70,12 +70,14 @@ endef
 
 $(eval $(call top_content_hash,synth,$(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef))
 $(eval $(call top_content_hash,floorplan,$(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIG) $(BD_FLOORPLAN_HOOKS)))
-$(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl)))
-$(eval $(call top_content_hash,cts,$(BD_BUILD)/place.odb $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)))
-$(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb))
-$(eval $(call top_content_hash,route,$(BD_BUILD)/grt.odb))
-$(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb flow/bd_eval/eco.tcl))
-$(eval $(call top_content_hash,final,$(BD_BUILD)/eco.odb))
+# The layout settings count at every stage, since most of them act after the
+# floorplan: a changed hold margin alone must redo global routing.
+$(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(BD_CONFIG) $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl)))
+$(eval $(call top_content_hash,cts,$(BD_BUILD)/place.odb $(BD_CONFIG) $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)))
+$(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb $(BD_CONFIG) flow/bd_eval/grt_budgets.tcl))
+$(eval $(call top_content_hash,route,$(BD_BUILD)/grt.odb $(BD_CONFIG)))
+$(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb $(BD_CONFIG) flow/bd_eval/eco.tcl))
+$(eval $(call top_content_hash,final,$(BD_BUILD)/eco.odb $(BD_CONFIG)))
 
 $(BD_BUILD)/synth/$(BD).v: $(BD_BUILD)/hash/synth.sha
 	@test -n "$(BD_SOURCES)" || { echo "no top sources: design.json or designs/qr_lane.json is missing"; exit 1; }

@@ -32,10 +32,12 @@ configuration, and ``signoff run signoff/bd_eval.toml --only lvs -j 4`` with its
 Where the untapped n-wells lie
 ------------------------------
 
-``scripts/well_taps.py`` merges the well layer (1/0) of the merged GDS over the whole hierarchy and counts the
-merged n-wells that touch no instance of the named tap cells, in each placement of ``qr_lane`` and outside them. It
-is a diagnosis for this record, not a check of the sign-off, and it does not follow the command's own rule for what
-one n-well is, so its total differs from the command's. On the GDS of the layout above, with the tap cell that the
+``scripts/well_taps.py`` merged the well layer (1/0) of the merged GDS over the whole hierarchy and counted the
+merged n-wells that touched no instance of the named tap cells, in each placement of ``qr_lane`` and outside them. It
+was a diagnosis for this record, not a check of the sign-off, and it did not follow the command's own rule for what
+one n-well is, so its total differs from the command's. The outputs below are kept as the diagnosis of that time. The
+script is no longer in the repository: with the command's wells item passing (see "After"), the item itself answers
+the question, and the script was removed after release 1.1. On the GDS of the layout above, with the tap cell that the
 top's DEF places::
 
     $ $PYTHON_EXE scripts/well_taps.py build/bd_eval/final.gds --taps TAPCELL_ASAP7_75t_L

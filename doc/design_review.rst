@@ -138,3 +138,104 @@ and in the four-state simulator where that is said.
      - ``+test=ring_reset``: a run that begins during a ring reset, a read in the first cycle after one, and a write
        meeting a ring reset at each of its cycles. ``+test=ring`` drops and counts runs of the wrong length. Both
        pass.
+
+Review of the clock distribution
+================================
+
+The clock plan of release 1.2 (the plan's "Clocks", "Clock tree targets" and "Clock distribution") was reviewed
+against the requirements by a reviewer who had no part in it and read only the requirements and the plan. The
+reviewer worked each sink group's arrival at SS and FF, a boundary path at each lane edge, an SRAM read into
+``g_high``, an SRAM input and a port register at each interface, and reported the faults below (C1 to C13). Root and
+lane pin arrivals, the lanes' means, the window at SS, the ungated spread, the port registers' offsets, the SRAM read
+at FF and SS, setup on the lane buses and ports at SS, input hold under the 0 ps minimum and the hold repair margins
+were found consistent. The runs named are those of ``make signoff`` of release 1.2 (``doc/releases.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The plan derived the skew target from a hop that holds without added cells (15 ps clock-to-output less 10 ps
+       uncertainty, 5 ps), then set 30 ps from flat timing's allowance, and left out the derates: at 30 ps a scan hop
+       misses hold by 25 ps plus the hold time.
+     - fault
+     - The text now says that the 30 and 60 ps are the project's limit on skew, not the bound of a hop without added
+       cells, and that the paths left short get hold buffers. The targets stay.
+     - Sign-off's hold checks (pass); ``make cell-count`` counts the scan hops' hold buffers.
+   * - C2
+     - The plan said the SRAMs clock 15 to 45 ps before the registers that drive them, but at FF the latest SRAM pin
+       stands 12.5 ps before the latest sink, so that SRAM's inputs need 32.5 ps of delay.
+     - fault
+     - The leads are now given per SRAM from the routed layout: the store banks 14 to 38 ps at FF ahead of their 412
+       registers; the queue's SRAM between 18 ps behind and 7 ps ahead of its 60, whose inputs take most of the 83
+       hold buffers on SRAM inputs.
+     - ``make cell-count`` (SRAM inputs); sign-off's hold checks (pass).
+   * - C3
+     - The SRAM pins start at 297.5 ps at FF, under the window's 300 ps, and the plan named only the skew misses.
+     - fault
+     - The plan now lists every miss of the check.
+     - ``make check-clock`` (fails; listed in ``signoff/pending``).
+   * - C4
+     - An SRAM lead of up to 45 ps cannot fit a 30 ps limit between any two sinks; without the SRAMs FF still misses
+       at 36 ps.
+     - fault
+     - Not fixed: the lead serves the SRAMs' 50 ps input hold, and the SRAMs at their registers' level took 804 hold
+       buffers in a trial. The miss stands with the three clock structures recorded in run records "Top clock".
+     - ``make check-clock`` (fails; listed).
+   * - C5
+     - The plan said the builder balances each lane pin against the centre, but the lanes' means span 25 ps at FF,
+       which the boundary buses carry as skew.
+     - fault
+     - The text now gives the spread and the hold buffers it costs: 47 on the result buses, none on the load buses,
+       whose hold the lane's view checks 40 ps before its registers' mean with 30 ps more held by the top.
+     - ``make check-flat`` (every boundary path within the lanes' budgets at SS and FF); ``make cell-count``.
+   * - C6
+     - The check judges a lane at its mean, so the lane's own registers (up to 361 ps at FF) may lie past the window.
+     - weakness
+     - Kept: a lane's spread behind its pin is the lane's own and its budgets count from its mean; the boundary paths
+       are judged across both levels.
+     - ``make check-flat``.
+   * - C7
+     - The port registers' range in the text (612 to 633 ps at SS) differed from the table (600.4).
+     - weakness
+     - Corrected to 600 to 633 ps.
+     - ``make check-clock``.
+   * - C8
+     - "About three hold buffers an input" against 1,016 buffers on 162 input bits.
+     - note
+     - The text now counts three for each port register: each channel-estimate bit reaches a register in both store
+       entries.
+     - ``make cell-count``.
+   * - C9
+     - Output hold under the 0 ps minimum output delay was not covered.
+     - weakness
+     - The plan now states it; sign-off's output hold checks pass with 57 ps or more.
+     - Sign-off's timing check.
+   * - C10
+     - One typical SRAM figure with a 10% derate cannot bound both SS and FF, whose cells differ by 1.85 times.
+     - weakness
+     - Kept as stated: every figure resting on the SRAMs' typical views is an estimate. At 118 ps (218 ps scaled to FF)
+       the read into ``g_high`` still holds by 53 ps less the hold time.
+     - Listed among the open items of the release.
+   * - C11
+     - The FF window (300 to 360 ps) is not centred on the far lane's 347.5 ps, and the SS/FF ratios of the trunk
+       (1.67 to 1.74) differ from the 1.85 used for the targets.
+     - note
+     - Kept: the window is the project's; the far lane sits inside it at both corners.
+     - ``make check-clock``.
+   * - C12
+     - Missing figures: ``ring_clk`` arrivals, the registers behind the gates, the lane budgets, hold times.
+     - missing figure
+     - The plan's table now gives the gated registers and ``ring_clk``; the lane budgets stand in the lane budgets
+       document.
+     - ``make check-clock``.
+   * - C13
+     - "45 clock gates" against 46 in the cell count.
+     - note
+     - The 45 are ``core_clk``'s; the 46th gates ``ring_clk``'s request registers.
+     - ``make check-clock`` lists both clocks' gates.

@@ -564,10 +564,10 @@ Clocks
      - 10 ps
      - west
 
-The two clocks are asynchronous to each other, and only the ring node crosses between them. ``core_clk`` runs from its
-west pin on an M6 trunk to a root in the centre, and from there to the four lane clock pins, each at the middle of its
-lane's port edge, and to the centre's own tree. The top tree is balanced against the lane's insertion delay, taken from
-its timing view, so registers on both sides of a lane boundary see the same clock. Setup is checked at SS (0.63 V, 100
+The two clocks are asynchronous to each other, and only the ring node crosses between them. ``core_clk`` enters at
+the west pin and reaches the four lane clock pins, each at the middle of its lane's port edge, and the centre's own
+tree, as `Clock distribution`_ sets out. The top tree is balanced against the lane's insertion delay, taken from its
+timing view, so registers on both sides of a lane boundary see the same clock. Setup is checked at SS (0.63 V, 100
 C) and hold at SS and FF, with extracted parasitics and 5% OCV on cells and nets. The SRAMs have typical views only, so
 they carry a 10% derate and every figure that depends on them is an estimate.
 
@@ -604,22 +604,111 @@ lane's budgets count from the mean arrival at its registers.
 
 The skew target is set at FF, where hold is checked on the shortest paths: a scan hop or a boundary path through a
 lane's port buffer holds without added cells only while its capture clock comes later than its launch clock by less
-than a register's clock-to-output time (about 15 ps at FF) less the 10 ps hold uncertainty. Flat timing lets a
-boundary path go 30 ps past a lane's hold budget, and the tree gets the same 30 ps between any two sinks. The tree's
+than a register's clock-to-output time (about 15 ps at FF) less the 10 ps hold uncertainty and the derates on the
+clock paths apart, which leaves next to nothing. The target is therefore not that bound: it is the project's limit
+on skew, taken from the 30 ps that flat timing lets a boundary path go past a lane's hold budget, and the paths it
+leaves short get hold buffers, which ``make cell-count`` counts by class. The tree's
 delays are about 1.85 times longer at SS than at FF, which gives 55 ps at SS, rounded to 60 ps. The insertion window
-is set by the lanes: a lane pin fed by the trunk alone is reached at about 370 ps at SS, and the lane's view adds 232 to
-274 ps behind it, so the top's registers should sit near 600 ps at SS and 330 ps at FF.
+is set by the far lane, as `Clock distribution`_ derives.
 
-In ``make signoff`` at commit f775607 the check measures a ``core_clk`` skew of 84.5 ps at SS (560.0 to 644.6 ps)
-and 58.1 ps at FF, so both skew targets are still missed; ``ring_clk`` meets its targets. At SS the registers behind
-the 45 clock gates arrive at 612 to 644 ps, each gate's group within 13 ps, and the port registers within 26 to 37 ps.
-Three things set the spread. The SRAM clocks are tapped one level ahead of the registers that drive them, for their
-50 ps hold, and arrive 560 to 624 ps at SS, 64 ps apart among themselves. The ungated registers alone spread 42 ps at
-SS and 40 ps at FF. The lanes' registers, at their pins plus the mean of their views, sit at 596 to 628 ps. Earlier
-layouts put delay buffers on the lanes' pins to hold their result buses at FF, which clocked lanes 1 to 3 40 to 55 ps
-after the top's mean (123.7 ps of skew at SS and 75.3 ps at FF at commit 95c5438); without them the top holds those
-buses with its own hold buffers. The first buffers behind the far channels' load gates, which made those groups 35 to
-60 ps late, stand beside their gates. The miss is listed among the open items.
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The data flow fixes where the clock must arrive together. Lane 0's stage registers stand in the channel between
+lanes 0 and 1, lane 3's in the channel between lanes 2 and 3, and lanes 1 and 2's at the centre's west and east edges,
+each beside its lane's port edge. Everything else, the store, dispatcher, rate unit, queue and the 45 clock gates,
+stands in the centre between x = 215 and 402 um of the 617.7 um strip. The lane clock pins lie at x = 104, 215, 402
+and 513 um, and ``core_clk`` enters at the west edge, at mid-height. Cells fit only in the channels and the centre, so
+a wire from the pin to the east crosses a lane, about 110 um, between any two cells.
+
+*Trunk and root.* The port drives 105 um of M6 and M7 to a repeater (BUFx12f) in the channel between lanes 0 and 1,
+level with the pin, since no cell fits nearer. The stock tree builder builds from there, with the SRAM clock pins off
+the net. Its root, the first cell whose output fans out, stands in the centre's south band, 263.5 ps from the pin at
+SS and 141.5 ps at FF, and the lane pins come 80 to 112 ps after it at SS (46 to 72 ps at FF).
+
+*Why the tree is not shorter.* A lane's registers come 231 to 267 ps after its pin at SS and 123 to 148 ps at FF (the
+views), so the top's registers must sit at the far lane's pin plus about 250 ps at SS and 136 ps at FF. In the routed
+layout a hop across a lane costs about 37 ps at FF, with a 0.16 um wide rule on the trunk's M6 and M7 too, and lane
+3's pin lies five hops from the west pin: a trunk of our own reached it at 212 ps at FF and 354 ps at SS. Its
+registers then sit at about 347 ps at FF and 600 ps at SS. The same trunk reached the centre's own registers at 262
+ps at FF, so a shorter centre would only stand apart from the lanes: the far lane sets the insertion, and the window
+of 540 to 660 ps at SS and 300 to 360 ps at FF stays. Run records "Top clock" give the structures tried.
+
+*Lane pins.* The builder balances each lane pin against the centre by the lane's view, but not evenly: the lanes'
+registers, at their pins plus the mean of their views, arrive at 594 to 624 ps at SS and 324 to 349 ps at FF, 25 ps
+apart at FF, among the top's registers (316 to 352 ps at FF). A lane's own registers spread 12 ps either side of its
+mean at FF (the view's 123 to 148 ps). The result buses carry that skew into the top's capture registers and took 47
+hold buffers. The load buses took none, since a lane's timing view checks hold at its input pins about 40 ps before
+the mean at its registers, and the top holds each lane input 30 ps over that (``set_min_delay`` in the flow). Flat
+timing across both levels (``make check-flat``) judges every boundary path against the lane's budgets.
+
+*SRAM clocks.* An SRAM asks 50 ps of hold on every input at every corner. Each SRAM clock pin gets a buffer of its own
+(BUFx16f) beside the pin, fed two cells up the clock path of the register behind its inputs and past that register's
+clock gate. The four store banks then clock 14 to 38 ps at FF (39 to 66 ps at SS) before the 412 registers that drive
+them. The queue's SRAM hangs on the net of the candidate registers' gate and clocks between 18 ps after and 7 ps
+before its 60 registers at FF, so its inputs take most of the hold buffers on SRAM inputs, 83 in all. Fed at their
+registers' own level, the store banks' inputs took 804 hold buffers in a trial. The read data is captured by the store's
+``g_high`` and low-half registers: the SRAMs' clock-to-output of 218 ps (196 ps with their 10% derate) covers an SRAM
+clock up to about 170 ps before those registers, so the read data needs no hold buffers.
+
+*Port registers.* Each interface's port registers arrive within 30 ps of the mean at every corner (600 to 633 ps at
+SS, 318 to 347 ps at FF), inside sign-off's bound of 50 ps. The budgets count from the mean with a 0 ps minimum, and
+timing takes the input at the early edge of the register nearest the mean and the capture at its register's late
+edge: an input must outlast about 10% of the insertion (34 ps at FF, 63 ps at SS), its register's offset from the
+reference, the 10 ps uncertainty and the hold time. That is about three hold buffers for each port register, 1,016
+on the channel-estimate and candidate inputs (129 and 33 input bits; each channel-estimate bit reaches a register in
+both store entries). An output must in the same way outlast its register's early edge against the mean; sign-off's
+output hold checks pass with 57 ps to spare or more. Clocking their gates a tree level ahead cut those by 157 in a trial, but the
+tree around them moved and the total rose to 2,250, so no skew is spent on purpose.
+
+*Hold repair.* The repair on global routes pads every end that meets hold narrowly, beyond its margin, and its
+estimates read the top's hold 8 to 10 ps worse than extraction. It now runs with a margin of -8 ps, the port budgets
+are taken again from a first global route, and the ECO stage mends any end whose extracted hold slack is under 2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``core_clk`` sink group
+     - SS arrival (ps)
+     - FF arrival (ps)
+   * - west pin to the root
+     - 263.5
+     - 141.5
+   * - lane pins
+     - 343.6 to 375.2
+     - 187.8 to 213.2
+   * - lanes' registers (pin and the mean of the view)
+     - 594.3 to 624.0
+     - 324.3 to 348.6
+   * - clock gates' pins (not judged)
+     - 476.4 to 567.4
+     - 258.5 to 313.2
+   * - registers behind the 45 gates of ``core_clk``
+     - 610.7 to 638.1
+     - 323.1 to 350.2
+   * - ungated registers
+     - 598.7 to 636.6
+     - 316.2 to 352.2
+   * - SRAM clock pins
+     - 558.6 to 618.2
+     - 297.5 to 339.7
+   * - port registers, ``chest_``, ``cand_``, ``rate_``
+     - 600.4 to 632.7
+     - 318.0 to 346.5
+   * - all sinks
+     - 558.6 to 638.1 (79.5 apart)
+     - 297.5 to 352.2 (54.7 apart)
+   * - ``ring_clk``: root, all 96 sinks (the ring ports' registers among them)
+     - 239.7; 381.8 to 385.4
+     - 123.7; 197.8 to 201.0
+
+The figures are from ``make check-clock`` on the layout of `Clock distribution`_ (run records "Top clock"). The
+check still fails: all sinks spread 79.5 ps at SS and 54.7 ps at FF against 60 and 30 ps, the SRAM clock pins spread
+42.2 ps at FF and the earliest comes at 297.5 ps, under the window's 300 ps, and the ungated registers spread 36.0 ps
+at FF (38 ps at SS, where the builder spends skew on setup), which the scan hops between them and lane 3's load
+gate carry. The SRAM clocks stand ahead on purpose, for their inputs' 50 ps hold. The miss is listed among the open
+items.
 
 Resets and clock gating
 -----------------------

@@ -97,3 +97,112 @@ The top held 35,101 cells, 9,613 of them added by the layout.
 The top's power in that sign-off run, on the workload's activity at TT: 193.3 mW in all, of which 190.9 mW are the
 lanes and SRAMs (their views; the SRAM part is an estimate) and 0.96 mW the clock network. Summed from the run's
 per-instance figures, the top's standard cells draw 2.48 mW, its clock buffers 0.95 mW and its hold buffers 0.09 mW.
+
+Where the hold buffers came from
+--------------------------------
+
+In release 1.1 the repair on global routes (``HOLD_SLACK_MARGIN`` = 10 ps) found 753 ends under hold, the worst at
+-102 ps on a channel-estimate input. It reached a worst slack of +7.3 ps with 2,043 buffers and then went on to 3,852
+without that slack moving: the repair pads every end that meets hold narrowly, by more than the margin it is given.
+The channel-estimate inputs got up to ten buffers each, where the routed layout shows +75 ps of hold at FF and +210 ps
+at SS with nine. Two more causes were found on the way:
+
+- The port budgets count from the mean clock arrival through the register nearest it, which the constraints name when
+  they are read after the tree, on placement estimates. Global routing moved that register (in channel 0-1) away from
+  the mean, and the stage's repair worked against the old one.
+- The global-route estimates read the top's hold 8 to 10 ps worse than extraction: with margins of -1, -5, -8 and -12
+  ps the ECO stage then measured +4.5, +3.7, +2.6 and +1.9 ps on extracted wires.
+
+The flow now takes the port budgets again from a first global route and from the ECO stage's extraction, repairs hold
+on global routes with a margin of -8 ps, and leaves the rest to the ECO stage, which mends any end under 2 ps on
+extracted wires. All trials below start from the placed top of release 1.1, run to the final DEF, and are counted with
+``make cell-count`` and ``make check-clock``.
+
+.. list-table:: hold repair trials on release 1.1's tree
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - repair settings
+     - hold buffers
+     - routed hold (ps)
+     - note
+   * - margin 10 ps (release 1.1)
+     - 4,358
+     - +9.5 (sign-off)
+     - 3,886 on global routes
+   * - budgets from a first global route, margin 10 ps
+     - 3,910
+     - +9.8
+     -
+   * - the same, margin 0 ps, ECO margin 5 ps
+     - 3,958
+     - +5.5
+     - padding went on past a worst slack of +5.8 ps
+   * - margin -1 ps, ECO margin 5 ps
+     - 2,336
+     - +7.6
+     - 1,633 on global routes, the ECO added about 700
+   * - margin -1 ps, ECO margin 2 ps
+     - 1,657
+     - +4.5
+     - ECO: nothing to mend
+   * - margin -5 ps, ECO margin 2 ps
+     - 1,535
+     - +3.7
+     - ECO: nothing to mend
+   * - margin -8 ps, ECO margin 2 ps (kept)
+     - 1,416
+     - +2.6
+     - ECO: nothing to mend
+   * - margin -12 ps, ECO margin 2 ps
+     - 2,018
+     - +6.8
+     - extracted +1.9 ps before the ECO, which added 777
+
+Clock structures
+----------------
+
+The issue's question was whether a shorter or better balanced tree would need fewer hold buffers. Three structures
+were built and judged on the routed top.
+
+*Structure 1: the stock builder from the west pin* (release 1.1's). The port drives a repeater in channel 0-1, the
+builder builds the whole tree from there with the SRAM clock pins off the net, and the flow's mends follow (buffers
+moved into the far channels and beside the clock gates, SRAM clocks two cells up, the builder's own evening out). Its
+options were varied at the clock tree stage: ``-no_tree_balance`` and ``-max_skew 15`` gave the same tree (the builder
+reports that its reserve for routing already takes up the limit); a sink cluster size of 24, a cluster diameter of 40
+um and 100 um between buffers made it 60 to 90 ps deeper; ``-no_timing`` spread the ungated registers over 46 ps at SS
+and missed setup by 35.6 ps (4,271 hold buffers). Evening the routed tree with the builder's repair at a 20 ps limit
+left it at the same skew; the one round it made (102.6 ps, hold -8.3 ps) was taken back.
+
+*Structure 2: a trunk of our own along the pin row*, with stops in channel 0-1, at the centre's west edge, a root in
+the centre's south band, at the centre's east edge and in channel 2-3 (BUFx24), each lane pin fed by a driver from the
+stop beside it, and three branch heads (channel 0-1, centre, channel 2-3) for the top's sinks under the builder.
+
+- With the builder given each branch and each gate's net to build, the gated branches were not balanced against the
+  rest: at the tree stage the centre's gated registers came 240 to 328 ps at FF, the ungated ones about 205 ps.
+- With the trunk held and the builder building below it, the centre balanced at 262 ps at FF (about 80 ps sooner than
+  structure 1), but the lanes did not follow it.
+- Routed with a 0.16 um wide rule on the trunk's M6 and M7, each hop across a lane still cost about 37 ps at FF. The
+  lane pins came at 64.9, 105.6, 178.3 and 212.0 ps at FF (132.9, 195.0, 306.6 and 354.3 ps at SS), the lanes'
+  registers at 200.0 to 347.1 ps at FF, and the sinks spread over 160.6 ps at FF and 232.5 ps at SS, with 2,291 hold
+  buffers (margin -1 ps, ECO margin 5 ps).
+
+Balancing the centre to the far lane would take about 85 ps of delay ahead of it at FF, which is structure 1's
+insertion again. The far lane sets the insertion: its pin lies five hops from the west pin.
+
+*Structure 3: the stock builder given only strong buffers* (BUFx4f to BUFx24, LVT). The tree came about 45 ps shorter
+at SS, but the lane pins spread over 50 ps at SS. Routed (margin -1 ps, ECO margin 5 ps, SRAM clocks one cell up), it
+missed setup by 3.8 ps, lane 1 and the ungated registers stood 62.5 ps apart at FF, the sinks spread over 97.5 ps at SS
+and 66.6 ps at FF, and it took 2,814 hold buffers.
+
+On structure 1 two more placements of its sinks were tried:
+
+- The channel-estimate and candidate port registers' gates fed one tree level ahead (useful skew within sign-off's
+  bound of 50 ps on port registers): their inputs took 157 fewer hold buffers, but the tree around them moved, the
+  ungated registers spread over 48.6 ps at FF, and the total rose to 2,250.
+- The SRAM clocks at their registers' own level, through two delay buffers past the word gate: the SRAM pins came
+  inside the insertion window, but spread over 56 ps at FF, and the SRAM inputs took 804 hold buffers (total 2,674).
+
+Structure 1 is kept, with the hold repair above. Its clock, described in the plan's "Clock distribution", still
+misses the skew targets of ``make check-clock``: the SRAM clocks stand 15 to 45 ps ahead at FF on purpose, for their
+inputs' 50 ps hold, and the builder spreads the ungated registers over 36 ps at FF where it spends skew on setup.

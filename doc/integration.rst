@@ -201,14 +201,17 @@ Clocks
      - the ring node's ring side
 
 The two clocks are asynchronous to each other, and only the register ring crosses between them, through two-flop
-synchronizers on a four-phase handshake. ``core_clk`` enters on M6 at the west edge and runs on an M6 trunk to a root in
-the centre, which feeds the four lanes' clock pins and the centre's own tree. The top's tree is balanced against the
-lanes' insertion delay (260 ps at the typical corner), so registers on both sides of a lane boundary see the same clock.
+synchronizers on a four-phase handshake. ``core_clk`` enters on M6 at the west edge, drives a repeater in the channel
+between lanes 0 and 1, and from there the tree reaches a root in the centre's south band, which feeds the four lanes'
+clock pins and the centre's own tree. The top's tree is balanced against the lanes' insertion delay (260 ps at the
+typical corner), so registers on both sides of a lane boundary see the same clock; the lanes' mean arrivals still lie
+25 ps apart at FF (the plan's "Clock distribution"). No skew is spent on purpose: the block's port registers sit at the
+mean, and the SRAMs' clocks, which stand ahead of their registers for the SRAMs' input hold, touch no port.
 
 Every port budget counts from the mean clock arrival at the block's own registers (see `Constraints`_), so the chip's
 side of each path must add the insertion delay from the clock pin to the port registers. The figures below are the
 mean arrivals at the port registers of each interface and their spread, from ``make check-clock`` in ``make signoff``
-at commit f775607 (midway between early and late arrival).
+of release 1.2 (``doc/releases.rst``; midway between early and late arrival).
 
 .. list-table:: Clock at the port registers
    :header-rows: 1
@@ -221,28 +224,28 @@ at commit f775607 (midway between early and late arrival).
      - skew, SS / FF (ps)
    * - ``core_clk``
      - ``chest_``
-     - 632
-     - 341
-     - 26 / 20
+     - 628
+     - 338
+     - 21 / 19
    * - ``core_clk``
      - ``cand_``
-     - 636
-     - 349
-     - 37 / 33
+     - 631
+     - 345
+     - 32 / 29
    * - ``core_clk``
      - ``rate_``
-     - 634
-     - 344
-     - 20 / 21
+     - 628
+     - 341
+     - 16 / 18
    * - ``ring_clk``
      - ``ring_in_``, ``ring_out_``
-     - 378
-     - 194
-     - 0.3 / 0.4
+     - 385
+     - 199
+     - 0.3 / 0.3
 
-The tree of the whole top spreads 84.5 ps at SS and 58.1 ps at FF, against the targets of 60 and 30 ps in doc/plan.rst
-("Clock tree targets"). The spread comes from the SRAM clocks, tapped ahead of their registers on purpose, and from the
-ungated registers (42 ps at SS); it is listed as open.
+The tree of the whole top spreads 79.5 ps at SS and 54.7 ps at FF, against the targets of 60 and 30 ps in doc/plan.rst
+("Clock tree targets"). The spread comes from the SRAM clocks, ahead of their registers on purpose, and from the
+ungated registers (38 ps at SS, 36 ps at FF); it is listed as open.
 
 Resets
 ======
@@ -429,7 +432,7 @@ figures that rest on them.
 Not signed off
 ==============
 
-Neither level is signed off. In ``make signoff`` from a clean checkout of commit bc94b82 (release 1.1) the lane's
+Neither level is signed off. In ``make signoff`` from a clean checkout of commit 78f7ed4 (release 1.2) the lane's
 whole sign-off run ends open on its mutant score and the top's run ends open only on the lane; every other check of
 the command passes at both levels, LVS included. The items still open are these, each also listed with its figure among the project's
 pending sign-off items:
@@ -445,10 +448,10 @@ pending sign-off items:
    * - levels
      - the top is open while the lane is
    * - clock tree
-     - skew 84.5 ps at SS and 58.1 ps at FF against the targets of 60 and 30 ps
+     - skew 79.5 ps at SS and 54.7 ps at FF against the targets of 60 and 30 ps, after three clock structures
    * - DRC coverage
      - the sign-off command's drc check runs the deck on a draw of the die's windows (162 of 806 at commit
-       bc94b82, 0 markers)
+       78f7ed4, 0 markers)
    * - antenna
      - not judged, because the kit has no antenna rules
 

@@ -350,12 +350,14 @@ its banks, the four load pipelines with their normalizing shifters, the dispatch
 multiplier, normalizer and log table.
 
 The planned size of the top's own logic is therefore 25,400 cells after synthesis. The routed top of ``make
-signoff`` at commit f775607 has 35,101 cells (``make cell-count``): 25,488 of the units (repair resized and split
-some) and 9,613 added by the layout, namely 4,358 hold buffers, 3,695 setup repair buffers, 833 slew and load buffers,
-485 clock tree buffers and 242 port, scan enable and clock buffers of the flow's own scripts. With delay buffers on
-the lanes' clock pins, at commit 77fb563, it had 34,233, of them 3,681 hold buffers: the top now holds the lanes'
-result buses itself. The first routed top had 44,727, with 10,147 slew and load buffers from the router's noise cures
-on the nets over the lanes, which no limit of the design asks for and which are now turned off.
+signoff`` at commit 78f7ed4 (release 1.2) has 32,130 cells (``make cell-count``): 25,482 of the units (repair resized
+and split some) and 6,648 added by the layout, namely 3,683 setup repair buffers, 1,416 hold buffers, 822 slew and
+load buffers, 485 clock tree buffers and 242 port, scan enable and clock buffers of the flow's own scripts. ``make
+cell-count`` also counts the hold buffers by the path they serve (run records "Top clock"). Release 1.1 had 35,101,
+of them 4,358 hold buffers, which the hold repair's settings took away. With delay buffers on the lanes' clock pins,
+at commit 77fb563, the top had 34,233, of them 3,681 hold buffers. The first routed top had 44,727, with 10,147 slew
+and load buffers from the router's noise cures on the nets over the lanes, which no limit of the design asks for and
+which are now turned off.
 
 RTL freeze
 ----------
@@ -703,8 +705,8 @@ are taken again from a first global route, and the ECO stage mends any end whose
      - 239.7; 381.8 to 385.4
      - 123.7; 197.8 to 201.0
 
-The figures are from ``make check-clock`` on the layout of `Clock distribution`_ (run records "Top clock"). The
-check still fails: all sinks spread 79.5 ps at SS and 54.7 ps at FF against 60 and 30 ps, the SRAM clock pins spread
+The figures are from ``make check-clock`` in ``make signoff`` from a clean checkout of 78f7ed4 (release 1.2; run
+records "Top clock"), whose layout is the one the trials of the same flow gave. The check still fails: all sinks spread 79.5 ps at SS and 54.7 ps at FF against 60 and 30 ps, the SRAM clock pins spread
 42.2 ps at FF and the earliest comes at 297.5 ps, under the window's 300 ps, and the ungated registers spread 36.0 ps
 at FF (38 ps at SS, where the builder spends skew on setup), which the scan hops between them and lane 3's load
 gate carry. The SRAM clocks stand ahead on purpose, for their inputs' 50 ps hold. The miss is listed among the open

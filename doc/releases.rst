@@ -161,3 +161,96 @@ Open items
   lane output.
 - ``bd_eval`` levels: open while the lane is.
 - Clock tree skew (``make check-clock``): a miss of the project's own targets, listed in ``signoff/pending``.
+
+Release 1.2
+===========
+
+:Commit: 78f7ed4
+:Tag: none
+:Run: ``make signoff`` from a clean checkout of 78f7ed4, started 03:32 UTC with an empty build folder, 1 h 43 min;
+      ``make handoff`` in the same checkout (manifest: commit 78f7ed4, no local changes)
+
+Changes
+-------
+
+- The top's hold repair: the port budgets are taken again from a first global route and from the ECO stage's
+  extraction, the repair on global routes runs with a margin of -8 ps, and the ECO stage mends any end under 2 ps on
+  extracted wires. The repair had padded ends that already met hold, beyond its margin, and its estimates read the
+  top's hold 8 to 10 ps worse than extraction. Hold buffers went from 4,358 to 1,416 and the top's cells from 35,101
+  to 32,130 (``runs/top_clock.rst``).
+- The top's clock distribution was derived again from the data flow and the lanes' insertion (the plan's "Clock
+  distribution") and reviewed (``doc/design_review.rst``, C1 to C13). Three clock structures were built: the stock
+  builder from the west pin, a trunk of our own along the pin row, and the builder with strong buffers only. The far
+  lane's pin, five hops of about 37 ps at FF from the west pin, sets the insertion, so no structure came shorter and
+  balanced; the first is kept. No skew is spent on purpose.
+- ``make cell-count`` counts the top's hold buffers by the path they serve, and ``make check-clock`` prints the way
+  from the west pin to the root and from the root to each lane pin.
+- The layout settings count in every stage's content hash of the top, so a changed setting that acts after the
+  floorplan redoes its stage.
+- The well-tap diagnosis script is removed; the command's lvs wells item answers its question.
+
+RTL, constraints, the testbench (locked as of 3f3dffd) and the lane's layout are unchanged since release 1.1.
+
+Verdicts and figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - figure
+     - ``qr_lane``
+     - ``bd_eval``
+   * - verdict
+     - SIGNOFF OPEN, 27 checks pass
+     - SIGNOFF OPEN, 28 checks pass
+   * - open sign-off items
+     - mutants (25 of 30 caught, 26 needed)
+     - levels (follows the lane)
+   * - lvs
+     - 7 of 7 items
+     - 7 of 7 items
+   * - setup slack at SS
+     - +26.1 ps
+     - +61.8 ps (flat across both levels +26.1 ps)
+   * - hold slack at FF
+     - +9.1 ps
+     - +2.1 ps (flat across both levels +1.0 ps)
+   * - static IR drop
+     - 0.29% (VSS, the worse rail)
+     - 1.50% VDD, 1.74% VSS
+   * - cells placed
+     - 32,270 (51.3% utilization)
+     - 32,130, of them 1,416 hold buffers
+   * - power, the clock network's share
+     - 40.5 mW
+     - 193.3 mW; clock 0.96 mW
+   * - testbench, mutants, coverage
+     - 12 runs pass; 25 of 30, 18 of 20 in control logic; 95.8% lines, 93.1% branches
+     - 12 runs pass; 28 of 30, 18 of 20; 97.9% lines, 95.7% branches
+   * - DRC (the command's draw of windows)
+     - 0 markers
+     - 0 markers on 162 of 806 windows
+
+``make checks`` in the same target: scan shift (8 lane chains, 9 top chains), the four-state reset, the SLVT share
+(lane 9.1%, top 6.1%, all levels 8.5%), flat timing across both levels at SS (+26.1 ps) and FF (+1.0 ps) with 0 of
+1,044 boundary checks past budget (the worst 21.3 ps past at FF, lane 3 ``res_data[12]``, within the 30 ps allowed),
+the drop of both levels added (1.68% VDD, 2.03% VSS, limit 3%), the load latency (6 cycles) and reflector loop (7
+cycles) and the feed points pass. The clock tree misses the project's skew targets: core_clk 79.5 ps at SS and 54.7 ps
+at FF against 60 and 30 ps, and the earliest SRAM clock pin at 297.5 ps at FF under the window's 300 ps.
+
+Against release 1.1, the top has 2,942 fewer hold buffers, 2,971 fewer cells and 5% less standard cell area, with the
+same power within 0.05 mW; its setup slack rose by 38.9 ps. The hold margins fell: the top's hold slack at FF from +9.5
+to +2.1 ps, flat hold at FF from +9.1 to +1.0 ps, and the worst boundary path from 6.4 to 21.3 ps past its budget. All
+stay within their limits.
+
+Open items
+----------
+
+- ``qr_lane`` mutants: 25 of 30 caught; the five survivors are argued in ``tb/mutant_survivors.rst`` to change no
+  lane output.
+- ``bd_eval`` levels: open while the lane is.
+- Clock tree skew (``make check-clock``): a miss of the project's own targets after three clock structures, listed in
+  ``signoff/pending``.
+- The 1,016 hold buffers left on the channel-estimate and candidate inputs follow from the port budgets' 0 ps minimum
+  against a clock about 340 ps deep at FF; a shorter tree would need the far lane's clock pin nearer the west pin.

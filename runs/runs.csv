@@ -31,3 +31,5 @@ qr_lane sign-off: make signoff from a clean checkout of 630a9bb (open on mutants
 bd_eval sign-off: make signoff from a clean checkout of 630a9bb (open on the lane only),22.9,0.0,9.5,,0,5102
 qr_lane sign-off: make signoff from a clean checkout of bc94b82 (open on mutants),26.1,0.0,9.1,,0,4939
 bd_eval sign-off: make signoff from a clean checkout of bc94b82 (open on the lane only),22.9,0.0,9.5,,0,5102
+qr_lane sign-off: make signoff from a clean checkout of 78f7ed4 (open on mutants),26.1,0.0,9.1,,0,4939
+bd_eval sign-off: make signoff from a clean checkout of 78f7ed4 (open on the lane only; 1416 hold buffers),61.8,0.0,2.1,,0,4836

@@ -3,20 +3,20 @@ bd_eval,bench_group_cycles,3287
 bd_eval,bench_lane_macs,3
 bd_eval,bench_steady_end_ns,28220
 bd_eval,bench_steady_start_ns,8503
-bd_eval,cell_area_um2,5102.33
+bd_eval,cell_area_um2,4835.78
 bd_eval,core_area_um2,48487
 bd_eval,die_area_um2,76218.7
 bd_eval,excepted_endpoints,420
 bd_eval,exceptions,19
 bd_eval,group_cycles_at_4_macs,2465.25
-bd_eval,hold_slack_ns,0.009528
+bd_eval,hold_slack_ns,0.002144
 bd_eval,max_delays_ns,15
 bd_eval,period_ns,1
-bd_eval,power_mw,193.342
-bd_eval,setup_slack_ns,0.022888
+bd_eval,power_mw,193.297
+bd_eval,setup_slack_ns,0.061762
 bd_eval,synth_cells,25418
 bd_eval,timed_endpoints,27887
-bd_eval,wire_length_um,543397
+bd_eval,wire_length_um,539384
 qr_lane,bench_group_cycles,3391
 qr_lane,bench_lane_macs,3
 qr_lane,cell_area_um2,4938.67

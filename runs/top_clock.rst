@@ -38,7 +38,7 @@ and reported again with the root lines that ``scripts/clock_report.tcl`` now pri
      - 162
    * - scan hops
      - 127
-   * - other (all between the centre's own registers)
+   * - other (1,380 between the centre's own registers, 4 behind the ``rate_ready`` input)
      - 1,384
    * - all hold buffers
      - 4,358
@@ -206,3 +206,85 @@ On structure 1 two more placements of its sinks were tried:
 Structure 1 is kept, with the hold repair above. Its clock, described in the plan's "Clock distribution", still
 misses the skew targets of ``make check-clock``: the SRAM clocks stand 15 to 45 ps ahead at FF on purpose, for their
 inputs' 50 ps hold, and the builder spreads the ungated registers over 36 ps at FF where it spends skew on setup.
+
+Release 1.2: the layout kept
+----------------------------
+
+``make signoff`` from a clean checkout of 78f7ed4 (release 1.2, ``doc/releases.rst``), with the figures of its own
+``make cell-count`` and ``make check-clock``. Its final DEF is the one that the kept trial gave.
+
+.. list-table:: hold buffers by the path they serve, before and after
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - class
+     - release 1.1
+     - release 1.2
+   * - channel-estimate inputs
+     - 1,222
+     - 791
+   * - candidate inputs
+     - 292
+     - 225
+   * - SRAM read data
+     - 251
+     - 0
+   * - lane result buses
+     - 920
+     - 47
+   * - lane load buses
+     - 0
+     - 0
+   * - SRAM inputs
+     - 162
+     - 83
+   * - scan hops
+     - 127
+     - 31
+   * - other (between the centre's own registers)
+     - 1,384
+     - 239
+   * - all hold buffers
+     - 4,358
+     - 1,416
+
+The largest class left, the port inputs' 1,016, follows from the port budgets' 0 ps minimum against a clock about 340
+ps deep at FF: an input must outlast the capture register's late edge, about 10% of the insertion past the early edge
+of the register nearest the mean, plus the 10 ps uncertainty and the hold time (the plan's "Clock distribution").
+
+.. list-table:: the top before and after (sign-off figures; power on the workload's activity at TT)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - cells placed (added by the layout)
+     - 35,101 (9,613)
+     - 32,130 (6,648)
+   * - standard cell area
+     - 5,102 um2
+     - 4,836 um2
+   * - setup slack at SS / hold slack at FF
+     - +22.9 ps / +9.5 ps
+     - +61.8 ps / +2.1 ps
+   * - power, all (lanes and SRAMs by their views)
+     - 193.34 mW
+     - 193.30 mW
+   * - the clock network's share (sign-off's clock power)
+     - 0.964 mW
+     - 0.961 mW
+   * - the top's standard cells, the clock buffers, the hold buffers
+     - 2.475, 0.946, 0.092 mW
+     - 2.430, 0.944, 0.042 mW
+   * - leakage (sign-off's figure for the top)
+     - 0.677 mW
+     - 0.679 mW
+   * - ``core_clk`` spread of all sinks, SS / FF
+     - 84.5 / 58.1 ps
+     - 79.5 / 54.7 ps
+
+The recovery is in area and cell count: the hold buffers drew 0.05 mW less, and the top's own cells are a small part of
+its power, which the lanes and SRAMs make. The hold slack at FF is now +2.1 ps where release 1.1 had +9.5 ps: the 7
+ps of margin that the repair left in release 1.1 cost about 2,900 buffers, and sign-off's hold check keeps its own 10
+ps uncertainty.

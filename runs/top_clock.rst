@@ -174,7 +174,7 @@ um and 100 um between buffers made it 60 to 90 ps deeper; ``-no_timing`` spread 
 and missed setup by 35.6 ps (4,271 hold buffers). Evening the routed tree with the builder's repair at a 20 ps limit
 left it at the same skew; the one round it made (102.6 ps, hold -8.3 ps) was taken back.
 
-*Structure 2: a trunk of our own along the pin row*, with stops in channel 0-1, at the centre's west edge, a root in
+*Structure 2: a trunk of our own along the pin row* (``runs/top_clock_trunk.tcl``, which says how it was run), with stops in channel 0-1, at the centre's west edge, a root in
 the centre's south band, at the centre's east edge and in channel 2-3 (BUFx24), each lane pin fed by a driver from the
 stop beside it, and three branch heads (channel 0-1, centre, channel 2-3) for the top's sinks under the builder.
 

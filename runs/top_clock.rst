@@ -101,9 +101,10 @@ per-instance figures, the top's standard cells draw 2.48 mW, its clock buffers 0
 Where the hold buffers came from
 --------------------------------
 
-In release 1.1 the repair on global routes (``HOLD_SLACK_MARGIN`` = 10 ps) found 753 ends under hold, the worst at
--102 ps on a channel-estimate input. It reached a worst slack of +7.3 ps with 2,043 buffers and then went on to 3,852
-without that slack moving: the repair pads every end that meets hold narrowly, by more than the margin it is given.
+In release 1.1 the repair on global routes (``HOLD_SLACK_MARGIN`` = 10 ps) found 866 ends under hold, the worst at
+-107.9 ps on a channel-estimate input. It reached a worst slack of +1.3 ps with 2,200 buffers and then went on to
+4,298 without that slack moving, ending at +10.0 ps with 4,334: the repair pads every end that meets hold narrowly,
+by more than the margin it is given.
 The channel-estimate inputs got up to ten buffers each, where the routed layout shows +75 ps of hold at FF and +210 ps
 at SS with nine. Two more causes were found on the way:
 
@@ -129,11 +130,11 @@ extracted wires. All trials below start from the placed top of release 1.1, run 
    * - margin 10 ps (release 1.1)
      - 4,358
      - +9.5 (sign-off)
-     - 3,886 on global routes
+     - 4,334 on global routes
    * - budgets from a first global route, margin 10 ps
      - 3,910
      - +9.8
-     -
+     - 3,886 on global routes
    * - the same, margin 0 ps, ECO margin 5 ps
      - 3,958
      - +5.5

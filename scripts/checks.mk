@@ -99,8 +99,10 @@ check-ir-fails:
 	@echo "the IR check refuses a 3.1% rail and a report without drop figures"
 
 # four-state simulation of bd_eval from an unknown start through both resets
+CHECK_RTL ?= rtl
+
 check-reset:
-	tools/four_state_reset.sh rtl $(CHECKS)/reset
+	tools/four_state_reset.sh $(CHECK_RTL) $(CHECKS)/reset
 
 # the same on a copy of the RTL whose candidate queue level takes no reset
 check-reset-fails:
@@ -167,9 +169,11 @@ check-flat-fails: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v
 
 # load latency and reflector loop, measured by a probe around the testbench's
 # workload run
+CHECK_DESIGN ?= design.json
+
 check-latency:
-	python3 scripts/latency_figures.py --probe scripts/latency_probe.sv --work $(CHECKS)/latency \
-	  --threads $(CHECK_THREADS)
+	python3 scripts/latency_figures.py --design $(CHECK_DESIGN) --probe scripts/latency_probe.sv \
+	  --work $(CHECKS)/latency --threads $(CHECK_THREADS)
 
 check-latency-fails:
 	@mkdir -p $(CHECKS)
@@ -233,13 +237,15 @@ check-clock-fails:
 	@echo "the clock report refuses a 5 ps skew target, a 100 ps insertion bound, a lane that core_clk never reaches and a foreign SPEF"
 
 # feed points of the top's sign-off run against the bump plan of its layout
+CHECK_SIGNOFF ?= signoff/bd_eval.toml
+
 check-sources:
-	python3 scripts/power_sources.py --def $(CHECK_TOP_DEF) --check signoff/bd_eval.toml
+	python3 scripts/power_sources.py --def $(CHECK_TOP_DEF) --check $(CHECK_SIGNOFF)
 
 # The check must refuse the first layout's bump plan, whose first VDD bump stood at 25 um.
 check-sources-fails:
 	@mkdir -p $(CHECKS)
 	python3 scripts/power_sources.py --settings tests/cases/bd_eval_bad_bumps.mk --def $(CHECK_TOP_DEF) \
-	  --check signoff/bd_eval.toml > $(CHECKS)/sources_fails.log; test $$? -eq 1
-	grep -q "^FAIL power sources: the \[power\] table of signoff/bd_eval.toml differs" $(CHECKS)/sources_fails.log
+	  --check $(CHECK_SIGNOFF) > $(CHECKS)/sources_fails.log; test $$? -eq 1
+	grep -q "^FAIL power sources: the \[power\] table of $(CHECK_SIGNOFF) differs" $(CHECKS)/sources_fails.log
 	@echo "the feed point check refuses a configuration that does not match the bump plan"

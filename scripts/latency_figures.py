@@ -24,11 +24,11 @@ class Unreadable(Exception):
     pass
 
 
-def workload_log(probe, work, threads):
+def workload_log(design_file, probe, work, threads):
     """Build the bench with the probe as its top, run the workload and return the log."""
     work = Path(work)
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads(Path("design.json").read_text())
+    design = json.loads(Path(design_file).read_text())
     sources = sorted(glob.glob("models/*.v")) + design["files"] + design["bench"]["files"] + [probe]
     period = design["clocks"][0]["period_ns"]
     top = Path(probe).stem
@@ -55,6 +55,7 @@ def workload_log(probe, work, threads):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--log", help="log of a workload run, instead of running it")
+    parser.add_argument("--design", default="design.json")
     parser.add_argument("--probe", default="scripts/latency_probe.sv")
     parser.add_argument("--work", default="build/checks/latency")
     parser.add_argument("--threads", type=int, default=3)
@@ -62,7 +63,7 @@ def main():
 
     misses = []
     try:
-        log = Path(args.log) if args.log else workload_log(args.probe, args.work, args.threads)
+        log = Path(args.log) if args.log else workload_log(args.design, args.probe, args.work, args.threads)
         lines = [line for line in log.read_text().splitlines() if not line.startswith("- ")]
 
         # The probe prints its figures after the bench's verdict, as the run ends.

@@ -1,0 +1,124 @@
+# ECO revision of the top: the repeated code, as a patch on a copy of the sources and a functional ECO on the routed
+# top of release 1.2 (make include)
+
+ECO_BUILD := build/bd_eval_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_RTL_PATCH := eco/rtl.patch
+ECO_TB_PATCH := eco/tb.patch
+ECO_DATA_PATCH := eco/bench_data.patch
+ECO_COPIED := $(sort $(wildcard rtl/*.sv) $(shell find tb tests/cases -type f 2>/dev/null))
+ECO_GENERATOR := tests/cases/make_cases.py $(wildcard model/*.py)
+
+.PHONY: eco-sources eco-data-patch
+
+eco-sources: $(ECO_SRC)/sources.ok
+
+# The frozen sources stay as they are; the patches apply to a copy, and the
+# bench data of the copy must equal what the generator writes for the ECO.
+$(ECO_SRC)/sources.ok: $(ECO_COPIED) $(wildcard eco/*.patch) $(ECO_GENERATOR)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_RTL_PATCH)
+	$(if $(wildcard $(ECO_TB_PATCH)),patch -p1 -s -d $(ECO_SRC) < $(ECO_TB_PATCH))
+	$(if $(wildcard $(ECO_DATA_PATCH)),patch -p1 -s -d $(ECO_SRC) < $(ECO_DATA_PATCH))
+	touch $@
+
+# Each stage has a hash file of its inputs' content, so that it is redone when
+# that content changes and not when the inputs are merely written again alike.
+# $(call eco_content_hash,name,files)
+define eco_content_hash
+$(ECO_BUILD)/hash/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1): inputs changed"; fi
+endef
+
+# synthesis of the patched RTL, the netlist that the ECO'd layout is proved
+# equal to
+ECO_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(BD_SOURCES))
+
+$(eval $(call eco_content_hash,synth,$(ECO_RTL_PATCH) $(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/synth/$(BD).v
+
+$(ECO_BUILD)/synth/$(BD).v: $(ECO_BUILD)/hash/synth.sha | $(ECO_SRC)/sources.ok
+	$(call synthesize_top,$(BD),$(ECO_SOURCES),$(BD_SDC),$(ECO_BUILD)/synth,\
+	  $(call macro_libs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane_slow.lib)
+
+# functional ECO on release 1.2's routed top
+# The start is the top's final database as make rebuilds it; the script finds
+# its objects by name, adds the new cells beside them and routes only their
+# nets again.
+ECO_WORK := $(ECO_BUILD)/flow
+ECO_RESULTS := $(ECO_WORK)/results/asap7/$(BD)/base
+ECO_LOG := $(ECO_WORK)/logs/asap7/$(BD)/base/5_5_eco_function.log
+
+$(eval $(call eco_content_hash,eco,$(BD_BUILD)/final.odb $(BD_CONFIG) flow/bd_eval_eco/eco_function.tcl))
+$(eval $(call eco_content_hash,final,$(ECO_BUILD)/eco.odb $(BD_CONFIG)))
+
+.PHONY: eco-layout eco-gds
+eco-layout: $(ECO_BUILD)/eco.odb
+eco-gds: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/hash/eco.sha
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_RESULTS)
+	cp $(BD_BUILD)/final.odb $(ECO_RESULTS)/5_4_eco_start.odb
+	cp $(BD_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call layout_top,$(BD_CONFIG),$(ECO_WORK),$(ECO_BUILD)/synth/$(BD).v,\
+	  run RUN_SCRIPT=$(abspath flow/bd_eval_eco/eco_function.tcl) RUN_LOG_NAME_STEM=5_5_eco_function,\
+	  $(BD_FLOW_VARS) ECO_START=5_4_eco_start.odb)
+	@grep -q "^eco function: done" $(ECO_LOG) || { echo "the functional ECO did not finish"; exit 1; }
+	cp $(ECO_RESULTS)/5_route.odb $@
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds &: $(ECO_BUILD)/hash/final.sha
+	cp $(ECO_BUILD)/eco.odb $(ECO_RESULTS)/5_route.odb
+	$(call layout_top,$(BD_CONFIG),$(ECO_WORK),$(ECO_BUILD)/synth/$(BD).v,do-finish do-gds,$(BD_FLOW_VARS))
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/%.def: $(ECO_BUILD)/%.odb
+	$(call stage_def_top,$<,$@)
+include flow/bd_eval_eco/bench.mk
+
+# the project's checks on the ECO'd top, the release's top, beside the lane
+.PHONY: checks-eco
+checks-eco: $(ECO_SRC)/sources.ok
+	$(MAKE) --no-print-directory -k checks CHECKS=build/checks_eco \
+	  CHECK_TOP_DEF=$(ECO_BUILD)/final.def CLOCK_DEF=$(ECO_BUILD)/final.def CHECK_TOP_OUT=build/signoff/bd_eval_eco \
+	  CHECK_IR_REPORTS="build/signoff/qr_lane/report.json build/signoff/bd_eval_eco/report.json" \
+	  CHECK_RTL=$(ECO_SRC)/rtl CHECK_DESIGN=designs/bd_eval_eco.json CHECK_SIGNOFF=signoff/bd_eval_eco.toml
+
+# The hand-off views are those of the ECO'd top, the release's top.
+HANDOFF_TOP_ODB := $(ECO_BUILD)/final.odb
+HANDOFF_TOP_GDS := $(ECO_BUILD)/final.gds
+
+# endpoints whose slack the ECO moved by more than 5 ps, SS setup and FF hold,
+# from the sign-off runs of both tops
+ECO_SLACKS := build/checks_eco/slacks
+
+# $(call endpoint_slacks,sign-off run folder,corner,lane view,table)
+endpoint_slacks = env -u BD_SCAN_FREE -u LANE_SCAN_FREE SLACKS_CORNER=$(2) \
+  SLACKS_LIBS="$(call corner_libs,$(2)) $(BD_LANE_VIEWS)/qr_lane_$(3).lib" SLACKS_NETLIST=$(1)/layout/final.v \
+  SLACKS_SPEF=$(1)/parasitics/$(2).spef SLACKS_SDC=constraints/bd_eval_func.sdc SLACKS_TABLE=$(4) \
+  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/endpoint_slacks.tcl > $(4:.txt=.log) 2>&1 \
+  || { tail -5 $(4:.txt=.log); exit 1; }
+
+.PHONY: eco-slack-moves eco-slack-moves-fails
+eco-slack-moves:
+	mkdir -p $(ECO_SLACKS)
+	$(foreach run,bd_eval bd_eval_eco,$(foreach corner,SS:slow FF:fast,\
+	  $(call endpoint_slacks,build/signoff/$(run),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),\
+	    $(ECO_SLACKS)/$(run)_$(word 1,$(subst :, ,$(corner))).txt) &&)) true
+	python3 scripts/slack_moves.py $(ECO_SLACKS)/bd_eval_SS.txt $(ECO_SLACKS)/bd_eval_eco_SS.txt --label "SS setup" \
+	  | tee $(ECO_SLACKS)/moves_SS.txt
+	python3 scripts/slack_moves.py $(ECO_SLACKS)/bd_eval_FF.txt $(ECO_SLACKS)/bd_eval_eco_FF.txt --label "FF hold" \
+	  | tee $(ECO_SLACKS)/moves_FF.txt
+
+# The comparison must refuse a report with a line that it cannot read.
+eco-slack-moves-fails:
+	sed '12s/$$/ 1.0/' $(ECO_SLACKS)/bd_eval_SS.txt > $(ECO_SLACKS)/broken_SS.txt
+	python3 scripts/slack_moves.py $(ECO_SLACKS)/broken_SS.txt $(ECO_SLACKS)/bd_eval_eco_SS.txt \
+	  > $(ECO_SLACKS)/broken.log; test $$? -eq 2
+	grep -q "^FAIL slack moves: .*broken_SS.txt:12: cannot read" $(ECO_SLACKS)/broken.log
+	@echo "the slack comparison refuses a report with a line it cannot read"

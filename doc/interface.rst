@@ -8,6 +8,21 @@ over an 8-bit register ring on its own clock. Inside, a dispatcher streams each 
 partitions, and the lanes return their results to the rate unit. This document gives what is seen at the top ports and
 at the lane ports, with the outcome wherever two requests meet on one user, bank, lane or register.
 
+Two revisions of the design are described. Release 1.2 is the design as first signed off. The ECO revision, which
+release 1.3 carries, differs from it in one respect only: a copy of a repeated user returns the repeated code in place
+of rate 0 (`Repeated users`_). Ports, register map, frame order, latency and throughput are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - revision
+     - value in the beat of each copy of a repeated user
+   * - release 1.2
+     - 0
+   * - ECO revision (release 1.3)
+     - the repeated code 24'hFFFFFD
+
 Every valid/ready port transfers one beat on a rising clock edge at which both valid and ready are high. A valid, once
 raised, and its data are held until the transfer, except that a reset withdraws them.
 
@@ -235,7 +250,9 @@ A frame is five beats of ``rate_data`` = {tag[7:0], value[23:0]}, all with the c
    * - 4
      - sum of the four rates, saturating at 24'hFFFFFE, with ``rate_last`` high
 
-The invalid code is 24'hFFFFFF. The rate of a user is log2 det(I + rho G) of its projected 2x2 Gram G, with rho from the
+The invalid code is 24'hFFFFFF. In the ECO revision a user beat may also hold the repeated code 24'hFFFFFD
+(`Repeated users`_). A user's rate stays below 179 bit/s/Hz (under 24'hB30000), so neither code can be taken for a
+rate. The rate of a user is log2 det(I + rho G) of its projected 2x2 Gram G, with rho from the
 SNR register. The exact fixed-point computation is the model's, and it is given in `Rate values`_ and `SNR register`_.
 Frames never interleave.
 
@@ -510,10 +527,19 @@ code 24'hFFFFFF with its tag, sum included, and it is sent even when every lane 
 Repeated users
 --------------
 
-A candidate that names a user more than once is loaded as usual. Each copy of that user gets rate 0, the other users
-get their normal rates, and the sum is the sum of the four values. For example (u7, u7, u12, u30) returns 0, 0, the
-rates of u12 and u30, and their sum. A candidate with an incomplete user returns invalid codes even if a user is
-repeated.
+A candidate that names a user more than once is loaded as usual, and the other users get their normal rates. What each
+copy of the repeated user returns depends on the revision:
+
+* In release 1.2 each copy gets rate 0, and the sum is the sum of the four values. For example (u7, u7, u12, u30)
+  returns 0, 0, the rates of u12 and u30, and their sum. The scheduler cannot tell such a copy from a user whose rate
+  is 0 (a zero channel, or an SNR mantissa of 0).
+* In the ECO revision each copy returns the repeated code 24'hFFFFFD in its beat, with the candidate's tag, and the
+  sum beat is the sum of the users that are not repeated, saturating at 24'hFFFFFE as before. The copies add 0 to it,
+  as in release 1.2. For example (u7, u7, u12, u30) returns 24'hFFFFFD, 24'hFFFFFD, the rates of u12 and u30, and
+  their sum, and (u5, u5, u5, u5) returns four repeated codes and a sum of 0.
+
+In both revisions a candidate with an incomplete user returns five invalid codes, whether a user is repeated or not. A
+frame that holds repeated codes is not an invalid frame: FRAMES counts it and INVALID does not.
 
 .. include:: interface_ring.rst
 

@@ -6,9 +6,9 @@ import re
 import sys
 from pathlib import Path
 
-GROUP = re.compile(r"^(max_delay/setup|min_delay/hold) group (\S+)$")
+GROUP = re.compile(r"^(max_delay/setup|min_delay/hold) group (\S.*)$")
 ROW = re.compile(r"^(\S+) \((.*)\)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+) \((MET|VIOLATED)\)$")
-SKIPPED = re.compile(r"^(Required|Endpoint|-+|\s*Delay\s+Delay\s+Slack)?\s*$|^\s*Required\s+Actual\s*$")
+SKIPPED = re.compile(r"^(-+)?$|^\s*Required\s+Actual$|^Endpoint\s+Delay\s+Delay\s+Slack$")
 
 
 class Unreadable(Exception):

@@ -13,6 +13,28 @@ Unless a figure names another run, it comes from the routed top of ``make top-gd
 commit 5aca69c read (run record "Top-level sign-off, first whole run"), with the lane of the lane's sign-off run of
 commit 8816ef7 (run record "Lane sign-off run").
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's routed top with one functional ECO, the repeated code (see the ECO document, "Repeated
+code ECO"). The ports, pins and pin order, the outline, the place of every cell of release 1.2, the clock tree, the
+supplies, the register map and the constraints are those of release 1.2, so every section below holds for both.
+
+The scheduler sees one change on the ``rate_`` port. Each copy of a user that a candidate names more than once now
+returns the repeated code 24'hFFFFFD in its beat, with the candidate's tag, where release 1.2 returned 0. For example
+(u7, u7, u12, u30) returns 24'hFFFFFD, 24'hFFFFFD, the rates of u12 and u30, and their sum. Nothing else on the port
+changes:
+
+* the sum beat is still the sum of the users that are not repeated, saturating at 24'hFFFFFE, so a scheduler that
+  ranks groups by their sum sees the same values as before,
+* a candidate with an incomplete user still returns five invalid codes (24'hFFFFFF), repeated user or not,
+* FRAMES and INVALID count as before, and a frame with repeated codes is not an invalid frame,
+* frame order, latency and throughput are unchanged, because the code is chosen in the same cycle as the beat value.
+
+A scheduler that reads the user beats must take 24'hFFFFFD as the mark of a repeated user, never as a rate. No rate
+reaches it, since every rate stays under 24'hB30000 (179 bit/s/Hz), and a group that holds the mark can be dropped
+from the ranking.
+
 Outline
 =======
 

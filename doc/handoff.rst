@@ -4,10 +4,11 @@ Hand-off views
 
 Boninite-BD is handed on as two levels: the ``qr_lane`` partition, hardened once and placed four times, and the
 ``bd_eval`` top that holds it. ``make handoff`` writes every view of both levels into one folder, ``build/handoff/``,
-from the routed databases ``build/qr_lane/final.odb`` and ``build/bd_eval/final.odb`` and the GDS written beside
-them. It builds no layout. A missing database or GDS stops it with a message naming the file, and so does a top that
-was laid out with another lane abstract, or whose GDS is older than the lane's. The tools run on four threads
-(``HANDOFF_THREADS``). Nothing in the folder is committed.
+from the routed databases ``build/qr_lane/final.odb`` and ``build/bd_eval_eco/final.odb`` and the GDS written beside
+them. From release 1.3 on the top's views are those of the ECO'd top ("Repeated code ECO"), which is release 1.2's
+routed top with the repeated code added, and they keep the name ``bd_eval``. It builds no layout. A missing database or
+GDS stops it with a message naming the file, and so does a top that was laid out with another lane abstract, or whose
+GDS is older than the lane's. The tools run on four threads (``HANDOFF_THREADS``). Nothing in the folder is committed.
 
 Files
 =====
@@ -49,7 +50,7 @@ Corners are the kit's SS, TT and FF. Times in the Liberty and SDC files are in p
    * - ``bd_eval.gds``
      - top
      -
-     - copy of ``build/bd_eval/final.gds``, the top with the lane's GDS merged at its four placements
+     - copy of ``build/bd_eval_eco/final.gds``, the top with the lane's GDS merged at its four placements
    * - ``bd_eval_ss.spef``, ``bd_eval_tt.spef``, ``bd_eval_ff.spef``
      - top
      - SS, TT, FF

@@ -16,9 +16,9 @@ commit 8816ef7 (run record "Lane sign-off run").
 Release 1.3
 ===========
 
-Release 1.3 is release 1.2's routed top with one functional ECO, the repeated code (see the ECO document, "Repeated
-code ECO"). The ports, pins and pin order, the outline, the place of every cell of release 1.2, the clock tree, the
-supplies, the register map and the constraints are those of release 1.2, so every section below holds for both.
+Release 1.3 is release 1.2's routed top with one functional ECO, the repeated code (see "Repeated code ECO"). The ports,
+pins and pin order, the outline, the place of every cell of release 1.2, the clock tree, the supplies, the register map
+and the constraints are those of release 1.2, so every section below holds for both.
 
 The scheduler sees one change on the ``rate_`` port. Each copy of a user that a candidate names more than once now
 returns the repeated code 24'hFFFFFD in its beat, with the candidate's tag, where release 1.2 returned 0. For example

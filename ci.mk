@@ -3,7 +3,7 @@
 CI_BUILD := build/ci
 CI_THREADS ?= 6
 
-.PHONY: ci ci-function-lane ci-function-top ci-unit ci-reset ci-refusals
+.PHONY: ci ci-function-lane ci-function-top ci-function-eco ci-unit ci-reset ci-refusals
 
 ci-function-lane:
 	signoff run signoff/qr_lane.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/qr_lane_function
@@ -11,14 +11,19 @@ ci-function-lane:
 ci-function-top:
 	signoff run signoff/bd_eval.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out $(CI_BUILD)/bd_eval_function
 
+# the ECO revision's bench, on the patched copy of the sources
+ci-function-eco: eco-sources
+	$(MAKE) --no-print-directory eco-data-check
+	signoff run signoff/bd_eval_eco.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/bd_eval_eco_function
+
 ci-unit:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tb/unit/run.sh
 
 # checks of the project's own that must refuse a broken input
-ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails
+ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails
 
 # Steps run one after another, so that a failure names its step and the rest still run.
-CI_STEPS := ci-function-top ci-function-lane ci-unit check-reset ci-lane top-place top-check top-early ci-refusals
+CI_STEPS := ci-function-top ci-function-eco ci-function-lane ci-unit check-reset ci-lane top-place top-check top-early ci-refusals
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -31,9 +36,10 @@ ci:
 	test $$failed -eq 0
 
 # Sign-off of both levels from a clean checkout: layouts to GDS with their ECO
-# stages, the whole sign-off run of the lane and then of the top, each
-# recording its figures, then the project's own checks. Every part runs even
-# when an earlier one fails, and the target fails if any of them did.
+# stages, the whole sign-off run of the lane, of release 1.2's top and of the
+# ECO'd top, each recording its figures, then the project's own checks on the
+# ECO'd top. Every part runs even when an earlier one fails, and the target
+# fails if any of them did.
 .PHONY: signoff
 signoff:
 	@status=0; \
@@ -41,5 +47,7 @@ signoff:
 	signoff run signoff/qr_lane.toml -j $(CI_THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
 	signoff run signoff/bd_eval.toml -j 4 --record || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory eco-synth eco-gds || status=1; \
+	signoff run signoff/bd_eval_eco.toml -j 4 --record || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status

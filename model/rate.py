@@ -3,6 +3,11 @@
 MASK32 = (1 << 32) - 1
 INVALID = 0xFFFFFF
 SUM_LIMIT = 0xFFFFFE
+REPEATED = 0xFFFFFD
+
+# Release 1.2 returns 0 for each copy of a repeated user; the ECO revision
+# returns the repeated code instead. Either way the copies add 0 to the sum.
+REVISIONS = ("1.2", "eco")
 
 # SNR register: rho = mantissa * 2^(SNR_OFFSET - exponent)
 SNR_OFFSET = 8
@@ -124,20 +129,25 @@ def rate_q816(gram, shift, snr_reg):
     return (integer << 16) + ((y + 8) >> 4)
 
 
-def frame(tag, grams, shifts, dups, snr_reg, bad):
+def frame(tag, grams, shifts, dups, snr_reg, bad, revision="1.2"):
     """Five rate_data words: users 0 to 3 in candidate order, then the saturated sum."""
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
     tag &= 0xFF
     if bad:
         return [(tag << 24) | INVALID] * 5
     if isinstance(dups, int):
         dups = [(dups >> user) & 1 for user in range(4)]
-    values = []
+    rates = []
     for user in range(4):
         if dups[user]:
-            values.append(0)
+            rates.append(0)
         else:
-            values.append(rate_q816(grams[user], shifts[user], snr_reg))
-    values.append(min(sum(values), SUM_LIMIT))
+            rates.append(rate_q816(grams[user], shifts[user], snr_reg))
+    values = list(rates)
+    if revision == "eco":
+        values = [REPEATED if dups[user] else rates[user] for user in range(4)]
+    values.append(min(sum(rates), SUM_LIMIT))
     return [(tag << 24) | value for value in values]
 
 

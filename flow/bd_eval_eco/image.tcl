@@ -38,3 +38,4 @@ foreach {control value} {
   lappend options -display_option [list $control $value]
 }
 save_image -area $area -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_FILE)
+exit

@@ -79,7 +79,6 @@ $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds &: $(ECO_BUILD)/hash/final.sha
 
 $(ECO_BUILD)/%.def: $(ECO_BUILD)/%.odb
 	$(call stage_def_top,$<,$@)
-include flow/bd_eval_eco/bench.mk
 
 # the project's checks on the ECO'd top, the release's top, beside the lane
 .PHONY: checks-eco
@@ -100,20 +99,20 @@ ECO_SLACKS := build/checks_eco/slacks
 # $(call endpoint_slacks,sign-off run folder,corner,lane view,table)
 endpoint_slacks = env -u BD_SCAN_FREE -u LANE_SCAN_FREE SLACKS_CORNER=$(2) \
   SLACKS_LIBS="$(call corner_libs,$(2)) $(BD_LANE_VIEWS)/qr_lane_$(3).lib" SLACKS_NETLIST=$(1)/layout/final.v \
-  SLACKS_SPEF=$(1)/parasitics/$(2).spef SLACKS_SDC=constraints/bd_eval_func.sdc SLACKS_TABLE=$(4) \
-  openroad -exit -no_init -threads $(CHECK_THREADS) scripts/endpoint_slacks.tcl > $(4:.txt=.log) 2>&1 \
-  || { tail -5 $(4:.txt=.log); exit 1; }
+  SLACKS_SPEF=$(1)/parasitics/$(2).spef SLACKS_SDC=constraints/bd_eval_func.sdc SLACKS_TABLE=$(strip $(4)) \
+  sta -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/endpoint_slacks.tcl > $(strip $(4:.txt=.log)) 2>&1 \
+  || { tail -5 $(strip $(4:.txt=.log)); exit 1; }
 
 .PHONY: eco-slack-moves eco-slack-moves-fails
 eco-slack-moves:
 	mkdir -p $(ECO_SLACKS)
-	$(foreach run,bd_eval bd_eval_eco,$(foreach corner,SS:slow FF:fast,\
+	@$(foreach run,bd_eval bd_eval_eco,$(foreach corner,SS:slow FF:fast,\
 	  $(call endpoint_slacks,build/signoff/$(run),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),\
 	    $(ECO_SLACKS)/$(run)_$(word 1,$(subst :, ,$(corner))).txt) &&)) true
 	python3 scripts/slack_moves.py $(ECO_SLACKS)/bd_eval_SS.txt $(ECO_SLACKS)/bd_eval_eco_SS.txt --label "SS setup" \
-	  | tee $(ECO_SLACKS)/moves_SS.txt
+	  > $(ECO_SLACKS)/moves_SS.txt; status=$$?; cat $(ECO_SLACKS)/moves_SS.txt; exit $$status
 	python3 scripts/slack_moves.py $(ECO_SLACKS)/bd_eval_FF.txt $(ECO_SLACKS)/bd_eval_eco_FF.txt --label "FF hold" \
-	  | tee $(ECO_SLACKS)/moves_FF.txt
+	  > $(ECO_SLACKS)/moves_FF.txt; status=$$?; cat $(ECO_SLACKS)/moves_FF.txt; exit $$status
 
 # The comparison must refuse a report with a line that it cannot read.
 eco-slack-moves-fails:
@@ -122,3 +121,17 @@ eco-slack-moves-fails:
 	  > $(ECO_SLACKS)/broken.log; test $$? -eq 2
 	grep -q "^FAIL slack moves: .*broken_SS.txt:12: cannot read" $(ECO_SLACKS)/broken.log
 	@echo "the slack comparison refuses a report with a line it cannot read"
+
+# picture of the new cells among the frame logic
+.PHONY: eco-image
+eco-image: $(ECO_BUILD)/final.def flow/bd_eval_eco/image.tcl
+	mkdir -p doc/images
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > $(ECO_BUILD)/final_image.def
+	IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane.lef" \
+	IMAGE_DEF=$(ECO_BUILD)/final_image.def IMAGE_FILE=doc/images/eco_cells.png IMAGE_RESOLUTION=0.05 \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(BD_THREADS) flow/bd_eval_eco/image.tcl \
+	  < /dev/null > $(ECO_BUILD)/image.log 2>&1
+	@test -s doc/images/eco_cells.png || { tail -5 $(ECO_BUILD)/image.log; exit 1; }
+
+# the ECO revision's bench data
+include flow/bd_eval_eco/bench.mk

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Writes the top-level testbench's case files from the bit-exact model.
 
-Run from the repository root: python3 tests/cases/make_cases.py
+Run from the repository root: python3 tests/cases/make_cases.py [--revision eco --out DIR]
 """
 
+import argparse
 import sys
 from pathlib import Path
 
@@ -146,7 +147,7 @@ def traffic_candidates():
 # Every (users, versions, SNR index) whose frame some run checks, run by run
 # in the order of the testbench.
 
-def group_keys():
+def group_keys(revision="1.2"):
     keys = set()
 
     def add(users, versions=None, snr=SNR_RESET):
@@ -223,11 +224,42 @@ def group_keys():
     for snr in (SNR_RESET, SNR_ALTERNATE):
         add((0, 1, 2, 3), snr=snr)
     add((0, 1, 2, 20))
+
+    if revision == "eco":
+        for users in repeated_candidates():
+            add(users)
+        for snr in (SNR_MAXIMUM, SNR_ZERO):
+            for users in repeated_extreme_candidates():
+                add(users, snr=snr)
     return keys
 
 
-def check_rank_deficient(channels, snr):
-    """B and C of (A, A, B, C) keep their full-channel rates, and both copies of A get 0.
+# The ECO revision's run of repeated users. Users 40 to 55 are left incomplete
+# there, so candidates that name them expect five invalid codes and have no
+# entry here.
+
+def repeated_candidates():
+    groups = [(7, 7, 12, 30), (7, 12, 7, 30), (7, 12, 30, 7), (12, 7, 7, 30), (12, 7, 30, 7), (12, 30, 7, 7),
+              (7, 12, 7, 12), (7, 7, 12, 12), (7, 12, 12, 7),
+              (7, 7, 7, 12), (7, 7, 12, 7), (7, 12, 7, 7), (12, 7, 7, 7), (5, 5, 5, 5)]
+    groups += repeated_traffic_candidates()
+    return [users for users in groups if not any(40 <= u <= 55 for u in users)]
+
+
+def repeated_traffic_candidates():
+    """Groups in flight together, with every lane holding another pattern of repeated users."""
+    return [(8, 8, 9, 10), (11, 12, 13, 14), (15, 16, 17, 15), (18, 19, 19, 19), (20, 21, 22, 23), (24, 25, 24, 26),
+            (44, 27, 27, 28), (27, 28, 29, 29), (30, 31, 30, 31), (0, 4, 8, 12), (1, 1, 1, 1), (2, 3, 2, 5)]
+
+
+def repeated_extreme_candidates():
+    """At the largest rho the register holds: the largest sum beside a repeated user, and a sum that saturates."""
+    return [(24, 24, FULL_SCALE_USER, 25), (FULL_SCALE_USER, TINY_USER, 4, 5), (7, 7, 12, 30), (5, 5, 5, 5)]
+
+
+def check_rank_deficient(channels, snr, revision="1.2"):
+    """B and C of (A, A, B, C) keep their full-channel rates, and both copies of A get 0 (the repeated code in the ECO
+    revision).
 
     The lane's 12-bit operands cost about 1% of the Gram, so the rate may be off by a little; a lost
     direction would cost far more.
@@ -236,8 +268,9 @@ def check_rank_deficient(channels, snr):
 
     rho = rate.snr_rho(snr)
     users = (USER_A, USER_A, USER_B, USER_C)
-    values = model_frame(users, tuple(base_version(u) for u in users), snr, channels)
-    assert values[0] == 0 and values[1] == 0, values
+    values = model_frame(users, tuple(base_version(u) for u in users), snr, channels, revision)
+    copy_value = rate.REPEATED if revision == "eco" else 0
+    assert values[0] == copy_value and values[1] == copy_value, values
     for position, user in ((2, USER_B), (3, USER_C)):
         real, imag = channels[base_version(user)]
         h = real + 1j * imag
@@ -247,7 +280,7 @@ def check_rank_deficient(channels, snr):
 
 # model
 
-def model_frame(users, versions, snr_register, channels):
+def model_frame(users, versions, snr_register, channels, revision="1.2"):
     """The five 24-bit values of one frame, from the model's group evaluation."""
     from model import group
 
@@ -255,7 +288,7 @@ def model_frame(users, versions, snr_register, channels):
     channel_of_user = [None] * USERS
     for user, version in zip(users, versions):
         channel_of_user[user] = user_beats(channels[version])
-    words = group.evaluate(word, channel_of_user, snr_register)
+    words = group.evaluate(word, channel_of_user, snr_register, revision)
     return [w & 0xFFFFFF for w in words]
 
 
@@ -266,17 +299,24 @@ def write_hex(path, lines):
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Writes the top-level testbench's case files.")
+    parser.add_argument("--revision", choices=("1.2", "eco"), default="1.2",
+                        help="design revision whose frames the files hold (default 1.2)")
+    parser.add_argument("--out", type=Path, default=CASES, help="folder to write into (default tests/cases)")
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+
     channels = make_versions()
-    write_hex(CASES / "channels.hex",
+    write_hex(args.out / "channels.hex",
               [f"{beat_word(beat):032x}" for version in channels
                for beat in (user_beats(version) if version is not None else [[(0, 0)] * 4] * 32)])
 
     snr = snr_registers()
-    write_hex(CASES / "snr.hex", [f"{value:04x}" for value in snr])
+    write_hex(args.out / "snr.hex", [f"{value:04x}" for value in snr])
 
     entries = []
-    for users, versions, snr_index in sorted(group_keys()):
-        values = model_frame(users, versions, snr[snr_index], channels)
+    for users, versions, snr_index in sorted(group_keys(args.revision)):
+        values = model_frame(users, versions, snr[snr_index], channels, args.revision)
         key = snr_index
         for v in reversed(versions):
             key = (key << 8) | v
@@ -286,13 +326,13 @@ def main():
         for value in reversed(values):
             packed = (packed << 24) | value
         entries.append(f"{(ENTRY_MARK << 184) | (key << 120) | packed:048x}")
-    write_hex(CASES / "expected.hex", entries)
+    write_hex(args.out / "expected.hex", entries)
 
     for name, groups in (("workload.hex", workload_candidates()), ("traffic.hex", traffic_candidates())):
-        write_hex(CASES / name, [f"{(1 << 24) | (u[3] << 18) | (u[2] << 12) | (u[1] << 6) | u[0]:08x}"
-                                 for u in groups])
+        write_hex(args.out / name, [f"{(1 << 24) | (u[3] << 18) | (u[2] << 12) | (u[1] << 6) | u[0]:08x}"
+                                    for u in groups])
     for index in (SNR_RESET, SNR_HIGHEST, SNR_LOWEST):
-        check_rank_deficient(channels, snr[index])
+        check_rank_deficient(channels, snr[index], args.revision)
     print(f"{len(entries)} frames, {len(snr)} SNR values")
 
 

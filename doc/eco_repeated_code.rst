@@ -89,6 +89,32 @@ same. The patch is therefore written by hand, as the few gates that the function
 The nets that change are the 51 outputs of the new cells, the 24 value nodes, which now drive only their new gate, and
 the QN nets of the three source bits, the three beat bits and the 16 flags, which gain loads: 97 nets.
 
+Testbench and bench data
+========================
+
+The reference model takes the revision (``model.rate.frame``, release 1.2 or ECO), and the case generator writes the
+ECO revision's bench data from it (``tests/cases/make_cases.py --revision eco``). Only the expected frames change. The
+difference to the committed data is kept as ``eco/bench_data.patch``, written by ``make eco-data-patch``, and ``make
+eco-data-check`` compares the patched copy with a fresh generation. ``eco/tb.patch`` makes the testbench read the ECO
+copy's data, adds a check of every frame against the rule above (each copy holds the code, every other user a rate
+below it, and the sum beat the saturated sum of the others), and adds a repeated-user part:
+
+* one user named twice, at every pair of positions, and two users named twice each,
+* one user three times, at each place of the other user, and four times,
+* repeated users beside an incomplete user, which give five invalid codes, and an invalid frame that passes a group
+  with repeated users on lane 0,
+* twelve groups with different patterns of copies in flight on all four lanes, under long stalls and random ready,
+* the largest sum that a group with a repeated user can reach (at the largest SNR) and the code beside zero rates (SNR
+  mantissa 0),
+* FRAMES and INVALID read through the ring over these 52 frames (7 of them invalid).
+
+The sign-off command's design check allows a bench 12 runs, and release 1.2 uses all of them, so the part runs at the
+end of ``+test=special``; ``+test=repeated`` runs it alone. No sum can saturate beside a repeated user. A group with a repeated user has at most two other users, and the rate
+unit's largest output, with both Gram diagonals at 2^32 - 1, the shift at -4 and the largest SNR, is 24'h7FFF47
+(127.997 bit/s/Hz in the model). Two of them sum to 24'hFFFE8E, under 24'hFFFFFE, so that case of the change request
+cannot be reached. The bench checks a group that saturates without a repeated user instead, and the largest sum that
+it can reach beside one.
+
 Putting it into the layout
 ==========================
 

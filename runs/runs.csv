@@ -33,3 +33,7 @@ qr_lane sign-off: make signoff from a clean checkout of bc94b82 (open on mutants
 bd_eval sign-off: make signoff from a clean checkout of bc94b82 (open on the lane only),22.9,0.0,9.5,,0,5102
 qr_lane sign-off: make signoff from a clean checkout of 78f7ed4 (open on mutants),26.1,0.0,9.1,,0,4939
 bd_eval sign-off: make signoff from a clean checkout of 78f7ed4 (open on the lane only; 1416 hold buffers),61.8,0.0,2.1,,0,4836
+qr_lane sign-off: make signoff from a clean checkout of a2ebb21 (open on mutants),26.1,0.0,9.1,,0,4939
+bd_eval sign-off: make signoff from a clean checkout of a2ebb21 (release 1.2's top rebuilt; open on the lane only),61.8,0.0,2.1,,0,4836
+bd_eval_eco functional ECO stage on release 1.2's routed top (the stage's own timing with both corners in one session; 51 cells added; 106 nets routed again; no repair),47.1,,2.6,,0,
+bd_eval_eco sign-off: make signoff from a clean checkout of a2ebb21 (open on the lane only),61.8,0.0,2.1,,0,4841

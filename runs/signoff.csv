@@ -17,6 +17,24 @@ bd_eval,setup_slack_ns,0.061762
 bd_eval,synth_cells,25418
 bd_eval,timed_endpoints,27887
 bd_eval,wire_length_um,539384
+bd_eval_eco,bench_group_cycles,3287
+bd_eval_eco,bench_lane_macs,3
+bd_eval_eco,bench_steady_end_ns,28220
+bd_eval_eco,bench_steady_start_ns,8503
+bd_eval_eco,cell_area_um2,4840.68
+bd_eval_eco,core_area_um2,48487
+bd_eval_eco,die_area_um2,76218.7
+bd_eval_eco,excepted_endpoints,420
+bd_eval_eco,exceptions,19
+bd_eval_eco,group_cycles_at_4_macs,2465.25
+bd_eval_eco,hold_slack_ns,0.002076
+bd_eval_eco,max_delays_ns,15
+bd_eval_eco,period_ns,1
+bd_eval_eco,power_mw,193.297
+bd_eval_eco,setup_slack_ns,0.061762
+bd_eval_eco,synth_cells,25450
+bd_eval_eco,timed_endpoints,27887
+bd_eval_eco,wire_length_um,539820
 qr_lane,bench_group_cycles,3391
 qr_lane,bench_lane_macs,3
 qr_lane,cell_area_um2,4938.67

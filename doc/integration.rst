@@ -454,10 +454,11 @@ figures that rest on them.
 Not signed off
 ==============
 
-Neither level is signed off. In ``make signoff`` from a clean checkout of commit 78f7ed4 (release 1.2) the lane's
-whole sign-off run ends open on its mutant score and the top's run ends open only on the lane; every other check of
-the command passes at both levels, LVS included. The items still open are these, each also listed with its figure among the project's
-pending sign-off items:
+Neither level is signed off. In ``make signoff`` from a clean checkout of commit a2ebb21 (release 1.3) the lane's
+whole sign-off run ends open on its mutant score, and the runs of release 1.2's top and of the ECO'd top end open only
+on the lane; every other check of the command passes at each level, LVS included, and the ECO'd top passes the frozen
+check with its goals. The items still open are these, each also listed with its figure among the project's pending
+sign-off items:
 
 .. list-table::
    :header-rows: 1
@@ -470,10 +471,11 @@ pending sign-off items:
    * - levels
      - the top is open while the lane is
    * - clock tree
-     - skew 79.5 ps at SS and 54.7 ps at FF against the targets of 60 and 30 ps, after three clock structures
+     - skew 79.5 ps at SS and 54.7 ps at FF against the targets of 60 and 30 ps, after three clock structures, and
+       unchanged by the ECO
    * - DRC coverage
      - the sign-off command's drc check runs the deck on a draw of the die's windows (162 of 806 at commit
-       78f7ed4, 0 markers)
+       a2ebb21, 0 markers)
    * - antenna
      - not judged, because the kit has no antenna rules
 

@@ -254,3 +254,114 @@ Open items
   ``signoff/pending``.
 - The 1,016 hold buffers left on the channel-estimate and candidate inputs follow from the port budgets' 0 ps minimum
   against a clock about 340 ps deep at FF; a shorter tree would need the far lane's clock pin nearer the west pin.
+
+Release 1.3
+===========
+
+:Commit: a2ebb21
+:Tag: none
+:Run: ``make signoff`` from a clean checkout of a2ebb21, started 07:52 UTC with an empty build folder, 2 h 19 min
+      beside a CI run in its first 16 minutes; ``make handoff`` in the same checkout (manifest: commit a2ebb21, no local
+      changes)
+
+Changes
+-------
+
+- The repeated code (the ECO document, "Repeated code ECO"): each copy of a user that a candidate names more than
+  once returns 24'hFFFFFD in place of rate 0, with the sum, the invalid codes and the counters as before. It is the
+  first change after release 1.2 and is made as an ECO: the RTL, testbench and bench-data changes are patches in
+  ``eco/`` on a copy of the sources, and ``flow/bd_eval_eco/eco_function.tcl`` adds 51 cells to release 1.2's routed
+  top as ``make`` rebuilds it, beside the frame logic, and routes their 97 nets again.
+- ``bd_eval_eco``, the ECO'd top's sign-off configuration, takes release 1.2's constraints, modes, ports and files,
+  and keeps release 1.2's ports, pins, pin order, outline, placement and clock tree in its frozen table, with the ECO's
+  bounds as goals.
+- The model and the case generator take a revision, the testbench patch adds the repeated-user checks, and ``make
+  eco-hand-mutants`` (added after a2ebb21) covers the changed lines, where the command's draw took no mutant.
+- ``make checks-eco`` runs the project's checks on the ECO'd top, and ``make eco-slack-moves`` lists the endpoints
+  whose slack the ECO moved.
+- The hand-off views of the top are the ECO'd top's.
+
+Release 1.2's frozen RTL, testbench, bench data, constraints, layout scripts and ``signoff/bd_eval.toml`` are
+unchanged, and ``make signoff`` rebuilds and signs off release 1.2's top beside the ECO'd one.
+
+Verdicts and figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - figure
+     - ``qr_lane``
+     - ``bd_eval`` (release 1.2's top)
+     - ``bd_eval_eco`` (release 1.3's top)
+   * - verdict
+     - SIGNOFF OPEN, 27 checks pass
+     - SIGNOFF OPEN, 28 checks pass
+     - SIGNOFF OPEN, 29 checks pass (frozen with its goals)
+   * - open sign-off items
+     - mutants (25 of 30 caught, 26 needed)
+     - levels (follows the lane)
+     - levels (follows the lane)
+   * - ECO: cells added, removed, resized, moved; nets routed again
+     -
+     -
+     - 51, 0, 0, 0; 106 (bounds 51, 0, 0, 0; 121)
+   * - lvs
+     - 7 of 7 items
+     - 7 of 7 items
+     - 7 of 7 items
+   * - setup slack at SS
+     - +26.1 ps
+     - +61.8 ps
+     - +61.8 ps (flat across both levels +26.1 ps)
+   * - hold slack at FF
+     - +9.1 ps
+     - +2.144 ps
+     - +2.076 ps (flat across both levels +1.0 ps)
+   * - static IR drop
+     - 0.29% (VSS, the worse rail)
+     - 1.50% VDD, 1.74% VSS
+     - 1.50% VDD, 1.74% VSS
+   * - cells placed
+     - 32,270 (51.3% utilization)
+     - 32,130
+     - 32,181
+   * - power, the clock network's share
+     - 40.5 mW
+     - 193.3 mW; clock 0.96 mW
+     - 193.3 mW; clock 0.96 mW
+   * - testbench, mutants, coverage
+     - 12 runs pass; 25 of 30, 18 of 20 in control logic; 95.8% lines, 93.1% branches
+     - 12 runs pass; 28 of 30, 18 of 20; 97.9% lines, 95.7% branches
+     - 12 runs pass on the ECO revision; 28 of 30, 18 of 20; 97.97% lines, 95.79% branches
+   * - DRC (the command's draw of windows)
+     - 0 markers
+     - 0 markers on 162 of 806 windows
+     - 0 markers on 162 of 806 windows
+
+``make checks-eco`` in the same target, on the ECO'd top: scan shift (8 lane chains, 9 top chains), the four-state reset
+on the patched RTL, the SLVT share (lane 9.1%, top 6.1%, all levels 8.5%), flat timing across both levels at SS
+(+26.1 ps) and FF (+1.0 ps) with 0 of 1,044 boundary checks past budget (the worst 21.3 ps past at FF, lane 3
+``res_data[12]``), the drop of both levels added (1.68% VDD, 2.03% VSS), the load latency (6 cycles) and reflector
+loop (7 cycles) on the patched bench, and the feed points pass. The clock tree misses the project's skew targets as in
+release 1.2, no worse: core_clk 79.5 ps at SS and 54.7 ps at FF, and the earliest SRAM clock pin at 297.5 ps at FF.
+
+``make eco-slack-moves`` on that run: 99 setup endpoints at SS and 37 hold endpoints at FF moved by more than 5 ps, all
+in the rate unit's frame logic and the registers next to it in the scan chains; the worst slack of neither corner
+moved by more than 0.07 ps (``runs/top_eco.rst``).
+
+Open items
+----------
+
+- ``qr_lane`` mutants: 25 of 30 caught; the five survivors are argued in ``tb/mutant_survivors.rst`` to change no
+  lane output.
+- ``bd_eval`` and ``bd_eval_eco`` levels: open while the lane is.
+- Clock tree skew (``make check-clock``): a miss of the project's own targets, unchanged by the ECO, listed in
+  ``signoff/pending``.
+- The change request's case of a sum that saturates beside a repeated user cannot be reached, since two users sum to at
+  most 24'hFFFE8E; the bench checks the largest reachable sum and a saturating group without a repeated user instead.
+- The repeated-user checks run at the end of ``+test=special``, because the command's design check allows 12 runs
+  and release 1.2 uses all of them.
+- The layout has no spare cells, so the ECO changed the base layers; a metal-only change would need spares placed
+  before release (the ECO document, "Metal-only change").

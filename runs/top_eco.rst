@@ -208,3 +208,5 @@ What failed on the way
 - The first version of ``scripts/slack_moves.py`` took path groups as one word and stopped on ``path delay``, and its
   ``make`` target hid the failure behind a pipe. Both were mended; the script stops on any line it cannot read, and
   ``make eco-slack-moves-fails`` shows that.
+- The bound on nets routed again was first the patch's 97 nets alone. The first run routed 106, because the detailed
+  router also moved nine neighbours' wires, and the bound took an allowance of 24 neighbours after that run.

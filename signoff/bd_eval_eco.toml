@@ -25,7 +25,8 @@ reason = "a functional ECO on the routed top of release 1.2, which keeps its pla
 
 # The ECO's own bounds, derived from the netlist difference in the ECO
 # document: 51 cells added and none removed, resized or moved; 97 nets of the
-# patch routed again, and at most 24 neighbours whose wires the router moves.
+# patch routed again, and at most 24 neighbours whose wires the router moves
+# (an allowance taken after the first run moved nine).
 [[goal]]
 figure = "cells_added"
 max = 51

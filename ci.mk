@@ -20,8 +20,7 @@ ci-unit:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tb/unit/run.sh
 
 # checks of the project's own that must refuse a broken input
-ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails \
-  eco-hand-mutants-fails
+ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails
 
 # Steps run one after another, so that a failure names its step and the rest still run.
 CI_STEPS := ci-function-top ci-function-eco ci-function-lane ci-unit check-reset ci-lane top-place top-check top-early ci-refusals

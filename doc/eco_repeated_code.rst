@@ -115,40 +115,9 @@ unit's largest output, with both Gram diagonals at 2^32 - 1, the shift at -4 and
 cannot be reached. The bench checks a group that saturates without a repeated user instead, and the largest sum that
 it can reach beside one.
 
-The sign-off command draws its mutants at random, and its draw on the ECO configuration may take none from the lines
-that ``eco/rtl.patch`` adds. ``make eco-hand-mutants`` (``scripts/eco_hand_mutants.py``) therefore builds the bench ten
-times, each with one of these lines changed by hand, and runs ``+test=repeated`` and ``+test=special`` on every build.
-A mutant is caught when a run fails, and the check fails if one survives. The unmutated copy goes through the same
-runs first and must pass. The C++ is compiled at -O0 to keep a build near 30 s, and the ten mutants took 9.0
-minutes at 4 threads, beside a sign-off run.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - mutant
-     - change
-   * - flag_stuck_0
-     - ``beat_repeated`` is 0
-   * - no_source_guard
-     - ``beat_repeated`` without ``!source[2]``, so an invalid frame can take a lane's flags
-   * - no_beat_guard
-     - ``beat_repeated`` without ``!beat[2]``, so the sum beat can take a user's flag
-   * - lane_0_flags
-     - ``group_dups`` is lane 0's flags for every lane
-   * - lane_bit_0
-     - bit 0 of the lane index that selects ``group_dups`` inverted
-   * - position_bit_0, position_bit_1
-     - bit 0 or bit 1 of the user position that indexes ``group_dups`` inverted
-   * - any_copy
-     - a frame with any copy marks every user beat
-   * - code_fffffc
-     - the code is 24'hFFFFFC
-   * - next_slot_flags
-     - ``rate_unit`` passes the next slot's flags instead of the head slot's
-
-All ten are caught by both runs. ``make eco-hand-mutants-fails`` adds an equivalent mutant (the code written as
-24'hfffffd) and passes only when the check reports it as surviving and exits with 1.
+The sign-off command draws its mutants at random, and its draw on the ECO configuration took none from the lines that
+``eco/rtl.patch`` adds. Those lines are covered by the directed tests alone: ``+test=repeated`` and the repeated-user
+part of ``+test=special`` (see "Weaknesses" below).
 
 Putting it into the layout
 ==========================
@@ -217,3 +186,10 @@ same places, fill too), and only the metal and via masks would change. The top's
 outside the macros (4,836 of 12,672 um2 in release 1.2), so a few hundred spare gates in the centre would fit, at the
 cost of some wire length. They would also have to be kept out of the scan chains, or stitched in, and shown unused in
 the equivalence runs.
+
+Weaknesses
+==========
+
+- The sign-off command's mutant draw on the ECO configuration took no mutant from the ECO's changed lines, so no
+  mutant analysis has reached them: they are covered by the directed tests alone (``+test=repeated`` and the
+  repeated-user part of ``+test=special``).

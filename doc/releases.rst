@@ -276,7 +276,9 @@ Changes
   and keeps release 1.2's ports, pins, pin order, outline, placement and clock tree in its frozen table, with the ECO's
   bounds as goals.
 - The model and the case generator take a revision, the testbench patch adds the repeated-user checks, and ``make
-  eco-hand-mutants`` (added after a2ebb21) covers the changed lines, where the command's draw took no mutant.
+  eco-hand-mutants`` (added after a2ebb21) covers the changed lines, where the command's draw took no mutant. The
+  hand mutant check was removed after release 1.3, because the sign-off command's mutants check is the project's
+  mutant analysis (the project keeps no copy of it).
 - ``make checks-eco`` runs the project's checks on the ECO'd top, and ``make eco-slack-moves`` lists the endpoints
   whose slack the ECO moved.
 - The hand-off views of the top are the ECO'd top's.

@@ -97,12 +97,10 @@ Sign-off
     PASS  goals        7 of 7 items passed, 0 s
     SIGNOFF OPEN bd_eval_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
 
- Its goals
-item holds the ECO's five bounds beside the limits' two. LVS passes all 7 items, DRC finds 0 markers on its draw of 162
+Its goals item holds the ECO's five bounds beside the limits' two. LVS passes all 7 items, DRC finds 0 markers on its draw of 162
 of the 806 windows, and the testbench passes 12 runs with 97.97% of lines and 95.79% of branches covered and 28 of 30
-mutants caught (18 of 20 in control logic). The draw took no mutant from the changed lines, so ``make
-eco-hand-mutants`` changes each of them by hand, and the repeated-user runs caught all ten (the ECO document,
-"Testbench and bench data").
+mutants caught (18 of 20 in control logic). The draw took no mutant from the changed lines, which the directed tests
+alone cover (listed under "Weaknesses" below).
 
 .. list-table:: the top before and after the ECO (``make signoff`` at a2ebb21)
    :header-rows: 1
@@ -210,3 +208,10 @@ What failed on the way
   ``make eco-slack-moves-fails`` shows that.
 - The bound on nets routed again was first the patch's 97 nets alone. The first run routed 106, because the detailed
   router also moved nine neighbours' wires, and the bound took an allowance of 24 neighbours after that run.
+
+Weaknesses
+----------
+
+- The sign-off command's mutant draw took no mutant from the ECO's changed lines. Those lines are covered by the
+  directed tests alone: ``+test=repeated`` and the repeated-user part of ``+test=special`` (the ECO document,
+  "Testbench and bench data").

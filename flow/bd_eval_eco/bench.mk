@@ -49,25 +49,3 @@ eco-data-check-fails: $(ECO_DATA_GENERATED)/done
 	grep -q "^MISS ECO bench data: $(ECO_DATA_WORK)/broken/tests/cases/expected.hex differs" $(ECO_DATA_WORK)/broken.log
 	test "$$(grep -c '^MISS' $(ECO_DATA_WORK)/broken.log)" -eq 1
 	@echo "the ECO bench data check refuses a copy with one expected value changed"
-
-# hand mutants of the lines that eco/rtl.patch changes, run through +test=repeated and +test=special
-ECO_MUTANT_WORK := build/eco_hand_mutants
-ECO_MUTANT_THREADS ?= 4
-
-.PHONY: eco-hand-mutants eco-hand-mutants-fails
-
-eco-hand-mutants: eco-sources
-	python3 scripts/eco_hand_mutants.py --rtl $(ECO_SRC)/rtl --design designs/bd_eval_eco.json \
-	  --work $(ECO_MUTANT_WORK) --threads $(ECO_MUTANT_THREADS)
-
-# An equivalent mutant (the code written in lower case) must survive, and the
-# check must then fail.
-eco-hand-mutants-fails: eco-sources
-	mkdir -p $(ECO_MUTANT_WORK)
-	python3 scripts/eco_hand_mutants.py --rtl $(ECO_SRC)/rtl --design designs/bd_eval_eco.json \
-	  --work $(ECO_MUTANT_WORK)/equivalent --threads $(ECO_MUTANT_THREADS) \
-	  --add code_lower_case rate_frame.sv "24'hFFFFFD" "24'hfffffd" --only code_lower_case \
-	  > $(ECO_MUTANT_WORK)/equivalent.log; status=$$?; cat $(ECO_MUTANT_WORK)/equivalent.log; test $$status -eq 1
-	grep -q "^SURVIVED code_lower_case " $(ECO_MUTANT_WORK)/equivalent.log
-	test "$$(grep -c '^CAUGHT\|^SURVIVED\|^ERROR' $(ECO_MUTANT_WORK)/equivalent.log)" -eq 1
-	@echo "the hand mutant check refuses an equivalent mutant"

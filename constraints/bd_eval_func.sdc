@@ -2,8 +2,17 @@
 
 source /opt/signoff/sdc.tcl
 
+# core period and lane port budget, which a speed grade's constraints set
+# before reading these
+if {![info exists ::core_period]} {
+  set ::core_period 1000
+}
+if {![info exists ::lane_budget]} {
+  set ::lane_budget 500
+}
+
 # clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -88,11 +97,11 @@ if {[info exists ::env(BD_SCAN_FREE)]} {
 # inputs lie about 40 ps before the mean clock arrival at the lane's
 # registers, where the lane's budgets count from. The flow sets BD_LANE_BUDGETS
 # to hold the top's side of every lane input nearer its budgets: 30 ps more
-# hold than the view asks, and a 500 ps bound on the way in.
+# hold than the view asks, and a bound of the lane's budget on the way in.
 if {[info exists ::env(BD_LANE_BUDGETS)]} {
   set lane_inputs [get_pins {u_lane*/ld_valid u_lane*/ld_last u_lane*/ld_data[*] u_lane*/res_ready}]
   set_min_delay 30 -to $lane_inputs
-  set_max_delay 500 -to $lane_inputs
+  set_max_delay $::lane_budget -to $lane_inputs
 }
 
 # ring clock: register ring
@@ -116,9 +125,9 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 # held until the far side has acknowledged them. Each crossing path is bounded
 # to one core period so the data settles before the synchronized control bit
 # can select it, and it gets no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # raw resets
@@ -126,7 +135,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # the test-mode bypass, the lanes' own synchronizers and the gates that drop
 # the port handshakes at once, so its paths are bounded to one cycle of their
 # clock and get no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $::core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]

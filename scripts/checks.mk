@@ -6,6 +6,10 @@ CHECK_THREADS ?= 3
 # latest saved stage of each level
 CHECK_LANE_DEF ?= $(firstword $(wildcard $(foreach stage,final route cts place,build/qr_lane/$(stage).def)))
 CHECK_TOP_DEF ?= $(firstword $(wildcard $(foreach stage,final route cts place,build/bd_eval/$(stage).def)))
+# constraints of each level's functional mode
+CHECK_LANE_SDC ?= constraints/qr_lane_func.sdc
+CHECK_TOP_SDC ?= constraints/bd_eval_func.sdc
+
 # the lane abstract that the top was placed with
 CHECK_LANE_LEF ?= $(wildcard $(BD_LANE_VIEWS)/qr_lane.lef)
 
@@ -133,7 +137,7 @@ corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(FLAT_LIB_GROUPS),\
 flat_timing = env -u BD_SCAN_FREE -u LANE_SCAN_FREE FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_BOUNDARY=$(3) FLAT_NETLISTS="$(4)" \
   FLAT_TOP_SPEF="$(strip $(5))" FLAT_LANE_SPEF="$(strip $(6))" FLAT_LANE_SDC=$(strip $(7)) FLAT_LANES="$(strip $(8))" \
   FLAT_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(FLAT_MACROS))" \
-  FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=constraints/bd_eval_func.sdc \
+  FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=$(CHECK_TOP_SDC) \
   openroad -exit -no_init -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(strip $(9)) 2>&1; status=$$?; \
   grep -E "^(ESTIMATE|MISS|PASS|FAIL|SS|FF|Error)" $(strip $(9)) | head -60; \
   test $$status -eq 0 && grep -q "^PASS flat timing" $(strip $(9))
@@ -141,24 +145,24 @@ flat_timing = env -u BD_SCAN_FREE -u LANE_SCAN_FREE FLAT_MODE=$(1) FLAT_CORNER=$
 check-flat:
 	@mkdir -p $(CHECKS)
 	$(call flat_timing,final,SS,max,$(CHECK_TOP_OUT)/layout/final.v $(CHECK_LANE_OUT)/layout/final.v,\
-	  $(CHECK_TOP_OUT)/parasitics/SS.spef,$(CHECK_LANE_OUT)/parasitics/SS.spef,constraints/qr_lane_func.sdc,\
+	  $(CHECK_TOP_OUT)/parasitics/SS.spef,$(CHECK_LANE_OUT)/parasitics/SS.spef,$(CHECK_LANE_SDC),\
 	  $(FLAT_LANES),$(CHECKS)/flat_ss.log)
 	$(call flat_timing,final,FF,min,$(CHECK_TOP_OUT)/layout/final.v $(CHECK_LANE_OUT)/layout/final.v,\
-	  $(CHECK_TOP_OUT)/parasitics/FF.spef,$(CHECK_LANE_OUT)/parasitics/FF.spef,constraints/qr_lane_func.sdc,\
+	  $(CHECK_TOP_OUT)/parasitics/FF.spef,$(CHECK_LANE_OUT)/parasitics/FF.spef,$(CHECK_LANE_SDC),\
 	  $(FLAT_LANES),$(CHECKS)/flat_ff.log)
 
 check-flat-estimate: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v
 	$(call flat_timing,estimate,SS,max,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,\
-	  $(CHECKS)/bd_eval.spef,$(CHECKS)/qr_lane.spef,constraints/qr_lane_func.sdc,$(FLAT_LANES),$(CHECKS)/flat_estimate_ss.log)
+	  $(CHECKS)/bd_eval.spef,$(CHECKS)/qr_lane.spef,$(CHECK_LANE_SDC),$(FLAT_LANES),$(CHECKS)/flat_estimate_ss.log)
 	$(call flat_timing,estimate,FF,min,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,\
-	  $(CHECKS)/bd_eval.spef,$(CHECKS)/qr_lane.spef,constraints/qr_lane_func.sdc,$(FLAT_LANES),$(CHECKS)/flat_estimate_ff.log)
+	  $(CHECKS)/bd_eval.spef,$(CHECKS)/qr_lane.spef,$(CHECK_LANE_SDC),$(FLAT_LANES),$(CHECKS)/flat_estimate_ff.log)
 
 # The final run must refuse to start without parasitics, and the estimate
 # must find every input path of lane 0 over a copy of the lane budgets cut to
 # 10 ps, less than a register's own clock-to-output time.
 check-flat-fails: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v
 	$(call flat_timing,final,SS,max,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,,$(CHECKS)/qr_lane.spef,\
-	  constraints/qr_lane_func.sdc,$(FLAT_LANES),$(CHECKS)/flat_no_spef.log); test $$? -ne 0
+	  $(CHECK_LANE_SDC),$(FLAT_LANES),$(CHECKS)/flat_no_spef.log); test $$? -ne 0
 	grep -q "final flat timing needs both levels' extracted SPEF" $(CHECKS)/flat_no_spef.log
 	$(call flat_timing,estimate,SS,max,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,\
 	  $(CHECKS)/bd_eval.spef,$(CHECKS)/qr_lane.spef,tests/cases/qr_lane_tight_budgets.sdc,u_lane0,\
@@ -199,7 +203,7 @@ clock_report = mkdir -p $(CLOCK_OUT) && rm -f $(patsubst %.log,%.txt,$(strip $(6
   env -u BD_SCAN_FREE -u LANE_SCAN_FREE CLOCK_CORNER=$(1) CLOCK_DEF=$(CLOCK_DEF) \
   CLOCK_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,fakeram7_256x256 fakeram7_256x32) $(CHECK_LANE_LEF)" \
   CLOCK_LIBS="$(call corner_libs,$(1)) $(dir $(CHECK_LANE_LEF))qr_lane_$(2).lib" \
-  CLOCK_LANE_LIB=$(dir $(CHECK_LANE_LEF))qr_lane_$(2).lib CLOCK_SDC=constraints/bd_eval_func.sdc \
+  CLOCK_LANE_LIB=$(dir $(CHECK_LANE_LEF))qr_lane_$(2).lib CLOCK_SDC=$(CHECK_TOP_SDC) \
   CLOCK_SPEF="$(strip $(5))" CLOCK_RC_RULES=$(ASAP7_DIR)/rcx_patterns.rules CLOCK_SPEF_OUT=$(CLOCK_OUT)/bd_eval_$(1).spef \
   CLOCK_LANES="$(strip $(4))" CLOCK_PORTS="chest_* cand_* rate_*" CLOCK_RING_PORTS="ring_in_* ring_out_*" $(3) \
   CLOCK_TABLE=$(patsubst %.log,%.txt,$(strip $(6))) openroad -exit -no_init -threads $(CLOCK_THREADS) scripts/clock_report.tcl \

@@ -64,24 +64,58 @@ if {$mode eq "estimate"} {
 # for a lane input, and the period less setup uncertainty and output delay for
 # a lane output (for hold, the minimum input delay, and the hold uncertainty
 # less the minimum output delay).
-set sdc [open $::env(FLAT_LANE_SDC)]
-set text [read $sdc]
-close $sdc
+# The constraints are run in an interpreter of their own, whose SDC commands
+# only note the clock and the port delays, so that variables and files that
+# they read are followed as in a timing run.
+set reader [interp create]
+$reader hide source
+foreach name {create_clock set_clock_uncertainty set_input_delay set_output_delay get_ports at_mean_arrival source} {
+  $reader alias $name sdc_note $name
+}
+$reader eval {proc unknown {args} {return ""}}
 set period ""
 set uncertainty {}
 set budgets {}
-foreach line [split $text \n] {
-  if {[regexp {^\s*create_clock\s.*-period\s+([0-9.]+)} $line -> value]} {
-    set period $value
-  } elseif {[regexp {^\s*set_clock_uncertainty\s+-(setup|hold)\s+([0-9.]+)} $line -> side value]} {
-    dict set uncertainty $side $value
-  } elseif {[regexp {^\s*set_(input|output)_delay\s+\{\*\}\$\w+\s+-(max|min)\s+([0-9.]+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} \
-               $line -> direction side value ports]} {
-    foreach port $ports {
-      dict set budgets $port $direction $side $value
+
+proc sdc_note {command args} {
+  global reader period uncertainty budgets
+  switch $command {
+    get_ports {
+      return [lindex $args end]
+    }
+    at_mean_arrival {
+      return [list -clock [lindex $args 0]]
+    }
+    source {
+      set file [lindex $args end]
+      if {[string match /opt/signoff/* $file]} {
+        return
+      }
+      return [$reader invokehidden source $file]
+    }
+    create_clock {
+      set period [dict get [lrange $args 0 end-1] -period]
+    }
+    set_clock_uncertainty {
+      dict set uncertainty [string range [lindex $args 0] 1 end] [lindex $args 1]
+    }
+    default {
+      set direction [expr {$command eq "set_input_delay" ? "input" : "output"}]
+      foreach side {max min} {
+        set at [lsearch -exact $args -$side]
+        if {$at >= 0} {
+          foreach port [lindex $args end] {
+            dict set budgets $port $direction $side [lindex $args [expr {$at + 1}]]
+          }
+        }
+      }
     }
   }
+  return ""
 }
+
+$reader eval [list source $::env(FLAT_LANE_SDC)]
+interp delete $reader
 if {$period eq "" || ![dict exists $uncertainty setup] || ![dict exists $uncertainty hold]} {
   error "no period or uncertainty in $::env(FLAT_LANE_SDC)"
 }

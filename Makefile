@@ -11,6 +11,8 @@ LANE := qr_lane
 LANE_BUILD := build/qr_lane
 LANE_SYNTH := build/synth/qr_lane
 LANE_CONFIG := flow/qr_lane/config.mk
+# every settings file that the level's config reads, for the stage hashes
+LANE_CONFIGS := $(LANE_CONFIG)
 LANE_WORK := $(LANE_BUILD)/flow
 LANE_RESULTS := $(LANE_WORK)/results/asap7/qr_lane/base
 LANE_SDC := constraints/qr_lane_func.sdc
@@ -31,12 +33,12 @@ $(LANE_BUILD)/hash/$(1).sha: FORCE $(2)
 endef
 
 $(eval $(call content_hash,synth,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl,$(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE)))
-$(eval $(call content_hash,floorplan,$(LANE_SYNTH)/$(LANE).v $(LANE_SDC) $(LANE_CONFIG) $(LANE_FLOORPLAN_HOOKS),))
-$(eval $(call content_hash,place,$(LANE_BUILD)/floorplan.odb $(LANE_CONFIG) flow/qr_lane/scan_stitch.tcl,))
-$(eval $(call content_hash,cts,$(LANE_BUILD)/place.odb $(LANE_CONFIG) $(LANE_SDC) flow/qr_lane/post_cts.tcl,))
-$(eval $(call content_hash,route,$(LANE_BUILD)/cts.odb $(LANE_CONFIG),))
+$(eval $(call content_hash,floorplan,$(LANE_SYNTH)/$(LANE).v $(LANE_SDC) $(LANE_CONFIGS) $(LANE_FLOORPLAN_HOOKS),))
+$(eval $(call content_hash,place,$(LANE_BUILD)/floorplan.odb $(LANE_CONFIGS) flow/qr_lane/scan_stitch.tcl,))
+$(eval $(call content_hash,cts,$(LANE_BUILD)/place.odb $(LANE_CONFIGS) $(LANE_SDC) flow/qr_lane/post_cts.tcl,))
+$(eval $(call content_hash,route,$(LANE_BUILD)/cts.odb $(LANE_CONFIGS),))
 $(eval $(call content_hash,eco,$(LANE_BUILD)/route.odb flow/qr_lane/eco.tcl,))
-$(eval $(call content_hash,final,$(LANE_BUILD)/eco.odb $(LANE_CONFIG),))
+$(eval $(call content_hash,final,$(LANE_BUILD)/eco.odb $(LANE_CONFIGS),))
 
 .PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-views lane-prove lane-check lane-report lane-early lane-image ci-lane
 
@@ -158,3 +160,4 @@ include scripts/docs.mk
 include tools/handoff.mk scripts/handoff_docs.mk
 include scripts/lane_bench.mk
 include ci.mk
+include scripts/speed_grade.mk

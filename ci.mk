@@ -3,7 +3,7 @@
 CI_BUILD := build/ci
 CI_THREADS ?= 6
 
-.PHONY: ci ci-function-lane ci-function-top ci-function-eco ci-unit ci-reset ci-refusals
+.PHONY: ci ci-function-lane ci-function-top ci-function-eco ci-unit ci-reset ci-refusals ci-lock-1100
 
 ci-function-lane:
 	signoff run signoff/qr_lane.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/qr_lane_function
@@ -22,32 +22,72 @@ ci-unit:
 # checks of the project's own that must refuse a broken input
 ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails
 
-# Steps run one after another, so that a failure names its step and the rest still run.
-CI_STEPS := ci-function-top ci-function-eco ci-function-lane ci-unit check-reset ci-lane top-place top-check top-early ci-refusals
+# the 1.1 GHz configurations against the locked limits
+ci-lock-1100:
+	signoff run signoff/qr_lane_1100.toml --only lock --out $(CI_BUILD)/qr_lane_1100_lock
+	signoff run signoff/bd_eval_1100.toml --only lock --out $(CI_BUILD)/bd_eval_1100_lock
+
+# Steps run one after another, so that a failure names its step and the rest
+# still run. The top's function step, most of it the mutant runs, goes beside
+# the others to keep CI within its time, with its output kept until the end.
+CI_BESIDE := ci-function-top
+CI_STEPS := ci-lock-1100 ci-function-eco ci-function-lane ci-unit check-reset ci-lane top-place top-check top-early ci-refusals
 
 ci:
-	@passed=0; failed=0; failures=""; \
+	@mkdir -p $(CI_BUILD)
+	@$(MAKE) --no-print-directory $(CI_BESIDE) > $(CI_BUILD)/beside.log 2>&1 & beside=$$!; \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
+	echo "=== $(CI_BESIDE)"; \
+	if wait $$beside; then cat $(CI_BUILD)/beside.log; passed=$$((passed + 1)); \
+	else cat $(CI_BUILD)/beside.log; failed=$$((failed + 1)); failures="$$failures $(CI_BESIDE)"; fi; \
 	echo "ci steps failed:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of both levels from a clean checkout: layouts to GDS with their ECO
-# stages, the whole sign-off run of the lane, of release 1.2's top and of the
-# ECO'd top, each recording its figures, then the project's own checks on the
-# ECO'd top. Every part runs even when an earlier one fails, and the target
-# fails if any of them did.
-.PHONY: signoff
-signoff:
+# Sign-off of both speed grades from a clean checkout. Release 1.3 (the lane,
+# release 1.2's top and the ECO'd top) and the 1.1 GHz grade (its lane and top)
+# run as two streams side by side, each at its own thread count: layouts to GDS
+# with their ECO stages, then the whole sign-off run of each level in order,
+# each recording its figures, then the project's own checks on the ECO'd top
+# and on the 1.1 GHz hierarchy. Every part runs even when an earlier one
+# fails, and the target fails if any of them did. Each stream's output goes to
+# its log under build/, which is shown at the end.
+SIGNOFF_LOGS := build/signoff_logs
+SIGNOFF_STREAM_THREADS ?= 6
+
+.PHONY: signoff signoff-1000 signoff-1100
+signoff-1000:
 	@status=0; \
 	$(MAKE) --no-print-directory lane-gds lane-views || status=1; \
-	signoff run signoff/qr_lane.toml -j $(CI_THREADS) --record || status=1; \
+	signoff run signoff/qr_lane.toml -j $(SIGNOFF_STREAM_THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
 	signoff run signoff/bd_eval.toml -j 4 --record || status=1; \
 	$(MAKE) --no-print-directory eco-synth eco-gds || status=1; \
 	signoff run signoff/bd_eval_eco.toml -j 4 --record || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
+
+signoff-1100:
+	@status=0; \
+	$(MAKE) --no-print-directory lane-1100-gds lane-1100-views || status=1; \
+	signoff run signoff/qr_lane_1100.toml -j $(SIGNOFF_STREAM_THREADS) --record || status=1; \
+	$(MAKE) --no-print-directory top-1100-gds || status=1; \
+	signoff run signoff/bd_eval_1100.toml -j 4 --record || status=1; \
+	$(MAKE) --no-print-directory checks-1100 || status=1; \
+	exit $$status
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory eco-sources
+	@$(MAKE) --no-print-directory signoff-1000 NUM_CORES=$(SIGNOFF_STREAM_THREADS) BD_THREADS=$(SIGNOFF_STREAM_THREADS) \
+	  > $(SIGNOFF_LOGS)/release_1000.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-1100 NUM_CORES=$(SIGNOFF_STREAM_THREADS) BD_THREADS=$(SIGNOFF_STREAM_THREADS) \
+	  > $(SIGNOFF_LOGS)/release_1100.log 2>&1; second=$$?; \
+	wait $$first; first=$$?; \
+	cat $(SIGNOFF_LOGS)/release_1000.log $(SIGNOFF_LOGS)/release_1100.log; \
+	echo "1.0 GHz stream: exit $$first; 1.1 GHz stream: exit $$second"; \
+	test $$first -eq 0 -a $$second -eq 0

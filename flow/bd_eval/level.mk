@@ -6,9 +6,13 @@ BD := bd_eval
 BD_THREADS ?= 6
 BD_BUILD := build/bd_eval
 BD_CONFIG := flow/bd_eval/config.mk
+# every settings file that the level's config reads, for the stage hashes
+BD_CONFIGS := $(BD_CONFIG)
 BD_WORK := $(BD_BUILD)/flow
 BD_RESULTS := $(BD_WORK)/results/asap7/bd_eval/base
 BD_SDC := constraints/bd_eval_func.sdc
+BD_SHIFT_SDC := constraints/bd_eval_shift.sdc
+BD_SIGNOFF := signoff/bd_eval.toml
 BD_SRAMS := fakeram7_256x256 fakeram7_256x32
 
 # Top sources: the design's files without those of the lane, whose place the
@@ -25,7 +29,9 @@ BD_LANE_ODB ?= $(firstword $(wildcard build/qr_lane/final.odb build/qr_lane/rout
 BD_LANE_VIEWS ?= $(if $(BD_LANE_ODB),$(BD_BUILD)/lane_views,$(BD_BUILD)/estimate)
 BD_LANE_CORNERS := slow typical fast
 BD_LANE_LIBS = $(foreach corner,$(BD_LANE_CORNERS),$(BD_LANE_VIEWS)/qr_lane_$(corner).lib)
-BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS))
+BD_LANE_SDC ?= constraints/qr_lane_func.sdc
+BD_LANE_GDS ?= build/qr_lane/final.gds
+BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS)) BD_LANE_GDS=$(abspath $(BD_LANE_GDS))
 
 BD_FLOORPLAN_HOOKS := tools/bd_eval_settings.tcl $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
   taps.tcl channels.tcl pdn.tcl dont_use.tcl)
@@ -48,13 +54,13 @@ $(BD_BUILD)/estimate/qr_lane.lef: flow/bd_eval/lane_estimate.py
 # The lane's database is not a prerequisite, so that asking for the top's
 # views never starts the lane's own layout; they are redone when the content
 # of the database, the script or the lane's constraints changes.
-BD_LANE_VIEW_INPUTS = $(BD_LANE_ODB) flow/bd_eval/lane_views.tcl constraints/qr_lane_func.sdc
+BD_LANE_VIEW_INPUTS = $(BD_LANE_ODB) flow/bd_eval/lane_views.tcl $(BD_LANE_SDC)
 $(BD_BUILD)/lane_views/qr_lane.lef: FORCE
 	@sum="$$(sha256sum $(BD_LANE_VIEW_INPUTS)) $(BD_LANE_CORNERS)"; \
 	if [ -f $@ ] && [ "$$sum" = "$$(cat $(@D)/inputs.sha 2>/dev/null)" ]; then exit 0; fi; \
 	mkdir -p $(@D) && rm -f $(@D)/inputs.sha && \
 	$(foreach corner,$(BD_LANE_CORNERS),$(call run_script_top,flow/bd_eval/lane_views.tcl,$(@D)/$(corner).log,\
-	  LANE_ODB=$(abspath $(BD_LANE_ODB)) LANE_SDC_FILE=$(abspath constraints/qr_lane_func.sdc) \
+	  LANE_ODB=$(abspath $(BD_LANE_ODB)) LANE_SDC_FILE=$(abspath $(BD_LANE_SDC)) \
 	  LANE_CORNER=$(corner) VIEWS_DIR=$(abspath $(@D))) &&) echo "$$sum" > $(@D)/inputs.sha
 
 # Each stage has a hash file of its inputs' content, rewritten only when that
@@ -69,15 +75,15 @@ $(BD_BUILD)/hash/$(1).sha: FORCE $(2)
 endef
 
 $(eval $(call top_content_hash,synth,$(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef))
-$(eval $(call top_content_hash,floorplan,$(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIG) $(BD_FLOORPLAN_HOOKS)))
+$(eval $(call top_content_hash,floorplan,$(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIGS) $(BD_FLOORPLAN_HOOKS)))
 # The layout settings count at every stage, since most of them act after the
 # floorplan: a changed hold margin alone must redo global routing.
-$(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(BD_CONFIG) $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl)))
-$(eval $(call top_content_hash,cts,$(BD_BUILD)/place.odb $(BD_CONFIG) $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)))
-$(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb $(BD_CONFIG) flow/bd_eval/grt_budgets.tcl))
-$(eval $(call top_content_hash,route,$(BD_BUILD)/grt.odb $(BD_CONFIG)))
-$(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb $(BD_CONFIG) flow/bd_eval/eco.tcl))
-$(eval $(call top_content_hash,final,$(BD_BUILD)/eco.odb $(BD_CONFIG)))
+$(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(BD_CONFIGS) $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl)))
+$(eval $(call top_content_hash,cts,$(BD_BUILD)/place.odb $(BD_CONFIGS) $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)))
+$(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb $(BD_CONFIGS) flow/bd_eval/grt_budgets.tcl))
+$(eval $(call top_content_hash,route,$(BD_BUILD)/grt.odb $(BD_CONFIGS)))
+$(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb $(BD_CONFIGS) flow/bd_eval/eco.tcl))
+$(eval $(call top_content_hash,final,$(BD_BUILD)/eco.odb $(BD_CONFIGS)))
 
 $(BD_BUILD)/synth/$(BD).v: $(BD_BUILD)/hash/synth.sha
 	@test -n "$(BD_SOURCES)" || { echo "no top sources: design.json or designs/qr_lane.json is missing"; exit 1; }
@@ -166,7 +172,7 @@ top-check-fails: $(BD_BUILD)/estimate/qr_lane.lef
 	@echo "the floorplan check refuses the broken floorplan"
 
 top-early: $(BD_BUILD)/place.def
-	signoff run signoff/bd_eval.toml -j $(BD_THREADS) -D lane_views=$(BD_LANE_VIEWS) --early $< --out $(BD_BUILD)/so_early
+	signoff run $(BD_SIGNOFF) -j $(BD_THREADS) -D lane_views=$(BD_LANE_VIEWS) --early $< --out $(BD_BUILD)/so_early
 
 top-image: $(BD_BUILD)/place.def
 	mkdir -p doc/images
@@ -187,7 +193,7 @@ top-route-report: $(BD_BUILD)/final.odb
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	  $(call run_script_top,flow/bd_eval/report_route.tcl,$(BD_BUILD)/route_report_$(mode)_$(corner).log,\
 	    REPORT_CORNER=$(corner) LANE_VIEWS=$(abspath $(BD_LANE_VIEWS)) ROUTE_ODB=$(abspath $<) \
-	    ROUTE_SPEF=$(abspath $(BD_RESULTS))/6_final.spef SDC_FILE=$(abspath constraints/bd_eval_$(mode).sdc)) &&)) true
+	    ROUTE_SPEF=$(abspath $(BD_RESULTS))/6_final.spef SDC_FILE=$(abspath $(if $(filter func,$(mode)),$(BD_SDC),$(BD_SHIFT_SDC)))) &&)) true
 	grep -H -E "^(worst slack|tns)" $(BD_BUILD)/route_report_*.log
 
 # placed timing at the slow corner and global-route congestion

@@ -1,0 +1,31 @@
+# bd_eval, 1.1 GHz speed grade: release 1.3's function on the 1.0 GHz top's outline and pins, with the 1.1 GHz lane
+# (make include)
+
+BD_1100_BUILD := build/bd_eval_1100
+# The sources are the repeated code ECO's patched copy, release 1.3's function.
+BD_1100_SOURCES = $(patsubst rtl/%,build/bd_eval_eco/src/rtl/%,$(BD_SOURCES))
+BD_1100_VARS = BD_BUILD=$(BD_1100_BUILD) BD_CONFIG=flow/bd_eval_1100/config.mk \
+  BD_CONFIGS="flow/bd_eval/config.mk flow/bd_eval_1100/config.mk" \
+  BD_SDC=$(abspath constraints/bd_eval_1100_func.sdc) BD_SHIFT_SDC=$(abspath constraints/bd_eval_1100_shift.sdc) \
+  BD_SIGNOFF=signoff/bd_eval_1100.toml BD_SOURCES="$(BD_1100_SOURCES)" \
+  BD_LANE_ODB=build/qr_lane_1100/final.odb BD_LANE_DEF=build/qr_lane_1100/final.def \
+  BD_LANE_SDC=$(abspath constraints/qr_lane_1100_func.sdc) BD_LANE_GDS=build/qr_lane_1100/final.gds
+
+# The stages are the top's targets, run with the speed grade's folders and
+# settings: make top-1100-gds builds build/bd_eval_1100/final.gds. The lane's
+# final database must exist first (make lane-1100-gds).
+.PHONY: top-1100-%
+top-1100-%: build/bd_eval_eco/src/sources.ok
+	@test -f build/qr_lane_1100/final.odb || { echo "no routed 1.1 GHz lane: make lane-1100-gds first"; exit 1; }
+	$(MAKE) --no-print-directory $(BD_1100_VARS) top-$*
+
+# the project's checks on the 1.1 GHz hierarchy: both levels' layouts and
+# sign-off runs, their constraints and release 1.3's function
+.PHONY: checks-1100
+checks-1100: build/bd_eval_eco/src/sources.ok
+	$(MAKE) --no-print-directory -k checks CHECKS=build/checks_1100 BD_LANE_VIEWS=$(BD_1100_BUILD)/lane_views \
+	  CHECK_LANE_DEF=build/qr_lane_1100/final.def CHECK_TOP_DEF=$(BD_1100_BUILD)/final.def CLOCK_DEF=$(BD_1100_BUILD)/final.def \
+	  CHECK_LANE_OUT=build/signoff/qr_lane_1100 CHECK_TOP_OUT=build/signoff/bd_eval_1100 \
+	  CHECK_LANE_SDC=constraints/qr_lane_1100_func.sdc CHECK_TOP_SDC=constraints/bd_eval_1100_func.sdc \
+	  CHECK_IR_REPORTS="build/signoff/qr_lane_1100/report.json build/signoff/bd_eval_1100/report.json" \
+	  CHECK_RTL=build/bd_eval_eco/src/rtl CHECK_DESIGN=designs/bd_eval_1100.json CHECK_SIGNOFF=signoff/bd_eval_1100.toml

@@ -8,6 +8,8 @@ HANDOFF_LANE_GDS ?= build/qr_lane/final.gds
 HANDOFF_TOP_ODB ?= build/bd_eval/final.odb
 HANDOFF_TOP_GDS ?= build/bd_eval/final.gds
 HANDOFF_MODES := func shift
+# the speed grade's suffix on the constraint files: empty at 1.0 GHz, _1100 at 1.1 GHz
+HANDOFF_GRADE ?=
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 
 # the lane abstract that the top was laid out with
@@ -31,7 +33,7 @@ handoff:
 	mkdir -p $(HANDOFF_LOGS)
 
 	$(foreach corner,SS TT FF,$(call run_script,flow/qr_lane/views.tcl,$(HANDOFF_LOGS)/qr_lane_views_$(corner).log,\
-	  VIEW_ODB=$(abspath $(HANDOFF_LANE_ODB)) VIEW_SDC=$(abspath constraints/qr_lane_func.sdc) \
+	  VIEW_ODB=$(abspath $(HANDOFF_LANE_ODB)) VIEW_SDC=$(abspath constraints/qr_lane$(HANDOFF_GRADE)_func.sdc) \
 	  VIEW_CORNER=$(corner) VIEW_DIR=$(abspath $(HANDOFF_DIR))) &&) true
 	@cmp -s $(HANDOFF_DIR)/qr_lane.lef $(HANDOFF_TOP_LANE_LEF) || \
 	  { echo "handoff: the top was laid out with another lane abstract ($(HANDOFF_TOP_LANE_LEF)) than the lane's layout gives; the top must be laid out again"; exit 1; }
@@ -51,15 +53,23 @@ handoff:
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF_DIR)/bd_eval.gds
 	python3 flow/handoff/manifest.py --dir $(HANDOFF_DIR) \
 	  --source $(HANDOFF_LANE_ODB) $(HANDOFF_LANE_GDS) $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_LANE_LEF) \
-	    $(foreach level,qr_lane bd_eval,$(foreach mode,$(HANDOFF_MODES),constraints/$(level)_$(mode).sdc)) \
+	    $(foreach level,qr_lane bd_eval,$(foreach mode,$(HANDOFF_MODES),constraints/$(level)$(HANDOFF_GRADE)_$(mode).sdc)) \
 	  --view qr_lane.gds=$(HANDOFF_LANE_GDS) qr_lane.lef=$(HANDOFF_LANE_ODB) qr_lane.v=$(HANDOFF_LANE_ODB) \
-	    $(foreach corner,ss tt ff,qr_lane_$(corner).lib=$(HANDOFF_LANE_ODB)+constraints/qr_lane_func.sdc \
+	    $(foreach corner,ss tt ff,qr_lane_$(corner).lib=$(HANDOFF_LANE_ODB)+constraints/qr_lane$(HANDOFF_GRADE)_func.sdc \
 	      qr_lane_$(corner).spef=$(HANDOFF_LANE_ODB)) \
-	    $(foreach mode,$(HANDOFF_MODES),qr_lane_$(mode).sdc=$(HANDOFF_LANE_ODB)+constraints/qr_lane_$(mode).sdc) \
+	    $(foreach mode,$(HANDOFF_MODES),qr_lane_$(mode).sdc=$(HANDOFF_LANE_ODB)+constraints/qr_lane$(HANDOFF_GRADE)_$(mode).sdc) \
 	    bd_eval.gds=$(HANDOFF_TOP_GDS) bd_eval.v=$(HANDOFF_TOP_ODB) \
 	    $(foreach corner,ss tt ff,bd_eval_$(corner).spef=$(HANDOFF_TOP_ODB)) \
-	    $(foreach mode,$(HANDOFF_MODES),bd_eval_$(mode).sdc=$(HANDOFF_TOP_ODB)+constraints/bd_eval_$(mode).sdc)
+	    $(foreach mode,$(HANDOFF_MODES),bd_eval_$(mode).sdc=$(HANDOFF_TOP_ODB)+constraints/bd_eval$(HANDOFF_GRADE)_$(mode).sdc)
 	@echo "handoff: views of both levels in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST"
+
+# the 1.1 GHz speed grade's views, in a folder of their own
+.PHONY: handoff-1100
+handoff-1100:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_1100 HANDOFF_GRADE=_1100 \
+	  HANDOFF_LANE_ODB=build/qr_lane_1100/final.odb HANDOFF_LANE_GDS=build/qr_lane_1100/final.gds \
+	  HANDOFF_TOP_ODB=build/bd_eval_1100/final.odb HANDOFF_TOP_GDS=build/bd_eval_1100/final.gds \
+	  HANDOFF_TOP_LANE_LEF=build/bd_eval_1100/lane_views/qr_lane.lef
 
 # constraints of one mode written on the routed level, then read back from the
 # hand-off's own netlist, parasitics and libraries
@@ -67,7 +77,7 @@ handoff:
 handoff_constraints = \
   $(call run_script,flow/handoff/constraints.tcl,$(HANDOFF_LOGS)/$(1)_$(2)_constraints.log,\
     HANDOFF_ODB=$(abspath $(3)) HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/$(1) HANDOFF_MACROS="$(4)" HANDOFF_BLOCKS="$(5)" \
-    HANDOFF_SDC=$(abspath constraints/$(1)_$(2).sdc) HANDOFF_SDC_OUT=$(abspath $(HANDOFF_DIR))/$(1)_$(2).sdc \
+    HANDOFF_SDC=$(abspath constraints/$(1)$(HANDOFF_GRADE)_$(2).sdc) HANDOFF_SDC_OUT=$(abspath $(HANDOFF_DIR))/$(1)_$(2).sdc \
     HANDOFF_FIGURES=$(abspath $(HANDOFF_LOGS))/$(1)_$(2).figures) && \
   $(call run_script,flow/handoff/reread.tcl,$(HANDOFF_LOGS)/$(1)_$(2)_reread.log,\
     HANDOFF_TOP=$(1) HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR))/$(1).v HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/$(1) \

@@ -9,3 +9,9 @@ proc bd_net_layers {layers nets} {
 proc bd_even_clock_trees {max_skew} {
   repair_clock_tree -no_timing -max_skew $max_skew
 }
+
+# hold repair of the ends that miss the margin, with no padding of the ends
+# that meet it
+proc bd_repair_missed_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}

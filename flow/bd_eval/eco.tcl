@@ -5,6 +5,7 @@
 # with the placed cells held in place, and only the nets whose pins changed are
 # routed again. A clean database passes through unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(BD_TOOL_HOOKS)
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
@@ -59,8 +60,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Hold is mended only where it misses: the repair would otherwise pad every
+# end that meets the margin narrowly, hundreds of buffers for one miss.
 if {$hold < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  bd_repair_missed_hold $hold_margin
 }
 if {$setup < 0} {
   repair_timing -setup

@@ -20,10 +20,11 @@ ci-unit:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tb/unit/run.sh
 
 # checks of the project's own that must refuse a broken input
-ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails
+ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails constraints-1100-check-fails
 
-# the 1.1 GHz configurations against the locked limits
-ci-lock-1100:
+# the 1.1 GHz constraints against their generator, and the configurations
+# against the locked limits
+ci-lock-1100: constraints-1100-check
 	signoff run signoff/qr_lane_1100.toml --only lock --out $(CI_BUILD)/qr_lane_1100_lock
 	signoff run signoff/bd_eval_1100.toml --only lock --out $(CI_BUILD)/bd_eval_1100_lock
 

@@ -2,17 +2,14 @@
 
 source /opt/signoff/sdc.tcl
 
-# core period and lane port budget, which a speed grade's constraints set
-# before reading these
-if {![info exists ::core_period]} {
-  set ::core_period 1000
-}
-if {![info exists ::lane_budget]} {
-  set ::lane_budget 500
-}
+# core period and lane port budget
+# The 1.1 GHz speed grade's constraints are generated from this file with
+# their own values (scripts/speed_grade_sdc.py).
+set core_period 1000
+set lane_budget 500
 
 # clocks
-create_clock -name core_clk -period $::core_period [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
@@ -82,10 +79,11 @@ if {[info exists ::env(BD_SCAN_FREE)]} {
   set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en}]
 
   # Left free in the flow, the test controls get the setup time of the 100 MHz
-  # shift clock, ten core periods, and keep their hold check, because they
-  # change only while the clocks are slow.
-  set_multicycle_path 10 -setup -from [get_ports {test_mode scan_en}]
-  set_multicycle_path 9 -hold -from [get_ports {test_mode scan_en}]
+  # shift clock, the whole core periods within it, and keep their hold check,
+  # because they change only while the clocks are slow.
+  set shift_periods [expr {10000 / $core_period}]
+  set_multicycle_path $shift_periods -setup -from [get_ports {test_mode scan_en}]
+  set_multicycle_path [expr {$shift_periods - 1}] -hold -from [get_ports {test_mode scan_en}]
 
   # The same holds where they reach the ring domain, which the crossing bound
   # below would otherwise limit to one core period.
@@ -101,7 +99,7 @@ if {[info exists ::env(BD_SCAN_FREE)]} {
 if {[info exists ::env(BD_LANE_BUDGETS)]} {
   set lane_inputs [get_pins {u_lane*/ld_valid u_lane*/ld_last u_lane*/ld_data[*] u_lane*/res_ready}]
   set_min_delay 30 -to $lane_inputs
-  set_max_delay $::lane_budget -to $lane_inputs
+  set_max_delay $lane_budget -to $lane_inputs
 }
 
 # ring clock: register ring
@@ -125,9 +123,9 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 # held until the far side has acknowledged them. Each crossing path is bounded
 # to one core period so the data settles before the synchronized control bit
 # can select it, and it gets no hold check.
-set_max_delay $::core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # raw resets
@@ -135,7 +133,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # the test-mode bypass, the lanes' own synchronizers and the gates that drop
 # the port handshakes at once, so its paths are bounded to one cycle of their
 # clock and get no hold check.
-set_max_delay $::core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]

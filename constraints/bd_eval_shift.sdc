@@ -2,10 +2,10 @@
 
 source /opt/signoff/sdc.tcl
 
-# core period, which a speed grade's constraints set before reading these
-if {![info exists ::core_period]} {
-  set ::core_period 1000
-}
+# core period
+# The 1.1 GHz speed grade's constraints are generated from this file with
+# their own value (scripts/speed_grade_sdc.py).
+set core_period 1000
 
 # clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
@@ -61,9 +61,9 @@ set_output_delay {*}$ring -min 0 $ring_out
 # crossings between the clocks
 # No chain crosses between the clocks, and the ring node's handshake crossings
 # keep the functional bound: one core period, no hold check.
-set_max_delay $::core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay $::core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # raw resets

@@ -239,3 +239,91 @@ were found consistent. The runs named are those of ``make signoff`` of release 1
      - note
      - The 45 are ``core_clk``'s; the 46th gates ``ring_clk``'s request registers.
      - ``make check-clock`` lists both clocks' gates.
+
+Review of the 1.1 GHz speed grade's plan
+========================================
+
+The speed grade's plan (the 1.1 GHz speed grade document) was reviewed against the requirements by a reviewer who had
+no part in it and read only the requirements, the plan and the constraints and configurations it names. The reviewer
+worked the boundary paths of lanes 0 and 2 at SS and FF against the 454 ps budgets, the worst path of each class after
+the planned swaps, the SLVT share across the hierarchy, the static drop at 10% more current, hold after swaps on short
+paths, the hold-buffer ceiling, the ring crossing and reset bounds at 909 ps, scan shift, the throughput and the clock
+targets, and reported the faults below (G1 to G9). The endpoint counts, the swap ratios of the kit's SS tables, the
+lane budgets and the margins they leave, the drop scaled by 1.10, the SLVT shares, the crossing and reset bounds, the
+shift timing and the port delays were found sound. The runs named are the first 1.1 GHz runs of the layout record
+(``runs/speed_grade.rst``) unless said otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The five norm endpoints ``queue_head[0]`` to ``mul_high[19]`` to ``[23]`` need up to 64.9 ps. Their 24 cells
+       are 22 SLVT already, 11 of them at the kit's largest drive (FAx1 is its only full adder), and the lane's flow
+       has no step that would clock ``queue_head`` earlier, which would also cost about 7.6 ps of hold at FF.
+     - serious
+     - A trial at 909 ps comes before any other means or a retiming. The lane synthesized at 909 ps and repaired by
+       the flow's own sizing and swaps restructures these paths: the five endpoints keep +31.9 to +54.9 ps, and no
+       useful skew or retiming is used.
+     - ``qr_lane_1100``'s sign-off slack (+15.1 ps worst, a norm register) and ``make speed-plan`` on that run.
+   * - G2
+     - The lane has the same RTL and bench, so its mutant draw stays at 25 of 30, and pending rows are keyed by the
+       configuration's name: ``qr_lane_1100`` and ``bd_eval_1100``'s levels item would fail rather than stay open.
+     - moderate
+     - ``signoff/pending`` gains ``qr_lane_1100:mutants:all`` and ``bd_eval_1100:levels:qr_lane`` with the lane's
+       figure and cause, and the plan lists what carries over.
+     - The whole sign-off runs of both 1.1 GHz levels (OPEN, not FAIL).
+   * - G3
+     - "No worse than release 1.3" named only the two all-sinks skews, while release 1.3's clock check misses eight
+       items, and a worse tree would give the same FAIL line.
+     - moderate
+     - ``make check-clock-against`` compares every miss of the new tree with release 1.3's item by item (the same
+       item must miss there, by at least as much), from a committed excerpt of release 1.3's tables, and fails on any
+       new or larger miss. ``make checks-1100`` runs it.
+     - ``make check-clock-against`` on the 1.1 GHz top, and its refusal of a 0.1 ps larger skew, a new miss and a
+       table without targets (``make check-clock-against-fails``).
+   * - G4
+     - The 1,500 hold-buffer ceiling was checked by nothing, and a swap on a short path takes more hold margin than
+       either level has (FAx1 RVT to SLVT saves 14.5 ps at FF).
+     - moderate
+     - ``make check-hold-buffers`` counts the top's hold buffers against 1,500 and reports the lane's. On the first
+       1.1 GHz top the ECO stage's hold repair padded ends that met, 874 buffers for one end at 1.9 ps; it now mends
+       only the ends that miss.
+     - ``make check-hold-buffers`` in ``make checks-1100``, and its refusal of a DEF over its limit and of a cut DEF.
+   * - G5
+     - The planned SLVT cap of 5,000 cells a lane lies under the plan's own estimate of 2,934 + 2 x 1,041 = 5,016.
+     - minor
+     - The plan gives 5,100 a lane and 22,600 across the hierarchy (14.0%).
+     - ``make check-slvt`` in ``make checks-1100``.
+   * - G6
+     - The flow-only multicycle on ``test_mode`` and ``scan_en`` was ten core periods, 9,090 ps at 909 ps, not the
+       10 ns shift period its reason names.
+     - minor
+     - The constraints take the whole core periods within the shift period, ``10000 / core_period`` (10 at 1.0 GHz,
+       11 at 1.1 GHz).
+     - The placed 1.1 GHz top's timing of a ``scan_en`` path.
+   * - G7
+     - The budget table gives the scan and test pins 454 ps, but the flat check judges only ``ld_`` and ``res_``.
+     - minor
+     - The plan says why: in the functional mode the chains carry nothing, and their hops are timed in full in flat
+       timing and in the shift mode.
+     - Sign-off's slack in the shift mode and ``make check-scan``.
+   * - G8
+     - The plan left out the cycle figures at 1.1 GHz, the interface still gave only 1.0 GHz, and it said that the
+       ``ring_clk`` paths lose nothing while the crossings and raw resets lose 91 ps.
+     - minor
+     - The plan gives the throughput (3,391 cycles, 3.08 us a group), the load path (6 cycles, 5.5 ns), the loop (7
+       cycles) and the bounded paths (+117.7 ps); the interface names the 1.1 GHz clock.
+     - The throughput goal of both 1.1 GHz sign-off runs and ``make check-latency`` in ``make checks-1100``.
+   * - G9
+     - Small slips: 13 hold buffers are the queue class's total, not one path's; ``ld_data`` bits 87 and 92 to 95 are
+       five endpoints; the top's configuration said that the lanes' pins are laid out afresh, while the lane keeps
+       release 1.3's pin scripts.
+     - minor
+     - Corrected.
+     - None needed.

@@ -44,7 +44,7 @@ Top ports
      - 1
      -
      - west
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz (1.1 GHz in the faster speed grade)
    * - ``ring_clk``
      - in
      - 1

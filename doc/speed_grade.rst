@@ -28,9 +28,10 @@ path that no class claims, which ``make speed-plan-fails`` shows on a broken cop
 a path is the number of cells between the launching register and the capturing pin.
 
 For a ``core_clk`` register-to-register path, 91 ps less slack is exactly what the new period takes away. The lane's
-port paths lose only 45 or 46 ps, because their budgets shrink too (see `Lane port budgets`_), and the ``ring_clk``
-paths lose nothing. Counting all of them against 91 ps overstates those classes, but none of them has an endpoint
-below 91 ps anyway.
+port paths lose only 45 or 46 ps, because their budgets shrink too (see `Lane port budgets`_), and paths inside the
+``ring_clk`` domain lose nothing. The ring crossings and the raw resets are bounded by one core period, so they lose
+the full 91 ps too. Counting all of them against 91 ps overstates the lane ports, but none of these classes has an
+endpoint below 91 ps anyway.
 
 .. list-table:: endpoints below 91 ps, SS, make signoff at a2ebb21 (release 1.3)
    :header-rows: 1
@@ -137,7 +138,7 @@ The top
      - 15
      - AND4x1 x2, AO32x1, BUFx2 x3, INVx1 x2, INVx2, AO32x1, BUFx4 x4, BUFx2 (3 LVT, 12 RVT)
 
-The load pipeline endpoints are lane 2's ``u_dispatch.g_load[2].u_load.ld_data`` bits 87 to 95, fed from the store's
+The load pipeline endpoints are lane 2's ``u_dispatch.g_load[2].u_load.ld_data`` bits 87 and 92 to 95, fed from the store's
 ``high_select``. The store endpoints are the write stream's normalization shift, ``u_store.word_shift[0]`` and
 ``[1]``, from the input FIFO's ``fifo_read_pointer``, and the queue endpoints are the SRAM's ``addr_in[3]`` and
 ``[7]`` from ``memory_count[5]``. The store SRAM reads and writes, the load and result buses across the strip and their stage registers, the dispatcher's
@@ -229,7 +230,7 @@ rest of the 32% allowance for a second or third attempt.
    * - ``qr_lane``
      - 32,270
      - 2,934 (9.1%)
-     - 5,000 (15.5%)
+     - 5,100 (15.8%)
      - 10,326
    * - ``bd_eval`` own cells
      - 32,181
@@ -239,7 +240,7 @@ rest of the 32% allowance for a second or third attempt.
    * - all levels (four lanes and the top)
      - 161,261
      - 13,711 (8.5%)
-     - 22,200 (13.8%)
+     - 22,600 (14.0%)
      - 51,603
 
 The counts are taken again from the 1.1 GHz netlists with ``make check-slvt``, since synthesis at the shorter period
@@ -277,7 +278,7 @@ removed. Only three give a reason to move a clock:
 * Lane 2's load pipeline registers capture 36.9 ps before the store's ``high_select``. Swaps already close the 2.5 ps
   this class needs, so no skew is spent here unless swaps fail.
 * The queue SRAM clocks 39.8 ps ahead of ``memory_count``. The SRAM clocks stand ahead on purpose, so that their
-  inputs meet the SRAM's 50 ps of hold (the plan's "Clock distribution"), and this address path carries 13 hold
+  inputs meet the SRAM's 50 ps of hold (the plan's "Clock distribution"), and the class's two address paths carry 13 hold
   buffers for it. The clock stays, and swaps of the other cells on the path close its 9.2 ps.
 
 Any useful skew must keep the top's spread within release 1.3's (see `Hold and clock`_).
@@ -384,6 +385,58 @@ The minimum budgets do not change, and hold does not depend on the period, so th
 driving side is at most 6.0 ps past (lane 1's ``ld_valid``), which leaves 24.0 ps. Note that lane 3's
 ``res_data[12]`` at -21.3 ps has 21.3 ps to spare, since a negative figure is margin. The top keeps its 30 ps minimum on each lane input, because the
 lane's view checks hold about 40 ps before the mean clock at the lane's registers, as at 1.0 GHz.
+
+Figures that follow the clock
+=============================
+
+The targets counted in cycles keep their cycle counts, and their time shrinks with the period. The ring crossings and
+the raw resets keep their bound of one core period. Release 1.3's figures, read at 909 ps:
+
+.. list-table:: cycle figures of release 1.3 at 1.0 and 1.1 GHz
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - limit
+     - at 1.0 GHz
+     - at 1.1 GHz
+   * - cycles a group a lane, scaled to four MACs (lane bench)
+     - 3,700 cycles
+     - 2,543 cycles (2.54 us)
+     - 2,543 cycles (2.31 us)
+   * - cycles a group a lane, lane bench at three MACs
+     -
+     - 3,391 cycles (3.39 us)
+     - 3,391 cycles (3.08 us)
+   * - channel-store read to the farthest lane's register-file write
+     - 7 cycles
+     - 6 cycles
+     - 6 cycles (5.5 ns)
+   * - reflector loop
+     - 24 cycles
+     - 7 cycles
+     - 7 cycles
+   * - worst of the 105 endpoints bounded by one core period (raw reset to ``rate_valid``)
+     - 0 ps slack
+     - +208.7 ps
+     - +117.7 ps
+
+So the block evaluates about 1.30 million groups a second at 1.1 GHz against 1.18 million at 1.0 GHz, with all four
+lanes busy at 3,391 cycles a group. The 1.1 GHz runs measure these again (the throughput goal of each sign-off run and
+``make check-latency`` in ``make checks-1100``).
+
+What carries over
+=================
+
+The speed grade has the same RTL, testbench and lane bench as release 1.3, so the lane's mutant draw is expected to
+stay at 25 of 30, and ``qr_lane_1100`` to stay open on it with ``bd_eval_1100``'s levels item behind it, as release
+1.3's levels are. Both stand in ``signoff/pending``. The clock tree's miss of its skew targets carries over too, and
+the 1.1 GHz top is held to release 1.3's figures item by item (``make check-clock-against``).
+
+The scan and test pins of the lane carry the bus budget so that every port has one, but the flat check judges only
+the ``ld_`` and ``res_`` pins against the budgets. In the functional mode the scan chains carry nothing, since
+``scan_en`` is held low, and their hops between the lanes are timed in full at both levels, in flat timing and in
+the shift mode at 100 MHz.
 
 Static IR drop
 ==============

@@ -60,3 +60,34 @@ speed-plan-fails:
 	  > $(SPEED_PLAN_OUT)/stranger.log; test $$? -eq 2
 	grep -q "^FAIL slack classes: cannot classify u_other\." $(SPEED_PLAN_OUT)/stranger.log
 	@echo "the slack classes refuse a report with a line they cannot read and an endpoint of no class"
+
+# the 1.1 GHz constraints, generated from the 1.0 GHz files of each level and mode
+# $(call speed_grade_sdc,level,mode,title,settings,options)
+speed_grade_sdc = python3 scripts/speed_grade_sdc.py constraints/$(1)_$(2).sdc constraints/$(1)_1100_$(2).sdc \
+  --title "$(3)" $(foreach setting,$(4),--set $(setting)) $(5)
+SPEED_GRADE_SDC = \
+  $(call speed_grade_sdc,qr_lane,func,QR lane$(comma) 1.1 GHz speed grade$(comma) functional mode (ps$(comma) fF),core_period=909 lane_budget=454,$(1)) && \
+  $(call speed_grade_sdc,qr_lane,shift,QR lane$(comma) 1.1 GHz speed grade$(comma) scan shift at 100 MHz (ps$(comma) fF),,$(1)) && \
+  $(call speed_grade_sdc,bd_eval,func,bd_eval$(comma) 1.1 GHz speed grade$(comma) functional mode (ps$(comma) fF),core_period=909 lane_budget=454,$(1)) && \
+  $(call speed_grade_sdc,bd_eval,shift,bd_eval$(comma) 1.1 GHz speed grade$(comma) scan shift at 100 MHz (ps$(comma) fF),core_period=909,$(1))
+
+.PHONY: constraints-1100 constraints-1100-check constraints-1100-check-fails
+constraints-1100:
+	$(call SPEED_GRADE_SDC,)
+
+constraints-1100-check:
+	$(call SPEED_GRADE_SDC,--check)
+
+# The check must refuse a 1.1 GHz file whose period was edited by hand, and a
+# 1.0 GHz file without its period variable.
+constraints-1100-check-fails:
+	mkdir -p build/speed_grade_sdc
+	sed 's/^set core_period 909$$/set core_period 900/' constraints/qr_lane_1100_func.sdc > build/speed_grade_sdc/edited.sdc
+	python3 scripts/speed_grade_sdc.py constraints/qr_lane_func.sdc build/speed_grade_sdc/edited.sdc --check \
+	  --title "QR lane, 1.1 GHz speed grade, functional mode (ps, fF)" --set core_period=909 --set lane_budget=454 \
+	  > build/speed_grade_sdc/edited.log; test $$? -eq 1
+	sed '/^set core_period /d' constraints/qr_lane_func.sdc > build/speed_grade_sdc/no_period.sdc
+	python3 scripts/speed_grade_sdc.py build/speed_grade_sdc/no_period.sdc build/speed_grade_sdc/out.sdc \
+	  --title "QR lane" --set core_period=909 > build/speed_grade_sdc/no_period.log; test $$? -eq 2
+	grep -q "'set core_period' stands on 0 lines" build/speed_grade_sdc/no_period.log
+	@echo "the constraint generator refuses an edited 1.1 GHz file and a 1.0 GHz file without its period"

@@ -18,8 +18,8 @@ def = "build/bd_eval_1100/final.def"
 gds = "build/bd_eval_1100/final.gds"
 
 # The chip takes either speed grade in the same place, so the die, its pins
-# and their order must be release 1.3's. The cells, the clock tree and the
-# lanes' own pins are laid out afresh.
+# and their order must be release 1.3's. The cells and the clock tree are laid
+# out afresh, around the 1.1 GHz lane with release 1.3's lane pins.
 [frozen]
 start = "build/bd_eval_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]

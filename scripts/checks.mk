@@ -15,12 +15,14 @@ CHECK_LANE_LEF ?= $(wildcard $(BD_LANE_VIEWS)/qr_lane.lef)
 
 .PHONY: check-inputs checks checks-fail check-scan check-scan-fails check-slvt check-slvt-fails check-ir check-ir-fails \
   check-reset check-reset-fails check-flat check-flat-estimate check-flat-fails check-latency check-latency-fails \
-  check-clock check-clock-fails check-sources check-sources-fails
+  check-clock check-clock-fails check-sources check-sources-fails check-hold-buffers check-hold-buffers-fails \
+  clock-reference check-clock-against check-clock-against-fails
 
 # Each check fails on a miss and on anything that it cannot read or run. Its
 # twin ending in -fails passes only when the check refuses a broken input.
-checks: check-scan check-reset check-slvt check-flat check-ir check-latency check-clock check-sources
-checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-flat-fails check-ir-fails check-latency-fails check-clock-fails check-sources-fails
+checks: check-scan check-reset check-slvt check-flat check-ir check-latency check-clock check-sources check-hold-buffers
+checks-fail: check-scan-fails check-reset-fails check-slvt-fails check-flat-fails check-ir-fails check-latency-fails check-clock-fails \
+  check-sources-fails check-hold-buffers-fails check-clock-against-fails
 
 check-inputs:
 	@test -n "$(CHECK_LANE_DEF)" || { echo "FAIL checks: no DEF of qr_lane under build/qr_lane"; exit 1; }
@@ -240,6 +242,57 @@ check-clock-fails:
 	grep -q "^FAIL clock tree SS: [0-9]* of [0-9]* core_clk nets have no wire capacitance" $(CLOCK_OUT)/clock_foreign.txt
 	@echo "the clock report refuses a 5 ps skew target, a 100 ps insertion bound, a lane that core_clk never reaches and a foreign SPEF"
 
+# clock tree of a new top against release 1.3's
+# Every item that the new tables miss must be one that release 1.3 missed too,
+# by no larger a figure. The tables come from check-clock, which this target
+# does not run.
+CLOCK_REFERENCE ?= runs/clock_release_1_3.txt
+
+check-clock-against:
+	python3 scripts/clock_compare.py --reference $(CLOCK_REFERENCE) --tables $(CLOCK_OUT)/clock_ss.txt $(CLOCK_OUT)/clock_ff.txt
+
+# release 1.3's MISS and all-sinks lines, taken again from its tables
+CLOCK_REFERENCE_OUT ?= build/checks_eco/clock
+CLOCK_REFERENCE_RUN ?= make signoff at a2ebb21, make checks-eco
+
+clock-reference:
+	python3 scripts/clock_compare.py --reference $(CLOCK_REFERENCE_OUT)/clock_ss.txt $(CLOCK_REFERENCE_OUT)/clock_ff.txt \
+	  --excerpt $(CLOCK_REFERENCE) --note "release 1.3 clock tree, $(CLOCK_REFERENCE_RUN)"
+
+# Copies of release 1.3's tables are broken three ways: the SS all-sinks skew
+# 0.1 ps larger, a skew miss on the cand_* port registers, which release 1.3
+# met, and the core_clk targets line left out. The unbroken copies must pass
+# first, so that each refusal comes from its break alone.
+CLOCK_CASES := $(CHECKS)/clock_against
+
+check-clock-against-fails:
+	@mkdir -p $(CLOCK_CASES)
+	python3 scripts/clock_compare.py --reference $(CLOCK_REFERENCE) \
+	  --tables tests/cases/clock_release_ss.txt tests/cases/clock_release_ff.txt > $(CLOCK_CASES)/same.log \
+	  || { cat $(CLOCK_CASES)/same.log; echo "release 1.3's tables do not pass against their own excerpt"; exit 1; }
+	sed -e 's/^\(  all sinks  *6002 .*\)79\.5  $$/\179.6  /' -e 's/all sinks: skew 79\.5 ps/all sinks: skew 79.6 ps/' \
+	  tests/cases/clock_release_ss.txt > $(CLOCK_CASES)/wider_ss.txt
+	test $$(grep -c "79\.6" $(CLOCK_CASES)/wider_ss.txt) -eq 2
+	python3 scripts/clock_compare.py --reference $(CLOCK_REFERENCE) \
+	  --tables $(CLOCK_CASES)/wider_ss.txt tests/cases/clock_release_ff.txt > $(CLOCK_CASES)/wider.log; test $$? -eq 1
+	grep -q "^WORSE clock against release: SS core_clk all sinks skew: 79.6 ps, reference 79.5 ps$$" $(CLOCK_CASES)/wider.log
+	sed -e 's/^\(  port registers cand_\* *34 *\)600\.4\(.*\)32\.5  $$/\1571.8\261.0  /' \
+	  -e '/^MISS clock tree: SS core_clk all sinks:/a MISS clock tree: SS core_clk port registers cand_*: skew 61.0 ps over 60.0 ps' \
+	  -e 's/^\(  targets: skew 60.0 ps, insertion 540.0 to 660.0 ps,\) 2 misses$$/\1 3 misses/' \
+	  -e 's/^FAIL clock tree SS: 2 misses$$/FAIL clock tree SS: 3 misses/' \
+	  tests/cases/clock_release_ss.txt > $(CLOCK_CASES)/cand_ss.txt
+	test $$(grep -c "61\.0\|3 misses" $(CLOCK_CASES)/cand_ss.txt) -eq 4
+	python3 scripts/clock_compare.py --reference $(CLOCK_REFERENCE) \
+	  --tables $(CLOCK_CASES)/cand_ss.txt tests/cases/clock_release_ff.txt > $(CLOCK_CASES)/cand.log; test $$? -eq 1
+	grep -q "^WORSE clock against release: SS core_clk port registers cand_\* skew: 61.0 ps .*met in the reference$$" \
+	  $(CLOCK_CASES)/cand.log
+	sed '0,/^  targets:/{/^  targets:/d}' tests/cases/clock_release_ss.txt > $(CLOCK_CASES)/no_targets_ss.txt
+	test $$(grep -c "^  targets:" $(CLOCK_CASES)/no_targets_ss.txt) -eq 1
+	python3 scripts/clock_compare.py --reference $(CLOCK_REFERENCE) \
+	  --tables $(CLOCK_CASES)/no_targets_ss.txt tests/cases/clock_release_ff.txt > $(CLOCK_CASES)/no_targets.log; test $$? -eq 2
+	grep -q "^FAIL clock against release: cannot compare: .*core_clk has no 'targets:' line" $(CLOCK_CASES)/no_targets.log
+	@echo "the clock comparison refuses an all-sinks skew of 79.6 ps, a cand_* skew miss that release 1.3 met and a table without its targets"
+
 # feed points of the top's sign-off run against the bump plan of its layout
 CHECK_SIGNOFF ?= signoff/bd_eval.toml
 
@@ -253,3 +306,20 @@ check-sources-fails:
 	  --check $(CHECK_SIGNOFF) > $(CHECKS)/sources_fails.log; test $$? -eq 1
 	grep -q "^FAIL power sources: the \[power\] table of $(CHECK_SIGNOFF) differs" $(CHECKS)/sources_fails.log
 	@echo "the feed point check refuses a configuration that does not match the bump plan"
+
+# hold buffers of the top, with the lane's count for the record
+CHECK_HOLD_LIMIT ?= 1500
+
+check-hold-buffers: | check-inputs
+	python3 scripts/hold_buffers.py --top-def $(CHECK_TOP_DEF) --lane-def $(CHECK_LANE_DEF) --limit $(CHECK_HOLD_LIMIT)
+
+# a top of three hold buffers against a limit of 2, and the same DEF cut off
+# inside its COMPONENTS section
+check-hold-buffers-fails:
+	@mkdir -p $(CHECKS)
+	python3 scripts/hold_buffers.py --top-def tests/cases/hold_buffers_over.def --limit 2 > $(CHECKS)/hold_fails.log; test $$? -eq 1
+	grep -q "^MISS hold buffers: bd_eval 3 over 2$$" $(CHECKS)/hold_fails.log
+	head -n 12 tests/cases/hold_buffers_over.def > $(CHECKS)/hold_buffers_cut.def
+	python3 scripts/hold_buffers.py --top-def $(CHECKS)/hold_buffers_cut.def > $(CHECKS)/hold_cut.log; test $$? -eq 2
+	grep -q "^FAIL hold buffers: cannot count: .*cut short" $(CHECKS)/hold_cut.log
+	@echo "the hold buffer check refuses three hold buffers against a limit of 2 and a DEF cut short"

@@ -20,12 +20,19 @@ top-1100-%: build/bd_eval_eco/src/sources.ok
 	$(MAKE) --no-print-directory $(BD_1100_VARS) top-$*
 
 # the project's checks on the 1.1 GHz hierarchy: both levels' layouts and
-# sign-off runs, their constraints and release 1.3's function
+# sign-off runs, their constraints and release 1.3's function, then its clock
+# tree against release 1.3's
+# The comparison runs even when the checks fail, because the clock check fails
+# on any miss of its targets, which release 1.3 has as well.
 .PHONY: checks-1100
 checks-1100: build/bd_eval_eco/src/sources.ok
+	@status=0; \
 	$(MAKE) --no-print-directory -k checks CHECKS=build/checks_1100 BD_LANE_VIEWS=$(BD_1100_BUILD)/lane_views \
 	  CHECK_LANE_DEF=build/qr_lane_1100/final.def CHECK_TOP_DEF=$(BD_1100_BUILD)/final.def CLOCK_DEF=$(BD_1100_BUILD)/final.def \
 	  CHECK_LANE_OUT=build/signoff/qr_lane_1100 CHECK_TOP_OUT=build/signoff/bd_eval_1100 \
 	  CHECK_LANE_SDC=constraints/qr_lane_1100_func.sdc CHECK_TOP_SDC=constraints/bd_eval_1100_func.sdc \
 	  CHECK_IR_REPORTS="build/signoff/qr_lane_1100/report.json build/signoff/bd_eval_1100/report.json" \
-	  CHECK_RTL=build/bd_eval_eco/src/rtl CHECK_DESIGN=designs/bd_eval_1100.json CHECK_SIGNOFF=signoff/bd_eval_1100.toml
+	  CHECK_RTL=build/bd_eval_eco/src/rtl CHECK_DESIGN=designs/bd_eval_1100.json CHECK_SIGNOFF=signoff/bd_eval_1100.toml \
+	  || status=1; \
+	$(MAKE) --no-print-directory check-clock-against CHECKS=build/checks_1100 || status=1; \
+	exit $$status

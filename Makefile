@@ -34,7 +34,7 @@ endef
 
 $(eval $(call content_hash,synth,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl,$(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE)))
 $(eval $(call content_hash,floorplan,$(LANE_SYNTH)/$(LANE).v $(LANE_SDC) $(LANE_CONFIGS) $(LANE_FLOORPLAN_HOOKS),))
-$(eval $(call content_hash,place,$(LANE_BUILD)/floorplan.odb $(LANE_CONFIGS) flow/qr_lane/scan_stitch.tcl,))
+$(eval $(call content_hash,place,$(LANE_BUILD)/floorplan.odb $(LANE_SDC) $(LANE_CONFIGS) flow/qr_lane/scan_stitch.tcl,))
 $(eval $(call content_hash,cts,$(LANE_BUILD)/place.odb $(LANE_CONFIGS) $(LANE_SDC) flow/qr_lane/post_cts.tcl,))
 $(eval $(call content_hash,route,$(LANE_BUILD)/cts.odb $(LANE_CONFIGS),))
 $(eval $(call content_hash,eco,$(LANE_BUILD)/route.odb flow/qr_lane/eco.tcl,))

@@ -156,9 +156,9 @@ puts "clock tree: $beside first buffers moved beside their clock gates"
 # The builder would give the SRAMs a macro tree of their own, clocked well
 # before the registers, so their clock pins were left off the tree. Each gets
 # a buffer of its own beside the pin, fed about one tree level ahead of the
-# registers that drive its inputs: from the net into their clock gate, or two
-# buffers up from their leaf. The SRAMs ask 50 ps of hold at every corner,
-# which a clock at the registers' own leaf left to hold buffers (over 2,700 on
+# registers that drive its inputs: from the net into their clock gate, or some
+# buffers up from their leaf (BD_SRAM_CLOCK_LEVELS). The SRAMs ask 50 ps of
+# hold at every corner, which a clock at the registers' own leaf left to hold buffers (over 2,700 on
 # the store's inputs at one global route). The pin takes 25 fF, hence the
 # large buffer.
 proc net_driver {net} {
@@ -190,11 +190,11 @@ proc driving_register {iterm} {
   return ""
 }
 
-# Two cells up the register's clock path, and on up past any clock gate, so
-# that the SRAM's clock is never gated.
+# BD_SRAM_CLOCK_LEVELS cells up the register's clock path, and on up past any
+# clock gate, so that the SRAM's clock is never gated.
 proc tree_tap {register clock_nets} {
   set net [[$register findITerm CLK] getNet]
-  set levels 2
+  set levels $::env(BD_SRAM_CLOCK_LEVELS)
   while {$levels > 0 || ([dict exists $clock_nets [$net getName]] && ![lindex [dict get $clock_nets [$net getName]] 1])} {
     set driver [net_driver $net]
     if {$driver eq ""} {
@@ -279,6 +279,23 @@ $repeater setPlacementStatus PLACED
 $group addInst $repeater
 bd_net_layers M6-M7 [list [$port_net getName] [$trunk getName]]
 
+# BD_TRUNK_DELAYS more repeaters in front of it delay the whole tree alike,
+# which moves every arrival within the insertion window and leaves the skew.
+# They stand beside it, and the legalization below spreads them.
+for {set index 1} {$index <= $::env(BD_TRUNK_DELAYS)} {incr index} {
+  set delay [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] core_clk_trunk_delay_$index]
+  set feed [odb::dbNet_create $block core_clk_trunk_feed_$index]
+  $feed setSigType CLOCK
+  [$repeater findITerm A] disconnect
+  [$delay findITerm A] connect $port_net
+  [$delay findITerm Y] connect $feed
+  [$repeater findITerm A] connect $feed
+  $delay setLocation $inner_x0 $pin_y
+  $delay setPlacementStatus PLACED
+  $group addInst $delay
+  set repeater $delay
+}
+
 global_connect
 detailed_placement
 
@@ -328,7 +345,9 @@ foreach inst [$block getInsts] {
   set count 0
   lassign [lane_slack $inst] results loads
   puts [format "%s hold slack before: results %.1f ps, loads %.1f ps" [$inst getName] $results $loads]
-  while {$results < $loads - 30.0 && $count < $::env(BD_LANE_DELAYS)} {
+  # BD_LANE_DELAY_LANES, where set, names the only lanes that may be delayed
+  set allowed [expr {![info exists ::env(BD_LANE_DELAY_LANES)] || [$inst getName] in $::env(BD_LANE_DELAY_LANES)}]
+  while {$allowed && $results < $loads - 30.0 && $count < $::env(BD_LANE_DELAYS)} {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "[$inst getName]_clock_delay_$count"]
     set net [odb::dbNet_create $block "[$inst getName]_clock_$count"]
     $net setSigType CLOCK

@@ -112,6 +112,11 @@ export PRE_CTS_TCL = $(BD_FLOW)/clock_prep.tcl
 # limit at the typical one.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
 export POST_CTS_TCL = $(BD_FLOW)/clock_finish.tcl
+# SRAM clock pins are fed this many buffers up from the leaf of the registers
+# that drive their inputs
+export BD_SRAM_CLOCK_LEVELS ?= 2
+# repeaters added in front of the trunk's own, to delay the whole tree alike
+export BD_TRUNK_DELAYS ?= 0
 # most delay buffers on a lane's clock pin
 # None: delayed lane clocks held the lanes' result buses at FF with fewer hold
 # buffers, but clocked lanes 1 and 2 47 and 61 ps after the top's mean at FF,

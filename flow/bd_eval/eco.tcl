@@ -21,7 +21,22 @@ proc slacks {rules spef} {
   # not on the estimates that chose the reference register at the tree stage.
   set ::clock_tree_built 1
   read_sdc $::env(BD_SDC)
+  lane_result_margin
   list [worst_slack -max] [worst_slack -min]
+}
+
+# The timing view reads the result arcs of a lane whose clock pin carries a
+# delay buffer (BD_LANE_DELAY_LANES) up to 52 ps later at FF than flat timing
+# does, so the registers that take that lane's results keep 35 ps more hold
+# here, where the repair pads only the ends that miss.
+proc lane_result_margin {} {
+  if {![info exists ::env(BD_LANE_DELAY_LANES)]} {
+    return
+  }
+  foreach lane $::env(BD_LANE_DELAY_LANES) {
+    set takers [get_fanout -from [get_pins $lane/res_*] -endpoints_only -only_cells]
+    set_clock_uncertainty -hold 45 [get_pins -of_objects $takers -filter "name == CLK"]
+  }
 }
 
 lassign [slacks $rules $::env(RESULTS_DIR)/5_4_eco_before.spef] setup hold

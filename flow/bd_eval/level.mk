@@ -78,11 +78,11 @@ $(eval $(call top_content_hash,synth,$(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(B
 $(eval $(call top_content_hash,floorplan,$(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIGS) $(BD_FLOORPLAN_HOOKS)))
 # The layout settings count at every stage, since most of them act after the
 # floorplan: a changed hold margin alone must redo global routing.
-$(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(BD_CONFIGS) $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl)))
-$(eval $(call top_content_hash,cts,$(BD_BUILD)/place.odb $(BD_CONFIGS) $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)))
-$(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb $(BD_CONFIGS) flow/bd_eval/grt_budgets.tcl))
+$(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(BD_SDC) $(BD_CONFIGS) $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl)))
+$(eval $(call top_content_hash,cts,$(BD_BUILD)/place.odb $(BD_SDC) $(BD_CONFIGS) $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)))
+$(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb $(BD_SDC) $(BD_CONFIGS) flow/bd_eval/grt_budgets.tcl))
 $(eval $(call top_content_hash,route,$(BD_BUILD)/grt.odb $(BD_CONFIGS)))
-$(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb $(BD_CONFIGS) flow/bd_eval/eco.tcl))
+$(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb $(BD_SDC) $(BD_CONFIGS) flow/bd_eval/eco.tcl))
 $(eval $(call top_content_hash,final,$(BD_BUILD)/eco.odb $(BD_CONFIGS)))
 
 $(BD_BUILD)/synth/$(BD).v: $(BD_BUILD)/hash/synth.sha
@@ -125,12 +125,14 @@ $(BD_BUILD)/route.odb: $(BD_BUILD)/hash/route.sha
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,\
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(BD_FLOW_VARS))
 	cp $(BD_RESULTS)/5_route.odb $@
+	cp $(BD_RESULTS)/5_route.sdc $(BD_BUILD)/route.sdc
 
 # timing ECO on the routed database, a pass-through where nothing misses
 top-eco: $(BD_BUILD)/eco.odb
 
 $(BD_BUILD)/eco.odb: $(BD_BUILD)/hash/eco.sha
 	cp $(BD_BUILD)/route.odb $(BD_RESULTS)/5_route.odb
+	cp $(BD_BUILD)/route.sdc $(BD_RESULTS)/5_route.sdc
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,\
 	  run RUN_SCRIPT=$(abspath flow/bd_eval/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(BD_FLOW_VARS))
 	@grep -E "^eco: (nothing to mend|after)" $(BD_WORK)/logs/asap7/bd_eval/base/5_4_eco.log \

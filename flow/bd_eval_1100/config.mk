@@ -5,3 +5,30 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../bd_eval/config.mk
 # The hooks, outline, pins, grid and clock plan are the 1.0 GHz top's; the
 # constraints run the core clock at 909 ps.
 export SDC_FILE = $(BD_ROOT)/constraints/bd_eval_1100_func.sdc
+
+# clock tree
+# The SRAM clock pins are fed one buffer up from the leaf of their input
+# registers, not two. The first 1.1 GHz tree came out 30 ps shallower than
+# release 1.3's, and two buffers up put the SRAM pins at 524.6 ps at SS, under
+# the 540 ps window, and the all-sinks skew at 85.9 ps.
+export BD_SRAM_CLOCK_LEVELS = 1
+# With the SRAMs one buffer up, the all-sinks skew falls to 61.4 ps at SS and
+# 34.3 ps at FF, but the tree stands 57 ps shallower than release 1.3's at SS,
+# so the earliest SRAM pins (539.8 ps at SS, 296.9 ps at FF) and lane 1's
+# registers (536.4 ps at SS) fall under the insertion windows. One repeater
+# more in front of the trunk delays every sink alike.
+export BD_TRUNK_DELAYS = 1
+# Lanes 1 and 2 came out 35 and 24 ps ahead of the top's ungated registers at
+# SS (in balance at FF), which pulled the flat mean clock, and so the port
+# budgets' reference, 43 ps earlier than the top's own: the channel-estimate
+# inputs missed hold by 16.6 ps at SS in flat timing, and lane 1's result bus
+# by 10.4 ps at FF. A delay buffer on every lane's clock pin (33 ps at SS)
+# put lane 3 38 ps after them at SS and its scan hops 41 ps apart at FF, so
+# only lanes 1 and 2 take one.
+export BD_LANE_DELAYS = 1
+export BD_LANE_DELAY_LANES = u_lane1 u_lane2
+
+# repair
+# Setup repair aims 20 ps beyond zero: the first tops' worst setup slack came
+# out between -6 and +21 ps from one layout to the next.
+export SETUP_SLACK_MARGIN = 20

@@ -158,9 +158,9 @@ puts "clock tree: $beside first buffers moved beside their clock gates"
 # a buffer of its own beside the pin, fed about one tree level ahead of the
 # registers that drive its inputs: from the net into their clock gate, or some
 # buffers up from their leaf (BD_SRAM_CLOCK_LEVELS). The SRAMs ask 50 ps of
-# hold at every corner, which a clock at the registers' own leaf left to hold buffers (over 2,700 on
-# the store's inputs at one global route). The pin takes 25 fF, hence the
-# large buffer.
+# hold at every corner, which a clock at the registers' own leaf left to hold
+# buffers (over 2,700 on the store's inputs at one global route). The pin
+# takes 25 fF, hence the large buffer.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -183,11 +183,12 @@ top-image: $(BD_BUILD)/place.def
 	  openroad -exit -no_init -threads $(BD_THREADS) flow/bd_eval/image.tcl > $(BD_BUILD)/image.log 2>&1
 
 # picture of the routed top with its signal wires
+BD_ROUTE_IMAGE ?= doc/images/top_routed.png
 top-route-image: $(BD_BUILD)/final.def
 	mkdir -p doc/images
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > $(BD_BUILD)/final_image.def
 	IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane.lef" \
-	IMAGE_DEF=$(BD_BUILD)/final_image.def IMAGE_FILE=doc/images/top_routed.png IMAGE_RESOLUTION=0.25 IMAGE_WIRES=1 \
+	IMAGE_DEF=$(BD_BUILD)/final_image.def IMAGE_FILE=$(BD_ROUTE_IMAGE) IMAGE_RESOLUTION=0.25 IMAGE_WIRES=1 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(BD_THREADS) flow/bd_eval/image.tcl > $(BD_BUILD)/image_routed.log 2>&1
 
 # routed timing on the extracted parasitics, each mode at the slow and fast corners

@@ -37,3 +37,9 @@ qr_lane sign-off: make signoff from a clean checkout of a2ebb21 (open on mutants
 bd_eval sign-off: make signoff from a clean checkout of a2ebb21 (release 1.2's top rebuilt; open on the lane only),61.8,0.0,2.1,,0,4836
 bd_eval_eco functional ECO stage on release 1.2's routed top (the stage's own timing with both corners in one session; 51 cells added; 106 nets routed again; no repair),47.1,,2.6,,0,
 bd_eval_eco sign-off: make signoff from a clean checkout of a2ebb21 (open on the lane only),61.8,0.0,2.1,,0,4841
+qr_lane_1100 sign-off items on its first run: synthesis at 909 ps and the flow's own sizing and swaps,15.1,0.0,6.7,,,5011
+bd_eval_1100 run a: the 1.0 GHz settings at 909 ps (2219 hold buffers; 874 from the ECO stage's padding),4.5,0.0,4.5,,,
+bd_eval_1100 run d: ECO mends missed hold only; SRAM clocks one buffer up; one trunk repeater more (1174 hold buffers; flat hold -16.6 ps at SS and -10.4 ps at FF),21.4,0.0,1.1,,,
+bd_eval_1100 run e: a delay buffer on every lane's clock pin (taken back; flat setup -6.3 ps),-6.3,-6.3,2.8,,,
+bd_eval_1100 run f: lanes 1 and 2 delayed; setup margin 20 ps (flat hold -6.0 ps at FF on lane 1's result bus),20.9,0.0,1.8,,,
+bd_eval_1100 run h: delayed lanes' result takers held 35 ps more in the ECO stage (1492 hold buffers; flat hold +1.8 ps at FF),20.9,0.0,1.8,,,

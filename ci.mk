@@ -23,10 +23,11 @@ ci-unit:
 ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails constraints-1100-check-fails check-hold-buffers-fails check-clock-against-fails
 
 # the 1.1 GHz constraints against their generator, and the configurations
-# against the locked limits
-ci-lock-1100: constraints-1100-check
-	signoff run signoff/qr_lane_1100.toml --only lock --out $(CI_BUILD)/qr_lane_1100_lock
-	signoff run signoff/bd_eval_1100.toml --only lock --out $(CI_BUILD)/bd_eval_1100_lock
+# against the locked limits, with their design check, since a run that
+# judges nothing fails where the locked limits are not at hand
+ci-lock-1100: constraints-1100-check eco-sources
+	signoff run signoff/qr_lane_1100.toml --only lock,design -j $(CI_THREADS) --out $(CI_BUILD)/qr_lane_1100_lock
+	signoff run signoff/bd_eval_1100.toml --only lock,design -j $(CI_THREADS) --out $(CI_BUILD)/bd_eval_1100_lock
 
 # Steps run one after another, so that a failure names its step and the rest
 # still run. The top's function step, most of it the mutant runs, goes beside

@@ -50,25 +50,26 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of both speed grades from a clean checkout. Release 1.3 (the lane,
-# release 1.2's top and the ECO'd top) and the 1.1 GHz grade (its lane and top)
-# run as two streams side by side, each at its own thread count: layouts to GDS
-# with their ECO stages, then the whole sign-off run of each level in order,
-# each recording its figures, then the project's own checks on the ECO'd top
-# and on the 1.1 GHz hierarchy. Every part runs even when an earlier one
-# fails, and the target fails if any of them did. Each stream's output goes to
-# its log under build/, which is shown at the end.
+# Sign-off of both speed grades from a clean checkout. Release 1.3's layouts
+# (the lane, release 1.2's top and the ECO'd top) are built first, since the
+# 1.1 GHz top's frozen check starts from the ECO'd top. Then release 1.3 and
+# the 1.1 GHz grade run as two streams side by side, each at its own thread
+# count: the 1.1 GHz layouts to GDS, and the whole sign-off run of each level
+# in order, each recording its figures, then the project's own checks on the
+# ECO'd top and on the 1.1 GHz hierarchy. Every part runs even when an earlier
+# one fails, and the target fails if any of them did. Each stream's output
+# goes to its log under build/, which is shown at the end.
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_STREAM_THREADS ?= 6
 
 .PHONY: signoff signoff-1000 signoff-1100
+SIGNOFF_LAYOUTS_1000 := lane-gds lane-views top-gds eco-synth eco-gds
+
 signoff-1000:
 	@status=0; \
-	$(MAKE) --no-print-directory lane-gds lane-views || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS_1000) || status=1; \
 	signoff run signoff/qr_lane.toml -j $(SIGNOFF_STREAM_THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory top-gds || status=1; \
 	signoff run signoff/bd_eval.toml -j 4 --record || status=1; \
-	$(MAKE) --no-print-directory eco-synth eco-gds || status=1; \
 	signoff run signoff/bd_eval_eco.toml -j 4 --record || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
@@ -85,6 +86,8 @@ signoff-1100:
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS_1000) NUM_CORES=$(SIGNOFF_STREAM_THREADS) BD_THREADS=$(SIGNOFF_STREAM_THREADS) \
+	  > $(SIGNOFF_LOGS)/layouts_1000.log 2>&1 || tail -20 $(SIGNOFF_LOGS)/layouts_1000.log
 	@$(MAKE) --no-print-directory signoff-1000 NUM_CORES=$(SIGNOFF_STREAM_THREADS) BD_THREADS=$(SIGNOFF_STREAM_THREADS) \
 	  > $(SIGNOFF_LOGS)/release_1000.log 2>&1 & first=$$!; \
 	$(MAKE) --no-print-directory signoff-1100 NUM_CORES=$(SIGNOFF_STREAM_THREADS) BD_THREADS=$(SIGNOFF_STREAM_THREADS) \

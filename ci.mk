@@ -62,12 +62,17 @@ ci:
 SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_STREAM_THREADS ?= 6
 
-.PHONY: signoff signoff-1000 signoff-1100
-SIGNOFF_LAYOUTS_1000 := lane-gds lane-views top-gds eco-synth eco-gds
+.PHONY: signoff signoff-1000 signoff-1100 signoff-layouts-1000
+# The lane and the top are built by calls of their own, because the top's
+# lane views are chosen when make reads its files.
+signoff-layouts-1000:
+	$(MAKE) --no-print-directory lane-gds lane-views
+	$(MAKE) --no-print-directory top-gds
+	$(MAKE) --no-print-directory eco-synth eco-gds
 
 signoff-1000:
 	@status=0; \
-	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS_1000) || status=1; \
+	$(MAKE) --no-print-directory signoff-layouts-1000 || status=1; \
 	signoff run signoff/qr_lane.toml -j $(SIGNOFF_STREAM_THREADS) --record || status=1; \
 	signoff run signoff/bd_eval.toml -j 4 --record || status=1; \
 	signoff run signoff/bd_eval_eco.toml -j 4 --record || status=1; \
@@ -86,7 +91,7 @@ signoff-1100:
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS_1000) NUM_CORES=$(SIGNOFF_STREAM_THREADS) BD_THREADS=$(SIGNOFF_STREAM_THREADS) \
+	$(MAKE) --no-print-directory signoff-layouts-1000 NUM_CORES=$(SIGNOFF_STREAM_THREADS) BD_THREADS=$(SIGNOFF_STREAM_THREADS) \
 	  > $(SIGNOFF_LOGS)/layouts_1000.log 2>&1 || tail -20 $(SIGNOFF_LOGS)/layouts_1000.log
 	@$(MAKE) --no-print-directory signoff-1000 NUM_CORES=$(SIGNOFF_STREAM_THREADS) BD_THREADS=$(SIGNOFF_STREAM_THREADS) \
 	  > $(SIGNOFF_LOGS)/release_1000.log 2>&1 & first=$$!; \

@@ -73,13 +73,26 @@ def main():
     if not args.check:
         sys.stdout.write(text)
         return 0
-    config = open(args.check).read()
+    found = [name for name in configuration_files(args.check)
+             if "# feed points at the assumed bump sites" in open(name).read()]
+    if len(found) != 1:
+        print("FAIL power sources: %d files of %s hold a [power] table, not one" % (len(found), args.check))
+        return 1
+    config = open(found[0]).read()
     start = config.find("# feed points at the assumed bump sites")
-    if start < 0 or config[start:] != text:
+    if config[start:] != text:
         print("FAIL power sources: the [power] table of %s differs from the bump plan" % args.check)
         return 1
     print("PASS power sources: %s feeds each rail at its bump sites" % args.check)
     return 0
+
+
+def configuration_files(path):
+    """The configuration and the files that it includes, which may hold its [power] table."""
+    text = open(path).read()
+    match = re.search(r'^include = (\[[^\]]*\]|"[^"]*")', text, re.MULTILINE)
+    included = re.findall(r'"([^"]+)"', match.group(1)) if match else []
+    return [path] + included
 
 
 if __name__ == "__main__":

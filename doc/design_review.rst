@@ -327,3 +327,9 @@ shift timing and the port delays were found sound. The runs named are the first 
      - minor
      - Corrected.
      - None needed.
+
+``make signoff`` at 7f21a1c (release 1.4) ran every covering check above on the 1.1 GHz levels: the lane's slack
+(+15.1 ps), both levels' whole runs (OPEN on the lane's mutant row and the levels item behind it), ``make
+check-clock-against`` (no item worse than release 1.3), ``make check-hold-buffers`` (1,492 of 1,500), ``make
+check-slvt`` (10.1% across the hierarchy), ``make check-latency`` (6 and 7 cycles), the throughput goals (2,543 and
+2,465 cycles) and the shift mode's slack, and each passed.

@@ -73,6 +73,16 @@ Corners are the kit's SS, TT and FF. Times in the Liberty and SDC files are in p
      -
      - the tools' logs and the slack figures of the read-back check
 
+The 1.1 GHz speed grade
+=======================
+
+``make handoff-1100`` writes the same files, under the same names, for ``qr_lane_1100`` and ``bd_eval_1100`` into
+``build/handoff_1100/``, from ``build/qr_lane_1100/final.odb`` and ``build/bd_eval_1100/final.odb`` and the GDS
+beside them, with the 1.1 GHz constraints (``constraints/qr_lane_1100_*.sdc`` and ``bd_eval_1100_*.sdc``). The modules
+keep their names, ``qr_lane`` and ``bd_eval``, so a chip picks a speed grade by the folder it reads. The views of the
+1.1 GHz grade time ``core_clk`` at 909 ps. Ports, pins, pin order and outline are those of release 1.3's top, and the
+lane's abstract is the same file as release 1.3's lane gives.
+
 Timing views of the lane
 ========================
 

@@ -13,6 +13,28 @@ Unless a figure names another run, it comes from the routed top of ``make top-gd
 commit 5aca69c read (run record "Top-level sign-off, first whole run"), with the lane of the lane's sign-off run of
 commit 8816ef7 (run record "Lane sign-off run").
 
+Release 1.4: the 1.1 GHz speed grade
+====================================
+
+Release 1.4 adds a faster part, ``bd_eval_1100``, with the same function as release 1.3 and ``core_clk`` at 1.1 GHz
+(909 ps). Nothing changes at the ports: the outline, every port, pin shape and pin order are release 1.3's, which the
+top's sign-off proves against release 1.3's routed top, so the chip can place either part in the same slot. The
+modules keep their names, and the chip picks a part by the folder of hand-off views that it reads
+(``build/handoff`` or ``build/handoff_1100``, see "Hand-off views").
+
+What the chip sees differently:
+
+* The timing views time ``core_clk`` at 909 ps. The port delays stay as the specification gives them in picoseconds
+  (channel estimates 400 ps, candidates and rates 450 ps, ring 2.0 ns), and they still count from the mean clock
+  arrival at the block's registers. ``ring_clk``, the scan shift at 100 MHz and the resets are as before, with the
+  crossings and raw resets bounded to one core period, now 909 ps.
+* Throughput in cycles is unchanged, so the block evaluates about 1.30 million groups a second against 1.18 million,
+  and the load path (6 cycles) and reflector loop (7 cycles) take 9% less time.
+* Power on the workload rises from 193.3 to 213.8 mW (SRAM figures by estimate), and the static drop of the top's
+  grid from 1.50% / 1.74% to 1.66% / 1.92% (VDD / VSS), within its 2.0% share; both levels added stay within 3%.
+* The tree is shallower: the mean clock arrival at SS is about 590 ps, against about 625 ps in release 1.3, inside
+  the same insertion window, with 60.7 ps of skew at SS and 35.2 ps at FF.
+
 Release 1.3
 ===========
 

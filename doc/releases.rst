@@ -234,14 +234,14 @@ Verdicts and figures
 
 ``make checks`` in the same target: scan shift (8 lane chains, 9 top chains), the four-state reset, the SLVT share
 (lane 9.1%, top 6.1%, all levels 8.5%), flat timing across both levels at SS (+26.1 ps) and FF (+1.0 ps) with 0 of
-1,044 boundary checks past budget (the worst 21.3 ps past at FF, lane 3 ``res_data[12]``, within the 30 ps allowed),
+1,044 boundary checks past budget (the worst 8.3 ps past at FF, lane 1 ``res_data[96]``, within the 30 ps allowed),
 the drop of both levels added (1.68% VDD, 2.03% VSS, limit 3%), the load latency (6 cycles) and reflector loop (7
 cycles) and the feed points pass. The clock tree misses the project's skew targets: core_clk 79.5 ps at SS and 54.7 ps
 at FF against 60 and 30 ps, and the earliest SRAM clock pin at 297.5 ps at FF under the window's 300 ps.
 
 Against release 1.1, the top has 2,942 fewer hold buffers, 2,971 fewer cells and 5% less standard cell area, with the
 same power within 0.05 mW; its setup slack rose by 38.9 ps. The hold margins fell: the top's hold slack at FF from +9.5
-to +2.1 ps, flat hold at FF from +9.1 to +1.0 ps, and the worst boundary path from 6.4 to 21.3 ps past its budget. All
+to +2.1 ps and flat hold at FF from +9.1 to +1.0 ps, and the worst boundary path stands 8.3 ps past its budget. All
 stay within their limits.
 
 Open items
@@ -344,8 +344,8 @@ Verdicts and figures
 
 ``make checks-eco`` in the same target, on the ECO'd top: scan shift (8 lane chains, 9 top chains), the four-state reset
 on the patched RTL, the SLVT share (lane 9.1%, top 6.1%, all levels 8.5%), flat timing across both levels at SS
-(+26.1 ps) and FF (+1.0 ps) with 0 of 1,044 boundary checks past budget (the worst 21.3 ps past at FF, lane 3
-``res_data[12]``), the drop of both levels added (1.68% VDD, 2.03% VSS), the load latency (6 cycles) and reflector
+(+26.1 ps) and FF (+1.0 ps) with 0 of 1,044 boundary checks past budget (the worst 8.3 ps past at FF, lane 1
+``res_data[96]``), the drop of both levels added (1.68% VDD, 2.03% VSS), the load latency (6 cycles) and reflector
 loop (7 cycles) on the patched bench, and the feed points pass. The clock tree misses the project's skew targets as in
 release 1.2, no worse: core_clk 79.5 ps at SS and 54.7 ps at FF, and the earliest SRAM clock pin at 297.5 ps at FF.
 
@@ -367,3 +367,150 @@ Open items
   and release 1.2 uses all of them.
 - The layout has no spare cells, so the ECO changed the base layers; a metal-only change would need spares placed
   before release (the ECO document, "Metal-only change").
+
+Release 1.4
+===========
+
+:Commit: fcfd8ca (``make signoff`` ran at 7f21a1c; fcfd8ca changes only the feed point check, run again on the
+         same build)
+:Tag: none
+:Run: ``make signoff`` from a clean checkout of 7f21a1c, started 17:57 UTC with an empty build folder, 2 h 26 min,
+      the two speed grades side by side; ``make handoff`` and ``make handoff-1100`` in the same checkout
+      (manifests: commit fcfd8ca, no local changes)
+
+Changes
+-------
+
+- A 1.1 GHz speed grade of release 1.3's function, as two new levels: ``qr_lane_1100`` and ``bd_eval_1100``, with
+  ``core_clk`` at 909 ps at the same corners. The lane keeps release 1.3's outline and pins, and the top release 1.3's
+  outline, ports, pin shapes and pin order, which ``bd_eval_1100``'s frozen table proves against release 1.3's ECO'd
+  top as ``make`` rebuilds it. The chip can take either part.
+- The plan of the speed grade (the 1.1 GHz speed grade document) was derived from release 1.3's reports before any
+  1.1 GHz run, and reviewed (G1 to G9 in the design review). The layout runs are in ``runs/speed_grade.rst``: the lane
+  closed at its first run; the top took SRAM clocks one buffer up, one trunk repeater more, delay buffers on lanes 1
+  and 2, a setup repair margin of 20 ps and a hold margin on those lanes' result takers in the ECO stage.
+- The 1.1 GHz constraints are generated from the 1.0 GHz files (``scripts/speed_grade_sdc.py``), which take the core
+  period and the lane port budget (454 ps at 1.1 GHz) as variables. The top's three configurations share one included
+  file for modes, ports, macros, crossings, scan and feed points, and the lane's two configurations another.
+- The ECO stage of the top mends hold only where it misses, and new settings of the top's clock steps are parameters
+  whose defaults leave release 1.3's top as it was.
+- New checks of the project's own: ``make check-hold-buffers`` (the top's 1,500 ceiling) and ``make
+  check-clock-against`` (a new top's clock tree no worse than release 1.3's, item by item). ``make checks-1100`` runs
+  the project's checks on the 1.1 GHz hierarchy.
+- ``make signoff`` runs both speed grades as two streams side by side, and ``make handoff-1100`` writes the 1.1 GHz
+  views into ``build/handoff_1100``.
+- The hand mutant check of release 1.3's changed lines is removed, since the sign-off command's mutants check is the
+  project's mutant analysis; those lines are covered by the directed tests alone.
+- Correction: release 1.3's notes read the worst flat boundary figure at FF as 21.3 ps past its budget. A negative
+  figure is margin, so lane 3's ``res_data[12]`` had 21.3 ps to spare, and the path furthest past its budget was lane
+  1's ``res_data[96]`` at 8.3 ps, of the 30 ps allowed.
+
+The RTL, testbench and bench data are unchanged, and release 1.3's levels rebuild to the same figures in the same run.
+
+Verdicts and figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - figure
+     - ``qr_lane``
+     - ``bd_eval``
+     - ``bd_eval_eco``
+     - ``qr_lane_1100``
+     - ``bd_eval_1100``
+   * - verdict
+     - OPEN, 27 pass
+     - OPEN, 28 pass
+     - OPEN, 29 pass (frozen with its goals)
+     - OPEN, 27 pass
+     - OPEN, 29 pass (frozen)
+   * - open sign-off items
+     - mutants
+     - levels
+     - levels
+     - mutants
+     - levels
+   * - core clock
+     - 1.0 ns
+     - 1.0 ns
+     - 1.0 ns
+     - 0.909 ns
+     - 0.909 ns
+   * - setup slack at SS
+     - +26.1 ps
+     - +61.8 ps
+     - +61.8 ps
+     - +15.1 ps
+     - +20.9 ps
+   * - hold slack at FF
+     - +9.1 ps
+     - +2.144 ps
+     - +2.076 ps
+     - +6.7 ps
+     - +1.8 ps
+   * - static IR drop, VDD / VSS
+     - 0.18% / 0.29%
+     - 1.50% / 1.74%
+     - 1.50% / 1.74%
+     - 0.35% / 0.27%
+     - 1.66% / 1.92%
+   * - cells placed
+     - 32,270
+     - 32,130
+     - 32,181 (51 added, 106 nets routed again)
+     - 32,782
+     - 31,492 (1,492 hold buffers)
+   * - power on the workload (SRAMs by estimate)
+     - 40.5 mW
+     - 193.3 mW
+     - 193.3 mW
+     - 44.8 mW
+     - 213.8 mW
+   * - testbench, mutants, coverage
+     - 12 runs; 25 of 30; 95.8% / 93.1%
+     - 12 runs; 28 of 30; 97.9% / 95.7%
+     - 12 runs; 28 of 30; 98.0% / 95.8%
+     - 12 runs; 25 of 30; 95.8% / 93.1%
+     - 12 runs; 28 of 30; 97.9% / 95.7%
+   * - DRC (the command's draw of windows)
+     - 0 markers on 36 of 132
+     - 0 markers on 162 of 806
+     - 0 markers on 162 of 806
+     - 0 markers on 36 of 132
+     - 0 markers on 162 of 806
+   * - LVS, equivalence
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+
+``make checks-1100`` in the same target, on the 1.1 GHz hierarchy: scan shift (8 lane chains, 9 top chains), the
+four-state reset on release 1.3's patched RTL, the SLVT share (lane 10.8%, top 7.0%, all levels 10.1%), flat timing
+across both levels at SS (+15.1 ps setup, +14.7 ps hold) and FF (+1.8 ps hold) with 0 of 1,044 boundary checks past
+the 454 ps budgets (the worst 10.5 ps past at FF, lane 3 ``ld_valid``), the drop of both levels added (2.01% VDD,
+2.19% VSS), the load latency (6 cycles) and reflector loop (7 cycles), the feed points and the top's hold buffers
+(1,492 of 1,500) pass. The clock tree misses the project's skew targets with 60.7 ps at SS and 35.2 ps at FF, and no
+item is worse than release 1.3's (``make check-clock-against``). The feed point check failed at 7f21a1c on the new
+top configurations, whose [power] table stands in the shared included file; at fcfd8ca it follows the includes and
+passed on the same build.
+
+``make checks-eco`` in the same target gave release 1.3's figures: every check passes but the clock tree (79.5 ps at
+SS and 54.7 ps at FF), with flat hold at FF +1.0 ps, the drop of both levels added 1.68% (VDD) and 2.03% (VSS), and
+1,416 hold buffers in the top. Both streams report a failure, since ``make check-clock`` fails on its misses, which
+``signoff/pending`` lists.
+
+Open items
+----------
+
+- ``qr_lane`` and ``qr_lane_1100`` mutants: 25 of 30 caught against 26 needed; the same RTL, bench and survivors.
+- ``bd_eval``, ``bd_eval_eco`` and ``bd_eval_1100`` levels: open while their lane is.
+- Clock tree skew (``make check-clock``): both tops miss the project's own targets, the 1.1 GHz top by less than
+  release 1.3's and on no item by more (``make check-clock-against``).
+- The 1.1 GHz top's margins are thin: 1,492 hold buffers of the 1,500 allowed, +1.8 ps of hold alone and in flat
+  timing, and a VSS drop of 1.92% of its 2.0% share.
+- The lane's timing view reads the result arcs of a lane behind a clock delay buffer up to 52 ps later than flat
+  timing does; the ECO stage's margin covers it, but the view is not mended.
+- Figures that rest on the SRAMs' typical-only views (power, IR drop, SRAM paths) are estimates.

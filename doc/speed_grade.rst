@@ -503,3 +503,47 @@ insertion of 540 to 660 ps at SS and 300 to 360 ps at FF. Release 1.3 misses the
 ``bd_eval_1100`` must be no worse. The tree is built by the same scripts on the same floorplan, pins and clock pin,
 and its delays do not depend on the period. The faster clock changes only what a skewed pair costs in setup. Useful
 skew may use the spread that the tree already has, but it may not widen it.
+
+Outcome
+=======
+
+The plan's means were used in its order, and fewer were needed than it foresaw (``runs/speed_grade.rst``; figures from
+``make signoff`` at 7f21a1c and its ``make checks-1100``).
+
+.. list-table:: the plan against the 1.1 GHz levels
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - planned
+     - reached
+   * - lane setup slack at SS
+     - at least 0; five norm endpoints left to sizing and an earlier clock
+     - +15.1 ps, synthesis at 909 ps and the flow's own sizing and swaps; the five norm endpoints +31.9 to +54.9 ps
+   * - top setup slack at SS
+     - at least 0, by swaps
+     - +20.9 ps, with setup repair aiming 20 ps beyond zero
+   * - SLVT cells
+     - lane at most 5,100, top at most 2,200, all levels at most 22,600 (14.0%)
+     - lane 3,556 (10.8%), top 2,192 (7.0%), all levels 16,416 (10.1%)
+   * - lane port budgets
+     - 454 ps, with over 130 ps of margin on each side at SS
+     - 136.9 ps of margin at least at SS; at FF every path within 30 ps, the worst 10.5 ps past
+   * - static drop, top's VSS share
+     - about 1.91% of 2.0%
+     - 1.92%; both levels added 2.01% (VDD) and 2.19% (VSS)
+   * - top's hold buffers
+     - at most 1,500
+     - 1,492
+   * - clock tree
+     - no worse than release 1.3 (79.5 and 54.7 ps)
+     - 60.7 and 35.2 ps, no item worse
+   * - useful skew, retiming
+     - only with a reason from a report
+     - none; the delay buffers on lanes 1 and 2 balance their registers with the top's at SS, which flat timing's port
+       reference needs, and take no skew for setup
+
+Where the plan fell short was hold, not setup. It did not foresee that the lanes' registers would stand 19 ps ahead of
+the top's at SS on average, which moves the flat reference of the port budgets, nor that a lane's timing view misreads
+its result arcs behind a clock delay buffer. Both were found by flat timing and closed in the top's clock and ECO
+stages, at the cost of most of the hold-buffer allowance.

@@ -43,3 +43,8 @@ bd_eval_1100 run d: ECO mends missed hold only; SRAM clocks one buffer up; one t
 bd_eval_1100 run e: a delay buffer on every lane's clock pin (taken back; flat setup -6.3 ps),-6.3,-6.3,2.8,,,
 bd_eval_1100 run f: lanes 1 and 2 delayed; setup margin 20 ps (flat hold -6.0 ps at FF on lane 1's result bus),20.9,0.0,1.8,,,
 bd_eval_1100 run h: delayed lanes' result takers held 35 ps more in the ECO stage (1492 hold buffers; flat hold +1.8 ps at FF),20.9,0.0,1.8,,,
+qr_lane sign-off: make signoff from a clean checkout of 7f21a1c (open on mutants),26.1,0.0,9.1,,0,4939
+bd_eval sign-off: make signoff from a clean checkout of 7f21a1c (release 1.2's top rebuilt; open on the lane only),61.8,0.0,2.1,,0,4836
+bd_eval_eco sign-off: make signoff from a clean checkout of 7f21a1c (open on the lane only),61.8,0.0,2.1,,0,4841
+qr_lane_1100 sign-off: make signoff from a clean checkout of 7f21a1c (open on mutants),15.1,0.0,6.7,,0,5011
+bd_eval_1100 sign-off: make signoff from a clean checkout of 7f21a1c (open on the lane only; 1492 hold buffers),20.9,0.0,1.8,,0,4801

@@ -263,8 +263,8 @@ from a clean checkout of 78f7ed4 took 1 h 43 min, started at 03:32 UTC. ``qr_lan
 as at bc94b82. ``bd_eval``: SIGNOFF OPEN (28 checks pass; open only levels), lvs 7 of 7 items in 474 s, setup +61.8
 ps, hold +2.1 ps, drop 1.50% and 1.74%, 193.3 mW, 32,130 cells placed with 1,416 hold buffers, mutants 28 of 30 and
 18 of 20, coverage 97.9% and 95.7%, drc 0 markers on 162 of 806 windows. ``make checks``: every check passes but the
-clock tree (79.5 ps at SS and 54.7 ps at FF); flat hold at FF is +1.0 ps and the worst boundary path 21.3 ps past its
-budget (lane 3 ``res_data[12]``), against +9.1 ps and 6.4 ps at bc94b82. ``make handoff`` then wrote the views
+clock tree (79.5 ps at SS and 54.7 ps at FF); flat hold at FF is +1.0 ps, against +9.1 ps at bc94b82, and the worst
+boundary path 8.3 ps past its budget (lane 1 ``res_data[96]``). ``make handoff`` then wrote the views
 (manifest: commit 78f7ed4, no local changes).
 
 Weaknesses and what was not run

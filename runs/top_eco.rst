@@ -165,8 +165,8 @@ Sign-off's slack items on release 1.2's top and on the ECO'd top, each on its ow
      - +1.0 ps
      - +1.0 ps
    * - worst lane boundary path past its budget, FF
-     - 21.3 ps (lane 3 ``res_data[12]``)
-     - 21.3 ps (the same)
+     - 8.3 ps (lane 1 ``res_data[96]``)
+     - 8.3 ps (the same)
 
 ``make eco-slack-moves`` times every endpoint of both tops on their sign-off netlists and parasitics, SS for setup
 and FF for hold, and lists each whose slack moved by more than 5 ps. Of 14,041 setup endpoints 99 moved, and of

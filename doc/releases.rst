@@ -20,7 +20,11 @@ Changes
 First release. Both levels are built from the RTL to GDS with their ECO stages: ``qr_lane`` with three complex MACs
 (``LANE_MACS`` = 3), and ``bd_eval`` with the channel store, candidate queue and dispatcher, rate unit, register ring
 and four placements of the lane. Delay buffers are kept off the lanes' clock pins, which met flat hold within every
-lane budget.
+lane budget. How each of the first top's failures was closed is recorded in the run record "Top closure".
+
+The RTL was frozen at commit 3591e61 and changed three times before this release, each for the reason given in its
+commit message: the norm unit's row squares were widened to 24 bits for a failing lane bench run, an assertion was put
+beside the one read past an array's end, and the scan chains' wiring was made to follow the layout's order.
 
 Verdicts and figures
 --------------------
@@ -189,6 +193,8 @@ Changes
   floorplan redoes its stage.
 - The well-tap diagnosis script is removed; the command's lvs wells item answers its question.
 
+The picture of the routed top, ``doc/images/top_routed.png``, is drawn from this run's layout.
+
 RTL, constraints, the testbench (locked as of 3f3dffd) and the lane's layout are unchanged since release 1.1.
 
 Verdicts and figures
@@ -284,7 +290,8 @@ Changes
 - The hand-off views of the top are the ECO'd top's.
 
 Release 1.2's frozen RTL, testbench, bench data, constraints, layout scripts and ``signoff/bd_eval.toml`` are
-unchanged, and ``make signoff`` rebuilds and signs off release 1.2's top beside the ECO'd one.
+unchanged, and ``make signoff`` rebuilds and signs off release 1.2's top beside the ECO'd one. The ECO'd top differs
+from release 1.2's picture by the 51 cells that ``doc/images/eco_cells.png`` marks, drawn from this run.
 
 Verdicts and figures
 --------------------
@@ -514,3 +521,5 @@ Open items
 - The lane's timing view reads the result arcs of a lane behind a clock delay buffer up to 52 ps later than flat
   timing does; the ECO stage's margin covers it, but the view is not mended.
 - Figures that rest on the SRAMs' typical-only views (power, IR drop, SRAM paths) are estimates.
+
+``signoff run --release`` was not run, because it allows no open item.

@@ -7,8 +7,9 @@ def evaluate(candidate_word, channel_of_user, snr_reg, revision="1.2"):
     """rate_data words of a candidate.
 
     channel_of_user maps each user index to its 32 chest_ beats, each four (I, Q) samples, or to None when the user is
-    incomplete. snr_reg is the SNR register latched at dispatch. revision is "1.2" or "eco", which differ only in the
-    value that a repeated user's copies return (model.rate.frame).
+    incomplete. snr_reg is the SNR register latched at dispatch. revision is "1.2", "eco" or "floor": release 1.2 and
+    the ECO revision differ only in the value that a repeated user's copies return, and the floor revision returns 0 for
+    every user value of the ECO revision below 24'h004000 (model.rate.frame).
     """
     from model import lane, rate
 

@@ -4,10 +4,13 @@ MASK32 = (1 << 32) - 1
 INVALID = 0xFFFFFF
 SUM_LIMIT = 0xFFFFFE
 REPEATED = 0xFFFFFD
+FLOOR = 0x004000
 
 # Release 1.2 returns 0 for each copy of a repeated user; the ECO revision
 # returns the repeated code instead. Either way the copies add 0 to the sum.
-REVISIONS = ("1.2", "eco")
+# The floor revision (the 1.1 GHz part from release 1.5) is the ECO revision
+# with every user value below FLOOR returned as 0, in its beat and in the sum.
+REVISIONS = ("1.2", "eco", "floor")
 
 # SNR register: rho = mantissa * 2^(SNR_OFFSET - exponent)
 SNR_OFFSET = 8
@@ -144,8 +147,10 @@ def frame(tag, grams, shifts, dups, snr_reg, bad, revision="1.2"):
             rates.append(0)
         else:
             rates.append(rate_q816(grams[user], shifts[user], snr_reg))
+    if revision == "floor":
+        rates = [0 if rate < FLOOR else rate for rate in rates]
     values = list(rates)
-    if revision == "eco":
+    if revision in ("eco", "floor"):
         values = [REPEATED if dups[user] else rates[user] for user in range(4)]
     values.append(min(sum(rates), SUM_LIMIT))
     return [(tag << 24) | value for value in values]

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Writes the top-level testbench's case files from the bit-exact model.
 
-Run from the repository root: python3 tests/cases/make_cases.py [--revision eco --out DIR]
+Run from the repository root: python3 tests/cases/make_cases.py [--revision eco|floor --out DIR]
 """
 
 import argparse
@@ -61,7 +61,7 @@ def supported_channel(rng, antennas):
     return real, imag
 
 
-def make_versions():
+def make_versions(revision="1.2"):
     rng = np.random.default_rng(7)
     versions = [None] * VERSIONS
     for user in range(USERS):
@@ -82,6 +82,8 @@ def make_versions():
     versions[base_version(FULL_SCALE_USER)] = (np.where(signs[0] == 1, 32767, -32768),
                                                np.where(signs[1] == 1, 32767, -32768))
     versions[base_version(TINY_USER)] = (rng.integers(-1, 2, (64, 2)), rng.integers(-1, 2, (64, 2)))
+    if revision == "floor":
+        add_floor_versions(versions)
     return versions
 
 
@@ -225,12 +227,18 @@ def group_keys(revision="1.2"):
         add((0, 1, 2, 3), snr=snr)
     add((0, 1, 2, 20))
 
-    if revision == "eco":
+    if revision in ("eco", "floor"):
         for users in repeated_candidates():
             add(users)
         for snr in (SNR_MAXIMUM, SNR_ZERO):
             for users in repeated_extreme_candidates():
                 add(users, snr=snr)
+
+    if revision == "floor":
+        for snr, groups in floor_candidates():
+            for users in groups:
+                if not any(FLOOR_STRONG < u <= 55 for u in users):
+                    add(users, floor_run_versions(users), snr)
     return keys
 
 
@@ -257,6 +265,88 @@ def repeated_extreme_candidates():
     return [(24, 24, FULL_SCALE_USER, 25), (FULL_SCALE_USER, TINY_USER, 4, 5), (7, 7, 12, 30), (5, 5, 5, 5)]
 
 
+# The floor revision's run. Users 40 to 45 are written with channels whose
+# values lie at and near the floor, user 46 with a strong channel, and users
+# 47 to 55 are left incomplete. Each of these channels lies on antennas of its
+# own (users 40 to 45 on antennas 48 + 2i and 49 + 2i, user 46 on antennas 6
+# to 47), so no user of the run's groups takes anything from another's
+# columns and a value holds in every group of the run. The samples were found
+# by a search with the model's rate at the reset SNR, and check_floor_values
+# holds them to their values.
+
+FLOOR_FIRST = 40
+FLOOR_STRONG = 46
+FLOOR_FIRST_VERSION = 128
+
+# user: value at the reset SNR, then (I, Q) of stream 0 on the first and the
+# second antenna and of stream 1 on the first and the second antenna
+FLOOR_USERS = {
+    40: (0x3FFF, (-1, 19, -3, -19, -21, 17, 18, -14)),
+    41: (0x4000, (22, 22, 1, -22, 4, 1, 19, 10)),
+    42: (0x4001, (-15, -18, -17, -7, -22, -21, -12, 4)),
+    43: (0x2000, (1, 15, -6, -15, 15, 5, 2, 14)),
+    44: (0x0009, (1, 0, 0, 0, 0, 0, 0, 0)),
+    45: (0x3FFE, (18, -17, -10, 22, -9, -11, 21, -11)),
+}
+
+
+def floor_version(user):
+    return FLOOR_FIRST_VERSION + user - FLOOR_FIRST
+
+
+def add_floor_versions(versions):
+    for user, (_, samples) in FLOOR_USERS.items():
+        real = np.zeros((64, 2), dtype=int)
+        imag = np.zeros((64, 2), dtype=int)
+        first = 48 + 2 * (user - FLOOR_FIRST)
+        for place, (antenna, stream) in enumerate(((first, 0), (first + 1, 0), (first, 1), (first + 1, 1))):
+            real[antenna, stream] = samples[2 * place]
+            imag[antenna, stream] = samples[2 * place + 1]
+        versions[floor_version(user)] = (real, imag)
+    versions[floor_version(FLOOR_STRONG)] = supported_channel(np.random.default_rng(17), range(6, 48))
+
+
+def floor_run_versions(users):
+    return tuple(floor_version(u) if FLOOR_FIRST <= u <= FLOOR_STRONG else base_version(u) for u in users)
+
+
+def floor_candidates():
+    """(SNR index, groups) in the order of the floor run; the testbench holds the same tables."""
+    singles = [
+        # the floor's boundary, with the user below it at each position
+        (40, 41, 42, 46), (41, 40, 46, 42), (42, 46, 40, 41), (46, 42, 41, 40),
+        # every user below the floor
+        (40, 43, 44, 45), (45, 44, 43, 40),
+        # floored users beside repeated ones, and floored users repeated
+        (40, 46, 46, 41), (40, 40, 42, 43), (43, 43, 43, 43), (44, 7, 7, 12), (45, 45, 45, 41),
+        # incomplete users beside floored ones
+        (40, 41, 47, 42), (40, 40, 48, 44),
+    ]
+    others = [(40, 41, 42, 46), (40, 43, 44, 45), (FULL_SCALE_USER, TINY_USER, 4, 5)]
+    return [(SNR_RESET, [(40, 41, 42, 46)] + singles)] + [(snr, others) for snr in (SNR_LOWEST, SNR_ALTERNATE,
+                                                                                     SNR_MAXIMUM)]
+
+
+def check_floor_values(channels):
+    """Each of users 40 to 45 has its value in the ECO revision, and 0 in the floor revision where that is below the
+    floor, whatever its place and group in the run."""
+    from model import rate
+
+    snr = snr_registers()[SNR_RESET]
+    for users in ((40, 41, 42, 46), (46, 42, 41, 40), (45, 44, 43, 40), (40, 43, 44, 45)):
+        versions = floor_run_versions(users)
+        eco = model_frame(users, versions, snr, channels, "eco")
+        floor = model_frame(users, versions, snr, channels, "floor")
+        for position, user in enumerate(users):
+            if user in FLOOR_USERS:
+                value = FLOOR_USERS[user][0]
+                assert eco[position] == value, (users, position, hex(eco[position]), hex(value))
+                assert floor[position] == (value if value >= rate.FLOOR else 0), (users, position, floor)
+            else:
+                assert eco[position] >= rate.FLOOR, (users, position, eco)
+        assert floor[4] == min(sum(floor[:4]), rate.SUM_LIMIT), (users, floor)
+
+
 def check_rank_deficient(channels, snr, revision="1.2"):
     """B and C of (A, A, B, C) keep their full-channel rates, and both copies of A get 0 (the repeated code in the ECO
     revision).
@@ -269,7 +359,7 @@ def check_rank_deficient(channels, snr, revision="1.2"):
     rho = rate.snr_rho(snr)
     users = (USER_A, USER_A, USER_B, USER_C)
     values = model_frame(users, tuple(base_version(u) for u in users), snr, channels, revision)
-    copy_value = rate.REPEATED if revision == "eco" else 0
+    copy_value = rate.REPEATED if revision in ("eco", "floor") else 0
     assert values[0] == copy_value and values[1] == copy_value, values
     for position, user in ((2, USER_B), (3, USER_C)):
         real, imag = channels[base_version(user)]
@@ -300,13 +390,13 @@ def write_hex(path, lines):
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the top-level testbench's case files.")
-    parser.add_argument("--revision", choices=("1.2", "eco"), default="1.2",
+    parser.add_argument("--revision", choices=("1.2", "eco", "floor"), default="1.2",
                         help="design revision whose frames the files hold (default 1.2)")
     parser.add_argument("--out", type=Path, default=CASES, help="folder to write into (default tests/cases)")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
-    channels = make_versions()
+    channels = make_versions(args.revision)
     write_hex(args.out / "channels.hex",
               [f"{beat_word(beat):032x}" for version in channels
                for beat in (user_beats(version) if version is not None else [[(0, 0)] * 4] * 32)])
@@ -333,6 +423,8 @@ def main():
                                     for u in groups])
     for index in (SNR_RESET, SNR_HIGHEST, SNR_LOWEST):
         check_rank_deficient(channels, snr[index], args.revision)
+    if args.revision == "floor":
+        check_floor_values(channels)
     print(f"{len(entries)} frames, {len(snr)} SNR values")
 
 

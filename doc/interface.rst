@@ -8,20 +8,28 @@ over an 8-bit register ring on its own clock. Inside, a dispatcher streams each 
 partitions, and the lanes return their results to the rate unit. This document gives what is seen at the top ports and
 at the lane ports, with the outcome wherever two requests meet on one user, bank, lane or register.
 
-Two revisions of the design are described. Release 1.2 is the design as first signed off. The ECO revision, which
+Three revisions of the design are described. Release 1.2 is the design as first signed off. The ECO revision, which
 release 1.3 carries, differs from it in one respect only: a copy of a repeated user returns the repeated code in place
-of rate 0 (`Repeated users`_). Ports, register map, frame order, latency and throughput are the same in both.
+of rate 0 (`Repeated users`_). The rate floor revision, which release 1.5 carries in the 1.1 GHz part, is the ECO
+revision with user values below 24'h004000 returned as 0 (`Rate floor`_). The 1.0 GHz part of release 1.5 stays at the
+ECO revision. Ports, register map, frame order, latency and throughput are the same in all three.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 28 36 36
 
    * - revision
      - value in the beat of each copy of a repeated user
+     - user value below 24'h004000
    * - release 1.2
      - 0
+     - sent as computed
    * - ECO revision (release 1.3)
      - the repeated code 24'hFFFFFD
+     - sent as computed
+   * - rate floor revision (release 1.5, 1.1 GHz part)
+     - the repeated code 24'hFFFFFD
+     - sent as 0, and adds 0 to the sum
 
 Every valid/ready port transfers one beat on a rising clock edge at which both valid and ready are high. A valid, once
 raised, and its data are held until the transfer, except that a reset withdraws them.
@@ -246,12 +254,13 @@ A frame is five beats of ``rate_data`` = {tag[7:0], value[23:0]}, all with the c
    * - beat
      - value
    * - 0 to 3
-     - rate of user 0, 1, 2 and 3 (candidate order), unsigned Q8.16 in bit/s/Hz
+     - rate of user 0, 1, 2 and 3 (candidate order), unsigned Q8.16 in bit/s/Hz, or 0 for a rate below 24'h004000
+       in the rate floor revision
    * - 4
-     - sum of the four rates, saturating at 24'hFFFFFE, with ``rate_last`` high
+     - sum of the four user values, saturating at 24'hFFFFFE, with ``rate_last`` high
 
-The invalid code is 24'hFFFFFF. In the ECO revision a user beat may also hold the repeated code 24'hFFFFFD
-(`Repeated users`_). A user's rate stays below 179 bit/s/Hz (under 24'hB30000), so neither code can be taken for a
+The invalid code is 24'hFFFFFF. In the ECO and rate floor revisions a user beat may also hold the repeated code
+24'hFFFFFD (`Repeated users`_). In the rate floor revision no user beat holds a value above 0 and below 24'h004000. A user's rate stays below 179 bit/s/Hz (under 24'hB30000), so neither code can be taken for a
 rate. The rate of a user is log2 det(I + rho G) of its projected 2x2 Gram G, with rho from the
 SNR register. The exact fixed-point computation is the model's, and it is given in `Rate values`_ and `SNR register`_.
 Frames never interleave.
@@ -538,8 +547,50 @@ copy of the repeated user returns depends on the revision:
   as in release 1.2. For example (u7, u7, u12, u30) returns 24'hFFFFFD, 24'hFFFFFD, the rates of u12 and u30, and
   their sum, and (u5, u5, u5, u5) returns four repeated codes and a sum of 0.
 
-In both revisions a candidate with an incomplete user returns five invalid codes, whether a user is repeated or not. A
+In every revision a candidate with an incomplete user returns five invalid codes, whether a user is repeated or not. A
 frame that holds repeated codes is not an invalid frame: FRAMES counts it and INVALID does not.
+
+Rate floor
+----------
+
+The scheduler cannot serve a user below the rate of the lowest modulation and coding scheme, and counting such users
+in the sum biased its choice of group. In the rate floor revision a user value below 24'h004000 (0.25 bit/s/Hz) is
+therefore sent as 0 and adds 0 to the sum. The floor is applied to each user's value before the sum is taken and
+before the repeated code is placed, so the copies of a repeated user return the repeated code whatever their rate, and
+add 0 as before. The invalid code, the repeated code, the sum's limit and the counters are unchanged, and a frame with
+floored users is counted by FRAMES and not by INVALID.
+
+In the examples below, users a, b, c and d have the values 24'h003FFF, 24'h004000, 24'h004001 and 24'h27BA00 at the
+SNR in use, and users e, f and g the values 24'h002000, 24'h000009 and 24'h003FFE. A frame is written as its five
+values, user 0 first and the sum last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - candidate
+     - release 1.2
+     - ECO revision
+     - rate floor revision
+   * - (a, b, c, d)
+     - 003FFF 004000 004001 27BA00 287A00
+     - as release 1.2
+     - 000000 004000 004001 27BA00 283A01
+   * - (a, d, d, b)
+     - 003FFF 000000 000000 004000 007FFF
+     - 003FFF FFFFFD FFFFFD 004000 007FFF
+     - 000000 FFFFFD FFFFFD 004000 004000
+   * - (a, a, c, e)
+     - 000000 000000 004001 002000 006001
+     - FFFFFD FFFFFD 004001 002000 006001
+     - FFFFFD FFFFFD 004001 000000 004001
+   * - (a, e, f, g)
+     - 003FFF 002000 000009 003FFE 00A006
+     - as release 1.2
+     - 000000 000000 000000 000000 000000
+
+At the largest SNR (16'h03FF) the same users a, b, c and d have the values 24'h323815, 24'h371471, 24'h34F29B and
+24'h666F9F, and their frame ends in the sum's limit 24'hFFFFFE in all three revisions.
 
 .. include:: interface_ring.rst
 

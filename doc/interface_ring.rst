@@ -10,8 +10,9 @@ from the lane's Gram G of that user, where t = g00 + g11 is its trace and d = g0
 determinant, both taken in input units. The lane's Gram is in operand units squared, and an operand is the sample
 scaled by about 2^(k_u - 3) with the user's shift k_u, so the true Gram is the lane's Gram times 2^(6 - 2 k_u). The
 frame's fifth value is the sum of the four user values, limited to 24'hFFFFFE. A user that the candidate names twice
-gets 0 for each copy in release 1.2 and the repeated code 24'hFFFFFD in the ECO revision, and in both the copies add 0
-to the sum. A group with an incomplete user gets five invalid codes (24'hFFFFFF) in place of all values.
+gets 0 for each copy in release 1.2 and the repeated code 24'hFFFFFD in the ECO and rate floor revisions, and in all
+three the copies add 0 to the sum. In the rate floor revision a user value below 24'h004000 is replaced by 0 before the
+sum is taken. A group with an incomplete user gets five invalid codes (24'hFFFFFF) in place of all values.
 
 The computation is fixed-point and bit-exact with the Python reference model of the rate unit (``model.rate``). The
 lane's fields g00 and g11 are taken as unsigned 32-bit numbers and g01_re, g01_im as signed ones, t and d are exact
@@ -159,8 +160,9 @@ read-only register is answered but has no effect.
      - messages dropped since the last ring reset, held at 255
 
 A frame counts as sent when its last beat has been taken on the ``rate_`` port. Both frame counters wrap at 65,536, and
-FRAMES counts the invalid frames too. A frame with repeated codes is counted by FRAMES and not by INVALID. Because the SNR changes only when SNR_HI is written, no group ever sees half of an
-update. The low byte held for SNR_HI is kept after the write, so writing SNR_HI alone changes only the high byte.
+FRAMES counts the invalid frames too. A frame with repeated codes or floored users is counted by FRAMES and not by
+INVALID. Because the SNR changes only when SNR_HI is written, no group ever sees half of an update. The low byte held
+for SNR_HI is kept after the write, so writing SNR_HI alone changes only the high byte.
 
 Resets and the ring
 ===================

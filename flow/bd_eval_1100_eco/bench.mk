@@ -64,3 +64,20 @@ floor-data-check-fails: $(FLOOR_DATA_GENERATED)/done $(FLOOR_DATA_BASE)/done
 	grep -q "^MISS floor bench data: $(FLOOR_DATA_WORK)/broken/tests/cases/expected.hex differs" $(FLOOR_DATA_WORK)/broken.log
 	test "$$(grep -c '^MISS' $(FLOOR_DATA_WORK)/broken.log)" -eq 1
 	@echo "the floor bench data check refuses a copy with one expected value changed"
+
+# The floor run must fail on release 1.3's RTL: the floor copy's bench and
+# data, built with the ECO copy's RTL.
+FLOOR_ON_ECO := build/floor_on_eco
+
+.PHONY: floor-bench-eco-fails
+floor-bench-eco-fails: floor-sources eco-sources
+	rm -rf $(FLOOR_ON_ECO)/logs && mkdir -p $(FLOOR_ON_ECO)
+	sed 's#"$(FLOOR_SRC)/rtl/#"$(ECO_SRC)/rtl/#' designs/bd_eval_1100_eco.json > $(FLOOR_ON_ECO)/design.json
+	test "$$(grep -c '"$(ECO_SRC)/rtl/' $(FLOOR_ON_ECO)/design.json)" -gt 0
+	BENCH_DESIGN=$(FLOOR_ON_ECO)/design.json BENCH_BUILD=$(FLOOR_ON_ECO)/verilator BENCH_LOGS=$(FLOOR_ON_ECO)/logs \
+	  BENCH_THREADS=4 $(FLOOR_SRC)/tb/run.sh "+test=floor" > $(FLOOR_ON_ECO)/run.log; test $$? -eq 1
+	grep -q "^FAIL test=floor " $(FLOOR_ON_ECO)/run.log
+	grep -q "beat 0 holds 003fff, below the floor 004000 and not 0" "$(FLOOR_ON_ECO)/logs/test=floor.log"
+	grep -q "got 003fff 004000 004001 27ba00 sum 287a00, expected 000000 004000 004001 27ba00 sum 283a01" \
+	  "$(FLOOR_ON_ECO)/logs/test=floor.log"
+	@echo "the floor run fails on release 1.3's RTL: $$(grep -c MISMATCH "$(FLOOR_ON_ECO)/logs/test=floor.log") mismatches"

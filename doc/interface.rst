@@ -260,9 +260,9 @@ A frame is five beats of ``rate_data`` = {tag[7:0], value[23:0]}, all with the c
      - sum of the four user values, saturating at 24'hFFFFFE, with ``rate_last`` high
 
 The invalid code is 24'hFFFFFF. In the ECO and rate floor revisions a user beat may also hold the repeated code
-24'hFFFFFD (`Repeated users`_). In the rate floor revision no user beat holds a value above 0 and below 24'h004000. A user's rate stays below 179 bit/s/Hz (under 24'hB30000), so neither code can be taken for a
-rate. The rate of a user is log2 det(I + rho G) of its projected 2x2 Gram G, with rho from the
-SNR register. The exact fixed-point computation is the model's, and it is given in `Rate values`_ and `SNR register`_.
+24'hFFFFFD (`Repeated users`_). In the rate floor revision no user beat holds a value above 0 and below 24'h004000
+(`Rate floor`_). A user's rate stays below 179 bit/s/Hz (under 24'hB30000), so neither code can be taken for a rate.
+The rate of a user is log2 det(I + rho G) of its projected 2x2 Gram G, with rho from the SNR register. The exact fixed-point computation is the model's, and it is given in `Rate values`_ and `SNR register`_.
 Frames never interleave.
 
 Normal operation

@@ -1,0 +1,140 @@
+================
+Rate floor ECO
+================
+
+The rate floor is the first change to reach the 1.1 GHz top, ``bd_eval_1100``, after release 1.4. It is made as a
+metal-only ECO: the RTL change is a patch on a copy of the sources, and the netlist change goes into the routed top as
+a scripted stage that rewires spare gates already placed in the layout. No cell is added, removed, resized or moved,
+the fill stays, and only the metal and via masks of the changed wires differ. The frozen RTL, testbench, constraints
+and layout scripts stay as they were, so ``make`` still rebuilds release 1.4. The new level is ``bd_eval_1100_eco``.
+
+Change request
+==============
+
+A user rate below 0.25 bit/s/Hz (24'h004000 in the rate's format) is of no use to the scheduler and only adds noise to
+the group sum. From the ECO on, such a rate is written as 0, so its beat returns 0 and it adds nothing to the sum.
+Repeated users keep their code, invalid groups their five invalid codes, and ports, register map, frame order, latency
+and throughput do not change. For example a user at 24'h003FFF returns 0 and a user at 24'h004000 returns its rate.
+
+RTL change
+==========
+
+The rate engine's output register ``engine_value`` is written into the rate registers of the lane and user that the
+engine serves (``lane_rates``), as 0 for a repeated user (``engine_dup``). The patch, ``eco/floor_rtl.patch`` in
+``rate_unit.sv``, adds one more reason to write 0:
+
+* ``engine_floored`` is ``engine_value < 24'h004000``, which is ``engine_value[23:14] == 0``,
+* each lane's rate registers take 0 when ``engine_dup || engine_floored``.
+
+No register is added or removed. ``make floor-sources`` builds the patched copy (release 1.3's patches, then the
+floor's) in ``build/bd_eval_1100_eco/src``, and ``make floor-synth`` synthesizes it (24,706 cells, 6,089 registers). That synthesis is the netlist that
+the equivalence check holds the ECO'd layout to. As with the repeated code ECO, it is not a guide to the patch, since it
+maps the whole top again.
+
+Netlist difference
+==================
+
+In release 1.4's routed netlist, ``engine_dup`` reaches every one of the 384 lane rate registers (four lanes, four
+users, 24 bits) through one node. The flop gives only QN, so an inverter makes ``engine_dup`` again, and a BUFx3
+repeater drives it to eleven NOR2 gates (NOR of a value bit's QN with ``engine_dup``, the masked bit for eleven of the 24
+bits) and to an INVx4, whose ``!engine_dup`` masks the other 13 bits in AND2 and AO32 gates. The same BUFx3 output also
+feeds the AO32 that holds ``engine_dup`` itself while the engine is busy. Every other load of the node ends at a lane
+rate register.
+
+.. list-table:: the ``engine_dup`` node in release 1.4's routed top
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - net
+     - carries
+     - loads
+   * - QN of ``engine_dup``
+     - ``!engine_dup``
+     - the inverter, and the scan input of ``engine_user[1]``
+   * - inverter output
+     - ``engine_dup``
+     - the BUFx3 repeater
+   * - repeater output
+     - ``engine_dup``
+     - 11 NOR2 (masked value bits), the INVx4, and the AO32 in front of ``engine_dup``'s own D pin
+   * - INVx4 output
+     - ``!engine_dup``
+     - 13 AND2 and 26 AO32 gates, which mask the other 13 value bits
+
+The new function needs no change at the value bits. For the ten high bits, ``engine_floored`` means the bit is 0
+already, so masking every bit with ``kill = engine_dup || engine_floored`` in place of ``engine_dup`` writes exactly
+the patched value in all 24 bits. The patch is therefore made at the repeater's input:
+
+* ``kill`` is built from the QN nets of ``engine_value[23:14]``, which carry the complements of the bits, so that
+  ``engine_floored`` is their AND: three AND3 of three bits each, an AND3 of those, and an AO21 that gives
+  ``kill = (and3 & QN[23]) | engine_dup``, with ``engine_dup`` taken from the inverter's output,
+* the repeater's input moves from the inverter's output to ``kill``,
+* the AO32 in front of ``engine_dup``'s D pin moves from the repeater's output to the inverter's output, so that the
+  register keeps its own value and not ``kill``.
+
+Five gates is the fewest that the spare kinds allow: the function has eleven inputs, and no spare kind with more than
+three inputs is an AND or an OR of all of them, so each gate takes at most two inputs off the count. The stage finds the
+node by tracing from the registers, not by name: it walks the inverters and buffers behind ``engine_dup``'s QN, and
+takes the deepest repeater behind which every load that reaches a lane rate register lies, and in front of which no
+such load is left. The loads behind it that reach anything else must sit on nets of the same polarity as the
+repeater's input, and move there. If the node's inputs carry ``!engine_dup``, the patch becomes its complement, an AND2
+of the inverted input with a NAND2 of the floored AND (six gates). The stage stops with an error if no repeater
+qualifies.
+
+The nets that change are the five spare outputs, the ten QN nets of ``engine_value[23:14]``, which gain loads, and the
+inverter's and the repeater's outputs, which each gain and lose a load: 17 nets. The tie nets from which the spares'
+inputs are taken change too, at most two for each group that gives a spare.
+
+Spares
+======
+
+Spare gates are placed in groups across the top, group G holding ``spare_g<G>_<kind>_<k>`` of the kinds AND2, OR2,
+AND3, NAND3, AO222, AO21, INV, NAND2, NOR2, MUX2, BUF and DFF, with their inputs on the group's tie nets
+``spare_g<G>_lo`` and ``spare_g<G>_hi`` and no net on their outputs. A spare is free if every input is on a tie net
+and its output has no net.
+
+The change takes four AND3 and one AO21, no flip-flop, so the clock tree is not touched. Each gate is taken as the
+nearest free spare of its kind to the cells it joins: the three first AND3 to their three value registers, the fourth
+to the three AND3 it joins, and the AO21 to the fourth AND3, ``engine_value[23]``'s register, the inverter and the
+repeater. The stage stops with an error if a kind has no free placed spare, or if the nearest is more than 100 um
+from its cells. The limit keeps the new wires short against the slack of the paths they join (see `Timing`_).
+
+Bounds
+======
+
+These bounds were set from the netlist difference above before the stage first ran, and are not widened after it. They
+stand as goals of ``signoff/bd_eval_1100_eco.toml`` on the frozen check's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 56
+
+   * - figure
+     - bound
+     - reason
+   * - cells added, removed, resized, moved
+     - 0
+     - a metal-only change: the spares are used where they stand, and the fill stays
+   * - nets routed again
+     - 54
+     - the patch's 17 nets and at most 10 tie nets (five groups at most, two nets each), 27 in all, and as many
+       neighbours whose wires the detailed router may move to make room
+
+The allowance for neighbours is wider than the repeated code ECO's quarter of its nets. There the new cells stood beside
+the logic they joined. Here the wires run to spares that may stand tens of microns off, through a routed area, and a
+wire that crosses more of it disturbs more neighbours.
+
+The frozen check also keeps the layout's ports, pins, pin order and outline, the cells in their places with the fill
+(``base_layers``), and every wire, via and fill shape on M8 and M9, the supply grid's layers. Signals route on M2 to
+M7, so the stage cannot reach those layers. Every other check of ``bd_eval_1100`` must pass on the ECO'd top as it
+passes on release 1.4.
+
+Timing
+======
+
+Timing was judged before the run from release 1.4's sign-off parasitics (``make signoff`` at 7f21a1c). The paths from
+``engine_dup`` to the lane rate registers keep 357.4 ps of setup slack at SS, and those from ``engine_value`` 484.4 ps.
+The patch puts three gates and the spares' wires between the ten high value bits and the repeater, and an AO21 between
+``engine_dup`` and the repeater, so these paths grow by the gates' delays and by whatever the spares' distance adds.
+With over 350 ps in hand, no repair is expected. The new paths are longer than the ones they join, so hold (83.3 ps from ``engine_dup`` and 41.0 ps from
+``engine_value`` at FF) can only improve.

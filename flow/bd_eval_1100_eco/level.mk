@@ -25,3 +25,43 @@ floor-synth: $(FLOOR_BUILD)/synth/$(BD).v
 $(FLOOR_BUILD)/synth/$(BD).v: $(FLOOR_BUILD)/hash/synth.sha | $(FLOOR_SRC)/sources.ok
 	$(call synthesize_top,$(BD),$(FLOOR_SOURCES),$(abspath $(FLOOR_SDC)),$(FLOOR_BUILD)/synth,\
 	  $(call macro_libs,$(BD_SRAMS)) $(FLOOR_LANE_VIEWS)/qr_lane_slow.lib)
+
+# metal-only ECO on the routed 1.1 GHz top
+# The start is that top's final database as make rebuilds it, with its spare
+# gates placed. The script finds its objects by tracing from the registers,
+# rewires free spares and routes only the changed nets again.
+FLOOR_START := build/bd_eval_1100/final.odb
+FLOOR_START_SDC := build/bd_eval_1100/route.sdc
+FLOOR_CONFIGS := flow/bd_eval/config.mk flow/bd_eval_1100/config.mk
+FLOOR_CONFIG := flow/bd_eval_1100/config.mk
+FLOOR_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(FLOOR_LANE_VIEWS)) BD_LANE_GDS=$(abspath build/qr_lane_1100/final.gds)
+FLOOR_WORK := $(FLOOR_BUILD)/flow
+FLOOR_RESULTS := $(FLOOR_WORK)/results/asap7/$(BD)/base
+FLOOR_LOG := $(FLOOR_WORK)/logs/asap7/$(BD)/base/5_5_eco_floor.log
+
+$(eval $(call floor_content_hash,eco,$(wildcard $(FLOOR_START) $(FLOOR_START_SDC)) $(FLOOR_CONFIGS) flow/bd_eval_1100_eco/eco_floor.tcl))
+$(eval $(call floor_content_hash,final,$(FLOOR_BUILD)/eco.odb $(FLOOR_CONFIGS)))
+
+.PHONY: floor-layout floor-gds
+floor-layout: $(FLOOR_BUILD)/eco.odb
+floor-gds: $(FLOOR_BUILD)/final.gds $(FLOOR_BUILD)/final.def
+
+$(FLOOR_BUILD)/eco.odb: $(FLOOR_BUILD)/hash/eco.sha
+	@test -f $(FLOOR_START) -a -f $(FLOOR_START_SDC) || { echo "no routed 1.1 GHz top: make top-1100-gds first"; exit 1; }
+	rm -rf $(FLOOR_WORK) && mkdir -p $(FLOOR_RESULTS)
+	cp $(FLOOR_START) $(FLOOR_RESULTS)/5_4_floor_start.odb
+	cp $(FLOOR_START_SDC) $(FLOOR_RESULTS)/5_route.sdc
+	$(call layout_top,$(FLOOR_CONFIG),$(FLOOR_WORK),$(FLOOR_BUILD)/synth/$(BD).v,\
+	  run RUN_SCRIPT=$(abspath flow/bd_eval_1100_eco/eco_floor.tcl) RUN_LOG_NAME_STEM=5_5_eco_floor,\
+	  $(FLOOR_FLOW_VARS) FLOOR_START=5_4_floor_start.odb)
+	@grep -q "^eco floor: done" $(FLOOR_LOG) || { grep "eco floor" $(FLOOR_LOG) | tail -3; echo "the rate floor ECO did not finish"; exit 1; }
+	cp $(FLOOR_RESULTS)/5_route.odb $@
+
+$(FLOOR_BUILD)/final.odb $(FLOOR_BUILD)/final.gds &: $(FLOOR_BUILD)/hash/final.sha
+	cp $(FLOOR_BUILD)/eco.odb $(FLOOR_RESULTS)/5_route.odb
+	$(call layout_top,$(FLOOR_CONFIG),$(FLOOR_WORK),$(FLOOR_BUILD)/synth/$(BD).v,do-finish do-gds,$(FLOOR_FLOW_VARS))
+	cp $(FLOOR_RESULTS)/6_final.odb $(FLOOR_BUILD)/final.odb
+	cp $(FLOOR_RESULTS)/6_final.gds $(FLOOR_BUILD)/final.gds
+
+$(FLOOR_BUILD)/%.def: $(FLOOR_BUILD)/%.odb
+	$(call stage_def_top,$<,$@)

@@ -1,0 +1,447 @@
+# Metal-only ECO on the routed 1.1 GHz top: the rate floor, made of placed spare gates
+
+# The lane rate registers take 0 when engine_dup is set. The spares build
+# kill = engine_dup | (engine_value[23:14] == 0) and put it in engine_dup's
+# place at the one repeater that feeds every rate register, so that all 24
+# bits are masked by it. No cell is added, moved or resized.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(FLOOR_START) 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+proc slacks {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(BD_SDC)
+  list [worst_slack -max] [worst_slack -min]
+}
+
+# registers by their RTL names
+set registers [dict create]
+set rate_registers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\$_[A-Z_]+_$} [$inst getName] -> name]} {
+    dict set registers $name $inst
+    if {[string match {u_rate.g_lane\\\[?\\\].lane_rates\\\[*} $name]} {
+      dict set rate_registers [$inst getName] $inst
+    }
+  }
+}
+if {[dict size $rate_registers] != 384} {
+  error "eco floor: [dict size $rate_registers] lane rate registers, 384 expected"
+}
+
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    error "eco floor: no register $name"
+  }
+  dict get $::registers $name
+}
+
+proc pin {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "eco floor: [$inst getName] has no pin $name"
+  }
+  return $iterm
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco floor: [$inst getName] has no output"
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "eco floor: net [$net getName] has no driving cell"
+}
+
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  expr {[$master getType] eq "CORE" && ![$master isSequential] && [regexp {^(BUF|HB|INV)} [$master getName]]}
+}
+
+proc is_inverter {inst} {
+  string match INV* [[$inst getMaster] getName]
+}
+
+proc is_endpoint {inst} {
+  set master [$inst getMaster]
+  expr {[$master isSequential] || [$master getType] ne "CORE"}
+}
+
+# 1 if every path from the net ends at a lane rate register's D pin
+set rate_only [dict create]
+proc reaches_only_rates {net} {
+  set name [$net getName]
+  if {[dict exists $::rate_only $name]} {
+    return [dict get $::rate_only $name]
+  }
+  dict set ::rate_only $name 0
+  set only [expr {[llength [$net getBTerms]] == 0}]
+  foreach iterm [$net getITerms] {
+    if {!$only} {
+      break
+    }
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_endpoint $inst]} {
+      set only [expr {[dict exists $::rate_registers [$inst getName]] && [[$iterm getMTerm] getName] eq "D"}]
+      continue
+    }
+    set output [[output_pin $inst] getNet]
+    if {$output ne "NULL"} {
+      set only [reaches_only_rates $output]
+    }
+  }
+  dict set ::rate_only $name $only
+  return $only
+}
+
+# the engine_dup node
+# The repeater tree behind engine_dup's QN: each net with its polarity (1 where
+# it carries !engine_dup), its depth, its driving repeater and its loads that
+# are not repeaters.
+set dup_register [register u_rate.engine_dup]
+set root [[pin $dup_register QN] getNet]
+set tree [dict create]
+set queue [list [list $root 1 0 NULL]]
+while {[llength $queue]} {
+  set queue [lassign $queue entry]
+  lassign $entry net polarity depth driver
+  set logic {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set output [[output_pin $inst] getNet]
+      if {$output ne "NULL"} {
+        lappend queue [list $output [expr {$polarity ^ [is_inverter $inst]}] [expr {$depth + 1}] $inst]
+      }
+      continue
+    }
+    set output [expr {[is_endpoint $inst] ? "NULL" : [[output_pin $inst] getNet]}]
+    set to_rates [expr {[is_endpoint $inst] ? [dict exists $rate_registers [$inst getName]] && [[$iterm getMTerm] getName] eq "D" \
+      : ($output ne "NULL" && [reaches_only_rates $output])}]
+    lappend logic [list $iterm $to_rates]
+  }
+  dict set tree [$net getName] [dict create net $net polarity $polarity depth $depth driver $driver logic $logic]
+}
+
+proc subtree {tree name} {
+  set names [list $name]
+  dict for {other node} $tree {
+    set driver [dict get $node driver]
+    if {$driver ne "NULL" && [[[pin $driver A] getNet] getName] eq $name} {
+      lappend names {*}[subtree $tree $other]
+    }
+  }
+  return $names
+}
+
+# The deepest repeater that has every rate load behind it. Loads behind it that
+# reach anything else move to its input, which must carry their polarity.
+set node ""
+dict for {name entry} $tree {
+  set repeater [dict get $entry driver]
+  if {$repeater eq "NULL"} {
+    continue
+  }
+  set input [[pin $repeater A] getNet]
+  set input_polarity [dict get $tree [$input getName] polarity]
+  set behind [subtree $tree $name]
+  set fits 1
+  set moved {}
+  dict for {other other_entry} $tree {
+    foreach load [dict get $other_entry logic] {
+      lassign $load iterm to_rates
+      set inside [expr {$other in $behind}]
+      if {$to_rates && !$inside} {
+        set fits 0
+      } elseif {!$to_rates && $inside} {
+        if {[dict get $other_entry polarity] != $input_polarity} {
+          set fits 0
+        }
+        lappend moved $iterm
+      }
+    }
+  }
+  if {$fits && ($node eq "" || [dict get $entry depth] > [dict get $node depth])} {
+    set node [dict create repeater $repeater input $input polarity $input_polarity depth [dict get $entry depth] moved $moved]
+  }
+}
+if {$node eq ""} {
+  error "eco floor: no repeater behind engine_dup's QN feeds every lane rate register"
+}
+set repeater [dict get $node repeater]
+set dup_net [dict get $node input]
+puts "eco floor: engine_dup node at [$repeater getName] ([[$repeater getMaster] getName]), input [$dup_net getName]\
+  carries [expr {[dict get $node polarity] ? "!engine_dup" : "engine_dup"}], [llength [dict get $node moved]] loads move to it"
+
+# the floored term: the AND of the QN nets of engine_value[23:14]
+set value_n {}
+for {set bit 14} {$bit < 24} {incr bit} {
+  lappend value_n [[pin [register "u_rate.u_engine.value\\\[$bit\\\]"] QN] getNet]
+}
+
+# the changed paths: engine_dup and engine_value[23:14] to the lane rate registers
+set sources [get_cells [lmap inst [concat [list $dup_register] [lmap net $value_n {driver_inst $net}]] {$inst getName}]]
+set ends [get_pins [lmap name [dict keys $rate_registers] {string cat $name /D}]]
+proc changed_paths {label} {
+  set slacks {}
+  foreach check {max min} {
+    set path [find_timing_paths -from $::sources -to $::ends -path_delay $check]
+    lappend slacks [get_property $path slack]
+  }
+  puts [format "eco floor: changed paths %s, worst setup %.1f ps, worst hold %.1f ps" $label {*}$slacks]
+  return $slacks
+}
+lassign [slacks $rules $::env(RESULTS_DIR)/5_5_eco_floor_start.spef] setup hold
+puts [format "eco floor: start, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+changed_paths start
+
+# free placed spares by kind, with their tie nets
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g([0-9]+)_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> group kind index]} {
+    continue
+  }
+  set free [expr {[[output_pin $inst] getNet] eq "NULL"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![regexp {^spare_g[0-9]+_(lo|hi)$} [$net getName]])} {
+      set free 0
+    }
+  }
+  if {$free && [$inst getPlacementStatus] in {PLACED FIRM LOCKED}} {
+    dict lappend spares $kind $inst
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc mean {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+# gates of the patch: role, kind, inputs by pin
+# Inputs are nets of the start or the roles of gates listed before them.
+set gates [list \
+  [list floor_a and3 {A B C} [lrange $value_n 0 2]] \
+  [list floor_b and3 {A B C} [lrange $value_n 3 5]] \
+  [list floor_c and3 {A B C} [lrange $value_n 6 8]] \
+  [list floor_d and3 {A B C} {floor_a floor_b floor_c}]]
+if {[dict get $node polarity] == 0} {
+  lappend gates [list floor_kill ao21 {A1 A2 B} [list floor_d [lindex $value_n 9] $dup_net]]
+} else {
+  lappend gates [list floor_keep nand2 {A B} [list floor_d [lindex $value_n 9]]]
+  lappend gates [list floor_kill and2 {A B} [list floor_keep $dup_net]]
+}
+
+# candidates for each gate
+# A gate's cells are the start's cells that drive its inputs, or those of the
+# gates that do, and the repeater for the last gate. Its candidates are the
+# nearest free spares of its kind, at most spare_reach um from the centre of
+# its cells, so that no new wire grows past what the paths' slack allows.
+set spare_reach 100.0
+set choices 6
+set anchors [dict create]
+set candidates [dict create]
+foreach gate $gates {
+  lassign $gate role kind pins inputs
+  set points {}
+  foreach input $inputs {
+    if {[dict exists $anchors $input]} {
+      lappend points {*}[dict get $anchors $input]
+    } else {
+      lappend points [centre [driver_inst $input]]
+    }
+  }
+  if {$role eq "floor_kill"} {
+    lappend points [centre $repeater]
+  }
+  dict set anchors $role $points
+  lassign [mean $points] target_x target_y
+  if {![dict exists $spares $kind]} {
+    error "eco floor: no free placed spare of kind $kind for $role"
+  }
+  set near {}
+  foreach inst [dict get $spares $kind] {
+    lassign [centre $inst] x y
+    set distance [expr {hypot($x - $target_x, $y - $target_y) / $units}]
+    if {$distance <= $spare_reach} {
+      lappend near [list $inst $distance]
+    }
+  }
+  if {[llength $near] == 0} {
+    error [format "eco floor: no free placed spare of kind %s within %.0f um of the cells of %s (at %.1f %.1f um)" \
+      $kind $spare_reach $role [expr {$target_x / double($units)}] [expr {$target_y / double($units)}]]
+  }
+  dict set candidates $role [lrange [lsort -real -index 1 $near] 0 [expr {$choices - 1}]]
+}
+
+# The spares are chosen together, for the least wire from each gate to the
+# cells and gates that drive it and from the last gate to the repeater. Taking
+# each gate's nearest spare in turn can push the next gate far off once a group
+# runs out of a kind.
+set centres [dict create]
+dict for {role near} $candidates {
+  foreach candidate $near {
+    set inst [lindex $candidate 0]
+    dict set centres $inst [centre $inst]
+  }
+}
+
+proc manhattan {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+set best_cost inf
+set best_picks {}
+proc search {index cost picks} {
+  if {$cost >= $::best_cost} {
+    return
+  }
+  if {$index == [llength $::gates]} {
+    set ::best_cost $cost
+    set ::best_picks $picks
+    return
+  }
+  lassign [lindex $::gates $index] role kind pins inputs
+  foreach candidate [dict get $::candidates $role] {
+    set inst [lindex $candidate 0]
+    if {$inst in [dict values $picks]} {
+      continue
+    }
+    set here [dict get $::centres $inst]
+    set added 0
+    foreach input $inputs {
+      set there [expr {[dict exists $picks $input] ? [dict get $::centres [dict get $picks $input]] \
+        : [centre [driver_inst $input]]}]
+      set added [expr {$added + [manhattan $here $there]}]
+    }
+    if {$role eq "floor_kill"} {
+      set added [expr {$added + [manhattan $here [centre $::repeater]]}]
+    }
+    search [expr {$index + 1}] [expr {$cost + $added}] [dict replace $picks $role $inst]
+  }
+}
+search 0 0 {}
+if {$best_picks eq ""} {
+  error "eco floor: too few free spares near the node for the [llength $gates] gates"
+}
+
+set chosen $best_picks
+foreach gate $gates {
+  lassign $gate role kind
+  set inst [dict get $chosen $role]
+  lassign [centre $inst] x y
+  lassign [mean [dict get $anchors $role]] target_x target_y
+  puts [format "eco floor: %s is %s (%s) at %.2f %.2f um, %.1f um from its cells" $role [$inst getName] \
+    [[$inst getMaster] getName] [expr {$x / double($units)}] [expr {$y / double($units)}] \
+    [expr {hypot($x - $target_x, $y - $target_y) / $units}]]
+}
+puts [format "eco floor: %.1f um of wire from the gates to their drivers, in x and y" [expr {$best_cost / double($units)}]]
+
+# rewiring in an incremental routing session
+set_routing_layers -signal $::env(BD_SIGNAL_LAYERS) -clock $::env(BD_CLOCK_LAYERS)
+global_route -start_incremental
+
+set touched [concat $value_n [list $dup_net [[output_pin $repeater] getNet]]]
+proc touch {net} {
+  if {$net ne "NULL" && $net ni $::touched} {
+    lappend ::touched $net
+  }
+}
+
+# A spare may be held dont_touch, which refuses new connections. The flag is
+# cleared for the edit and set again after it.
+set outputs [dict create]
+foreach gate $gates {
+  lassign $gate role kind pins inputs
+  set inst [dict get $chosen $role]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL"} {
+      touch $net
+      set net_held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch $net_held
+    }
+  }
+  foreach pin_name $pins input $inputs {
+    set net [expr {[dict exists $outputs $input] ? [dict get $outputs $input] : $input}]
+    [pin $inst $pin_name] connect $net
+  }
+  set output [odb::dbNet_create $block ${role}_net]
+  [output_pin $inst] connect $output
+  dict set outputs $role $output
+  touch $output
+  $inst setDoNotTouch $held
+}
+
+set kill [dict get $outputs floor_kill]
+[pin $repeater A] disconnect
+[pin $repeater A] connect $kill
+foreach iterm [dict get $node moved] {
+  $iterm disconnect
+  $iterm connect $dup_net
+  puts "eco floor: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves to [$dup_net getName]"
+}
+
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco floor: [llength $touched] nets routed again"
+global_route -end_incremental
+set drc $::env(REPORTS_DIR)/5_5_eco_floor_drc.rpt
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $drc -verbose 0
+if {[file exists $drc] && [file size $drc] > 0} {
+  error "eco floor: the router left violations, see $drc"
+}
+
+lassign [slacks $rules $::env(RESULTS_DIR)/5_5_eco_floor.spef] setup hold
+puts [format "eco floor: after, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+lassign [changed_paths after] setup hold
+report_checks -from $sources -to $ends -path_delay max -format end -group_path_count 5
+report_checks -from $sources -to $ends -path_delay min -format end -group_path_count 5
+report_checks -from $sources -to $ends -path_delay max -fields {cap slew fanout} -digits 1
+if {$setup < 0 || $hold < 0} {
+  error "eco floor: the changed paths miss their timing"
+}
+write_db $::env(RESULTS_DIR)/5_route.odb
+puts "eco floor: done"

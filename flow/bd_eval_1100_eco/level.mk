@@ -65,3 +65,15 @@ $(FLOOR_BUILD)/final.odb $(FLOOR_BUILD)/final.gds &: $(FLOOR_BUILD)/hash/final.s
 
 $(FLOOR_BUILD)/%.def: $(FLOOR_BUILD)/%.odb
 	$(call stage_def_top,$<,$@)
+
+# picture of the used spares and the nets they join
+.PHONY: floor-image
+floor-image: $(FLOOR_BUILD)/final.def flow/bd_eval_1100_eco/image.tcl
+	mkdir -p doc/images
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > $(FLOOR_BUILD)/final_image.def
+	IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(BD_SRAMS)) $(FLOOR_LANE_VIEWS)/qr_lane.lef" \
+	IMAGE_DEF=$(FLOOR_BUILD)/final_image.def IMAGE_FILE=doc/images/floor_eco.png IMAGE_RESOLUTION=0.04 \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(BD_THREADS) flow/bd_eval_1100_eco/image.tcl \
+	  < /dev/null > $(FLOOR_BUILD)/image.log 2>&1
+	@grep "^image:" $(FLOOR_BUILD)/image.log
+	@test -s doc/images/floor_eco.png || { tail -5 $(FLOOR_BUILD)/image.log; exit 1; }

@@ -77,3 +77,34 @@ floor-image: $(FLOOR_BUILD)/final.def flow/bd_eval_1100_eco/image.tcl
 	  < /dev/null > $(FLOOR_BUILD)/image.log 2>&1
 	@grep "^image:" $(FLOOR_BUILD)/image.log
 	@test -s doc/images/floor_eco.png || { tail -5 $(FLOOR_BUILD)/image.log; exit 1; }
+
+# the changed paths on both tops' sign-off netlists and parasitics, SS setup
+# and FF hold
+FLOOR_PATHS := build/checks_1100_eco/paths
+
+# $(call floor_changed_paths,sign-off run folder,corner,lane view,output stem)
+floor_changed_paths = env -u BD_SCAN_FREE -u LANE_SCAN_FREE PATHS_CORNER=$(2) \
+  PATHS_LIBS="$(call corner_libs,$(2)) $(FLOOR_LANE_VIEWS)/qr_lane_$(3).lib" PATHS_NETLIST=$(1)/layout/final.v \
+  PATHS_SPEF=$(1)/parasitics/$(2).spef PATHS_SDC=$(FLOOR_SDC) PATHS_REPORT=$(4).txt \
+  sta -no_init -no_splash -exit -threads $(BD_THREADS) flow/bd_eval_1100_eco/changed_paths.tcl > $(4).log 2>&1; \
+  grep "^changed paths:" $(4).log; grep -q "^changed paths: $(2) .*, worst" $(4).log
+
+.PHONY: floor-paths floor-paths-fails
+floor-paths:
+	mkdir -p $(FLOOR_PATHS)
+	$(foreach run,bd_eval_1100 bd_eval_1100_eco,$(foreach corner,SS:slow FF:fast,\
+	  $(call floor_changed_paths,build/signoff/$(run),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),\
+	    $(FLOOR_PATHS)/$(run)_$(word 1,$(subst :, ,$(corner)))) &&)) true
+
+# The report must refuse a netlist in which a start register of the changed
+# paths is missing.
+floor-paths-fails:
+	mkdir -p $(FLOOR_PATHS)
+	sed 's/u_rate\.engine_dup/u_rate.other_dup/' build/signoff/bd_eval_1100_eco/layout/final.v > $(FLOOR_PATHS)/broken.v
+	env -u BD_SCAN_FREE PATHS_CORNER=SS PATHS_LIBS="$(call corner_libs,SS) $(FLOOR_LANE_VIEWS)/qr_lane_slow.lib" \
+	  PATHS_NETLIST=$(FLOOR_PATHS)/broken.v PATHS_SPEF=build/signoff/bd_eval_1100_eco/parasitics/SS.spef \
+	  PATHS_SDC=$(FLOOR_SDC) PATHS_REPORT=$(FLOOR_PATHS)/broken.txt \
+	  sta -no_init -no_splash -exit -threads $(BD_THREADS) flow/bd_eval_1100_eco/changed_paths.tcl \
+	  > $(FLOOR_PATHS)/broken.log 2>&1; test $$? -eq 2
+	grep -q "^FAIL changed paths: 10 of 11 start registers" $(FLOOR_PATHS)/broken.log
+	@echo "the changed paths report refuses a netlist without engine_dup"

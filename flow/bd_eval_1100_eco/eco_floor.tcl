@@ -217,8 +217,9 @@ lassign [slacks $rules $::env(RESULTS_DIR)/5_5_eco_floor_start.spef] setup hold
 puts [format "eco floor: start, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 changed_paths start
 
-# free placed spares by kind, with their tie nets
+# free placed spares by kind, with their groups
 set spares [dict create]
+set spare_group [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_g([0-9]+)_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> group kind index]} {
     continue
@@ -232,6 +233,7 @@ foreach inst [$block getInsts] {
   }
   if {$free && [$inst getPlacementStatus] in {PLACED FIRM LOCKED}} {
     dict lappend spares $kind $inst
+    dict set spare_group $inst $group
   }
 }
 
@@ -251,100 +253,111 @@ proc mean {points} {
   list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
 }
 
-# gates of the patch: role, kind, inputs by pin
-# Inputs are nets of the start or the roles of gates listed before them.
-set gates [list \
+# patches: role, kind, inputs by pin
+# Inputs are nets of the start or the roles of gates listed before them. The
+# smallest patch is five gates. The spare groups hold one AND3 each, so it
+# takes spares from four groups; the patch of one group builds the same term
+# from its AND3, NAND3, two AND2, a NAND2, a NOR2 and its AO21, also three
+# gates deep, with short wires between them.
+set five [list \
   [list floor_a and3 {A B C} [lrange $value_n 0 2]] \
   [list floor_b and3 {A B C} [lrange $value_n 3 5]] \
   [list floor_c and3 {A B C} [lrange $value_n 6 8]] \
   [list floor_d and3 {A B C} {floor_a floor_b floor_c}]]
 if {[dict get $node polarity] == 0} {
-  lappend gates [list floor_kill ao21 {A1 A2 B} [list floor_d [lindex $value_n 9] $dup_net]]
+  lappend five [list floor_kill ao21 {A1 A2 B} [list floor_d [lindex $value_n 9] $dup_net]]
 } else {
-  lappend gates [list floor_keep nand2 {A B} [list floor_d [lindex $value_n 9]]]
-  lappend gates [list floor_kill and2 {A B} [list floor_keep $dup_net]]
+  lappend five [list floor_keep nand2 {A B} [list floor_d [lindex $value_n 9]]]
+  lappend five [list floor_kill and2 {A B} [list floor_keep $dup_net]]
 }
-
-# candidates for each gate
-# A gate's cells are the start's cells that drive its inputs, or those of the
-# gates that do, and the repeater for the last gate. Its candidates are the
-# nearest free spares of its kind, at most spare_reach um from the centre of
-# its cells, so that no new wire grows past what the paths' slack allows.
-set spare_reach 100.0
-set choices 6
-set anchors [dict create]
-set candidates [dict create]
-foreach gate $gates {
-  lassign $gate role kind pins inputs
-  set points {}
-  foreach input $inputs {
-    if {[dict exists $anchors $input]} {
-      lappend points {*}[dict get $anchors $input]
-    } else {
-      lappend points [centre [driver_inst $input]]
-    }
-  }
-  if {$role eq "floor_kill"} {
-    lappend points [centre $repeater]
-  }
-  dict set anchors $role $points
-  lassign [mean $points] target_x target_y
-  if {![dict exists $spares $kind]} {
-    error "eco floor: no free placed spare of kind $kind for $role"
-  }
-  set near {}
-  foreach inst [dict get $spares $kind] {
-    lassign [centre $inst] x y
-    set distance [expr {hypot($x - $target_x, $y - $target_y) / $units}]
-    if {$distance <= $spare_reach} {
-      lappend near [list $inst $distance]
-    }
-  }
-  if {[llength $near] == 0} {
-    error [format "eco floor: no free placed spare of kind %s within %.0f um of the cells of %s (at %.1f %.1f um)" \
-      $kind $spare_reach $role [expr {$target_x / double($units)}] [expr {$target_y / double($units)}]]
-  }
-  dict set candidates $role [lrange [lsort -real -index 1 $near] 0 [expr {$choices - 1}]]
-}
-
-# The spares are chosen together, for the least wire from each gate to the
-# cells and gates that drive it and from the last gate to the repeater. Taking
-# each gate's nearest spare in turn can push the next gate far off once a group
-# runs out of a kind.
-set centres [dict create]
-dict for {role near} $candidates {
-  foreach candidate $near {
-    set inst [lindex $candidate 0]
-    dict set centres $inst [centre $inst]
-  }
-}
+set one_group [list \
+  [list floor_a and3 {A B C} [lrange $value_n 0 2]] \
+  [list floor_r nand3 {A B C} [lrange $value_n 3 5]] \
+  [list floor_s nand2 {A B} [lrange $value_n 6 7]] \
+  [list floor_p and2 {A B} [lrange $value_n 8 9]] \
+  [list floor_m nor2 {A B} {floor_r floor_s}] \
+  [list floor_n and2 {A B} {floor_a floor_p}] \
+  [list floor_kill ao21 {A1 A2 B} [list floor_m floor_n $dup_net]]]
 
 proc manhattan {first second} {
   expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
 }
 
-set best_cost inf
-set best_picks {}
+# A gate's cells are the start's cells that drive its inputs, or those of the
+# gates that do, and the repeater for the last gate. Its candidates are free
+# spares of its kind, of one group if one is given, at most spare_reach um
+# from the centre of its cells, so that no new wire grows past what the
+# paths' slack allows. The spares are chosen together, for the least wire from
+# each gate to what drives it and from the last gate to the repeater: taking
+# each gate's nearest spare in turn can push the next gate far off once a
+# group runs out of a kind. Returns the wire and the spares by role, or the
+# reason why no spare fits.
+set spare_reach 100.0
+set choices 6
+proc plan {gates group} {
+  set ::plan_gates $gates
+  set ::anchors [dict create]
+  set ::candidates [dict create]
+  foreach gate $gates {
+    lassign $gate role kind pins inputs
+    set points {}
+    foreach input $inputs {
+      if {[dict exists $::anchors $input]} {
+        lappend points {*}[dict get $::anchors $input]
+      } else {
+        lappend points [centre [driver_inst $input]]
+      }
+    }
+    if {$role eq "floor_kill"} {
+      lappend points [centre $::repeater]
+    }
+    dict set ::anchors $role $points
+    lassign [mean $points] target_x target_y
+    set near {}
+    foreach inst [expr {[dict exists $::spares $kind] ? [dict get $::spares $kind] : {}}] {
+      if {$group ne "" && [dict get $::spare_group $inst] != $group} {
+        continue
+      }
+      lassign [centre $inst] x y
+      set distance [expr {hypot($x - $target_x, $y - $target_y) / $::units}]
+      if {$distance <= $::spare_reach} {
+        lappend near [list $inst $distance]
+      }
+    }
+    if {[llength $near] == 0} {
+      return [list fails [format "no free placed spare of kind %s within %.0f um of the cells of %s (at %.1f %.1f um)" \
+        $kind $::spare_reach $role [expr {$target_x / double($::units)}] [expr {$target_y / double($::units)}]]]
+    }
+    dict set ::candidates $role [lrange [lsort -real -index 1 $near] 0 [expr {$::choices - 1}]]
+  }
+  set ::best_cost inf
+  set ::best_picks {}
+  search 0 0 {}
+  if {$::best_picks eq ""} {
+    return [list fails "too few free spares near the node for [llength $gates] gates"]
+  }
+  list $::best_cost $::best_picks
+}
+
 proc search {index cost picks} {
   if {$cost >= $::best_cost} {
     return
   }
-  if {$index == [llength $::gates]} {
+  if {$index == [llength $::plan_gates]} {
     set ::best_cost $cost
     set ::best_picks $picks
     return
   }
-  lassign [lindex $::gates $index] role kind pins inputs
+  lassign [lindex $::plan_gates $index] role kind pins inputs
   foreach candidate [dict get $::candidates $role] {
     set inst [lindex $candidate 0]
     if {$inst in [dict values $picks]} {
       continue
     }
-    set here [dict get $::centres $inst]
+    set here [centre $inst]
     set added 0
     foreach input $inputs {
-      set there [expr {[dict exists $picks $input] ? [dict get $::centres [dict get $picks $input]] \
-        : [centre [driver_inst $input]]}]
+      set there [centre [expr {[dict exists $picks $input] ? [dict get $picks $input] : [driver_inst $input]}]]
       set added [expr {$added + [manhattan $here $there]}]
     }
     if {$role eq "floor_kill"} {
@@ -353,22 +366,40 @@ proc search {index cost picks} {
     search [expr {$index + 1}] [expr {$cost + $added}] [dict replace $picks $role $inst]
   }
 }
-search 0 0 {}
-if {$best_picks eq ""} {
-  error "eco floor: too few free spares near the node for the [llength $gates] gates"
-}
 
-set chosen $best_picks
+# The five-gate patch unless a single group's patch needs less wire. The
+# single group's patch is made for a node whose input carries engine_dup.
+lassign [plan $five ""] cost picks
+if {$cost eq "fails"} {
+  error "eco floor: $picks"
+}
+set gates $five
+set chosen $picks
+set anchors_chosen $anchors
+puts [format "eco floor: five-gate patch, %.1f um of wire" [expr {$cost / double($units)}]]
+if {[dict get $node polarity] == 0} {
+  foreach group [lsort -integer -unique [dict values $spare_group]] {
+    lassign [plan $one_group $group] group_cost group_picks
+    if {$group_cost ne "fails" && $group_cost < $cost} {
+      set cost $group_cost
+      set gates $one_group
+      set chosen $group_picks
+      set anchors_chosen $anchors
+      puts [format "eco floor: patch of group %d, %.1f um of wire" $group [expr {$cost / double($units)}]]
+    }
+  }
+}
+puts "eco floor: [llength $gates] gates"
+
 foreach gate $gates {
   lassign $gate role kind
   set inst [dict get $chosen $role]
   lassign [centre $inst] x y
-  lassign [mean [dict get $anchors $role]] target_x target_y
+  lassign [mean [dict get $anchors_chosen $role]] target_x target_y
   puts [format "eco floor: %s is %s (%s) at %.2f %.2f um, %.1f um from its cells" $role [$inst getName] \
     [[$inst getMaster] getName] [expr {$x / double($units)}] [expr {$y / double($units)}] \
     [expr {hypot($x - $target_x, $y - $target_y) / $units}]]
 }
-puts [format "eco floor: %.1f um of wire from the gates to their drivers, in x and y" [expr {$best_cost / double($units)}]]
 
 # rewiring in an incremental routing session
 set_routing_layers -signal $::env(BD_SIGNAL_LAYERS) -clock $::env(BD_CLOCK_LAYERS)

@@ -2,3 +2,109 @@
 
 include flow/bd_eval_1100_eco/sources.mk
 -include flow/bd_eval_1100_eco/bench.mk
+
+# Each stage has a hash file of its inputs' content, so that it is redone when
+# that content changes and not when the inputs are merely written again alike.
+# $(call floor_content_hash,name,files)
+define floor_content_hash
+$(FLOOR_BUILD)/hash/$(1).sha: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "floor $(1): inputs changed"; fi
+endef
+
+# synthesis of the patched RTL, which the ECO'd layout is proved equal to
+FLOOR_SDC := constraints/bd_eval_1100_func.sdc
+FLOOR_LANE_VIEWS := build/bd_eval_1100/lane_views
+
+$(eval $(call floor_content_hash,synth,$(wildcard $(FLOOR_PATCHES)) $(BD_SOURCES) $(FLOOR_SDC) tools/synth.tcl $(FLOOR_LANE_VIEWS)/qr_lane.lef))
+
+.PHONY: floor-synth
+floor-synth: $(FLOOR_BUILD)/synth/$(BD).v
+
+$(FLOOR_BUILD)/synth/$(BD).v: $(FLOOR_BUILD)/hash/synth.sha | $(FLOOR_SRC)/sources.ok
+	$(call synthesize_top,$(BD),$(FLOOR_SOURCES),$(abspath $(FLOOR_SDC)),$(FLOOR_BUILD)/synth,\
+	  $(call macro_libs,$(BD_SRAMS)) $(FLOOR_LANE_VIEWS)/qr_lane_slow.lib)
+
+# metal-only ECO on the routed 1.1 GHz top
+# The start is that top's final database as make rebuilds it, with its spare
+# gates placed. The script finds its objects by tracing from the registers,
+# rewires free spares and routes only the changed nets again.
+FLOOR_START := build/bd_eval_1100/final.odb
+FLOOR_START_SDC := build/bd_eval_1100/route.sdc
+FLOOR_CONFIGS := flow/bd_eval/config.mk flow/bd_eval_1100/config.mk
+FLOOR_CONFIG := flow/bd_eval_1100/config.mk
+FLOOR_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(FLOOR_LANE_VIEWS)) BD_LANE_GDS=$(abspath build/qr_lane_1100/final.gds)
+FLOOR_WORK := $(FLOOR_BUILD)/flow
+FLOOR_RESULTS := $(FLOOR_WORK)/results/asap7/$(BD)/base
+FLOOR_LOG := $(FLOOR_WORK)/logs/asap7/$(BD)/base/5_5_eco_floor.log
+
+$(eval $(call floor_content_hash,eco,$(wildcard $(FLOOR_START) $(FLOOR_START_SDC)) $(FLOOR_CONFIGS) flow/bd_eval_1100_eco/eco_floor.tcl))
+$(eval $(call floor_content_hash,final,$(FLOOR_BUILD)/eco.odb $(FLOOR_CONFIGS)))
+
+.PHONY: floor-layout floor-gds
+floor-layout: $(FLOOR_BUILD)/eco.odb
+floor-gds: $(FLOOR_BUILD)/final.gds $(FLOOR_BUILD)/final.def
+
+$(FLOOR_BUILD)/eco.odb: $(FLOOR_BUILD)/hash/eco.sha
+	@test -f $(FLOOR_START) -a -f $(FLOOR_START_SDC) || { echo "no routed 1.1 GHz top: make top-1100-gds first"; exit 1; }
+	rm -rf $(FLOOR_WORK) && mkdir -p $(FLOOR_RESULTS)
+	cp $(FLOOR_START) $(FLOOR_RESULTS)/5_4_floor_start.odb
+	cp $(FLOOR_START_SDC) $(FLOOR_RESULTS)/5_route.sdc
+	$(call layout_top,$(FLOOR_CONFIG),$(FLOOR_WORK),$(FLOOR_BUILD)/synth/$(BD).v,\
+	  run RUN_SCRIPT=$(abspath flow/bd_eval_1100_eco/eco_floor.tcl) RUN_LOG_NAME_STEM=5_5_eco_floor,\
+	  $(FLOOR_FLOW_VARS) FLOOR_START=5_4_floor_start.odb)
+	@grep -q "^eco floor: done" $(FLOOR_LOG) || { grep "eco floor" $(FLOOR_LOG) | tail -3; echo "the rate floor ECO did not finish"; exit 1; }
+	cp $(FLOOR_RESULTS)/5_route.odb $@
+
+$(FLOOR_BUILD)/final.odb $(FLOOR_BUILD)/final.gds &: $(FLOOR_BUILD)/hash/final.sha
+	cp $(FLOOR_BUILD)/eco.odb $(FLOOR_RESULTS)/5_route.odb
+	$(call layout_top,$(FLOOR_CONFIG),$(FLOOR_WORK),$(FLOOR_BUILD)/synth/$(BD).v,do-finish do-gds,$(FLOOR_FLOW_VARS))
+	cp $(FLOOR_RESULTS)/6_final.odb $(FLOOR_BUILD)/final.odb
+	cp $(FLOOR_RESULTS)/6_final.gds $(FLOOR_BUILD)/final.gds
+
+$(FLOOR_BUILD)/%.def: $(FLOOR_BUILD)/%.odb
+	$(call stage_def_top,$<,$@)
+
+# picture of the used spares and the nets they join
+.PHONY: floor-image
+floor-image: $(FLOOR_BUILD)/final.def flow/bd_eval_1100_eco/image.tcl
+	mkdir -p doc/images
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > $(FLOOR_BUILD)/final_image.def
+	IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(BD_SRAMS)) $(FLOOR_LANE_VIEWS)/qr_lane.lef" \
+	IMAGE_DEF=$(FLOOR_BUILD)/final_image.def IMAGE_FILE=doc/images/floor_eco.png IMAGE_RESOLUTION=0.04 \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(BD_THREADS) flow/bd_eval_1100_eco/image.tcl \
+	  < /dev/null > $(FLOOR_BUILD)/image.log 2>&1
+	@grep "^image:" $(FLOOR_BUILD)/image.log
+	@test -s doc/images/floor_eco.png || { tail -5 $(FLOOR_BUILD)/image.log; exit 1; }
+
+# the changed paths on both tops' sign-off netlists and parasitics, SS setup
+# and FF hold
+FLOOR_PATHS := build/checks_1100_eco/paths
+
+# $(call floor_changed_paths,sign-off run folder,corner,lane view,output stem)
+floor_changed_paths = env -u BD_SCAN_FREE -u LANE_SCAN_FREE PATHS_CORNER=$(2) \
+  PATHS_LIBS="$(call corner_libs,$(2)) $(FLOOR_LANE_VIEWS)/qr_lane_$(3).lib" PATHS_NETLIST=$(1)/layout/final.v \
+  PATHS_SPEF=$(1)/parasitics/$(2).spef PATHS_SDC=$(FLOOR_SDC) PATHS_REPORT=$(4).txt \
+  sta -no_init -no_splash -exit -threads $(BD_THREADS) flow/bd_eval_1100_eco/changed_paths.tcl > $(4).log 2>&1; \
+  grep "^changed paths:" $(4).log; grep -q "^changed paths: $(2) .*, worst" $(4).log
+
+.PHONY: floor-paths floor-paths-fails
+floor-paths:
+	mkdir -p $(FLOOR_PATHS)
+	$(foreach run,bd_eval_1100 bd_eval_1100_eco,$(foreach corner,SS:slow FF:fast,\
+	  $(call floor_changed_paths,build/signoff/$(run),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),\
+	    $(FLOOR_PATHS)/$(run)_$(word 1,$(subst :, ,$(corner)))) &&)) true
+
+# The report must refuse a netlist in which a start register of the changed
+# paths is missing.
+floor-paths-fails:
+	mkdir -p $(FLOOR_PATHS)
+	sed 's/u_rate\.engine_dup/u_rate.other_dup/' build/signoff/bd_eval_1100_eco/layout/final.v > $(FLOOR_PATHS)/broken.v
+	env -u BD_SCAN_FREE PATHS_CORNER=SS PATHS_LIBS="$(call corner_libs,SS) $(FLOOR_LANE_VIEWS)/qr_lane_slow.lib" \
+	  PATHS_NETLIST=$(FLOOR_PATHS)/broken.v PATHS_SPEF=build/signoff/bd_eval_1100_eco/parasitics/SS.spef \
+	  PATHS_SDC=$(FLOOR_SDC) PATHS_REPORT=$(FLOOR_PATHS)/broken.txt \
+	  sta -no_init -no_splash -exit -threads $(BD_THREADS) flow/bd_eval_1100_eco/changed_paths.tcl \
+	  > $(FLOOR_PATHS)/broken.log 2>&1; test $$? -eq 2
+	grep -q "^FAIL changed paths: 10 of 11 start registers" $(FLOOR_PATHS)/broken.log
+	@echo "the changed paths report refuses a netlist without engine_dup"

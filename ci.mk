@@ -3,7 +3,7 @@
 CI_BUILD := build/ci
 CI_THREADS ?= 6
 
-.PHONY: ci ci-function-lane ci-function-top ci-function-eco ci-unit ci-reset ci-refusals ci-lock-1100
+.PHONY: ci ci-function-lane ci-function-top ci-function-eco ci-function-floor ci-unit ci-reset ci-refusals ci-lock-1100
 
 ci-function-lane:
 	signoff run signoff/qr_lane.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/qr_lane_function
@@ -16,11 +16,17 @@ ci-function-eco: eco-sources
 	$(MAKE) --no-print-directory eco-data-check
 	signoff run signoff/bd_eval_eco.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/bd_eval_eco_function
 
+# the rate floor revision's bench data and bench, on its patched copy
+ci-function-floor: floor-sources
+	$(MAKE) --no-print-directory floor-data-check
+	signoff run signoff/bd_eval_1100_eco.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/bd_eval_1100_eco_function
+
 ci-unit:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tb/unit/run.sh
 
 # checks of the project's own that must refuse a broken input
-ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails constraints-1100-check-fails check-hold-buffers-fails check-clock-against-fails
+ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails constraints-1100-check-fails check-hold-buffers-fails check-clock-against-fails \
+  floor-data-check-fails
 
 # the 1.1 GHz constraints against their generator, and the configurations
 # against the locked limits, with their design check, since a run that
@@ -33,7 +39,7 @@ ci-lock-1100: constraints-1100-check eco-sources
 # still run. The top's function step, most of it the mutant runs, goes beside
 # the others to keep CI within its time, with its output kept until the end.
 CI_BESIDE := ci-function-top
-CI_STEPS := ci-lock-1100 ci-function-eco ci-function-lane ci-unit check-reset ci-lane top-place top-check top-early ci-refusals
+CI_STEPS := ci-lock-1100 ci-function-eco ci-function-floor ci-function-lane ci-unit check-reset ci-lane top-place top-check top-early ci-refusals
 
 ci:
 	@mkdir -p $(CI_BUILD)

@@ -62,3 +62,63 @@ extracted parasitics of both levels (no delay buffers on the lanes' clock pins):
 
 Every boundary path is within its budget at both corners. The worst at FF is lane 1's ``ld_data[47]``, 6.4 ps past
 its 0 ps minimum input budget against the 30 ps allowed; flat hold slack is +9.1 ps and flat SS setup slack +26.1 ps.
+
+Port reference of the top
+-------------------------
+
+The top's constraints count every port budget from the register nearest the mean clock arrival (``at_mean_arrival``).
+Sign-off times the top alone, with the lanes as macros, so that mean is taken over the top's own registers. Flat
+timing read the same constraints on the whole hierarchy, where the helper finds the lanes' registers too: 22,972 in
+four lanes against the top's 5,993, so four in five of the registers behind the mean were the lanes'. The lanes'
+registers are clocked earlier than the top's at SS, and the 1.1 GHz top's run d shows what that does: the reference
+stood 43 ps earlier than in the top alone, and the channel-estimate inputs missed hold by 16.6 ps at SS in flat timing
+only ("1.1 GHz speed grade: layout runs", The top).
+
+Flat timing now counts each level's port budgets from the same registers as that level's own sign-off. Once the
+constraints have sourced the helper, the script puts its own ``at_mean_arrival`` in its place, which takes the rising
+``core_clk`` (or ``ring_clk``) registers of the top alone, leaves out macros and clock gates, and returns the register
+nearest their mean. The lanes keep their own reference, the mean clock arrival at each lane's input port registers,
+as before. The parasitics are now read ahead of the constraints, as sign-off reads them, because the reference is
+measured while the constraints are read. Each run prints the reference it took:
+
+.. code-block:: text
+
+   SS reference core_clk: mean of 5993 top registers 602.1 ps, u_rate.u_engine.norm_x[20]$_DFFE_PP_/CLK at 602.1 ps
+   FF reference core_clk: mean of 5993 top registers 336.7 ps, u_store.g_high[0].high[90]$_DFF_P_/CLK at 336.7 ps
+
+On release 1.4's 1.1 GHz levels the top's sign-off run counts the same 5,993 sinks and takes the same register at SS,
+at 602.1 ps. At FF it takes ``g_stage[2].u_stage.lane_ld_data[93]`` at 336.7 ps, which is the same time to 0.1 ps.
+Each per-lane line now also gives the worst register-to-register slack through the lane's inputs and through its
+outputs.
+
+``make check-flat`` with the variables that ``make checks-1100`` gives it, on the sign-off runs of release 1.4's
+``qr_lane_1100`` and ``bd_eval_1100``, with release 1.4's script and with the fixed one:
+
+.. list-table:: flat WNS, release 1.4's 1.1 GHz levels
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - figure
+     - release 1.4 script
+     - fixed script
+   * - SS setup
+     - +15.1 ps
+     - +15.1 ps
+   * - SS hold
+     - +14.7 ps
+     - +14.7 ps
+   * - FF setup
+     - +241.5 ps
+     - +248.7 ps
+   * - FF hold
+     - +1.8 ps
+     - +1.8 ps
+   * - boundary checks, misses (SS, FF)
+     - 1,044, 0 and 1,044, 0
+     - 1,044, 0 and 1,044, 0
+
+The boundary figures are the same to 0.1 ps in both runs, since they count from the lanes' own registers. On this
+layout the reference moves only FF setup, whose worst path is far from binding.
+
+``make check-flat-fails`` on the same levels still refuses a final run without parasitics and finds all 131 input
+paths of lane 0 over the budgets cut to 10 ps.

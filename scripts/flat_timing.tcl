@@ -35,15 +35,9 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design -hier bd_eval
 
-# The final run reads the constraints as sign-off does on a built tree, so port
-# budgets count from the mean clock arrival at the port registers.
-if {$mode eq "final"} {
-  set ::clock_tree_built 1
-}
-read_sdc $::env(FLAT_SDC)
-if {$mode eq "final"} {
-  set_propagated_clock [all_clocks]
-}
+# parasitics
+# They are read ahead of the constraints, as in sign-off, because the port
+# references are measured while the constraints are read.
 if {$top_spef ne ""} {
   read_spef $top_spef
 }
@@ -51,6 +45,78 @@ if {$lane_spef ne ""} {
   foreach lane $lanes {
     read_spef -path $lane $lane_spef
   }
+}
+
+# port reference of the top
+# The top's port budgets count from the register nearest the mean clock
+# arrival. The helper that the constraints call takes that mean over every
+# register in the session, and linked flat four in five of them are the lanes',
+# which are clocked earlier than the top's at SS. The top's own sign-off counts
+# from the top's registers alone, so once the constraints have sourced the
+# helper, its at_mean_arrival is replaced by one over those. Macros and clock
+# gates are no sinks of the tree.
+proc top_reference {clock} {
+  if {!$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $::lanes [lindex [split $name /] 0]] >= 0} {
+      continue
+    }
+    set instance [$pin instance]
+    if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+      set gate [expr {$gate || [sta::is_clock $output]}]
+    }
+    if {$gate} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "no rising $clock arrival at $name"
+    }
+    dict set times $name [list $pin [expr {($early + $late) / 2.0}]]
+  }
+  if {[dict size $times] == 0} {
+    error "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry [dict values $times] {lindex $entry 1}]] / double([dict size $times])}]
+  set nearest ""
+  foreach name [lsort [dict keys $times]] {
+    set off [expr {abs([lindex [dict get $times $name] 1] - $mean)}]
+    if {$nearest eq "" || $off < $best} {
+      set nearest $name
+      set best $off
+    }
+  }
+  lassign [dict get $times $nearest] pin time
+  puts [format "%s reference %s: mean of %d top registers %.1f ps, %s at %.1f ps" \
+          $::corner $clock [dict size $times] $mean $nearest $time]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+proc take_reference {command code result operation} {
+  if {[string match /opt/signoff/* [lindex $command end]]} {
+    proc ::at_mean_arrival {clock} {
+      top_reference $clock
+    }
+  }
+}
+
+# constraints
+# The final run reads them as sign-off does on a built tree.
+set ::clock_tree_built [expr {$mode eq "final"}]
+trace add execution source leave take_reference
+read_sdc $::env(FLAT_SDC)
+trace remove execution source leave take_reference
+if {$mode eq "final"} {
+  set_propagated_clock [all_clocks]
 }
 
 if {$mode eq "estimate"} {
@@ -228,8 +294,12 @@ foreach lane $lanes {
 
     set worst_driver {-1e9 ""}
     set worst_receiver {-1e9 ""}
+    set worst_slack {input {1e9 ""} output {1e9 ""}}
     foreach entry $entries {
       lassign $entry port_name direction allowed arrival slack start end
+      if {$slack < [lindex [dict get $worst_slack $direction] 0]} {
+        dict set worst_slack $direction [list $slack $port_name]
+      }
       if {$side eq "max"} {
         set driver [expr {$arrival - $mean - $allowed}]
       } else {
@@ -256,6 +326,8 @@ foreach lane $lanes {
     }
     puts [format "%s %s %s: %d pins, mean input register clock %.1f ps, worst driving side %+.1f ps (%s), worst receiving side %+.1f ps (%s) against budget" \
             $corner $name $lane [llength $entries] $mean {*}$worst_driver {*}$worst_receiver]
+    puts [format "%s %s %s: worst register-to-register slack into the lane %+.1f ps (%s), out of the lane %+.1f ps (%s)" \
+            $corner $name $lane {*}[dict get $worst_slack input] {*}[dict get $worst_slack output]]
   }
 }
 

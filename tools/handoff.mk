@@ -10,6 +10,8 @@ HANDOFF_TOP_GDS ?= build/bd_eval/final.gds
 HANDOFF_MODES := func shift
 # the speed grade's suffix on the constraint files: empty at 1.0 GHz, _1100 at 1.1 GHz
 HANDOFF_GRADE ?=
+# spare lists, as level=DEF: none at 1.0 GHz
+HANDOFF_SPARES ?=
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 
 # the lane abstract that the top was laid out with
@@ -51,6 +53,8 @@ handoff:
 
 	cp $(HANDOFF_LANE_GDS) $(HANDOFF_DIR)/qr_lane.gds
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF_DIR)/bd_eval.gds
+	$(foreach entry,$(HANDOFF_SPARES),python3 scripts/spare_list.py $(word 2,$(subst =, ,$(entry))) --lef $(ASAP7_CELL_LEFS) \
+	  --output $(HANDOFF_DIR)/$(word 1,$(subst =, ,$(entry)))_spares.csv &&) true
 	python3 flow/handoff/manifest.py --dir $(HANDOFF_DIR) \
 	  --source $(HANDOFF_LANE_ODB) $(HANDOFF_LANE_GDS) $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_LANE_LEF) \
 	    $(foreach level,qr_lane bd_eval,$(foreach mode,$(HANDOFF_MODES),constraints/$(level)$(HANDOFF_GRADE)_$(mode).sdc)) \
@@ -60,16 +64,19 @@ handoff:
 	    $(foreach mode,$(HANDOFF_MODES),qr_lane_$(mode).sdc=$(HANDOFF_LANE_ODB)+constraints/qr_lane$(HANDOFF_GRADE)_$(mode).sdc) \
 	    bd_eval.gds=$(HANDOFF_TOP_GDS) bd_eval.v=$(HANDOFF_TOP_ODB) \
 	    $(foreach corner,ss tt ff,bd_eval_$(corner).spef=$(HANDOFF_TOP_ODB)) \
-	    $(foreach mode,$(HANDOFF_MODES),bd_eval_$(mode).sdc=$(HANDOFF_TOP_ODB)+constraints/bd_eval$(HANDOFF_GRADE)_$(mode).sdc)
+	    $(foreach mode,$(HANDOFF_MODES),bd_eval_$(mode).sdc=$(HANDOFF_TOP_ODB)+constraints/bd_eval$(HANDOFF_GRADE)_$(mode).sdc) \
+	    $(foreach entry,$(HANDOFF_SPARES),$(word 1,$(subst =, ,$(entry)))_spares.csv=$(word 2,$(subst =, ,$(entry))))
 	@echo "handoff: views of both levels in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST"
 
-# the 1.1 GHz speed grade's views, in a folder of their own
+# the 1.1 GHz speed grade's views, in a folder of their own: the lane and the
+# top with the rate floor ECO, and both levels' spare lists
 .PHONY: handoff-1100
 handoff-1100:
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_1100 HANDOFF_GRADE=_1100 \
 	  HANDOFF_LANE_ODB=build/qr_lane_1100/final.odb HANDOFF_LANE_GDS=build/qr_lane_1100/final.gds \
-	  HANDOFF_TOP_ODB=build/bd_eval_1100/final.odb HANDOFF_TOP_GDS=build/bd_eval_1100/final.gds \
-	  HANDOFF_TOP_LANE_LEF=build/bd_eval_1100/lane_views/qr_lane.lef
+	  HANDOFF_TOP_ODB=build/bd_eval_1100_eco/final.odb HANDOFF_TOP_GDS=build/bd_eval_1100_eco/final.gds \
+	  HANDOFF_TOP_LANE_LEF=build/bd_eval_1100/lane_views/qr_lane.lef \
+	  HANDOFF_SPARES="qr_lane=build/qr_lane_1100/final.def bd_eval=build/bd_eval_1100_eco/final.def"
 
 # constraints of one mode written on the routed level, then read back from the
 # hand-off's own netlist, parasitics and libraries

@@ -807,6 +807,263 @@ rate 0 for each copy and normal rates for its other users. A candidate that name
 since reset, or cut short) is not loaded and returns five invalid codes. The SNR is latched per group at dispatch, so a
 ring write never mixes two SNRs in one frame. The exact outcomes are given in `Interface`_.
 
+Spare cells
+===========
+
+The 1.1 GHz levels, ``qr_lane_1100`` and ``bd_eval_1100``, carry spare cells, so that a change after tape-out can be
+made in the metal layers alone. A spare is a gate or flop that is placed and powered with the rest but does nothing:
+its inputs are tied and its output is left open. A change cuts the wires it needs and joins spares to the function's
+nets with new ones. The spares are added by the layout flow and so are absent from the RTL and the synthesized
+netlist. Release 1.3's levels have none.
+
+Groups
+------
+
+Spares come in groups, and every group holds the same cells. The mix follows what a change to control logic takes. The
+repeated code ECO (`Repeated code ECO`_) needed AND2, OR2, AND3, NAND3, AO222 and AO21 gates and inverters, mostly
+AND2 for gating a field bit by bit. NAND2 and NOR2 build any other function, and a buffer drives a long new wire or a
+field's fanout (the rate engine's value bits feed 16 registers each). The flop is the scan flop that every register of
+the design uses, so that a spare used as a register can join a chain by metal alone. The kit's library has no 2:1
+multiplexer, so ``mux2`` is an AO22x1 (Y = A1 A2 + B1 B2), which with one of the group's inverters on the select is a
+multiplexer.
+
+.. list-table:: one spare group
+   :header-rows: 1
+   :widths: 14 16 10 60
+
+   * - kind
+     - cell
+     - count
+     - inputs tied
+   * - ``and2``
+     - AND2x2
+     - 2
+     - high
+   * - ``or2``
+     - OR2x2
+     - 1
+     - low
+   * - ``and3``
+     - AND3x1
+     - 1
+     - high
+   * - ``nand3``
+     - NAND3x1
+     - 1
+     - high
+   * - ``ao222``
+     - AO222x2
+     - 1
+     - low
+   * - ``ao21``
+     - AO21x1
+     - 1
+     - low
+   * - ``inv``
+     - INVx2
+     - 2
+     - low
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - high
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - low
+   * - ``mux2``
+     - AO22x1
+     - 1
+     - low
+   * - ``buf``
+     - BUFx4
+     - 1
+     - low
+   * - ``dff``
+     - SDFHx1
+     - 1
+     - low (``CLK``, ``D``, ``SE``, ``SI``)
+   * - ties
+     - TIELOx1, TIEHIx1
+     - 1 each
+     - drive the group's tie nets
+
+A group is 16 spares and 2 tie cells, 7.1 um of row (1.92 um2). Every input of a spare goes to one of its group's tie
+nets and every output has no net. AND and NAND inputs sit high and all others low, so that a gate used with fewer
+inputs than it has (an AND3 as an AND2) keeps its unused input as it is. Both tie nets stand in every group, so an
+input can also be tied the other way by metal alone.
+
+The names are fixed, since the ECO scripts and the spare list rely on them. Group G, counted from 0, has instances
+``spare_g<G>_<kind>_<k>``, with k counted from 0 within the group for each kind, tie cells ``spare_g<G>_tielo`` and
+``spare_g<G>_tiehi``, and tie nets ``spare_g<G>_lo`` and ``spare_g<G>_hi``.
+
+Threshold voltage
+-----------------
+
+Spares are SLVT. A threshold cannot be changed by metal, and the paths that a change reaches through its new wires are
+the ones that need speed most. At SS an SLVT gate has about 0.65 of the RVT gate's delay (`1.1 GHz speed grade`_),
+which is what gives the reach below. The cost is leakage, which is all that an idle spare draws: an SLVT NAND2x1 leaks
+4.3 nW at TT and 23 nW at SS, so the spares of both levels draw a few microwatts at TT, nothing beside the lane's 44.8
+mW. They add one to two points to a level's SLVT share.
+
+Reach
+-----
+
+A spare is reached by two new wires, from the driver of the net it joins and back to that net's load, so the distance
+between the spare and the point of the change counts twice. We take the cost of a change as the delay it adds at SS,
+with the 5% late derate, between a driver and a load that were side by side. The driver is an AO32x1 RVT, the most
+frequent complex gate in both levels, with a 2 fF load before the change. Wires are the flow's estimate for signal
+layers, 0.173 fF and 32 ohm per um. The new wire's capacitance on the old driver costs most, about 1 ps per um. The
+wire's own delay (0.5 r c L^2) is 2.5 ps at 30 um, and the edges stay under 150 ps at 40 um, far from the 320 ps
+limit.
+
+.. list-table:: delay that a change adds at SS, by the distance from the point of the change to its spares
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - distance (um)
+     - one SLVT AND2x2 (ps)
+     - two in series, in one group (ps)
+   * - 10
+     - 53
+     - 75
+   * - 20
+     - 75
+     - 97
+   * - 30
+     - 97
+     - 119
+   * - 40
+     - 122
+     - 145
+
+A change may take 100 ps. In release 1.4's sign-off runs (``make signoff`` at 7f21a1c) 95% of the setup endpoints of
+the lane's sequencer and norm unit and 96% of those of the top's dispatcher, rate unit, ring node and channel store
+have more slack than that. A one-gate change then reaches 30 um, and a two-gate change 20 um. Changes to control
+logic are usually two gates deep (a decode and a gate, as in the repeated code ECO), so the control logic gets the
+shorter reach: every point of the standard-cell area lies within 30 um of a group, and every point of the control
+logic within 20 um, both counted as wire runs (Manhattan distance).
+
+Places
+------
+
+The groups are placed after global placement and scan stitching. The standard-cell area is the rows less the
+blockages (the lanes' access gaps and the band under the queue in the top); macros and lanes have no rows. A square
+of 20 um counts as control logic when at least half of its registers belong to the level's control units: the
+sequencer and the norm unit in the lane, and in the top the dispatcher, the rate unit, the ring node and the channel
+store less its data registers (the input FIFO's entries, the bank halves, the low half and the word). Groups stand on
+a 10 um grid, at the place nearest each grid square's centre where a group fits. Of these places the flow keeps the
+fewest that bring every 2 um sample of the standard-cell area within its reach: the place that reaches most open
+samples goes first, and places that later ones made redundant go again. A group that falls in a channel's fence joins
+the fence, and detailed placement legalizes the groups with the rest.
+
+On release 1.4's global placements this rule gives:
+
+.. list-table:: spares of each level
+   :header-rows: 1
+   :widths: 20 12 16 16 18 18
+
+   * - level
+     - groups
+     - in control logic
+     - cells
+     - share of the placed cells
+     - area (um2)
+   * - ``qr_lane_1100``
+     - 20
+     - 12
+     - 360
+     - 1.1% of 32,782
+     - 38
+   * - ``bd_eval_1100``
+     - 32
+     - 24
+     - 576
+     - 1.8% of 31,492
+     - 61
+
+About 1% of a level's cells is usual. We keep the number that the reach gives rather than thin the grid to a share.
+The lane comes out near 1%. The top has more, since most of its standard-cell area is control logic, in a band 35 um
+high under the store macros, and its two channels and two logic columns each need their own groups however few
+cells they hold.
+
+Keeping spares as they are
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - step
+     - how spares are kept out
+   * - sizing and repair
+     - Spare gates, tie cells and tie nets are marked dont_touch. The flops are not marked, since a marked flop can stop
+       the clock tree builder (ODB-0370). An unclocked flop with tied inputs and no load lies on no timed path and
+       breaks no limit, so no repair has a reason to touch it, and the check below shows that none did.
+   * - hold repair
+     - Tie nets carry constants and are marked, so they get no hold buffers. Spares lie on no timed path.
+   * - clock tree
+     - The flops' clock pins are on a tie net, so they are no sinks.
+   * - scan chains
+     - Spares join no chain: they are added after stitching, with ``SE`` and ``SI`` tied low. An unclocked flop in a
+       chain would stop every shift through it. A spare flop that a change uses gets its clock and is threaded into the
+       nearest chain, both by metal.
+
+After the layout, ``make spares-check-1100`` reads each level's final DEF and fails unless every group holds exactly
+the cells above with their threshold, every spare input is on its group's tie net, every spare output is open, and
+each tie net holds its tie cell and its group's spares and nothing else. So no spare has been resized, removed,
+buffered, put on the clock or into a chain, and no hold buffer sits on a tie net.
+
+Figures
+-------
+
+Spares are real cells and count where area and leakage count, but they do no work, so the figures that describe the
+function list them apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - figure
+     - spares
+   * - cell counts
+     - listed apart from the units' cells and from the cells that the layout added (``make cell-count``)
+   * - SLVT share
+     - the share of the function's cells is judged as before, and the share with the spares is given and judged too
+   * - lane utilization
+     - counted, since they take area: about 0.3 points on the 52% target, which the outline keeps
+   * - hold buffers
+     - none added, and none counted
+   * - scan chains
+     - not in any chain, and listed apart from the chained flops
+   * - equivalence
+     - nothing to prove, since a spare has no load
+   * - IR drop
+     - leakage only, a few microwatts
+
+Spare list
+----------
+
+``make spares-1100`` writes each level's spare list from its final DEF, as a hand-off view for whoever makes the next
+change: ``build/qr_lane_1100/spares.csv`` and ``build/bd_eval_1100/spares.csv``. Each row is one spare or tie cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - column
+     - contents
+   * - ``instance``
+     - the instance name, as above
+   * - ``cell``
+     - the library cell
+   * - ``x_um``, ``y_um``
+     - the lower-left corner of the placed cell, in um
+   * - ``group``
+     - the group number
+   * - ``used``
+     - ``yes`` when the output pin is on a net with a load, else ``no``
+
 Verification and sign-off
 =========================
 
@@ -864,6 +1121,9 @@ checks cover the rest:
    * - four-state simulation from an unknown start through both resets
      - no control output unknown
      - ``make check-reset``
+   * - spare cells of the 1.1 GHz levels
+     - every group whole and unchanged, inputs tied, outputs open
+     - ``make spares-check-1100``, on both levels' final DEF
 
 Each check also has a twin ending in ``-fails`` (``make check-scan-fails`` and so on), which feeds it a broken input and
 passes only when the check refuses it.
@@ -874,3 +1134,5 @@ The findings of the plan's review and the tests that cover them are listed in `D
 .. _Lane numerics: numerics.rst
 .. _Lane port budgets: lane_budgets.rst
 .. _Design review: design_review.rst
+.. _Repeated code ECO: eco_repeated_code.rst
+.. _1.1 GHz speed grade: speed_grade.rst

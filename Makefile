@@ -21,6 +21,9 @@ LANE_MACROS := fakeregfile_128x64
 LANE_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/qr_lane.json"))["files"]))' 2>/dev/null)
 LANE_FLOORPLAN_HOOKS := $(addprefix flow/qr_lane/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl taps.tcl pdn.tcl)
 
+# files of the spare cells' step, which only a level that has spares names
+LANE_SPARE_FILES ?=
+
 # Each stage has a hash file of its inputs' content, rewritten only when that
 # content changes, so a stage is redone when an input changes and not when it
 # is merely touched or rebuilt alike.
@@ -34,7 +37,7 @@ endef
 
 $(eval $(call content_hash,synth,$(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl,$(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE)))
 $(eval $(call content_hash,floorplan,$(LANE_SYNTH)/$(LANE).v $(LANE_SDC) $(LANE_CONFIGS) $(LANE_FLOORPLAN_HOOKS),))
-$(eval $(call content_hash,place,$(LANE_BUILD)/floorplan.odb $(LANE_SDC) $(LANE_CONFIGS) flow/qr_lane/scan_stitch.tcl,))
+$(eval $(call content_hash,place,$(LANE_BUILD)/floorplan.odb $(LANE_SDC) $(LANE_CONFIGS) flow/qr_lane/scan_stitch.tcl $(LANE_SPARE_FILES),))
 $(eval $(call content_hash,cts,$(LANE_BUILD)/place.odb $(LANE_CONFIGS) $(LANE_SDC) flow/qr_lane/post_cts.tcl,))
 $(eval $(call content_hash,route,$(LANE_BUILD)/cts.odb $(LANE_CONFIGS),))
 $(eval $(call content_hash,eco,$(LANE_BUILD)/route.odb flow/qr_lane/eco.tcl,))

@@ -33,6 +33,9 @@ BD_LANE_SDC ?= constraints/qr_lane_func.sdc
 BD_LANE_GDS ?= build/qr_lane/final.gds
 BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS)) BD_LANE_GDS=$(abspath $(BD_LANE_GDS))
 
+# files of the spare cells' step, which only a level that has spares names
+BD_SPARE_FILES ?=
+
 BD_FLOORPLAN_HOOKS := tools/bd_eval_settings.tcl $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
   taps.tcl channels.tcl pdn.tcl dont_use.tcl)
 
@@ -78,7 +81,7 @@ $(eval $(call top_content_hash,synth,$(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(B
 $(eval $(call top_content_hash,floorplan,$(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIGS) $(BD_FLOORPLAN_HOOKS)))
 # The layout settings count at every stage, since most of them act after the
 # floorplan: a changed hold margin alone must redo global routing.
-$(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(BD_SDC) $(BD_CONFIGS) $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl)))
+$(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(BD_SDC) $(BD_CONFIGS) $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl) $(BD_SPARE_FILES)))
 $(eval $(call top_content_hash,cts,$(BD_BUILD)/place.odb $(BD_SDC) $(BD_CONFIGS) $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)))
 $(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb $(BD_SDC) $(BD_CONFIGS) flow/bd_eval/grt_budgets.tcl))
 $(eval $(call top_content_hash,route,$(BD_BUILD)/grt.odb $(BD_CONFIGS)))

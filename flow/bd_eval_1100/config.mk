@@ -32,3 +32,19 @@ export BD_LANE_DELAY_LANES = u_lane1 u_lane2
 # Setup repair aims 20 ps beyond zero: the first tops' worst setup slack came
 # out between -6 and +21 ps from one layout to the next.
 export SETUP_SLACK_MARGIN = 20
+
+# spare cells
+# Groups of spares are placed after global placement and scan stitching, each
+# place within 30 um of a group and the control logic within 20 um. The
+# channel store's data registers (input FIFO entries, bank halves, low half
+# and word) do not count as control logic.
+export SPARE_GROUP = $(BD_ROOT)/flow/spares/group.txt
+export SPARE_FLAVOUR = SL
+export SPARE_GRID = 10
+export SPARE_REACH = 30
+export SPARE_CONTROL_REACH = 20
+export SPARE_CONTROL = u_dispatch.* u_rate.* u_ring.* u_store.*
+export SPARE_CONTROL_EXCEPT = u_store.g_entry* u_store.g_high* u_store.lo_data* u_store.word_data*
+export SPARE_CONTROL_SHARE = 0.5
+export SPARE_STITCH_TCL := $(POST_GLOBAL_PLACE_TCL)
+export POST_GLOBAL_PLACE_TCL = $(BD_ROOT)/flow/spares/insert.tcl

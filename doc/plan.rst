@@ -880,11 +880,11 @@ multiplexer.
      - 1
      - low
    * - ``dff``
-     - SDFHx1
+     - SDFHx1, RVT
      - 1
      - low (``CLK``, ``D``, ``SE``, ``SI``)
    * - ties
-     - TIELOx1, TIEHIx1
+     - TIELOx1, TIEHIx1, RVT
      - 1 each
      - drive the group's tie nets
 
@@ -900,11 +900,16 @@ The names are fixed, since the ECO scripts and the spare list rely on them. Grou
 Threshold voltage
 -----------------
 
-Spares are SLVT. A threshold cannot be changed by metal, and the paths that a change reaches through its new wires are
-the ones that need speed most. At SS an SLVT gate has about 0.65 of the RVT gate's delay (`1.1 GHz speed grade`_),
-which is what gives the reach below. The cost is leakage, which is all that an idle spare draws: an SLVT NAND2x1 leaks
-4.3 nW at TT and 23 nW at SS, so the spares of both levels draw a few microwatts at TT, nothing beside the lane's 44.8
-mW. They add one to two points to a level's SLVT share.
+The spare gates are SLVT. A threshold cannot be changed by metal, and the paths that a change reaches through its new
+wires are the ones that need speed most. At SS an SLVT gate has about 0.65 of the RVT gate's delay (`1.1 GHz speed
+grade`_), which is what gives the reach below. The cost is leakage, which is all that an idle spare draws: an SLVT
+NAND2x1 leaks 4.3 nW at TT and 23 nW at SS, so the spares of both levels draw a few microwatts at TT, nothing beside
+the lane's 44.8 mW. They add about one point to a level's SLVT share.
+
+The flop and the tie cells are RVT. Nearly all of the design's registers are RVT SDFHx1, and the flop is not marked
+against repair (see below), so it has to be a cell that no repair wants to change: the smallest size in the highest
+threshold that the levels use. In the first layout of the top with spares the setup repair turned SLVT spare flops
+into RVT ones. Tie cells never switch and so take the threshold that leaks least.
 
 Reach
 -----
@@ -998,8 +1003,9 @@ Keeping spares as they are
      - how spares are kept out
    * - sizing and repair
      - Spare gates, tie cells and tie nets are marked dont_touch. The flops are not marked, since a marked flop can stop
-       the clock tree builder (ODB-0370). An unclocked flop with tied inputs and no load lies on no timed path and
-       breaks no limit, so no repair has a reason to touch it, and the check below shows that none did.
+       the clock tree builder (ODB-0370). An unclocked RVT flop of the smallest size, with tied inputs and no load, lies
+       on no timed path, breaks no limit and leaks as little as a flop can, so no repair has a reason to touch it, and
+       the check below shows that none did.
    * - hold repair
      - Tie nets carry constants and are marked, so they get no hold buffers. Spares lie on no timed path.
    * - clock tree

@@ -39,7 +39,6 @@ export SETUP_SLACK_MARGIN = 20
 # channel store's data registers (input FIFO entries, bank halves, low half
 # and word) do not count as control logic.
 export SPARE_GROUP = $(BD_ROOT)/flow/spares/group.txt
-export SPARE_FLAVOUR = SL
 export SPARE_GRID = 10
 export SPARE_REACH = 30
 export SPARE_CONTROL_REACH = 20

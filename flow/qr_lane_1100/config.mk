@@ -11,7 +11,6 @@ export LANE_SDC = $(SDC_FILE)
 # Groups of spares are placed after global placement and scan stitching, each
 # place within 30 um of a group and the sequencer and norm unit within 20 um.
 export SPARE_GROUP = $(LANE_ROOT)/flow/spares/group.txt
-export SPARE_FLAVOUR = SL
 export SPARE_GRID = 10
 export SPARE_REACH = 30
 export SPARE_CONTROL_REACH = 20

@@ -20,10 +20,10 @@ while {[gets $in line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
   }
-  lassign $line kind cell count tie
-  set master [$db findMaster ${cell}_ASAP7_75t_$::env(SPARE_FLAVOUR)]
+  lassign $line kind cell vt count tie
+  set master [$db findMaster ${cell}_ASAP7_75t_$vt]
   if {$master eq "NULL"} {
-    error "spares: no cell ${cell}_ASAP7_75t_$::env(SPARE_FLAVOUR)"
+    error "spares: no cell ${cell}_ASAP7_75t_$vt"
   }
   lappend contents [list $kind $master $count $tie]
 }
@@ -289,8 +289,9 @@ foreach point $chosen {
   set prefix spare_g$index
   set ties [dict create]
   set members {}
+  # Tie cells never switch, so they are RVT, which leaks least.
   foreach {value cell pin} {lo TIELOx1 L hi TIEHIx1 H} {
-    set tie [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_$::env(SPARE_FLAVOUR)] ${prefix}_tie$value]
+    set tie [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_R] ${prefix}_tie$value]
     set net [odb::dbNet_create $block ${prefix}_$value]
     [$tie findITerm $pin] connect $net
     dict set ties $value $net

@@ -20,6 +20,10 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 # given the unit of the registers, macros or ports their outputs reach.
 TRACED = re.compile(r"^(_\d+_|remap\d+)$")
 
+# Spare cells, which the layout adds in groups and which do no work; they are
+# listed apart from the units and from the cells that the flow adds.
+SPARE = re.compile(r"^spare_g(\d+)_")
+
 # Cells that the layout added, by the name the flow gives them.
 KINDS = [
     (re.compile(r"^hold\d+$"), "hold buffers"),
@@ -234,7 +238,9 @@ def attribute(netlist, directions, depth):
         if "OUTPUT" not in directions[master].values():
             raise Unreadable(f"{master} has no output pin in its LEF view")
         named = unit_of(name, depth)
-        if named is not None:
+        if SPARE.match(name):
+            label[name] = "spare cells"
+        elif named is not None:
             endpoints[name] = named
         elif not re.search(r"_ASAP7_75t_", master):
             endpoints[name] = "macros"
@@ -483,11 +489,14 @@ def main():
     kinds = Counter()
     physical = Counter()
     macros = Counter()
+    spares = Counter()
     for name, master in netlist.masters.items():
         if PHYSICAL.match(master):
             physical[re.sub(r"(x\w+)?_ASAP7.*", "", master)] += 1
         elif not re.search(r"_ASAP7_75t_", master):
             macros[master] += 1
+        elif result[name] == "spare cells":
+            spares[SPARE.match(name).group(1)] += 1
         elif result[name] in units or result[name] == "ports":
             counts[result[name]][class_of(master)] += 1
         else:
@@ -509,8 +518,10 @@ def main():
         kind_rows = [[kind, number(count)] for kind, count in sorted(kinds.items(), key=lambda item: -item[1])]
         kind_rows.append(["all added cells", number(sum(kinds.values()))])
         out += ["", table(["cells added by the layout", "cells"], kind_rows, [60, 20])]
-    out += ["", f"Standard cells: {number(sum(total.values()) + sum(kinds.values()))}"
-                f" ({number(sum(total.values()))} in units, {number(sum(kinds.values()))} added by the layout)."
+    spare_text = f", {number(sum(spares.values()))} spare cells in {len(spares)} groups" if spares else ""
+    out += ["", f"Standard cells: {number(sum(total.values()) + sum(kinds.values()) + sum(spares.values()))}"
+                f" ({number(sum(total.values()))} in units, {number(sum(kinds.values()))} added by the layout"
+                f"{spare_text})."
                 f" Cells named by no unit and driving several units: {number(shared)}, each counted with the unit"
                 f" it reaches most. Macros: "
                 + ", ".join(f"{count} {master}" for master, count in sorted(macros.items())) + "."]

@@ -27,6 +27,9 @@ STRIP_ASPECT = 5.0
 ASPECT_TOLERANCE = 0.01
 
 CHANNEL_LIMIT = 10.0
+# Spare cells take area, so they count towards utilization, and may stand in a
+# channel, since they do no work.
+SPARE = re.compile(r"^spare_g\d+_")
 ACCESS_GAP_LEAST = 2.0
 LANE_ORIENTATIONS = ["FN", "FN", "N", "N"]
 STORE_ORIENTATIONS = ["FN", "N", "FN", "N"]
@@ -287,6 +290,7 @@ def check_lane_utilization(report, lane_def, masters):
     cells = 0.0
     taps = 0.0
     macros = 0.0
+    spares = 0.0
     for name, component in lane["components"].items():
         master = component["master"]
         if re.match(r"(FILLER|DECAP)", master):
@@ -300,6 +304,8 @@ def check_lane_utilization(report, lane_def, masters):
             taps += width * height
         else:
             cells += width * height
+            if SPARE.match(name):
+                spares += width * height
     if not lane["rows"]:
         raise Unreadable(f"{lane_def}: no rows")
     # the core is the span of the rows, within the die
@@ -314,7 +320,8 @@ def check_lane_utilization(report, lane_def, masters):
     if not routed:
         target *= (cells + taps + macros) / (LANE_GROWTH * cells + taps + macros)
     stage = "routed" if routed else "placed"
-    text = (f"{utilization:.1f}% on the {stage} lane ({cells:.0f} um2 of cells, {taps:.0f} of taps, "
+    spare_text = f" with {spares:.0f} of spare cells" if spares else ""
+    text = (f"{utilization:.1f}% on the {stage} lane ({cells:.0f} um2 of cells{spare_text}, {taps:.0f} of taps, "
             f"{macros:.0f} of macros, core {x1 - x0:.2f} x {y1 - y0:.2f} um), "
             f"target {target:.1f}% +- {UTILIZATION_TOLERANCE:.0f}")
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
@@ -451,8 +458,12 @@ def check_keepouts(report, design, masters, settings, macros, channels):
                         f"such as {outside[0]}")
         neighbours = stage_neighbours(design, lane, stage)
         strangers = []
+        spares = 0
         for name, box in cell_boxes.items():
             if not overlaps(box, channel) or name in neighbours:
+                continue
+            if SPARE.match(name):
+                spares += 1
                 continue
             master = cells[name]["master"]
             if is_repeater(master) or master.startswith(("TAPCELL", "FILLER", "DECAP", "ICG")) \
@@ -460,6 +471,8 @@ def check_keepouts(report, design, masters, settings, macros, channels):
                 continue
             strangers.append(name)
         text = f"channel {index}: {len(stage)} stage registers of {lane}, {len(strangers)} other logic cells"
+        if spares:
+            text += f", {spares} spare cells"
         if strangers:
             report.miss("keep-outs", text + f", such as {strangers[0]}")
         elif not outside:
@@ -646,7 +659,10 @@ def second_stage(name):
 
 
 def check_scan(report, design, masters, macros):
-    flops = sorted(n for n, c in design["components"].items() if c["master"].startswith("SDFH"))
+    flops = sorted(n for n, c in design["components"].items() if c["master"].startswith("SDFH") and not SPARE.match(n))
+    spare_flops = [n for n, c in design["components"].items() if c["master"].startswith("SDFH") and SPARE.match(n)]
+    if spare_flops:
+        report.ok("scan chains", f"{len(spare_flops)} spare flops outside the chains, not counted")
     plain_flops = [n for n, c in design["components"].items()
                    if re.match(r"(DFF|DHL|DLL)", c["master"])]
     if plain_flops:

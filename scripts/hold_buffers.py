@@ -7,6 +7,7 @@ import sys
 
 HOLD_LIMIT = 1500
 HOLD_BUFFER = re.compile(r"^hold\d+$")
+SPARE = re.compile(r"^spare_g\d+_")
 DESIGN = re.compile(r"^\s*DESIGN\s+(\S+)\s*;")
 SECTION = re.compile(r"^\s*COMPONENTS\s+(\d+)\s*;")
 SECTION_END = re.compile(r"^\s*END\s+COMPONENTS\b")
@@ -17,7 +18,7 @@ class Unreadable(Exception):
 
 
 def hold_buffers(path):
-    """(design name, hold buffers) of a DEF, from its COMPONENTS section."""
+    """(design name, hold buffers, spare cells) of a DEF, from its COMPONENTS section."""
     design = None
     declared = None
     names = []
@@ -56,7 +57,7 @@ def hold_buffers(path):
         raise Unreadable(f"{path}: unfinished component {statement.strip()[:60]!r}")
     if len(names) != declared:
         raise Unreadable(f"{path}: {len(names)} components read, {declared} declared")
-    return design, sum(1 for name in names if HOLD_BUFFER.match(name))
+    return design, sum(1 for name in names if HOLD_BUFFER.match(name)), sum(1 for name in names if SPARE.match(name))
 
 
 def main():
@@ -67,15 +68,19 @@ def main():
     args = parser.parse_args()
 
     try:
-        top, top_count = hold_buffers(args.top_def)
+        top, top_count, top_spares = hold_buffers(args.top_def)
         lane = hold_buffers(args.lane_def) if args.lane_def else None
     except (Unreadable, OSError, UnicodeDecodeError) as error:
         print(f"FAIL hold buffers: cannot count: {error}")
         return 2
 
     print(f"{top}: {top_count} hold buffers (limit {args.limit})")
+    if top_spares:
+        print(f"{top}: {top_spares} spare cells, none of them counted")
     if lane:
         print(f"{lane[0]}: {lane[1]} hold buffers (no limit)")
+        if lane[2]:
+            print(f"{lane[0]}: {lane[2]} spare cells, none of them counted")
 
     if top_count > args.limit:
         print(f"MISS hold buffers: {top} {top_count} over {args.limit}")

@@ -15,6 +15,8 @@ WARM_CYCLES = 4
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF[HL]\w*_ASAP7_75t_\w+$")
+# Spare flops stay out of the chains, unclocked, and are listed apart.
+SPARE = re.compile(r"^spare_g\d+_")
 
 
 class Unreadable(Exception):
@@ -361,8 +363,12 @@ def trace_chains(module, library, count, block_chains):
             if net is None:
                 chain.fault = f"{path} drives nothing"
                 break
-    flops = sum(1 for master, _, _ in module.instances if SCAN_FLOP.match(master))
+    flops = sum(1 for master, name, _ in module.instances if SCAN_FLOP.match(master) and not SPARE.match(name))
     return chains, flops
+
+
+def spare_flops(module):
+    return sum(1 for master, name, _ in module.instances if SCAN_FLOP.match(master) and SPARE.match(name))
 
 
 # simulation
@@ -497,8 +503,12 @@ def main():
                 for chain in block_chains[name]:
                     state = chain.fault or f"{chain.length} flops, {'inverting' if chain.parity else 'true'}"
                     print(f"     block {name} chain {chain.index}: {state}")
+                if spare_flops(module):
+                    print(f"     block {name}: {spare_flops(module)} spare flops outside the chains")
         top = designs[args.top]
         chains, flops = trace_chains(top, library, args.chains, block_chains)
+        if spare_flops(top):
+            print(f"     {args.top}: {spare_flops(top)} spare flops outside the chains")
         total = flops + sum(sum(c.length for c in block_chains.get(master, []))
                             for master, _, _ in top.instances)
 

@@ -13,6 +13,9 @@ SLVT_LIMIT = 32.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)\w*$")
 FLAVOUR = re.compile(r"^\w+_ASAP7_75t_(SL|L|R)$")
 KIT_CELL = re.compile(r"^\w+_ASAP7_75t_\w+$")
+# Spare cells do no work, so they are counted apart from the function's cells,
+# and the share with them is judged as well.
+SPARE = re.compile(r"^spare_g\d+_")
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 
 
@@ -21,7 +24,7 @@ class Unreadable(Exception):
 
 
 def components(path):
-    """(design name, list of masters) of a DEF's COMPONENTS section."""
+    """(design name, list of (instance, master)) of a DEF's COMPONENTS section."""
     text = Path(path).read_text()
     design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.MULTILINE)
     if not design:
@@ -38,7 +41,7 @@ def components(path):
         fields = statement.split()
         if len(fields) < 3 or fields[0] != "-":
             raise Unreadable(f"{path}: cannot read component {statement[:60]!r}")
-        masters.append(fields[2])
+        masters.append((fields[1], fields[2]))
     if len(masters) != declared:
         raise Unreadable(f"{path}: {len(masters)} components read, {declared} declared")
     return design.group(1), masters
@@ -46,18 +49,23 @@ def components(path):
 
 def count(masters):
     counts = {"SLVT": 0, "LVT": 0, "RVT": 0}
+    spares = {"SLVT": 0, "LVT": 0, "RVT": 0}
     blocks = {}
-    for master in masters:
+    for name, master in masters:
         if PHYSICAL.match(master):
             continue
         match = FLAVOUR.match(master)
         if match:
-            counts[FLAVOURS[match.group(1)]] += 1
+            (spares if SPARE.match(name) else counts)[FLAVOURS[match.group(1)]] += 1
         elif KIT_CELL.match(master):
             raise Unreadable(f"cell {master} has no known threshold flavour")
         else:
             blocks[master] = blocks.get(master, 0) + 1
-    return counts, blocks
+    return counts, blocks, spares
+
+
+def with_spares(counts, spares):
+    return {flavour: counts[flavour] + spares[flavour] for flavour in counts}
 
 
 def share(counts):
@@ -83,27 +91,33 @@ def main():
             levels[design] = count(masters)
 
         # whole hierarchy: each level's own cells plus those of the levels it places
-        def flat(design, depth=0):
+        def flat(design, spared, depth=0):
             if depth > 8:
                 raise Unreadable(f"{design} places itself")
-            own, blocks = levels[design]
-            total = dict(own)
+            own, blocks, spares = levels[design]
+            total = with_spares(own, spares) if spared else dict(own)
             for block, copies in blocks.items():
                 if block in levels:
-                    inner = flat(block, depth + 1)
+                    inner = flat(block, spared, depth + 1)
                     for flavour in total:
                         total[flavour] += copies * inner[flavour]
             return total
 
-        placed = {block for _, blocks in levels.values() for block in blocks}
-        for design, (counts, blocks) in levels.items():
-            percent, total = share(counts)
-            line = (f"{design}: {counts['SLVT']} SLVT, {counts['LVT']} LVT, {counts['RVT']} RVT "
-                    f"of {total} cells, SLVT {percent:.1f}%")
+        def judge(line, percent):
             if percent > args.limit:
                 misses.append(f"{line} (limit {args.limit:g}%)")
             else:
                 print(f"ok   {line}")
+
+        placed = {block for _, blocks, _ in levels.values() for block in blocks}
+        for design, (counts, blocks, spares) in levels.items():
+            percent, total = share(counts)
+            judge(f"{design}: {counts['SLVT']} SLVT, {counts['LVT']} LVT, {counts['RVT']} RVT "
+                  f"of {total} cells, SLVT {percent:.1f}%", percent)
+            if sum(spares.values()):
+                percent, total = share(with_spares(counts, spares))
+                judge(f"{design} with its {sum(spares.values())} spare cells ({spares['SLVT']} SLVT): "
+                      f"SLVT {percent:.1f}% of {total} cells", percent)
             macros = [f"{copies} {block}" for block, copies in sorted(blocks.items())]
             if macros:
                 print(f"     {design} places {', '.join(macros)}")
@@ -111,13 +125,14 @@ def main():
         for design in levels:
             if design in placed or not any(block in levels for block in levels[design][1]):
                 continue
-            counts = flat(design)
+            counts = flat(design, False)
             percent, total = share(counts)
-            line = f"{design} with its blocks: {counts['SLVT']} SLVT of {total} cells, SLVT {percent:.1f}%"
-            if percent > args.limit:
-                misses.append(f"{line} (limit {args.limit:g}%)")
-            else:
-                print(f"ok   {line}")
+            judge(f"{design} with its blocks: {counts['SLVT']} SLVT of {total} cells, SLVT {percent:.1f}%", percent)
+            if flat(design, True) != counts:
+                counts = flat(design, True)
+                percent, total = share(counts)
+                judge(f"{design} with its blocks and spare cells: {counts['SLVT']} SLVT of {total} cells, "
+                      f"SLVT {percent:.1f}%", percent)
     except (Unreadable, OSError, ValueError) as error:
         print(f"FAIL SLVT share: cannot check: {error}")
         return 2

@@ -35,6 +35,8 @@ BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS)) BD_LANE_GDS=$(abspath $
 
 # files of the spare cells' step, which only a level that has spares names
 BD_SPARE_FILES ?=
+# timing views that synthesis reads, where a level counts them in its hash
+BD_SYNTH_VIEWS ?=
 
 BD_FLOORPLAN_HOOKS := tools/bd_eval_settings.tcl $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
   taps.tcl channels.tcl pdn.tcl dont_use.tcl)
@@ -66,6 +68,9 @@ $(BD_BUILD)/lane_views/qr_lane.lef: FORCE
 	  LANE_ODB=$(abspath $(BD_LANE_ODB)) LANE_SDC_FILE=$(abspath $(BD_LANE_SDC)) \
 	  LANE_CORNER=$(corner) VIEWS_DIR=$(abspath $(@D))) &&) echo "$$sum" > $(@D)/inputs.sha
 
+# The views are written together, and the slow one comes with the abstract.
+$(BD_LANE_VIEWS)/qr_lane_slow.lib: $(BD_LANE_VIEWS)/qr_lane.lef ;
+
 # Each stage has a hash file of its inputs' content, rewritten only when that
 # content changes, so that a stage is redone when an input changes and not
 # when it is merely touched or written again alike.
@@ -77,7 +82,7 @@ $(BD_BUILD)/hash/$(1).sha: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call top_content_hash,synth,$(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef))
+$(eval $(call top_content_hash,synth,$(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef $(BD_SYNTH_VIEWS)))
 $(eval $(call top_content_hash,floorplan,$(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIGS) $(BD_FLOORPLAN_HOOKS)))
 # The layout settings count at every stage, since most of them act after the
 # floorplan: a changed hold margin alone must redo global routing.

@@ -3,6 +3,8 @@
 
 BD_1100_BUILD := build/bd_eval_1100
 # The sources are the repeated code ECO's patched copy, release 1.3's function.
+# Synthesis times the lane by its slow view, so a new lane layout synthesizes
+# the top again (the lane with spares came out with other arcs).
 BD_1100_SOURCES = $(patsubst rtl/%,build/bd_eval_eco/src/rtl/%,$(BD_SOURCES))
 BD_1100_VARS = BD_BUILD=$(BD_1100_BUILD) BD_CONFIG=flow/bd_eval_1100/config.mk \
   BD_CONFIGS="flow/bd_eval/config.mk flow/bd_eval_1100/config.mk" \
@@ -10,7 +12,8 @@ BD_1100_VARS = BD_BUILD=$(BD_1100_BUILD) BD_CONFIG=flow/bd_eval_1100/config.mk \
   BD_SIGNOFF=signoff/bd_eval_1100.toml BD_SOURCES="$(BD_1100_SOURCES)" \
   BD_LANE_ODB=build/qr_lane_1100/final.odb BD_LANE_DEF=build/qr_lane_1100/final.def \
   BD_LANE_SDC=$(abspath constraints/qr_lane_1100_func.sdc) BD_LANE_GDS=build/qr_lane_1100/final.gds \
-  BD_ROUTE_IMAGE=doc/images/top_1100_routed.png BD_SPARE_FILES="$(SPARE_FILES)"
+  BD_ROUTE_IMAGE=doc/images/top_1100_routed.png BD_SPARE_FILES="$(SPARE_FILES)" \
+  BD_SYNTH_VIEWS=$(BD_1100_BUILD)/lane_views/qr_lane_slow.lib
 
 # The stages are the top's targets, run with the speed grade's folders and
 # settings: make top-1100-gds builds build/bd_eval_1100/final.gds. The lane's
@@ -22,7 +25,7 @@ top-1100-%: build/bd_eval_eco/src/sources.ok
 
 # the project's checks on the 1.1 GHz hierarchy: both levels' layouts and
 # sign-off runs, their constraints and release 1.3's function, then its clock
-# tree against release 1.3's
+# tree against release 1.3's and the spare cells of both levels
 # The comparison runs even when the checks fail, because the clock check fails
 # on any miss of its targets, which release 1.3 has as well.
 .PHONY: checks-1100
@@ -36,4 +39,5 @@ checks-1100: build/bd_eval_eco/src/sources.ok
 	  CHECK_RTL=build/bd_eval_eco/src/rtl CHECK_DESIGN=designs/bd_eval_1100.json CHECK_SIGNOFF=signoff/bd_eval_1100.toml \
 	  || status=1; \
 	$(MAKE) --no-print-directory check-clock-against CHECKS=build/checks_1100 || status=1; \
+	$(MAKE) --no-print-directory spares-check-1100 || status=1; \
 	exit $$status

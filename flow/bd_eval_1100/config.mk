@@ -47,3 +47,10 @@ export SPARE_CONTROL_EXCEPT = u_store.g_entry* u_store.g_high* u_store.lo_data* 
 export SPARE_CONTROL_SHARE = 0.5
 export SPARE_STITCH_TCL := $(POST_GLOBAL_PLACE_TCL)
 export POST_GLOBAL_PLACE_TCL = $(BD_ROOT)/flow/spares/insert.tcl
+
+# hold repair on global routes
+# Ends padded on global routes came out of extraction with a median of 36 ps
+# of hold slack at FF (801 ends of the first top with spares), so those
+# estimates read them about 34 ps worse: only ends short by more than 30 ps
+# are padded there, and the ECO stage mends the rest on extracted wires.
+export HOLD_SLACK_MARGIN = -30

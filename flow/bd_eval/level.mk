@@ -37,6 +37,8 @@ BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS)) BD_LANE_GDS=$(abspath $
 BD_SPARE_FILES ?=
 # timing views that synthesis reads, where a level counts them in its hash
 BD_SYNTH_VIEWS ?=
+# script of the timing ECO stage
+BD_ECO_TCL ?= flow/bd_eval/eco.tcl
 
 BD_FLOORPLAN_HOOKS := tools/bd_eval_settings.tcl $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
   taps.tcl channels.tcl pdn.tcl dont_use.tcl)
@@ -90,7 +92,7 @@ $(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(BD_SDC) $(BD_CO
 $(eval $(call top_content_hash,cts,$(BD_BUILD)/place.odb $(BD_SDC) $(BD_CONFIGS) $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)))
 $(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb $(BD_SDC) $(BD_CONFIGS) flow/bd_eval/grt_budgets.tcl))
 $(eval $(call top_content_hash,route,$(BD_BUILD)/grt.odb $(BD_CONFIGS)))
-$(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb $(BD_SDC) $(BD_CONFIGS) flow/bd_eval/eco.tcl))
+$(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb $(BD_SDC) $(BD_CONFIGS) $(BD_ECO_TCL)))
 $(eval $(call top_content_hash,final,$(BD_BUILD)/eco.odb $(BD_CONFIGS)))
 
 $(BD_BUILD)/synth/$(BD).v: $(BD_BUILD)/hash/synth.sha
@@ -142,7 +144,7 @@ $(BD_BUILD)/eco.odb: $(BD_BUILD)/hash/eco.sha
 	cp $(BD_BUILD)/route.odb $(BD_RESULTS)/5_route.odb
 	cp $(BD_BUILD)/route.sdc $(BD_RESULTS)/5_route.sdc
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,\
-	  run RUN_SCRIPT=$(abspath flow/bd_eval/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(BD_FLOW_VARS))
+	  run RUN_SCRIPT=$(abspath $(BD_ECO_TCL)) RUN_LOG_NAME_STEM=5_4_eco,$(BD_FLOW_VARS))
 	@grep -E "^eco: (nothing to mend|after)" $(BD_WORK)/logs/asap7/bd_eval/base/5_4_eco.log \
 	  || { echo "the ECO stage did not finish"; exit 1; }
 	cp $(BD_RESULTS)/5_route.odb $@

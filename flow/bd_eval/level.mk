@@ -37,8 +37,10 @@ BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS)) BD_LANE_GDS=$(abspath $
 BD_SPARE_FILES ?=
 # timing views that synthesis reads, where a level counts them in its hash
 BD_SYNTH_VIEWS ?=
-# script of the timing ECO stage
+# script of the timing ECO stage, and hooks of the global route stage that a
+# level adds
 BD_ECO_TCL ?= flow/bd_eval/eco.tcl
+BD_GRT_FILES ?=
 
 BD_FLOORPLAN_HOOKS := tools/bd_eval_settings.tcl $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
   taps.tcl channels.tcl pdn.tcl dont_use.tcl)
@@ -90,7 +92,7 @@ $(eval $(call top_content_hash,floorplan,$(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(B
 # floorplan: a changed hold margin alone must redo global routing.
 $(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(BD_SDC) $(BD_CONFIGS) $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl) $(BD_SPARE_FILES)))
 $(eval $(call top_content_hash,cts,$(BD_BUILD)/place.odb $(BD_SDC) $(BD_CONFIGS) $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)))
-$(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb $(BD_SDC) $(BD_CONFIGS) flow/bd_eval/grt_budgets.tcl))
+$(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb $(BD_SDC) $(BD_CONFIGS) flow/bd_eval/grt_budgets.tcl $(BD_GRT_FILES)))
 $(eval $(call top_content_hash,route,$(BD_BUILD)/grt.odb $(BD_CONFIGS)))
 $(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb $(BD_SDC) $(BD_CONFIGS) $(BD_ECO_TCL)))
 $(eval $(call top_content_hash,final,$(BD_BUILD)/eco.odb $(BD_CONFIGS)))

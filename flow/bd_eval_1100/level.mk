@@ -13,7 +13,8 @@ BD_1100_VARS = BD_BUILD=$(BD_1100_BUILD) BD_CONFIG=flow/bd_eval_1100/config.mk \
   BD_LANE_ODB=build/qr_lane_1100/final.odb BD_LANE_DEF=build/qr_lane_1100/final.def \
   BD_LANE_SDC=$(abspath constraints/qr_lane_1100_func.sdc) BD_LANE_GDS=build/qr_lane_1100/final.gds \
   BD_ROUTE_IMAGE=doc/images/top_1100_routed.png BD_SPARE_FILES="$(SPARE_FILES)" \
-  BD_SYNTH_VIEWS=$(BD_1100_BUILD)/lane_views/qr_lane_slow.lib BD_ECO_TCL=flow/bd_eval_1100/eco.tcl
+  BD_SYNTH_VIEWS=$(BD_1100_BUILD)/lane_views/qr_lane_slow.lib BD_ECO_TCL=flow/bd_eval_1100/eco.tcl \
+  BD_GRT_FILES=flow/bd_eval_1100/grt_prep.tcl
 
 # The stages are the top's targets, run with the speed grade's folders and
 # settings: make top-1100-gds builds build/bd_eval_1100/final.gds. The lane's

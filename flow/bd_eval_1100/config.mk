@@ -54,3 +54,15 @@ export POST_GLOBAL_PLACE_TCL = $(BD_ROOT)/flow/spares/insert.tcl
 # estimates read them about 34 ps worse: only ends short by more than 30 ps
 # are padded there, and the ECO stage mends the rest on extracted wires.
 export HOLD_SLACK_MARGIN = -30
+# The channel-estimate inputs are padded ahead of their port buffers.
+export PRE_GLOBAL_ROUTE_TCL = $(BD_ROOT)/flow/bd_eval_1100/grt_prep.tcl
+# The ECO stage pads ends to 12 ps on its own extraction: against sign-off's
+# FF hold, that extraction read 1% of the ends of the top with spares 10 ps or
+# more better (up to 15 ps, on the late gated branches of the store), and the
+# 29 ends that missed there had come out at 2 to 10 ps.
+export BD_ECO_HOLD_MARGIN = 12
+
+# slew
+# Sign-off read 325 ps at two inputs on a 106 um net that repair had left
+# within the 320 ps limit on its estimates, so repair keeps 10% in hand.
+export SLEW_MARGIN = 10

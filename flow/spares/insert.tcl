@@ -1,8 +1,5 @@
 # Spare cell groups, after global placement and scan stitching
 
-# The flow sources hooks inside a procedure, so the tables that the
-# procedures below read are global.
-
 source $::env(SPARE_STITCH_TCL)
 
 set block [ord::get_db_block]
@@ -31,7 +28,8 @@ close $in
 
 # placeable ground
 # Row spans by height, less the hard and soft blockages (the lanes' access
-# gaps, the band under the queue).
+# gaps, the band under the queue). The flow sources hooks inside a procedure,
+# so the tables that the procedures below read are global.
 proc corners {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -179,7 +177,7 @@ for {set y0 $core_y0} {$y0 < $core_y1} {incr y0 $grid} {
   }
 }
 
-# The fewest grid points that bring every sample within its reach of a group:
+# Grid points are taken until every sample lies within its reach of a group:
 # the point that covers most samples still open goes first, ties to the
 # first in the grid's order.
 set covers {}

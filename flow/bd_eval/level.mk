@@ -33,6 +33,15 @@ BD_LANE_SDC ?= constraints/qr_lane_func.sdc
 BD_LANE_GDS ?= build/qr_lane/final.gds
 BD_FLOW_VARS = BD_LANE_VIEWS=$(abspath $(BD_LANE_VIEWS)) BD_LANE_GDS=$(abspath $(BD_LANE_GDS))
 
+# files of the spare cells' step, which only a level that has spares names
+BD_SPARE_FILES ?=
+# timing views that synthesis reads, where a level counts them in its hash
+BD_SYNTH_VIEWS ?=
+# script of the timing ECO stage, and hooks of the global route stage that a
+# level adds
+BD_ECO_TCL ?= flow/bd_eval/eco.tcl
+BD_GRT_FILES ?=
+
 BD_FLOORPLAN_HOOKS := tools/bd_eval_settings.tcl $(addprefix flow/bd_eval/,geometry.tcl floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
   taps.tcl channels.tcl pdn.tcl dont_use.tcl)
 
@@ -63,6 +72,9 @@ $(BD_BUILD)/lane_views/qr_lane.lef: FORCE
 	  LANE_ODB=$(abspath $(BD_LANE_ODB)) LANE_SDC_FILE=$(abspath $(BD_LANE_SDC)) \
 	  LANE_CORNER=$(corner) VIEWS_DIR=$(abspath $(@D))) &&) echo "$$sum" > $(@D)/inputs.sha
 
+# The views are written together, and the slow one comes with the abstract.
+$(BD_LANE_VIEWS)/qr_lane_slow.lib: $(BD_LANE_VIEWS)/qr_lane.lef ;
+
 # Each stage has a hash file of its inputs' content, rewritten only when that
 # content changes, so that a stage is redone when an input changes and not
 # when it is merely touched or written again alike.
@@ -74,15 +86,15 @@ $(BD_BUILD)/hash/$(1).sha: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call top_content_hash,synth,$(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef))
+$(eval $(call top_content_hash,synth,$(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef $(BD_SYNTH_VIEWS)))
 $(eval $(call top_content_hash,floorplan,$(BD_BUILD)/synth/$(BD).v $(BD_SDC) $(BD_CONFIGS) $(BD_FLOORPLAN_HOOKS)))
 # The layout settings count at every stage, since most of them act after the
 # floorplan: a changed hold margin alone must redo global routing.
-$(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(BD_SDC) $(BD_CONFIGS) $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl)))
+$(eval $(call top_content_hash,place,$(BD_BUILD)/floorplan.odb $(BD_SDC) $(BD_CONFIGS) $(addprefix flow/bd_eval/,scan_stitch.tcl channel_join.tcl place_repair.tcl) $(BD_SPARE_FILES)))
 $(eval $(call top_content_hash,cts,$(BD_BUILD)/place.odb $(BD_SDC) $(BD_CONFIGS) $(addprefix flow/bd_eval/,clock_prep.tcl clock_fix.tcl clock_finish.tcl)))
-$(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb $(BD_SDC) $(BD_CONFIGS) flow/bd_eval/grt_budgets.tcl))
+$(eval $(call top_content_hash,grt,$(BD_BUILD)/cts.odb $(BD_SDC) $(BD_CONFIGS) flow/bd_eval/grt_budgets.tcl $(BD_GRT_FILES)))
 $(eval $(call top_content_hash,route,$(BD_BUILD)/grt.odb $(BD_CONFIGS)))
-$(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb $(BD_SDC) $(BD_CONFIGS) flow/bd_eval/eco.tcl))
+$(eval $(call top_content_hash,eco,$(BD_BUILD)/route.odb $(BD_SDC) $(BD_CONFIGS) $(BD_ECO_TCL)))
 $(eval $(call top_content_hash,final,$(BD_BUILD)/eco.odb $(BD_CONFIGS)))
 
 $(BD_BUILD)/synth/$(BD).v: $(BD_BUILD)/hash/synth.sha
@@ -134,7 +146,7 @@ $(BD_BUILD)/eco.odb: $(BD_BUILD)/hash/eco.sha
 	cp $(BD_BUILD)/route.odb $(BD_RESULTS)/5_route.odb
 	cp $(BD_BUILD)/route.sdc $(BD_RESULTS)/5_route.sdc
 	$(call layout_top,$(BD_CONFIG),$(BD_WORK),$(BD_BUILD)/synth/$(BD).v,\
-	  run RUN_SCRIPT=$(abspath flow/bd_eval/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco,$(BD_FLOW_VARS))
+	  run RUN_SCRIPT=$(abspath $(BD_ECO_TCL)) RUN_LOG_NAME_STEM=5_4_eco,$(BD_FLOW_VARS))
 	@grep -E "^eco: (nothing to mend|after)" $(BD_WORK)/logs/asap7/bd_eval/base/5_4_eco.log \
 	  || { echo "the ECO stage did not finish"; exit 1; }
 	cp $(BD_RESULTS)/5_route.odb $@

@@ -32,3 +32,37 @@ export BD_LANE_DELAY_LANES = u_lane1 u_lane2
 # Setup repair aims 20 ps beyond zero: the first tops' worst setup slack came
 # out between -6 and +21 ps from one layout to the next.
 export SETUP_SLACK_MARGIN = 20
+
+# spare cells
+# Groups of spares are placed after global placement and scan stitching, each
+# place within 30 um of a group and the control logic within 20 um. The
+# channel store's data registers (input FIFO entries, bank halves, low half
+# and word) do not count as control logic.
+export SPARE_GROUP = $(BD_ROOT)/flow/spares/group.txt
+export SPARE_GRID = 10
+export SPARE_REACH = 30
+export SPARE_CONTROL_REACH = 20
+export SPARE_CONTROL = u_dispatch.* u_rate.* u_ring.* u_store.*
+export SPARE_CONTROL_EXCEPT = u_store.g_entry* u_store.g_high* u_store.lo_data* u_store.word_data*
+export SPARE_CONTROL_SHARE = 0.5
+export SPARE_STITCH_TCL := $(POST_GLOBAL_PLACE_TCL)
+export POST_GLOBAL_PLACE_TCL = $(BD_ROOT)/flow/spares/insert.tcl
+
+# hold repair on global routes
+# Ends padded on global routes came out of extraction with a median of 36 ps
+# of hold slack at FF (801 ends of the first top with spares), so those
+# estimates read them about 34 ps worse: only ends short by more than 30 ps
+# are padded there, and the ECO stage mends the rest on extracted wires.
+export HOLD_SLACK_MARGIN = -30
+# The channel-estimate inputs are padded ahead of their port buffers.
+export PRE_GLOBAL_ROUTE_TCL = $(BD_ROOT)/flow/bd_eval_1100/grt_prep.tcl
+# The ECO stage pads ends to 12 ps on its own extraction: against sign-off's
+# FF hold, that extraction read 1% of the ends of the top with spares 10 ps or
+# more better (up to 15 ps, on the late gated branches of the store), and the
+# 29 ends that missed there had come out at 2 to 10 ps.
+export BD_ECO_HOLD_MARGIN = 12
+
+# slew
+# Sign-off read 325 ps at two inputs on a 106 um net that repair had left
+# within the 320 ps limit on its estimates, so repair keeps 10% in hand.
+export SLEW_MARGIN = 10

@@ -333,3 +333,119 @@ shift timing and the port delays were found sound. The runs named are the first 
 check-clock-against`` (no item worse than release 1.3), ``make check-hold-buffers`` (1,492 of 1,500), ``make
 check-slvt`` (10.1% across the hierarchy), ``make check-latency`` (6 and 7 cycles), the throughput goals (2,543 and
 2,465 cycles) and the shift mode's slack, and each passed.
+
+Review of the spare cell plan
+=============================
+
+The plan's section "Spare cells" was worked through on the first layouts with spares, built by the flow of 7f0bb98
+(the lane and the top routed with their groups), against release 1.4's levels (``make signoff`` at 7f21a1c). We
+measured each control register's distance to the nearest group that holds the kinds a small change takes (an AND3 and
+an AO21, or the flop and the AO22), timed both levels again at SS with propagated clocks, and priced changes with the
+plan's own table. The group's contents, names and area (7.13 um of row, 1.92 um2) were found sound, and so were the
+ties (in both levels every spare input is on its group's tie net, every output is open and no other pin is on a tie
+net), the delay table (the kit's SS tables give 50, 70, 90 and 111 ps for one gate at 10 to 40 um, a little under the
+plan's), the clock tree (no spare flop is a sink), the scan chains (no spare joins one, and ``make check-scan`` counts
+chains, not flops), the lane's utilization (0.32 points, 52.2% with spares), the SLVT share (10.1% in the lane and
+12.7% in the top with spares, 10.6% across the hierarchy), the IR drop and the cell counts. The faults are SP1 to SP10,
+named so to keep them apart from the first review's S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SP1
+     - The repeated code ECO, the change the mix is taken from, could not be made again in metal. Its 51 gates serve
+       the 64 frame registers ``u_rate.u_frame.skid_data`` and ``rate_data`` (x 317 to 339 um, y 3 to 8 um). Within 30
+       um of them the top has 4 AND2 against the 31 it needs (the 31st nearest stands 94 um away) and 2 AO222 against 5
+       (the fifth at 42 um). A group holds 2 AND2 in 16 cells, while a change that gates a field bit by bit takes mostly
+       AND2.
+     - serious
+     - The plan states the largest change that the spares near each control unit can take and checks it on the
+       layout with a field-wide change such as this one. More AND2 per group, or extra groups along the wide control
+       registers (the frame, the load pipelines), follow from that figure.
+     - open
+   * - SP2
+     - The top's 32 spare flops are ``SDFHx1_ASAP7_75t_R`` in its final DEF. They left the insertion as SLVT and were
+       RVT after the placement stage's setup repair (``flow/bd_eval/place_repair.tcl``), which sizes every cell not
+       marked dont_touch. The lane's 20 flops kept SLVT in this run, but nothing holds them there. A threshold cannot be
+       changed by metal.
+     - moderate
+     - Mark the flops dont_touch too and show on a run that the tree builder passes, since their clock pins are tied
+       and they are no sinks. Failing that, the flow swaps them back to SLVT and marks them after the tree.
+     - open (``make spares-check-1100`` would refuse the top)
+   * - SP3
+     - Legalization moved groups in the full channel fence. Group 31, placed for (507.16, 97.16) um in
+       ``channel23_stage``, stands at y 79.4 to 84.5 um, and group 30 moved 18.3 um. 80 cells at the channel's north
+       end, buffers and inverters of lane 3's buses, lie 30 to 44.3 um from the nearest AND3 and AO21. Nothing
+       measures the reach after placement. In the lane, where no group moved more than 2.8 um, 348 cells lie 30 to
+       31.3 um from the nearest such pair, since a group spans five rows.
+     - moderate
+     - Legalize each group at its place and fix it before the function's cells are legalized, or pick the place
+       again where the fence has room. The spare check measures the reach from the placed cells of the final DEF.
+     - open
+   * - SP4
+     - A tile counts as control logic only when half its registers do, so control registers in other tiles get the
+       30 um reach. In the lane 17 of the sequencer's 313 registers and 69 of the norm unit's 1,803 lie more than 20 um
+       from the nearest AND3 and AO21, and in the top 40 of the dispatcher's, 23 of the rate unit's, 14 of the store's
+       control registers and 4 of the ring node's. ``u_seq.s6_shift[0]`` stands 27.8 um from group 11 with 91.5 ps
+       of slack on its output, and a two-gate change there costs about 114 ps.
+     - moderate
+     - Give every control register the 20 um reach, by sampling at the registers themselves rather than by the tile's
+       majority.
+     - open
+   * - SP5
+     - The reach rests on 95% of the lane's and 96% of the top's control endpoints having more than 100 ps of slack.
+       Those counts take each flop's ``SI`` pin, a scan hop, as an endpoint beside its ``D`` pin. Over the ``D`` pins
+       alone, release 1.4's SS timing gives 1,901 of 2,116 (89.8%) in the lane and 4,679 of 5,115 (91.5%) in the top.
+       The lane's 215 registers below 100 ps are all in the norm unit.
+     - moderate
+     - Count functional endpoints only, restate the shares, and say that a change on the norm unit's paths below 100
+       ps is not a metal-only change.
+     - open
+   * - SP6
+     - The first top with spares has 1,934 hold buffers against the limit of 1,500. A run of the same flow without
+       spares had 1,494. The global route's hold repair put in 1,699 against 1,210, and 1,214 of the top's hold buffers
+       now end at the channel store's input entries (``u_store.g_entry``, the ``chest_`` port registers), against 111
+       in release 1.4's top. No hold buffer sits on a spare net, so the cause lies in the placement or the tree around
+       the groups, or in the repair's spread from run to run, and the plan's "none added" does not hold for the level.
+     - serious
+     - Find the cause before the plan is closed. Compare the clock arrival at the ``chest_`` port registers of the two
+       runs and, if the groups move the tree, keep them off the store's entry columns.
+     - ``make check-hold-buffers`` on the top with spares, which fails at present
+   * - SP7
+     - A used spare flop "gets its clock by metal", but the plan names no source. Its leaf must be of the right clock
+       (``ring_clk`` for the ring node) and gating, and a stub of up to 30 um on a leaf net delays every sink of that
+       leaf at FF, where the top's flat hold margin is +1.8 ps. The new scan hop into the nearest chain is a short path
+       of its own at FF.
+     - moderate
+     - The spare list gives each group's nearest ungated leaf net of each clock. A change that uses a flop is timed at
+       FF on every sink of its leaf and on its scan hop, with ``make check-clock-against`` run again on the top.
+     - open
+   * - SP8
+     - "Nothing to prove" for unused spares is not shown by any run. The final netlist now holds registers with a
+       tied clock, constant outputs and open outputs that the synthesized netlist lacks. STA reports the lane's 20
+       spare flops as unclocked register pins. Sign-off's equivalence, RTL match, structure, clock and constraint
+       items all read the final netlist, and the first lane with spares ran only its electrical and slack items.
+     - moderate
+     - A whole sign-off run of both levels with spares. Any item that refuses the spares gets them listed with the
+       reason in the level's configuration, and the spares themselves stay as they are.
+     - open
+   * - SP9
+     - A used spare flop stands for a register of the changed RTL but keeps the name ``spare_g<G>_dff_0``, so the
+       register-by-register comparison of the ECO's netlist against its synthesized netlist and RTL finds no partner
+       for either.
+     - moderate
+     - The ECO renames a used spare after its RTL register in the netlist (names are not on the masks), and the spare
+       list keeps the old name with ``used`` set to ``yes``.
+     - open
+   * - SP10
+     - ``make spares-check-1100`` and ``make spares-1100``, which the plan and the table of project checks name, are
+       not defined at 7f0bb98.
+     - minor
+     - Add both targets and their refusal twin to ``make checks-1100``.
+     - open

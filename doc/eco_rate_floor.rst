@@ -73,17 +73,20 @@ the patched value in all 24 bits. The patch is therefore made at the repeater's 
   register keeps its own value and not ``kill``.
 
 Five gates is the fewest that the spare kinds allow: the function has eleven inputs, and no spare kind with more than
-three inputs is an AND or an OR of all of them, so each gate takes at most two inputs off the count. The stage finds the
-node by tracing from the registers, not by name: it walks the inverters and buffers behind ``engine_dup``'s QN, and
-takes the deepest repeater behind which every load that reaches a lane rate register lies, and in front of which no
-such load is left. The loads behind it that reach anything else must sit on nets of the same polarity as the
-repeater's input, and move there. If the node's inputs carry ``!engine_dup``, the patch becomes its complement, an AND2
-of the inverted input with a NAND2 of the floored AND (six gates). The stage stops with an error if no repeater
-qualifies.
+three inputs is an AND or an OR of all of them, so each gate takes at most two inputs off the count.
 
-The nets that change are the five spare outputs, the ten QN nets of ``engine_value[23:14]``, which gain loads, and the
-inverter's and the repeater's outputs, which each gain and lose a load: 17 nets. The tie nets from which the spares'
-inputs are taken change too, at most two for each group that gives a spare.
+The stage finds the node by tracing from the registers, not by name, because another layout of the top buffers
+``engine_dup`` differently. Release 1.3's top, for example, drives 23 of its AND2 gates straight from the QN. The stage
+walks the inverters and buffers behind the QN and plans where ``kill`` takes ``engine_dup``'s place with the fewest
+pins moved. Below each net, either every load that reaches a lane rate register moves to ``kill`` (or to ``!kill``,
+where the net carries ``!engine_dup``), or the net's own repeater takes ``kill`` at its input and the loads behind it
+that reach anything else move up to that input, which must carry their polarity. On release 1.4's top this gives the
+two moves above. A spare inverter gives ``!kill`` where loads need it, and another makes ``engine_dup`` from the QN
+where no net carries it.
+
+On release 1.4's top the nets that change are the five spare outputs, the ten QN nets of ``engine_value[23:14]``, which
+gain loads, and the inverter's and the repeater's outputs, which each gain and lose a load: 17 nets. The tie nets from
+which the spares' inputs are taken change too, at most two for each group that gives a spare.
 
 Spares
 ======
@@ -93,11 +96,50 @@ AND3, NAND3, AO222, AO21, INV, NAND2, NOR2, MUX2, BUF and DFF, with their inputs
 ``spare_g<G>_lo`` and ``spare_g<G>_hi`` and no net on their outputs. A spare is free if every input is on a tie net
 and its output has no net.
 
-The change takes four AND3 and one AO21, no flip-flop, so the clock tree is not touched. Each gate is taken as the
-nearest free spare of its kind to the cells it joins: the three first AND3 to their three value registers, the fourth
-to the three AND3 it joins, and the AO21 to the fourth AND3, ``engine_value[23]``'s register, the inverter and the
-repeater. The stage stops with an error if a kind has no free placed spare, or if the nearest is more than 100 um
-from its cells. The limit keeps the new wires short against the slack of the paths they join (see `Timing`_).
+The change takes no flip-flop, so the clock tree is not touched. The five-gate patch takes four AND3 and one AO21, and
+since a group holds one AND3, its AND3 come from four groups. The stage also builds the floored term inside one group,
+three gates deep like the five-gate patch, with short wires between the gates:
+
+.. list-table:: the patch of one group
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - spare
+     - inputs
+     - output
+   * - AND3
+     - QN of ``engine_value[16:14]``
+     - ``a``, bits 16 to 14 are 0
+   * - NAND3
+     - QN of ``engine_value[19:17]``
+     - ``!r``, bits 19 to 17 are 0, inverted
+   * - NAND2
+     - QN of ``engine_value[21:20]``
+     - ``!s``, bits 21 and 20 are 0, inverted
+   * - AND2
+     - QN of ``engine_value[23:22]``
+     - ``p``, bits 23 and 22 are 0
+   * - NOR2
+     - ``!r``, ``!s``
+     - ``m``, bits 21 to 17 are 0
+   * - AND2
+     - ``a``, ``p``
+     - ``n``, bits 23, 22 and 16 to 14 are 0
+   * - AO21
+     - ``m``, ``n``, ``engine_dup``
+     - ``kill``
+
+Each gate's candidates are the free placed spares of its kind within 100 um of the cells it joins (the cells
+that drive its inputs and the cells it comes to drive), and the stage chooses the spares of each patch together, for
+the least wire from every gate to what drives it and to what it drives. It builds the patch that needs less wire,
+which is the one-group patch wherever one group near the rate unit holds all seven kinds. It stops with an error if a
+kind has no free placed spare within reach. The limit keeps the new wires short against the slack of the paths they
+join (see `Timing`_).
+
+The one-group patch and the general plan of moves were added after trials on scratch copies of release 1.4's top with
+spare groups placed by hand, before the stage ran on the top with spares, and the bounds below were not changed for
+them. On release 1.4's top the one-group patch changes 19 nets and two tie nets, within the 27 patch nets that the
+bounds allow for.
 
 Bounds
 ======

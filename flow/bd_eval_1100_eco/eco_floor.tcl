@@ -1,9 +1,9 @@
 # Metal-only ECO on the routed 1.1 GHz top: the rate floor, made of placed spare gates
 
 # The lane rate registers take 0 when engine_dup is set. The spares build
-# kill = engine_dup | (engine_value[23:14] == 0) and put it in engine_dup's
-# place at the one repeater that feeds every rate register, so that all 24
-# bits are masked by it. No cell is added, moved or resized.
+# kill = engine_dup | (engine_value[23:14] == 0), which takes engine_dup's
+# place wherever it reaches a rate register, so that all 24 bits are masked
+# by it. No cell is added, moved or resized.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(FLOOR_START) 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -145,55 +145,111 @@ while {[llength $queue]} {
   dict set tree [$net getName] [dict create net $net polarity $polarity depth $depth driver $driver logic $logic]
 }
 
-proc subtree {tree name} {
+set children [dict create]
+dict for {name entry} $tree {
+  set driver [dict get $entry driver]
+  if {$driver ne "NULL"} {
+    dict lappend children [[[pin $driver A] getNet] getName] $name
+  }
+}
+
+proc behind {name} {
   set names [list $name]
-  dict for {other node} $tree {
-    set driver [dict get $node driver]
-    if {$driver ne "NULL" && [[[pin $driver A] getNet] getName] eq $name} {
-      lappend names {*}[subtree $tree $other]
+  if {[dict exists $::children $name]} {
+    foreach child [dict get $::children $name] {
+      lappend names {*}[behind $child]
     }
   }
   return $names
 }
 
-# The deepest repeater that has every rate load behind it. Loads behind it that
-# reach anything else move to its input, which must carry their polarity.
-set node ""
-dict for {name entry} $tree {
-  set repeater [dict get $entry driver]
-  if {$repeater eq "NULL"} {
-    continue
-  }
-  set input [[pin $repeater A] getNet]
-  set input_polarity [dict get $tree [$input getName] polarity]
-  set behind [subtree $tree $name]
-  set fits 1
-  set moved {}
-  dict for {other other_entry} $tree {
-    foreach load [dict get $other_entry logic] {
-      lassign $load iterm to_rates
-      set inside [expr {$other in $behind}]
-      if {$to_rates && !$inside} {
-        set fits 0
-      } elseif {!$to_rates && $inside} {
-        if {[dict get $other_entry polarity] != $input_polarity} {
-          set fits 0
-        }
-        lappend moved $iterm
-      }
+# Where kill takes engine_dup's place, with the fewest pins moved. Below a net,
+# either each load that reaches the rate registers moves to kill (of the net's
+# polarity) and the repeaters below are planned alike, or the net's own
+# repeater takes kill at its input and every load behind it that reaches
+# anything else moves up to that input, which must carry its polarity. Each
+# move is a pin with kill's polarity, or a pin with the net it moves to.
+proc plan_node {name} {
+  set entry [dict get $::tree $name]
+  set cost 0
+  set moves {}
+  set cuts {}
+  foreach load [dict get $entry logic] {
+    lassign $load iterm to_rates
+    if {$to_rates} {
+      incr cost
+      lappend moves [list $iterm kill [dict get $entry polarity]]
     }
   }
-  if {$fits && ($node eq "" || [dict get $entry depth] > [dict get $node depth])} {
-    set node [dict create repeater $repeater input $input polarity $input_polarity depth [dict get $entry depth] moved $moved]
+  if {[dict exists $::children $name]} {
+    foreach child [dict get $::children $name] {
+      lassign [plan_node $child] child_cost child_moves child_cuts
+      incr cost $child_cost
+      lappend moves {*}$child_moves
+      lappend cuts {*}$child_cuts
+    }
+  }
+  set repeater [dict get $entry driver]
+  if {$repeater eq "NULL"} {
+    return [list $cost $moves $cuts]
+  }
+  set input [[pin $repeater A] getNet]
+  set input_polarity [dict get $::tree [$input getName] polarity]
+  set cut_moves [list [list [pin $repeater A] kill $input_polarity]]
+  set fits 1
+  foreach other [behind $name] {
+    foreach load [dict get $::tree $other logic] {
+      lassign $load iterm to_rates
+      if {$to_rates} {
+        continue
+      }
+      if {[dict get $::tree $other polarity] != $input_polarity} {
+        set fits 0
+      }
+      lappend cut_moves [list $iterm net $input]
+    }
+  }
+  if {$fits && [llength $cut_moves] < $cost} {
+    return [list [llength $cut_moves] $cut_moves [list $name]]
+  }
+  list $cost $moves $cuts
+}
+
+lassign [plan_node [$root getName]] move_count moves cuts
+set kill_polarities {}
+foreach move $moves {
+  lassign $move iterm kind target
+  if {$kind eq "kill" && $target ni $kill_polarities} {
+    lappend kill_polarities $target
   }
 }
-if {$node eq ""} {
-  error "eco floor: no repeater behind engine_dup's QN feeds every lane rate register"
+if {[llength $kill_polarities] == 0} {
+  error "eco floor: engine_dup reaches no lane rate register"
 }
-set repeater [dict get $node repeater]
-set dup_net [dict get $node input]
-puts "eco floor: engine_dup node at [$repeater getName] ([[$repeater getMaster] getName]), input [$dup_net getName]\
-  carries [expr {[dict get $node polarity] ? "!engine_dup" : "engine_dup"}], [llength [dict get $node moved]] loads move to it"
+foreach name $cuts {
+  set repeater [dict get $tree $name driver]
+  puts "eco floor: kill takes engine_dup's place at [$repeater getName] ([[$repeater getMaster] getName]), input\
+    [[[pin $repeater A] getNet] getName]"
+}
+foreach move $moves {
+  lassign $move iterm kind target
+  puts [format "eco floor: %s/%s moves to %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [expr {$kind eq "net" ? [$target getName] : ($target ? "!kill" : "kill")}]]
+}
+
+# engine_dup for the new gate: the first net of its polarity that still
+# carries it, or a spare inverter on the QN
+set cut_behind {}
+foreach name $cuts {
+  lappend cut_behind {*}[behind $name]
+}
+set dup_net ""
+dict for {name entry} $tree {
+  if {[dict get $entry polarity] == 0 && $name ni $cut_behind &&
+      ($dup_net eq "" || [dict get $entry depth] < [dict get $tree [$dup_net getName] depth])} {
+    set dup_net [dict get $entry net]
+  }
+}
 
 # the floored term: the AND of the QN nets of engine_value[23:14]
 set value_n {}
@@ -258,18 +314,21 @@ proc mean {points} {
 # smallest patch is five gates. The spare groups hold one AND3 each, so it
 # takes spares from four groups; the patch of one group builds the same term
 # from its AND3, NAND3, two AND2, a NAND2, a NOR2 and its AO21, also three
-# gates deep, with short wires between them.
+# gates deep, with short wires between them. An inverter gives engine_dup
+# where no net carries it, and another gives !kill where loads need it.
+set tail {}
+set dup_input $dup_net
+if {$dup_net eq ""} {
+  lappend tail [list floor_dup inv {A} [list $root]]
+  set dup_input floor_dup
+}
 set five [list \
   [list floor_a and3 {A B C} [lrange $value_n 0 2]] \
   [list floor_b and3 {A B C} [lrange $value_n 3 5]] \
   [list floor_c and3 {A B C} [lrange $value_n 6 8]] \
-  [list floor_d and3 {A B C} {floor_a floor_b floor_c}]]
-if {[dict get $node polarity] == 0} {
-  lappend five [list floor_kill ao21 {A1 A2 B} [list floor_d [lindex $value_n 9] $dup_net]]
-} else {
-  lappend five [list floor_keep nand2 {A B} [list floor_d [lindex $value_n 9]]]
-  lappend five [list floor_kill and2 {A B} [list floor_keep $dup_net]]
-}
+  [list floor_d and3 {A B C} {floor_a floor_b floor_c}] \
+  {*}$tail \
+  [list floor_kill ao21 {A1 A2 B} [list floor_d [lindex $value_n 9] $dup_input]]]
 set one_group [list \
   [list floor_a and3 {A B C} [lrange $value_n 0 2]] \
   [list floor_r nand3 {A B C} [lrange $value_n 3 5]] \
@@ -277,20 +336,34 @@ set one_group [list \
   [list floor_p and2 {A B} [lrange $value_n 8 9]] \
   [list floor_m nor2 {A B} {floor_r floor_s}] \
   [list floor_n and2 {A B} {floor_a floor_p}] \
-  [list floor_kill ao21 {A1 A2 B} [list floor_m floor_n $dup_net]]]
+  {*}$tail \
+  [list floor_kill ao21 {A1 A2 B} [list floor_m floor_n $dup_input]]]
+if {1 in $kill_polarities} {
+  lappend five [list floor_kill_n inv {A} {floor_kill}]
+  lappend one_group [list floor_kill_n inv {A} {floor_kill}]
+}
+
+# the cells whose pins move to kill and to !kill
+set sinks [dict create]
+foreach move $moves {
+  lassign $move iterm kind target
+  if {$kind eq "kill"} {
+    dict lappend sinks [expr {$target ? "floor_kill_n" : "floor_kill"}] [$iterm getInst]
+  }
+}
 
 proc manhattan {first second} {
   expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
 }
 
 # A gate's cells are the start's cells that drive its inputs, or those of the
-# gates that do, and the repeater for the last gate. Its candidates are free
+# gates that do, and the cells it comes to drive. Its candidates are free
 # spares of its kind, of one group if one is given, at most spare_reach um
 # from the centre of its cells, so that no new wire grows past what the
 # paths' slack allows. The spares are chosen together, for the least wire from
-# each gate to what drives it and from the last gate to the repeater: taking
-# each gate's nearest spare in turn can push the next gate far off once a
-# group runs out of a kind. Returns the wire and the spares by role, or the
+# each gate to what drives it and to the centre of what it comes to drive:
+# taking each gate's nearest spare in turn can push the next gate far off once
+# a group runs out of a kind. Returns the wire and the spares by role, or the
 # reason why no spare fits.
 set spare_reach 100.0
 set choices 6
@@ -308,8 +381,8 @@ proc plan {gates group} {
         lappend points [centre [driver_inst $input]]
       }
     }
-    if {$role eq "floor_kill"} {
-      lappend points [centre $::repeater]
+    if {[dict exists $::sinks $role]} {
+      lappend points {*}[lmap inst [dict get $::sinks $role] {centre $inst}]
     }
     dict set ::anchors $role $points
     lassign [mean $points] target_x target_y
@@ -334,7 +407,7 @@ proc plan {gates group} {
   set ::best_picks {}
   search 0 0 {}
   if {$::best_picks eq ""} {
-    return [list fails "too few free spares near the node for [llength $gates] gates"]
+    return [list fails "too few free spares near engine_dup for the [llength $gates] gates"]
   }
   list $::best_cost $::best_picks
 }
@@ -360,15 +433,14 @@ proc search {index cost picks} {
       set there [centre [expr {[dict exists $picks $input] ? [dict get $picks $input] : [driver_inst $input]}]]
       set added [expr {$added + [manhattan $here $there]}]
     }
-    if {$role eq "floor_kill"} {
-      set added [expr {$added + [manhattan $here [centre $::repeater]]}]
+    if {[dict exists $::sinks $role]} {
+      set added [expr {$added + [manhattan $here [mean [lmap sink [dict get $::sinks $role] {centre $sink}]]]}]
     }
     search [expr {$index + 1}] [expr {$cost + $added}] [dict replace $picks $role $inst]
   }
 }
 
-# The five-gate patch unless a single group's patch needs less wire. The
-# single group's patch is made for a node whose input carries engine_dup.
+# The five-gate patch unless a single group's patch needs less wire.
 lassign [plan $five ""] cost picks
 if {$cost eq "fails"} {
   error "eco floor: $picks"
@@ -377,16 +449,14 @@ set gates $five
 set chosen $picks
 set anchors_chosen $anchors
 puts [format "eco floor: five-gate patch, %.1f um of wire" [expr {$cost / double($units)}]]
-if {[dict get $node polarity] == 0} {
-  foreach group [lsort -integer -unique [dict values $spare_group]] {
-    lassign [plan $one_group $group] group_cost group_picks
-    if {$group_cost ne "fails" && $group_cost < $cost} {
-      set cost $group_cost
-      set gates $one_group
-      set chosen $group_picks
-      set anchors_chosen $anchors
-      puts [format "eco floor: patch of group %d, %.1f um of wire" $group [expr {$cost / double($units)}]]
-    }
+foreach group [lsort -integer -unique [dict values $spare_group]] {
+  lassign [plan $one_group $group] group_cost group_picks
+  if {$group_cost ne "fails" && $group_cost < $cost} {
+    set cost $group_cost
+    set gates $one_group
+    set chosen $group_picks
+    set anchors_chosen $anchors
+    puts [format "eco floor: patch of group %d, %.1f um of wire" $group [expr {$cost / double($units)}]]
   }
 }
 puts "eco floor: [llength $gates] gates"
@@ -405,7 +475,7 @@ foreach gate $gates {
 set_routing_layers -signal $::env(BD_SIGNAL_LAYERS) -clock $::env(BD_CLOCK_LAYERS)
 global_route -start_incremental
 
-set touched [concat $value_n [list $dup_net [[output_pin $repeater] getNet]]]
+set touched {}
 proc touch {net} {
   if {$net ne "NULL" && $net ni $::touched} {
     lappend ::touched $net
@@ -433,6 +503,7 @@ foreach gate $gates {
   foreach pin_name $pins input $inputs {
     set net [expr {[dict exists $outputs $input] ? [dict get $outputs $input] : $input}]
     [pin $inst $pin_name] connect $net
+    touch $net
   }
   set output [odb::dbNet_create $block ${role}_net]
   [output_pin $inst] connect $output
@@ -441,13 +512,13 @@ foreach gate $gates {
   $inst setDoNotTouch $held
 }
 
-set kill [dict get $outputs floor_kill]
-[pin $repeater A] disconnect
-[pin $repeater A] connect $kill
-foreach iterm [dict get $node moved] {
+foreach move $moves {
+  lassign $move iterm kind target
+  set net [expr {$kind eq "net" ? $target : [dict get $outputs [expr {$target ? "floor_kill_n" : "floor_kill"}]]}]
+  touch [$iterm getNet]
   $iterm disconnect
-  $iterm connect $dup_net
-  puts "eco floor: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves to [$dup_net getName]"
+  $iterm connect $net
+  touch $net
 }
 
 foreach net $touched {

@@ -108,3 +108,16 @@ floor-paths-fails:
 	  > $(FLOOR_PATHS)/broken.log 2>&1; test $$? -eq 2
 	grep -q "^FAIL changed paths: 10 of 11 start registers" $(FLOOR_PATHS)/broken.log
 	@echo "the changed paths report refuses a netlist without engine_dup"
+
+# The stage must stop on a top without spares: release 1.3's.
+FLOOR_REFUSAL := $(FLOOR_BUILD)/refusal
+.PHONY: floor-layout-fails
+floor-layout-fails:
+	rm -rf $(FLOOR_REFUSAL) && mkdir -p $(FLOOR_REFUSAL)/results/asap7/$(BD)/base
+	cp build/bd_eval_eco/final.odb $(FLOOR_REFUSAL)/results/asap7/$(BD)/base/5_4_floor_start.odb
+	cp $(FLOOR_START_SDC) $(FLOOR_REFUSAL)/results/asap7/$(BD)/base/5_route.sdc
+	$(call layout_top,$(FLOOR_CONFIG),$(FLOOR_REFUSAL),$(FLOOR_BUILD)/synth/$(BD).v,\
+	  run RUN_SCRIPT=$(abspath flow/bd_eval_1100_eco/eco_floor.tcl) RUN_LOG_NAME_STEM=5_5_eco_floor,\
+	  $(FLOOR_FLOW_VARS) FLOOR_START=5_4_floor_start.odb) > $(FLOOR_REFUSAL)/run.log 2>&1; test $$? -ne 0
+	grep -q "eco floor: no free placed spare of kind and3 within 100 um" $(FLOOR_REFUSAL)/run.log
+	@echo "the rate floor ECO stops on a top without spares"

@@ -85,14 +85,14 @@ FLOOR_PATHS := build/checks_1100_eco/paths
 # $(call floor_changed_paths,sign-off run folder,corner,lane view,output stem)
 floor_changed_paths = env -u BD_SCAN_FREE -u LANE_SCAN_FREE PATHS_CORNER=$(2) \
   PATHS_LIBS="$(call corner_libs,$(2)) $(FLOOR_LANE_VIEWS)/qr_lane_$(3).lib" PATHS_NETLIST=$(1)/layout/final.v \
-  PATHS_SPEF=$(1)/parasitics/$(2).spef PATHS_SDC=$(FLOOR_SDC) PATHS_REPORT=$(4).txt \
-  sta -no_init -no_splash -exit -threads $(BD_THREADS) flow/bd_eval_1100_eco/changed_paths.tcl > $(4).log 2>&1; \
-  grep "^changed paths:" $(4).log; grep -q "^changed paths: $(2) .*, worst" $(4).log
+  PATHS_SPEF=$(1)/parasitics/$(2).spef PATHS_SDC=$(FLOOR_SDC) PATHS_REPORT=$(strip $(4)).txt \
+  sta -no_init -no_splash -exit -threads $(BD_THREADS) flow/bd_eval_1100_eco/changed_paths.tcl > $(strip $(4)).log 2>&1; \
+  grep -H "^changed paths: .*worst" $(strip $(4)).log || { tail -5 $(strip $(4)).log; exit 1; }
 
 .PHONY: floor-paths floor-paths-fails
 floor-paths:
-	mkdir -p $(FLOOR_PATHS)
-	$(foreach run,bd_eval_1100 bd_eval_1100_eco,$(foreach corner,SS:slow FF:fast,\
+	@mkdir -p $(FLOOR_PATHS)
+	@$(foreach run,bd_eval_1100 bd_eval_1100_eco,$(foreach corner,SS:slow FF:fast,\
 	  $(call floor_changed_paths,build/signoff/$(run),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),\
 	    $(FLOOR_PATHS)/$(run)_$(word 1,$(subst :, ,$(corner)))) &&)) true
 

@@ -171,12 +171,131 @@ The frozen check also keeps the layout's ports, pins, pin order and outline, the
 M7, so the stage cannot reach those layers. Every other check of ``bd_eval_1100`` must pass on the ECO'd top as it
 passes on release 1.4.
 
+Putting it into the layout
+==========================
+
+``flow/bd_eval_1100_eco/eco_floor.tcl`` runs on ``bd_eval_1100``'s final database as ``make`` rebuilds it, as the stage
+``make floor-layout``:
+
+#. It finds the registers by their RTL names, plans the moves at ``engine_dup``'s repeaters and times the changed paths
+   on the start's extraction.
+#. It lists the free placed spares, plans both patches and keeps the one with less wire.
+#. In an incremental routing session, each chosen spare's inputs leave the tie nets and join the logic, its output
+   gets a new net, and the planned pins move.
+#. The wires of every changed net, tie nets included, are removed and routed again by incremental global and detailed
+   routing on M2 to M7. The stage stops if the router leaves a violation.
+#. Extraction and timing at both corners. The stage stops if a changed path misses setup or hold, because a metal-only
+   change cannot repair it.
+
+No cell is placed, legalized or filled, so the fill stays as it is. The stock flow's final stage then writes the final
+database and merges the GDS with the four lanes (``make floor-gds``), and ``make floor-image`` draws the used spares
+and their nets. ``make floor-layout-fails`` runs the stage on release 1.3's top, which has no spares, and shows that it
+stops there.
+
+On the first top with spares (``bd_eval_1100`` built at 7f0bb98, 32 spare groups), ``engine_dup`` is buffered
+differently from release 1.4. There is no BUFx3, and the inverter on the QN (an INVx3 there) drives the eleven NOR2
+gates, the AO32 and the INVx4 itself. The plan moves the eleven NOR2 inputs and the INVx4's input to ``kill`` (twelve pins), and the AO32
+keeps ``engine_dup``. Group 17, at x 335 to 339 um and y 17 um, 12 um from the value registers, holds all seven kinds
+of the one-group patch, which needs 216 um of wire against 384 um for the five-gate patch.
+
+.. list-table:: spares used on the top at 7f0bb98
+   :header-rows: 1
+   :widths: 20 30 26 24
+
+   * - gate
+     - spare
+     - cell
+     - place (um)
+   * - AND3
+     - ``spare_g17_and3_0``
+     - AND3x1, SLVT
+     - 336.47, 16.88
+   * - NAND3
+     - ``spare_g17_nand3_0``
+     - NAND3x1, SLVT
+     - 337.20, 17.41
+   * - NAND2
+     - ``spare_g17_nand2_1``
+     - NAND2x1, SLVT
+     - 335.66, 17.41
+   * - AND2 (bits 23, 22)
+     - ``spare_g17_and2_1``
+     - AND2x2, SLVT
+     - 335.23, 17.14
+   * - NOR2
+     - ``spare_g17_nor2_0``
+     - NOR2x1, SLVT
+     - 335.99, 17.41
+   * - AND2 (``a``, ``p``)
+     - ``spare_g17_and2_0``
+     - AND2x2, SLVT
+     - 335.83, 16.88
+   * - AO21
+     - ``spare_g17_ao21_0``
+     - AO21x1, SLVT
+     - 339.01, 17.41
+
+The stage changed 20 nets: the seven spare outputs, the ten QN nets, the inverter's output and the group's two tie
+nets. The router moved no other wire, so the frozen check counts 20 nets routed again against the bound of 54.
+
+.. image:: images/floor_eco.png
+   :width: 100%
+
+The picture is of that run: the seven spares of group 17 (green) and the 18 signal nets they join (yellow), among the
+rate unit's cells below the store SRAMs. The long wires are the QN nets' own routes to their other loads.
+
 Timing
 ======
 
-Timing was judged before the run from release 1.4's sign-off parasitics (``make signoff`` at 7f21a1c). The paths from
-``engine_dup`` to the lane rate registers keep 357.4 ps of setup slack at SS, and those from ``engine_value`` 484.4 ps.
-The patch puts three gates and the spares' wires between the ten high value bits and the repeater, and an AO21 between
-``engine_dup`` and the repeater, so these paths grow by the gates' delays and by whatever the spares' distance adds.
-With over 350 ps in hand, no repair is expected. The new paths are longer than the ones they join, so hold (83.3 ps from ``engine_dup`` and 41.0 ps from
-``engine_value`` at FF) can only improve.
+Before the run we read release 1.4's sign-off parasitics (``make signoff`` at 7f21a1c). The paths from ``engine_dup``
+to the lane rate registers kept 357.4 ps of setup slack at SS, and those from ``engine_value`` 484.4 ps, so we
+expected no repair. Trials on scratch copies of release 1.4's top showed that the patch costs more than its gates'
+delays: the value registers' QN outputs are SDFHx1 flops that now drive one more load, and each X1 spare that drives a
+wire of 30 to 50 um adds about 130 ps at SS. A five-gate patch across groups 30 to 50 um apart kept 77 ps of the 357
+(the run record, "Rate floor ECO"). The spare reach of 100 um and the choice of spares for the least wire come from
+those trials.
+
+``make floor-paths`` times the changed paths, from ``engine_dup`` and ``engine_value[23:14]`` to the 384 lane rate
+registers, on the sign-off netlists and parasitics of the start and of the ECO'd top, SS for setup and FF for hold:
+
+.. list-table:: changed paths on the top at 7f0bb98 and after the ECO
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - start
+     - ECO'd top
+     - change
+   * - setup at SS, worst changed path
+     - 416.9 ps (``engine_dup``)
+     - 260.6 ps (``engine_value[23]``)
+     - -156.3 ps
+   * - setup at SS, from ``engine_dup``
+     - 416.9 ps
+     - 351.9 ps
+     - -65.0 ps
+   * - hold at FF, worst changed path
+     - 36.1 ps (``engine_value[19]``)
+     - 51.2 ps (``engine_value[14]``)
+     - +15.1 ps
+   * - setup at SS, whole top
+     - +44.5 ps
+     - +44.5 ps
+     - 0
+   * - hold at FF, whole top
+     - +0.3 ps
+     - +0.3 ps
+     - 0
+
+The worst changed path runs from ``engine_value[23]``'s QN (168 ps with its new load) through the AND2, the AND2 and
+the AO21 of group 17, which now drives the INVx4 and the eleven NOR2 (69 ps, 119 ps slew), to a rate register. The new
+paths are longer than the ones they join, so hold can only improve on them. The top's worst setup and hold ends are
+elsewhere and did not move. No repair ran.
+
+Weaknesses
+==========
+
+- The spare top's hold slack at FF is +0.3 ps before and after the ECO. The ECO did not move it, but it leaves no
+  margin for the next layout of the spare top.
+- The AO21 of the one-group patch is an X1 gate and drives twelve loads on the top at 7f0bb98. Its paths keep 260 ps,
+  and the stage would stop if they missed, but a later layout that puts more loads on the node takes that from them.

@@ -1,0 +1,110 @@
+Spare cells and the metal-only ECO
+==================================
+
+Rate floor ECO
+--------------
+
+This record holds the runs of the rate floor ECO (the rate floor ECO document): the stage ``make floor-layout``
+(``flow/bd_eval_1100_eco/eco_floor.tcl``) on the routed 1.1 GHz top, then the stock flow's final stage and GDS merge
+(``make floor-gds``). The bounds of the document were committed at 0249cd0, before any run of the stage.
+
+The start is the first routed 1.1 GHz top with spare cells, built at 7f0bb98 (32 spare groups, 512 spare gates),
+copied into the working build as ``build/bd_eval_1100`` with its lane views and its lane with spares. Its netlist is
+release 1.4's synthesis. Every run below used 4 threads, and the stage takes about 11 seconds, 46 with the final stage
+and the GDS merge.
+
+The stage on the top with spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run on that top passed. The inverter on ``engine_dup``'s QN drives the eleven NOR2 gates, the AO32 that holds
+``engine_dup`` and the INVx4 directly there, so the plan moved twelve pins to ``kill`` rather than one repeater's
+input. Group 17 holds every kind of the one-group patch, 12 um from the value registers::
+
+    eco floor: kill takes engine_dup's place at rebuffer587 (INVx4_ASAP7_75t_R), input _18099_
+    eco floor: changed paths start, worst setup 398.5 ps, worst hold 36.4 ps
+    eco floor: five-gate patch, 384.0 um of wire
+    eco floor: patch of group 17, 215.8 um of wire
+    eco floor: 7 gates
+    eco floor: 20 nets routed again
+    [INFO DRT-0199]   Number of violations = 0.
+    eco floor: changed paths after, worst setup 243.5 ps, worst hold 53.1 ps
+    eco floor: done
+
+These are the flow's figures, with both corners in one session. The sign-off figures are below.
+
+``signoff run signoff/bd_eval_1100_eco.toml --only frozen,equiv,rtl,slack`` on the ECO'd top::
+
+    PASS  frozen       7 of 7 items passed, 82 s
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  rtl          6 of 6 items passed, 144 s
+    PASS  slack        36 of 36 items passed, 209 s
+    figures: period_ns=0.909 setup_slack_ns=0.044457 hold_slack_ns=0.000303
+
+.. list-table:: frozen figures against the document's bounds
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - bound
+     - measured
+   * - cells added, removed, resized, moved
+     - 0
+     - 0
+   * - nets routed again
+     - 54
+     - 20
+
+The frozen items are ``base_layers``, ports, pins, pin order, outline and the layers M8 and M9, each with 0 changes.
+The 20 nets are the stage's own, so the router moved no neighbour.
+
+Timing of the changed paths, by ``make floor-paths`` on the start's own slack run (``signoff run
+signoff/bd_eval_1100.toml --only slack``) and the ECO'd top's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - start
+     - ECO'd top
+   * - setup at SS, worst changed path
+     - 416.9 ps
+     - 260.6 ps
+   * - hold at FF, worst changed path
+     - 36.1 ps
+     - 51.2 ps
+   * - setup at SS, whole top
+     - +44.5 ps
+     - +44.5 ps
+   * - hold at FF, whole top
+     - +0.3 ps
+     - +0.3 ps
+
+Trials before the top with spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until the top with spares was ready, the stage was tried on scratch copies of release 1.4's top (and once of release
+1.3's), with spare groups placed by hand on filler sites and their tie nets routed. These copies were not committed.
+
+- On release 1.4's top without spares, the first version stopped as it should: ``no free placed spare of kind and3
+  for floor_a``.
+- Three hand-placed groups of two AND3 each. The first version took each gate's nearest free spare in turn. The first
+  two AND3 used up the nearest group, the other two went to a group 47 um east and the AO21 back west, and the
+  changed paths fell from 343.2 to 5.7 ps of setup slack (flow's figures). An earlier run of that version had stopped
+  at its last report on a Tcl quoting error. The spares are now chosen together for the least wire, and the same copy kept 64.7 ps (77.4 ps at
+  sign-off, where frozen with 22 nets, equiv, rtl and slack passed).
+- Four groups with the contents of the spare groups (one AND3 each). The one-group patch in the group 10 um from the
+  value registers kept 186.7 ps (flow), and frozen, equiv, rtl and slack passed.
+- On release 1.3's top without spares, as a refusal case, the stage stopped earlier than planned: ``no repeater behind
+  engine_dup's QN feeds every lane rate register``. That top drives 23 AND2 gates straight from the QN. The stage now
+  plans the moves net by net, and on a copy of that top with spare groups it moved 24 pins, 23 of them to ``!kill``
+  through a spare inverter, and equiv and rtl passed against the floor synthesis. ``make floor-layout-fails`` now shows
+  the stage stopping on that top for want of spares.
+
+What failed or is open
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The start's hold slack at FF is +0.3 ps and its hold buffers are over the project's limit (1,934 of 1,500), both
+  from the layout with spares and both unchanged by the ECO.
+- The floor's testbench and bench data (``eco/floor_tb.patch``, ``eco/floor_bench_data.patch``) are not yet in the
+  branch, so the design's bench runs release 1.3's testbench on the patched RTL.

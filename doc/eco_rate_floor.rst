@@ -27,19 +27,19 @@ engine serves (``lane_rates``), as 0 for a repeated user (``engine_dup``). The p
 * each lane's rate registers take 0 when ``engine_dup || engine_floored``.
 
 No register is added or removed. ``make floor-sources`` builds the patched copy (release 1.3's patches, then the
-floor's) in ``build/bd_eval_1100_eco/src``, and ``make floor-synth`` synthesizes it (24,706 cells, 6,089 registers). That synthesis is the netlist that
-the equivalence check holds the ECO'd layout to. As with the repeated code ECO, it is not a guide to the patch, since it
-maps the whole top again.
+floor's) in ``build/bd_eval_1100_eco/src``, and ``make floor-synth`` synthesizes it (24,706 cells, 6,089 registers).
+That synthesis is the netlist that the equivalence check holds the ECO'd layout to. As with the repeated code ECO, it
+is not a guide to the patch, since it maps the whole top again.
 
 Netlist difference
 ==================
 
 In release 1.4's routed netlist, ``engine_dup`` reaches every one of the 384 lane rate registers (four lanes, four
 users, 24 bits) through one node. The flop gives only QN, so an inverter makes ``engine_dup`` again, and a BUFx3
-repeater drives it to eleven NOR2 gates (NOR of a value bit's QN with ``engine_dup``, the masked bit for eleven of the 24
-bits) and to an INVx4, whose ``!engine_dup`` masks the other 13 bits in AND2 and AO32 gates. The same BUFx3 output also
-feeds the AO32 that holds ``engine_dup`` itself while the engine is busy. Every other load of the node ends at a lane
-rate register.
+repeater drives it to eleven NOR2 gates (NOR of a value bit's QN with ``engine_dup``, the masked bit for eleven of the
+24 bits) and to an INVx4, whose ``!engine_dup`` masks the other 13 bits in AND2 and AO32 gates. The same BUFx3 output
+also feeds the AO32 that holds ``engine_dup`` itself while the engine is busy. Every other load of the node ends at a
+lane rate register.
 
 .. list-table:: the ``engine_dup`` node in release 1.4's routed top
    :header-rows: 1
@@ -194,9 +194,9 @@ stops there.
 
 On the first top with spares (``bd_eval_1100`` built at 7f0bb98, 32 spare groups), ``engine_dup`` is buffered
 differently from release 1.4. There is no BUFx3, and the inverter on the QN (an INVx3 there) drives the eleven NOR2
-gates, the AO32 and the INVx4 itself. The plan moves the eleven NOR2 inputs and the INVx4's input to ``kill`` (twelve pins), and the AO32
-keeps ``engine_dup``. Group 17, at x 335 to 339 um and y 17 um, 12 um from the value registers, holds all seven kinds
-of the one-group patch, which needs 216 um of wire against 384 um for the five-gate patch.
+gates, the AO32 and the INVx4 itself. The plan moves the eleven NOR2 inputs and the INVx4's input to ``kill`` (twelve
+pins), and the AO32 keeps ``engine_dup``. Group 17, at x 335 to 339 um and y 17 um, 12 um from the value registers,
+holds all seven kinds of the one-group patch, which needs 216 um of wire against 384 um for the five-gate patch.
 
 .. list-table:: spares used on the top at 7f0bb98
    :header-rows: 1

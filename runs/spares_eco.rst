@@ -89,10 +89,10 @@ Until the top with spares was ready, the stage was tried on scratch copies of re
 - On release 1.4's top without spares, the first version stopped as it should: ``no free placed spare of kind and3
   for floor_a``.
 - Three hand-placed groups of two AND3 each. The first version took each gate's nearest free spare in turn. The first
-  two AND3 used up the nearest group, the other two went to a group 47 um east and the AO21 back west, and the
-  changed paths fell from 343.2 to 5.7 ps of setup slack (flow's figures). An earlier run of that version had stopped
-  at its last report on a Tcl quoting error. The spares are now chosen together for the least wire, and the same copy kept 64.7 ps (77.4 ps at
-  sign-off, where frozen with 22 nets, equiv, rtl and slack passed).
+  two AND3 used up the nearest group, the other two went to a group 47 um east and the AO21 back west, and the changed
+  paths fell from 343.2 to 5.7 ps of setup slack (flow's figures). An earlier run of that version had stopped at its
+  last report on a Tcl quoting error. The spares are now chosen together for the least wire, and the same copy kept
+  64.7 ps (77.4 ps at sign-off, where frozen with 22 nets, equiv, rtl and slack passed).
 - Four groups with the contents of the spare groups (one AND3 each). The one-group patch in the group 10 um from the
   value registers kept 186.7 ps (flow), and frozen, equiv, rtl and slack passed.
 - On release 1.3's top without spares, as a refusal case, the stage stopped earlier than planned: ``no repeater behind

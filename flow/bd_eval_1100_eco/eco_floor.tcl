@@ -137,9 +137,12 @@ while {[llength $queue]} {
       }
       continue
     }
-    set output [expr {[is_endpoint $inst] ? "NULL" : [[output_pin $inst] getNet]}]
-    set to_rates [expr {[is_endpoint $inst] ? [dict exists $rate_registers [$inst getName]] && [[$iterm getMTerm] getName] eq "D" \
-      : ($output ne "NULL" && [reaches_only_rates $output])}]
+    if {[is_endpoint $inst]} {
+      set to_rates [expr {[dict exists $rate_registers [$inst getName]] && [[$iterm getMTerm] getName] eq "D"}]
+    } else {
+      set output [[output_pin $inst] getNet]
+      set to_rates [expr {$output ne "NULL" && [reaches_only_rates $output]}]
+    }
     lappend logic [list $iterm $to_rates]
   }
   dict set tree [$net getName] [dict create net $net polarity $polarity depth $depth driver $driver logic $logic]

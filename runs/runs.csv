@@ -48,3 +48,8 @@ bd_eval sign-off: make signoff from a clean checkout of 7f21a1c (release 1.2's t
 bd_eval_eco sign-off: make signoff from a clean checkout of 7f21a1c (open on the lane only),61.8,0.0,2.1,,0,4841
 qr_lane_1100 sign-off: make signoff from a clean checkout of 7f21a1c (open on mutants),15.1,0.0,6.7,,0,5011
 bd_eval_1100 sign-off: make signoff from a clean checkout of 7f21a1c (open on the lane only; 1492 hold buffers),20.9,0.0,1.8,,0,4801
+bd_eval_1100_eco scratch trial: five-gate patch with each spare taken nearest in turn on a copy of release 1.4's top with hand-placed groups (changed paths 343.2 to 5.7 ps; flow's figures),1.0,,2.1,,0,
+bd_eval_1100_eco scratch trial: spares chosen together for the least wire (changed paths 64.7 ps; 77.4 ps at sign-off),1.0,,2.1,,0,
+bd_eval_1100_eco scratch trial: one-group patch on a copy with the spare groups' contents (changed paths 186.7 ps; flow's figures),1.0,,2.1,,0,
+bd_eval_1100_eco ECO stage on the top with spares at 7f0bb98 (one-group patch in group 17; 20 nets routed again; flow's figures),35.9,,2.6,,0,
+bd_eval_1100_eco sign-off at c438195 on the top with spares at 7f0bb98 (fails on release 1.3's bench and the lane's missing run; frozen 20 nets; changed paths 260.6 ps),44.5,0.0,0.3,,0,4919

@@ -101,10 +101,46 @@ Until the top with spares was ready, the stage was tried on scratch copies of re
   through a spare inverter, and equiv and rtl passed against the floor synthesis. ``make floor-layout-fails`` now shows
   the stage stopping on that top for want of spares.
 
+Whole sign-off
+~~~~~~~~~~~~~~
+
+``signoff run signoff/bd_eval_1100_eco.toml`` on the ECO'd top, at c438195 with the start above, took 45 minutes on 4
+threads. Running the stage again at a9098f7 gives the same final DEF::
+
+    PASS  frozen       7 of 7 items passed, 118 s
+    PASS  equiv        6 of 6 items passed, 139 s
+    PASS  slack        36 of 36 items passed, 378 s
+    PASS  rtl          6 of 6 items passed, 528 s
+    PASS  lvs          7 of 7 items passed, 568 s
+    PASS  routing      6 of 6 items passed, 770 s
+    FAIL  bench        14 of 16 items passed, 907 s
+    FAIL  gatesim      20 of 24 items passed, 1382 s
+    PASS  drc          3 of 3 items passed, 2677 s
+    ERROR levels       0 of 1 items passed, 0 s
+    ERROR goals        6 of 7 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    figures: synth_cells=24697 die_area_um2=76219 core_area_um2=48487 cell_area_um2=4918.6 wire_length_um=5.5806e+05
+    SIGNOFF FAIL bd_eval_1100_eco (not signed off): 21 passed; failed: bench, coverage, mutants, gatesim, power, ir,
+    levels, goals, record; not applicable: lock, antenna, rebuilt, faults
+
+Placement, size, structure, design, parasitics, electrical, corners, grid, crossings, constrained, clocks,
+exceptions, sdc and macros pass as well. The failures have three causes, none of them in the layout:
+
+- The bench is release 1.3's, run on the patched RTL. The ECO'd design writes 0 where the change request asks for it,
+  and the scoreboard still expects the rate: ``+test=workload`` tag 17 user 63 got 000000 against 0005ac, and
+  ``+test=special`` tag 5 got 000000 for 001697 and 0016ba. Bench and gatesim fail on these two runs, and coverage,
+  mutants, power and ir stop on the workload run. The goals item misses only the bench's cycle figure; the ECO's five
+  bounds pass.
+- levels finds no sign-off run of the 1.1 GHz lane with spares (``build/signoff/qr_lane_1100/report.json``), which
+  was not made here.
+- record has no row for the new level in ``runs/signoff.csv``, since this was not a ``--record`` run.
+
 What failed or is open
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - The start's hold slack at FF is +0.3 ps and its hold buffers are over the project's limit (1,934 of 1,500), both
   from the layout with spares and both unchanged by the ECO.
 - The floor's testbench and bench data (``eco/floor_tb.patch``, ``eco/floor_bench_data.patch``) are not yet in the
-  branch, so the design's bench runs release 1.3's testbench on the patched RTL.
+  branch, so the design's bench runs release 1.3's testbench on the patched RTL and fails where a rate is floored.
+- ``make checks-floor`` (scan shift, reset, SLVT share, flat timing, drop, latency, clock, hold buffers) was not run:
+  it reads the lane's sign-off run, which is missing.

@@ -27,19 +27,19 @@ engine serves (``lane_rates``), as 0 for a repeated user (``engine_dup``). The p
 * each lane's rate registers take 0 when ``engine_dup || engine_floored``.
 
 No register is added or removed. ``make floor-sources`` builds the patched copy (release 1.3's patches, then the
-floor's) in ``build/bd_eval_1100_eco/src``, and ``make floor-synth`` synthesizes it (24,706 cells, 6,089 registers). That synthesis is the netlist that
-the equivalence check holds the ECO'd layout to. As with the repeated code ECO, it is not a guide to the patch, since it
-maps the whole top again.
+floor's) in ``build/bd_eval_1100_eco/src``, and ``make floor-synth`` synthesizes it (24,706 cells, 6,089 registers).
+That synthesis is the netlist that the equivalence check holds the ECO'd layout to. As with the repeated code ECO, it
+is not a guide to the patch, since it maps the whole top again.
 
 Netlist difference
 ==================
 
 In release 1.4's routed netlist, ``engine_dup`` reaches every one of the 384 lane rate registers (four lanes, four
 users, 24 bits) through one node. The flop gives only QN, so an inverter makes ``engine_dup`` again, and a BUFx3
-repeater drives it to eleven NOR2 gates (NOR of a value bit's QN with ``engine_dup``, the masked bit for eleven of the 24
-bits) and to an INVx4, whose ``!engine_dup`` masks the other 13 bits in AND2 and AO32 gates. The same BUFx3 output also
-feeds the AO32 that holds ``engine_dup`` itself while the engine is busy. Every other load of the node ends at a lane
-rate register.
+repeater drives it to eleven NOR2 gates (NOR of a value bit's QN with ``engine_dup``, the masked bit for eleven of the
+24 bits) and to an INVx4, whose ``!engine_dup`` masks the other 13 bits in AND2 and AO32 gates. The same BUFx3 output
+also feeds the AO32 that holds ``engine_dup`` itself while the engine is busy. Every other load of the node ends at a
+lane rate register.
 
 .. list-table:: the ``engine_dup`` node in release 1.4's routed top
    :header-rows: 1
@@ -73,17 +73,20 @@ the patched value in all 24 bits. The patch is therefore made at the repeater's 
   register keeps its own value and not ``kill``.
 
 Five gates is the fewest that the spare kinds allow: the function has eleven inputs, and no spare kind with more than
-three inputs is an AND or an OR of all of them, so each gate takes at most two inputs off the count. The stage finds the
-node by tracing from the registers, not by name: it walks the inverters and buffers behind ``engine_dup``'s QN, and
-takes the deepest repeater behind which every load that reaches a lane rate register lies, and in front of which no
-such load is left. The loads behind it that reach anything else must sit on nets of the same polarity as the
-repeater's input, and move there. If the node's inputs carry ``!engine_dup``, the patch becomes its complement, an AND2
-of the inverted input with a NAND2 of the floored AND (six gates). The stage stops with an error if no repeater
-qualifies.
+three inputs is an AND or an OR of all of them, so each gate takes at most two inputs off the count.
 
-The nets that change are the five spare outputs, the ten QN nets of ``engine_value[23:14]``, which gain loads, and the
-inverter's and the repeater's outputs, which each gain and lose a load: 17 nets. The tie nets from which the spares'
-inputs are taken change too, at most two for each group that gives a spare.
+The stage finds the node by tracing from the registers, not by name, because another layout of the top buffers
+``engine_dup`` differently. Release 1.3's top, for example, drives 23 of its AND2 gates straight from the QN. The stage
+walks the inverters and buffers behind the QN and plans where ``kill`` takes ``engine_dup``'s place with the fewest
+pins moved. Below each net, either every load that reaches a lane rate register moves to ``kill`` (or to ``!kill``,
+where the net carries ``!engine_dup``), or the net's own repeater takes ``kill`` at its input and the loads behind it
+that reach anything else move up to that input, which must carry their polarity. On release 1.4's top this gives the
+two moves above. A spare inverter gives ``!kill`` where loads need it, and another makes ``engine_dup`` from the QN
+where no net carries it.
+
+On release 1.4's top the nets that change are the five spare outputs, the ten QN nets of ``engine_value[23:14]``, which
+gain loads, and the inverter's and the repeater's outputs, which each gain and lose a load: 17 nets. The tie nets from
+which the spares' inputs are taken change too, at most two for each group that gives a spare.
 
 Spares
 ======
@@ -93,11 +96,50 @@ AND3, NAND3, AO222, AO21, INV, NAND2, NOR2, MUX2, BUF and DFF, with their inputs
 ``spare_g<G>_lo`` and ``spare_g<G>_hi`` and no net on their outputs. A spare is free if every input is on a tie net
 and its output has no net.
 
-The change takes four AND3 and one AO21, no flip-flop, so the clock tree is not touched. Each gate is taken as the
-nearest free spare of its kind to the cells it joins: the three first AND3 to their three value registers, the fourth
-to the three AND3 it joins, and the AO21 to the fourth AND3, ``engine_value[23]``'s register, the inverter and the
-repeater. The stage stops with an error if a kind has no free placed spare, or if the nearest is more than 100 um
-from its cells. The limit keeps the new wires short against the slack of the paths they join (see `Timing`_).
+The change takes no flip-flop, so the clock tree is not touched. The five-gate patch takes four AND3 and one AO21, and
+since a group holds one AND3, its AND3 come from four groups. The stage also builds the floored term inside one group,
+three gates deep like the five-gate patch, with short wires between the gates:
+
+.. list-table:: the patch of one group
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - spare
+     - inputs
+     - output
+   * - AND3
+     - QN of ``engine_value[16:14]``
+     - ``a``, bits 16 to 14 are 0
+   * - NAND3
+     - QN of ``engine_value[19:17]``
+     - ``!r``, bits 19 to 17 are 0, inverted
+   * - NAND2
+     - QN of ``engine_value[21:20]``
+     - ``!s``, bits 21 and 20 are 0, inverted
+   * - AND2
+     - QN of ``engine_value[23:22]``
+     - ``p``, bits 23 and 22 are 0
+   * - NOR2
+     - ``!r``, ``!s``
+     - ``m``, bits 21 to 17 are 0
+   * - AND2
+     - ``a``, ``p``
+     - ``n``, bits 23, 22 and 16 to 14 are 0
+   * - AO21
+     - ``m``, ``n``, ``engine_dup``
+     - ``kill``
+
+Each gate's candidates are the free placed spares of its kind within 100 um of the cells it joins (the cells
+that drive its inputs and the cells it comes to drive), and the stage chooses the spares of each patch together, for
+the least wire from every gate to what drives it and to what it drives. It builds the patch that needs less wire,
+which is the one-group patch wherever one group near the rate unit holds all seven kinds. It stops with an error if a
+kind has no free placed spare within reach. The limit keeps the new wires short against the slack of the paths they
+join (see `Timing`_).
+
+The one-group patch and the general plan of moves were added after trials on scratch copies of release 1.4's top with
+spare groups placed by hand, before the stage ran on the top with spares, and the bounds below were not changed for
+them. On release 1.4's top the one-group patch changes 19 nets and two tie nets, within the 27 patch nets that the
+bounds allow for.
 
 Bounds
 ======
@@ -129,12 +171,131 @@ The frozen check also keeps the layout's ports, pins, pin order and outline, the
 M7, so the stage cannot reach those layers. Every other check of ``bd_eval_1100`` must pass on the ECO'd top as it
 passes on release 1.4.
 
+Putting it into the layout
+==========================
+
+``flow/bd_eval_1100_eco/eco_floor.tcl`` runs on ``bd_eval_1100``'s final database as ``make`` rebuilds it, as the stage
+``make floor-layout``:
+
+#. It finds the registers by their RTL names, plans the moves at ``engine_dup``'s repeaters and times the changed paths
+   on the start's extraction.
+#. It lists the free placed spares, plans both patches and keeps the one with less wire.
+#. In an incremental routing session, each chosen spare's inputs leave the tie nets and join the logic, its output
+   gets a new net, and the planned pins move.
+#. The wires of every changed net, tie nets included, are removed and routed again by incremental global and detailed
+   routing on M2 to M7. The stage stops if the router leaves a violation.
+#. Extraction and timing at both corners. The stage stops if a changed path misses setup or hold, because a metal-only
+   change cannot repair it.
+
+No cell is placed, legalized or filled, so the fill stays as it is. The stock flow's final stage then writes the final
+database and merges the GDS with the four lanes (``make floor-gds``), and ``make floor-image`` draws the used spares
+and their nets. ``make floor-layout-fails`` runs the stage on release 1.3's top, which has no spares, and shows that it
+stops there.
+
+On the first top with spares (``bd_eval_1100`` built at 7f0bb98, 32 spare groups), ``engine_dup`` is buffered
+differently from release 1.4. There is no BUFx3, and the inverter on the QN (an INVx3 there) drives the eleven NOR2
+gates, the AO32 and the INVx4 itself. The plan moves the eleven NOR2 inputs and the INVx4's input to ``kill`` (twelve
+pins), and the AO32 keeps ``engine_dup``. Group 17, at x 335 to 339 um and y 17 um, 12 um from the value registers,
+holds all seven kinds of the one-group patch, which needs 216 um of wire against 384 um for the five-gate patch.
+
+.. list-table:: spares used on the top at 7f0bb98
+   :header-rows: 1
+   :widths: 20 30 26 24
+
+   * - gate
+     - spare
+     - cell
+     - place (um)
+   * - AND3
+     - ``spare_g17_and3_0``
+     - AND3x1, SLVT
+     - 336.47, 16.88
+   * - NAND3
+     - ``spare_g17_nand3_0``
+     - NAND3x1, SLVT
+     - 337.20, 17.41
+   * - NAND2
+     - ``spare_g17_nand2_1``
+     - NAND2x1, SLVT
+     - 335.66, 17.41
+   * - AND2 (bits 23, 22)
+     - ``spare_g17_and2_1``
+     - AND2x2, SLVT
+     - 335.23, 17.14
+   * - NOR2
+     - ``spare_g17_nor2_0``
+     - NOR2x1, SLVT
+     - 335.99, 17.41
+   * - AND2 (``a``, ``p``)
+     - ``spare_g17_and2_0``
+     - AND2x2, SLVT
+     - 335.83, 16.88
+   * - AO21
+     - ``spare_g17_ao21_0``
+     - AO21x1, SLVT
+     - 339.01, 17.41
+
+The stage changed 20 nets: the seven spare outputs, the ten QN nets, the inverter's output and the group's two tie
+nets. The router moved no other wire, so the frozen check counts 20 nets routed again against the bound of 54.
+
+.. image:: images/floor_eco.png
+   :width: 100%
+
+The picture is of that run: the seven spares of group 17 (green) and the 18 signal nets they join (yellow), among the
+rate unit's cells below the store SRAMs. The long wires are the QN nets' own routes to their other loads.
+
 Timing
 ======
 
-Timing was judged before the run from release 1.4's sign-off parasitics (``make signoff`` at 7f21a1c). The paths from
-``engine_dup`` to the lane rate registers keep 357.4 ps of setup slack at SS, and those from ``engine_value`` 484.4 ps.
-The patch puts three gates and the spares' wires between the ten high value bits and the repeater, and an AO21 between
-``engine_dup`` and the repeater, so these paths grow by the gates' delays and by whatever the spares' distance adds.
-With over 350 ps in hand, no repair is expected. The new paths are longer than the ones they join, so hold (83.3 ps from ``engine_dup`` and 41.0 ps from
-``engine_value`` at FF) can only improve.
+Before the run we read release 1.4's sign-off parasitics (``make signoff`` at 7f21a1c). The paths from ``engine_dup``
+to the lane rate registers kept 357.4 ps of setup slack at SS, and those from ``engine_value`` 484.4 ps, so we
+expected no repair. Trials on scratch copies of release 1.4's top showed that the patch costs more than its gates'
+delays: the value registers' QN outputs are SDFHx1 flops that now drive one more load, and each X1 spare that drives a
+wire of 30 to 50 um adds about 130 ps at SS. A five-gate patch across groups 30 to 50 um apart kept 77 ps of the 357
+(the run record, "Rate floor ECO"). The spare reach of 100 um and the choice of spares for the least wire come from
+those trials.
+
+``make floor-paths`` times the changed paths, from ``engine_dup`` and ``engine_value[23:14]`` to the 384 lane rate
+registers, on the sign-off netlists and parasitics of the start and of the ECO'd top, SS for setup and FF for hold:
+
+.. list-table:: changed paths on the top at 7f0bb98 and after the ECO
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - start
+     - ECO'd top
+     - change
+   * - setup at SS, worst changed path
+     - 416.9 ps (``engine_dup``)
+     - 260.6 ps (``engine_value[23]``)
+     - -156.3 ps
+   * - setup at SS, from ``engine_dup``
+     - 416.9 ps
+     - 351.9 ps
+     - -65.0 ps
+   * - hold at FF, worst changed path
+     - 36.1 ps (``engine_value[19]``)
+     - 51.2 ps (``engine_value[14]``)
+     - +15.1 ps
+   * - setup at SS, whole top
+     - +44.5 ps
+     - +44.5 ps
+     - 0
+   * - hold at FF, whole top
+     - +0.3 ps
+     - +0.3 ps
+     - 0
+
+The worst changed path runs from ``engine_value[23]``'s QN (168 ps with its new load) through the AND2, the AND2 and
+the AO21 of group 17, which now drives the INVx4 and the eleven NOR2 (69 ps, 119 ps slew), to a rate register. The new
+paths are longer than the ones they join, so hold can only improve on them. The top's worst setup and hold ends are
+elsewhere and did not move. No repair ran.
+
+Weaknesses
+==========
+
+- The spare top's hold slack at FF is +0.3 ps before and after the ECO. The ECO did not move it, but it leaves no
+  margin for the next layout of the spare top.
+- The AO21 of the one-group patch is an X1 gate and drives twelve loads on the top at 7f0bb98. Its paths keep 260 ps,
+  and the stage would stop if they missed, but a later layout that puts more loads on the node takes that from them.

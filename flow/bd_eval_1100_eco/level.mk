@@ -85,14 +85,14 @@ FLOOR_PATHS := build/checks_1100_eco/paths
 # $(call floor_changed_paths,sign-off run folder,corner,lane view,output stem)
 floor_changed_paths = env -u BD_SCAN_FREE -u LANE_SCAN_FREE PATHS_CORNER=$(2) \
   PATHS_LIBS="$(call corner_libs,$(2)) $(FLOOR_LANE_VIEWS)/qr_lane_$(3).lib" PATHS_NETLIST=$(1)/layout/final.v \
-  PATHS_SPEF=$(1)/parasitics/$(2).spef PATHS_SDC=$(FLOOR_SDC) PATHS_REPORT=$(4).txt \
-  sta -no_init -no_splash -exit -threads $(BD_THREADS) flow/bd_eval_1100_eco/changed_paths.tcl > $(4).log 2>&1; \
-  grep "^changed paths:" $(4).log; grep -q "^changed paths: $(2) .*, worst" $(4).log
+  PATHS_SPEF=$(1)/parasitics/$(2).spef PATHS_SDC=$(FLOOR_SDC) PATHS_REPORT=$(strip $(4)).txt \
+  sta -no_init -no_splash -exit -threads $(BD_THREADS) flow/bd_eval_1100_eco/changed_paths.tcl > $(strip $(4)).log 2>&1; \
+  grep -H "^changed paths: .*worst" $(strip $(4)).log || { tail -5 $(strip $(4)).log; exit 1; }
 
 .PHONY: floor-paths floor-paths-fails
 floor-paths:
-	mkdir -p $(FLOOR_PATHS)
-	$(foreach run,bd_eval_1100 bd_eval_1100_eco,$(foreach corner,SS:slow FF:fast,\
+	@mkdir -p $(FLOOR_PATHS)
+	@$(foreach run,bd_eval_1100 bd_eval_1100_eco,$(foreach corner,SS:slow FF:fast,\
 	  $(call floor_changed_paths,build/signoff/$(run),$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))),\
 	    $(FLOOR_PATHS)/$(run)_$(word 1,$(subst :, ,$(corner)))) &&)) true
 
@@ -108,3 +108,27 @@ floor-paths-fails:
 	  > $(FLOOR_PATHS)/broken.log 2>&1; test $$? -eq 2
 	grep -q "^FAIL changed paths: 10 of 11 start registers" $(FLOOR_PATHS)/broken.log
 	@echo "the changed paths report refuses a netlist without engine_dup"
+
+# The stage must stop on a top without spares: release 1.3's.
+FLOOR_REFUSAL := $(FLOOR_BUILD)/refusal
+.PHONY: floor-layout-fails
+floor-layout-fails:
+	rm -rf $(FLOOR_REFUSAL) && mkdir -p $(FLOOR_REFUSAL)/results/asap7/$(BD)/base
+	cp build/bd_eval_eco/final.odb $(FLOOR_REFUSAL)/results/asap7/$(BD)/base/5_4_floor_start.odb
+	cp $(FLOOR_START_SDC) $(FLOOR_REFUSAL)/results/asap7/$(BD)/base/5_route.sdc
+	$(call layout_top,$(FLOOR_CONFIG),$(FLOOR_REFUSAL),$(FLOOR_BUILD)/synth/$(BD).v,\
+	  run RUN_SCRIPT=$(abspath flow/bd_eval_1100_eco/eco_floor.tcl) RUN_LOG_NAME_STEM=5_5_eco_floor,\
+	  $(FLOOR_FLOW_VARS) FLOOR_START=5_4_floor_start.odb) > $(FLOOR_REFUSAL)/run.log 2>&1; test $$? -ne 0
+	grep -q "eco floor: no free placed spare of kind and3 within 100 um" $(FLOOR_REFUSAL)/run.log
+	@echo "the rate floor ECO stops on a top without spares"
+
+# the project's checks on the ECO'd top beside the 1.1 GHz lane, as for the
+# 1.1 GHz top; they read both levels' sign-off runs
+.PHONY: checks-floor
+checks-floor: $(FLOOR_SRC)/sources.ok
+	$(MAKE) --no-print-directory -k checks CHECKS=build/checks_1100_eco BD_LANE_VIEWS=$(FLOOR_LANE_VIEWS) \
+	  CHECK_LANE_DEF=build/qr_lane_1100/final.def CHECK_TOP_DEF=$(FLOOR_BUILD)/final.def CLOCK_DEF=$(FLOOR_BUILD)/final.def \
+	  CHECK_LANE_OUT=build/signoff/qr_lane_1100 CHECK_TOP_OUT=build/signoff/bd_eval_1100_eco \
+	  CHECK_LANE_SDC=constraints/qr_lane_1100_func.sdc CHECK_TOP_SDC=$(FLOOR_SDC) \
+	  CHECK_IR_REPORTS="build/signoff/qr_lane_1100/report.json build/signoff/bd_eval_1100_eco/report.json" \
+	  CHECK_RTL=$(FLOOR_SRC)/rtl CHECK_DESIGN=designs/bd_eval_1100_eco.json CHECK_SIGNOFF=signoff/bd_eval_1100_eco.toml

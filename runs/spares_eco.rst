@@ -142,5 +142,5 @@ What failed or is open
   from the layout with spares and both unchanged by the ECO.
 - The floor's testbench and bench data (``eco/floor_tb.patch``, ``eco/floor_bench_data.patch``) are not yet in the
   branch, so the design's bench runs release 1.3's testbench on the patched RTL and fails where a rate is floored.
-- ``make checks-floor`` (scan shift, reset, SLVT share, flat timing, drop, latency, clock, hold buffers) was not run:
+- ``make checks-1100-eco`` (scan shift, reset, SLVT share, flat timing, drop, latency, clock, hold buffers) was not run:
   it reads the lane's sign-off run, which is missing.

@@ -122,13 +122,3 @@ floor-layout-fails:
 	grep -q "eco floor: no free placed spare of kind and3 within 100 um" $(FLOOR_REFUSAL)/run.log
 	@echo "the rate floor ECO stops on a top without spares"
 
-# the project's checks on the ECO'd top beside the 1.1 GHz lane, as for the
-# 1.1 GHz top; they read both levels' sign-off runs
-.PHONY: checks-floor
-checks-floor: $(FLOOR_SRC)/sources.ok
-	$(MAKE) --no-print-directory -k checks CHECKS=build/checks_1100_eco BD_LANE_VIEWS=$(FLOOR_LANE_VIEWS) \
-	  CHECK_LANE_DEF=build/qr_lane_1100/final.def CHECK_TOP_DEF=$(FLOOR_BUILD)/final.def CLOCK_DEF=$(FLOOR_BUILD)/final.def \
-	  CHECK_LANE_OUT=build/signoff/qr_lane_1100 CHECK_TOP_OUT=build/signoff/bd_eval_1100_eco \
-	  CHECK_LANE_SDC=constraints/qr_lane_1100_func.sdc CHECK_TOP_SDC=$(FLOOR_SDC) \
-	  CHECK_IR_REPORTS="build/signoff/qr_lane_1100/report.json build/signoff/bd_eval_1100_eco/report.json" \
-	  CHECK_RTL=$(FLOOR_SRC)/rtl CHECK_DESIGN=designs/bd_eval_1100_eco.json CHECK_SIGNOFF=signoff/bd_eval_1100_eco.toml

@@ -11,7 +11,10 @@
 # the target fails if any did. Each run's output and exit status are kept
 # under build/signoff_logs and shown at the end.
 SIGNOFF_LOGS := build/signoff_logs
-SIGNOFF_LAYOUT_THREADS ?= 7
+# The layouts repeat exactly only at a fixed thread count: release 1.3's at the
+# count its figures came from, the 1.1 GHz part's at the count it was judged at.
+SIGNOFF_LAYOUT_THREADS_1000 ?= 6
+SIGNOFF_LAYOUT_THREADS_1100 ?= 4
 SIGNOFF_RUN_THREADS ?= 4
 SIGNOFF_PARALLEL ?= 4
 
@@ -52,9 +55,9 @@ signoff-runs: $(SIGNOFF_STATUS)
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status
 	$(MAKE) --no-print-directory eco-sources floor-sources
-	@$(MAKE) --no-print-directory signoff-layouts-1000 NUM_CORES=$(SIGNOFF_LAYOUT_THREADS) BD_THREADS=$(SIGNOFF_LAYOUT_THREADS) \
+	@$(MAKE) --no-print-directory signoff-layouts-1000 NUM_CORES=$(SIGNOFF_LAYOUT_THREADS_1000) BD_THREADS=$(SIGNOFF_LAYOUT_THREADS_1000) \
 	  > $(SIGNOFF_LOGS)/layouts_1000.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory signoff-layouts-1100 NUM_CORES=$(SIGNOFF_LAYOUT_THREADS) BD_THREADS=$(SIGNOFF_LAYOUT_THREADS) \
+	$(MAKE) --no-print-directory signoff-layouts-1100 NUM_CORES=$(SIGNOFF_LAYOUT_THREADS_1100) BD_THREADS=$(SIGNOFF_LAYOUT_THREADS_1100) \
 	  > $(SIGNOFF_LOGS)/layouts_1100.log 2>&1 || tail -20 $(SIGNOFF_LOGS)/layouts_1100.log; \
 	wait $$first || tail -20 $(SIGNOFF_LOGS)/layouts_1000.log
 	-$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) -k signoff-runs \

@@ -154,17 +154,157 @@ extracted wires, where only the ends that miss are mended (run h): 255 more buff
      - 60.7 / 35.2
      - pass (+14.7)
      - +1.8
+   * - i0
+     - no lane delayed, from run h's placement (taken back)
+     - +35.6
+     - +2.3
+     - 1,206
+     - 63.2 / 33.3
+     - pass (+5.5)
+     - -8.4
+   * - i1
+     - lane 1 delayed alone, from run h's placement
+     - +36.5
+     - +3.5
+     - 1,274
+     - 54.5 / 31.5
+     - pass (+16.2)
+     - +2.6
 
 Release 1.3's tree missed its skew targets at 79.5 and 54.7 ps. Run h's misses them at 60.7 and 35.2 ps and is no
 worse on any item (``make check-clock-against``). The top's ports, pins, pin order and outline are release 1.3's in
 every run (sign-off's frozen item).
 
+Lane delay buffers judged again
+-------------------------------
+
+Run d's SS hold miss on the channel-estimate inputs was measured against flat timing's port reference, which counted
+from the mean over every register of the hierarchy, the lanes' included. Flat timing now counts the top's port budgets from the top's
+own registers, as the top's sign-off does (the flat timing record, "Port reference of the top"), so that miss no
+longer speaks for the delay buffers. We judged them again on the paths they act on: the register-to-register paths
+between the top and each lane, in flat timing with both levels' routed netlists and extracted parasitics, setup and
+hold at SS and FF.
+
+Beside run h (release 1.4's top, lanes 1 and 2 delayed), two tops were laid out from its placement, with the clock
+tree and every later stage run again: run i0 with no delay buffer and run i1 with lane 1 alone delayed. Each came from
+``make top-1100-gds`` with ``BD_1100_BUILD`` set to a folder of its own and the lane delay settings on the command
+line, and was judged by sign-off's slack, electrical and frozen items (``signoff run --only slack,electrical,frozen``
+with its own ``--out``), ``make check-clock check-clock-against``, ``scripts/hold_buffers.py`` and flat timing with
+both sides judged at both corners. Note that ``BD_LANE_DELAY_LANES`` also names the lanes whose result takers the ECO
+stage holds to 35 ps more hold, so run i0 has no such margin and run i1 has it on lane 1 alone.
+
+.. list-table:: worst register-to-register slack between the top and each lane, flat (ps; in: top to lane, out: lane to top)
+   :header-rows: 1
+   :widths: 10 18 18 18 18 18
+
+   * - lane
+     - run h, FF hold in / out
+     - run i0, FF hold in / out
+     - run i1, FF hold in / out
+     - run i0, SS hold out
+     - run i1, SS hold out
+   * - 0
+     - +57.7 / +13.0
+     - +49.4 / +18.0
+     - +60.1 / +10.1
+     - +41.4
+     - +30.7
+   * - 1
+     - +53.2 / +6.2
+     - +67.6 / **-8.4**
+     - +54.3 / +3.7
+     - +5.5
+     - +32.5
+   * - 2
+     - +43.3 / +19.0
+     - +61.6 / +2.8
+     - +63.4 / +2.6
+     - +23.0
+     - +22.7
+   * - 3
+     - +51.7 / +6.7
+     - +51.1 / +11.6
+     - +53.2 / +5.8
+     - +47.5
+     - +34.7
+
+Setup is far from binding on these paths: the worst is +408.8 ps at SS in run h, +446.9 ps in run i0 and +415.6 ps in
+run i1, each on lane 1's ``res_valid``, and more than +630 ps at FF. Hold into the lanes keeps at least 43 ps at FF
+and 99 ps at SS in every run. The paths that decide are the lanes' results into the top's channel registers at FF.
+
+.. list-table:: the top in each run
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - run h (lanes 1, 2)
+     - run i0 (none)
+     - run i1 (lane 1)
+   * - sign-off setup, hold (top alone)
+     - +20.9, +1.8 ps
+     - +35.6, +2.3 ps
+     - +36.5, +3.5 ps
+   * - sign-off electrical
+     - pass
+     - fail (``chest_valid``, see below)
+     - pass
+   * - hold buffers (limit 1,500)
+     - 1,492
+     - 1,206
+     - 1,274
+   * - all-sinks skew at SS, FF (targets 60, 30 ps)
+     - 60.7, 35.2 ps
+     - 63.2, 33.3 ps
+     - 54.5, 31.5 ps
+   * - clock misses, against release 1.3
+     - 4, none worse
+     - 5, none worse
+     - 2, none worse
+   * - lane registers ahead of the top's ungated ones at SS (lanes 0 to 3)
+     - 27.8, 3.9, -20.1, 0.8 ps
+     - 16.9, 34.1, 23.7, -1.8 ps
+     - 29.8, 7.3, 24.8, 0.2 ps
+   * - flat WNS, SS setup and hold
+     - +15.1, +14.7 ps
+     - +15.1, +5.5 ps
+     - +15.1, +16.2 ps
+   * - flat WNS, FF setup and hold
+     - +248.7, +1.8 ps
+     - +232.9, **-8.4** ps
+     - +234.6, +2.6 ps
+
+Without delay buffers, lane 1's results miss hold at FF by 8.4 ps (``u_lane1/res_data[62]``), the only path between
+the top and a lane that misses, and at SS two of its result bits go 39.1 and 47.3 ps past the top's hold budget
+against the 30 ps allowed. Lane 1's registers are clocked 34 ps ahead of the top's ungated registers at SS there. Lane
+2, 24 ps ahead, keeps +2.8 ps at FF and +23.0 ps at SS without a delay buffer, and lanes 0 and 3 keep +18.0 and
++11.6 ps. So lane 1 keeps its delay buffer and lane 2 loses its own (``flow/bd_eval_1100/config.mk``). Run i1 meets
+hold on every such path at both corners, its worst being lane 2's results at +2.6 ps at FF, which is also the flat
+WNS. Against run h it has 218 fewer hold buffers, more setup and hold slack alone, and the first 1.1 GHz tree that
+meets the 60 ps SS skew target. Its FF skew misses the 30 ps target by 1.5 ps, on the SRAMs against the store's word
+gate, as run h's does by 1.9 ps.
+
+The ECO stage's extra hold margin on the delayed lanes' result takers follows ``BD_LANE_DELAY_LANES``, so it now covers
+lane 1 alone. It stands for the lane's timing view, which reads the result arcs behind a clock delay buffer later than
+flat timing does. Lane 2's result takers lose it together with the buffer, and flat timing shows them at +2.6 ps at FF
+without it. If the view's result arcs are mended and the margin taken out, lane 1's results in run i1 would have to be
+judged again, since the margin drew part of their hold repair.
+
+Run i0 also failed sign-off's electrical item on its own layout: the input buffer of ``chest_valid`` was taken out by
+the repair at global routing, after a hold buffer had been put in front of it at the clock tree stage, so the port met
+a gate directly. The flow does not keep port buffers through repair. Runs h and i1 kept theirs, but any layout change
+can meet this again. The ECO stage's own timing of run i1 ended with -1.6 ps of setup on the flow's constraints, which
+carry the test controls free and bounds on the lane inputs, while sign-off measured +36.5 ps. Flat timing was run on
+the sign-off runs' netlists and parasitics of each top with release 1.4's lane. The flat figures of runs i0 and i1
+count from the new port reference, those of runs d to h from the old one.
+
 What is left
 ------------
 
-- The top's hold buffers stand at 1,492, 8 under the ceiling, and its hold slack at +1.8 ps, both as thin as release
-  1.3's. A layout that moves the delayed lanes' result paths can pass the ceiling.
+- Run i1's settings are committed, but its figures come from the variant build, not from ``make signoff`` of a clean
+  checkout. Its top's hold slack is +3.5 ps alone and +2.6 ps in flat timing, with 1,274 hold buffers of the 1,500
+  allowed (run h: +1.8 ps and 1,492).
 - The lane's timing view misjudges the result arcs behind a clock delay buffer. The margin in the ECO stage covers the
-  measured 52 ps, but the view itself is not mended.
-- The clock tree misses its skew targets, as release 1.3's does, though by less.
+  measured 52 ps on lane 1, but the view itself is not mended.
+- The clock tree misses its FF skew target by 1.5 ps (run i1), as release 1.3's misses both by more.
+- The flow does not keep port buffers through repair (run i0's ``chest_valid``).
 - Runs b and c were judged on the clock alone, and runs b, c and g were not run through sign-off.

@@ -18,15 +18,15 @@ export BD_SRAM_CLOCK_LEVELS = 1
 # registers (536.4 ps at SS) fall under the insertion windows. One repeater
 # more in front of the trunk delays every sink alike.
 export BD_TRUNK_DELAYS = 1
-# Lanes 1 and 2 came out 35 and 24 ps ahead of the top's ungated registers at
-# SS (in balance at FF), which pulled the flat mean clock, and so the port
-# budgets' reference, 43 ps earlier than the top's own: the channel-estimate
-# inputs missed hold by 16.6 ps at SS in flat timing, and lane 1's result bus
-# by 10.4 ps at FF. A delay buffer on every lane's clock pin (33 ps at SS)
-# put lane 3 38 ps after them at SS and its scan hops 41 ps apart at FF, so
-# only lanes 1 and 2 take one.
+# Lane 1 alone takes a delay buffer on its clock pin. Without one, lanes 1 and
+# 2 come out 34 and 24 ps ahead of the top's ungated registers at SS, and in
+# flat timing lane 1's results miss hold at FF by 8.4 ps (res_data[62]) while
+# lane 2's keep +2.8 ps. With lane 1 delayed, every path between the top and
+# a lane meets setup and hold at SS and FF, and the clock meets its SS skew
+# target. The ECO stage holds the result takers of every lane named here to
+# 35 ps more hold, so the list must name exactly the delayed lanes.
 export BD_LANE_DELAYS = 1
-export BD_LANE_DELAY_LANES = u_lane1 u_lane2
+export BD_LANE_DELAY_LANES = u_lane1
 
 # repair
 # Setup repair aims 20 ps beyond zero: the first tops' worst setup slack came

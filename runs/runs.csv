@@ -48,3 +48,7 @@ bd_eval sign-off: make signoff from a clean checkout of 7f21a1c (release 1.2's t
 bd_eval_eco sign-off: make signoff from a clean checkout of 7f21a1c (open on the lane only),61.8,0.0,2.1,,0,4841
 qr_lane_1100 sign-off: make signoff from a clean checkout of 7f21a1c (open on mutants),15.1,0.0,6.7,,0,5011
 bd_eval_1100 sign-off: make signoff from a clean checkout of 7f21a1c (open on the lane only; 1492 hold buffers),20.9,0.0,1.8,,0,4801
+qr_lane_1100 with spares: slack and electrical items of f5662a8 (20 spare groups),20.8,0.0,8.9,,,
+bd_eval_1100 with spares run 4: slack items of ceb5d4d (29 hold ends miss; 1353 hold buffers),50.1,,-6.9,,,
+bd_eval_1100 with spares run 5: slack and electrical items of cd5d607 (31 spare groups; 962 hold buffers),41.7,0.0,6.8,,,
+qr_lane_1100 sign-off: whole run of the lane with spares at 32475ad (open on mutants),20.8,0.0,8.9,,0,5053

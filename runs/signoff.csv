@@ -27,11 +27,11 @@ bd_eval_1100,die_area_um2,76218.7
 bd_eval_1100,excepted_endpoints,416
 bd_eval_1100,exceptions,19
 bd_eval_1100,group_cycles_at_4_macs,2465.25
-bd_eval_1100,hold_slack_ns,0.001794
+bd_eval_1100,hold_slack_ns,0.006847
 bd_eval_1100,max_delays_ns,14.909
 bd_eval_1100,period_ns,0.909
 bd_eval_1100,power_mw,213.804
-bd_eval_1100,setup_slack_ns,0.020919
+bd_eval_1100,setup_slack_ns,0.041736
 bd_eval_1100,synth_cells,24774
 bd_eval_1100,timed_endpoints,27885
 bd_eval_1100,wire_length_um,549522
@@ -71,17 +71,17 @@ qr_lane,timed_endpoints,24457
 qr_lane,wire_length_um,187866
 qr_lane_1100,bench_group_cycles,3391
 qr_lane_1100,bench_lane_macs,3
-qr_lane_1100,cell_area_um2,5010.85
+qr_lane_1100,cell_area_um2,5052.84
 qr_lane_1100,core_area_um2,11972
 qr_lane_1100,die_area_um2,12210.2
 qr_lane_1100,excepted_endpoints,18
 qr_lane_1100,exceptions,8
 qr_lane_1100,group_cycles_at_4_macs,2543.25
-qr_lane_1100,hold_slack_ns,0.006706
+qr_lane_1100,hold_slack_ns,0.008945
 qr_lane_1100,max_delays_ns,10.909
 qr_lane_1100,period_ns,0.909
-qr_lane_1100,power_mw,44.8031
-qr_lane_1100,setup_slack_ns,0.015068
+qr_lane_1100,power_mw,44.757
+qr_lane_1100,setup_slack_ns,0.020837
 qr_lane_1100,synth_cells,27864
 qr_lane_1100,timed_endpoints,24457
-qr_lane_1100,wire_length_um,190735
+qr_lane_1100,wire_length_um,191968

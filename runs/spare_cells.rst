@@ -1,0 +1,189 @@
+Spare cells in the 1.1 GHz levels
+=================================
+
+This record holds the layout runs that put spare cells into ``qr_lane_1100`` and ``bd_eval_1100`` (the plan's
+section "Spare cells"). All ran on one working build at four threads, seeded with release 1.4's build, which the
+first call of each level rebuilt byte for byte. Each was judged by the sign-off command's slack, electrical and
+frozen items (``signoff run ... --only``), the flow's own reports and ``make spares-check-1100``. The top's whole
+sign-off has not been run on the result. Release 1.4's figures are those of ``make signoff`` at 7f21a1c.
+
+The lane
+--------
+
+The lane closed at its first run (commit 7f0bb98): 20 groups, 12 of them in control logic, 360 cells and 38 um2,
+every group whole after routing. The second run (f5662a8) differs only in the spare flops and tie cells, which became
+RVT for the top's sake (below), and is the lane that the top now holds.
+
+.. list-table:: the lane, release 1.4 and with spares
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.4
+     - with spares (f5662a8)
+   * - setup slack at SS
+     - +15.1 ps
+     - +20.8 ps
+   * - hold slack at FF
+     - +6.7 ps
+     - +8.9 ps
+   * - electrical
+     - pass
+     - pass
+   * - standard cells, spares apart
+     - 32,782
+     - 32,800 and 360 spares
+   * - SLVT share (limit 32%)
+     - 10.8%
+     - 10.3%, 11.1% with the spares
+   * - utilization (52% within 2 points)
+     - 51.9%
+     - 52.2%, 38 um2 of it spares
+   * - hold buffers
+     - 2,976
+     - 2,927
+
+The spares moved the lane's placement, and with it its clock tree and timing view, so the top sees a slightly
+different lane. The lane's whole sign-off run on the final layout (32475ad, ``--record``) is OPEN on the mutant draw
+alone, 25 of 30 as in release 1.4, which ``signoff/pending`` covers. Every other check passes, among them
+equivalence and RTL (the spares drive nothing), structure, LVS, DRC and IR drop (0.37% against release 1.4's 0.35%);
+power on the workload is 44.8 mW and utilization 52.2%.
+
+The top
+-------
+
+The top took five runs. Its first came out at 1,934 hold buffers against the 1,500 allowed, with its spare flops
+swapped from SLVT to RVT by setup repair after placement, which ``make spares-check-1100`` refused::
+
+    MISS spares: bd_eval: spare_g0_dff_0 is SDFHx1_ASAP7_75t_R, not SDFHx1_ASAP7_75t_SL
+
+The flop is now the smallest RVT scan flop, so that no repair has a move to make on it (run 2). That run also found
+that the top had kept release 1.4's netlist: synthesis reads the lane's slow view, but its stage hash counted only the
+lane's abstract. It now counts the view, and run 2 synthesized the top against the lane with spares. It took 2,351
+hold buffers.
+
+Two trial builds, each in a folder of its own, separated the causes. The top without spares but synthesized against
+the lane with spares took 2,259 hold buffers and missed setup by 60.7 ps. The top with spares on release 1.4's lane
+and netlist took 2,123 and missed setup by 92.9 ps, on the lane 0 stage's path to ``u_lane0/ld_valid``. Either
+change alone moves the tree and the repairs far from release 1.4's layout, whose 1,492 hold buffers were one draw
+among such layouts. So we looked at where the hold buffers go, rather than at the spares.
+
+Most of them pad ends that have hold to spare on extracted wires. Of the 801 ends right behind a hold buffer in run
+2, the median had 36 ps of hold slack at FF after routing, and 774 had more than 15 ps; release 1.4's 564 such ends
+had a median of 36 ps as well. The repair on global routes reads these paths about 34 ps too short. Three changes
+followed, each in the 1.1 GHz configuration or a script of its own:
+
+* Run 3: the repair on global routes pads only ends short by more than 30 ps, and the ECO stage mends the rest on
+  extracted wires. 2,351 to 1,604 hold buffers.
+* Run 4: the ECO stage's 35 ps margin for the takers of a delayed lane's results sat on the takers' clock pins, so it
+  also reached their scan inputs, whose hops come from the top's own registers. It padded 241 scan hops of the lane 1
+  and 2 stages by about 45 ps, as it had in release 1.4 (256 hold buffers on scan hops there). The margin now leaves
+  the scan inputs to a pass without it, and covers only lanes that carry a delay buffer. 1,604 to 1,353.
+* Run 5: each ``chest_`` input feeds both entries of the store's input FIFO, and padded behind its port buffer it
+  took a chain for each entry (881 buffers on these inputs in run 4). The port buffers' nets are now held on global
+  routes, so the chain stands ahead of the buffer: 127 of 128 bits.
+
+Run 4 also showed what the ECO stage's 2 ps margin had been hiding behind the padding. Sign-off missed hold on 29 ends
+of the store, by up to 6.9 ps, that the ECO stage's own extraction read at +2.2 to +10.4 ps, and missed the slew limit
+on a 106 um net::
+
+    fail hold/func/FF: -0.006904 ns (at least 0), u_store.g_entry[1].data[13]$_DFF_P_/QN to u_store.word_data[141]$_DFF_P_/D; 29 of 13882 endpoints miss
+    fail slew/func/SS: 2 pins over; worst rebuffer5937/A 0.3251 ns (at most 0.32)
+
+Timed on sign-off's parasitics, the same netlist gave the same miss, so the difference lies in the extraction: the
+word registers' gated clock arrives 8.7 ps later there. Over all 13,936 hold ends at FF the flow's extraction read 1%
+of them 10 ps or more better than sign-off (up to 15.1 ps), and release 1.4 0.1% (up to 13.4 ps). Run 5 therefore
+has the ECO stage pad missed ends to 12 ps, and repair keeps 10% of the slew limit in hand.
+
+.. list-table:: the top's runs (sign-off slack items where run; hold buffers by ``make check-hold-buffers``)
+   :header-rows: 1
+   :widths: 8 14 42 12 12 12
+
+   * - run
+     - commit
+     - change
+     - setup (ps)
+     - hold (ps)
+     - hold buffers
+   * - 1
+     - 7f0bb98
+     - spares, SLVT flops, release 1.4's netlist
+     - (+35.9)
+     -
+     - 1,934
+   * - 2
+     - a875847
+     - RVT flops, netlist against the lane with spares
+     - (+36.3)
+     -
+     - 2,351
+   * - 3
+     - 44b7ee1
+     - global-route repair pads ends short by over 30 ps
+     - (+36.7)
+     -
+     - 1,604
+   * - 4
+     - ceb5d4d
+     - lane result margin off the scan inputs and undelayed lanes
+     - +50.1
+     - -6.9
+     - 1,353
+   * - 5
+     - cd5d607
+     - chest padding ahead of the port buffers, ECO margin 12 ps, slew margin 10%
+     - +41.7
+     - +6.8
+     - 962
+
+Figures in brackets are the ECO stage's own, on its extraction before repair. Run 5 also changed the tree: the tree
+step's hold check of the lanes read results at +13.8 to +32.2 ps, where runs 2 to 4 had read lane 3's at -1.6 ps, and
+only lane 1 took a delay buffer, as in runs 2 to 4.
+
+.. list-table:: the top, release 1.4 and run 5
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.4
+     - run 5 (cd5d607)
+   * - setup slack at SS
+     - +20.9 ps
+     - +41.7 ps
+   * - hold slack at FF
+     - +1.8 ps
+     - +6.8 ps
+   * - electrical, frozen (ports, pins, pin order, outline)
+     - pass
+     - pass
+   * - hold buffers (limit 1,500)
+     - 1,492
+     - 962
+   * - standard cells, spares apart
+     - 31,492 (24,701 in units)
+     - 30,712 (24,677 in units) and 558 spares
+   * - SLVT share (limit 32%)
+     - 7.0%
+     - 9.5%, 10.9% with the spares
+   * - spare groups
+     -
+     - 31, 22 in control logic and 6 in the channels
+
+The hold buffers by class, as ``make cell-count`` sorts them: channel-estimate inputs 573 (771 in release 1.4),
+candidate inputs 106, SRAM inputs 40, scan hops 139 (256), lane result buses 6, other 98.
+
+Both layouts were built again at 32475ad, which changed only comments of the spare step, and came out byte for byte
+alike. On them ``make check-scan`` passes through all 8 lane chains and 9 top chains, with 20 and 31 spare flops
+outside the chains, and the four-state reset check passes on release 1.3's sources (215 core cycles, no control output
+unknown), as it must, since spares do not reach the RTL.
+
+What is open
+------------
+
+- The top's whole sign-off has not been run on run 5: DRC, LVS, equivalence, IR drop, the clock tree against release
+  1.3 and flat timing are unchecked.
+- The top's SLVT cells rose from 2,192 to 2,931, over the 2,200 that the speed grade plan foresaw, though far under
+  the limit.
+- The hold-buffer count of this top moves by hundreds from one layout to the next; run 5 stands 538 under the limit,
+  where release 1.4 stood 8 under it.
+- The extraction difference behind the 12 ps margin is measured, not explained.

@@ -83,6 +83,11 @@ keep their names, ``qr_lane`` and ``bd_eval``, so a chip picks a speed grade by 
 1.1 GHz grade time ``core_clk`` at 909 ps. Ports, pins, pin order and outline are those of release 1.3's top, and the
 lane's abstract is the same file as release 1.3's lane gives.
 
+Both levels of the 1.1 GHz grade hold spare cells for changes in metal alone. Their lists are a view of their own,
+for whoever makes such a change: ``make spares-1100`` writes ``spares.csv`` beside each level's final database, one
+row a spare with its instance, cell, place in um, group and whether a change has used it (the plan's section "Spare
+cells"). The netlists and GDS above carry the spares with the rest.
+
 Timing views of the lane
 ========================
 

@@ -957,9 +957,9 @@ blockages (the lanes' access gaps and the band under the queue in the top); macr
 of 20 um counts as control logic when at least half of its registers belong to the level's control units: the
 sequencer and the norm unit in the lane, and in the top the dispatcher, the rate unit, the ring node and the channel
 store less its data registers (the input FIFO's entries, the bank halves, the low half and the word). Groups stand on
-a 10 um grid, at the place nearest each grid square's centre where a group fits. Of these places the flow keeps the
-fewest that bring every 2 um sample of the standard-cell area within its reach: the place that reaches most open
-samples goes first, and places that later ones made redundant go again. A group that falls in a channel's fence joins
+a 10 um grid, at the place nearest each grid square's centre where a group fits. The flow takes these places until
+every 2 um sample of the standard-cell area lies within its reach of a group: the place that reaches most open samples
+goes first, and places that later ones made redundant go again. A group that falls in a channel's fence joins
 the fence, and detailed placement legalizes the groups with the rest.
 
 On release 1.4's global placements this rule gives:
@@ -986,6 +986,10 @@ On release 1.4's global placements this rule gives:
      - 576
      - 1.8% of 31,492
      - 61
+
+The layouts with spares came out alike: 20 groups in the lane and 31 in the top (558 cells, 22 groups in control logic
+and 6 in the channels), the top synthesized again against the lane with spares (run records, "Spare cells in the 1.1
+GHz levels").
 
 About 1% of a level's cells is usual. We keep the number that the reach gives rather than thin the grid to a share.
 The lane comes out near 1%. The top has more, since most of its standard-cell area is control logic, in a band 35 um

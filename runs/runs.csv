@@ -53,3 +53,7 @@ bd_eval_1100_eco scratch trial: spares chosen together for the least wire (chang
 bd_eval_1100_eco scratch trial: one-group patch on a copy with the spare groups' contents (changed paths 186.7 ps; flow's figures),1.0,,2.1,,0,
 bd_eval_1100_eco ECO stage on the top with spares at 7f0bb98 (one-group patch in group 17; 20 nets routed again; flow's figures),35.9,,2.6,,0,
 bd_eval_1100_eco sign-off at c438195 on the top with spares at 7f0bb98 (fails on release 1.3's bench and the lane's missing run; frozen 20 nets; changed paths 260.6 ps),44.5,0.0,0.3,,0,4919
+qr_lane_1100 with spares: slack and electrical items of f5662a8 (20 spare groups),20.8,0.0,8.9,,,
+bd_eval_1100 with spares run 4: slack items of ceb5d4d (29 hold ends miss; 1353 hold buffers),50.1,,-6.9,,,
+bd_eval_1100 with spares run 5: slack and electrical items of cd5d607 (31 spare groups; 962 hold buffers),41.7,0.0,6.8,,,
+qr_lane_1100 sign-off: whole run of the lane with spares at 32475ad (open on mutants),20.8,0.0,8.9,,0,5053

@@ -120,5 +120,38 @@ outputs.
 The boundary figures are the same to 0.1 ps in both runs, since they count from the lanes' own registers. On this
 layout the reference moves only FF setup, whose worst path is far from binding.
 
-``make check-flat-fails`` on the same levels still refuses a final run without parasitics and finds all 131 input
+The 1.0 GHz hierarchy of release 1.4 (``qr_lane`` and the ECO'd ``bd_eval_eco``, from the sign-off runs of its
+clean ``make signoff``, with the 1.0 GHz constraints) gives the same picture:
+
+.. list-table:: flat WNS, release 1.4's 1.0 GHz levels
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - figure
+     - release 1.4 script
+     - fixed script
+   * - SS setup
+     - +26.1 ps
+     - +26.1 ps
+   * - SS hold
+     - +14.8 ps
+     - +14.8 ps
+   * - FF setup
+     - +311.6 ps
+     - +315.9 ps
+   * - FF hold
+     - +1.0 ps
+     - +1.0 ps
+   * - boundary misses (SS, FF)
+     - 0, 0 of 1,044 each
+     - 0, 0 of 1,044 each
+
+Its references are 636.6 ps at SS and 349.1 ps at FF, over the same 5,993 registers of the top, and the boundary
+figures are again the same in both runs.
+
+Run d's layout of the 1.1 GHz top, timed again with the fixed script at SS against the same lane, shows the miss that
+the old reference made: flat hold is +1.1 ps there, against the -16.6 ps on the channel-estimate inputs before, with
+flat setup unchanged at +15.1 ps. The 1.1 GHz layout record judges the lanes' delay buffers again on this basis.
+
+``make check-flat-fails`` on release 1.4's 1.1 GHz levels still refuses a final run without parasitics and finds all 131 input
 paths of lane 0 over the budgets cut to 10 ps.

@@ -149,9 +149,9 @@ clean ``make signoff``, with the 1.0 GHz constraints) gives the same picture:
 Its references are 636.6 ps at SS and 349.1 ps at FF, over the same 5,993 registers of the top, and the boundary
 figures are again the same in both runs.
 
-Run d's layout of the 1.1 GHz top, timed again with the fixed script at SS against the same lane, shows the miss that
-the old reference made: flat hold is +1.1 ps there, against the -16.6 ps on the channel-estimate inputs before, with
-flat setup unchanged at +15.1 ps. The 1.1 GHz layout record judges the lanes' delay buffers again on this basis.
+Run d's layout of the 1.1 GHz top, timed again with the fixed script at SS against the same lane, shows that its
+miss came from the old reference: flat hold is +1.1 ps there, against -16.6 ps on the channel-estimate inputs before,
+and flat setup stays at +15.1 ps. The 1.1 GHz layout record judges the lanes' delay buffers again on this basis.
 
-``make check-flat-fails`` on release 1.4's 1.1 GHz levels still refuses a final run without parasitics and finds all 131 input
-paths of lane 0 over the budgets cut to 10 ps.
+``make check-flat-fails`` on release 1.4's 1.1 GHz levels still refuses a final run without parasitics and finds all
+131 input paths of lane 0 over the budgets cut to 10 ps.

@@ -180,8 +180,8 @@ Lane delay buffers judged again
 
 Run d's SS hold miss on the channel-estimate inputs was measured against flat timing's port reference, which counted
 from the mean over every register of the hierarchy, the lanes' included. Flat timing now counts the top's port budgets from the top's
-own registers, as the top's sign-off does (the flat timing record, "Port reference of the top"), so that miss no
-longer speaks for the delay buffers. We judged them again on the paths they act on: the register-to-register paths
+own registers, as the top's sign-off does (the flat timing record, "Port reference of the top"). Timed so, run d's
+flat hold at SS is +1.1 ps, so that miss no longer speaks for the delay buffers. We judged them again on the paths they act on: the register-to-register paths
 between the top and each lane, in flat timing with both levels' routed netlists and extracted parasitics, setup and
 hold at SS and FF.
 
@@ -300,8 +300,8 @@ count from the new port reference, those of runs d to h from the old one.
 What is left
 ------------
 
-- Run i1's settings are committed, but its figures come from the variant build, not from ``make signoff`` of a clean
-  checkout. Its top's hold slack is +3.5 ps alone and +2.6 ps in flat timing, with 1,274 hold buffers of the 1,500
+- Run i1's figures come from its variant build. The committed settings rebuilt the same final DEF, byte for byte,
+  from the floorplan on, but no ``make signoff`` of a clean checkout has run on them. Its top's hold slack is +3.5 ps alone and +2.6 ps in flat timing, with 1,274 hold buffers of the 1,500
   allowed (run h: +1.8 ps and 1,492).
 - The lane's timing view misjudges the result arcs behind a clock delay buffer. The margin in the ECO stage covers the
   measured 52 ps on lane 1, but the view itself is not mended.

@@ -179,11 +179,11 @@ Lane delay buffers judged again
 -------------------------------
 
 Run d's SS hold miss on the channel-estimate inputs was measured against flat timing's port reference, which counted
-from the mean over every register of the hierarchy, the lanes' included. Flat timing now counts the top's port budgets from the top's
-own registers, as the top's sign-off does (the flat timing record, "Port reference of the top"). Timed so, run d's
-flat hold at SS is +1.1 ps, so that miss no longer speaks for the delay buffers. We judged them again on the paths they act on: the register-to-register paths
-between the top and each lane, in flat timing with both levels' routed netlists and extracted parasitics, setup and
-hold at SS and FF.
+from the mean over every register of the hierarchy, the lanes' included. Flat timing now counts the top's port budgets
+from the top's own registers, as the top's sign-off does (the flat timing record, "Port reference of the top"). Timed
+so, run d's flat hold at SS is +1.1 ps, so that miss no longer speaks for the delay buffers. We judged them again on the
+paths they act on: the register-to-register paths between the top and each lane, in flat timing with both levels' routed
+netlists and extracted parasitics, setup and hold at SS and FF.
 
 Beside run h (release 1.4's top, lanes 1 and 2 delayed), two tops were laid out from its placement, with the clock
 tree and every later stage run again: run i0 with no delay buffer and run i1 with lane 1 alone delayed. Each came from
@@ -193,7 +193,7 @@ with its own ``--out``), ``make check-clock check-clock-against``, ``scripts/hol
 both sides judged at both corners. Note that ``BD_LANE_DELAY_LANES`` also names the lanes whose result takers the ECO
 stage holds to 35 ps more hold, so run i0 has no such margin and run i1 has it on lane 1 alone.
 
-.. list-table:: worst register-to-register slack between the top and each lane, flat (ps; in: top to lane, out: lane to top)
+.. list-table:: worst register-to-register slack between the top and each lane, flat (ps, in: top to lane, out: back)
    :header-rows: 1
    :widths: 10 18 18 18 18 18
 
@@ -280,8 +280,8 @@ against the 30 ps allowed. Lane 1's registers are clocked 34 ps ahead of the top
 +11.6 ps. So lane 1 keeps its delay buffer and lane 2 loses its own (``flow/bd_eval_1100/config.mk``). Run i1 meets
 hold on every such path at both corners, its worst being lane 2's results at +2.6 ps at FF, which is also the flat
 WNS. Against run h it has 218 fewer hold buffers, more setup and hold slack alone, and the first 1.1 GHz tree that
-meets the 60 ps SS skew target. Its FF skew misses the 30 ps target by 1.5 ps, on the SRAMs against the store's word
-gate, as run h's does by 1.9 ps.
+meets the 60 ps SS skew target. Its FF skew is 31.5 ps against the 30 ps target (run h: 35.2 ps), between the SRAMs
+and the store's word gate.
 
 The ECO stage's extra hold margin on the delayed lanes' result takers follows ``BD_LANE_DELAY_LANES``, so it now covers
 lane 1 alone. It stands for the lane's timing view, which reads the result arcs behind a clock delay buffer later than
@@ -290,19 +290,19 @@ without it. If the view's result arcs are mended and the margin taken out, lane 
 judged again, since the margin drew part of their hold repair.
 
 Run i0 also failed sign-off's electrical item on its own layout: the input buffer of ``chest_valid`` was taken out by
-the repair at global routing, after a hold buffer had been put in front of it at the clock tree stage, so the port met
-a gate directly. The flow does not keep port buffers through repair. Runs h and i1 kept theirs, but any layout change
-can meet this again. The ECO stage's own timing of run i1 ended with -1.6 ps of setup on the flow's constraints, which
-carry the test controls free and bounds on the lane inputs, while sign-off measured +36.5 ps. Flat timing was run on
-the sign-off runs' netlists and parasitics of each top with release 1.4's lane. The flat figures of runs i0 and i1
-count from the new port reference, those of runs d to h from the old one.
+the repair at global routing, after a hold buffer had been put in front of it at the clock tree stage, so the port met a
+gate directly. The flow does not keep port buffers through repair. Runs h and i1 kept theirs, but any layout change can
+meet this again. The ECO stage's own timing of run i1 ended at -1.6 ps of setup on the flow's constraints, where
+sign-off measured +36.5 ps (run h: +1.0 ps in the ECO stage, +20.9 ps in sign-off). Flat timing was run on the sign-off
+runs' netlists and parasitics of each top with release 1.4's lane. The flat figures of runs i0 and i1 count from the new
+port reference, those of runs d to h from the old one.
 
 What is left
 ------------
 
-- Run i1's figures come from its variant build. The committed settings rebuilt the same final DEF, byte for byte,
-  from the floorplan on, but no ``make signoff`` of a clean checkout has run on them. Its top's hold slack is +3.5 ps alone and +2.6 ps in flat timing, with 1,274 hold buffers of the 1,500
-  allowed (run h: +1.8 ps and 1,492).
+- Run i1's figures come from its variant build. The committed settings rebuilt the same final DEF, byte for byte, from
+  the floorplan on, but no ``make signoff`` of a clean checkout has run on them. Its top's hold slack is +3.5 ps alone
+  and +2.6 ps in flat timing, with 1,274 hold buffers of the 1,500 allowed (run h: +1.8 ps and 1,492).
 - The lane's timing view misjudges the result arcs behind a clock delay buffer. The margin in the ECO stage covers the
   measured 52 ps on lane 1, but the view itself is not mended.
 - The clock tree misses its FF skew target by 1.5 ps (run i1), as release 1.3's misses both by more.

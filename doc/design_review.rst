@@ -334,6 +334,67 @@ check-clock-against`` (no item worse than release 1.3), ``make check-hold-buffer
 check-slvt`` (10.1% across the hierarchy), ``make check-latency`` (6 and 7 cycles), the throughput goals (2,543 and
 2,465 cycles) and the shift mode's slack, and each passed.
 
+Review of release 1.4
+=====================
+
+Release 1.4's 1.1 GHz part was reviewed against its layout record (``runs/speed_grade.rst``) and its sign-off runs
+(``make signoff`` at 7f21a1c) before the spare cells went in. The four findings below (F1 to F4) were worked first, so
+that the spares were added to a top whose clocking had been judged again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Flat timing read the top's constraints on the whole hierarchy, so its port reference was the mean clock
+       arrival over every register, four in five of them inside the lanes, while the top's sign-off counts from the
+       top's own registers. In run d the reference stood 43 ps earlier than in the top alone, and the channel-estimate
+       inputs missed hold by 16.6 ps at SS in flat timing only. The delay buffers on lanes 1 and 2 had been put in
+       partly against that figure.
+     - serious
+     - Flat timing takes the top's reference from the top's registers alone (5,993 of them, the set that the top's
+       sign-off counts) and each lane's from its own, and prints the reference it took (flat timing record, "Port
+       reference of the top"). Run d then holds +1.1 ps at SS. The delay buffers were judged again on the flat
+       register-to-register paths between the top and each lane (layout record, "Lane delay buffers judged again"):
+       without any, lane 1's results miss hold at FF by 8.4 ps and lane 2's keep +2.8 ps, so lane 1 alone keeps its
+       buffer.
+     - ``make check-flat`` and ``make check-flat-fails``; ``make checks-1100`` and ``make checks-1100-eco`` in ``make
+       signoff`` at c3a8909
+   * - F2
+     - The lane's timing view read the results of a delayed lane 14 to 52 ps later than flat timing at FF, and 2 to
+       24 ps later on the other lanes, and the ECO stage's 35 ps of extra hold margin on the takers of those results
+       stood without a measured cause.
+     - moderate
+     - The difference was measured per lane and port class (``make lane-view-timing-1100``). Most of it lies in flat
+       timing, not in the view: flat timing links the levels by hierarchy and reads each level's SPEF, and neither
+       annotates a net that crosses a lane's edge (718 drivers unannotated at FF), so a lane's result driver sees its
+       pin load alone (1 fF against 13 fF on lane 1's ``res_data[96]``). Lanes 1 and 2 read worse because their result
+       nets run to rebuffers toward the centre column, not because of the delay buffer, whose own share is about 3 ps.
+       The margin stays on the takers of the delayed lane alone (lane 1), with this difference as its reason, since the
+       project's flat check still reads the crossing nets without their wires.
+     - the flat timing record, "Lane timing view against flat timing"; open: flat timing does not yet join the
+       crossing nets' parasitics
+   * - F3
+     - Thin margins on the 1.1 GHz top: hold +1.8 ps alone and in flat timing, 1,492 of 1,500 hold buffers, and a VSS
+       drop of 1.92% of the 2.0% share.
+     - serious
+     - Given again after F1 and F2 and with the spares in: see the run records "Lane delay buffers judged again" and
+       "Spare cells in the 1.1 GHz levels", and the figures of release 1.5 in Releases.
+     - ``make check-hold-buffers``, the top's slack and IR items and ``make check-flat`` in ``make signoff`` at
+       c3a8909
+   * - F4
+     - The README had grown to about 16,000 characters with each release's story, where a short README is asked for.
+     - minor
+     - The README holds the design, one picture, the status with its open items and the run of its figures, one
+       targets table for each current part, how to build and test, and where the tools are described (7,798
+       characters); the history is in Releases.
+     - None needed.
+
 Review of the spare cell plan
 =============================
 

@@ -347,7 +347,8 @@ net), the delay table (the kit's SS tables give 50, 70, 90 and 111 ps for one ga
 plan's), the clock tree (no spare flop is a sink), the scan chains (no spare joins one, and ``make check-scan`` counts
 chains, not flops), the lane's utilization (0.32 points, 52.2% with spares), the SLVT share (10.1% in the lane and
 12.7% in the top with spares, 10.6% across the hierarchy), the IR drop and the cell counts. The faults are SP1 to SP10,
-named so to keep them apart from the first review's S1 to S4.
+named so to keep them apart from the first review's S1 to S4. The fix and cover of each row are those that stand at
+c3a8909, checked on that commit's layouts (run records, "Spare cells in the 1.1 GHz levels").
 
 .. list-table::
    :header-rows: 1
@@ -365,19 +366,22 @@ named so to keep them apart from the first review's S1 to S4.
        (the fifth at 42 um). A group holds 2 AND2 in 16 cells, while a change that gates a field bit by bit takes mostly
        AND2.
      - serious
-     - The plan states the largest change that the spares near each control unit can take and checks it on the
-       layout with a field-wide change such as this one. More AND2 per group, or extra groups along the wide control
-       registers (the frame, the load pipelines), follow from that figure.
-     - open
+     - The plan states what the spares near a unit can take ("Spare cells", "Largest change"): one group within 30
+       um of every control register, two or three at the median. A change that gates a field bit by bit is not a
+       metal-only change on these layouts and is made with new cells, as the repeated code ECO was. More AND2 per
+       group, or groups along the wide registers, wait for the next layout.
+     - open: not changed in this release. On the top of c3a8909, 10 AND2 (the 31st nearest at 76.7 um) and 5 AO222
+       (the fifth at 25.8 um) lie within 30 um of the 64 frame registers
    * - SP2
      - The top's 32 spare flops are ``SDFHx1_ASAP7_75t_R`` in its final DEF. They left the insertion as SLVT and were
        RVT after the placement stage's setup repair (``flow/bd_eval/place_repair.tcl``), which sizes every cell not
        marked dont_touch. The lane's 20 flops kept SLVT in this run, but nothing holds them there. A threshold cannot be
        changed by metal.
      - moderate
-     - Mark the flops dont_touch too and show on a run that the tree builder passes, since their clock pins are tied
-       and they are no sinks. Failing that, the flow swaps them back to SLVT and marks them after the tree.
-     - open (``make spares-check-1100`` would refuse the top)
+     - The spare flop is the smallest RVT scan flop (f5662a8), which no setup, leakage or sizing repair has a reason
+       to change, and the group file gives every kind its threshold. The flops stay unmarked.
+     - ``make spares-check-1100``, which checks each spare's threshold, in ``make checks-1100`` (``make signoff`` at
+       c3a8909). It passes on the final DEFs of c3a8909 with 20 and 31 RVT flops
    * - SP3
      - Legalization moved groups in the full channel fence. Group 31, placed for (507.16, 97.16) um in
        ``channel23_stage``, stands at y 79.4 to 84.5 um, and group 30 moved 18.3 um. 80 cells at the channel's north
@@ -385,9 +389,11 @@ named so to keep them apart from the first review's S1 to S4.
        measures the reach after placement. In the lane, where no group moved more than 2.8 um, 348 cells lie 30 to
        31.3 um from the nearest such pair, since a group spans five rows.
      - moderate
-     - Legalize each group at its place and fix it before the function's cells are legalized, or pick the place
-       again where the fence has room. The spare check measures the reach from the placed cells of the final DEF.
-     - open
+     - None in the layout: groups are still legalized with the rest, and the spare check does not measure the reach.
+       The plan now says that the reach is counted from each group's point and that a full fence can move a group.
+     - open: not changed in this release. On the top of c3a8909, 85 of 30,712 cells lie beyond 30 um of the nearest
+       AND3 and AO21, up to 39.4 um, 34 of them at the north end of ``channel23_stage``, where the fence moved group
+       30 by 8.2 um. In the lane no group moved more than 0.5 um and 336 cells lie 30 to 31.2 um away
    * - SP4
      - A tile counts as control logic only when half its registers do, so control registers in other tiles get the
        30 um reach. In the lane 17 of the sequencer's 313 registers and 69 of the norm unit's 1,803 lie more than 20 um
@@ -395,18 +401,24 @@ named so to keep them apart from the first review's S1 to S4.
        control registers and 4 of the ring node's. ``u_seq.s6_shift[0]`` stands 27.8 um from group 11 with 91.5 ps
        of slack on its output, and a two-gate change there costs about 114 ps.
      - moderate
-     - Give every control register the 20 um reach, by sampling at the registers themselves rather than by the tile's
-       majority.
-     - open
+     - The tile rule stays for this release's layouts, and a change at a control register beyond 20 um is priced at
+       its own distance with the plan's table. When the levels are laid out again, the control reach is sampled at
+       the control registers themselves ("Spare cells", "Places").
+     - open: not changed in this release. On the layouts of c3a8909, 23 of the sequencer's 313 and 66 of the norm
+       unit's 1,803 registers lie beyond 20 um (``u_seq.s6_shift[0]`` at 28.7 um from group 11), and in the top 53 of
+       the dispatcher's, 18 of the rate unit's, 12 of the store's control registers and 9 of the ring node's
    * - SP5
      - The reach rests on 95% of the lane's and 96% of the top's control endpoints having more than 100 ps of slack.
        Those counts take each flop's ``SI`` pin, a scan hop, as an endpoint beside its ``D`` pin. Over the ``D`` pins
        alone, release 1.4's SS timing gives 1,901 of 2,116 (89.8%) in the lane and 4,679 of 5,115 (91.5%) in the top.
        The lane's 215 registers below 100 ps are all in the norm unit.
      - moderate
-     - Count functional endpoints only, restate the shares, and say that a change on the norm unit's paths below 100
-       ps is not a metal-only change.
-     - open
+     - The plan counts ``D`` pins alone, gives release 1.4's 89.8% and 91.5% and the layouts' 89.4% and 97.7%, and
+       says that a change on a path with less slack than the table's cost for its distance, as on most of the norm
+       unit's registers below 100 ps, is not a metal-only change ("Spare cells", "Reach").
+     - the plan's restated shares, from the layouts of c3a8909: 1,891 of the lane's 2,116 control ``D`` pins (the
+       225 below all in the norm unit) and 4,927 of the top's 5,041 have over 100 ps at SS. An ECO stage times its
+       changed paths and stops on a miss, as the rate floor's does
    * - SP6
      - The first top with spares has 1,934 hold buffers against the limit of 1,500. A run of the same flow without
        spares had 1,494. The global route's hold repair put in 1,699 against 1,210, and 1,214 of the top's hold buffers
@@ -414,38 +426,54 @@ named so to keep them apart from the first review's S1 to S4.
        in release 1.4's top. No hold buffer sits on a spare net, so the cause lies in the placement or the tree around
        the groups, or in the repair's spread from run to run, and the plan's "none added" does not hold for the level.
      - serious
-     - Find the cause before the plan is closed. Compare the clock arrival at the ``chest_`` port registers of the two
-       runs and, if the groups move the tree, keep them off the store's entry columns.
-     - ``make check-hold-buffers`` on the top with spares, which fails at present
+     - The count was the spread of the top's hold repair rather than the spares (a trial top without spares took
+       2,259). The repair was reworked: on global routes it pads only ends short by more than 30 ps (44b7ee1), the
+       lanes' result margin leaves the scan inputs (ceb5d4d), each ``chest_`` input is padded once ahead of its port
+       buffer (0f93e8a), and the ECO stage pads missed hold to 12 ps (cd5d607). The top now has 962 hold buffers,
+       none on a spare net. The count still moves by hundreds from one layout to the next.
+     - ``make check-hold-buffers`` in ``make checks-1100`` and ``make checks-1100-eco`` (``make signoff`` at
+       c3a8909). It counts 962 within 1,500 on the final DEFs of c3a8909's top and ECO'd top
    * - SP7
      - A used spare flop "gets its clock by metal", but the plan names no source. Its leaf must be of the right clock
        (``ring_clk`` for the ring node) and gating, and a stub of up to 30 um on a leaf net delays every sink of that
        leaf at FF, where the top's flat hold margin is +1.8 ps. The new scan hop into the nearest chain is a short path
        of its own at FF.
      - moderate
-     - The spare list gives each group's nearest ungated leaf net of each clock. A change that uses a flop is timed at
-       FF on every sink of its leaf and on its scan hop, with ``make check-clock-against`` run again on the top.
-     - open
+     - The plan names the source ("Spare cells", "Using a spare flop"): the nearest leaf net of the register's own
+       clock behind the same gate, a chain hop at the nearest register, and timing at SS and FF on every sink of
+       that leaf and on both new hops, with ``make check-clock-against`` run again. The spare list does not give the
+       leaf nets.
+     - open until a change uses a flop; the rate floor ECO took seven gates of group 20 and no flop. On the layouts
+       of c3a8909 an ungated ``core_clk`` sink lies within 54.4 um of every spare flop (10.8 um median in the top),
+       and ``ring_clk`` sinks only near groups 3 to 5
    * - SP8
      - "Nothing to prove" for unused spares is not shown by any run. The final netlist now holds registers with a
        tied clock, constant outputs and open outputs that the synthesized netlist lacks. STA reports the lane's 20
        spare flops as unclocked register pins. Sign-off's equivalence, RTL match, structure, clock and constraint
        items all read the final netlist, and the first lane with spares ran only its electrical and slack items.
      - moderate
-     - A whole sign-off run of both levels with spares. Any item that refuses the spares gets them listed with the
-       reason in the level's configuration, and the spares themselves stay as they are.
-     - open
+     - Whole sign-off runs with the spares in. The lane's at 32475ad is OPEN on the mutant draw alone (25 of 30, as
+       in release 1.4, in ``signoff/pending``), and equivalence, RTL, structure, clocks and LVS pass with the spares,
+       so no item lists them. The first ECO'd top with spares passed equivalence and RTL (run records, "Rate floor
+       ECO").
+     - the lane's whole sign-off at 32475ad; for the top and the ECO'd top, ``make signoff`` at c3a8909
    * - SP9
      - A used spare flop stands for a register of the changed RTL but keeps the name ``spare_g<G>_dff_0``, so the
        register-by-register comparison of the ECO's netlist against its synthesized netlist and RTL finds no partner
        for either.
      - moderate
-     - The ECO renames a used spare after its RTL register in the netlist (names are not on the masks), and the spare
-       list keeps the old name with ``used`` set to ``yes``.
-     - open
+     - The plan renames a used flop after its register with the name that synthesis gives it ("Spare cells", "Using
+       a spare flop"). Used gates keep their spare names. The renamed flop leaves the spare list, so the ECO's run
+       record gives the old name, and the ECO's frozen bounds allow the rename. No shape changes, but the instance
+       names are written into the GDS as well (``spare_g0_dff_0`` stands in the top's final GDS).
+     - open until a change uses a flop: no run has taken a renamed flop through equivalence and the frozen check.
+       The rate floor ECO'd top passed equivalence with its used gates under their spare names (run records, "Rate
+       floor ECO")
    * - SP10
      - ``make spares-check-1100`` and ``make spares-1100``, which the plan and the table of project checks name, are
        not defined at 7f0bb98.
      - minor
-     - Add both targets and their refusal twin to ``make checks-1100``.
-     - open
+     - Both targets exist (2207f87), ``make checks-1100`` runs the spare check (a875847), and ``make spares-fails``,
+       among CI's refusals, shows it refusing a resized, a removed and a wired spare and a hold buffer on a tie net.
+     - ``make checks-1100`` in ``make signoff`` at c3a8909, and CI's ``make spares-fails``. The ECO'd top is not
+       checked, since the check refuses used spares (24 misses on group 20's seven gates in its final DEF)

@@ -942,12 +942,19 @@ limit.
      - 122
      - 145
 
-A change may take 100 ps. In release 1.4's sign-off runs (``make signoff`` at 7f21a1c) 95% of the setup endpoints of
-the lane's sequencer and norm unit and 96% of those of the top's dispatcher, rate unit, ring node and channel store
-have more slack than that. A one-gate change then reaches 30 um, and a two-gate change 20 um. Changes to control
-logic are usually two gates deep (a decode and a gate, as in the repeated code ECO), so the control logic gets the
-shorter reach: every point of the standard-cell area lies within 30 um of a group, and every point of the control
-logic within 20 um, both counted as wire runs (Manhattan distance).
+A change may take 100 ps. We count the ``D`` pins of the registers alone, since a change goes into a function path and
+not into a scan hop. In release 1.4's sign-off runs (``make signoff`` at 7f21a1c) 89.8% of the ``D`` pins of the
+lane's sequencer and norm unit and 91.5% of those of the top's dispatcher, rate unit, ring node and channel store have
+more slack than that at SS. On the layouts with spares of c3a8909 the shares are 89.4% and 97.7% (run records, "Spare
+cells in the 1.1 GHz levels"), and the lane's 225 registers below 100 ps are all in the norm unit. A one-gate change
+then reaches 30 um, and a two-gate change 20 um. Changes to control logic are usually two gates deep (a decode and a
+gate, as in the repeated code ECO), so the control logic gets the shorter reach: every point of the standard-cell area
+lies within 30 um of a group, and every point of the control logic within 20 um, both counted as wire runs (Manhattan
+distance).
+
+The table prices a change before it is made, and the ECO stage times the changed paths at both corners and stops on a
+miss. A change on a path with less slack than the table gives for its distance, such as most of the norm unit's
+registers below 100 ps, is therefore not a metal-only change unless a nearer group brings its cost down.
 
 Places
 ------
@@ -991,10 +998,35 @@ The layouts with spares came out alike: 20 groups in the lane and 31 in the top 
 and 6 in the channels), the top synthesized again against the lane with spares (run records, "Spare cells in the 1.1
 GHz levels").
 
+The reach is counted from each group's point before legalization. On the layouts of c3a8909 the centre of every
+group but one stands within 1.6 um of its point. A full fence can push a group further: group 30 of the top stands
+8.2 um south of its point in ``channel23_stage``, and the cells at that channel's north end lie up to 39.4 um from the
+nearest AND3 and AO21. Nothing measures the reach after placement.
+
+A square counts as control logic by the majority of its registers, so a control register in another square gets only
+the 30 um reach. On the layouts of c3a8909, 89 of the lane's 2,116 control registers and 92 of the top's 3,875 lie
+more than 20 um from the nearest AND3 and AO21, the farthest 31.1 um. We keep the rule for this release's layouts,
+and a change at such a register is priced at its own distance (up to 119 ps for two gates at 30 um). When the levels
+are laid out again, the control reach is to be sampled at the control registers themselves.
+
 About 1% of a level's cells is usual. We keep the number that the reach gives rather than thin the grid to a share.
 The lane comes out near 1%. The top has more, since most of its standard-cell area is control logic, in a band 35 um
 high under the store macros, and its two channels and two logic columns each need their own groups however few
 cells they hold.
+
+Largest change
+--------------
+
+A change is metal-only when the spares within its reach hold the gates it needs. On the layouts of c3a8909 every
+control register of both levels has at least one group within 30 um, and the median register two or three. A change can
+therefore count on one group's 16 spares at its point (two AND2, one AO222 and so on), and on about three groups when
+its gates may spread over 30 um. The rate floor ECO took seven gates of one group.
+
+A change that gates a field bit by bit takes a gate for every bit or two and does not fit. The repeated code ECO, for
+example, needs 31 AND2 and five AO222 at the 64 frame registers of the rate unit, and the top has only ten AND2 within
+30 um of them. Such a change is not a metal-only change on these layouts and is made with new cells, as the repeated
+code ECO was. More AND2 per group, or groups along the wide registers (the frame, the load pipelines), would change
+that, and are left to the next layout of the levels.
 
 Keeping spares as they are
 --------------------------
@@ -1016,13 +1048,31 @@ Keeping spares as they are
      - The flops' clock pins are on a tie net, so they are no sinks.
    * - scan chains
      - Spares join no chain: they are added after stitching, with ``SE`` and ``SI`` tied low. An unclocked flop in a
-       chain would stop every shift through it. A spare flop that a change uses gets its clock and is threaded into the
-       nearest chain, both by metal.
+       chain would stop every shift through it.
 
 After the layout, ``make spares-check-1100`` reads each level's final DEF and fails unless every group holds exactly
 the cells above with their threshold, every spare input is on its group's tie net, every spare output is open, and
 each tie net holds its tie cell and its group's spares and nothing else. So no spare has been resized, removed,
 buffered, put on the clock or into a chain, and no hold buffer sits on a tie net.
+
+Using a spare flop
+------------------
+
+A spare flop that a change uses takes the clock of the register it stands for. Its ``CLK`` pin leaves the tie net for
+the nearest leaf net of that clock behind the same clock gate, or an ungated leaf for an ungated register. The new
+stub loads every sink of that leaf, so the change is timed at SS and FF on all of them, and ``make
+check-clock-against`` is run again on the top. Ungated ``core_clk`` sinks stand within 55 um of every spare flop,
+mostly within 11 um. The ``ring_clk`` sinks stand near groups 3 to 5 alone, so a change in the ring node takes its
+flop from one of those.
+
+The flop is threaded into the chain of the nearest register: ``SI`` takes that register's output, ``SE`` the scan
+enable of the same chain, and the register's former successor takes the spare's ``QN``. Both new hops are timed at FF,
+and a hop short of hold is padded with the group's buffer and inverters. The chain grows by one flop.
+
+The used flop is renamed after the register it stands for, with the name that synthesis gives that register, so that
+equivalence pairs the two by name. Used gates keep their spare names, since equivalence pairs registers and not gates.
+The rename moves no shape, but the renamed flop is no longer in the spare list, so the ECO's run record gives its old
+name beside the new, and the ECO's frozen bounds allow the rename.
 
 Figures
 -------
@@ -1043,11 +1093,11 @@ function list them apart.
    * - lane utilization
      - counted, since they take area: about 0.3 points on the 52% target, which the outline keeps
    * - hold buffers
-     - none added, and none counted
+     - none on a spare net (``make spares-check-1100``), and none counted
    * - scan chains
      - not in any chain, and listed apart from the chained flops
    * - equivalence
-     - nothing to prove, since a spare has no load
+     - nothing to prove, since a spare has no load; the lane's whole sign-off with spares (32475ad) passed equivalence
    * - IR drop
      - leakage only, a few microwatts
 

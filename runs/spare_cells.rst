@@ -177,6 +177,69 @@ alike. On them ``make check-scan`` passes through all 8 lane chains and 9 top ch
 outside the chains, and the four-state reset check passes on release 1.3's sources (215 core cycles, no control output
 unknown), as it must, since spares do not reach the RTL.
 
+Reach and capacity on the final layouts
+---------------------------------------
+
+We measured the reach, the room for a change and the slack behind the reach on the final DEFs of c3a8909 (both
+levels as above, and the rate floor ECO'd top), with a short script outside the flow. Distances are wire runs
+(Manhattan distance) between cell centres. A cell's distance to the spares is the distance to the farther of one
+group's AND3 and AO21, the pair that a two-gate change takes, at the nearest group. The top's ``D`` pin slacks are
+those of the sign-off slack item on this top (setup +41.7 ps). For the lane we timed the final DEF at SS on the
+extraction of its slow view, which reads the worst register slack at +16.5 ps against sign-off's +20.8 ps.
+
+.. list-table:: the layouts of c3a8909
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``qr_lane_1100``
+     - ``bd_eval_1100``
+   * - group centre from its point
+     - at most 0.5 um
+     - at most 1.6 um, and 8.2 um for group 30
+   * - cells beyond 30 um of an AND3 and AO21
+     - 336 of 32,800, up to 31.2 um
+     - 85 of 30,712, up to 39.4 um
+   * - control registers beyond 20 um
+     - 89 of 2,116, up to 31.1 um
+     - 92 of 3,875, up to 29.0 um
+   * - groups within 30 um of a control register
+     - 1 at least, 2 to 3 at the median
+     - 1 at least, 3 at the median
+   * - control ``D`` pins over 100 ps at SS
+     - 1,891 of 2,116 (89.4%)
+     - 4,927 of 5,041 (97.7%), store data registers counted
+   * - ungated ``core_clk`` sink from a spare flop
+     - 47.7 um at most, 7.2 um median
+     - 54.4 um at most, 10.8 um median
+   * - nearest register from a spare flop
+     - 16.8 um at most, 0.9 um median
+     - 29.9 um at most, 1.3 um median
+
+In the top, 34 of the 85 far cells, nearly all small buffers and inverters, stand at the north end of
+``channel23_stage``. The full fence pushed group 30 from its point at (507.16, 97.16) um to cells between y 86 and 97
+um, so they lie 30 to 39.4 um from it. The other 51 stand at most 3.4 um beyond the reach, 45 of them at the north
+end of the logic column at x 252 to 275 um and five beside the lane 1 access gap. These are edges of the placeable
+ground, where the 2 um samples stop short of the last cells and a group's gates stand up to 2.6 um from its point.
+The lane's 336 are of that kind alone.
+
+The far control registers are 23 of the sequencer's 313 (``u_seq.s6_shift[0]`` at 28.7 um from group 11) and 66 of the
+norm unit's 1,803 in the lane, and in the top 53 of the dispatcher's 977, 18 of the rate unit's 2,263, 12 of the store's
+478 control registers and 9 of the ring node's 157. Every sequencer ``D`` pin has over 100 ps, so the lane's 225
+below it are all in the norm unit. Counted over every timed endpoint of the units, scan inputs among them, as the
+plan had counted before, the shares are 94.7% and 98.7%.
+
+The 64 frame registers of the rate unit (``u_rate.u_frame.skid_data`` and ``rate_data``) stand at x 314.7 to 348.9 um
+and y 3.1 to 10.1 um. A bit-by-bit change there, such as the repeated code ECO, needs 31 AND2 and five AO222. Within
+30 um of the nearest frame register the top has ten AND2, the 31st nearest at 76.7 um, and five AO222, the fifth at
+25.8 um.
+
+The ``ring_clk`` sinks stand at x 232 to 249 um and y 2 to 17 um, within 15 um of the flops of groups 3 to 5 alone.
+
+On the ECO'd top the stage took seven gates of group 20, at (357, 37) um, where the first top with spares had given
+group 17. ``make spares-check-1100`` passes on both levels, and on the ECO'd top's DEF it refuses the seven used gates
+with 24 misses, as it must. ``make check-hold-buffers`` counts 962 on the top and on the ECO'd top.
+
 What is open
 ------------
 

@@ -177,11 +177,27 @@ alike. On them ``make check-scan`` passes through all 8 lane chains and 9 top ch
 outside the chains, and the four-state reset check passes on release 1.3's sources (215 core cycles, no control output
 unknown), as it must, since spares do not reach the RTL.
 
+Flat timing across both levels (``make check-flat`` on the lane's whole run and the top's slack run) passes at SS and
+FF: 1,044 boundary checks each, flat setup +20.8 ps and hold +6.8 ps, the worst boundary path 26.3 ps past its budget
+at FF (lane 1's ``ld_data[23]``, driving side) against release 1.4's 10.5 ps.
+
+The clock tree is worse than release 1.3's on three items (``make check-clock-against``)::
+
+    WORSE clock against release: SS core_clk all sinks skew: 102.8 ps, reference 79.5 ps
+    WORSE clock against release: SS core_clk group pairs linked by functional paths: 84.3 ps, reference 79.5 ps
+    WORSE clock against release: FF core_clk group pairs linked by scan paths: 38.2 ps, reference 36.0 ps
+
+At SS the store SRAMs' clock pins, fed one buffer up from their registers' leaf, stand as early as 546.7 ps, and lane
+1's registers, behind the delay buffer that the tree step gave it for its results' hold, as late as 649.5 ps, 38 ps
+after the top's ungated registers. The same top without the 10% slew margin kept the tree of runs 2 to 4, whose
+all-sinks skew is 76.3 ps, but whose lane stage gates arrive up to 676.1 ps against the 660 ps window, which release
+1.3 met, and which took 1,559 hold buffers. No tree of these runs meets release 1.3 on every item.
+
 What is open
 ------------
 
-- The top's whole sign-off has not been run on run 5: DRC, LVS, equivalence, IR drop, the clock tree against release
-  1.3 and flat timing are unchecked.
+- The clock tree against release 1.3, above.
+- The top's whole sign-off has not been run on run 5: DRC, LVS, equivalence, IR drop and power are unchecked.
 - The top's SLVT cells rose from 2,192 to 2,931, over the 2,200 that the speed grade plan foresaw, though far under
   the limit.
 - The hold-buffer count of this top moves by hundreds from one layout to the next; run 5 stands 538 under the limit,

@@ -21,12 +21,12 @@ RVT for the top's sake (below), and is the lane that the top now holds.
    * - figure
      - release 1.4
      - with spares (f5662a8)
-   * - setup slack at SS
-     - +15.1 ps
-     - +20.8 ps
-   * - hold slack at FF
-     - +6.7 ps
-     - +8.9 ps
+   * - setup slack at SS and FF
+     - +15.1 ps, +245.8 ps
+     - +20.8 ps, +246.4 ps
+   * - hold slack at SS and FF
+     - +27.6 ps, +6.7 ps
+     - +26.2 ps, +8.9 ps
    * - electrical
      - pass
      - pass
@@ -147,12 +147,12 @@ only lane 1 took a delay buffer, as in runs 2 to 4.
    * - figure
      - release 1.4
      - run 5 (cd5d607)
-   * - setup slack at SS
-     - +20.9 ps
-     - +41.7 ps
-   * - hold slack at FF
-     - +1.8 ps
-     - +6.8 ps
+   * - setup slack at SS and FF
+     - +20.9 ps, +248.9 ps
+     - +41.7 ps, +237.9 ps
+   * - hold slack at SS and FF
+     - +14.7 ps, +1.8 ps
+     - +26.4 ps, +6.8 ps
    * - electrical, frozen (ports, pins, pin order, outline)
      - pass
      - pass

@@ -4,9 +4,9 @@
 import argparse
 import sys
 
-COLUMNS = ["mode", "corner", "side", "lane", "port", "direction", "start", "end", "launch_clock",
+COLUMNS = ["mode", "corner", "side", "lane", "port", "direction", "net", "start", "end", "launch_clock",
            "capture_clock", "margin", "crossing", "arrival", "required", "slack"]
-NUMBERS = COLUMNS[8:]
+NUMBERS = COLUMNS[9:]
 CLASSES = [("res_data", "res_data"), ("res_valid", "res_valid"), ("ld_ready", "ld_ready"),
            ("load inputs", ("ld_valid", "ld_last", "ld_data")), ("res_ready", "res_ready")]
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
@@ -24,7 +24,7 @@ def port_class(port):
     raise Refusal(f"port {port} belongs to no class")
 
 
-def read_table(path, mode):
+def read_table(path, modes):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -34,7 +34,7 @@ def read_table(path, mode):
     rows = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != len(COLUMNS) or fields[0] != mode:
+        if len(fields) != len(COLUMNS) or fields[0] not in modes:
             raise Refusal(f"{path}:{number}: unparsed line: {line}")
         row = dict(zip(COLUMNS, fields))
         try:
@@ -75,8 +75,8 @@ def main():
     figures = {}
     pins = []
     for view_path, flat_path in zip(args.view, args.flat):
-        view = read_table(view_path, "view")
-        flat = read_table(flat_path, "flat")
+        view = read_table(view_path, ("view",))
+        flat = read_table(flat_path, ("flat", "joined"))
         if set(view) != set(flat):
             missing = sorted(set(view) ^ set(flat))[0]
             raise Refusal(f"{' '.join(missing)} is timed in one session only ({view_path}, {flat_path})")

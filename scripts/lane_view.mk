@@ -41,9 +41,11 @@ lane-view-timing:
 	  --flat $(LANE_VIEW_OUT)/joined_$(corner).tsv) --rows $(LANE_VIEW_OUT)/joined_pins.tsv | tee $(LANE_VIEW_OUT)/joined.txt
 
 # the 1.1 GHz hierarchy, from both levels' sign-off runs and the top's views
+LANE_VIEW_1100_OUT ?= build/checks_1100/lane_view
+LANE_VIEW_1100_TOP ?= build/signoff/bd_eval_1100
 lane-view-timing-1100:
-	$(MAKE) --no-print-directory lane-view-timing LANE_VIEW_OUT=build/checks_1100/lane_view \
-	  LANE_VIEW_DIR=build/bd_eval_1100/lane_views CHECK_TOP_OUT=build/signoff/bd_eval_1100 \
+	$(MAKE) --no-print-directory lane-view-timing LANE_VIEW_OUT=$(LANE_VIEW_1100_OUT) \
+	  LANE_VIEW_DIR=build/bd_eval_1100/lane_views CHECK_TOP_OUT=$(LANE_VIEW_1100_TOP) \
 	  CHECK_LANE_OUT=build/signoff/qr_lane_1100 CHECK_TOP_SDC=constraints/bd_eval_1100_func.sdc
 
 # The scripts must refuse a table with a cut line, a SPEF with a cut line and

@@ -155,3 +155,185 @@ and flat setup stays at +15.1 ps. The 1.1 GHz layout record judges the lanes' de
 
 ``make check-flat-fails`` on release 1.4's 1.1 GHz levels still refuses a final run without parasitics and finds all
 131 input paths of lane 0 over the budgets cut to 10 ps.
+
+Lane timing view against flat timing
+------------------------------------
+
+In release 1.4 the 1.1 GHz top, timed alone on the lane's views, takes the result arcs of lanes 1 and 2 14 to 52 ps
+later at FF than flat timing does, and those of lanes 0 and 3 2 to 24 ps later (run records "1.1 GHz speed grade:
+layout runs"). Lanes 1 and 2 are the ones with a delay buffer on their clock pin, so the view was suspected, and the
+ECO stage holds the registers that take those lanes' results to 35 ps more hold.
+
+``make lane-view-timing-1100`` measures the difference on every functional lane pin. For each pin it finds the worst
+register-to-register path through it, both ways and at SS and FF, in the top timed on the lane's views, and times the
+same path flat in two ways: with the parasitics read as ``make check-flat`` reads them, and linked flat with every net
+that crosses a lane's edge joined from the top's part and the lane's part (``scripts/lane_edge_spef.py``). A figure is
+how much later the view takes the path than flat timing does, at the endpoint for a lane output and, for a lane input,
+by the slack that its check leaves. The runs below read release 1.4's sign-off folders of ``qr_lane_1100`` and
+``bd_eval_1100``.
+
+Cause
+~~~~~
+
+The view is not the cause. The flat timing check links the levels hierarchically and reads each lane's SPEF under its
+instance, and that way no net that crosses a lane's edge gets any wire, since each level's SPEF holds only its own part
+of such a net. In the flat session ``report_net`` shows it for lane 1's ``res_data[96]`` and clock pin:
+
+.. code-block:: text
+
+   Net _06456_
+    Pin capacitance: 0.983-1.320
+    Wire capacitance: 0.000
+   Net u_lane1_clock_0
+    Pin capacitance: 2.026-2.602
+    Wire capacitance: 0.000
+   Found 718 unannotated drivers.
+   Found 572 partially unannotated drivers.
+
+The top's part of ``_06456_`` alone holds 11.2 fF, and the lane's part 1.0 fF. The top timed on the view loads the
+lane's result buffer with 13.3 fF, which flat timing reads as 1 fF, so the buffer's slew at FF is 45 ps against 6 ps
+and the repeater after it is slower too. On this pin the view arrives 43 ps later at the taker, 28 ps of it at the lane's
+edge. Lanes 1 and 2 differ from lanes 0 and 3 because of where their takers stand, not because of the delay buffer.
+Their result buses run from the lane pins to repeaters towards the centre column, about 11 fF of top wire each, while
+lanes 0 and 3 feed stage registers in the channels beside their pins. With the nets joined, every lane's result arcs
+come within 5 ps of the view at FF, delayed lanes and others alike. The delay buffer's own net is a small part: at FF
+lane 1's clock reaches its pin at 185.6 ps on the view and its first buffer at 181.5 ps flat, against 182.7 and 182.4
+ps for lane 0.
+
+.. list-table:: view against flat timing on release 1.4's 1.1 GHz top (ps, later in the view; make lane-view-timing-1100)
+   :header-rows: 2
+   :widths: 8 22 17 17 18 18
+
+   * - lane
+     - pins
+     - FF hold
+     -
+     - SS setup
+     -
+   * -
+     -
+     - flat check
+     - nets joined
+     - flat check
+     - nets joined
+   * - 0
+     - ``res_data``
+     - +2.3 to +6.9
+     - +1.2 to +4.6
+     - +5.7 to +17.4
+     - +3.5 to +12.2
+   * - 1
+     - ``res_data``
+     - +14.0 to +51.7
+     - +1.0 to +4.8
+     - +32.8 to +130.9
+     - +4.1 to +13.7
+   * - 2
+     - ``res_data``
+     - +14.1 to +25.6
+     - +1.4 to +4.7
+     - +33.9 to +63.3
+     - +3.4 to +12.3
+   * - 3
+     - ``res_data``
+     - +2.7 to +8.8
+     - +1.2 to +4.6
+     - +6.6 to +23.5
+     - +3.4 to +12.2
+   * - 0
+     - ``ld_ready``, ``res_valid``
+     - +21.4 to +22.8
+     - +0.2 to +0.6
+     - +42.9 to +43.7
+     - +3.3 to +4.0
+   * - 1
+     - ``ld_ready``, ``res_valid``
+     - +30.9 to +39.8
+     - -0.4 to +0.7
+     - +59.9 to +66.7
+     - +4.2
+   * - 2
+     - ``ld_ready``, ``res_valid``
+     - +34.1 to +36.7
+     - +0.3 to +12.0
+     - +65.4 to +72.4
+     - +3.9 to +5.0
+   * - 3
+     - ``ld_ready``, ``res_valid``
+     - +18.2 to +23.4
+     - +0.6 to +1.0
+     - +32.9 to +49.4
+     - +3.7
+   * - 0
+     - inputs (``ld_*``, ``res_ready``)
+     - -0.1 to +10.3
+     - -1.4 to +0.1
+     - +1.3 to +30.1
+     - -2.7 to +1.2
+   * - 1
+     - inputs
+     - -0.5 to +22.4
+     - -1.3 to +0.1
+     - +5.4 to +61.7
+     - -2.7 to +1.2
+   * - 2
+     - inputs
+     - +4.3 to +27.0
+     - -1.3 to +0.1
+     - +14.5 to +71.8
+     - -2.6 to +1.2
+   * - 3
+     - inputs
+     - +0.3 to +25.2
+     - -1.4 to +0.1
+     - +1.9 to +60.1
+     - -2.6 to +1.2
+
+What is left between the view and flat timing with the nets joined is the view's own error, the same on every lane.
+It reads the result arcs 1.0 to 4.8 ps late at FF and 2.4 to 13.7 ps late at SS, and the inputs' checks within 3 ps.
+Lane 2's ``ld_ready`` at FF (+12.0 ps) is late by 1.3 ps at the lane's edge, and the rest is the slew that the view
+gives the top's repeater. The views were left as they are, and written again in this build they came out byte for
+byte the same as release 1.4's.
+
+Result takers' margin
+~~~~~~~~~~~~~~~~~~~~~
+
+The 35 ps of extra hold on the takers of a delayed lane's results (lanes 1 and 2 in release 1.4) was tried at 0 on
+release 1.4's top, through a trial setting that was not kept. We built that top and ran sign-off's slack and the
+measurement above on that top (make top-1100-gds at 4 threads, ``signoff run --only slack``):
+
+.. list-table:: the 1.1 GHz top with and without the takers' margin
+   :header-rows: 1
+   :widths: 16 12 16 18 18 20
+
+   * - margin
+     - hold buffers
+     - sign-off setup, hold (ps)
+     - flat check FF hold WNS (ps)
+     - nets joined, FF hold WNS (ps)
+     - lane 1's takers, nets joined (ps)
+   * - 35 ps (release 1.4, rebuilt)
+     - 1,492
+     - +20.9, +1.8
+     - +1.8
+     - +1.8
+     -
+   * - 0
+     - 1,238
+     - +20.9, +1.8
+     - -6.0
+     - +1.8
+     - +19.1
+
+Rebuilt with the setting at 35 ps, the top's final DEF is byte for byte release 1.4's. Without the margin the ECO
+stage found the worst hold at +0.4 ps and mended 2 nets, against -18.4 ps and 510 nets with
+it. Timed with the nets joined, the top without the margin holds exactly as well as with it, and lane 1's takers keep
+19.1 ps. Only the flat timing check misses, on lane 1's result bus (``res_data[62]``, -6.0 ps, 21.6 ps on the view). The margin therefore stays, with that check as its
+written reason, until flat timing joins the nets that cross a lane's edge. In release 1.5 it covers lane 1 alone, the
+only lane left with a delay buffer, and the comment in the 1.1 GHz top's ECO stage still gives the view as its reason,
+a wording that waits for the next change of that script. The 254 hold buffers that it costs come
+back then. Flat timing's misses on lane 1's result bus at FF in the runs of the 1.1 GHz speed grade record (-10.4 ps
+in run d, -6.0 ps in run f) rest on the same missing wires, which bears on the delay buffers that those runs chose.
+
+Not checked: the joined flat run times only the paths through lane pins and the overall worst slack, not the boundary
+budgets of ``make check-flat``, and the shift mode was not timed.

@@ -375,10 +375,13 @@ that the spares were added to a top whose clocking had been judged again.
        annotates a net that crosses a lane's edge (718 drivers unannotated at FF), so a lane's result driver sees its
        pin load alone (1 fF against 13 fF on lane 1's ``res_data[96]``). Lanes 1 and 2 read worse because their result
        nets run to rebuffers toward the centre column, not because of the delay buffer, whose own share is about 3 ps.
-       The margin stays on the takers of the delayed lane alone (lane 1), with this difference as its reason, since the
-       project's flat check still reads the crossing nets without their wires.
-     - the flat timing record, "Lane timing view against flat timing"; open: flat timing does not yet join the
-       crossing nets' parasitics
+       With those nets joined from both levels' SPEF, the view is within 5 ps of flat timing at FF on every lane. A
+       trial of release 1.4's top without the margin kept the same sign-off slack with 1,238 hold buffers against
+       1,492, and only the flat check missed (lane 1's ``res_data[62]``, -6.0 ps). The margin stays on the takers of
+       the delayed lane alone (lane 1 in release 1.5), with the flat check's missing wires as its reason.
+     - ``make lane-view-timing-1100`` and ``make lane-view-timing-fails``, the flat timing record, "Lane timing view
+       against flat timing"; open: flat timing does not yet join the crossing nets' parasitics, so the margin's 254
+       hold buffers stay
    * - F3
      - Thin margins on the 1.1 GHz top: hold +1.8 ps alone and in flat timing, 1,492 of 1,500 hold buffers, and a VSS
        drop of 1.92% of the 2.0% share.

@@ -256,6 +256,53 @@ after the top's ungated registers. The same top without the 10% slew margin kept
 all-sinks skew is 76.3 ps, but whose lane stage gates arrive up to 676.1 ps against the 660 ps window, which release
 1.3 met, and which took 1,559 hold buffers. No tree of these runs meets release 1.3 on every item.
 
+Two more trees were tried on the final top, each from a scratch copy of the working build at four threads with one
+setting changed in the 1.1 GHz configuration, and judged by ``make check-clock check-clock-against`` and
+``scripts/hold_buffers.py``:
+
+.. list-table:: clock trees of the top with spares against release 1.3 (SS all sinks, SS SRAM to ungated, FF scan pairs)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - tree
+     - all sinks (ps)
+     - SRAMs to ungated (ps)
+     - scan pairs at FF (ps)
+     - hold buffers
+   * - release 1.3 (reference)
+     - 79.5
+     - 79.5
+     - 36.0
+     - 1,416
+   * - run 5, the release (lane 1 delayed, SRAMs one buffer up)
+     - 102.8
+     - 84.3
+     - 38.2
+     - 962
+   * - run 5 without the 10% slew margin
+     - 76.3
+     - under 79.5
+     - under 36.0
+     - 1,559
+   * - SRAMs two buffers up (``BD_SRAM_CLOCK_LEVELS = 2``)
+     - 102.8
+     - 84.3
+     - 38.2
+     - 962
+   * - no lane delay buffer (``BD_LANE_DELAYS = 0``)
+     - 102.2
+     - 85.2
+     - 38.6
+     - 887
+
+Two buffers up reached the same taps as one, since the tree above the SRAMs' leaves is shallow here, and the layout
+came out byte for byte the same, so it was no attempt at all. Without the delay buffer lane 1's registers move 33 ps
+earlier, yet the spread stays, because its ends are elsewhere: the earliest SRAM clock pin at 544.9 ps (the five SRAM
+pins span 544.9 to 595.1 ps) and lane 3's registers and stage 3's load gate at 647 ps, behind the tree that the spare
+groups moved. The run without the slew margin is the only one within release 1.3 on every skew item, and it misses
+the insertion window instead and takes 1,559 hold buffers. So the clock target is missed after three different trees
+on the final top, and the release keeps run 5, whose hold and buffer figures are the best of them.
+
 What is open
 ------------
 

@@ -281,8 +281,8 @@ setting changed in the 1.1 GHz configuration, and judged by ``make check-clock c
      - 962
    * - run 5 without the 10% slew margin
      - 76.3
-     - under 79.5
-     - under 36.0
+     - at most 76.3
+     - not recorded
      - 1,559
    * - SRAMs two buffers up (``BD_SRAM_CLOCK_LEVELS = 2``)
      - 102.8
@@ -299,8 +299,8 @@ Two buffers up reached the same taps as one, since the tree above the SRAMs' lea
 came out byte for byte the same, so it was no attempt at all. Without the delay buffer lane 1's registers move 33 ps
 earlier, yet the spread stays, because its ends are elsewhere: the earliest SRAM clock pin at 544.9 ps (the five SRAM
 pins span 544.9 to 595.1 ps) and lane 3's registers and stage 3's load gate at 647 ps, behind the tree that the spare
-groups moved. The run without the slew margin is the only one within release 1.3 on every skew item, and it misses
-the insertion window instead and takes 1,559 hold buffers. So the clock target is missed after three different trees
+groups moved. The run without the slew margin is the only one within release 1.3 at SS, and it misses the insertion
+window instead (lane stage gates at 676.1 ps) and takes 1,559 hold buffers. So the clock target is missed after three different trees
 on the final top, and the release keeps run 5, whose hold and buffer figures are the best of them.
 
 What is open

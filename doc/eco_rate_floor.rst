@@ -192,13 +192,14 @@ database and merges the GDS with the four lanes (``make floor-gds``), and ``make
 and their nets. ``make floor-layout-fails`` runs the stage on release 1.3's top, which has no spares, and shows that it
 stops there.
 
-On the first top with spares (``bd_eval_1100`` built at 7f0bb98, 32 spare groups), ``engine_dup`` is buffered
-differently from release 1.4. There is no BUFx3, and the inverter on the QN (an INVx3 there) drives the eleven NOR2
-gates, the AO32 and the INVx4 itself. The plan moves the eleven NOR2 inputs and the INVx4's input to ``kill`` (twelve
-pins), and the AO32 keeps ``engine_dup``. Group 17, at x 335 to 339 um and y 17 um, 12 um from the value registers,
-holds all seven kinds of the one-group patch, which needs 216 um of wire against 384 um for the five-gate patch.
+The stage was first run on the first top with spares (built at 7f0bb98), where the inverter on ``engine_dup``'s QN
+drove eleven NOR2 gates directly and the plan moved twelve pins to ``kill``; that run and the trials before it are in
+the run record "Rate floor ECO". On the released top (``bd_eval_1100`` of c3a8909, 31 spare groups) ``engine_dup``
+reaches the rate registers through one repeater, an INVx2 (``rebuffer540``), so one pin moves: that repeater's input
+goes to ``kill``. Group 20, at x 355 to 358 um and y 37 um, 10 to 19 um from the value registers and the repeater,
+holds all seven kinds of the one-group patch, which needs 298 um of wire against 401 um for the five-gate patch.
 
-.. list-table:: spares used on the top at 7f0bb98
+.. list-table:: spares used on the top of c3a8909
    :header-rows: 1
    :widths: 20 30 26 24
 
@@ -207,58 +208,60 @@ holds all seven kinds of the one-group patch, which needs 216 um of wire against
      - cell
      - place (um)
    * - AND3
-     - ``spare_g17_and3_0``
+     - ``spare_g20_and3_0``
      - AND3x1, SLVT
-     - 336.47, 16.88
+     - 357.26, 37.12
    * - NAND3
-     - ``spare_g17_nand3_0``
+     - ``spare_g20_nand3_0``
      - NAND3x1, SLVT
-     - 337.20, 17.41
+     - 356.97, 36.85
    * - NAND2
-     - ``spare_g17_nand2_1``
+     - ``spare_g20_nand2_0``
      - NAND2x1, SLVT
-     - 335.66, 17.41
+     - 355.64, 37.12
    * - AND2 (bits 23, 22)
-     - ``spare_g17_and2_1``
+     - ``spare_g20_and2_1``
      - AND2x2, SLVT
-     - 335.23, 17.14
+     - 356.62, 37.12
    * - NOR2
-     - ``spare_g17_nor2_0``
+     - ``spare_g20_nor2_1``
      - NOR2x1, SLVT
-     - 335.99, 17.41
+     - 356.83, 37.40
    * - AND2 (``a``, ``p``)
-     - ``spare_g17_and2_0``
+     - ``spare_g20_and2_0``
      - AND2x2, SLVT
-     - 335.83, 16.88
+     - 356.08, 36.85
    * - AO21
-     - ``spare_g17_ao21_0``
+     - ``spare_g20_ao21_0``
      - AO21x1, SLVT
-     - 339.01, 17.41
+     - 358.07, 36.85
 
-The stage changed 20 nets: the seven spare outputs, the ten QN nets, the inverter's output and the group's two tie
-nets. The router moved no other wire, so the frozen check counts 20 nets routed again against the bound of 54.
+The stage routed 20 nets again: the seven spare outputs, the ten QN nets, ``engine_dup``'s inverter output and the
+group's two tie nets. The frozen check counts 21 nets routed again against the bound of 54, the one more being a
+neighbour whose wire the router moved. The spare list of the hand-off marks these seven spares as used.
 
 .. image:: images/floor_eco.png
    :width: 100%
 
-The picture is of that run: the seven spares of group 17 (green) and the 18 signal nets they join (yellow), among the
-rate unit's cells below the store SRAMs. The long wires are the QN nets' own routes to their other loads.
+The picture is of that run: the seven spares of group 20 (green) and the 18 signal nets they join (yellow), among the
+rate unit's cells beside the store SRAMs. The long wires are the QN nets' own routes to their other loads.
 
 Timing
 ======
 
-Before the run we read release 1.4's sign-off parasitics (``make signoff`` at 7f21a1c). The paths from ``engine_dup``
-to the lane rate registers kept 357.4 ps of setup slack at SS, and those from ``engine_value`` 484.4 ps, so we
-expected no repair. Trials on scratch copies of release 1.4's top showed that the patch costs more than its gates'
-delays: the value registers' QN outputs are SDFHx1 flops that now drive one more load, and each X1 spare that drives a
-wire of 30 to 50 um adds about 130 ps at SS. A five-gate patch across groups 30 to 50 um apart kept 77 ps of the 357
-(the run record, "Rate floor ECO"). The spare reach of 100 um and the choice of spares for the least wire come from
-those trials.
+Before the first run we read release 1.4's sign-off parasitics (``make signoff`` at 7f21a1c). The paths from
+``engine_dup`` to the lane rate registers kept 357.4 ps of setup slack at SS, and those from ``engine_value`` 484.4
+ps, so we expected no repair. Trials on scratch copies of release 1.4's top showed that the patch costs more than its
+gates' delays: the value registers' QN outputs are SDFHx1 flops that now drive one more load, and each X1 spare that
+drives a wire of 30 to 50 um adds about 130 ps at SS. A five-gate patch across groups 30 to 50 um apart kept 77 ps of
+the 357 (the run record, "Rate floor ECO"). The spare reach of 100 um and the choice of spares for the least wire come
+from those trials.
 
 ``make floor-paths`` times the changed paths, from ``engine_dup`` and ``engine_value[23:14]`` to the 384 lane rate
-registers, on the sign-off netlists and parasitics of the start and of the ECO'd top, SS for setup and FF for hold:
+registers, on the sign-off netlists and parasitics of the start and of the ECO'd top (``make signoff`` at c3a8909),
+SS for setup and FF for hold:
 
-.. list-table:: changed paths on the top at 7f0bb98 and after the ECO
+.. list-table:: changed paths on the top of c3a8909 and after the ECO
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -267,35 +270,34 @@ registers, on the sign-off netlists and parasitics of the start and of the ECO'd
      - ECO'd top
      - change
    * - setup at SS, worst changed path
-     - 416.9 ps (``engine_dup``)
-     - 260.6 ps (``engine_value[23]``)
-     - -156.3 ps
-   * - setup at SS, from ``engine_dup``
-     - 416.9 ps
-     - 351.9 ps
-     - -65.0 ps
+     - 351.7 ps
+     - 167.6 ps
+     - -184.1 ps
    * - hold at FF, worst changed path
-     - 36.1 ps (``engine_value[19]``)
-     - 51.2 ps (``engine_value[14]``)
-     - +15.1 ps
+     - 37.0 ps
+     - 57.7 ps
+     - +20.7 ps
    * - setup at SS, whole top
-     - +44.5 ps
-     - +44.5 ps
-     - 0
+     - +41.7 ps
+     - +41.2 ps
+     - -0.5 ps
    * - hold at FF, whole top
-     - +0.3 ps
-     - +0.3 ps
+     - +6.8 ps
+     - +6.8 ps
      - 0
 
-The worst changed path runs from ``engine_value[23]``'s QN (168 ps with its new load) through the AND2, the AND2 and
-the AO21 of group 17, which now drives the INVx4 and the eleven NOR2 (69 ps, 119 ps slew), to a rate register. The new
-paths are longer than the ones they join, so hold can only improve on them. The top's worst setup and hold ends are
-elsewhere and did not move. No repair ran.
+Both worst changed paths start at ``engine_dup`` at SS and at a value register at FF, and now pass the AO21 of group
+20, which drives the INVx2 alone. The new paths are longer than the ones they join, so hold can only improve on them.
+The top's worst setup end moved by 0.5 ps, away from the changed paths, and its worst hold end did not move. No repair
+ran.
 
 Weaknesses
 ==========
 
-- The spare top's hold slack at FF is +0.3 ps before and after the ECO. The ECO did not move it, but it leaves no
-  margin for the next layout of the spare top.
-- The AO21 of the one-group patch is an X1 gate and drives twelve loads on the top at 7f0bb98. Its paths keep 260 ps,
-  and the stage would stop if they missed, but a later layout that puts more loads on the node takes that from them.
+- The spare top's hold slack at FF is +6.8 ps before and after the ECO, and its VSS drop 1.92% of the 2.0% share.
+  The ECO moves neither, but the next metal-only change on this top starts from the same margins.
+- The patch is the first field-wide use of one group: a second change near the rate engine takes its spares from
+  groups 17, 19 and 24, 20 to 30 um away (the plan's "Largest change").
+- The command's mutant draw on the patched sources took one mutant on a changed line (line 211 of the rate unit,
+  the rate write, where it broke the user select and was caught) and none on the floor's own term or its compare,
+  which the floor's directed tests alone cover.

@@ -135,12 +135,54 @@ exceptions, sdc and macros pass as well. The failures have three causes, none of
   was not made here.
 - record has no row for the new level in ``runs/signoff.csv``, since this was not a ``--record`` run.
 
+The stage on the released top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at c3a8909 built the 1.1 GHz top with its final settings (31 spare groups, lane 1 alone delayed)
+and ran the stage on it. There ``engine_dup`` reaches the rate registers through one INVx2, so one pin moved, and
+group 20 held the one-group patch::
+
+    eco floor: kill takes engine_dup's place at rebuffer540 (INVx2_ASAP7_75t_R), input _18211_
+    eco floor: changed paths start, worst setup 343.3 ps, worst hold 38.6 ps
+    eco floor: five-gate patch, 401.4 um of wire
+    eco floor: patch of group 20, 298.4 um of wire
+    eco floor: 20 nets routed again
+    eco floor: changed paths after, worst setup 161.4 ps, worst hold 59.6 ps
+
+The same stage in the working build at 4 threads gave a final DEF byte for byte the same. The level's whole sign-off
+in that run is OPEN on the levels item alone (29 checks pass): frozen keeps base layers, ports, pins, pin order,
+outline and M8 and M9 with 0 changes, the goals pass (0 cells added, removed, resized or moved, 21 nets routed again
+against 54), equivalence against the floor's synthesis and the RTL comparison pass, the floor's testbench passes its
+12 runs, coverage is 97.97% of lines and 95.79% of branches, and 28 of 30 mutants are caught (18 of 20 in control
+logic), one of them on a changed line. ``make floor-paths`` on that run's parasitics gives the changed paths 351.7 to
+167.6 ps of setup at SS and 37.0 to 57.7 ps of hold at FF.
+
+.. list-table:: the 1.1 GHz top and its rate floor ECO in ``make signoff`` at c3a8909
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``bd_eval_1100``
+     - ``bd_eval_1100_eco``
+   * - setup at SS, hold at FF
+     - +41.7 ps, +6.8 ps
+     - +41.2 ps, +6.8 ps
+   * - static drop VDD, VSS
+     - 1.66%, 1.92%
+     - 1.66%, 1.92%
+   * - power on the workload (SRAMs by estimate)
+     - 213.5 mW
+     - 213.5 mW
+   * - DRC (162 of 806 windows), LVS, equivalence
+     - 0 markers, pass, pass
+     - 0 markers, pass, pass
+
 What failed or is open
 ~~~~~~~~~~~~~~~~~~~~~~
 
-- The start's hold slack at FF is +0.3 ps and its hold buffers are over the project's limit (1,934 of 1,500), both
-  from the layout with spares and both unchanged by the ECO.
-- The floor's testbench and bench data (``eco/floor_tb.patch``, ``eco/floor_bench_data.patch``) are not yet in the
-  branch, so the design's bench runs release 1.3's testbench on the patched RTL and fails where a rate is floored.
-- ``make checks-1100-eco`` (scan shift, reset, SLVT share, flat timing, drop, latency, clock, hold buffers) was not run:
-  it reads the lane's sign-off run, which is missing.
+- The runs before the released top read release 1.3's testbench on the floor's RTL and failed where a rate is
+  floored; the released run has the floor's testbench and passes.
+- The command's draw took no mutant on the floor's own term (``engine_floored``) or its compare; the floor's directed
+  tests alone cover them.
+- The AO21 is an X1 gate. Here it drives one inverter, but a layout that leaves ``engine_dup``'s loads on the node
+  itself would load it with twelve (as on the first top with spares, where its paths kept 260 ps).

@@ -21,7 +21,7 @@ bd_eval_1100,bench_group_cycles,3287
 bd_eval_1100,bench_lane_macs,3
 bd_eval_1100,bench_steady_end_ns,25654
 bd_eval_1100,bench_steady_start_ns,7731
-bd_eval_1100,cell_area_um2,4800.93
+bd_eval_1100,cell_area_um2,4795.54
 bd_eval_1100,core_area_um2,48487
 bd_eval_1100,die_area_um2,76218.7
 bd_eval_1100,excepted_endpoints,416
@@ -30,11 +30,29 @@ bd_eval_1100,group_cycles_at_4_macs,2465.25
 bd_eval_1100,hold_slack_ns,0.006847
 bd_eval_1100,max_delays_ns,14.909
 bd_eval_1100,period_ns,0.909
-bd_eval_1100,power_mw,213.804
+bd_eval_1100,power_mw,213.494
 bd_eval_1100,setup_slack_ns,0.041736
-bd_eval_1100,synth_cells,24774
+bd_eval_1100,synth_cells,24736
 bd_eval_1100,timed_endpoints,27885
-bd_eval_1100,wire_length_um,549522
+bd_eval_1100,wire_length_um,536234
+bd_eval_1100_eco,bench_group_cycles,3287
+bd_eval_1100_eco,bench_lane_macs,3
+bd_eval_1100_eco,bench_steady_end_ns,25654
+bd_eval_1100_eco,bench_steady_start_ns,7731
+bd_eval_1100_eco,cell_area_um2,4795.54
+bd_eval_1100_eco,core_area_um2,48487
+bd_eval_1100_eco,die_area_um2,76218.7
+bd_eval_1100_eco,excepted_endpoints,416
+bd_eval_1100_eco,exceptions,19
+bd_eval_1100_eco,group_cycles_at_4_macs,2465.25
+bd_eval_1100_eco,hold_slack_ns,0.006848
+bd_eval_1100_eco,max_delays_ns,14.909
+bd_eval_1100_eco,period_ns,0.909
+bd_eval_1100_eco,power_mw,213.494
+bd_eval_1100_eco,setup_slack_ns,0.041185
+bd_eval_1100_eco,synth_cells,24613
+bd_eval_1100_eco,timed_endpoints,27885
+bd_eval_1100_eco,wire_length_um,536529
 bd_eval_eco,bench_group_cycles,3287
 bd_eval_eco,bench_lane_macs,3
 bd_eval_eco,bench_steady_end_ns,28220

@@ -395,7 +395,7 @@ that the spares were added to a top whose clocking had been judged again.
      - minor
      - The README holds the design, one picture, the status with its open items and the run of its figures, one
        targets table for each current part, how to build and test, and where the tools are described (7,798
-       characters); the history is in Releases.
+       characters, 9,331 with release 1.5's six levels); the history is in Releases.
      - None needed.
 
 Review of the spare cell plan

@@ -523,3 +523,178 @@ Open items
 - Figures that rest on the SRAMs' typical-only views (power, IR drop, SRAM paths) are estimates.
 
 ``signoff run --release`` was not run, because it allows no open item.
+
+Release 1.5
+===========
+
+:Commit: c3a8909, where ``make signoff`` ran; the commits after it change documents, records, measuring scripts
+         and CI only, and none of them is an input of a layout or a sign-off run
+:Tag: none
+:Run: ``make signoff`` from a clean checkout of c3a8909, started 23:41 UTC with an empty build folder, 2 h 4 min,
+      the six levels' runs four at a time; ``make handoff-1100`` in the same checkout
+
+Changes
+-------
+
+- The 1.1 GHz levels carry spare cells (the plan's section "Spare cells"): groups of 16 spares and two tie cells
+  (AND2, OR2, AND3, NAND3, AO222, AO21, inverters, NAND2, NOR2, an AO22 as the multiplexer, a buffer and a scan flop),
+  20 groups in ``qr_lane_1100`` and 31 in ``bd_eval_1100``, placed after global placement within 30 um of every
+  standard cell and 20 um of the control logic's tiles. The gates are SLVT, the flops and ties RVT. Inputs are tied,
+  outputs are open, and the spares are kept out of repair, the clock tree and the scan chains. ``make spares-1100``
+  writes both levels' spare lists, and ``make spares-check-1100`` (in ``make checks-1100``) holds every group whole.
+  The plan was reviewed before and after the layout runs (SP1 to SP10 in the design review).
+- The rate floor, a change of the 1.1 GHz part alone: a user value below 24'h004000 is returned as 0 and adds 0 to
+  the group's sum (the rate floor ECO document, and the Interface's revisions). It is the new level
+  ``bd_eval_1100_eco``, a metal-only change on ``bd_eval_1100``'s routed database as ``make`` rebuilds it: seven placed
+  spare gates of one group are rewired and 20 nets routed again, with no cell added, removed, resized or moved and M8
+  and M9 unchanged, which its frozen table and goals prove. The RTL and testbench changes are patches in ``eco/``
+  applied after release 1.3's, and the bench data come from the model's floor revision.
+- The review of release 1.4 (F1 to F4 in the design review): flat timing counts the top's port budgets from the top's
+  own registers; the lane delay buffers were judged again on the paths between the top and the lanes, and lane 1
+  alone keeps one; the lane view's difference from flat timing was traced to the flat check's unannotated
+  lane-crossing nets (``make lane-view-timing-1100``), and the takers' margin stays on lane 1 for that check; the
+  README was cut to its specified content.
+- The 1.1 GHz top's hold repair pads from extracted wires: global routing pads only ends short by more than 30 ps,
+  the channel-estimate inputs take one chain a bit ahead of their port buffers, the ECO stage pads missed ends to 12
+  ps on its own extraction and leaves the result margin off the takers' scan inputs, and repair keeps 10% of the slew
+  limit in hand. The top's synthesis follows the lane's timing view.
+- ``make signoff`` builds both parts' layouts side by side, at the thread counts they were judged at, then runs the
+  six levels' sign-off and the project's checks on three hierarchies four at a time (``make checks-eco``, ``make
+  checks-1100`` and the new ``make checks-1100-eco``). ``make handoff-1100`` writes the ECO'd 1.1 GHz top's views and
+  both levels' spare lists. CI adds the floor revision's bench data check, its lock, design and bench, and the
+  refusals of the floor data, spare and lane view checks.
+
+The 1.0 GHz part stays at release 1.3's function, and its three levels rebuilt byte for byte to release 1.4's DEFs
+in the same run.
+
+Verdicts and figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - figure
+     - ``qr_lane``
+     - ``bd_eval``
+     - ``bd_eval_eco``
+     - ``qr_lane_1100``
+     - ``bd_eval_1100``
+     - ``bd_eval_1100_eco``
+   * - verdict
+     - OPEN, 27 pass
+     - OPEN, 28 pass
+     - OPEN, 29 pass (frozen with its goals)
+     - OPEN, 27 pass
+     - OPEN, 29 pass (frozen)
+     - OPEN, 29 pass (frozen with its goals)
+   * - open sign-off items
+     - mutants
+     - levels
+     - levels
+     - mutants
+     - levels
+     - levels
+   * - core clock
+     - 1.0 ns
+     - 1.0 ns
+     - 1.0 ns
+     - 0.909 ns
+     - 0.909 ns
+     - 0.909 ns
+   * - setup slack at SS
+     - +26.1 ps
+     - +61.8 ps
+     - +61.8 ps
+     - +20.8 ps
+     - +41.7 ps
+     - +41.2 ps
+   * - hold slack at FF
+     - +9.1 ps
+     - +2.1 ps
+     - +2.1 ps
+     - +8.9 ps
+     - +6.8 ps
+     - +6.8 ps
+   * - static IR drop, VDD / VSS
+     - 0.18% / 0.29%
+     - 1.50% / 1.74%
+     - 1.50% / 1.74%
+     - 0.37% / 0.33%
+     - 1.66% / 1.92%
+     - 1.66% / 1.92%
+   * - cells placed (spares apart)
+     - 32,270
+     - 32,130
+     - 32,181 (51 added, 106 nets routed again)
+     - 32,800 and 360 spares
+     - 30,712 and 558 spares (962 hold buffers)
+     - the same (0 added, removed, resized or moved, 21 nets routed again)
+   * - power on the workload (SRAMs by estimate)
+     - 40.5 mW
+     - 193.3 mW
+     - 193.3 mW
+     - 44.8 mW
+     - 213.5 mW
+     - 213.5 mW
+   * - testbench, mutants, coverage
+     - 12 runs; 25 of 30; 95.8% / 93.1%
+     - 12 runs; 28 of 30; 97.9% / 95.7%
+     - 12 runs; 28 of 30; 98.0% / 95.8%
+     - 12 runs; 25 of 30; 95.8% / 93.1%
+     - 12 runs; 28 of 30; 97.9% / 95.7%
+     - 12 runs (floor revision); 28 of 30; 98.0% / 95.8%
+   * - DRC (the command's draw of windows)
+     - 0 markers on 36 of 132
+     - 0 markers on 162 of 806
+     - 0 markers on 162 of 806
+     - 0 markers on 36 of 132
+     - 0 markers on 162 of 806
+     - 0 markers on 162 of 806
+   * - LVS, equivalence
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+
+Release 1.3's three levels rebuilt to the same DEFs as in release 1.4, byte for byte, and their figures repeat. The
+lane's utilization is 52.2% with its spares, and the SLVT share counts the spares apart (the checks below).
+
+``make checks-1100`` in the same target, on the 1.1 GHz hierarchy with spares: scan shift (8 lane chains, 9 top
+chains, the spare flops outside them), the four-state reset on release 1.3's patched RTL, the SLVT share (lane 10.3%,
+top 9.5%, all levels 10.2%, and 11.1% with the spare cells counted), flat timing across both levels at SS (+20.8 ps
+setup, +26.2 ps hold) and FF (+6.8 ps hold) with 0 of 1,044 boundary checks past the 454 ps budgets (the worst 26.3
+ps past at FF, lane 1 ``ld_data[23]``), the drop of both levels added (2.03% VDD, 2.25% VSS), the load latency (6
+cycles) and reflector loop (7 cycles), the feed points, the top's hold buffers (962 of 1,500) and the spare check
+(20 and 31 groups whole) pass. The clock tree misses the project's skew targets with 102.8 ps at SS and 53.6 ps at FF,
+and is worse than release 1.3's on three items (``make check-clock-against``), after three different trees on the top
+with spares (run record "Spare cells in the 1.1 GHz levels"). ``make checks-1100-eco`` on the ECO'd hierarchy gives
+the same figures (flat FF setup +238.2 ps against +237.9 ps), so every project check that passes on
+``bd_eval_1100`` passes on ``bd_eval_1100_eco``. ``make checks-eco`` gave release 1.3's figures again (flat hold at
+FF +1.0 ps, drop 1.68% and 2.03%, 1,416 hold buffers, clock 79.5 and 54.7 ps). The three check runs report a failure,
+since ``make check-clock`` fails on its misses, which ``signoff/pending`` lists, so ``make signoff`` exits non-zero.
+
+``make floor-paths`` on the same run gives the rate floor's changed paths 351.7 to 167.6 ps of setup at SS and 37.0
+to 57.7 ps of hold at FF. The command's mutant draw on the floor's sources took one mutant on a changed line (the rate
+write, caught) and none on the floor's own term.
+
+Open items
+----------
+
+- ``qr_lane`` and ``qr_lane_1100`` mutants: 25 of 30 caught against 26 needed; the same RTL, bench and survivors.
+- ``bd_eval``, ``bd_eval_eco``, ``bd_eval_1100`` and ``bd_eval_1100_eco`` levels: open while their lane is.
+- Clock tree skew (``make check-clock``): both parts miss the project's own targets, and the 1.1 GHz top with spares
+  is worse than release 1.3 on three items (all sinks 102.8 ps at SS, SRAMs to ungated registers 84.3 ps at SS, scan
+  pairs 38.2 ps at FF, against 79.5, 79.5 and 36.0 ps), from SRAM clock pins as early as 544.9 ps against lane and
+  stage registers near 647 ps.
+- Flat timing leaves the nets that cross a lane's edge without their wires, so the ECO stage keeps 35 ps of extra
+  hold on lane 1's result takers for that check, at a cost of about 250 hold buffers.
+- The 1.1 GHz top's VSS drop stays at 1.92% of its 2.0% share, and its hold buffer count moves by hundreds from one
+  layout to the next.
+- Spares: a field-wide gating change such as the repeated code ECO is not a metal-only change with these groups, and
+  85 of the top's cells stand beyond the 30 um reach (the design review, SP1 to SP10).
+- Figures that rest on the SRAMs' typical-only views (power, IR drop, SRAM paths) are estimates.
+
+``signoff run --release`` was not run, because it allows no open item.

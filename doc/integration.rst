@@ -13,6 +13,41 @@ Unless a figure names another run, it comes from the routed top of ``make top-gd
 commit 5aca69c read (run record "Top-level sign-off, first whole run"), with the lane of the lane's sign-off run of
 commit 8816ef7 (run record "Lane sign-off run").
 
+Release 1.5: spare cells and the rate floor in the 1.1 GHz part
+===============================================================
+
+Release 1.5 changes the 1.1 GHz part alone. Its top, ``bd_eval_1100_eco``, is ``bd_eval_1100`` with the rate floor
+made in metal, and both of its levels carry spare cells for later metal-only changes. The 1.0 GHz part
+(``bd_eval_eco``) is unchanged, so the two parts now differ in function as well as in speed:
+
+* In the 1.1 GHz part a user value below 24'h004000 (0.25 bit/s/Hz) is returned as 0 and adds 0 to the group's sum.
+  The repeated code, the invalid code and the sum's limit are unchanged, and a repeated user's copies still return
+  the repeated code, floored or not (Interface, "Rate floor"). The 1.0 GHz part returns every value as release 1.3
+  does. A scheduler that takes either part must read the part's revision, since the same group can return a small
+  rate from the 1.0 GHz part and 0 from the 1.1 GHz part.
+* Ports, pins, pin order, outline, register map, frame order, latency and throughput are release 1.4's in both parts.
+
+The hand-off of the 1.1 GHz part (``make handoff-1100``, ``build/handoff_1100``) now holds the views of the ECO'd top
+and a spare list of each level (``qr_lane_spares.csv`` and ``bd_eval_spares.csv``: instance, cell, place in um, group,
+and whether a change has used it). The lane has 20 groups of 16 spares and two tie cells, and the top 31, seven of
+whose gates (group 20, beside the rate engine) the rate floor uses. A later change takes the nearest free spares of
+the kinds it needs, within the reach that the plan's section "Spare cells" states, and leaves the base layers as they
+are.
+
+What the chip sees differently in the 1.1 GHz part, against release 1.4's figures (``make signoff`` at c3a8909):
+
+* Timing: the top's setup slack at SS is +41.7 ps (+20.9 ps in release 1.4) and its hold slack at FF +6.8 ps
+  (+1.8 ps). Flat across both levels, hold at FF is +6.8 ps and every lane boundary path keeps within its 454 ps
+  budget. The port delays and their reference, the mean clock arrival at the top's registers, are as before.
+* Power on the workload is 213.5 mW (213.8 mW), SRAM figures by estimate; the spares leak a few microwatts.
+* The static drop of the top's grid is 1.66% / 1.92% (VDD / VSS) as before, and 2.03% / 2.25% with the lane's
+  added, within 3%.
+* The clock tree's mean arrival at SS is about 615 ps, inside the same insertion window, with 102.8 ps of skew at SS
+  and 53.6 ps at FF. The earliest SRAM clock pin arrives at 299.3 ps at FF, 0.7 ps under the window.
+* The top holds 962 hold buffers (1,492) and 558 spare cells, the lane 360 spare cells; the lane's outline, pins and
+  utilization (52.2%) are as before.
+
+
 Release 1.4: the 1.1 GHz speed grade
 ====================================
 

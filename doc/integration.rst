@@ -42,7 +42,7 @@ What the chip sees differently in the 1.1 GHz part, against release 1.4's figure
 * Power on the workload is 213.5 mW (213.8 mW), SRAM figures by estimate; the spares leak a few microwatts.
 * The static drop of the top's grid is 1.66% / 1.92% (VDD / VSS) as before, and 2.03% / 2.25% with the lane's
   added, within 3%.
-* The clock tree's mean arrival at SS is about 615 ps, inside the same insertion window, with 102.8 ps of skew at SS
+* The clock tree's mean arrival at SS is about 614 ps, inside the same insertion window, with 102.8 ps of skew at SS
   and 53.6 ps at FF. The earliest SRAM clock pin arrives at 299.3 ps at FF, 0.7 ps under the window.
 * The top holds 962 hold buffers (1,492) and 558 spare cells, the lane 360 spare cells; the lane's outline, pins and
   utilization (52.2%) are as before.

@@ -687,8 +687,8 @@ Open items
 - ``bd_eval``, ``bd_eval_eco``, ``bd_eval_1100`` and ``bd_eval_1100_eco`` levels: open while their lane is.
 - Clock tree skew (``make check-clock``): both parts miss the project's own targets, and the 1.1 GHz top with spares
   is worse than release 1.3 on three items (all sinks 102.8 ps at SS, SRAMs to ungated registers 84.3 ps at SS, scan
-  pairs 38.2 ps at FF, against 79.5, 79.5 and 36.0 ps), from SRAM clock pins as early as 544.9 ps against lane and
-  stage registers near 647 ps.
+  pairs 38.2 ps at FF, against 79.5, 79.5 and 36.0 ps), from SRAM clock pins as early as 546.7 ps against lane 1's
+  registers at 649.5 ps.
 - Flat timing leaves the nets that cross a lane's edge without their wires, so the ECO stage keeps 35 ps of extra
   hold on lane 1's result takers for that check, at a cost of about 250 hold buffers.
 - The 1.1 GHz top's VSS drop stays at 1.92% of its 2.0% share, and its hold buffer count moves by hundreds from one

@@ -386,8 +386,10 @@ that the spares were added to a top whose clocking had been judged again.
      - Thin margins on the 1.1 GHz top: hold +1.8 ps alone and in flat timing, 1,492 of 1,500 hold buffers, and a VSS
        drop of 1.92% of the 2.0% share.
      - serious
-     - Given again after F1 and F2 and with the spares in: see the run records "Lane delay buffers judged again" and
-       "Spare cells in the 1.1 GHz levels", and the figures of release 1.5 in Releases.
+     - Given again after F1 and F2 and with the spares in. With lane 1 alone delayed (run i1, no spares): hold +3.5
+       ps alone and +2.6 ps flat, 1,274 hold buffers. With the spares and the reworked hold repair (release 1.5):
+       hold +6.8 ps alone and flat, 962 hold buffers, VSS drop 1.92% as before, since the drop peaks at lane 0's
+       pins, which neither change touches. No figure went over its limit.
      - ``make check-hold-buffers``, the top's slack and IR items and ``make check-flat`` in ``make signoff`` at
        c3a8909
    * - F4

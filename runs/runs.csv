@@ -57,3 +57,11 @@ qr_lane_1100 with spares: slack and electrical items of f5662a8 (20 spare groups
 bd_eval_1100 with spares run 4: slack items of ceb5d4d (29 hold ends miss; 1353 hold buffers),50.1,,-6.9,,,
 bd_eval_1100 with spares run 5: slack and electrical items of cd5d607 (31 spare groups; 962 hold buffers),41.7,0.0,6.8,,,
 qr_lane_1100 sign-off: whole run of the lane with spares at 32475ad (open on mutants),20.8,0.0,8.9,,0,5053
+qr_lane sign-off: make signoff from a clean checkout of c3a8909 (open on mutants; DEF as release 1.4's),26.1,0.0,9.1,,0,4939
+bd_eval sign-off: make signoff from a clean checkout of c3a8909 (open on the lane only; DEF as release 1.4's),61.8,0.0,2.1,,0,4836
+bd_eval_eco sign-off: make signoff from a clean checkout of c3a8909 (open on the lane only; DEF as release 1.4's),61.8,0.0,2.1,,0,4841
+qr_lane_1100 sign-off: make signoff from a clean checkout of c3a8909 (open on mutants; 20 spare groups),20.8,0.0,8.9,,0,5053
+bd_eval_1100 sign-off: make signoff from a clean checkout of c3a8909 (open on the lane only; 31 spare groups; 962 hold buffers),41.7,0.0,6.8,,0,4796
+bd_eval_1100_eco sign-off: make signoff from a clean checkout of c3a8909 (open on the lane only; rate floor in group 20; frozen 21 nets),41.2,0.0,6.8,,0,4796
+bd_eval_1100 clock trial with spares: SRAM clocks two buffers up (same taps; DEF as run 5's),41.7,0.0,6.8,,,
+bd_eval_1100 clock trial with spares: no lane delay buffer (all sinks 102.2 ps at SS; 887 hold buffers; flow's figures),,,,,,

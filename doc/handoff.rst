@@ -76,17 +76,19 @@ Corners are the kit's SS, TT and FF. Times in the Liberty and SDC files are in p
 The 1.1 GHz speed grade
 =======================
 
-``make handoff-1100`` writes the same files, under the same names, for ``qr_lane_1100`` and ``bd_eval_1100`` into
-``build/handoff_1100/``, from ``build/qr_lane_1100/final.odb`` and ``build/bd_eval_1100/final.odb`` and the GDS
-beside them, with the 1.1 GHz constraints (``constraints/qr_lane_1100_*.sdc`` and ``bd_eval_1100_*.sdc``). The modules
+``make handoff-1100`` writes the same files, under the same names, for ``qr_lane_1100`` and the top with the rate
+floor, ``bd_eval_1100_eco``, into ``build/handoff_1100/``, from ``build/qr_lane_1100/final.odb`` and
+``build/bd_eval_1100_eco/final.odb`` and the GDS beside them, with the 1.1 GHz constraints (``constraints/qr_lane_1100_*.sdc`` and ``bd_eval_1100_*.sdc``). The modules
 keep their names, ``qr_lane`` and ``bd_eval``, so a chip picks a speed grade by the folder it reads. The views of the
 1.1 GHz grade time ``core_clk`` at 909 ps. Ports, pins, pin order and outline are those of release 1.3's top, and the
 lane's abstract is the same file as release 1.3's lane gives.
 
 Both levels of the 1.1 GHz grade hold spare cells for changes in metal alone. Their lists are a view of their own,
-for whoever makes such a change: ``make spares-1100`` writes ``spares.csv`` beside each level's final database, one
-row a spare with its instance, cell, place in um, group and whether a change has used it (the plan's section "Spare
-cells"). The netlists and GDS above carry the spares with the rest.
+for whoever makes such a change. ``make handoff-1100`` writes them as ``qr_lane_spares.csv`` and
+``bd_eval_spares.csv`` from the lane's and the ECO'd top's final DEF, one row a spare with its instance, cell, place
+in um, group and whether a change has used it (the plan's section "Spare cells"), and lists them in the manifest. The
+top's list marks the seven gates of group 20 that the rate floor uses. ``make spares-1100`` writes the same lists
+beside the two levels' own final databases. The netlists and GDS above carry the spares with the rest.
 
 Timing views of the lane
 ========================

@@ -57,6 +57,7 @@ handoff:
 	  --output $(HANDOFF_DIR)/$(word 1,$(subst =, ,$(entry)))_spares.csv &&) true
 	python3 flow/handoff/manifest.py --dir $(HANDOFF_DIR) \
 	  --source $(HANDOFF_LANE_ODB) $(HANDOFF_LANE_GDS) $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_LANE_LEF) \
+	    $(foreach entry,$(HANDOFF_SPARES),$(word 2,$(subst =, ,$(entry)))) \
 	    $(foreach level,qr_lane bd_eval,$(foreach mode,$(HANDOFF_MODES),constraints/$(level)$(HANDOFF_GRADE)_$(mode).sdc)) \
 	  --view qr_lane.gds=$(HANDOFF_LANE_GDS) qr_lane.lef=$(HANDOFF_LANE_ODB) qr_lane.v=$(HANDOFF_LANE_ODB) \
 	    $(foreach corner,ss tt ff,qr_lane_$(corner).lib=$(HANDOFF_LANE_ODB)+constraints/qr_lane$(HANDOFF_GRADE)_func.sdc \

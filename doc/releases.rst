@@ -531,7 +531,9 @@ Release 1.5
          and CI only, and none of them is an input of a layout or a sign-off run
 :Tag: none
 :Run: ``make signoff`` from a clean checkout of c3a8909, started 23:41 UTC with an empty build folder, 2 h 4 min,
-      the six levels' runs four at a time; ``make handoff-1100`` in the same checkout
+      the six levels' runs four at a time; ``make handoff-1100`` in the same checkout, brought to eac4b35, whose only
+      change to a script is the hand-off's manifest, which at c3a8909 stopped on the spare lists' sources (manifest:
+      commit eac4b35, no local changes; every written constraint read back as the design's)
 
 Changes
 -------

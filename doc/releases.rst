@@ -527,8 +527,8 @@ Open items
 Release 1.5
 ===========
 
-:Commit: c3a8909, where ``make signoff`` ran; the commits after it change documents, records, measuring scripts
-         and CI only, and none of them is an input of a layout or a sign-off run
+:Commit: c3a8909, where ``make signoff`` ran; the commits after it change documents, records, measuring scripts,
+         CI and the hand-off's manifest only, and none of them is an input of a layout or a sign-off run
 :Tag: none
 :Run: ``make signoff`` from a clean checkout of c3a8909, started 23:41 UTC with an empty build folder, 2 h 4 min,
       the six levels' runs four at a time; ``make handoff-1100`` in the same checkout, brought to eac4b35, whose only

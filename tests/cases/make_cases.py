@@ -112,16 +112,18 @@ SNR_MAXIMUM = 2
 SNR_LOWEST = 3
 SNR_ALTERNATE = 4
 SNR_ZERO = 5
+SNR_FLOOR_EDGE = 6
+SNR_FLOOR_EDGE_ABOVE = 7
 
 # mean power of the largest users' elements, in LSB^2
 LARGE_POWER = 2.0 ** 27
 
 
-def snr_registers():
+def snr_registers(revision="1.2"):
     """Register values by index; index 0 is the reset value."""
     from model import rate
 
-    return [
+    registers = [
         rate.SNR_RESET,
         rate.snr_register(10.0 ** 4.0 / LARGE_POWER),     # 40 dB for the largest users
         (0 << 10) | 1023,                                 # largest rho the register holds
@@ -129,6 +131,9 @@ def snr_registers():
         rate.snr_register(10.0 ** 3.0 / 2.0 ** 20),       # 30 dB at the reset value's reference power
         0,                                                # M = 0: every rate 0
     ]
+    if revision == "floor":
+        registers += [FLOOR_EDGE_REGISTER, FLOOR_EDGE_REGISTER + 1]
+    return registers
 
 
 # candidate lists that the testbench reads
@@ -289,21 +294,40 @@ FLOOR_USERS = {
     45: (0x3FFE, (18, -17, -10, 22, -9, -11, 21, -11)),
 }
 
+# In the random run the second version of user 9 is user 43's channel on
+# antennas 62 and 63, floored at the reset SNR in every traffic group and kept
+# at the tenfold one, and that of user 13 is all zero, a real 0 at both.
+FLOOR_RANDOM_USER = 9
+ZERO_RANDOM_USER = 13
+
+# The largest rho at which user 44 is still floored: it returns 24'h003FF3
+# here and 24'h004005 one register step up. The edge groups put the three
+# strongest users that the run writes beside it. No group with a floored user
+# can reach the sum limit (the rate floor ECO document, "Tests"), so these give
+# the largest sum beside a floored user in the run.
+FLOOR_EDGE_REGISTER = 0x533D
+FLOOR_EDGE_USER = 44
+
 
 def floor_version(user):
     return FLOOR_FIRST_VERSION + user - FLOOR_FIRST
 
 
+def antenna_pair_channel(first, samples):
+    real = np.zeros((64, 2), dtype=int)
+    imag = np.zeros((64, 2), dtype=int)
+    for place, (antenna, stream) in enumerate(((first, 0), (first + 1, 0), (first, 1), (first + 1, 1))):
+        real[antenna, stream] = samples[2 * place]
+        imag[antenna, stream] = samples[2 * place + 1]
+    return real, imag
+
+
 def add_floor_versions(versions):
     for user, (_, samples) in FLOOR_USERS.items():
-        real = np.zeros((64, 2), dtype=int)
-        imag = np.zeros((64, 2), dtype=int)
-        first = 48 + 2 * (user - FLOOR_FIRST)
-        for place, (antenna, stream) in enumerate(((first, 0), (first + 1, 0), (first, 1), (first + 1, 1))):
-            real[antenna, stream] = samples[2 * place]
-            imag[antenna, stream] = samples[2 * place + 1]
-        versions[floor_version(user)] = (real, imag)
+        versions[floor_version(user)] = antenna_pair_channel(48 + 2 * (user - FLOOR_FIRST), samples)
     versions[floor_version(FLOOR_STRONG)] = supported_channel(np.random.default_rng(17), range(6, 48))
+    versions[second_version(FLOOR_RANDOM_USER)] = antenna_pair_channel(62, FLOOR_USERS[43][1])
+    versions[second_version(ZERO_RANDOM_USER)] = (np.zeros((64, 2), dtype=int), np.zeros((64, 2), dtype=int))
 
 
 def floor_run_versions(users):
@@ -323,8 +347,37 @@ def floor_candidates():
         (40, 41, 47, 42), (40, 40, 48, 44),
     ]
     others = [(40, 41, 42, 46), (40, 43, 44, 45), (FULL_SCALE_USER, TINY_USER, 4, 5)]
-    return [(SNR_RESET, [(40, 41, 42, 46)] + singles)] + [(snr, others) for snr in (SNR_LOWEST, SNR_ALTERNATE,
-                                                                                     SNR_MAXIMUM)]
+    return ([(SNR_RESET, [(40, 41, 42, 46)] + singles)]
+            + [(snr, others) for snr in (SNR_LOWEST, SNR_ALTERNATE, SNR_MAXIMUM)]
+            + [(SNR_RESET, floor_zero_groups())]
+            + [(snr, floor_edge_groups()) for snr in (SNR_FLOOR_EDGE, SNR_FLOOR_EDGE_ABOVE)])
+
+
+def floor_zero_groups():
+    """The zero channel's user beside floored users and the boundary, at the reset SNR."""
+    return [(ZERO_USER, 40, 41, 44), (45, 42, ZERO_USER, 43)]
+
+
+def floor_edge_groups():
+    return [(FULL_SCALE_USER, 0, 24, FLOOR_EDGE_USER), (24, FLOOR_EDGE_USER, FULL_SCALE_USER, 0)]
+
+
+def floor_run_frames():
+    """(users, SNR index) of every valid frame of the floor run, as often as the testbench sends it."""
+    candidates = floor_candidates()
+    singles = candidates[0][1][1:]
+    frames = [((40, 41, 42, 46), SNR_RESET)]
+    frames += [(users, SNR_RESET) for users in singles + singles[::-1]]
+    for snr, groups in candidates[1:]:
+        frames += [(users, snr) for users in groups]
+    return [(users, snr) for users, snr in frames if not any(FLOOR_STRONG < u <= 55 for u in users)]
+
+
+def floored_mask(eco_values):
+    """Bit p set where the ECO revision's user value p lies above 0 and below the floor."""
+    from model import rate
+
+    return sum(1 << p for p in range(4) if 0 < eco_values[p] < rate.FLOOR)
 
 
 def check_floor_values(channels):
@@ -332,8 +385,8 @@ def check_floor_values(channels):
     floor, whatever its place and group in the run."""
     from model import rate
 
-    snr = snr_registers()[SNR_RESET]
-    for users in ((40, 41, 42, 46), (46, 42, 41, 40), (45, 44, 43, 40), (40, 43, 44, 45)):
+    snr = snr_registers("floor")[SNR_RESET]
+    for users in ((40, 41, 42, 46), (46, 42, 41, 40), (45, 44, 43, 40), (40, 43, 44, 45)) + tuple(floor_zero_groups()):
         versions = floor_run_versions(users)
         eco = model_frame(users, versions, snr, channels, "eco")
         floor = model_frame(users, versions, snr, channels, "floor")
@@ -342,9 +395,66 @@ def check_floor_values(channels):
                 value = FLOOR_USERS[user][0]
                 assert eco[position] == value, (users, position, hex(eco[position]), hex(value))
                 assert floor[position] == (value if value >= rate.FLOOR else 0), (users, position, floor)
+            elif user == ZERO_USER:
+                assert eco[position] == 0 and floor[position] == 0, (users, position, eco)
             else:
                 assert eco[position] >= rate.FLOOR, (users, position, eco)
         assert floor[4] == min(sum(floor[:4]), rate.SUM_LIMIT), (users, floor)
+
+
+def check_floor_edge(channels):
+    """User 44 floored at the edge register and kept one step up, and the largest sum beside it short of the limit."""
+    from model import rate
+
+    snr = snr_registers("floor")
+    for users in floor_edge_groups():
+        versions = floor_run_versions(users)
+        position = users.index(FLOOR_EDGE_USER)
+        below = model_frame(users, versions, snr[SNR_FLOOR_EDGE], channels, "eco")
+        above = model_frame(users, versions, snr[SNR_FLOOR_EDGE_ABOVE], channels, "eco")
+        assert floored_mask(below) == 1 << position, (users, below)
+        assert floored_mask(above) == 0 and above[position] >= rate.FLOOR, (users, above)
+        assert below[4] < rate.SUM_LIMIT - rate.FLOOR, (users, below)
+
+
+def check_floor_random(channels):
+    """In every traffic group, user 9's second version is floored at the reset SNR and kept at the tenfold one, and
+    user 13's second version is a real 0 at both."""
+    from model import rate
+
+    snr = snr_registers("floor")
+    seen = 0
+    for users in traffic_candidates():
+        if FLOOR_RANDOM_USER not in users and ZERO_RANDOM_USER not in users:
+            continue
+        versions = tuple(second_version(u) if u in (FLOOR_RANDOM_USER, ZERO_RANDOM_USER) else base_version(u)
+                         for u in users)
+        for snr_index, floored in ((SNR_RESET, True), (SNR_ALTERNATE, False)):
+            eco = model_frame(users, versions, snr[snr_index], channels, "eco")
+            for position, user in enumerate(users):
+                if users.count(user) > 1:
+                    continue
+                if user == FLOOR_RANDOM_USER:
+                    assert (0 < eco[position] < rate.FLOOR) == floored, (users, snr_index, eco)
+                    seen += 1
+                elif user == ZERO_RANDOM_USER:
+                    assert eco[position] == 0, (users, snr_index, eco)
+    assert seen > 0
+
+
+def floor_run_counts(channels):
+    """Users floored, real zeros and frames with a user value of 0 in the floor run."""
+    snr = snr_registers("floor")
+    floored = zeros = frames = 0
+    for users, snr_index in floor_run_frames():
+        versions = floor_run_versions(users)
+        eco = model_frame(users, versions, snr[snr_index], channels, "eco")
+        floor = model_frame(users, versions, snr[snr_index], channels, "floor")
+        mask = floored_mask(eco)
+        floored += bin(mask).count("1")
+        zeros += sum(1 for p in range(4) if eco[p] == 0)
+        frames += any(value == 0 for value in floor[:4])
+    return floored, zeros, frames
 
 
 def check_rank_deficient(channels, snr, revision="1.2"):
@@ -401,10 +511,11 @@ def main():
               [f"{beat_word(beat):032x}" for version in channels
                for beat in (user_beats(version) if version is not None else [[(0, 0)] * 4] * 32)])
 
-    snr = snr_registers()
+    snr = snr_registers(args.revision)
     write_hex(args.out / "snr.hex", [f"{value:04x}" for value in snr])
 
     entries = []
+    floored = []
     for users, versions, snr_index in sorted(group_keys(args.revision)):
         values = model_frame(users, versions, snr[snr_index], channels, args.revision)
         key = snr_index
@@ -416,7 +527,15 @@ def main():
         for value in reversed(values):
             packed = (packed << 24) | value
         entries.append(f"{(ENTRY_MARK << 184) | (key << 120) | packed:048x}")
+        if args.revision == "floor":
+            mask = floored_mask(model_frame(users, versions, snr[snr_index], channels, "eco"))
+            if mask:
+                floored.append(f"{(ENTRY_MARK << 72) | (key << 8) | mask:020x}")
     write_hex(args.out / "expected.hex", entries)
+
+    # floored users by entry, {mark, key, mask}, in the floor revision alone
+    if args.revision == "floor":
+        write_hex(args.out / "floored.hex", floored)
 
     for name, groups in (("workload.hex", workload_candidates()), ("traffic.hex", traffic_candidates())):
         write_hex(args.out / name, [f"{(1 << 24) | (u[3] << 18) | (u[2] << 12) | (u[1] << 6) | u[0]:08x}"
@@ -425,6 +544,11 @@ def main():
         check_rank_deficient(channels, snr[index], args.revision)
     if args.revision == "floor":
         check_floor_values(channels)
+        check_floor_edge(channels)
+        check_floor_random(channels)
+        print("floor run: {} users floored, {} real zeros, {} frames with a user value of 0".format(
+            *floor_run_counts(channels)))
+        print(f"{len(floored)} frames with floored users")
     print(f"{len(entries)} frames, {len(snr)} SNR values")
 
 

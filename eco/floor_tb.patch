@@ -11,7 +11,7 @@
    function automatic int unsigned next_random();
 --- a/tb/bd_eval_tb.sv
 +++ b/tb/bd_eval_tb.sv
-@@ -16,9 +16,10 @@
+@@ -16,15 +16,18 @@
    // the ring master drives its inputs this long after a ring edge
    localparam real RING_DRIVE_DELAY = 0.2;
  
@@ -25,7 +25,15 @@
    localparam int SNR_RESET = 0;
    localparam int SNR_HIGHEST = 1;
    localparam int SNR_MAXIMUM = 2;
-@@ -463,7 +464,7 @@
+   localparam int SNR_LOWEST = 3;
+   localparam int SNR_ALTERNATE = 4;
+   localparam int SNR_ZERO = 5;
++  localparam int SNR_FLOOR_EDGE = 6;
++  localparam int SNR_FLOOR_EDGE_ABOVE = 7;
+ 
+   // register addresses
+   localparam logic [6:0] ID = 7'h00;
+@@ -463,7 +466,7 @@
  
      for (int i = 0; i < 256; i++)
        workload_words[i] = '0;
@@ -34,7 +42,7 @@
      words = 0;
      while (words < 256 && workload_words[words][24] == 1'b1)
        words++;
-@@ -776,6 +777,89 @@
+@@ -776,6 +779,117 @@
                         u_score.frames_repeated - repeated_before));
    endtask
  
@@ -63,17 +71,31 @@
 +  int floor_others [3][4] = '{'{40, 41, 42, 46}, '{40, 43, 44, 45}, '{62, 63, 4, 5}};
 +  int floor_snrs [3] = '{SNR_LOWEST, SNR_ALTERNATE, SNR_MAXIMUM};
 +
++  // User 58's zero channel, a real 0, beside floored users and the boundary
++  int floor_zero_groups [2][4] = '{'{58, 40, 41, 44}, '{45, 42, 58, 43}};
++
++  // The strongest users beside user 44 at the largest rho that still floors
++  // it (24'h003FF3), and one register step up, where it returns 24'h004005.
++  // The sum there is the largest that a group with a floored user reaches.
++  // The sum limit itself is out of reach beside a floored user.
++  int floor_edge_groups [2][4] = '{'{62, 0, 24, 44}, '{24, 44, 62, 0}};
++  int floor_edge_snrs [2] = '{SNR_FLOOR_EDGE, SNR_FLOOR_EDGE_ABOVE};
++
 +  task automatic test_floor();
 +    int tag;
 +    int first_tag;
 +    int done;
 +    int zero_before;
++    int floored_before;
++    int real_before;
 +    logic [15:0] counts [2];
 +
 +    core_reset(CORE_RESET_CYCLES);
 +    mark_counters();
 +    core_cycles(4);
 +    zero_before = u_score.frames_zero;
++    floored_before = u_score.users_floored;
++    real_before = u_score.users_zero;
 +    write_range(0, 40, 0);
 +    write_range(56, 8, 0);
 +    done = u_chest.writes_done + FLOOR_LAST - FLOOR_FIRST + 1;
@@ -109,22 +131,36 @@
 +    end
 +    set_snr(SNR_RESET);
 +
-+    // A frame with floored users is not invalid: 37 frames since the reset,
-+    // of which the 5 with an incomplete user are invalid. 24 of the others
-+    // hold a user value of 0.
++    for (int g = 0; g < 2; g++)
++      run_group(floor_zero_groups[g][0], floor_zero_groups[g][1], floor_zero_groups[g][2], floor_zero_groups[g][3]);
++
++    for (int pass = 0; pass < 2; pass++) begin
++      set_snr(floor_edge_snrs[pass]);
++      for (int g = 0; g < 2; g++)
++        run_group(floor_edge_groups[g][0], floor_edge_groups[g][1], floor_edge_groups[g][2], floor_edge_groups[g][3]);
++    end
++    set_snr(SNR_RESET);
++
++    // A frame with floored users is not invalid: 43 frames since the reset,
++    // of which the 5 with an incomplete user are invalid. 28 of the others
++    // hold a user value of 0, in which the model floors 46 users and finds
++    // 5 real zeros (the generator prints both counts).
 +    read_pair(FRAMES_LO, FRAMES_HI, counts[0]);
 +    read_pair(INVALID_LO, INVALID_HI, counts[1]);
-+    if (counts[0] !== 16'd37 || counts[1] !== 16'd5)
-+      report($sformatf("floor: FRAMES %0d and INVALID %0d, expected 37 and 5", counts[0], counts[1]));
++    if (counts[0] !== 16'd43 || counts[1] !== 16'd5)
++      report($sformatf("floor: FRAMES %0d and INVALID %0d, expected 43 and 5", counts[0], counts[1]));
 +    expect_counters("floor");
-+    if (u_score.frames_zero - zero_before != 24)
-+      report($sformatf("%0d frames with a user value of 0 checked, 24 expected", u_score.frames_zero - zero_before));
++    if (u_score.frames_zero - zero_before != 28)
++      report($sformatf("%0d frames with a user value of 0 checked, 28 expected", u_score.frames_zero - zero_before));
++    if (u_score.users_floored - floored_before != 46 || u_score.users_zero - real_before != 5)
++      report($sformatf("floor: %0d users floored and %0d real zeros, expected 46 and 5",
++                       u_score.users_floored - floored_before, u_score.users_zero - real_before));
 +  endtask
 +
    // R8: the SNR is written while groups are in flight
    int snr_next = -1;
  
-@@ -993,11 +1077,11 @@
+@@ -993,11 +1107,11 @@
      if (traffic_count == 0) begin
        for (int i = 0; i < 64; i++)
          traffic_words[i] = '0;
@@ -138,19 +174,32 @@
          return;
        end
      end
-@@ -1443,9 +1527,9 @@
+@@ -1429,6 +1543,11 @@
+     wait_frames_drained(4 * FRAME_LIMIT);
+     if (writes_queued == 0)
+       report("no rewrites in the random run");
++    // User 9's second channel is floored at the reset SNR and user 13's is all
++    // zero, so both kinds of 0 turn up among the random frames.
++    if (u_score.users_floored == 0 || u_score.users_zero == 0)
++      report($sformatf("random run: %0d users floored and %0d real zeros, expected some of each",
++                       u_score.users_floored, u_score.users_zero));
+   endtask
+ 
+   // run end
+@@ -1443,9 +1562,10 @@
      if (u_ring.answers.size() != 0)
        report($sformatf("%0d ring answers that no request asked for", u_ring.answers.size()));
      total = errors + u_score.errors + u_check.errors + u_ring.errors;
 -    $display("run %s seed %0d: %0d frames checked (%0d valid, %0d of them with repeated users, %0d invalid), %0d ring answers, %0d errors",
-+    $display("run %s seed %0d: %0d frames checked (%0d valid, %0d of them with repeated users, %0d with a user value of 0, %0d invalid), %0d ring answers, %0d errors",
++    $display("run %s seed %0d: %0d frames checked (%0d valid, %0d of them with repeated users, %0d with a user value of 0, %0d invalid), %0d users floored, %0d real zeros, %0d ring answers, %0d errors",
               test_name, seed, u_score.frames_checked, u_score.frames_valid, u_score.frames_repeated,
 -             u_score.frames_invalid, u_ring.answers_taken, total);
-+             u_score.frames_zero, u_score.frames_invalid, u_ring.answers_taken, total);
++             u_score.frames_zero, u_score.frames_invalid, u_score.users_floored, u_score.users_zero,
++             u_ring.answers_taken, total);
      if (total != 0 || u_score.frames_checked == 0) begin
        $display("BENCH FAIL");
        $error("%0d mismatches", total);
-@@ -1474,7 +1558,7 @@
+@@ -1474,7 +1594,7 @@
      u_sink.seed(seed);
      for (int i = 0; i < 16; i++)
        snr_values[i] = '0;
@@ -159,7 +208,7 @@
  
      test_mode = 1'b0;
      scan_en = 1'b0;
-@@ -1497,6 +1581,7 @@
+@@ -1497,6 +1617,7 @@
        "incomplete":   test_incomplete();
        "special":      test_special();
        "repeated":     ;
@@ -167,7 +216,7 @@
        "snr":          test_snr();
        "backpressure": test_backpressure();
        "ring":         test_ring();
-@@ -1519,6 +1604,10 @@
+@@ -1519,6 +1640,10 @@
        wait_frames_drained(FRAME_LIMIT);
        test_repeated();
      end
@@ -188,15 +237,30 @@
    localparam logic [7:0] ENTRY_MARK = 8'hA5;
  
    // A table entry is {mark, key, values}: key = {snr index, v3, v2, v1, v0,
-@@ -36,6 +37,7 @@
+@@ -16,6 +17,12 @@
+   logic [191:0] table_lines [TABLE_ENTRIES];
+   logic [119:0] table_values [logic [63:0]];
+ 
++  // Floored users by entry, {mark, key, mask}: bit p of the mask is set where
++  // the model's value at position p lies between 0 and the floor before the
++  // floor is applied. A 0 beat with its bit clear is a real 0.
++  logic [79:0] floored_lines [TABLE_ENTRIES];
++  logic [3:0] table_floored [logic [63:0]];
++
+   // What may come back for one tag. Each user position may show version_a or,
+   // where its bit in version_choice is set, version_b; the SNR likewise.
+   typedef struct {
+@@ -36,6 +43,9 @@
    int frames_valid = 0;
    int frames_invalid = 0;
    int frames_repeated = 0;
 +  int frames_zero = 0;
++  int users_floored = 0;
++  int users_zero = 0;
    int errors = 0;
  
    // Loop bounds held in variables keep the simulator from unrolling the
-@@ -49,7 +51,7 @@
+@@ -49,7 +59,7 @@
  
      for (int i = 0; i < TABLE_ENTRIES; i++)
        table_lines[i] = '0;
@@ -205,16 +269,35 @@
      loaded = 0;
      for (int i = 0; i < TABLE_ENTRIES; i++) begin
        if (table_lines[i][191:184] == ENTRY_MARK) begin
-@@ -58,7 +60,7 @@
+@@ -58,7 +68,26 @@
        end
      end
      if (loaded == 0) begin
 -      $display("MISMATCH scoreboard: no entries in build/bd_eval_eco/src/tests/cases/expected.hex");
 +      $display("MISMATCH scoreboard: no entries in build/bd_eval_1100_eco/src/tests/cases/expected.hex");
++      errors++;
++    end
++
++    for (int i = 0; i < TABLE_ENTRIES; i++)
++      floored_lines[i] = '0;
++    $readmemh("build/bd_eval_1100_eco/src/tests/cases/floored.hex", floored_lines);
++    loaded = 0;
++    for (int i = 0; i < TABLE_ENTRIES; i++) begin
++      if (floored_lines[i][79:72] == ENTRY_MARK) begin
++        if (!table_values.exists(floored_lines[i][71:8])) begin
++          $display("MISMATCH scoreboard: floored entry %016h has no model entry", floored_lines[i][71:8]);
++          errors++;
++        end
++        table_floored[floored_lines[i][71:8]] = floored_lines[i][3:0];
++        loaded++;
++      end
++    end
++    if (loaded == 0) begin
++      $display("MISMATCH scoreboard: no entries in build/bd_eval_1100_eco/src/tests/cases/floored.hex");
        errors++;
      end
      for (int t = 0; t < 256; t++)
-@@ -237,6 +239,26 @@
+@@ -237,12 +266,54 @@
        frames_repeated++;
    endfunction
  
@@ -238,10 +321,38 @@
 +      frames_zero++;
 +  endfunction
 +
++  // Each 0 beat is counted as floored or real from the model's mask, taken
++  // from the matched entry or, where none matched, from the first. A floored
++  // position must hold 0.
++  function automatic void count_floored(input int tag, input expect_t entry, input logic [119:0] got,
++                                        input logic [63:0] key);
++    logic [3:0] mask;
++
++    mask = table_floored.exists(key) ? table_floored[key] : 4'b0000;
++    for (int p = 0; p < positions; p++) begin
++      logic [23:0] value;
++      value = got[24 * p +: 24];
++      if (mask[p] && value !== '0)
++        report($sformatf("tag %0d users %0d %0d %0d %0d: beat %0d holds %06h, expected the floored user's 0",
++                         tag, entry.users[0], entry.users[1], entry.users[2], entry.users[3], p, value));
++      else if (mask[p])
++        users_floored++;
++      else if (value === '0)
++        users_zero++;
++    end
++  endfunction
++
    // frame check
    always @(posedge clk) begin
      if (frame_strobe) begin
-@@ -268,6 +290,7 @@
+       logic [7:0] tag;
+       logic [119:0] got;
+       bit matched;
++      logic [63:0] matched_key;
+       expect_t entry;
+ 
+       tag = frame_words[31:24];
+@@ -268,6 +339,7 @@
          end else begin
            frames_valid++;
            check_repeated(tag, entry, got);
@@ -249,6 +360,20 @@
            matched = 0;
            for (int combination = 0; combination < combinations && !matched; combination++) begin
              int versions [4];
+@@ -275,9 +347,12 @@
+             if (!combination_allowed(entry, combination, versions))
+               continue;
+             key = make_key(entry.users, versions, combination[4] ? entry.snr_b : entry.snr_a);
+-            if (table_values.exists(key) && table_values[key] === got)
++            if (table_values.exists(key) && table_values[key] === got) begin
+               matched = 1;
++              matched_key = key;
++            end
+           end
++          count_floored(tag, entry, got, matched ? matched_key : make_key(entry.users, entry.version_a, entry.snr_a));
+           if (!matched) begin
+             logic [63:0] key;
+             string alternatives;
 --- a/tb/run.sh
 +++ b/tb/run.sh
 @@ -1,16 +1,16 @@

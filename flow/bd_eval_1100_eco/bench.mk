@@ -75,8 +75,10 @@ floor-data-check-fails: $(FLOOR_DATA_GENERATED)/done $(FLOOR_DATA_BASE)/done
 	@echo "the floor bench data check refuses a copy with one expected value changed, and one with a floored mask changed"
 
 # The floor run must fail on release 1.3's RTL: the floor copy's bench and
-# data, built with the ECO copy's RTL.
+# data, built with the ECO copy's RTL. The random run fails as well, since
+# user 9's second channel is floored there.
 FLOOR_ON_ECO := build/floor_on_eco
+FLOOR_BENCH_THREADS ?= 4
 
 .PHONY: floor-bench-eco-fails
 floor-bench-eco-fails: floor-sources eco-sources
@@ -84,9 +86,16 @@ floor-bench-eco-fails: floor-sources eco-sources
 	sed 's#"$(FLOOR_SRC)/rtl/#"$(ECO_SRC)/rtl/#' designs/bd_eval_1100_eco.json > $(FLOOR_ON_ECO)/design.json
 	test "$$(grep -c '"$(ECO_SRC)/rtl/' $(FLOOR_ON_ECO)/design.json)" -gt 0
 	BENCH_DESIGN=$(FLOOR_ON_ECO)/design.json BENCH_BUILD=$(FLOOR_ON_ECO)/verilator BENCH_LOGS=$(FLOOR_ON_ECO)/logs \
-	  BENCH_THREADS=4 $(FLOOR_SRC)/tb/run.sh "+test=floor" > $(FLOOR_ON_ECO)/run.log; test $$? -eq 1
+	  BENCH_THREADS=$(FLOOR_BENCH_THREADS) $(FLOOR_SRC)/tb/run.sh "+test=floor" "+test=random +seed=1" > $(FLOOR_ON_ECO)/run.log; \
+	  test $$? -eq 1
 	grep -q "^FAIL test=floor " $(FLOOR_ON_ECO)/run.log
+	grep -q "^FAIL test=random,seed=1 " $(FLOOR_ON_ECO)/run.log
 	grep -q "beat 0 holds 003fff, below the floor 004000 and not 0" "$(FLOOR_ON_ECO)/logs/test=floor.log"
 	grep -q "got 003fff 004000 004001 27ba00 sum 287a00, expected 000000 004000 004001 27ba00 sum 283a01" \
 	  "$(FLOOR_ON_ECO)/logs/test=floor.log"
-	@echo "the floor run fails on release 1.3's RTL: $$(grep -c MISMATCH "$(FLOOR_ON_ECO)/logs/test=floor.log") mismatches"
+	grep -q "users 58 40 41 44: beat 1 holds 003fff, expected the floored user's 0" "$(FLOOR_ON_ECO)/logs/test=floor.log"
+	grep -q "got 45359d 3fb3b6 3eaeee 003ff3 sum c3d834, expected 45359d 3fb3b6 3eaeee 000000 sum c39841" \
+	  "$(FLOOR_ON_ECO)/logs/test=floor.log"
+	grep -q "floor: 0 users floored and 5 real zeros, expected 46 and 5" "$(FLOOR_ON_ECO)/logs/test=floor.log"
+	grep -q "random run: 0 users floored" "$(FLOOR_ON_ECO)/logs/test=random,seed=1.log"
+	@echo "the floor run fails on release 1.3's RTL: $$(grep -c MISMATCH "$(FLOOR_ON_ECO)/logs/test=floor.log") mismatches, and the random run $$(grep -c MISMATCH "$(FLOOR_ON_ECO)/logs/test=random,seed=1.log")"

@@ -291,6 +291,81 @@ Both worst changed paths start at ``engine_dup`` at SS and at a value register a
 The top's worst setup end moved by 0.5 ps, away from the changed paths, and its worst hold end did not move. No repair
 ran.
 
+Tests
+=====
+
+The floor revision's bench is release 1.3's testbench with ``eco/floor_tb.patch``, run on the patched copy with the
+bench data that ``make floor-data-patch`` generates from the model's floor revision. The scoreboard compares every
+frame word for word with the model's table, and checks two things of its own. No user beat may lie between 0 and
+24'h004000, and every 0 beat is counted either as a floored user or as a real 0. The count comes from ``floored.hex``,
+which the generator writes in the floor revision only. Each line names a model entry and a mask with one bit for each
+position, set where the ECO revision's value lies between 0 and the floor. A 0 whose bit is clear is a real 0, such as
+user 58's zero channel, a user whose rate rounds to 0 at the lowest SNR, or any user at M = 0. Where a frame matches no
+entry the mask of its first entry is used, so a user that should have been floored is named as such. Every run's
+summary line gives both counts, for example ``+test=floor`` on the patched RTL at 385101d::
+
+  run floor seed 1: 43 frames checked (38 valid, 10 of them with repeated users, 28 with a user value of 0,
+  5 invalid), 46 users floored, 5 real zeros, 22 ring answers, 0 errors
+
+The directed cases run after a core reset at the end of ``+test=special``, and ``+test=floor`` runs them alone. Users
+40 to 45 hold channels at and near the floor, each on two antennas of its own, so their values hold in every group.
+
+.. list-table:: directed floor cases
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - groups
+     - SNR
+     - what they catch
+   * - users at 24'h003FFF, 24'h004000 and 24'h004001, the one below the floor at each position
+     - reset
+     - a floor at the wrong value or on the wrong position
+   * - every user below the floor, beside repeated and incomplete users and repeated themselves
+     - reset
+     - floored users taken for repeated or invalid ones
+   * - user 58 (a real 0) beside floored users 40, 43, 44 and 45 and the boundary users 41 and 42
+     - reset
+     - a floor dropped or put on another user, with a real 0 in the same frame
+   * - users 62, 0 and 24 beside user 44, in two orders
+     - 16'h533D and 16'h533E
+     - user 44 floored at 24'h003FF3 and kept at 24'h004005 one register step up, beside the largest sum that a group
+       with a floored user reaches (24'hC39841 floored, 24'hC3D834 without the floor)
+   * - the boundary group, the group below the floor and the saturating group of the special run
+     - lowest, tenfold, largest rho
+     - the floor where other users are floored (every user but 46 and 62 at the lowest rho) and where none is
+
+Register 16'h533D (rho 0.202) is the largest at which user 44 is still floored in these groups. The floor run holds
+43 frames, 5 of them invalid, and checks 46 floored users and 5 real zeros. The generator prints the same counts.
+``make ci-function-floor`` at 385101d passed all 16 bench items with these cases.
+
+The random run rewrites users 0 to 15 between two channels each. In the floor revision user 9's second channel is user
+43's samples on antennas 62 and 63, which the generator checks is floored at the reset SNR in every traffic group and
+kept at the tenfold one, and user 13's second channel is all zero. The random run must count at least one user of each
+kind. With seed 1 it counts 2 floored users and 9 real zeros. The workload run counts 2 and 2, user 63's tiny channel
+floored and user 58's zero channel.
+
+No group with a floored user can reach the sum limit, so no case has one. A user is floored only while rho times its
+channel energy, after the other users' columns are taken out, stays below 0.19 (log2 1.19 is 0.25). For a user whose
+columns stand apart from the others' that energy is at least 1 LSB^2, so rho is below 0.2, and a full-scale user
+(2^37 LSB^2 on each stream) then reaches at most 2 log2(1 + 0.2 * 2^37), about 69.4 bit/s/Hz. Three of them give
+about 208 of the 256 at which the sum saturates. A user that lies almost in the span of the others can be floored at a
+higher rho, but its two columns then share dimensions with the others, which costs the group two streams, and four
+streams at the largest rho give at most 220. This is our estimate, not a proof over every channel. The model was run
+only on the users that the run writes, where a search over triples of the eight strongest users at 16'h5335 found
+users 62, 0 and 24 the strongest beside user 44. The edge groups are therefore the nearest case that the run can
+hold.
+
+``make floor-bench-eco-fails`` runs the floor and random runs of this bench on release 1.3's RTL, which has no floor,
+and requires both to fail with the new cases' messages. Before these cases (the bench at 49e093a) the random and
+resets runs passed on that RTL, and the workload and special runs failed. At 385101d the random run fails too (6
+mismatches), and the floor run (122 mismatches) reports each floored user by name::
+
+  users 58 40 41 44: beat 1 holds 003fff, expected the floored user's 0
+  users 62 0 24 44 versions 62 0 24 132 snr 6: got 45359d 3fb3b6 3eaeee 003ff3 sum c3d834,
+  expected 45359d 3fb3b6 3eaeee 000000 sum c39841
+  floor: 0 users floored and 5 real zeros, expected 46 and 5
+  random run: 0 users floored and 9 real zeros, expected some of each
+
 Weaknesses
 ==========
 

@@ -164,3 +164,4 @@ include tools/handoff.mk scripts/handoff_docs.mk
 include scripts/lane_bench.mk
 include ci.mk release.mk
 include scripts/speed_grade.mk
+include scripts/extraction.mk

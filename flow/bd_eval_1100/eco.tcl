@@ -11,6 +11,9 @@ set block [ord::get_db_block]
 set hold_margin $::env(BD_ECO_HOLD_MARGIN)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# The extraction keeps its default context depth. A depth of 1 brought its
+# total capacitance within 0.2% of sign-off's, but read SS setup up to 32 ps
+# better than sign-off and the store's SRAM clocks 5 to 9 ps early.
 proc slacks {rules spef} {
   extract_parasitics -ext_model_file $rules
   write_spef $spef

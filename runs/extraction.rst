@@ -23,7 +23,16 @@ files are byte for byte the same, and the flow's one extraction also serves both
 layers' resistance on the database before extracting (17.2, 11.8, 8.2 and 6.3 ohm for V1 to V3, V4 and V5, V6 and V7,
 V8 and V9). These are the values of the platform's ``setRC.tcl``, which the flow sources into its own session, and
 V9, which that file leaves out, carries no signal via here. The two differ in the extraction engine. The flow's is
-the place-and-route tool's own (the tools folder's README names it), and sign-off's is OpenROAD's.
+the place-and-route tool's own (the tools folder's README names it), and sign-off's is OpenROAD's. Sign-off's log
+of the release top reads::
+
+    [INFO RCX-0440] Coupling threshhold is 0.1000 fF, coupling capacitance less than 0.1000 fF will be grounded.
+    [INFO RCX-0045] Extract 32961 nets, 381564 rsegs, 381564 caps, 551114 ccs
+
+and the flow's ECO stage, before and after its repair::
+
+    eco: before, worst setup 24.5 ps, worst hold -25.5 ps
+    eco: after, worst setup 24.5 ps, worst hold 12.1 ps
 
 The top routes signals on M2 to M7 only (536,234 um, no wire on M8 or M9), so the M8 and M9 values play no part.
 203 of the 527 clock nets carry the tree's non-default rule, which doubles the spacing.

@@ -158,6 +158,7 @@ ci-lane: lane-place
 	$(MAKE) --no-print-directory lane-check lane-prove lane-early
 
 -include flow/*/level.mk
+-include flow/spares/flop_trial.mk
 include scripts/checks.mk flow/bd_eval_1100_eco/checks.mk scripts/lane_view.mk
 include scripts/docs.mk
 include tools/handoff.mk scripts/handoff_docs.mk

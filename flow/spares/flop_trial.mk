@@ -5,7 +5,7 @@ TRIAL_SRC := $(TRIAL_BUILD)/src
 TRIAL_PATCH := eco/flop_trial_rtl.patch
 TRIAL_SOURCES = $(patsubst rtl/%,$(TRIAL_SRC)/rtl/%,$(BD_SOURCES))
 
-.PHONY: trial-sources trial-synth trial-layout trial-gds trial-layout-fails
+.PHONY: trial-sources trial-synth trial-layout trial-gds trial-paths trial-paths-fails trial-layout-fails
 
 # the floor ECO's sources with the trial's patch on top
 trial-sources: $(TRIAL_SRC)/sources.ok
@@ -64,3 +64,36 @@ trial-layout-fails:
 	grep -q "flop trial: no register u_ring.acknowledge_held in $(abspath $(FLOOR_BUILD)/synth/$(BD).v)" $(TRIAL_REFUSAL)/run.log
 	@echo "the spare flop trial stops on a netlist without the held acknowledge"
 
+# the changed paths and the clock leaf's other sinks on a sign-off run's
+# netlist and parasitics: SS setup and FF hold in the functional mode, FF hold
+# in the shift mode for the scan hops
+TRIAL_PATHS := $(TRIAL_BUILD)/paths
+TRIAL_BEFORE_RUN ?= build/signoff/bd_eval_1100_eco
+TRIAL_AFTER_RUN ?= $(TRIAL_BUILD)/so_trial
+
+# $(call trial_paths,sign-off run folder,mode,corner,lane view,output stem)
+trial_paths = env -u BD_SCAN_FREE -u LANE_SCAN_FREE PATHS_CORNER=$(3) PATHS_MODE=$(2) \
+  PATHS_LIBS="$(call corner_libs,$(3)) $(FLOOR_LANE_VIEWS)/qr_lane_$(4).lib" PATHS_NETLIST=$(1)/layout/final.v \
+  PATHS_SPEF=$(1)/parasitics/$(3).spef PATHS_SDC=constraints/bd_eval_1100_$(2).sdc PATHS_REPORT=$(5).txt \
+  sta -no_init -no_splash -exit -threads 1 flow/spares/flop_trial_paths.tcl > $(5).log 2>&1; \
+  grep -H "^trial paths: " $(5).log && ! grep -q "^FAIL" $(5).log || { tail -5 $(5).log; exit 1; }
+
+# each case is mode, corner and lane view
+TRIAL_CASES := func:SS:slow func:FF:fast shift:FF:fast
+trial_case = $(call trial_paths,$(1),$(word 1,$(2)),$(word 2,$(2)),$(word 3,$(2)),$(TRIAL_PATHS)/$(3)_$(word 1,$(2))_$(word 2,$(2)))
+
+trial-paths:
+	@mkdir -p $(TRIAL_PATHS)
+	@$(foreach case,$(TRIAL_CASES),$(call trial_case,$(TRIAL_BEFORE_RUN),$(subst :, ,$(case)),before) &&) true
+	@$(foreach case,$(TRIAL_CASES),$(call trial_case,$(TRIAL_AFTER_RUN),$(subst :, ,$(case)),after) &&) true
+
+# The report must refuse a netlist in which the clock leaf is missing.
+trial-paths-fails:
+	mkdir -p $(TRIAL_PATHS)
+	sed 's/clknet_leaf_46_core_clk/clknet_leaf_46_other/g' $(TRIAL_AFTER_RUN)/layout/final.v > $(TRIAL_PATHS)/broken.v
+	env -u BD_SCAN_FREE PATHS_CORNER=SS PATHS_MODE=func PATHS_LIBS="$(call corner_libs,SS) $(FLOOR_LANE_VIEWS)/qr_lane_slow.lib" \
+	  PATHS_NETLIST=$(TRIAL_PATHS)/broken.v PATHS_SPEF=$(TRIAL_AFTER_RUN)/parasitics/SS.spef \
+	  PATHS_SDC=$(FLOOR_SDC) PATHS_REPORT=$(TRIAL_PATHS)/broken.txt \
+	  sta -no_init -no_splash -exit -threads 1 flow/spares/flop_trial_paths.tcl > $(TRIAL_PATHS)/broken.log 2>&1; test $$? -eq 2
+	grep -q "^FAIL trial paths: the clock leaf clknet_leaf_46_core_clk has no sinks" $(TRIAL_PATHS)/broken.log
+	@echo "the trial paths report refuses a netlist without the clock leaf"

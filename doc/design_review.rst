@@ -509,9 +509,12 @@ c3a8909, checked on that commit's layouts (run records, "Spare cells in the 1.1 
        clock behind the same gate, a chain hop at the nearest register, and timing at SS and FF on every sink of
        that leaf and on both new hops, with ``make check-clock-against`` run again. The spare list does not give the
        leaf nets.
-     - open until a change uses a flop; the rate floor ECO took seven gates of group 20 and no flop. On the layouts
-       of c3a8909 an ungated ``core_clk`` sink lies within 54.4 um of every spare flop (10.8 um median in the top),
-       and ``ring_clk`` sinks only near groups 3 to 5
+     - the spare flop trial on release 1.5's rate floor ECO'd top, a scratch change outside any release (run
+       records, "Spare flop trial"). Its stage found the leaf by clock and gate, an ungated ``core_clk`` leaf 8.8 um
+       from the flop, where the nearest leaf of any clock (0.6 um) was gated. The whole leaf was routed again, and its
+       14 other sinks moved by at most 2.6 ps at SS and FF. The two hops kept 17.6 and 10.6 ps of FF hold, and ``make
+       check-clock-against`` gave release 1.5's verdict. The hop must go to the nearest register on the same clock,
+       since the nearest chained register was a ``ring_clk`` one
    * - SP8
      - "Nothing to prove" for unused spares is not shown by any run. The final netlist now holds registers with a
        tied clock, constant outputs and open outputs that the synthesized netlist lacks. STA reports the lane's 20
@@ -532,9 +535,10 @@ c3a8909, checked on that commit's layouts (run records, "Spare cells in the 1.1 
        a spare flop"). Used gates keep their spare names. The renamed flop leaves the spare list, so the ECO's run
        record gives the old name, and the ECO's frozen bounds allow the rename. No shape changes, but the instance
        names are written into the GDS as well (``spare_g0_dff_0`` stands in the top's final GDS).
-     - open until a change uses a flop: no run has taken a renamed flop through equivalence and the frozen check.
-       The rate floor ECO'd top passed equivalence with its used gates under their spare names (run records, "Rate
-       floor ECO")
+     - the spare flop trial (run records, "Spare flop trial"), not a release run. ``spare_g4_dff_0`` renamed
+       ``u_ring.acknowledge_held$_DFF_P_`` passed equivalence and rtl (6,090 of 6,090 registers), and frozen passed
+       with no base layer changed. The frozen figures count the rename as one cell removed and one added, so an ECO's
+       bounds must allow one of each for every renamed flop. The new name reaches the top's GDS
    * - SP10
      - ``make spares-check-1100`` and ``make spares-1100``, which the plan and the table of project checks name, are
        not defined at 7f0bb98.

@@ -1,11 +1,5 @@
-# Metal-only change on the rate floor ECO'd 1.1 GHz top that uses a spare flop
+# Spare flop trial: the ring node's acknowledge held one core cycle, in metal on the rate floor ECO'd 1.1 GHz top
 
-# The ring node's acknowledge is held one core cycle before its synchronizer.
-# The nearest free spare flop becomes u_ring.acknowledge_held: its D takes the
-# acknowledge where the synchronizer's first stage took it, and a spare
-# inverter on its QN gives that stage the held value. The flop takes its clock
-# from the nearest leaf of its own clock and gate, joins the scan chain of the
-# nearest register on that clock and is renamed as synthesis names it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TRIAL_START) 5_route.sdc
 set_propagated_clock [all_clocks]
@@ -176,6 +170,9 @@ if {[dict size $right_leaves] == 0} {
 puts "flop trial: [dict size $leaves] leaf nets, [dict size $right_leaves] of them for $wanted"
 
 # the change's fixed ends: the acknowledge register and the synchronizer's first stage
+# Spare flops give QN alone, and equivalence pairs the new register only if the
+# flop holds the acknowledge itself. So D takes the synchronizer's old input,
+# and a spare inverter on QN drives the first stage.
 set acknowledge [register u_ring.u_regs.acknowledge]
 set first_stage [register u_ring.u_acknowledge_sync.meta]
 set acknowledge_net [pin_net $first_stage D]
@@ -261,8 +258,9 @@ puts [format "flop trial: clock leaf %s (%s), %d sinks, nearest %s at %.1f um" [
 puts [format "flop trial: nearest leaf of any clock %s (%s), %s at %.1f um" [$any_leaf getName] \
   [lindex [dict get $leaves [$any_leaf getName]] 1] [$any_cell getName] [um $any_distance]]
 
-# the scan hop: the nearest chained register on the same clock root, whose QN
-# feeds the next register's SI
+# the scan hop: the nearest chained register whose QN feeds the next SI
+# Only a register on the flop's own clock root is taken, because the shift
+# constraints assume that no chain crosses between the clocks.
 set hop {}
 set nearest_any {}
 foreach inst [$block getInsts] {

@@ -511,8 +511,8 @@ c3a8909, checked on that commit's layouts (run records, "Spare cells in the 1.1 
        leaf nets.
      - the spare flop trial on release 1.5's rate floor ECO'd top, a scratch change outside any release (run
        records, "Spare flop trial"). Its stage found the leaf by clock and gate, an ungated ``core_clk`` leaf 8.8 um
-       from the flop, where the nearest leaf of any clock (0.6 um) was gated. The whole leaf was routed again, and its
-       14 other sinks moved by at most 2.6 ps at SS and FF. The two hops kept 17.6 and 10.6 ps of FF hold, and ``make
+       from the flop, where the nearest leaf of any clock (0.6 um) was gated. The whole leaf was routed again, and the
+       worst slack into and out of its 14 other sinks moved by at most 2.6 ps at SS and FF. The two hops kept 17.6 and 10.6 ps of FF hold, and ``make
        check-clock-against`` gave release 1.5's verdict. The hop must go to the nearest register on the same clock,
        since the nearest chained register was a ``ring_clk`` one
    * - SP8

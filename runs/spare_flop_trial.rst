@@ -158,7 +158,8 @@ c3a8909) and after on the trial's run above. ``make trial-paths-fails`` shows it
      - 6.8
      - 6.8
 
-The crossings into the synchronizer carry a one-period bound and no hold check. In the shift mode OpenSTA does not
+The crossings into the synchronizer carry a one-period bound and no hold check. The report's whole-top figures differ
+from sign-off's by a few ps, for reasons not looked into, and serve only to compare before and after. In the shift mode OpenSTA does not
 time ``ld_data[114]``, which sits behind a clock gate whose test enable is held at 1, so the shift hops are covered
 only by sign-off's own ``hold/shift/FF`` item, which passes at 6.8 ps before and after. The leaf's sinks into and out
 of them gave 18.5 and 19.1 ps before and 17.6 and 20.2 ps after in that mode.
@@ -175,12 +176,13 @@ SP7 holds as written for the clock. The leaf must be found by clock and gate, an
 wrong one. The spare list does not give the leaf nets, so the stage traces them itself. The review's example that a
 change in the ring node takes ``ring_clk`` does not hold for this register, which is a ``core_clk`` register of the
 ring node, so the clock is read from the synthesized netlist and never from the unit. The whole leaf is routed again,
-not a stub. Its sinks moved by at most 2.6 ps here.
+not a stub, and the worst slack into and out of its other sinks moved by at most 2.6 ps here.
 
 The scan hop needs one correction to the plan. "The chain of the nearest register" must be the nearest chained
 register on the same clock, because the nearest one here was a ``ring_clk`` register and the shift constraints allow
 no chain between the clocks. The new hops kept 17.6 and 10.6 ps of FF hold in the functional mode, so none was padded.
-The chain's length and the inversion behind the spare change, and no check compares them with the test patterns.
+The chain's length and the inversion behind the spare change, and no check here compared them with what the chains
+are expected to hold.
 
 SP9 holds: the renamed flop passed equivalence and rtl. The plan's "the ECO's frozen bounds allow the rename" needs
 to be read as bounds of one cell added and one removed for each renamed flop, since the frozen figures count a rename

@@ -94,7 +94,9 @@ Equivalence proved 6,090 of 6,090 registers' next states, clocks and resets agai
 proved the same against its RTL, both with ``scan_en`` at 0. So the renamed spare was paired by name as the plan
 intends. The frozen items (base layers, ports, pins, pin order, outline, M8 and M9) each report 0 changes, and 7 nets
 were routed again, the stage's own. The frozen figures count the rename as one cell removed and one added, which our
-bounds of 0 refuse. Resized and moved stay at 0.
+bounds of 0 refuse. Resized and moved stay at 0. A second copy of the configuration with bounds of one added and one
+removed (``--only frozen,goals --out build/flop_trial/so_rename``) passed frozen again, and its five ECO bounds
+passed, with the same two errors for unmeasured figures as below.
 
 The crossings item fails on the entry of the project's configuration that names ``u_ring.u_regs.acknowledge`` as a
 synchronizer source. That register no longer crosses, and the new entry for ``u_ring.acknowledge_held`` passes with

@@ -893,9 +893,38 @@ nets and every output has no net. AND and NAND inputs sit high and all others lo
 inputs than it has (an AND3 as an AND2) keeps its unused input as it is. Both tie nets stand in every group, so an
 input can also be tied the other way by metal alone.
 
+A change that gates a field bit by bit needs far more AND2 in one place than the mix above holds. The wide
+registers of the top therefore get field groups of their own beside the groups above:
+
+.. list-table:: one field group
+   :header-rows: 1
+   :widths: 14 16 10 60
+
+   * - kind
+     - cell
+     - count
+     - inputs tied
+   * - ``and2``
+     - AND2x2
+     - 8
+     - high
+   * - ``ao222``
+     - AO222x2
+     - 2
+     - low
+   * - ties
+     - TIELOx1, TIEHIx1, RVT
+     - 1 each
+     - drive the group's tie nets
+
+A field group is 10 spares and 2 tie cells, 4.2 um of row (1.13 um2), one for every 16 bits of a wide register. Its
+counts follow the repeated code ECO, which took 31 AND2 and 5 AO222 for the 64 frame registers, about one AND2 for two
+bits and one AO222 for 16, with room for multiplexed fields, which take an AO222 more often.
+
 The names are fixed, since the ECO scripts and the spare list rely on them. Group G, counted from 0, has instances
 ``spare_g<G>_<kind>_<k>``, with k counted from 0 within the group for each kind, tie cells ``spare_g<G>_tielo`` and
-``spare_g<G>_tiehi``, and tie nets ``spare_g<G>_lo`` and ``spare_g<G>_hi``.
+``spare_g<G>_tiehi``, and tie nets ``spare_g<G>_lo`` and ``spare_g<G>_hi``. The field groups follow the others in the
+count. A group's contents tell its kind, and an ECO script finds a field group's AND2 and AO222 as it finds any other.
 
 Threshold voltage
 -----------------
@@ -949,7 +978,7 @@ more slack than that at SS. On the layouts with spares of c3a8909 the shares are
 cells in the 1.1 GHz levels"), and the lane's 225 registers below 100 ps are all in the norm unit. A one-gate change
 then reaches 30 um, and a two-gate change 20 um. Changes to control logic are usually two gates deep (a decode and a
 gate, as in the repeated code ECO), so the control logic gets the shorter reach: every point of the standard-cell area
-lies within 30 um of a group, and every point of the control logic within 20 um, both counted as wire runs (Manhattan
+lies within 30 um of a group, and every control register within 20 um, both counted as wire runs (Manhattan
 distance).
 
 The table prices a change before it is made, and the ECO stage times the changed paths at both corners and stops on a
@@ -960,59 +989,42 @@ Places
 ------
 
 The groups are placed after global placement and scan stitching. The standard-cell area is the rows less the
-blockages (the lanes' access gaps and the band under the queue in the top); macros and lanes have no rows. A square
-of 20 um counts as control logic when at least half of its registers belong to the level's control units: the
-sequencer and the norm unit in the lane, and in the top the dispatcher, the rate unit, the ring node and the channel
-store less its data registers (the input FIFO's entries, the bank halves, the low half and the word). Groups stand on
-a 10 um grid, at the place nearest each grid square's centre where a group fits. The flow takes these places until
-every 2 um sample of the standard-cell area lies within its reach of a group: the place that reaches most open samples
-goes first, and places that later ones made redundant go again. A group that falls in a channel's fence joins
-the fence, and detailed placement legalizes the groups with the rest.
+blockages (the lanes' access gaps and the band under the queue in the top); macros and lanes have no rows. The control
+registers are those of the level's control units: the sequencer and the norm unit in the lane, and in the top the
+dispatcher, the rate unit, the ring node and the channel store less its data registers (the input FIFO's entries, the
+bank halves, the low half and the word). Groups stand on a 10 um grid, at the place nearest each grid square's centre
+where a whole group fits. The flow takes these places until every 1 um sample of the standard-cell area lies within 30
+um of a group and every control register, at its place after global placement, within 20 um. The place that reaches
+most open samples goes first, and places that later ones made redundant go again.
 
-On release 1.4's global placements this rule gives:
+A place is kept as it is chosen. The group's cells are put on legal sites of two rows, with its AND3 and AO21 side by
+side at the point, and fixed before detailed placement, which then legalizes the other cells around them. A place
+counts as fitting only when both rows of the group are free of blockages, tap cells and other groups and lie in one
+fence or in none. A group in a channel's fence joins the fence. No group moves, then, even in a full fence, where
+release 1.5's legalization pushed group 30 of the top 8.2 um off its point.
 
-.. list-table:: spares of each level
-   :header-rows: 1
-   :widths: 20 12 16 16 18 18
+The reach is measured from the group's AND3 and AO21 to the centres of the cells, and the places are chosen for 2 um
+less than the reach (``SPARE_MARGIN``). Every point of the area lies within 1 um of a sample, the pair's centres stand
+within 0.3 um of the point, and a control register moves by less than a micron in detailed placement. The samples
+cover the ground wherever a cell ends up, buffers added later among them. The margin costs groups, since it shrinks
+the area that one group reaches by about a sixth.
 
-   * - level
-     - groups
-     - in control logic
-     - cells
-     - share of the placed cells
-     - area (um2)
-   * - ``qr_lane_1100``
-     - 20
-     - 12
-     - 360
-     - 1.1% of 32,782
-     - 38
-   * - ``bd_eval_1100``
-     - 32
-     - 24
-     - 576
-     - 1.8% of 31,492
-     - 61
+The wide registers get their field groups after the others. The registers of each listed field, at their places after
+global placement, are taken in order along the field's longer side, every 16 of them (and the rest) get a group, and
+that group stands at the free place nearest their centre. The fields are the rate unit's frame (``skid_data`` and
+``rate_data``, 64 bits), the dispatcher's queue fields (``input_data`` and ``head_data``, 64 bits) and the ring node's
+data registers (48 bits), so the top gets 11 field groups and the lane none.
 
-The layouts with spares came out alike: 20 groups in the lane and 31 in the top (558 cells, 22 groups in control logic
-and 6 in the channels), the top synthesized again against the lane with spares (run records, "Spare cells in the 1.1
-GHz levels").
-
-The reach is counted from each group's point before legalization. On the layouts of c3a8909 the centre of every
-group but one stands within 1.6 um of its point. A full fence can push a group further: group 30 of the top stands
-8.2 um south of its point in ``channel23_stage``, and the cells at that channel's north end lie up to 39.4 um from the
-nearest AND3 and AO21. Nothing measures the reach after placement.
-
-A square counts as control logic by the majority of its registers, so a control register in another square gets only
-the 30 um reach. On the layouts of c3a8909, 89 of the lane's 2,116 control registers and 92 of the top's 3,875 lie
-more than 20 um from the nearest AND3 and AO21, the farthest 31.1 um. We keep the rule for this release's layouts,
-and a change at such a register is priced at its own distance (up to 119 ps for two gates at 30 um). When the levels
-are laid out again, the control reach is to be sampled at the control registers themselves.
+Release 1.5 counted a 20 um square as control logic when half its registers were, and reached from each group's point
+before legalization. On its layouts (c3a8909) 89 of the lane's 2,116 control registers and 92 of the top's 3,875 lay
+more than 20 um from the nearest AND3 and AO21, and 85 of the top's cells more than 30 um. On release 1.4's global
+placements that rule gave 20 groups in the lane (360 cells, 1.1% of 32,782) and 32 in the top (576 cells, 1.8% of
+31,492).
 
 About 1% of a level's cells is usual. We keep the number that the reach gives rather than thin the grid to a share.
-The lane comes out near 1%. The top has more, since most of its standard-cell area is control logic, in a band 35 um
-high under the store macros, and its two channels and two logic columns each need their own groups however few
-cells they hold.
+The lane comes out a little over 1%. The top has more, since most of its standard-cell area holds control registers,
+in a band 35 um high under the store macros, its two channels and two logic columns each need their own groups
+however few cells they hold, and its 11 field groups add 132 cells.
 
 Largest change
 --------------
@@ -1022,11 +1034,16 @@ control register of both levels has at least one group within 30 um, and the med
 therefore count on one group's 16 spares at its point (two AND2, one AO222 and so on), and on about three groups when
 its gates may spread over 30 um. The rate floor ECO took seven gates of one group.
 
-A change that gates a field bit by bit takes a gate for every bit or two and does not fit. The repeated code ECO, for
-example, needs 31 AND2 and five AO222 at the 64 frame registers of the rate unit, and the top has only ten AND2 within
-30 um of them. Such a change is not a metal-only change on these layouts and is made with new cells, as the repeated
-code ECO was. More AND2 per group, or groups along the wide registers (the frame, the load pipelines), would change
-that, and are left to the next layout of the levels.
+A change that gates a field bit by bit takes a gate for every bit or two. In the top it is a metal-only change on
+the listed fields: the frame, the queue's input and head data and the ring node's data registers. Their field groups
+alone hold one AND2 for every two bits and one AO222 for every eight, next to the bits they serve, and the groups
+around add to that. The repeated code ECO (31 AND2 and five AO222 at the 64 frame registers) fits in the frame's four
+field groups. On release 1.5's top, which had no field groups, only ten AND2 stood within 30 um of the frame.
+
+The same change on another wide register is not a metal-only change. The load pipelines (``u_dispatch.g_load``, 784
+registers) are spread over the whole top, and the channel store's data registers and the lane's data path are wider
+still, so groups for them would double the spares. A change there takes the groups around it, about two AND2 and one
+AO222 each, and is otherwise made with new cells.
 
 Keeping spares as they are
 --------------------------
@@ -1053,7 +1070,9 @@ Keeping spares as they are
 After the layout, ``make spares-check-1100`` reads each level's final DEF and fails unless every group holds exactly
 the cells above with their threshold, every spare input is on its group's tie net, every spare output is open, and
 each tie net holds its tie cell and its group's spares and nothing else. So no spare has been resized, removed,
-buffered, put on the clock or into a chain, and no hold buffer sits on a tie net.
+buffered, put on the clock or into a chain, and no hold buffer sits on a tie net. The same check measures the reach on
+the placed cells. It fails when a cell's centre lies more than 30 um from the farther of the AND3 and AO21 of its
+nearest group, or a control register's more than 20 um, and it gives the AND2 and AO222 within 30 um of each field.
 
 Using a spare flop
 ------------------

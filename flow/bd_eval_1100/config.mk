@@ -44,7 +44,13 @@ export SPARE_REACH = 30
 export SPARE_CONTROL_REACH = 20
 export SPARE_CONTROL = u_dispatch.* u_rate.* u_ring.* u_store.*
 export SPARE_CONTROL_EXCEPT = u_store.g_entry* u_store.g_high* u_store.lo_data* u_store.word_data*
-export SPARE_CONTROL_SHARE = 0.5
+# The places are chosen for 2 um less than either reach: the 1 um samples, the
+# AND3 and AO21 beside the point, and the control registers' moves in
+# detailed placement take up to that much.
+export SPARE_MARGIN = 2
+export SPARE_FIELD_GROUP = $(BD_ROOT)/flow/spares/field.txt
+export SPARE_FIELD_BITS = 16
+export SPARE_FIELDS = u_rate.u_frame.skid_data*|u_rate.u_frame.rate_data* u_dispatch.u_queue.input_data*|u_dispatch.u_queue.head_data* u_ring.*_data*
 export SPARE_STITCH_TCL := $(POST_GLOBAL_PLACE_TCL)
 export POST_GLOBAL_PLACE_TCL = $(BD_ROOT)/flow/spares/insert.tcl
 

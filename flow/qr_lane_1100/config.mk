@@ -16,6 +16,12 @@ export SPARE_REACH = 30
 export SPARE_CONTROL_REACH = 20
 export SPARE_CONTROL = u_seq.* u_norm.*
 export SPARE_CONTROL_EXCEPT =
-export SPARE_CONTROL_SHARE = 0.5
+# The places are chosen for 2 um less than either reach: the 1 um samples, the
+# AND3 and AO21 beside the point, and the control registers' moves in
+# detailed placement take up to that much.
+export SPARE_MARGIN = 2
+export SPARE_FIELD_GROUP = $(LANE_ROOT)/flow/spares/field.txt
+export SPARE_FIELD_BITS = 16
+export SPARE_FIELDS =
 export SPARE_STITCH_TCL := $(POST_GLOBAL_PLACE_TCL)
 export POST_GLOBAL_PLACE_TCL = $(LANE_ROOT)/flow/spares/insert.tcl

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 """Check a level's spare cells in its DEF: every group whole, in its cells and thresholds, inputs on the group's tie
-nets, outputs open, and the tie nets holding their group's spares alone."""
+nets, outputs open, the tie nets holding their group's spares alone, and every cell and control register within its
+reach of a group's AND3 and AO21."""
 
 import argparse
 import re
 import sys
 from collections import defaultdict
+from fnmatch import fnmatchcase
+from pathlib import Path
+
+import numpy
 
 from spare_list import SPARE, TIE, TIE_NET, Unreadable, read_def, read_lef_directions
 
@@ -31,12 +36,65 @@ def read_group(path):
     return contents
 
 
-def check(layout, directions, contents):
-    misses = []
+SETTINGS = ("SPARE_REACH", "SPARE_CONTROL_REACH", "SPARE_CONTROL", "SPARE_CONTROL_EXCEPT", "SPARE_FIELDS")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+REGISTER = re.compile(r"^(SDF|DFF)")
+
+
+def read_settings(path):
+    """The SPARE_* settings that the reach depends on, from a level's layout configuration."""
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^export\s+(SPARE_[A-Z_]+)\s*:?=\s*(.*?)\s*$", line)
+        if match and match.group(1) in SETTINGS:
+            if "$" in match.group(2):
+                raise Unreadable(f"{path}: {match.group(1)} is not a plain value")
+            settings[match.group(1)] = match.group(2)
+    missing = [name for name in SETTINGS if name not in settings]
+    if missing:
+        raise Unreadable(f"{path}: no {', '.join(missing)}")
+    try:
+        reach = float(settings["SPARE_REACH"])
+        control_reach = float(settings["SPARE_CONTROL_REACH"])
+    except ValueError as error:
+        raise Unreadable(f"{path}: {error}")
+    return (reach, control_reach, settings["SPARE_CONTROL"].split(), settings["SPARE_CONTROL_EXCEPT"].split(),
+            [field.split("|") for field in settings["SPARE_FIELDS"].split()])
+
+
+def read_lef_sizes(paths):
+    """Width and height in um of every macro in the LEF files."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) > 1 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
+    return sizes
+
+
+def expected_members(contents):
     expected = {}
     for kind, cell, count, tie in contents:
         for index in range(count):
             expected[(kind, index)] = (cell, tie)
+    return expected
+
+
+def group_kinds(groups, kinds):
+    """The group file that each group follows: the one whose spares it holds most of."""
+    chosen = {}
+    for group, members in groups.items():
+        keys = {key for key in members if key[0] != "tie"}
+        chosen[group] = max(kinds, key=lambda name: len(keys & set(kinds[name])) - len(keys - set(kinds[name])))
+    return chosen
+
+
+def check(layout, directions, kinds):
+    misses = []
 
     groups = defaultdict(dict)
     for name, (master, place) in layout.components.items():
@@ -53,8 +111,10 @@ def check(layout, directions, contents):
     if sorted(groups) != list(range(len(groups))):
         misses.append(f"groups are not numbered 0 to {len(groups) - 1}")
 
+    kind_of = group_kinds(groups, kinds)
     for group, members in sorted(groups.items()):
         prefix = f"spare_g{group}"
+        expected = kinds[kind_of[group]]
         loads = {"lo": set(), "hi": set()}
         for value, (cell, _) in TIE_CELLS.items():
             name = members.get(("tie", value))
@@ -102,7 +162,80 @@ def check(layout, directions, contents):
         match = TIE_NET.match(net)
         if match and int(match.group(1)) not in groups:
             misses.append(f"tie net {net} has no group")
-    return len(groups), misses
+    return groups, kind_of, misses
+
+
+def centres(layout, sizes, names):
+    """Centres in um of the named components, which must be placed."""
+    points = []
+    for name in names:
+        master, place = layout.components[name]
+        if place is None:
+            raise Unreadable(f"{name} is not placed")
+        width, height = sizes[master]
+        points.append((place[0] / layout.dbu + width / 2, place[1] / layout.dbu + height / 2))
+    return numpy.array(points, dtype=float).reshape(-1, 2)
+
+
+def measure(layout, sizes, groups, settings):
+    """Misses and figures of the reach: every cell's distance to the farther of the AND3 and AO21 of its nearest group
+    and every control register's, and the AND2 and AO222 within reach of each field."""
+    reach, control_reach, control, control_except, fields = settings
+    pairs = sorted(group for group, members in groups.items()
+                   if ("and3", 0) in members and ("ao21", 0) in members)
+    if not pairs:
+        return ["no group holds an AND3 and an AO21"], []
+    and3 = centres(layout, sizes, [groups[group][("and3", 0)] for group in pairs])
+    ao21 = centres(layout, sizes, [groups[group][("ao21", 0)] for group in pairs])
+
+    cells = [name for name, (master, _) in layout.components.items()
+             if master in sizes and not name.startswith("spare_") and not PHYSICAL.match(master)]
+    points = centres(layout, sizes, cells)
+    distance = numpy.maximum(numpy.abs(points[:, None, :] - and3[None, :, :]).sum(axis=2),
+                             numpy.abs(points[:, None, :] - ao21[None, :, :]).sum(axis=2))
+    nearest = distance.argmin(axis=1)
+    far = distance[numpy.arange(len(cells)), nearest]
+
+    misses = []
+    figures = []
+    for index in numpy.flatnonzero(far > reach + 1e-6):
+        misses.append(f"{cells[index]} stands {far[index]:.1f} um from the AND3 and AO21 of group "
+                      f"{pairs[nearest[index]]}, beyond the reach of {reach:g} um")
+    figures.append(f"{len(cells)} cells within {far.max():.1f} um of an AND3 and AO21 (reach {reach:g} um)")
+
+    def matched(name, patterns):
+        return any(fnmatchcase(name, pattern) for pattern in patterns)
+
+    registers = [index for index, name in enumerate(cells) if REGISTER.match(layout.components[name][0])]
+    controls = [index for index in registers if matched(cells[index], control) and not matched(cells[index], control_except)]
+    if control and not controls:
+        misses.append(f"no control register matches {' '.join(control)}")
+    for index in controls:
+        if far[index] > control_reach + 1e-6:
+            misses.append(f"control register {cells[index]} stands {far[index]:.1f} um from the AND3 and AO21 of group "
+                          f"{pairs[nearest[index]]}, beyond the control reach of {control_reach:g} um")
+    if controls:
+        figures.append(f"{len(controls)} control register{'s' if len(controls) != 1 else ''} within {far[controls].max():.1f} um "
+                       f"(reach {control_reach:g} um)")
+
+    spares = defaultdict(list)
+    for group, members in groups.items():
+        for key, name in members.items():
+            if key[0] in ("and2", "ao222"):
+                spares[key[0]].append(name)
+    for patterns in fields:
+        bits = [index for index in registers if matched(cells[index], patterns)]
+        if not bits:
+            misses.append(f"no register of the field {'|'.join(patterns)}")
+            continue
+        counts = []
+        for kind in ("and2", "ao222"):
+            found = centres(layout, sizes, spares[kind])
+            apart = numpy.abs(found[:, None, :] - points[bits][None, :, :]).sum(axis=2).min(axis=1)
+            counts.append(int((apart <= reach + 1e-6).sum()))
+        figures.append(f"field {'|'.join(patterns)}: {len(bits)} registers, {counts[0]} AND2 and {counts[1]} AO222 "
+                       f"within {reach:g} um")
+    return misses, figures
 
 
 def main():
@@ -110,26 +243,37 @@ def main():
     parser.add_argument("def_file", help="a level's final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF views of the cells")
     parser.add_argument("--group", required=True, help="the group file of the layout flow")
+    parser.add_argument("--field-group", required=True, help="the field group file of the layout flow")
+    parser.add_argument("--settings", required=True, help="the level's layout configuration, for its SPARE_* settings")
     args = parser.parse_args()
 
     try:
         directions = read_lef_directions(args.lef)
-        contents = read_group(args.group)
+        sizes = read_lef_sizes(args.lef)
+        kinds = {"group": expected_members(read_group(args.group)),
+                 "field group": expected_members(read_group(args.field_group))}
+        settings = read_settings(args.settings)
         layout = read_def(args.def_file)
-        count, misses = check(layout, directions, contents)
+        groups, kind_of, misses = check(layout, directions, kinds)
+        reach_misses, figures = measure(layout, sizes, groups, settings)
     except (Unreadable, OSError, ValueError, UnicodeDecodeError) as error:
         print(f"FAIL spares: cannot check {args.def_file}: {error}")
         return 2
 
     design = layout.design
+    misses += reach_misses
+    fields = sum(1 for kind in kind_of.values() if kind == "field group")
+    count = f"{len(groups)} group{'s' if len(groups) != 1 else ''}, {fields} of them field groups"
+    for figure in figures:
+        print(f"spares: {design}: {figure}")
     for miss in misses:
         print(f"MISS spares: {design}: {miss}")
     if misses:
-        print(f"FAIL spares: {design}: {count} group{'s' if count != 1 else ''}, {len(misses)} misses")
+        print(f"FAIL spares: {design}: {count}, {len(misses)} misses")
         return 1
-    cells = sum(number for _, _, number, _ in contents) + 2
-    print(f"PASS spares: {design}: {count} group{'s' if count != 1 else ''} of {cells} cells whole, inputs tied, "
-          "outputs open, tie nets clean")
+    cells = sum(len(kinds[kind]) + 2 for kind in kind_of.values())
+    print(f"PASS spares: {design}: {count}, {cells} cells, whole, inputs tied, outputs open, tie nets clean, "
+          "every cell and control register within reach")
     return 0
 
 

@@ -323,7 +323,26 @@ for {set y [expr {$core_y0 + $sample_step / 2}]} {$y < $core_y1} {incr y $sample
   }
 }
 set ground [llength $samples]
+
+# Global placement leaves some registers over blockages and macros, which
+# detailed placement moves to the nearest row, so such a register is sampled
+# at the nearest ground sample instead.
+set moved 0
 foreach centre $control_registers {
+  lassign $centre x y
+  if {![placeable $x $y]} {
+    set best ""
+    foreach sample [lrange $samples 0 [expr {$ground - 1}]] {
+      lassign $sample sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $sx $sy]
+        set best_distance $distance
+      }
+    }
+    set centre $best
+    incr moved
+  }
   lappend samples [list {*}$centre $control_reach]
 }
 
@@ -410,6 +429,15 @@ while {$left > 0} {
   lappend chosen $best
 }
 if {$left > 0} {
+  set index 0
+  foreach flag $open {
+    if {$flag} {
+      lassign [lindex $samples $index] x y need
+      puts [format "spares: sample at (%.2f, %.2f) um out of reach, needs %.2f um" [expr {double($x) / $dbu}] \
+        [expr {double($y) / $dbu}] [expr {double($need) / $dbu}]]
+    }
+    incr index
+  }
   error "spares: $left samples of the placeable ground and control registers are out of every grid point's reach"
 }
 
@@ -546,4 +574,4 @@ foreach cell [get_cells spare_g*] {
   }
 }
 puts "spares: $index groups, [expr {$index - $groups}] of them field groups, $cells cells, $ground samples of the ground\
-  and [llength $control_registers] control registers within reach"
+  and [llength $control_registers] control registers within reach ($moved of them off the ground, sampled at its edge)"

@@ -302,7 +302,8 @@ foreach inst [$block getInsts] {
   set centre [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
   lappend registers [list $name {*}$centre]
   if {[matches $name $::env(SPARE_CONTROL)] && ![matches $name $::env(SPARE_CONTROL_EXCEPT)]} {
-    lappend control_registers $centre
+    set fence [$inst getGroup]
+    lappend control_registers [list {*}$centre [expr {$fence eq "NULL" ? "" : [$fence getName]}]]
   }
 }
 
@@ -324,26 +325,39 @@ for {set y [expr {$core_y0 + $sample_step / 2}]} {$y < $core_y1} {incr y $sample
 }
 set ground [llength $samples]
 
-# Global placement leaves some registers over blockages and macros, which
-# detailed placement moves to the nearest row, so such a register is sampled
-# at the nearest ground sample instead.
+# Global placement leaves some registers over blockages and macros, and some
+# inside a fence they do not belong to (or outside their own), all of which
+# detailed placement moves to the nearest legal row. Such a register is
+# sampled at the nearest ground sample of its own fence, or outside every
+# fence, instead. In the first top with fixed groups two load registers left
+# at (502.8, 58.7) um in channel23_stage ended at (398, 35) um, 20.8 um from
+# the nearest AND3 and AO21.
+proc fence_name {x y} {
+  set fence [fence_at $x $y]
+  expr {$fence eq "NULL" ? "" : [$fence getName]}
+}
+set sample_fences [lmap sample $samples {fence_name {*}[lrange $sample 0 1]}]
 set moved 0
-foreach centre $control_registers {
-  lassign $centre x y
-  if {![placeable $x $y]} {
+foreach register $control_registers {
+  lassign $register x y fence
+  if {![placeable $x $y] || [fence_name $x $y] ne $fence} {
     set best ""
-    foreach sample [lrange $samples 0 [expr {$ground - 1}]] {
+    foreach sample [lrange $samples 0 [expr {$ground - 1}]] sample_fence $sample_fences {
       lassign $sample sx sy
       set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      if {$sample_fence eq $fence && ($best eq "" || $distance < $best_distance)} {
         set best [list $sx $sy]
         set best_distance $distance
       }
     }
-    set centre $best
+    if {$best eq ""} {
+      error "spares: no ground of [expr {$fence eq "" ? "no fence" : $fence}] for the control register at\
+        ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) um"
+    }
+    lassign $best x y
     incr moved
   }
-  lappend samples [list {*}$centre $control_reach]
+  lappend samples [list $x $y $control_reach]
 }
 
 # grid points
@@ -574,4 +588,4 @@ foreach cell [get_cells spare_g*] {
   }
 }
 puts "spares: $index groups, [expr {$index - $groups}] of them field groups, $cells cells, $ground samples of the ground\
-  and [llength $control_registers] control registers within reach ($moved of them off the ground, sampled at its edge)"
+  and [llength $control_registers] control registers within reach ($moved of them off their ground, sampled at its edge)"

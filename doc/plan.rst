@@ -917,7 +917,7 @@ registers of the top therefore get field groups of their own beside the groups a
      - 1 each
      - drive the group's tie nets
 
-A field group is 10 spares and 2 tie cells, 4.2 um of row (1.13 um2), one for every 16 bits of a wide register. Its
+A field group is 10 spares and 2 tie cells, 4.2 um of row (1.14 um2), one for every 16 bits of a wide register. Its
 counts follow the repeated code ECO, which took 31 AND2 and 5 AO222 for the 64 frame registers, about one AND2 for two
 bits and one AO222 for 16, with room for multiplexed fields, which take an AO222 more often.
 
@@ -1015,6 +1015,35 @@ that group stands at the free place nearest their centre. The fields are the rat
 ``rate_data``, 64 bits), the dispatcher's queue fields (``input_data`` and ``head_data``, 64 bits) and the ring node's
 data registers (48 bits), so the top gets 11 field groups and the lane none.
 
+A control register that global placement leaves over a blockage or a macro, or in a fence that it does not belong to,
+is moved out by detailed placement, sometimes far: two load registers left in ``channel23_stage`` of a trial top ended
+105 um away. Such a register is sampled at the nearest ground of its own fence, or outside every fence.
+
+On the layouts of 661f97e this rule gives:
+
+.. list-table:: spares of each level
+   :header-rows: 1
+   :widths: 20 12 14 18 18 18
+
+   * - level
+     - groups
+     - field groups
+     - cells
+     - share of the other cells
+     - area (um2)
+   * - ``qr_lane_1100``
+     - 26
+     - 0
+     - 468
+     - 1.4% of 32,589
+     - 50
+   * - ``bd_eval_1100``
+     - 56
+     - 11
+     - 942
+     - 3.1% of 30,438
+     - 99
+
 Release 1.5 counted a 20 um square as control logic when half its registers were, and reached from each group's point
 before legalization. On its layouts (c3a8909) 89 of the lane's 2,116 control registers and 92 of the top's 3,875 lay
 more than 20 um from the nearest AND3 and AO21, and 85 of the top's cells more than 30 um. On release 1.4's global
@@ -1022,9 +1051,10 @@ placements that rule gave 20 groups in the lane (360 cells, 1.1% of 32,782) and 
 31,492).
 
 About 1% of a level's cells is usual. We keep the number that the reach gives rather than thin the grid to a share.
-The lane comes out a little over 1%. The top has more, since most of its standard-cell area holds control registers,
-in a band 35 um high under the store macros, its two channels and two logic columns each need their own groups
-however few cells they hold, and its 11 field groups add 132 cells.
+The lane comes out at 1.4%, six groups more than release 1.5, for the margin and for the control registers that the
+tile rule had left out. The top has 3.1%, since its control registers are spread over most of its standard-cell area,
+in a band 35 um high under the store macros, its two channels and two logic columns each need their own groups however
+few cells they hold, and its 11 field groups add 132 cells.
 
 Largest change
 --------------
@@ -1038,7 +1068,8 @@ A change that gates a field bit by bit takes a gate for every bit or two. In the
 the listed fields: the frame, the queue's input and head data and the ring node's data registers. Their field groups
 alone hold one AND2 for every two bits and one AO222 for every eight, next to the bits they serve, and the groups
 around add to that. The repeated code ECO (31 AND2 and five AO222 at the 64 frame registers) fits in the frame's four
-field groups. On release 1.5's top, which had no field groups, only ten AND2 stood within 30 um of the frame.
+field groups. On the top of 661f97e 48 AND2 and 16 AO222 stand within 30 um of the frame, against ten AND2 and five
+AO222 on release 1.5's top, and 74 AND2 and 71 AND2 within 30 um of the queue's and the ring node's fields.
 
 The same change on another wide register is not a metal-only change. The load pipelines (``u_dispatch.g_load``, 784
 registers) are spread over the whole top, and the channel store's data registers and the lane's data path are wider
@@ -1110,7 +1141,7 @@ function list them apart.
    * - SLVT share
      - the share of the function's cells is judged as before, and the share with the spares is given and judged too
    * - lane utilization
-     - counted, since they take area: about 0.3 points on the 52% target, which the outline keeps
+     - counted, since they take area: about 0.4 points on the 52% target, which the outline keeps
    * - hold buffers
      - none on a spare net (``make spares-check-1100``), and none counted
    * - scan chains

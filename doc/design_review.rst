@@ -432,12 +432,13 @@ c3a8909, checked on that commit's layouts (run records, "Spare cells in the 1.1 
        (the fifth at 42 um). A group holds 2 AND2 in 16 cells, while a change that gates a field bit by bit takes mostly
        AND2.
      - serious
-     - The plan states what the spares near a unit can take ("Spare cells", "Largest change"): one group within 30
-       um of every control register, two or three at the median. A change that gates a field bit by bit is not a
-       metal-only change on these layouts and is made with new cells, as the repeated code ECO was. More AND2 per
-       group, or groups along the wide registers, wait for the next layout.
-     - open: not changed in this release. On the top of c3a8909, 10 AND2 (the 31st nearest at 76.7 um) and 5 AO222
-       (the fifth at 25.8 um) lie within 30 um of the 64 frame registers
+     - Field groups of 8 AND2 and 2 AO222 stand along the top's wide registers, one for every 16 bits of the frame,
+       the queue's input and head data and the ring node's data registers, 11 in all (145153b). The plan says which
+       field-wide changes the layout takes: one AND2 for two bits and one AO222 for eight on those fields, and none
+       on the load pipelines, the store's data or the lane's data path ("Spare cells", "Largest change").
+     - ``make spares-check-1100`` on the layouts of 661f97e, which gives the AND2 and AO222 near each field: 48 AND2
+       and 16 AO222 lie within 30 um of the 64 frame registers (10 and 5 at c3a8909), so the repeated code ECO's 31
+       AND2 and 5 AO222 fit
    * - SP2
      - The top's 32 spare flops are ``SDFHx1_ASAP7_75t_R`` in its final DEF. They left the insertion as SLVT and were
        RVT after the placement stage's setup repair (``flow/bd_eval/place_repair.tcl``), which sizes every cell not
@@ -455,11 +456,13 @@ c3a8909, checked on that commit's layouts (run records, "Spare cells in the 1.1 
        measures the reach after placement. In the lane, where no group moved more than 2.8 um, 348 cells lie 30 to
        31.3 um from the nearest such pair, since a group spans five rows.
      - moderate
-     - None in the layout: groups are still legalized with the rest, and the spare check does not measure the reach.
-       The plan now says that the reach is counted from each group's point and that a full fence can move a group.
-     - open: not changed in this release. On the top of c3a8909, 85 of 30,712 cells lie beyond 30 um of the nearest
-       AND3 and AO21, up to 39.4 um, 34 of them at the north end of ``channel23_stage``, where the fence moved group
-       30 by 8.2 um. In the lane no group moved more than 0.5 um and 336 cells lie 30 to 31.2 um away
+     - Each group is put on free legal sites at its point, its AND3 and AO21 side by side there, and fixed before
+       detailed placement, so no legalization moves it (145153b). Places are chosen on 1 um samples for 2 um less
+       than the reach. ``make spares-check-1100`` measures the reach on the placed cells and fails on a cell beyond
+       ``SPARE_REACH`` (823625f).
+     - ``make spares-fails`` (the case with a gate 59.7 um out) and ``make spares-check-1100`` on the layouts of
+       661f97e: every group's AND3 and AO21 within 0.15 um of its point, every cell within 28.1 um in the lane and
+       29.3 um in the top
    * - SP4
      - A tile counts as control logic only when half its registers do, so control registers in other tiles get the
        30 um reach. In the lane 17 of the sequencer's 313 registers and 69 of the norm unit's 1,803 lie more than 20 um
@@ -467,12 +470,13 @@ c3a8909, checked on that commit's layouts (run records, "Spare cells in the 1.1 
        control registers and 4 of the ring node's. ``u_seq.s6_shift[0]`` stands 27.8 um from group 11 with 91.5 ps
        of slack on its output, and a two-gate change there costs about 114 ps.
      - moderate
-     - The tile rule stays for this release's layouts, and a change at a control register beyond 20 um is priced at
-       its own distance with the plan's table. When the levels are laid out again, the control reach is sampled at
-       the control registers themselves ("Spare cells", "Places").
-     - open: not changed in this release. On the layouts of c3a8909, 23 of the sequencer's 313 and 66 of the norm
-       unit's 1,803 registers lie beyond 20 um (``u_seq.s6_shift[0]`` at 28.7 um from group 11), and in the top 53 of
-       the dispatcher's, 18 of the rate unit's, 12 of the store's control registers and 9 of the ring node's
+     - The control reach is sampled at every control register after global placement, at the nearest ground of its
+       own fence where placement left it elsewhere (145153b, 605b1b4, 661f97e). ``make spares-check-1100`` fails on a
+       control register beyond ``SPARE_CONTROL_REACH`` (823625f). The lane takes 26 groups instead of 20 and the top
+       45 instead of 31, besides its field groups.
+     - ``make spares-fails`` (the case with a control register 24.2 um out) and ``make spares-check-1100`` on the
+       layouts of 661f97e: all 2,116 of the lane's control registers within 18.5 um and all 3,875 of the top's within
+       18.1 um
    * - SP5
      - The reach rests on 95% of the lane's and 96% of the top's control endpoints having more than 100 ps of slack.
        Those counts take each flop's ``SI`` pin, a scan hop, as an endpoint beside its ``D`` pin. Over the ``D`` pins

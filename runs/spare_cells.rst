@@ -5,7 +5,8 @@ This record holds the layout runs that put spare cells into ``qr_lane_1100`` and
 section "Spare cells"). All ran on one working build at four threads, seeded with release 1.4's build, which the
 first call of each level rebuilt byte for byte. Each was judged by the sign-off command's slack, electrical and
 frozen items (``signoff run ... --only``), the flow's own reports and ``make spares-check-1100``. The top's whole
-sign-off has not been run on the result. Release 1.4's figures are those of ``make signoff`` at 7f21a1c.
+sign-off ran on run 5 in ``make signoff`` at c3a8909 and is OPEN with 29 items passed, open only while its lane is.
+Release 1.4's figures are those of ``make signoff`` at 7f21a1c.
 
 The lane
 --------
@@ -303,11 +304,101 @@ groups moved. The run without the slew margin is the only one within release 1.3
 window instead (lane stage gates at 676.1 ps) and takes 1,559 hold buffers. So the clock target is missed after three different trees
 on the final top, and the release keeps run 5, whose hold and buffer figures are the best of them.
 
+Fixed points, control registers and field groups
+------------------------------------------------
+
+Three rows of the spare review waited for the next layout (design review, "Review of the spare cell plan", SP1, SP3
+and SP4). The spare step now puts each group on free legal sites at its point and fixes it before detailed placement,
+samples the control reach at every control register rather than by tile, chooses places for 2 um less than either
+reach, and adds a field group of 8 AND2 and 2 AO222 for every 16 bits of the top's frame, queue and ring data
+registers (the plan's "Spare cells"). The spare check now measures both reaches on the placed cells and gives the AND2
+and AO222 near each field. Both levels were laid out at four threads in a working build seeded with release 1.5's:
+``make lane-1100-gds lane-1100-views`` and ``make top-1100-gds``, then ``make spares-check-1100``.
+
+The lane needed one run. The top needed three, since its first came out with a tree far from release 1.5's::
+
+    eco: after, worst setup -52.6 ps, worst hold 12.0 ps
+    [INFO RSZ-0094] Found 155 endpoints with setup violations.
+
+All 155 ends were inputs of lane 1 behind the ``max_delay`` budget of its load bus. The tree step read the lanes'
+result paths at -55 to -91 ps of hold, where release 1.5 had read +14 to +32 ps, and the launching stage registers sat
+on a leaf below the queue SRAM's feed at 799 ps. The top took 2,984 hold buffers. To tell the spares from the new
+netlist (the top is synthesized again against the lane with six more groups), the same spare step ran on release 1.5's
+lane and netlist in a scratch build: +12.9 ps setup, +11.6 ps hold and 1,044 hold buffers in the flow's final report.
+That top, however, failed the new check::
+
+    MISS spares: bd_eval: control register u_dispatch.g_load[3].u_load.ld_data[121]$_DFF_P_ stands 20.8 um from the AND3 and AO21 of group 41, beyond the control reach of 20 um
+
+Global placement had left two load registers inside ``channel23_stage``, which they do not belong to, and detailed
+placement moved them 105 um west. Such registers are now sampled at the nearest ground of their own fence (661f97e).
+The lane came out byte for byte as before. The top, on the same netlist as its first run and with three groups more,
+closed with a tree like release 1.5's (lane results at +16 to +33 ps of hold in the tree step). The two tops differ in
+their spares alone, so the failed tree was one more draw of this top's spread, not an effect of the fixed groups that
+we could point to.
+
+.. list-table:: release 1.5 (c3a8909) and the layouts of 661f97e (flow's final report, check and counts)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.5
+     - 661f97e
+   * - lane: groups, spare cells
+     - 20, 360
+     - 26, 468
+   * - lane: setup at SS, hold at FF
+     - +15.8 ps, +9.1 ps
+     - +16.8 ps, +8.0 ps
+   * - lane: cells beyond 30 um of an AND3 and AO21
+     - 336 of 32,800, up to 31.2 um
+     - none of 32,589, farthest 28.1 um
+   * - lane: control registers beyond 20 um
+     - 89 of 2,116, up to 31.1 um
+     - none, farthest 18.5 um
+   * - lane: utilization, hold buffers
+     - 52.2% (38 um2 of spares), 2,927
+     - 52.1% (50 um2 of spares), 2,816
+   * - top: groups, spare cells
+     - 31, 558
+     - 56 (11 field groups), 942
+   * - top: setup at SS, hold at FF
+     - +24.5 ps, +12.1 ps
+     - +1.2 ps, +11.9 ps
+   * - top: hold buffers (limit 1,500)
+     - 962
+     - 1,114
+   * - top: standard cells, spares apart
+     - 30,712
+     - 30,438
+   * - top: cells beyond 30 um of an AND3 and AO21
+     - 85, up to 39.4 um
+     - none, farthest 29.3 um
+   * - top: control registers beyond 20 um
+     - 92 of 3,875, up to 29.0 um
+     - none, farthest 18.1 um
+   * - top: largest move of a group
+     - 8.2 um (group 30)
+     - none (every AND3 and AO21 pair within 0.15 um of its point)
+   * - top: AND2 and AO222 within 30 um of the 64 frame registers
+     - 10 and 5
+     - 48 and 16
+
+The sign-off command's slack and electrical items pass on both levels of 661f97e (``signoff run ... --only
+slack,electrical``): the lane at +23.6 ps of setup at SS and +7.8 ps of hold at FF (release 1.5 +20.8 ps and +8.9
+ps), the top at +10.3 ps and +6.0 ps (release 1.5 +41.7 ps and +6.8 ps).
+Within 30 um of the queue's 64 data registers stand 74 AND2 and 22 AO222, and of the ring node's 48, 71 AND2 and 20
+AO222. ``make spares-fails`` refuses a gate 59.7 um and a control register 24.2 um from the nearest AND3 and AO21.
+
+Not run on these layouts: the whole sign-off of either level, ``make checks-1100``, the flat timing across both levels,
+the clock comparison against release 1.3 and the rate floor ECO, whose script looks for its spares by kind and place
+and has not been run on the new groups. The floorplan check of the placed top stops at ``BD_CHANNEL_WIDTH``, which
+``flow/bd_eval_1100/config.mk`` does not carry, after it has judged the lane's utilization. The top's setup margin in
+the flow's report is thin (+1.2 ps), and its tree moves with every change of placement.
+
 What is open
 ------------
 
 - The clock tree against release 1.3, above.
-- The top's whole sign-off has not been run on run 5: DRC, LVS, equivalence, IR drop and power are unchecked.
 - The top's SLVT cells rose from 2,192 to 2,931, over the 2,200 that the speed grade plan foresaw, though far under
   the limit.
 - The hold-buffer count of this top moves by hundreds from one layout to the next; run 5 stands 538 under the limit,

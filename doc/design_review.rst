@@ -543,3 +543,131 @@ c3a8909, checked on that commit's layouts (run records, "Spare cells in the 1.1 
        among CI's refusals, shows it refusing a resized, a removed and a wired spare and a hold buffer on a tie net.
      - ``make checks-1100`` in ``make signoff`` at c3a8909, and CI's ``make spares-fails``. The ECO'd top is not
        checked, since the check refuses used spares (24 misses on group 20's seven gates in its final DEF)
+
+Review of the spare plan for the second layout
+==============================================
+
+The plan's section "Spare cells" as changed for the next layout of the 1.1 GHz levels (field groups, groups fixed at
+their points, control reach sampled at the control registers, reach measured by the spare check) was worked through
+on release 1.5's layouts, since no layout with the new rules exists yet. We placed the new field groups by the
+plan's rule on the final DEFs of ``qr_lane_1100`` and ``bd_eval_1100`` of c3a8909, took the slack of every endpoint from
+that commit's sign-off timing at SS and FF, and timed the lane again from the sign-off's SS parasitics with the lane's
+own constraints to get the slack through each control register's output, which the sign-off reports do not list.
+Changes were priced with the plan's delay table. The field group's size (4.2 um of row, 1.13 um2), the count of 11
+field groups, the lane's utilization (about 52.3% with the extra groups of RS6) and the clock stub of a used spare
+flop were found sound. On c3a8909 every register has a leaf of its own clock gate within 23.9 um (top) and 29.3 um
+(lane) of its nearest spare flop, and such a stub adds at most 7.5 ps at FF to its leaf (a ``BUFx2`` leaf behind
+``u_dispatch.g_load[3].u_load.u_group_gate``, whose sinks hold 15.0 ps of hold slack), so no leaf within 30 um of a
+spare flop loses its hold to the stub alone. That figure uses the driver's FF delay table and the flow's wire
+capacitance, and has not been timed on a changed layout. The faults are RS1 to RS7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RS1
+     - The plan says that the repeated code ECO fits in the frame's four field groups, but those hold only AND2 and
+       AO222. Of the change's 51 gates, 15 (five AO21, three NAND3, an AND3, an OR2 and five inverters) come from the
+       ordinary groups, and 8 of its 31 AND2 are the source and beat decode, which stands at the source and beat
+       registers and not at the frame. On c3a8909's top the plan's rule puts the frame's field groups at (318.7, 5.7),
+       (330.1, 4.0), (338.8, 3.6) and (346.6, 4.7) um, and the first of them serves only the tag bits 24 to 31, which
+       the change leaves alone. The 23 value AND2 go 1, 8, 6 and 8 to the four groups, each within 12.3 um of its value
+       node (about 58 ps for one gate, against at least 228.8 ps of SS setup slack on the 48 value registers). The
+       decode takes 7 AND2 from the first group, 12.7 um from the source and beat registers, and one from group 15, so
+       31 of the 32 field AND2 are used. The five AO21 take the AO21 of every ordinary group within 30 um of the frame
+       (groups 14 to 17 and 19). Only three of those lie within 30 um of the 16 ``lane_head_dup`` flags that the flag
+       select reads, and the fifth nearest lies 41.9 um away. The override then runs through eight new gates and about
+       100 um of new wire, roughly 450 ps of the 909 ps cycle at the plan's costs, so it fits on timing. The change
+       fits on this placement, but only because five ordinary groups happen to stand near the frame, where the control
+       reach promises one, and because the tag bits' group happens to lie next to the source and beat registers.
+     - moderate
+     - The text says which gates of a bit-by-bit change come from the field groups and which from the ordinary groups.
+       Each field group gains an AO21 and an inverter (14 cells, 4.75 um of row, 1.28 um2), so the frame's four
+       field groups hold four AO21 and four inverters of their own. The spare check fails unless the whole repeated
+       code change (31 AND2, 5 AO222, 5 AO21, 3 NAND3, 1 AND3, 1 OR2 and 5 inverters) lies within 30 um of the
+       frame's nearest register, and it names the kinds that are short.
+     - the spare check on the new layouts, and a trial of the repeated code change in metal on the new top
+   * - RS2
+     - A two-gate change at ``u_seq.s6_shift[0]``, whose output had 91.5 ps on the first layout with spares, still
+       misses under the new control reach. Within 20 um (placed for 18 um) the plan's table gives 97 ps (92.6 ps at
+       18 um), and the change fits only within 17.5 um. On c3a8909 the same output holds 168.5 ps at SS (worst path
+       into ``gen_mac[2].u_mac.s7_im[1]``), so the change fits at its 28.7 um (116 ps) with no new reach. The slack
+       decides, not the reach, and the plan counts the slack at the control units' ``D`` pins, while a change at a
+       register's output goes into the paths that leave it, here the MAC data path. Of the lane's 2,116 control
+       registers on c3a8909, 1,903 ``D`` pins have over 100 ps at SS in our timing (1,891 in the run records), but only
+       1,827 outputs (86.3%). Two sequencer registers, ``u_seq.pipe[4][25]`` and ``pipe[4][24]``, hold 582 and 599 ps at
+       their ``D`` pins and 37.9 and 43.9 ps at their outputs (into ``gen_mac[2].u_mac.s5_im_low[12]``), so the
+       registers below 100 ps are not all in the norm unit. For 206 control registers (2 in the sequencer) the
+       output slack is less than a two-gate change costs at their own distance, and for 186 of them less than the
+       75 ps it costs at 10 um. Capping every distance at 20 um leaves all 206 short.
+     - moderate
+     - "Reach" counts the worst slack through each control register's output rather than its ``D`` pin, and gives
+       those shares. A change at a register whose output slack is under the two-gate cost at its measured distance
+       is not a metal-only change. A report from the new layouts' SS timing lists those registers, with their
+       distance to the nearest AND3 and AO21 and their output slack, so that a change can be priced before it is
+       planned.
+     - SS timing of the new layouts beside the spare check's reach figures
+   * - RS3
+     - "Using a spare flop" covers a register behind an existing clock gate and an ungated register, but not a new
+       register with an enable that no existing gate gives. Most registers are gated (5,587 of the top's 6,089 behind
+       46 gates, 4,333 of the lane's behind 32), a changed RTL will often add such an enable, and no group holds a
+       clock gate. Such a flop needs an ungated leaf and a hold multiplexer: the group's ``mux2`` and both of its
+       inverters, one for the select and one to turn the flop's ``QN`` back into the held value. The plan pads a short
+       scan hop with the same inverters, so a flop with an enable leaves only the buffer for that.
+     - moderate
+     - The section adds the case. A register whose enable no existing gate gives takes an ungated leaf and a hold
+       multiplexer built from its group's ``mux2`` and inverters, and a short scan hop is then padded with the buffer
+       or with a neighbouring group's cells. Equivalence compares a clock gate as an enable, so the two forms match.
+     - the spare flop trial
+   * - RS4
+     - The plan renames a used flop so that equivalence pairs it by name, and says that the ECO's frozen bounds allow
+       the rename. The sign-off's equivalence pairs renamed registers by itself, so the name is not what pairs them.
+       What does read the name are the project's own checks: the scan shift, floorplan, cell count and spare checks
+       count every ``spare_g<G>_`` instance as an idle spare apart from the chained flops. The frozen bounds of the
+       rate floor ECO hold cells added and removed at 0. Read by name, a rename is one cell removed and one added, and
+       raising both bounds to 1 would also pass one real new cell in a metal-only change.
+     - minor
+     - The plan gives the project's own checks as the reason for the rename. An ECO that renames a flop names that
+       one instance among its frozen table's exceptions, with the reason, and keeps the cell bounds at 0.
+     - the spare flop trial (equivalence, the frozen check and the scan shift on an ECO that uses a flop)
+   * - RS5
+     - The spare check's reach is taken "from the farther of the AND3 and AO21 of its nearest group", but a field
+       group has neither. Near the frame, the queue fields and the ring node, the nearest group is a field group, and
+       "nearest" is not defined (by the group's point or by that distance). The field figure, "the AND2 and AO222 within
+       30 um of each field", is printed and not judged, and it has no point to measure from. With two mixes and the kind
+       read from a group's contents, a field group that has lost a cell cannot be told from a broken ordinary group.
+       The ring node's "data registers (48 bits)" are named by no register, while it holds 15 registers of 8 or 16
+       bits (136 bits), ``answer_data``, ``request_data``, ``ring_out_data`` and ``u_regs.read_data`` among them.
+     - minor
+     - A cell's reach is the least distance, over the ordinary groups, from its centre to the farther of the group's
+       AND3 and AO21. A spare is within 30 um of a field when it lies within 30 um of the field's nearest register,
+       and the check fails when a listed field lacks its bill (RS1). The flow writes the number of ordinary groups
+       beside the DEF, and the field groups follow them, so the check knows each group's kind by its number. The
+       ring node's fields are named by their registers.
+     - the spare check on the new layouts, and its refusal of a broken field group and of a field short of its bill
+   * - RS6
+     - The plan gives no count for the new rule, while the targets keep "about 1% of each level's cells". We covered
+       c3a8909's placements with the plan's greedy choice on a 10 um grid. Release 1.5's rule gives 21 groups in the
+       lane and 39 in the top (20 and 31 were built), the new rule at the full reach 22 and 36, and with the 2 um
+       margin 26 and 45. Scaled to what was built, the next layouts hold about 25 groups in the lane (450 cells,
+       1.4% of 32,800) and about 36 ordinary and 11 field groups in the top (780 cells, 2.5% of 30,712). The margin
+       alone adds 18% of the lane's groups and 25% of the top's. Our cover ignores the fences and whether a whole
+       group fits at a place, so these counts are estimates.
+     - minor
+     - The plan states the expected counts of both levels and what the margin costs, and the spare target is
+       given as the reach rule with those counts (about 1.4% in the lane and 2.5% in the top) rather than as 1%.
+     - the spare counts of the new layouts (``make cell-count``) and the lane's utilization check
+   * - RS7
+     - "Using a spare flop" states release 1.5's placement as a rule for the next one: ``ring_clk`` sinks stand near
+       groups 3 to 5, and ungated ``core_clk`` sinks within 55 um of every spare flop. The group numbers and places
+       will differ on the new layouts, and the ring node's field groups hold no flop. The spare list still does not
+       give a flop's leaf nets.
+     - minor
+     - A ring node change takes a flop from a group within 30 um of a ``ring_clk`` sink. The spare list gives for
+       each spare flop the nearest leaf of each clock gate and each ungated clock, with its distance.
+     - the spare lists of the new layouts

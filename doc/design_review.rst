@@ -550,7 +550,8 @@ Review of the spare plan for the second layout
 The plan's section "Spare cells" as changed for the next layout of the 1.1 GHz levels (field groups, groups fixed at
 their points, control reach sampled at the control registers, reach measured by the spare check) was worked through
 on release 1.5's layouts, since no layout with the new rules exists yet. We placed the new field groups by the
-plan's rule on the final DEFs of ``qr_lane_1100`` and ``bd_eval_1100`` of c3a8909, took the slack of every endpoint from
+plan's rule on the final DEFs of ``qr_lane_1100`` and ``bd_eval_1100`` of c3a8909, each at the centre of its 16
+registers as if that place were free, took the slack of every endpoint from
 that commit's sign-off timing at SS and FF, and timed the lane again from the sign-off's SS parasitics with the lane's
 own constraints to get the slack through each control register's output, which the sign-off reports do not list.
 Changes were priced with the plan's delay table. The field group's size (4.2 um of row, 1.13 um2), the count of 11

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Check a level's spare cells in its DEF: every group whole, in its cells and thresholds, inputs on the group's tie
 nets, outputs open, the tie nets holding their group's spares alone, and every cell and control register within its
-reach of a group's AND3 and AO21."""
+reach of an ordinary group's AND3 and AO21, and the bill of a field change within reach of every listed field."""
 
 import argparse
 import re
@@ -12,7 +12,7 @@ from pathlib import Path
 
 import numpy
 
-from spare_list import SPARE, TIE, TIE_NET, Unreadable, read_def, read_lef_directions
+from spare_list import SPARE, TIE, TIE_NET, Unreadable, read_def, read_lef_directions, read_lef_sizes, used
 
 
 # Tie cells never switch, and the layout step makes them RVT.
@@ -36,7 +36,8 @@ def read_group(path):
     return contents
 
 
-SETTINGS = ("SPARE_REACH", "SPARE_CONTROL_REACH", "SPARE_CONTROL", "SPARE_CONTROL_EXCEPT", "SPARE_FIELDS")
+SETTINGS = ("SPARE_REACH", "SPARE_CONTROL_REACH", "SPARE_CONTROL", "SPARE_CONTROL_EXCEPT", "SPARE_FIELDS",
+            "SPARE_FIELD_BITS")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REGISTER = re.compile(r"^(SDF|DFF)")
 
@@ -56,24 +57,24 @@ def read_settings(path):
     try:
         reach = float(settings["SPARE_REACH"])
         control_reach = float(settings["SPARE_CONTROL_REACH"])
+        bits = int(settings["SPARE_FIELD_BITS"])
     except ValueError as error:
         raise Unreadable(f"{path}: {error}")
+    if bits < 1:
+        raise Unreadable(f"{path}: SPARE_FIELD_BITS is {bits}")
     return (reach, control_reach, settings["SPARE_CONTROL"].split(), settings["SPARE_CONTROL_EXCEPT"].split(),
-            [field.split("|") for field in settings["SPARE_FIELDS"].split()])
+            [field.split("|") for field in settings["SPARE_FIELDS"].split()], bits)
 
 
-def read_lef_sizes(paths):
-    """Width and height in um of every macro in the LEF files."""
-    sizes = {}
-    for path in paths:
-        macro = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if len(words) > 1 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
-                sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
-    return sizes
+def read_bill(words, kinds):
+    """The gates of a field change by kind, from words such as and2=31."""
+    bill = {}
+    for word in words:
+        kind, _, count = word.partition("=")
+        if not count.isdigit() or kind not in kinds:
+            raise Unreadable(f"cannot read the bill's {word!r} (a kind of the group files and a count)")
+        bill[kind] = int(count)
+    return bill
 
 
 def expected_members(contents):
@@ -84,16 +85,20 @@ def expected_members(contents):
     return expected
 
 
-def group_kinds(groups, kinds):
-    """The group file that each group follows: the one whose spares it holds most of."""
-    chosen = {}
-    for group, members in groups.items():
-        keys = {key for key in members if key[0] != "tie"}
-        chosen[group] = max(kinds, key=lambda name: len(keys & set(kinds[name])) - len(keys - set(kinds[name])))
-    return chosen
+def matched(name, patterns):
+    return any(fnmatchcase(name, pattern) for pattern in patterns)
 
 
-def check(layout, directions, kinds):
+def field_registers(layout, fields):
+    """The registers of each listed field, spares apart."""
+    registers = [name for name, (master, _) in layout.components.items()
+                 if REGISTER.match(master) and not name.startswith("spare_")]
+    return [[name for name in registers if matched(name, patterns)] for patterns in fields]
+
+
+def check(layout, directions, kinds, field_groups):
+    """Every group against its group file. The flow numbers the ordinary groups first and the field groups after
+    them, one for every SPARE_FIELD_BITS registers of a field, so a group's number tells its kind."""
     misses = []
 
     groups = defaultdict(dict)
@@ -111,7 +116,10 @@ def check(layout, directions, kinds):
     if sorted(groups) != list(range(len(groups))):
         misses.append(f"groups are not numbered 0 to {len(groups) - 1}")
 
-    kind_of = group_kinds(groups, kinds)
+    ordinary = len(groups) - field_groups
+    if ordinary < 1:
+        raise Unreadable(f"{len(groups)} groups, no room for the ordinary groups before {field_groups} field groups")
+    kind_of = {group: "group" if group < ordinary else "field group" for group in groups}
     for group, members in sorted(groups.items()):
         prefix = f"spare_g{group}"
         expected = kinds[kind_of[group]]
@@ -177,14 +185,15 @@ def centres(layout, sizes, names):
     return numpy.array(points, dtype=float).reshape(-1, 2)
 
 
-def measure(layout, sizes, groups, settings):
-    """Misses and figures of the reach: every cell's distance to the farther of the AND3 and AO21 of its nearest group
-    and every control register's, and the AND2 and AO222 within reach of each field."""
-    reach, control_reach, control, control_except, fields = settings
+def measure(layout, sizes, directions, groups, kind_of, settings, bill):
+    """Misses and figures of the reach: every cell's and control register's least distance, over the ordinary
+    groups, to the farther of the group's AND3 and AO21, and the unused spares of every group within reach of each
+    field's nearest register against the bill."""
+    reach, control_reach, control, control_except, fields, _ = settings
     pairs = sorted(group for group, members in groups.items()
-                   if ("and3", 0) in members and ("ao21", 0) in members)
+                   if kind_of[group] == "group" and ("and3", 0) in members and ("ao21", 0) in members)
     if not pairs:
-        return ["no group holds an AND3 and an AO21"], []
+        return ["no ordinary group holds an AND3 and an AO21"], []
     and3 = centres(layout, sizes, [groups[group][("and3", 0)] for group in pairs])
     ao21 = centres(layout, sizes, [groups[group][("ao21", 0)] for group in pairs])
 
@@ -203,9 +212,6 @@ def measure(layout, sizes, groups, settings):
                       f"{pairs[nearest[index]]}, beyond the reach of {reach:g} um")
     figures.append(f"{len(cells)} cells within {far.max():.1f} um of an AND3 and AO21 (reach {reach:g} um)")
 
-    def matched(name, patterns):
-        return any(fnmatchcase(name, pattern) for pattern in patterns)
-
     registers = [index for index, name in enumerate(cells) if REGISTER.match(layout.components[name][0])]
     controls = [index for index in registers if matched(cells[index], control) and not matched(cells[index], control_except)]
     if control and not controls:
@@ -218,23 +224,30 @@ def measure(layout, sizes, groups, settings):
         figures.append(f"{len(controls)} control register{'s' if len(controls) != 1 else ''} within {far[controls].max():.1f} um "
                        f"(reach {control_reach:g} um)")
 
+    # unused spares of every group, by kind
     spares = defaultdict(list)
     for group, members in groups.items():
         for key, name in members.items():
-            if key[0] in ("and2", "ao222"):
+            if key[0] in bill and not used(layout, directions, name):
                 spares[key[0]].append(name)
-    for patterns in fields:
-        bits = [index for index in registers if matched(cells[index], patterns)]
-        if not bits:
-            misses.append(f"no register of the field {'|'.join(patterns)}")
+    for patterns, names in zip(fields, field_registers(layout, fields)):
+        label = "|".join(patterns)
+        if not names:
             continue
-        counts = []
-        for kind in ("and2", "ao222"):
-            found = centres(layout, sizes, spares[kind])
-            apart = numpy.abs(found[:, None, :] - points[bits][None, :, :]).sum(axis=2).min(axis=1)
-            counts.append(int((apart <= reach + 1e-6).sum()))
-        figures.append(f"field {'|'.join(patterns)}: {len(bits)} registers, {counts[0]} AND2 and {counts[1]} AO222 "
-                       f"within {reach:g} um")
+        bits = centres(layout, sizes, names)
+        found = {}
+        for kind in bill:
+            places = centres(layout, sizes, spares[kind])
+            if not len(places):
+                found[kind] = 0
+                continue
+            apart = numpy.abs(places[:, None, :] - bits[None, :, :]).sum(axis=2).min(axis=1)
+            found[kind] = int((apart <= reach + 1e-6).sum())
+        short = [f"{bill[kind] - found[kind]} {kind}" for kind in bill if found[kind] < bill[kind]]
+        if short:
+            misses.append(f"field {label} is short of {', '.join(short)} within {reach:g} um of its nearest register")
+        figures.append(f"field {label}: {len(names)} registers, unused spares within {reach:g} um: "
+                       + ", ".join(f"{found[kind]} {kind} (bill {bill[kind]})" for kind in bill))
     return misses, figures
 
 
@@ -245,6 +258,9 @@ def main():
     parser.add_argument("--group", required=True, help="the group file of the layout flow")
     parser.add_argument("--field-group", required=True, help="the field group file of the layout flow")
     parser.add_argument("--settings", required=True, help="the level's layout configuration, for its SPARE_* settings")
+    parser.add_argument("--bill", required=True,
+                        help="gates of a field change by kind (and2=31,ao222=5,...), to be found within reach of every "
+                             "field")
     args = parser.parse_args()
 
     try:
@@ -252,10 +268,17 @@ def main():
         sizes = read_lef_sizes(args.lef)
         kinds = {"group": expected_members(read_group(args.group)),
                  "field group": expected_members(read_group(args.field_group))}
+        bill = read_bill(args.bill.split(","), {kind for members in kinds.values() for kind, _ in members})
         settings = read_settings(args.settings)
         layout = read_def(args.def_file)
-        groups, kind_of, misses = check(layout, directions, kinds)
-        reach_misses, figures = measure(layout, sizes, groups, settings)
+        bits = settings[5]
+        registers = field_registers(layout, settings[4])
+        misses = [f"no register of the field {'|'.join(patterns)}"
+                  for patterns, names in zip(settings[4], registers) if not names]
+        field_groups = sum(-(-len(names) // bits) for names in registers)
+        groups, kind_of, group_misses = check(layout, directions, kinds, field_groups)
+        misses += group_misses
+        reach_misses, figures = measure(layout, sizes, directions, groups, kind_of, settings, bill)
     except (Unreadable, OSError, ValueError, UnicodeDecodeError) as error:
         print(f"FAIL spares: cannot check {args.def_file}: {error}")
         return 2
@@ -273,7 +296,7 @@ def main():
         return 1
     cells = sum(len(kinds[kind]) + 2 for kind in kind_of.values())
     print(f"PASS spares: {design}: {count}, {cells} cells, whole, inputs tied, outputs open, tie nets clean, "
-          "every cell and control register within reach")
+          "every cell and control register within reach, every field's bill within reach")
     return 0
 
 

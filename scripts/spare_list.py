@@ -127,6 +127,20 @@ def read_lef_directions(paths):
     return directions
 
 
+def read_lef_sizes(paths):
+    """Width and height in um of every macro in the LEF files."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) > 1 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[macro] = (float(words[1]), float(words[3].rstrip(";")))
+    return sizes
+
+
 def spares(layout):
     """(instance, group, kind, index) of every spare gate and flop, in group order."""
     found = []

@@ -13,8 +13,12 @@ $(addsuffix /spares.csv,$(SPARE_LEVELS)): %/spares.csv: %/final.def scripts/spar
 
 # every group whole, inputs tied, outputs open and tie nets clean, and every
 # cell and control register within its reach, by the level's own settings
-SPARE_CHECK = python3 scripts/spare_check.py --lef $(ASAP7_CELL_LEFS) --group flow/spares/group.txt \
+# The bill is the repeated code ECO's, which every listed field must find
+# among the unused spares within reach of its nearest register.
+SPARE_BILL := and2=31,ao222=5,ao21=5,nand3=3,and3=1,or2=1,inv=5
+SPARE_CHECK_FILES = python3 scripts/spare_check.py --lef $(ASAP7_CELL_LEFS) --group flow/spares/group.txt \
   --field-group flow/spares/field.txt
+SPARE_CHECK = $(SPARE_CHECK_FILES) --bill $(SPARE_BILL)
 
 spares-check-1100:
 	@status=0; for level in $(SPARE_LEVELS); do \
@@ -23,10 +27,12 @@ spares-check-1100:
 
 # The check must pass the whole groups of the cases and refuse the same groups
 # with a spare resized, one removed, a hold buffer on a tie net and an output
-# wired into the logic, and with a gate and a control register out of reach;
-# the list must refuse a level without spares and a DEF cut short.
+# wired into the logic, with a gate and a control register out of reach, with
+# a field group short of two cells, and a field short of the level's bill; the
+# list must refuse a level without spares and a DEF cut short.
 SPARE_CASES = $(CHECKS)/spares
-SPARE_CASE_CHECK = $(SPARE_CHECK) --settings tests/cases/spares_settings.mk
+SPARE_CASE_BILL := and2=10,ao222=3,ao21=2,nand3=1,and3=1,or2=1,inv=3
+SPARE_CASE_CHECK = $(SPARE_CHECK_FILES) --bill $(SPARE_CASE_BILL) --settings tests/cases/spares_settings.mk
 
 spares-fails:
 	@mkdir -p $(SPARE_CASES)
@@ -36,16 +42,29 @@ spares-fails:
 	grep -q "^MISS spares: spare_case: spare_g0_or2_0 is missing$$" $(SPARE_CASES)/broken.log
 	grep -q "^MISS spares: spare_case: tie net spare_g0_lo also reaches hold1/A$$" $(SPARE_CASES)/broken.log
 	grep -q "^MISS spares: spare_case: spare_g0_nand2_0/Y is an output on logic_b, not open$$" $(SPARE_CASES)/broken.log
-	test $$(grep -c "^MISS" $(SPARE_CASES)/broken.log) -eq 4
+	grep -q "^MISS spares: spare_case: field u_field.data\* is short of 1 or2 within 30 um of its nearest register$$" \
+	  $(SPARE_CASES)/broken.log
+	test $$(grep -c "^MISS" $(SPARE_CASES)/broken.log) -eq 5
 	$(SPARE_CASE_CHECK) tests/cases/spares_far.def > $(SPARE_CASES)/far.log; test $$? -eq 1
 	grep -q "^MISS spares: spare_case: u_far stands 59.7 um from the AND3 and AO21 of group 0, beyond the reach of 30 um$$" \
 	  $(SPARE_CASES)/far.log
 	grep -q "^MISS spares: spare_case: control register u_ctrl.far_reg stands 24.2 um from the AND3 and AO21 of group 0, beyond the control reach of 20 um$$" \
 	  $(SPARE_CASES)/far.log
 	test $$(grep -c "^MISS" $(SPARE_CASES)/far.log) -eq 2
+	$(SPARE_CASE_CHECK) tests/cases/spares_field_broken.def > $(SPARE_CASES)/field_broken.log; test $$? -eq 1
+	grep -q "^MISS spares: spare_case: spare_g1_and2_7 is missing$$" $(SPARE_CASES)/field_broken.log
+	grep -q "^MISS spares: spare_case: spare_g1_ao21_0 is missing$$" $(SPARE_CASES)/field_broken.log
+	grep -q "^MISS spares: spare_case: field u_field.data\* is short of 1 and2, 1 ao21 within 30 um of its nearest register$$" \
+	  $(SPARE_CASES)/field_broken.log
+	test $$(grep -c "^MISS" $(SPARE_CASES)/field_broken.log) -eq 3
+	$(SPARE_CHECK) --settings tests/cases/spares_settings.mk tests/cases/spares_whole.def > $(SPARE_CASES)/short.log; \
+	  test $$? -eq 1
+	grep -q "^MISS spares: spare_case: field u_field.data\* is short of 21 and2, 2 ao222, 3 ao21, 2 nand3, 2 inv within 30 um of its nearest register$$" \
+	  $(SPARE_CASES)/short.log
+	test $$(grep -c "^MISS" $(SPARE_CASES)/short.log) -eq 1
 	python3 scripts/spare_list.py tests/cases/spares_none.def --lef $(ASAP7_CELL_LEFS) > $(SPARE_CASES)/none.log; test $$? -eq 1
 	grep -q "^FAIL spare list: .* has no spare cells$$" $(SPARE_CASES)/none.log
 	head -n 20 tests/cases/spares_whole.def > $(SPARE_CASES)/cut.def
 	python3 scripts/spare_list.py $(SPARE_CASES)/cut.def --lef $(ASAP7_CELL_LEFS) > $(SPARE_CASES)/cut.log; test $$? -eq 2
 	grep -q "^FAIL spare list: cannot read: .*cut short" $(SPARE_CASES)/cut.log
-	@echo "the spare check refuses a resized, a removed and a wired spare, a hold buffer on a tie net, a cell beyond the reach and a control register beyond the control reach; the spare list refuses a level without spares and a DEF cut short"
+	@echo "the spare check refuses a resized, a removed and a wired spare, a hold buffer on a tie net, a cell beyond the reach, a control register beyond the control reach, a broken field group and a field short of its bill; the spare list refuses a level without spares and a DEF cut short"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Write the small DEFs that the spare list and spare check are tested on: a whole group and field group, the same
-broken four ways, the same with a cell and a control register out of reach, and a level without spares."""
+broken four ways, the same with a cell and a control register out of reach,
+the same with a broken field group, and a level without spares."""
 
 import sys
 from pathlib import Path
@@ -40,6 +41,7 @@ def components_and_nets(contents, field_contents, directions):
             "logic_y": [("u_logic", "Y"), ("PIN", "y")]}
     for bit in range(4):
         components.append((f"u_field.data[{bit}]", "SDFHx1_ASAP7_75t_R", 24000 + 1000 * bit, 30000))
+
     add_group(components, nets, 0, contents, directions, 20000, 20000)
     add_group(components, nets, 1, field_contents, directions, 24000, 31080)
     return components, nets
@@ -51,6 +53,7 @@ export SPARE_CONTROL_REACH = 20
 export SPARE_CONTROL = u_ctrl.*
 export SPARE_CONTROL_EXCEPT =
 export SPARE_FIELDS = u_field.data*
+export SPARE_FIELD_BITS = 16
 """
 
 
@@ -101,6 +104,12 @@ def main():
                         ("u_ctrl.far_reg", "SDFHx1_ASAP7_75t_R", 8000, 8000)]
     write_def(HERE / "spares_far.def", far, nets,
               "the whole groups with u_far beyond the reach and u_ctrl.far_reg beyond the control reach")
+
+    # a field group that lost an AND2 and its AO21
+    lost = ("spare_g1_and2_7", "spare_g1_ao21_0")
+    write_def(HERE / "spares_field_broken.def", [component for component in components if component[0] not in lost],
+              {net: [pin for pin in pins if pin[0] not in lost] for net, pins in nets.items()},
+              "the whole groups with spare_g1_and2_7 and spare_g1_ao21_0 gone from the field group")
 
     write_def(HERE / "spares_none.def", components[:1], {net: pins for net, pins in nets.items()
                                                         if net.startswith("logic")}, "a level without spares")

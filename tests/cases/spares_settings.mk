@@ -5,3 +5,4 @@ export SPARE_CONTROL_REACH = 20
 export SPARE_CONTROL = u_ctrl.*
 export SPARE_CONTROL_EXCEPT =
 export SPARE_FIELDS = u_field.data*
+export SPARE_FIELD_BITS = 16

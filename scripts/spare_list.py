@@ -1,15 +1,21 @@
 #!/usr/bin/env python3
-"""List a level's spare cells from its DEF: instance, cell, place, group and whether a change has used it."""
+"""List a level's spare cells from its DEF: instance, cell, place, group and whether a change has used it, and for
+every spare flop the nearest leaf net of each clock gate and ungated clock."""
 
 import argparse
 import csv
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
+
+import numpy
 
 SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
 TIE = re.compile(r"^spare_g(\d+)_tie(lo|hi)$")
 TIE_NET = re.compile(r"^spare_g(\d+)_(lo|hi)$")
+REGISTER = re.compile(r"^(SDF|DFF)")
+CLOCK_BUFFER = re.compile(r"^(BUF|INV)")
 
 
 class Unreadable(Exception):
@@ -141,6 +147,66 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def centre(layout, sizes, instance):
+    master, place = layout.components[instance]
+    if place is None or master not in sizes:
+        raise Unreadable(f"{instance} is not placed or has no LEF view")
+    width, height = sizes[master]
+    return (place[0] / layout.dbu + width / 2, place[1] / layout.dbu + height / 2)
+
+
+def driver(layout, directions, net):
+    """The output pin or top-level input that drives a net, or None."""
+    for instance, pin in layout.nets[net]:
+        if instance == "PIN":
+            return instance, pin
+        master = layout.components.get(instance, (None,))[0]
+        if directions.get(master, {}).get(pin) == "OUTPUT":
+            return instance, pin
+    return None
+
+
+def clock_leaves(layout, directions, sizes):
+    """Leaf nets, those driven by a buffer, an inverter or a clock gate and loading register clock pins, grouped by
+    the clock gate or clock input found through the buffers and inverters before them."""
+    leaves = defaultdict(list)
+    for net, pins in layout.nets.items():
+        sinks = [instance for instance, pin in pins if pin == "CLK" and not instance.startswith("spare_")
+                 and instance in layout.components and REGISTER.match(layout.components[instance][0])]
+        source = driver(layout, directions, net) if sinks else None
+        if source is None or source[0] == "PIN":
+            continue
+        root = source
+        seen = set()
+        while root[0] != "PIN" and CLOCK_BUFFER.match(layout.components[root[0]][0]) and root[0] not in seen:
+            seen.add(root[0])
+            master = layout.components[root[0]][0]
+            inputs = [pin for pin, direction in directions[master].items() if direction == "INPUT"]
+            nets = layout.pins_of.get((root[0], inputs[0]), []) if len(inputs) == 1 else []
+            before = driver(layout, directions, nets[0]) if nets else None
+            if before is None:
+                break
+            root = before
+        if source != root or not CLOCK_BUFFER.match(layout.components[source[0]][0]):
+            name = root[1] if root[0] == "PIN" else root[0]
+            points = [centre(layout, sizes, instance) for instance in sinks + [source[0]]]
+            leaves[name].append((net, numpy.array(points)))
+    return leaves
+
+
+def nearest_leaves(layout, sizes, flops, leaves):
+    """(flop, clock, leaf net, distance in um) for every spare flop and clock, by Manhattan distance to the nearest
+    cell on the leaf."""
+    rows = []
+    for flop in flops:
+        x, y = centre(layout, sizes, flop)
+        for clock in sorted(leaves):
+            best = min(((numpy.abs(points[:, 0] - x) + numpy.abs(points[:, 1] - y)).min(), net)
+                       for net, points in leaves[clock])
+            rows.append([flop, clock, best[1], f"{best[0]:.1f}"])
+    return rows
+
+
 def spares(layout):
     """(instance, group, kind, index) of every spare gate and flop, in group order."""
     found = []
@@ -170,6 +236,7 @@ def main():
     parser.add_argument("def_file", help="a level's placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF views of the cells")
     parser.add_argument("--output", help="CSV file of the list")
+    parser.add_argument("--leaves", help="CSV file of every spare flop's nearest leaf net of each clock")
     args = parser.parse_args()
 
     try:
@@ -186,6 +253,14 @@ def main():
                 raise Unreadable(f"spare {instance} is not placed")
             rows.append([instance, master, f"{place[0] / layout.dbu:.3f}", f"{place[1] / layout.dbu:.3f}", group,
                          "yes" if used(layout, directions, instance) else "no"])
+        leaf_rows = []
+        if args.leaves:
+            sizes = read_lef_sizes(args.lef)
+            flops = [instance for instance, group, kind, index in found if kind == "dff"]
+            leaves = clock_leaves(layout, directions, sizes)
+            if not leaves:
+                raise Unreadable(f"{args.def_file} has no leaf net of a clock")
+            leaf_rows = nearest_leaves(layout, sizes, flops, leaves)
     except (Unreadable, OSError, ValueError, UnicodeDecodeError) as error:
         print(f"FAIL spare list: cannot read: {error}")
         return 2
@@ -195,6 +270,15 @@ def main():
             writer = csv.writer(out)
             writer.writerow(["instance", "cell", "x_um", "y_um", "group", "used"])
             writer.writerows(rows)
+    if args.leaves:
+        with open(args.leaves, "w", newline="") as out:
+            writer = csv.writer(out, lineterminator="\n")
+            writer.writerow(["flop", "clock", "leaf_net", "distance_um"])
+            writer.writerows(leaf_rows)
+        clocks = len({row[1] for row in leaf_rows})
+        farthest = max((float(row[3]) for row in leaf_rows), default=0.0)
+        print(f"spare list: {layout.design}: the nearest leaf of each of {clocks} clock gates and ungated clocks for "
+              f"every spare flop, the farthest {farthest:.1f} um away, written to {args.leaves}")
     groups = len({row[4] for row in rows})
     taken = sum(1 for row in rows if row[5] == "yes")
     print(f"spare list: {layout.design}: {len(rows)} spares in {groups} groups, {taken} used"

@@ -5,11 +5,12 @@ SPARE_LEVELS := build/qr_lane_1100 build/bd_eval_1100
 
 .PHONY: spares-1100 spares-check-1100 spares-fails
 
-# spare list of each 1.1 GHz level, from its final DEF
+# spare list of each 1.1 GHz level, from its final DEF, with the nearest clock
+# leaves of every spare flop beside it in spare_leaves.csv
 spares-1100: $(addsuffix /spares.csv,$(SPARE_LEVELS))
 
 $(addsuffix /spares.csv,$(SPARE_LEVELS)): %/spares.csv: %/final.def scripts/spare_list.py
-	python3 scripts/spare_list.py $< --lef $(ASAP7_CELL_LEFS) --output $@
+	python3 scripts/spare_list.py $< --lef $(ASAP7_CELL_LEFS) --output $@ --leaves $*/spare_leaves.csv
 
 # every group whole, inputs tied, outputs open and tie nets clean, and every
 # cell and control register within its reach, by the level's own settings
@@ -29,7 +30,8 @@ spares-check-1100:
 # with a spare resized, one removed, a hold buffer on a tie net and an output
 # wired into the logic, with a gate and a control register out of reach, with
 # a field group short of two cells, and a field short of the level's bill; the
-# list must refuse a level without spares and a DEF cut short.
+# list must give the spare flop's nearest gated and ungated leaves and refuse a
+# level without spares and a DEF cut short.
 SPARE_CASES = $(CHECKS)/spares
 SPARE_CASE_BILL := and2=10,ao222=3,ao21=2,nand3=1,and3=1,or2=1,inv=3
 SPARE_CASE_CHECK = $(SPARE_CHECK_FILES) --bill $(SPARE_CASE_BILL) --settings tests/cases/spares_settings.mk
@@ -62,9 +64,12 @@ spares-fails:
 	grep -q "^MISS spares: spare_case: field u_field.data\* is short of 21 and2, 2 ao222, 3 ao21, 2 nand3, 2 inv within 30 um of its nearest register$$" \
 	  $(SPARE_CASES)/short.log
 	test $$(grep -c "^MISS" $(SPARE_CASES)/short.log) -eq 1
+	python3 scripts/spare_list.py tests/cases/spares_whole.def --lef $(ASAP7_CELL_LEFS) --leaves $(SPARE_CASES)/leaves.csv
+	grep -qx "spare_g0_dff_0,clk,clk_ungated,17.7" $(SPARE_CASES)/leaves.csv
+	grep -qx "spare_g0_dff_0,u_field.u_gate.u_icg,clk_field,9.7" $(SPARE_CASES)/leaves.csv
 	python3 scripts/spare_list.py tests/cases/spares_none.def --lef $(ASAP7_CELL_LEFS) > $(SPARE_CASES)/none.log; test $$? -eq 1
 	grep -q "^FAIL spare list: .* has no spare cells$$" $(SPARE_CASES)/none.log
 	head -n 20 tests/cases/spares_whole.def > $(SPARE_CASES)/cut.def
 	python3 scripts/spare_list.py $(SPARE_CASES)/cut.def --lef $(ASAP7_CELL_LEFS) > $(SPARE_CASES)/cut.log; test $$? -eq 2
 	grep -q "^FAIL spare list: cannot read: .*cut short" $(SPARE_CASES)/cut.log
-	@echo "the spare check refuses a resized, a removed and a wired spare, a hold buffer on a tie net, a cell beyond the reach, a control register beyond the control reach, a broken field group and a field short of its bill; the spare list refuses a level without spares and a DEF cut short"
+	@echo "the spare check refuses a resized, a removed and a wired spare, a hold buffer on a tie net, a cell beyond the reach, a control register beyond the control reach, a broken field group and a field short of its bill; the spare list finds the nearest leaves and refuses a level without spares and a DEF cut short"

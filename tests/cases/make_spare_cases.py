@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Write the small DEFs that the spare list and spare check are tested on: a whole group and field group, the same
-broken four ways, the same with a cell and a control register out of reach,
+"""Write the small DEFs that the spare list and spare check are tested on: a whole group and field group with a
+gated and an ungated clock leaf, the same broken four ways, the same with a cell and a control register out of reach,
 the same with a broken field group, and a level without spares."""
 
 import sys
@@ -42,6 +42,14 @@ def components_and_nets(contents, field_contents, directions):
     for bit in range(4):
         components.append((f"u_field.data[{bit}]", "SDFHx1_ASAP7_75t_R", 24000 + 1000 * bit, 30000))
 
+    # clock: the field behind a clock gate and a buffer, the control register on an ungated buffer
+    components += [("u_field.u_gate.u_icg", "ICGx1_ASAP7_75t_R", 14000, 22000),
+                   ("clkbuf_0_clk", "BUFx4_ASAP7_75t_R", 14000, 26000),
+                   ("clkbuf_1_gated", "BUFx4_ASAP7_75t_R", 18000, 28000)]
+    nets["clk"] = [("PIN", "clk"), ("u_field.u_gate.u_icg", "CLK"), ("clkbuf_0_clk", "A")]
+    nets["clk_ungated"] = [("clkbuf_0_clk", "Y"), ("u_ctrl.state_reg", "CLK")]
+    nets["clk_gate_out"] = [("u_field.u_gate.u_icg", "GCLK"), ("clkbuf_1_gated", "A")]
+    nets["clk_field"] = [("clkbuf_1_gated", "Y")] + [(f"u_field.data[{bit}]", "CLK") for bit in range(4)]
     add_group(components, nets, 0, contents, directions, 20000, 20000)
     add_group(components, nets, 1, field_contents, directions, 24000, 31080)
     return components, nets

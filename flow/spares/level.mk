@@ -3,7 +3,7 @@
 SPARE_FILES := flow/spares/insert.tcl flow/spares/group.txt flow/spares/field.txt
 SPARE_LEVELS := build/qr_lane_1100 build/bd_eval_1100
 
-.PHONY: spares-1100 spares-check-1100 spares-fails
+.PHONY: spares-1100 spares-check-1100 spares-fails spares-slack-1100
 
 # spare list of each 1.1 GHz level, from its final DEF, with the nearest clock
 # leaves of every spare flop beside it in spare_leaves.csv
@@ -26,12 +26,30 @@ spares-check-1100:
 	  $(SPARE_CHECK) $$level/final.def --settings flow/$$(basename $$level)/config.mk || status=1; \
 	done; exit $$status
 
+# Control registers whose output slack at SS is under a two-gate change's cost
+# at their distance to the nearest AND3 and AO21, from a level's sign-off run:
+# make spares-slack-1100 SPARE_RUN=build/signoff/qr_lane_1100 SPARE_LEVEL=qr_lane_1100
+SPARE_RUN ?= build/signoff/qr_lane_1100
+SPARE_LEVEL ?= qr_lane_1100
+SPARE_SLACK_OUT ?= $(CHECKS)/spare_slack_$(SPARE_LEVEL)
+
+# $(call spare_slack,sign-off run folder,level,output folder)
+spare_slack = mkdir -p $(3) && SLACK_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))" \
+  SLACK_LIBS="$(SS_CELL_LIBS) $(call macro_libs,$(LANE_MACROS))" SLACK_DEF=$(1)/layout/final.def \
+  SLACK_SPEF=$(1)/parasitics/SS.spef SLACK_SDC=constraints/$(2)_func.sdc SLACK_SETTINGS=flow/$(2)/config.mk \
+  SLACK_TABLE=$(3)/short.tsv openroad -exit -no_init -threads $(CHECK_THREADS) scripts/spare_slack.tcl > $(3)/slack.log 2>&1
+
+spares-slack-1100:
+	@$(call spare_slack,$(SPARE_RUN),$(SPARE_LEVEL),$(SPARE_SLACK_OUT)); status=$$?; tail -1 $(SPARE_SLACK_OUT)/slack.log; \
+	  exit $$status
+
 # The check must pass the whole groups of the cases and refuse the same groups
 # with a spare resized, one removed, a hold buffer on a tie net and an output
 # wired into the logic, with a gate and a control register out of reach, with
 # a field group short of two cells, and a field short of the level's bill; the
 # list must give the spare flop's nearest gated and ungated leaves and refuse a
-# level without spares and a DEF cut short.
+# level without spares and a DEF cut short; the slack report must refuse a
+# missing SPEF.
 SPARE_CASES = $(CHECKS)/spares
 SPARE_CASE_BILL := and2=10,ao222=3,ao21=2,nand3=1,and3=1,or2=1,inv=3
 SPARE_CASE_CHECK = $(SPARE_CHECK_FILES) --bill $(SPARE_CASE_BILL) --settings tests/cases/spares_settings.mk
@@ -72,4 +90,6 @@ spares-fails:
 	head -n 20 tests/cases/spares_whole.def > $(SPARE_CASES)/cut.def
 	python3 scripts/spare_list.py $(SPARE_CASES)/cut.def --lef $(ASAP7_CELL_LEFS) > $(SPARE_CASES)/cut.log; test $$? -eq 2
 	grep -q "^FAIL spare list: cannot read: .*cut short" $(SPARE_CASES)/cut.log
-	@echo "the spare check refuses a resized, a removed and a wired spare, a hold buffer on a tie net, a cell beyond the reach, a control register beyond the control reach, a broken field group and a field short of its bill; the spare list finds the nearest leaves and refuses a level without spares and a DEF cut short"
+	$(call spare_slack,$(SPARE_CASES)/no_run,qr_lane_1100,$(SPARE_CASES)/slack); test $$? -eq 2
+	grep -q "^FAIL spare slack: cannot read $(SPARE_CASES)/no_run/layout/final.def$$" $(SPARE_CASES)/slack/slack.log
+	@echo "the spare check refuses a resized, a removed and a wired spare, a hold buffer on a tie net, a cell beyond the reach, a control register beyond the control reach, a broken field group and a field short of its bill; the spare list finds the nearest leaves and refuses a level without spares and a DEF cut short; the slack report refuses a missing input"

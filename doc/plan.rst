@@ -912,19 +912,31 @@ registers of the top therefore get field groups of their own beside the groups a
      - AO222x2
      - 2
      - low
+   * - ``ao21``
+     - AO21x1
+     - 1
+     - low
+   * - ``inv``
+     - INVx2
+     - 1
+     - low
    * - ties
      - TIELOx1, TIEHIx1, RVT
      - 1 each
      - drive the group's tie nets
 
-A field group is 10 spares and 2 tie cells, 4.2 um of row (1.13 um2), one for every 16 bits of a wide register. Its
+A field group is 12 spares and 2 tie cells, 4.75 um of row (1.28 um2), one for every 16 bits of a wide register. Its
 counts follow the repeated code ECO, which took 31 AND2 and 5 AO222 for the 64 frame registers, about one AND2 for two
-bits and one AO222 for 16, with room for multiplexed fields, which take an AO222 more often.
+bits and one AO222 for 16, with room for multiplexed fields, which take an AO222 more often. The AO21 and the inverter
+serve the select or override that such a change puts in front of its gates, so that a field's groups hold four of each
+for every 64 bits.
 
 The names are fixed, since the ECO scripts and the spare list rely on them. Group G, counted from 0, has instances
 ``spare_g<G>_<kind>_<k>``, with k counted from 0 within the group for each kind, tie cells ``spare_g<G>_tielo`` and
-``spare_g<G>_tiehi``, and tie nets ``spare_g<G>_lo`` and ``spare_g<G>_hi``. The field groups follow the others in the
-count. A group's contents tell its kind, and an ECO script finds a field group's AND2 and AO222 as it finds any other.
+``spare_g<G>_tiehi``, and tie nets ``spare_g<G>_lo`` and ``spare_g<G>_hi``. The ordinary groups come first and the field groups follow them,
+one for every 16 registers of each field in the order the fields are listed. The number of field groups therefore
+follows from the fields, and a group's number tells its kind, so a group that has lost a cell is still judged against
+the contents it should hold. An ECO script finds a field group's cells as it finds any other group's.
 
 Threshold voltage
 -----------------
@@ -971,19 +983,27 @@ limit.
      - 122
      - 145
 
-A change may take 100 ps. We count the ``D`` pins of the registers alone, since a change goes into a function path and
-not into a scan hop. In release 1.4's sign-off runs (``make signoff`` at 7f21a1c) 89.8% of the ``D`` pins of the
-lane's sequencer and norm unit and 91.5% of those of the top's dispatcher, rate unit, ring node and channel store have
-more slack than that at SS. On the layouts with spares of c3a8909 the shares are 89.4% and 97.7% (run records, "Spare
-cells in the 1.1 GHz levels"), and the lane's 225 registers below 100 ps are all in the norm unit. A one-gate change
-then reaches 30 um, and a two-gate change 20 um. Changes to control logic are usually two gates deep (a decode and a
-gate, as in the repeated code ECO), so the control logic gets the shorter reach: every point of the standard-cell area
-lies within 30 um of a group, and every control register within 20 um, both counted as wire runs (Manhattan
-distance).
+A change may take 100 ps. A change to a control register's logic is put in at the register's output, so it goes into
+every path that leaves the register and not into the path that ends at its ``D`` pin. We therefore count the worst
+slack at SS through each control register's output. The two can differ widely: ``u_seq.pipe[4][24]`` and
+``pipe[4][25]`` hold 599 and 582 ps at their ``D`` pins but 43.9 and 37.9 ps at their outputs, which feed the MAC data
+path (Design review, "Review of the spare plan for the second layout").
+
+On release 1.5's lane (``make signoff`` at c3a8909, timed again by ``make spares-slack-1100`` from its SS parasitics
+with the lane's own constraints) 1,827 of the 2,116 control registers (86.3%) have more than 100 ps at their outputs,
+where the review's timing found 1,903 with that much at their ``D`` pins. The top's outputs have not been timed this way. A one-gate change then
+reaches 30 um, and a two-gate change 20 um. Changes to control logic are usually two gates deep (a decode and a gate,
+as in the repeated code ECO), so the control logic gets the shorter reach: every point of the standard-cell area lies
+within 30 um of a group, and every control register within 20 um, both counted as wire runs (Manhattan distance).
 
 The table prices a change before it is made, and the ECO stage times the changed paths at both corners and stops on a
-miss. A change on a path with less slack than the table gives for its distance, such as most of the norm unit's
-registers below 100 ps, is therefore not a metal-only change unless a nearer group brings its cost down.
+miss. A change at a register whose output slack is under the two-gate cost at its own distance to the nearest AND3
+and AO21 is not a metal-only change, whatever the reach. ``make spares-slack-1100`` lists those registers from a
+sign-off run of the lane, each with its distance and output slack, so that a change can be priced before it is
+planned. The cost is read from the table above, straight between its rows and beyond its ends. On release 1.5's lane
+206 control registers are listed (204 in the norm unit and the two sequencer registers above), 176 of them with less
+than the 75 ps of a two-gate change at 10 um. All 206 stay short with every distance capped at 20 um, so a denser
+grid would not make them metal-only changes.
 
 Places
 ------
@@ -1013,18 +1033,44 @@ The wide registers get their field groups after the others. The registers of eac
 global placement, are taken in order along the field's longer side, every 16 of them (and the rest) get a group, and
 that group stands at the free place nearest their centre. The fields are the rate unit's frame (``skid_data`` and
 ``rate_data``, 64 bits), the dispatcher's queue fields (``input_data`` and ``head_data``, 64 bits) and the ring node's
-data registers (48 bits), so the top gets 11 field groups and the lane none.
+data registers (``answer_data``, ``request_data``, ``ring_out_data``, ``u_regs.read_data``, ``u_rx.stage1_data`` and
+``u_rx.stage2_data``, 8 bits each, 48 bits), so the top gets 11 field groups and the lane none.
 
 Release 1.5 counted a 20 um square as control logic when half its registers were, and reached from each group's point
 before legalization. On its layouts (c3a8909) 89 of the lane's 2,116 control registers and 92 of the top's 3,875 lay
-more than 20 um from the nearest AND3 and AO21, and 85 of the top's cells more than 30 um. On release 1.4's global
-placements that rule gave 20 groups in the lane (360 cells, 1.1% of 32,782) and 32 in the top (576 cells, 1.8% of
-31,492).
+more than 20 um from the nearest AND3 and AO21, and 85 of the top's cells more than 30 um.
 
-About 1% of a level's cells is usual. We keep the number that the reach gives rather than thin the grid to a share.
-The lane comes out a little over 1%. The top has more, since most of its standard-cell area holds control registers,
-in a band 35 um high under the store macros, its two channels and two logic columns each need their own groups
-however few cells they hold, and its 11 field groups add 132 cells.
+The spare target is the reach rule itself, and not a share of the cells. We keep the number of groups that the reach
+gives rather than thin the grid to a share. To know what to expect, the greedy choice above was run on a 10 um grid over
+c3a8909's placements (Design review, "Review of the spare plan for the second layout"). Release 1.5's rule gives 21 groups in the lane and 39 in the top there, of which 20 and 31 were
+built. The new rule gives 22 and 36 at the full reach and 26 and 45 with the 2 um margin. Scaled by what release 1.5
+built against its own cover, the next layouts should hold:
+
+.. list-table:: expected spare groups of the next layouts
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - level
+     - ordinary groups
+     - field groups
+     - spare cells
+     - share of the level's cells
+   * - ``qr_lane_1100``
+     - about 25
+     - none
+     - about 450
+     - 1.4% of 32,800
+   * - ``bd_eval_1100``
+     - about 36
+     - 11
+     - about 800
+     - 2.6% of 30,712
+
+The margin alone costs about 18% of the lane's groups and 25% of the top's, and with the full unscaled cover the top
+would hold 45 ordinary groups (about 960 cells, 3.1%). These counts ignore the fences and whether a whole group fits
+at a place, so they are estimates. The top needs more than the usual 1% because most of its standard-cell area holds
+control registers in a band 35 um high under the store macros, its two channels and two logic columns each need their
+own groups however few cells they hold, and its field groups add 154 cells.
 
 Largest change
 --------------
@@ -1034,11 +1080,21 @@ control register of both levels has at least one group within 30 um, and the med
 therefore count on one group's 16 spares at its point (two AND2, one AO222 and so on), and on about three groups when
 its gates may spread over 30 um. The rate floor ECO took seven gates of one group.
 
-A change that gates a field bit by bit takes a gate for every bit or two. In the top it is a metal-only change on
-the listed fields: the frame, the queue's input and head data and the ring node's data registers. Their field groups
-alone hold one AND2 for every two bits and one AO222 for every eight, next to the bits they serve, and the groups
-around add to that. The repeated code ECO (31 AND2 and five AO222 at the 64 frame registers) fits in the frame's four
-field groups. On release 1.5's top, which had no field groups, only ten AND2 stood within 30 um of the frame.
+A change that gates a field bit by bit takes a gate for every bit or two, and a few more to decide when. In the top it
+is a metal-only change on the listed fields: the frame, the queue's input and head data and the ring node's data
+registers. The gates that grow with the field come from its field groups, which hold one AND2 for every two bits and
+one AO222 for every eight next to the bits they serve, with an AO21 and an inverter each for the select or override
+in front of them. The gates of the condition (the NAND3, AND3 and OR2 of a decode, and any AO21 and inverters beyond
+the field groups' own) come from the ordinary groups around, and a decode of registers that stand elsewhere takes the
+groups at those registers.
+
+The repeated code ECO is the example. Its bill is 31 AND2, 5 AO222, 5 AO21, 3 NAND3, an AND3, an OR2 and 5
+inverters at the 64 frame registers. The frame's four field groups hold 32 AND2, 8 AO222, 4 AO21 and 4 inverters, so
+one AO21, the three NAND3, the AND3, the OR2 and one inverter come from ordinary groups. Eight of its AND2 are the source and beat
+decode, which belongs at the source and beat registers rather than at the frame, so the field groups' AND2 are only
+just enough. The spare check asks for this whole bill among the unused spares of every group within 30 um of each listed
+field's nearest register, so the change fits by rule and not because ordinary groups happen to stand near the frame.
+On release 1.5's top, which had no field groups, only ten AND2 stood within 30 um of the frame.
 
 The same change on another wide register is not a metal-only change. The load pipelines (``u_dispatch.g_load``, 784
 registers) are spread over the whole top, and the channel store's data registers and the lane's data path are wider
@@ -1070,28 +1126,42 @@ Keeping spares as they are
 After the layout, ``make spares-check-1100`` reads each level's final DEF and fails unless every group holds exactly
 the cells above with their threshold, every spare input is on its group's tie net, every spare output is open, and
 each tie net holds its tie cell and its group's spares and nothing else. So no spare has been resized, removed,
-buffered, put on the clock or into a chain, and no hold buffer sits on a tie net. The same check measures the reach on
-the placed cells. It fails when a cell's centre lies more than 30 um from the farther of the AND3 and AO21 of its
-nearest group, or a control register's more than 20 um, and it gives the AND2 and AO222 within 30 um of each field.
+buffered, put on the clock or into a chain, and no hold buffer sits on a tie net. Each group is judged against the
+contents that its number gives, so a field group that has lost a cell is refused as such.
+
+The same check measures the reach on the placed cells. A cell's reach is the least distance, over the ordinary groups,
+from its centre to the farther of the group's AND3 and AO21. The check fails when a cell's reach is more than 30 um
+or a control register's more than 20 um. A spare is within 30 um of a field when it lies within 30 um of the field's
+nearest register, and the check fails when the unused spares of all groups within 30 um of a listed field fall short
+of the repeated code ECO's bill (`Largest change`_), naming the kinds that are short.
 
 Using a spare flop
 ------------------
 
 A spare flop that a change uses takes the clock of the register it stands for. Its ``CLK`` pin leaves the tie net for
-the nearest leaf net of that clock behind the same clock gate, or an ungated leaf for an ungated register. The new
-stub loads every sink of that leaf, so the change is timed at SS and FF on all of them, and ``make
-check-clock-against`` is run again on the top. Ungated ``core_clk`` sinks stand within 55 um of every spare flop,
-mostly within 11 um. The ``ring_clk`` sinks stand near groups 3 to 5 alone, so a change in the ring node takes its
-flop from one of those.
+the nearest leaf net of that clock behind the same clock gate, or an ungated leaf for an ungated register. The spare
+list gives these leaves for every spare flop (`Spare list`_). The new stub loads every sink of that leaf, so the
+change is timed at SS and FF on all of them, and ``make check-clock-against`` is run again on the top. A ring node
+change takes a flop from a group within 30 um of a ``ring_clk`` leaf, since the ring node's field groups hold no flop.
+
+A new register may need an enable that no existing clock gate gives, and no group holds a clock gate. Such a flop
+takes an ungated leaf and a hold multiplexer built from its group's ``mux2`` and both inverters: one inverter drives
+the select and the other turns the flop's ``QN`` back into the held value. Equivalence compares a clock gate as an
+enable, so the two forms match. The group's inverters are then taken, so a short scan hop of that flop is padded with
+the group's buffer or with a neighbouring group's cells.
 
 The flop is threaded into the chain of the nearest register: ``SI`` takes that register's output, ``SE`` the scan
 enable of the same chain, and the register's former successor takes the spare's ``QN``. Both new hops are timed at FF,
 and a hop short of hold is padded with the group's buffer and inverters. The chain grows by one flop.
 
-The used flop is renamed after the register it stands for, with the name that synthesis gives that register, so that
-equivalence pairs the two by name. Used gates keep their spare names, since equivalence pairs registers and not gates.
-The rename moves no shape, but the renamed flop is no longer in the spare list, so the ECO's run record gives its old
-name beside the new, and the ECO's frozen bounds allow the rename.
+The used flop is renamed after the register it stands for, with the name that synthesis gives that register. The
+sign-off's equivalence pairs renamed registers by itself, so the name is for the project's own checks: the scan
+shift, floorplan, cell count and spare checks count every ``spare_g<G>_`` instance as an idle spare apart from the
+chained flops. Used gates keep their spare names. The rename moves no shape, but the renamed flop is no longer in the
+spare list, so the ECO's run record gives its old name beside the new. Read by name, a rename is one cell removed and
+one added, so an ECO that renames a flop names that one instance among its frozen table's exceptions, with the reason,
+and keeps the bounds of cells added and removed at 0. Raising both bounds to 1 would also pass a real new cell in a
+metal-only change.
 
 Figures
 -------
@@ -1142,6 +1212,25 @@ change: ``build/qr_lane_1100/spares.csv`` and ``build/bd_eval_1100/spares.csv``.
      - the group number
    * - ``used``
      - ``yes`` when the output pin is on a net with a load, else ``no``
+
+Beside it, ``spare_leaves.csv`` gives every spare flop's nearest leaf net of each clock gate and each ungated clock.
+A leaf net is a clock net driven by a clock buffer, an inverter or a clock gate's output that loads register clock
+pins, and its clock is the gate or clock input found by going back through the buffers and inverters before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - column
+     - contents
+   * - ``flop``
+     - the spare flop's instance name
+   * - ``clock``
+     - the clock gate's instance, or the clock input of an ungated clock (``core_clk``, ``ring_clk``)
+   * - ``leaf_net``
+     - the nearest leaf net of that clock
+   * - ``distance_um``
+     - the Manhattan distance from the flop's centre to the nearest cell centre on that net, in um
 
 Verification and sign-off
 =========================

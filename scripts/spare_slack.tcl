@@ -107,11 +107,13 @@ set over_100 0
 set unconstrained 0
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
-  if {![matches $name $control] || [matches $name $control_except]} {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || ![matches $name $control]
+      || [matches $name $control_except]} {
     continue
   }
   incr count
-  lassign [centre [sta::sta_to_db_inst $cell]] x y
+  lassign [centre $inst] x y
   set distance ""
   foreach pair $pairs {
     lassign $pair group ax ay bx by

@@ -28,14 +28,21 @@ spares-check-1100:
 
 # Control registers whose output slack at SS is under a two-gate change's cost
 # at their distance to the nearest AND3 and AO21, from a level's sign-off run:
-# make spares-slack-1100 SPARE_RUN=build/signoff/qr_lane_1100 SPARE_LEVEL=qr_lane_1100
+# make spares-slack-1100 SPARE_RUN=build/signoff/bd_eval_1100 SPARE_LEVEL=bd_eval_1100
+# The top reads the lane's slow view of the layout it was built on.
 SPARE_RUN ?= build/signoff/qr_lane_1100
 SPARE_LEVEL ?= qr_lane_1100
 SPARE_SLACK_OUT ?= $(CHECKS)/spare_slack_$(SPARE_LEVEL)
+SPARE_LANE_VIEWS ?= build/bd_eval_1100/lane_views
+
+spare_slack_lefs = $(if $(filter bd_eval%,$(1)),$(call macro_lefs,$(BD_SRAMS)) $(SPARE_LANE_VIEWS)/qr_lane.lef,\
+  $(call macro_lefs,$(LANE_MACROS)))
+spare_slack_libs = $(if $(filter bd_eval%,$(1)),$(call macro_libs,$(BD_SRAMS)) $(SPARE_LANE_VIEWS)/qr_lane_slow.lib,\
+  $(call macro_libs,$(LANE_MACROS)))
 
 # $(call spare_slack,sign-off run folder,level,output folder)
-spare_slack = mkdir -p $(3) && SLACK_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))" \
-  SLACK_LIBS="$(SS_CELL_LIBS) $(call macro_libs,$(LANE_MACROS))" SLACK_DEF=$(1)/layout/final.def \
+spare_slack = mkdir -p $(3) && SLACK_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call spare_slack_lefs,$(2))" \
+  SLACK_LIBS="$(SS_CELL_LIBS) $(call spare_slack_libs,$(2))" SLACK_DEF=$(1)/layout/final.def \
   SLACK_SPEF=$(1)/parasitics/SS.spef SLACK_SDC=constraints/$(2)_func.sdc SLACK_SETTINGS=flow/$(2)/config.mk \
   SLACK_TABLE=$(3)/short.tsv openroad -exit -no_init -threads $(CHECK_THREADS) scripts/spare_slack.tcl > $(3)/slack.log 2>&1
 

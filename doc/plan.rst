@@ -933,10 +933,10 @@ for every 64 bits.
 
 The names are fixed, since the ECO scripts and the spare list rely on them. Group G, counted from 0, has instances
 ``spare_g<G>_<kind>_<k>``, with k counted from 0 within the group for each kind, tie cells ``spare_g<G>_tielo`` and
-``spare_g<G>_tiehi``, and tie nets ``spare_g<G>_lo`` and ``spare_g<G>_hi``. The ordinary groups come first and the field groups follow them,
-one for every 16 registers of each field in the order the fields are listed. The number of field groups therefore
-follows from the fields, and a group's number tells its kind, so a group that has lost a cell is still judged against
-the contents it should hold. An ECO script finds a field group's cells as it finds any other group's.
+``spare_g<G>_tiehi``, and tie nets ``spare_g<G>_lo`` and ``spare_g<G>_hi``. The ordinary groups come first and the field
+groups follow them, one for every 16 registers of each field in the order the fields are listed. The number of field
+groups therefore follows from the fields, and a group's number tells its kind, so a group that has lost a cell is still
+judged against the contents it should hold. An ECO script finds a field group's cells as it finds any other group's.
 
 Threshold voltage
 -----------------
@@ -991,19 +991,23 @@ path (Design review, "Review of the spare plan for the second layout").
 
 On release 1.5's lane (``make signoff`` at c3a8909, timed again by ``make spares-slack-1100`` from its SS parasitics
 with the lane's own constraints) 1,827 of the 2,116 control registers (86.3%) have more than 100 ps at their outputs,
-where the review's timing found 1,903 with that much at their ``D`` pins. The top's outputs have not been timed this way. A one-gate change then
-reaches 30 um, and a two-gate change 20 um. Changes to control logic are usually two gates deep (a decode and a gate,
-as in the repeated code ECO), so the control logic gets the shorter reach: every point of the standard-cell area lies
-within 30 um of a group, and every control register within 20 um, both counted as wire runs (Manhattan distance).
+where the review's timing found 1,903 with that much at their ``D`` pins. On the top of the same run, timed with the
+lane's slow view of that build, 3,803 of the 3,875 control registers (98.1%) have more than 100 ps at their outputs.
+
+A one-gate change then reaches 30 um, and a two-gate change 20 um. Changes to control logic are usually two gates deep
+(a decode and a gate, as in the repeated code ECO), so the control logic gets the shorter reach: every point of the
+standard-cell area lies within 30 um of a group, and every control register within 20 um, both counted as wire runs
+(Manhattan distance).
 
 The table prices a change before it is made, and the ECO stage times the changed paths at both corners and stops on a
 miss. A change at a register whose output slack is under the two-gate cost at its own distance to the nearest AND3
 and AO21 is not a metal-only change, whatever the reach. ``make spares-slack-1100`` lists those registers from a
-sign-off run of the lane, each with its distance and output slack, so that a change can be priced before it is
+level's sign-off run, each with its distance and output slack, so that a change can be priced before it is
 planned. The cost is read from the table above, straight between its rows and beyond its ends. On release 1.5's lane
 206 control registers are listed (204 in the norm unit and the two sequencer registers above), 176 of them with less
 than the 75 ps of a two-gate change at 10 um. All 206 stay short with every distance capped at 20 um, so a denser
-grid would not make them metal-only changes.
+grid would not make them metal-only changes. The top lists 31, 21 of them in the rate engine and two in the frame
+(``u_rate.u_frame.source[0]`` and ``source[1]``, 80.0 and 85.2 ps at about 17 um).
 
 Places
 ------
@@ -1042,9 +1046,10 @@ more than 20 um from the nearest AND3 and AO21, and 85 of the top's cells more t
 
 The spare target is the reach rule itself, and not a share of the cells. We keep the number of groups that the reach
 gives rather than thin the grid to a share. To know what to expect, the greedy choice above was run on a 10 um grid over
-c3a8909's placements (Design review, "Review of the spare plan for the second layout"). Release 1.5's rule gives 21 groups in the lane and 39 in the top there, of which 20 and 31 were
-built. The new rule gives 22 and 36 at the full reach and 26 and 45 with the 2 um margin. Scaled by what release 1.5
-built against its own cover, the next layouts should hold:
+c3a8909's placements (Design review, "Review of the spare plan for the second layout"). Release 1.5's rule gives 21
+groups in the lane and 39 in the top there, of which 20 and 31 were built. The new rule gives 22 and 36 at the full
+reach and 26 and 45 with the 2 um margin. Scaled by what release 1.5 built against its own cover, the next layouts
+should hold:
 
 .. list-table:: expected spare groups of the next layouts
    :header-rows: 1
@@ -1088,13 +1093,13 @@ in front of them. The gates of the condition (the NAND3, AND3 and OR2 of a decod
 the field groups' own) come from the ordinary groups around, and a decode of registers that stand elsewhere takes the
 groups at those registers.
 
-The repeated code ECO is the example. Its bill is 31 AND2, 5 AO222, 5 AO21, 3 NAND3, an AND3, an OR2 and 5
-inverters at the 64 frame registers. The frame's four field groups hold 32 AND2, 8 AO222, 4 AO21 and 4 inverters, so
-one AO21, the three NAND3, the AND3, the OR2 and one inverter come from ordinary groups. Eight of its AND2 are the source and beat
-decode, which belongs at the source and beat registers rather than at the frame, so the field groups' AND2 are only
-just enough. The spare check asks for this whole bill among the unused spares of every group within 30 um of each listed
-field's nearest register, so the change fits by rule and not because ordinary groups happen to stand near the frame.
-On release 1.5's top, which had no field groups, only ten AND2 stood within 30 um of the frame.
+The repeated code ECO is the example. Its bill is 31 AND2, 5 AO222, 5 AO21, 3 NAND3, an AND3, an OR2 and 5 inverters at
+the 64 frame registers. The frame's four field groups hold 32 AND2, 8 AO222, 4 AO21 and 4 inverters, so one AO21, the
+three NAND3, the AND3, the OR2 and one inverter come from ordinary groups. Eight of its AND2 are the source and beat
+decode, which belongs at the source and beat registers rather than at the frame, so the field groups' AND2 are only just
+enough. The spare check asks for this whole bill among the unused spares of every group within 30 um of each listed
+field's nearest register, so the change fits by rule and not because ordinary groups happen to stand near the frame. On
+release 1.5's top, which had no field groups, only ten AND2 stood within 30 um of the frame.
 
 The same change on another wide register is not a metal-only change. The load pipelines (``u_dispatch.g_load``, 784
 registers) are spread over the whole top, and the channel store's data registers and the lane's data path are wider

@@ -592,7 +592,9 @@ capacitance, and has not been timed on a changed layout. The faults are RS1 to R
        field groups hold four AO21 and four inverters of their own. The spare check fails unless the whole repeated
        code change (31 AND2, 5 AO222, 5 AO21, 3 NAND3, 1 AND3, 1 OR2 and 5 inverters) lies within 30 um of the
        frame's nearest register, and it names the kinds that are short.
-     - the spare check on the new layouts, and a trial of the repeated code change in metal on the new top
+     - 3e5213c (field group with an AO21 and an inverter, the bill in ``make spares-check-1100``, a short bill refused
+       by ``make spares-fails``), da8689b (plan), and the spare check on the new layouts (``make checks-1100``). The
+       repeated code change in metal on the new top is not tried.
    * - RS2
      - A two-gate change at ``u_seq.s6_shift[0]``, whose output had 91.5 ps on the first layout with spares, still
        misses under the new control reach. Within 20 um (placed for 18 um) the plan's table gives 97 ps (92.6 ps at
@@ -612,7 +614,9 @@ capacitance, and has not been timed on a changed layout. The faults are RS1 to R
        is not a metal-only change. A report from the new layouts' SS timing lists those registers, with their
        distance to the nearest AND3 and AO21 and their output slack, so that a change can be priced before it is
        planned.
-     - SS timing of the new layouts beside the spare check's reach figures
+     - e922750 and ad5d9bc (``make spares-slack-1100`` for both levels, its refusal of a missing input in ``make
+       spares-fails``), da8689b and b38e7f0 (plan, with both levels' counts from release 1.5's sign-off run). The new
+       layouts' reports are not run yet.
    * - RS3
      - "Using a spare flop" covers a register behind an existing clock gate and an ungated register, but not a new
        register with an enable that no existing gate gives. Most registers are gated (5,587 of the top's 6,089 behind
@@ -624,7 +628,7 @@ capacitance, and has not been timed on a changed layout. The faults are RS1 to R
      - The section adds the case. A register whose enable no existing gate gives takes an ungated leaf and a hold
        multiplexer built from its group's ``mux2`` and inverters, and a short scan hop is then padded with the buffer
        or with a neighbouring group's cells. Equivalence compares a clock gate as an enable, so the two forms match.
-     - the spare flop trial
+     - da8689b (plan), and the spare flop trial, which is not run
    * - RS4
      - The plan renames a used flop so that equivalence pairs it by name, and says that the ECO's frozen bounds allow
        the rename. The sign-off's equivalence pairs renamed registers by itself, so the name is not what pairs them.
@@ -635,7 +639,8 @@ capacitance, and has not been timed on a changed layout. The faults are RS1 to R
      - minor
      - The plan gives the project's own checks as the reason for the rename. An ECO that renames a flop names that
        one instance among its frozen table's exceptions, with the reason, and keeps the cell bounds at 0.
-     - the spare flop trial (equivalence, the frozen check and the scan shift on an ECO that uses a flop)
+     - da8689b (plan), and the spare flop trial (equivalence, the frozen check and the scan shift on an ECO that uses a
+       flop), which is not run
    * - RS5
      - The spare check's reach is taken "from the farther of the AND3 and AO21 of its nearest group", but a field
        group has neither. Near the frame, the queue fields and the ring node, the nearest group is a field group, and
@@ -650,7 +655,9 @@ capacitance, and has not been timed on a changed layout. The faults are RS1 to R
        and the check fails when a listed field lacks its bill (RS1). The flow writes the number of ordinary groups
        beside the DEF, and the field groups follow them, so the check knows each group's kind by its number. The
        ring node's fields are named by their registers.
-     - the spare check on the new layouts, and its refusal of a broken field group and of a field short of its bill
+     - 3e5213c (the check derives the number of ordinary groups from the fields and ``SPARE_FIELD_BITS``, so the flow
+       writes nothing new, and ``make spares-fails`` shows a broken field group and a short bill refused), da8689b
+       (plan), and the spare check on the new layouts (``make checks-1100``)
    * - RS6
      - The plan gives no count for the new rule, while the targets keep "about 1% of each level's cells". We covered
        c3a8909's placements with the plan's greedy choice on a 10 um grid. Release 1.5's rule gives 21 groups in the
@@ -662,7 +669,7 @@ capacitance, and has not been timed on a changed layout. The faults are RS1 to R
      - minor
      - The plan states the expected counts of both levels and what the margin costs, and the spare target is
        given as the reach rule with those counts (about 1.4% in the lane and 2.5% in the top) rather than as 1%.
-     - the spare counts of the new layouts (``make cell-count``) and the lane's utilization check
+     - da8689b (plan), and the spare counts of the new layouts (``make cell-count``) and the lane's utilization check
    * - RS7
      - "Using a spare flop" states release 1.5's placement as a rule for the next one: ``ring_clk`` sinks stand near
        groups 3 to 5, and ungated ``core_clk`` sinks within 55 um of every spare flop. The group numbers and places
@@ -671,4 +678,5 @@ capacitance, and has not been timed on a changed layout. The faults are RS1 to R
      - minor
      - A ring node change takes a flop from a group within 30 um of a ``ring_clk`` sink. The spare list gives for
        each spare flop the nearest leaf of each clock gate and each ungated clock, with its distance.
-     - the spare lists of the new layouts
+     - 435b1fc (``spare_leaves.csv`` beside each spare list, both leaves of the case checked in ``make spares-fails``),
+       da8689b (plan), and the spare lists of the new layouts (``make spares-1100``)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Write the small DEFs that the spare list and spare check are tested on: a whole group and field group, the same
-broken four ways, the same with a cell and a control register out of reach, and a level without spares."""
+"""Write the small DEFs that the spare list and spare check are tested on: a whole group and field group with a
+gated and an ungated clock leaf, the same broken four ways, the same with a cell and a control register out of reach,
+the same with a broken field group, and a level without spares."""
 
 import sys
 from pathlib import Path
@@ -40,6 +41,15 @@ def components_and_nets(contents, field_contents, directions):
             "logic_y": [("u_logic", "Y"), ("PIN", "y")]}
     for bit in range(4):
         components.append((f"u_field.data[{bit}]", "SDFHx1_ASAP7_75t_R", 24000 + 1000 * bit, 30000))
+
+    # clock: the field behind a clock gate and a buffer, the control register on an ungated buffer
+    components += [("u_field.u_gate.u_icg", "ICGx1_ASAP7_75t_R", 14000, 22000),
+                   ("clkbuf_0_clk", "BUFx4_ASAP7_75t_R", 14000, 26000),
+                   ("clkbuf_1_gated", "BUFx4_ASAP7_75t_R", 18000, 28000)]
+    nets["clk"] = [("PIN", "clk"), ("u_field.u_gate.u_icg", "CLK"), ("clkbuf_0_clk", "A")]
+    nets["clk_ungated"] = [("clkbuf_0_clk", "Y"), ("u_ctrl.state_reg", "CLK")]
+    nets["clk_gate_out"] = [("u_field.u_gate.u_icg", "GCLK"), ("clkbuf_1_gated", "A")]
+    nets["clk_field"] = [("clkbuf_1_gated", "Y")] + [(f"u_field.data[{bit}]", "CLK") for bit in range(4)]
     add_group(components, nets, 0, contents, directions, 20000, 20000)
     add_group(components, nets, 1, field_contents, directions, 24000, 31080)
     return components, nets
@@ -51,6 +61,7 @@ export SPARE_CONTROL_REACH = 20
 export SPARE_CONTROL = u_ctrl.*
 export SPARE_CONTROL_EXCEPT =
 export SPARE_FIELDS = u_field.data*
+export SPARE_FIELD_BITS = 16
 """
 
 
@@ -101,6 +112,12 @@ def main():
                         ("u_ctrl.far_reg", "SDFHx1_ASAP7_75t_R", 8000, 8000)]
     write_def(HERE / "spares_far.def", far, nets,
               "the whole groups with u_far beyond the reach and u_ctrl.far_reg beyond the control reach")
+
+    # a field group that lost an AND2 and its AO21
+    lost = ("spare_g1_and2_7", "spare_g1_ao21_0")
+    write_def(HERE / "spares_field_broken.def", [component for component in components if component[0] not in lost],
+              {net: [pin for pin in pins if pin[0] not in lost] for net, pins in nets.items()},
+              "the whole groups with spare_g1_and2_7 and spare_g1_ao21_0 gone from the field group")
 
     write_def(HERE / "spares_none.def", components[:1], {net: pins for net, pins in nets.items()
                                                         if net.startswith("logic")}, "a level without spares")

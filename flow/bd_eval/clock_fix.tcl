@@ -335,6 +335,209 @@ set_global_routing_layer_adjustment $::env(BD_SIGNAL_LAYERS) 0.25
 global_route
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# rising edge at a pin in one scene, midway between early and late
+proc scene_arrival {iterm scene} {
+  set pin [sta::find_pin [$iterm getName]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "no timing pin [$iterm getName]"
+  }
+  with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising core_clk arrival at [$iterm getName] in scene $scene"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# register clock pins behind a clock net, through buffers and inverters
+proc register_clocks {net} {
+  set found {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [net_loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        lappend front [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# a buffer ahead of a load pin, beside the cell that it feeds
+proc delay_ahead {block db iterm master name channels} {
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  set source [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set inst [$iterm getInst]
+  $buffer setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  lassign [box_center [$inst getBBox]] x y
+  set channel [channel_of $channels $x $y]
+  if {$channel ne ""} {
+    [lindex $channel 6] addInst $buffer
+  }
+}
+
+# a buffer behind a driver pin, beside its cell
+proc delay_behind {block db iterm master name channels} {
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  set loads [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $loads
+  set inst [$iterm getInst]
+  $buffer setLocation [[$inst getBBox] xMax] [[$inst getBBox] yMin]
+  $buffer setPlacementStatus PLACED
+  lassign [box_center [$inst getBBox]] x y
+  set channel [channel_of $channels $x $y]
+  if {$channel ne ""} {
+    [lindex $channel 6] addInst $buffer
+  }
+}
+
+proc reroute {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+# SRAM clock lead
+# BD_SRAM_CLOCK_LEAD, where set, is how far ahead of the earliest register
+# behind its inputs an SRAM's clock pin must stand at the fast corner for
+# their 50 ps hold. The tap above the store's word gate leaves the banks 10
+# to 40 ps ahead at FF and 40 to 75 ps at SS, since the buffer's long input
+# wire slows less at SS than the registers' cells, so the banks were the
+# tree's earliest sinks. Each SRAM clock gets small buffers in front of its
+# own until its lead falls within 10 ps of the setting.
+if {[info exists ::env(BD_SRAM_CLOCK_LEAD)]} {
+  foreach inst [$block getInsts] {
+    if {![string match sram_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    set pin ""
+    foreach iterm [net_loads [[$inst findITerm Y] getNet]] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set pin $iterm
+      }
+    }
+    set macro [$pin getInst]
+    set registers {}
+    foreach iterm [$macro getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+        set register [driving_register $iterm]
+        if {$register ne ""} {
+          dict set registers [$register getName] [$register findITerm CLK]
+        }
+      }
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap iterm [dict values $registers] {scene_arrival $iterm fast}]]
+    set lead [expr {$earliest - [scene_arrival $pin fast]}]
+    set count 0
+    puts [format "%s: clock %.1f ps ahead of the earliest of %d input registers at FF" \
+      [$macro getName] $lead [dict size $registers]]
+    while {$lead > $::env(BD_SRAM_CLOCK_LEAD) + 10.0 && $count < 8} {
+      delay_ahead $block $db [$inst findITerm A] BUFx2_ASAP7_75t_R "[$inst getName]_delay_$count" $channels
+      incr count
+      reroute
+      set earliest [tcl::mathfunc::min {*}[lmap iterm [dict values $registers] {scene_arrival $iterm fast}]]
+      set lead [expr {$earliest - [scene_arrival $pin fast]}]
+    }
+    puts [format "%s: %.1f ps ahead after %d delay buffers" [$macro getName] $lead $count]
+  }
+}
+
+# clock gate balance
+# BD_GATE_LATE and BD_GATE_EARLY, where set, bound how far after and before
+# the ungated registers' mean at the slow corner a clock gate's registers may
+# stand. The builder leaves the stage load gates in the far channels three
+# buffers deep behind the gate and their registers the latest of the top
+# (lane 3's at 646 ps against a mean of 612 ps at SS), while stage 0's result
+# gate sits two deep and 41 ps early. A late gate is fed from the net above
+# its buffer, and an early one gets buffers behind it. These estimates read
+# the lane 0 channel's registers about 20 ps early and a delay buffer's delay
+# about 20 ps short, hence the tighter bound on the late side.
+if {[info exists ::env(BD_GATE_LATE)] && [info exists ::env(BD_GATE_EARLY)]} {
+  set ungated {}
+  dict for {name entry} $clock_nets {
+    lassign $entry net free
+    if {$free} {
+      foreach iterm [net_loads $net] {
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+          lappend ungated [scene_arrival $iterm slow]
+        }
+      }
+    }
+  }
+  set centre [mean $ungated]
+  set gate_delays 0
+  puts [format "clock gates: %d ungated registers at %.1f ps on average at SS" [llength $ungated] $centre]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]
+        && [dict exists $clock_nets [[[$inst findITerm CLK] getNet] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach inst $gates {
+    set output [[$inst findITerm GCLK] getNet]
+    set registers [register_clocks $output]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set offset [expr {[mean [lmap iterm $registers {scene_arrival $iterm slow}]] - $centre}]
+    set before $offset
+    set note "kept"
+    if {$offset > $::env(BD_GATE_LATE)} {
+      set clock [$inst findITerm CLK]
+      set driver [net_driver [$clock getNet]]
+      if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set above [[$driver findITerm A] getNet]
+        set below [$clock getNet]
+        $clock disconnect
+        $clock connect $above
+        # a buffer that fed this gate alone would be left driving nothing
+        if {[llength [net_loads $below]] == 0} {
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $below
+        }
+        reroute
+        set offset [expr {[mean [lmap iterm $registers {scene_arrival $iterm slow}]] - $centre}]
+        set note "fed from [$above getName]"
+      }
+    }
+    set count 0
+    while {$offset < -$::env(BD_GATE_EARLY) && $count < 3} {
+      set gclk [$inst findITerm GCLK]
+      delay_behind $block $db $gclk BUFx4_ASAP7_75t_R "clock_gate_delay_$gate_delays" $channels
+      incr gate_delays
+      incr count
+      reroute
+      set offset [expr {[mean [lmap iterm $registers {scene_arrival $iterm slow}]] - $centre}]
+      set note "$count delay buffers behind it"
+    }
+    if {$note ne "kept" || abs($before) > $::env(BD_GATE_LATE) / 2.0} {
+      puts [format "%s: registers %+.1f ps from the mean, %s, now %+.1f ps" [$inst getName] $before $note $offset]
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "qr_lane"} {
     continue

@@ -12,6 +12,18 @@ export SDC_FILE = $(BD_ROOT)/constraints/bd_eval_1100_func.sdc
 # release 1.3's, and two buffers up put the SRAM pins at 524.6 ps at SS, under
 # the 540 ps window, and the all-sinks skew at 85.9 ps.
 export BD_SRAM_CLOCK_LEVELS = 1
+# From that tap each SRAM clock is delayed until it stands no more than 10
+# ps ahead of the earliest register behind its inputs at FF: their 50 ps hold
+# needs no lead (the plan's "Clock distribution"). One buffer up alone left
+# the store banks 10 to 40 ps ahead at FF, about twice that at SS, and the
+# earliest sinks of the tree.
+export BD_SRAM_CLOCK_LEAD = 0
+# Clock gates whose registers stand more than 12 ps after the ungated
+# registers' mean at SS are fed one level higher, and those more than 30 ps
+# before it are delayed: stage 0's and stage 3's load gates came 29 and 34
+# ps late, stage 0's result gate 41 ps early.
+export BD_GATE_LATE = 12
+export BD_GATE_EARLY = 30
 # With the SRAMs one buffer up, the all-sinks skew falls to 61.4 ps at SS and
 # 34.3 ps at FF, but the tree stands 57 ps shallower than release 1.3's at SS,
 # so the earliest SRAM pins (539.8 ps at SS, 296.9 ps at FF) and lane 1's

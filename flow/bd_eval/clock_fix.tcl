@@ -421,8 +421,8 @@ proc reroute {} {
 # SRAM clock lead
 # BD_SRAM_CLOCK_LEAD, where set, is how far ahead of the earliest register
 # behind its inputs an SRAM's clock pin must stand at the fast corner for
-# their 50 ps hold. The tap above the store's word gate leaves the banks 10
-# to 40 ps ahead at FF and 40 to 75 ps at SS, since the buffer's long input
+# their 50 ps hold. The tap above the store's word gate leaves the banks 7 to
+# 41 ps ahead at FF and 38 to 76 ps at SS, since the buffer's long input
 # wire slows less at SS than the registers' cells, so the banks were the
 # tree's earliest sinks. Each SRAM clock gets small buffers in front of its
 # own until its lead falls within 10 ps of the setting.

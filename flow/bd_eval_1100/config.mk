@@ -15,7 +15,7 @@ export BD_SRAM_CLOCK_LEVELS = 1
 # From that tap each SRAM clock is delayed until it stands no more than 10
 # ps ahead of the earliest register behind its inputs at FF: their 50 ps hold
 # needs no lead (the plan's "Clock distribution"). One buffer up alone left
-# the store banks 10 to 40 ps ahead at FF, about twice that at SS, and the
+# the store banks 7 to 41 ps ahead at FF, 38 to 76 ps at SS, and the
 # earliest sinks of the tree.
 export BD_SRAM_CLOCK_LEAD = 0
 # Clock gates whose registers stand more than 12 ps after the ungated

@@ -653,6 +653,32 @@ registers' own level, the store banks' inputs took 804 hold buffers in a trial. 
 ``g_high`` and low-half registers: the SRAMs' clock-to-output of 218 ps (196 ps with their 10% derate) covers an SRAM
 clock up to about 170 ps before those registers, so the read data needs no hold buffers.
 
+*SRAM clock lead at 1.1 GHz.* The lead that an SRAM's inputs need is set by their shortest path at FF. From a
+register's clock pin, its clock-to-output, one inverter and a few microns of wire take about 71 ps at FF (70.9 ps on
+store bank 2's ``wd_in[196]`` in release 1.5, 72 to 73 ps on bank 0 and the queue). The check asks for the 50 ps hold,
+the 10 ps hold uncertainty and the 5% derates on the two clock paths beyond their common point, about 3 ps each at
+FF, so 66 ps. An SRAM clocked together with the earliest register behind its inputs therefore keeps about 5 ps of
+hold on its own, and it needs no lead. The 1.1 GHz part sets ``BD_SRAM_CLOCK_LEAD`` to 0 ps. The tree step taps the
+net above the register's clock gate as before, then puts small buffers (BUFx2, about 15 ps at FF and 30 ps at SS
+each) in front of each SRAM's own buffer until the SRAM leads its earliest input register by 0 to 10 ps at FF on
+global-route estimates. The ECO stage pads any input left under its 12 ps margin.
+
+The window is set at FF because hold binds there, and the SS lead follows from the path. The SRAM's buffer is fed by a
+long wire, which slows less from FF to SS than the registers' gate and buffers do, so the same tap stands 38 to 76 ps
+ahead of the input registers at SS where it stood 7 to 41 ps ahead at FF. In release 1.5 the store banks at 546.7 ps were the tree's
+earliest sinks at SS for that reason. With the lead the five SRAM pins arrive at 582.8 to 596.3 ps at SS and 317.9 to
+323.7 ps at FF, before the earliest ungated register at SS (597.1 ps) but no longer the tree's early end at FF (``make
+check-clock`` on the layout kept in run records "Top clock", "The 1.1 GHz tree's ends").
+
+*Clock gate balance at 1.1 GHz.* The stage registers stand in the far channels, and the builder leaves the stage load
+gates three buffers deep behind the gate. In release 1.5 their registers were the top's latest (lane 3's at 645.9 ps
+and lane 0's at 640.9 ps at SS, against 611.7 ps for the ungated registers' mean), while stage 0's result gate sat two
+deep and 41 ps early. On global-route estimates the tree step feeds a gate from the net above its first buffer when its
+registers stand more than 12 ps after the ungated mean at SS (``BD_GATE_LATE``), and it adds a BUFx4 behind a gate
+whose registers stand more than 30 ps before it (``BD_GATE_EARLY``). The late bound is tighter because those
+estimates read lane 0's channel about 20 ps early, and the early one is looser because they read a delay buffer
+about 20 ps short. The 1.0 GHz top sets neither, so its tree is unchanged.
+
 *Port registers.* Each interface's port registers arrive within 30 ps of the mean at every corner (600 to 633 ps at
 SS, 318 to 347 ps at FF), inside sign-off's bound of 50 ps. The budgets count from the mean with a 0 ps minimum, and
 timing takes the input at the early edge of the register nearest the mean and the capture at its register's late

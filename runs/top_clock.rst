@@ -289,3 +289,177 @@ The recovery is in area and cell count: the hold buffers drew 0.05 mW less, and 
 its power, which the lanes and SRAMs make. The hold slack at FF is now +2.1 ps where release 1.1 had +9.5 ps: the 7
 ps of margin that the repair left in release 1.1 cost about 2,900 buffers, and sign-off's hold check keeps its own 10
 ps uncertainty.
+
+The 1.1 GHz tree's ends
+-----------------------
+
+Release 1.5's 1.1 GHz top (``make signoff`` at c3a8909) missed release 1.3 on three items of ``make
+check-clock-against``: all sinks 102.8 ps at SS, the SRAMs against the ungated registers 84.3 ps at SS, and the scan
+pairs 38.2 ps at FF. We took its routed DEF and the tables of its ``make checks-1100``, and traced the clock path of
+the sinks at each end of the spread in a session of our own, with the clock report's arrivals (midway between early
+and late, a lane at its pin plus the mean of its view). The share of an end is how far it stands beyond the next sink
+that no other listed cause sets.
+
+.. list-table:: the all-sinks spread of release 1.5's top by cause (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - end and cause
+     - SS
+     - FF
+   * - early: store banks 2 and 3, clocked one buffer up (546.7, 299.3)
+     - 22.3
+     - 2.1
+   * - early: stage 0's result gate, two buffers deep (569.0, 301.4)
+     - 28.9
+     - 11.2
+   * - late: lane 1's registers behind its delay buffer (649.5, 343.6)
+     - 3.6
+     - 0.6
+   * - late: lane 3's registers (628.3, 352.8)
+     - 0
+     - 3.3
+   * - late: lane 3's stage load gate (645.9, 349.5)
+     - 5.0
+     - 5.9
+   * - late: lane 0's stage load gate (640.9, 338.8)
+     - 9.9
+     - 0
+   * - the 10% slew margin
+     - 0
+     - 0
+   * - the rest, between the ungated and port registers (597.9 to 631.0, 312.6 to 343.0)
+     - 33.1
+     - 30.4
+   * - all sinks
+     - 102.8
+     - 53.6
+
+Both the SRAM and the gate shares are larger at SS. The SRAM buffer is fed by a long wire from the net above the
+store's word gate, and wire slows less from FF to SS than cells do: the banks stood 7 to 41 ps ahead of their input
+registers at FF, where hold binds, but 38 to 76 ps ahead at SS. The worst hold into them at FF was 13.5 to 34.4 ps.
+Their shortest input path (clock to QN, an inverter and 3 ps of wire) takes 70.9 ps at FF, which covers the 50 ps
+hold, the 10 ps uncertainty and the derates with the SRAM clocked together with its registers (the plan's "Clock
+distribution"). The load gates of stages 0 and 3 have three buffers behind the gate (about 125 ps at SS) where most
+gates have two, and stage 0's result gate has two behind a gate fed early.
+
+The slew margin has no share in this tree. Only ``repair_design`` reads it, in placement and at global route, and it
+leaves clock nets to the tree builder, so from release 1.5's placement the tree does not depend on it. The tree of
+release 1.5 without the margin (76.3 ps) came from a placement of its own, with its ends elsewhere (stage gates at
+676.1 ps). We keep the 10% margin for the sign-off slew reason that set it. A layout without it from the same
+placement was not run.
+
+Each cause is now taken by a setting of the 1.1 GHz part (``flow/bd_eval_1100/config.mk``), acted on by the tree step
+on global-route estimates. ``BD_SRAM_CLOCK_LEAD = 0`` puts BUFx2 buffers in front of each SRAM's own until it leads
+its earliest input register by 0 to 10 ps at FF. ``BD_GATE_LATE = 12`` feeds a gate from the net above its first
+buffer when its registers stand more than 12 ps after the ungated mean at SS, and ``BD_GATE_EARLY = 30`` puts a BUFx4
+behind a gate whose registers stand more than 30 ps before it. Lane 1 keeps its delay buffer, because without it
+lane 1's results missed flat hold at FF by 8.4 ps (records "Speed grade", run i0). The 1.0 GHz top sets none of these.
+
+Every run below starts from release 1.5's placement and lane (``make top-1100-gds`` from the clock tree on, four
+threads), and is judged by ``make check-clock``, ``make check-clock-against`` and ``make check-hold-buffers``. The
+first try fed a late gate from higher up and left its old buffer driving nothing, which the clock report refused (1
+of 515 clock nets without wire); the step now removes such a buffer.
+
+.. list-table:: trees from release 1.5's placement
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - run: SRAM lead, gate bounds late and early
+     - all sinks SS / FF (ps)
+     - worst functional pair, SS (ps)
+     - scan pairs FF (ps)
+     - hold buffers
+     - ECO after, setup and hold (ps)
+     - items worse than release 1.3
+   * - 2: 10 ps, 20 and 20 ps
+     - 97.4 / 44.8
+     - 90.2
+     - 33.7
+     - 952
+     - +4.0, +12.1
+     - 2
+   * - 3: 10 ps, 15 and 30 ps
+     - 98.9 / 45.1
+     - 75.4
+     - 35.2
+     - 912
+     - +25.2, +12.0
+     - 1
+   * - 4: 0 ps, 12 and 30 ps (kept)
+     - 70.1 / 39.0
+     - 55.8
+     - 37.9
+     - 897
+     - +16.5, +12.1
+     - 1
+
+Runs 2 and 3 left store banks 0 and 1 one buffer up, since the estimates put them 10.5 and 12.3 ps ahead at FF, and
+those two banks at 556.9 to 560.3 ps held the SS spread near 100 ps. In run 4 every bank took one or two buffers, and
+the SS spread runs from store bank 1 at 582.8 ps to lane 1's registers at 652.9 ps. At FF it runs from 316.1 ps to
+lane 3's registers at 355.0 ps, which sit behind the long hop to lane 3's pin and which no setting here moves. The
+one item still worse than release 1.3 is that hop: the FF scan pair between the load gate of ``u_dispatch.g_load[0]``
+and lane 3, 37.9 ps against 36.0 ps.
+
+.. list-table:: the 1.1 GHz top's clock before and after (``make check-clock``, ``make check-hold-buffers``)
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - figure
+     - release 1.3
+     - release 1.4 (run h)
+     - release 1.5
+     - run 4
+   * - all sinks, SS (target 60 ps)
+     - 79.5
+     - 60.7
+     - 102.8
+     - 70.1
+   * - group pairs linked by functional paths, SS
+     - 79.5
+     - not recorded
+     - 84.3
+     - 55.8
+   * - group pairs linked by scan paths, FF
+     - 36.0
+     - not recorded
+     - 38.2
+     - 37.9
+   * - all sinks, FF (target 30 ps)
+     - 54.7
+     - 35.2
+     - 53.6
+     - 39.0
+   * - arrivals at SS (window 540 to 660 ps)
+     - 558.6 to 638.1
+     - not recorded
+     - 546.7 to 649.5
+     - 582.8 to 652.9
+   * - arrivals at FF (window 300 to 360 ps)
+     - 297.5 to 352.2
+     - not recorded
+     - 299.3 to 352.8
+     - 316.1 to 355.0
+   * - hold buffers (limit 1,500)
+     - 1,416
+     - 1,492
+     - 962
+     - 897
+   * - sign-off setup at SS, hold at FF
+     - at 1.0 GHz, not compared
+     - +20.9, +1.8 ps
+     - +41.7, +6.8 ps
+     - +26.3, +7.5 ps
+
+Run 4 is better than release 1.3 on all sinks at both corners and meets the 60 ps target on the functional pairs at
+SS, but it stays 9.4 ps over release 1.4's SS spread and 3.8 ps over its FF spread, and it misses the targets of 60
+and 30 ps. Every sink lies inside both insertion windows. Its setup and hold come from ``signoff run
+signoff/bd_eval_1100.toml --only slack,clocks``, which passed both groups. Setup at SS is 15.4 ps less than release
+1.5's, and the ECO stage left every end at 12 ps of hold or more on its own extraction.
+
+The 1.0 GHz top's clock tree stage, run at four threads with the step before and after these changes, wrote the same
+DEF (md5 2693c78c...), so release 1.3's levels keep their layouts.
+
+Not run on run 4: the rest of the sign-off (DRC, LVS, equivalence, electrical, IR drop, power), the spare and flat
+timing checks (``make checks-1100``), and the ECO'd top. Since the layout behind run 4 has other clock buffers than
+release 1.5's, the spare lists and the ECO'd top must be made again from it.

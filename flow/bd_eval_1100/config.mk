@@ -30,13 +30,10 @@ export BD_GATE_EARLY = 30
 # registers (536.4 ps at SS) fall under the insertion windows. One repeater
 # more in front of the trunk delays every sink alike.
 export BD_TRUNK_DELAYS = 1
-# Lane 1 alone takes a delay buffer on its clock pin. Without one, lanes 1 and
-# 2 come out 34 and 24 ps ahead of the top's ungated registers at SS, and in
-# flat timing lane 1's results miss hold at FF by 8.4 ps (res_data[62]) while
-# lane 2's keep +2.8 ps. With lane 1 delayed, every path between the top and
-# a lane meets setup and hold at SS and FF, and the clock meets its SS skew
-# target. The ECO stage holds the result takers of every lane named here to
-# 35 ps more hold, so the list must name exactly the delayed lanes.
+# Lane 1 alone takes a delay buffer on its clock pin, for the tree: without
+# one, lanes 1 and 2 come out 34 and 24 ps ahead of the top's ungated
+# registers at SS. Its first reason, a hold miss on lane 1's results in flat
+# timing, came from the lane-crossing nets that the check left without wires.
 export BD_LANE_DELAYS = 1
 export BD_LANE_DELAY_LANES = u_lane1
 

@@ -1,7 +1,11 @@
 # Timing ECO on the routed 1.1 GHz top, between detailed routing and the final stage
 
-# As the 1.0 GHz top's ECO stage, but for the lanes' result margin: it covers
-# only lanes that carry a clock delay buffer, and reaches no scan hop.
+# As the 1.0 GHz top's ECO stage, but without a hold margin on the lanes'
+# result takers. Flat timing with every lane-crossing net joined from both
+# levels' SPEF gave lane 1's results 46.0 ps of FF hold on release 1.5's top,
+# 35 ps of it from that margin, and 18.5 ps on a top without the margin and
+# without a lane delay buffer, so the result paths need no more than any
+# other end (run record "Flat timing across both levels").
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(BD_TOOL_HOOKS)
 load_design 5_route.odb 5_route.sdc
@@ -22,42 +26,7 @@ proc slacks {rules spef} {
   # not on the estimates that chose the reference register at the tree stage.
   set ::clock_tree_built 1
   read_sdc $::env(BD_SDC)
-  set plain [worst_slack -min]
-  lane_result_margin 1
-  set margined [worst_slack -min]
-  lane_result_margin 0
-  list [worst_slack -max] [expr {min($plain, $margined)}]
-}
-
-# The timing view reads the result arcs of a lane whose clock pin carries a
-# delay buffer up to 52 ps later at FF than flat timing does, so the registers
-# that take such a lane's results keep 35 ps more hold while the repair pads
-# the ends that miss. The margin sits on the takers' clock pins, so it would
-# reach their scan inputs too, which take hops from the top's own registers:
-# those are held out of that pass, and a pass without the margin mends them.
-# Lanes named in BD_LANE_DELAY_LANES that the tree step left undelayed get no
-# margin.
-proc lane_result_margin {on} {
-  if {![info exists ::env(BD_LANE_DELAY_LANES)]} {
-    return
-  }
-  set block [ord::get_db_block]
-  foreach lane $::env(BD_LANE_DELAY_LANES) {
-    set driver [[[[$block findInst $lane] findITerm core_clk] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match ${lane}_clock_delay_* [[$driver getInst] getName]]} {
-      continue
-    }
-    set takers [get_fanout -from [get_pins $lane/res_*] -endpoints_only -only_cells]
-    set clocks [get_pins -of_objects $takers -filter "name == CLK"]
-    set scan_inputs [get_pins -of_objects $takers -filter "name == SI"]
-    if {$on} {
-      set_clock_uncertainty -hold 45 $clocks
-      set_false_path -hold -to $scan_inputs
-    } else {
-      set_clock_uncertainty -hold 10 $clocks
-      unset_path_exceptions -hold -to $scan_inputs
-    }
-  }
+  list [worst_slack -max] [worst_slack -min]
 }
 
 lassign [slacks $rules $::env(RESULTS_DIR)/5_4_eco_before.spef] setup hold
@@ -97,12 +66,8 @@ foreach inst [$block getInsts] {
   }
 }
 # Hold is mended only where it misses: the repair would otherwise pad every
-# end that meets the margin narrowly, hundreds of buffers for one miss. The
-# result takers go first with their margin, then every end without it.
+# end that meets the margin narrowly, hundreds of buffers for one miss.
 if {$hold < $hold_margin} {
-  lane_result_margin 1
-  bd_repair_missed_hold $hold_margin
-  lane_result_margin 0
   bd_repair_missed_hold $hold_margin
 }
 if {$setup < 0} {

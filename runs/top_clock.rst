@@ -460,6 +460,11 @@ signoff/bd_eval_1100.toml --only slack,clocks``, which passed both groups. Setup
 The 1.0 GHz top's clock tree stage, run at four threads with the step before and after these changes, wrote the same
 DEF (md5 2693c78c...), so release 1.3's levels keep their layouts.
 
-Not run on run 4: the rest of the sign-off (DRC, LVS, equivalence, electrical, IR drop, power), the spare and flat
-timing checks (``make checks-1100``), and the ECO'd top. Since the layout behind run 4 has other clock buffers than
+Flat timing across both levels (``make check-flat``) passes on run 4 at SS and FF, 1,044 boundary checks each: flat
+setup +20.8 ps and hold +26.2 ps at SS, hold +7.0 ps at FF. The top's side of it is not sign-off's export: its
+netlist was written from the final DEF and its parasitics are the extraction of ``make check-clock``, with release
+1.5's lane netlist and parasitics from its sign-off run.
+
+Not run on run 4: the rest of the sign-off (DRC, LVS, equivalence, electrical, IR drop, power), the other checks of
+``make checks-1100`` (spares among them), and the ECO'd top. Since the layout behind run 4 has other clock buffers than
 release 1.5's, the spare lists and the ECO'd top must be made again from it.

@@ -54,7 +54,8 @@ handoff:
 	cp $(HANDOFF_LANE_GDS) $(HANDOFF_DIR)/qr_lane.gds
 	cp $(HANDOFF_TOP_GDS) $(HANDOFF_DIR)/bd_eval.gds
 	$(foreach entry,$(HANDOFF_SPARES),python3 scripts/spare_list.py $(word 2,$(subst =, ,$(entry))) --lef $(ASAP7_CELL_LEFS) \
-	  --output $(HANDOFF_DIR)/$(word 1,$(subst =, ,$(entry)))_spares.csv &&) true
+	  --output $(HANDOFF_DIR)/$(word 1,$(subst =, ,$(entry)))_spares.csv \
+	  --leaves $(HANDOFF_DIR)/$(word 1,$(subst =, ,$(entry)))_spare_leaves.csv &&) true
 	python3 flow/handoff/manifest.py --dir $(HANDOFF_DIR) \
 	  --source $(HANDOFF_LANE_ODB) $(HANDOFF_LANE_GDS) $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS) $(HANDOFF_TOP_LANE_LEF) \
 	    $(foreach entry,$(HANDOFF_SPARES),$(word 2,$(subst =, ,$(entry)))) \
@@ -66,11 +67,13 @@ handoff:
 	    bd_eval.gds=$(HANDOFF_TOP_GDS) bd_eval.v=$(HANDOFF_TOP_ODB) \
 	    $(foreach corner,ss tt ff,bd_eval_$(corner).spef=$(HANDOFF_TOP_ODB)) \
 	    $(foreach mode,$(HANDOFF_MODES),bd_eval_$(mode).sdc=$(HANDOFF_TOP_ODB)+constraints/bd_eval$(HANDOFF_GRADE)_$(mode).sdc) \
-	    $(foreach entry,$(HANDOFF_SPARES),$(word 1,$(subst =, ,$(entry)))_spares.csv=$(word 2,$(subst =, ,$(entry))))
+	    $(foreach entry,$(HANDOFF_SPARES),$(word 1,$(subst =, ,$(entry)))_spares.csv=$(word 2,$(subst =, ,$(entry))) \
+	      $(word 1,$(subst =, ,$(entry)))_spare_leaves.csv=$(word 2,$(subst =, ,$(entry))))
 	@echo "handoff: views of both levels in $(HANDOFF_DIR), listed in $(HANDOFF_DIR)/MANIFEST"
 
 # the 1.1 GHz speed grade's views, in a folder of their own: the lane and the
-# top with the rate floor ECO, and both levels' spare lists
+# top with the rate floor ECO, and both levels' spare lists with their flops'
+# clock leaves
 .PHONY: handoff-1100
 handoff-1100:
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_1100 HANDOFF_GRADE=_1100 \

@@ -26,7 +26,8 @@ top-1100-%: build/bd_eval_eco/src/sources.ok
 
 # the project's checks on the 1.1 GHz hierarchy: both levels' layouts and
 # sign-off runs, their constraints and release 1.3's function, then its clock
-# tree against release 1.3's and the spare cells of both levels
+# tree against release 1.3's and the spare cells of both levels, with the
+# control registers that a two-gate change cannot reach in time
 # The comparison runs even when the checks fail, because the clock check fails
 # on any miss of its targets, which release 1.3 has as well.
 .PHONY: checks-1100
@@ -41,4 +42,6 @@ checks-1100: build/bd_eval_eco/src/sources.ok
 	  || status=1; \
 	$(MAKE) --no-print-directory check-clock-against CHECKS=build/checks_1100 || status=1; \
 	$(MAKE) --no-print-directory spares-check-1100 || status=1; \
+	$(foreach level,qr_lane_1100 bd_eval_1100,$(MAKE) --no-print-directory spares-slack-1100 CHECKS=build/checks_1100 \
+	  SPARE_RUN=build/signoff/$(level) SPARE_LEVEL=$(level) || status=1;) \
 	exit $$status

@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--lanes", required=True, nargs="+", help="the lane instances")
     parser.add_argument("--out", required=True, help="SPEF of the nets that cross a lane's edge")
     parser.add_argument("--lanes-out", required=True, help="SPEF of every lane's own nets, by their flat names")
+    parser.add_argument("--pins-out", help="table of each lane pin with its direction and the top's net at it")
     args = parser.parse_args()
 
     top_header, top_names, _, top_nets = read_spef(args.top)
@@ -111,11 +112,13 @@ def main():
         for words in net["conn"]:
             if words[0] == "*P":
                 port_nets[expand(lane_names, words[1])] = net
+    port_directions = {expand(lane_names, port): direction for port, direction in lane_ports.items()}
     for port in lane_ports:
         if expand(lane_names, port) not in port_nets:
             raise Refusal(f"lane port {expand(lane_names, port)} has no net in {args.lane}")
 
     out = [top_header[key] for key in top_header]
+    edge_pins = []
     joined = 0
     lanes_seen = set()
     for key, net in top_nets.items():
@@ -162,6 +165,10 @@ def main():
 
         for index, (instance, port) in enumerate(edges):
             lanes_seen.add(instance)
+            direction = {"I": "input", "O": "output"}.get(port_directions.get(port))
+            if direction is None:
+                raise Refusal(f"{name}: lane port {port} is neither an input nor an output")
+            edge_pins.append(f"{instance}\t{port.replace(chr(92), '')}\t{direction}\t{name.replace(chr(92), '')}")
             lane_net = port_nets[port]
             lane_net_name = expand(lane_names, lane_net["name"])
             joint = edge_nodes[f"{instance}{delimiter}{port}"]
@@ -251,6 +258,9 @@ def main():
         raise Refusal(f"no net of the top reaches {' '.join(sorted(missing))}")
     with open(args.out, "w") as file:
         file.write("\n".join(out) + "\n")
+    if args.pins_out:
+        with open(args.pins_out, "w") as file:
+            file.write("\n".join(edge_pins) + "\n")
     print(f"lane edge parasitics: {joined} nets joined across {len(lanes_seen)} lanes, written to {args.out}")
 
 

@@ -14,7 +14,7 @@ CHECK_TOP_SDC ?= constraints/bd_eval_func.sdc
 CHECK_LANE_LEF ?= $(wildcard $(BD_LANE_VIEWS)/qr_lane.lef)
 
 .PHONY: check-inputs checks checks-fail check-scan check-scan-fails check-slvt check-slvt-fails check-ir check-ir-fails \
-  check-reset check-reset-fails check-flat check-flat-estimate check-flat-fails check-latency check-latency-fails \
+  check-reset check-reset-fails check-flat check-flat-estimate check-flat-fails check-flat-cut check-latency check-latency-fails \
   check-clock check-clock-fails check-sources check-sources-fails check-hold-buffers check-hold-buffers-fails \
   clock-reference check-clock-against check-clock-against-fails
 
@@ -133,25 +133,37 @@ FLAT_LIB_GROUPS := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz 
 corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(FLAT_LIB_GROUPS),\
   $(ASAP7_NLDM)/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) $(call macro_libs,$(FLAT_MACROS))
 
-# $(call flat_timing,mode,corner,judged side,netlists,top spef,lane spef,lane sdc,lanes,log)
+# $(call flat_timing,mode,corner,judged side,netlists,top spef,lane spef,lane sdc,lanes,log,edge spef)
 # The layout flow's setting that leaves the test controls free must not reach
 # a timing run, which holds them at their functional value.
 flat_timing = env -u BD_SCAN_FREE -u LANE_SCAN_FREE FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_BOUNDARY=$(3) FLAT_NETLISTS="$(4)" \
   FLAT_TOP_SPEF="$(strip $(5))" FLAT_LANE_SPEF="$(strip $(6))" FLAT_LANE_SDC=$(strip $(7)) FLAT_LANES="$(strip $(8))" \
-  FLAT_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(FLAT_MACROS))" \
+  FLAT_EDGE_SPEF="$(strip $(10))" FLAT_EDGE_PINS="$(patsubst %.spef,%.tsv,$(strip $(10)))" FLAT_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(FLAT_MACROS))" \
   FLAT_LIBS="$(call corner_libs,$(2))" FLAT_SDC=$(CHECK_TOP_SDC) \
   openroad -exit -no_init -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $(strip $(9)) 2>&1; status=$$?; \
   grep -E "^(ESTIMATE|MISS|PASS|FAIL|SS|FF|Error)" $(strip $(9)) | head -60; \
   test $$status -eq 0 && grep -q "^PASS flat timing" $(strip $(9))
 
+# $(call flat_joined,top spef,lane spef,lanes,corner)
+# Each net that crosses a lane's edge is joined from both levels' SPEF into one
+# net, and the lanes' own nets are written under their flat names beside it,
+# with a table of the lane pins and the top's net at each.
+flat_joined = python3 scripts/lane_edge_spef.py --top $(strip $(1)) --lane $(strip $(2)) --lanes $(3) \
+  --out $(CHECKS)/flat_edge_$(4).spef --lanes-out $(CHECKS)/flat_lanes_$(4).spef --pins-out $(CHECKS)/flat_edge_$(4).tsv
+
+# The lanes' SPEF, four copies of the lane's, is removed once read.
 check-flat:
 	@mkdir -p $(CHECKS)
+	$(call flat_joined,$(CHECK_TOP_OUT)/parasitics/SS.spef,$(CHECK_LANE_OUT)/parasitics/SS.spef,$(FLAT_LANES),SS)
 	$(call flat_timing,final,SS,max,$(CHECK_TOP_OUT)/layout/final.v $(CHECK_LANE_OUT)/layout/final.v,\
-	  $(CHECK_TOP_OUT)/parasitics/SS.spef,$(CHECK_LANE_OUT)/parasitics/SS.spef,$(CHECK_LANE_SDC),\
-	  $(FLAT_LANES),$(CHECKS)/flat_ss.log)
+	  $(CHECK_TOP_OUT)/parasitics/SS.spef,$(CHECKS)/flat_lanes_SS.spef,$(CHECK_LANE_SDC),\
+	  $(FLAT_LANES),$(CHECKS)/flat_ss.log,$(CHECKS)/flat_edge_SS.spef); status=$$?; \
+	  rm -f $(CHECKS)/flat_lanes_SS.spef; exit $$status
+	$(call flat_joined,$(CHECK_TOP_OUT)/parasitics/FF.spef,$(CHECK_LANE_OUT)/parasitics/FF.spef,$(FLAT_LANES),FF)
 	$(call flat_timing,final,FF,min,$(CHECK_TOP_OUT)/layout/final.v $(CHECK_LANE_OUT)/layout/final.v,\
-	  $(CHECK_TOP_OUT)/parasitics/FF.spef,$(CHECK_LANE_OUT)/parasitics/FF.spef,$(CHECK_LANE_SDC),\
-	  $(FLAT_LANES),$(CHECKS)/flat_ff.log)
+	  $(CHECK_TOP_OUT)/parasitics/FF.spef,$(CHECKS)/flat_lanes_FF.spef,$(CHECK_LANE_SDC),\
+	  $(FLAT_LANES),$(CHECKS)/flat_ff.log,$(CHECKS)/flat_edge_FF.spef); status=$$?; \
+	  rm -f $(CHECKS)/flat_lanes_FF.spef; exit $$status
 
 check-flat-estimate: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v
 	$(call flat_timing,estimate,SS,max,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,\
@@ -161,17 +173,31 @@ check-flat-estimate: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v
 
 # The final run must refuse to start without parasitics, and the estimate
 # must find every input path of lane 0 over a copy of the lane budgets cut to
-# 10 ps, less than a register's own clock-to-output time.
-check-flat-fails: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v
+# 10 ps.
+check-flat-fails: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v check-flat-cut
 	$(call flat_timing,final,SS,max,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,,$(CHECKS)/qr_lane.spef,\
 	  $(CHECK_LANE_SDC),$(FLAT_LANES),$(CHECKS)/flat_no_spef.log); test $$? -ne 0
-	grep -q "final flat timing needs both levels' extracted SPEF" $(CHECKS)/flat_no_spef.log
+	grep -q "final flat timing needs the joined SPEF" $(CHECKS)/flat_no_spef.log
 	$(call flat_timing,estimate,SS,max,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,\
 	  $(CHECKS)/bd_eval.spef,$(CHECKS)/qr_lane.spef,tests/cases/qr_lane_tight_budgets.sdc,u_lane0,\
 	  $(CHECKS)/flat_tight.log); test $$? -ne 0
 	test $$(grep -c "^MISS flat timing: SS setup u_lane0/\(ld_valid\|ld_last\|ld_data\[[0-9]*\]\|res_ready\): top side" \
 	  $(CHECKS)/flat_tight.log) -eq 131
 	@echo "the flat timing check refuses a final run without parasitics and budgets cut to 10 ps"
+
+# A top and one lane of a few cells whose top SPEF lacks the result net that
+# leaves the lane, so the lane's result buffer drives a net without wires. It
+# needs no layout and runs in CI.
+check-flat-cut:
+	@mkdir -p $(CHECKS)
+	$(call flat_joined,tests/cases/flat_edge_cut_top.spef,tests/cases/flat_edge_lane.spef,u_lane0,cut)
+	$(call flat_timing,final,FF,min,tests/cases/flat_edge_top.v tests/cases/flat_edge_lane.v,\
+	  tests/cases/flat_edge_cut_top.spef,$(CHECKS)/flat_lanes_cut.spef,$(CHECK_LANE_SDC),u_lane0,\
+	  $(CHECKS)/flat_cut.log,$(CHECKS)/flat_edge_cut.spef); test $$? -ne 0
+	grep -q "^FF parasitics: 1 drivers unannotated, 0 partially annotated" $(CHECKS)/flat_cut.log
+	grep -q "^MISS flat timing: FF driver u_lane0/result_buffer/Y has no extracted wires" $(CHECKS)/flat_cut.log
+	grep -q "^FAIL flat timing FF: 1 drivers without extracted wires" $(CHECKS)/flat_cut.log
+	@echo "the flat timing check refuses a lane result net cut from the top's SPEF"
 
 # load latency and reflector loop, measured by a probe around the testbench's
 # workload run

@@ -12,9 +12,21 @@ if {$mode ni {estimate final}} {
 # The final run reads each level's extracted SPEF and refuses to start
 # without them. The estimate reads what it is given, placement estimates or
 # nothing at all.
+# With an edge SPEF, the lane SPEF holds every lane's own nets under their
+# flat names and the edge SPEF each net that crosses a lane's edge, joined
+# from both levels. Without one, the lane SPEF is the lane's own and is read
+# once under each lane, which leaves the crossing nets without wires.
 set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)] ? [string trim $::env(FLAT_TOP_SPEF)] : ""}]
 set lane_spef [expr {[info exists ::env(FLAT_LANE_SPEF)] ? [string trim $::env(FLAT_LANE_SPEF)] : ""}]
-foreach spef [list $top_spef $lane_spef] {
+set edge_spef [expr {[info exists ::env(FLAT_EDGE_SPEF)] ? [string trim $::env(FLAT_EDGE_SPEF)] : ""}]
+set edge_pins [expr {[info exists ::env(FLAT_EDGE_PINS)] ? [string trim $::env(FLAT_EDGE_PINS)] : ""}]
+if {$mode eq "final" && ($edge_spef eq "" || ![file readable $edge_spef])} {
+  error "final flat timing needs the joined SPEF of the nets that cross a lane's edge, and '$edge_spef' cannot be read"
+}
+if {$edge_spef ne "" && ($edge_pins eq "" || ![file readable $edge_pins])} {
+  error "the joined SPEF needs its table of lane pins, and '$edge_pins' cannot be read"
+}
+foreach spef [list $top_spef $lane_spef $edge_spef] {
   if {$mode eq "final" && ($spef eq "" || ![file readable $spef])} {
     error "final flat timing needs both levels' extracted SPEF, and '$spef' cannot be read"
   }
@@ -33,7 +45,16 @@ foreach lib $::env(FLAT_LIBS) {
 foreach netlist $::env(FLAT_NETLISTS) {
   read_verilog $netlist
 }
-link_design -hier bd_eval
+
+# A joined net is annotated only where the levels are linked flat: linked
+# with their hierarchy, the timer keeps a crossing net's parasitics apart
+# from the net that its driver sees. The lane pins are then found through
+# the table that came with the joined SPEF.
+if {$edge_spef ne ""} {
+  link_design bd_eval
+} else {
+  link_design -hier bd_eval
+}
 
 # parasitics
 # They are read ahead of the constraints, as in sign-off, because the port
@@ -41,10 +62,38 @@ link_design -hier bd_eval
 if {$top_spef ne ""} {
   read_spef $top_spef
 }
-if {$lane_spef ne ""} {
+if {$lane_spef ne "" && $edge_spef ne ""} {
+  read_spef $lane_spef
+} elseif {$lane_spef ne ""} {
   foreach lane $lanes {
     read_spef -path $lane $lane_spef
   }
+}
+if {$edge_spef ne ""} {
+  read_spef $edge_spef
+}
+
+# drivers without wires
+# A driver whose net no SPEF annotates is timed with its pin loads alone. The
+# final run stops on any, before the constraints, since no figure after it
+# would hold.
+with_output_to_variable text {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+  error "no driver count in the parasitic annotation report: $text"
+}
+puts [format "%s parasitics: %d drivers unannotated, %d partially annotated" $corner $unannotated $partial]
+if {$mode eq "final" && $unannotated + $partial > 0} {
+  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set shown 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+/\S+|\S+)\s*$} $line -> pin] && $shown < 20} {
+      puts "MISS flat timing: $corner driver $pin has no extracted wires"
+      incr shown
+    }
+  }
+  puts "FAIL flat timing $corner: [expr {$unannotated + $partial}] drivers without extracted wires"
+  exit 1
 }
 
 # port reference of the top
@@ -239,6 +288,51 @@ foreach {side name} {max setup min hold} {
 # paths; the lane's own sign-off holds every port register within 30 ps of
 # its mean.
 set ports {ld_valid ld_last ld_data res_ready ld_ready res_valid res_data}
+
+# lane pins of a port class, each with its direction and the pins that
+# receive the signal beyond it
+proc lane_pins {lane port} {
+  global edge_pins lanes
+  set found {}
+  if {$edge_pins eq ""} {
+    foreach pin [get_pins $lane/$port*] {
+      set port_name [string range [get_full_name $pin] [string length $lane/] end]
+      if {[regexp "^${port}(\\\[\\d+\\\])?\$" $port_name]} {
+        lappend found [list $port_name $pin]
+      }
+    }
+    return $found
+  }
+  set file [open $edge_pins]
+  set rows [split [string trim [read $file]] \n]
+  close $file
+  foreach row $rows {
+    if {[llength [split $row \t]] != 4} {
+      error "$edge_pins: unparsed line: $row"
+    }
+    lassign [split $row \t] instance port_name direction net_name
+    if {$instance ne $lane || ![regexp "^${port}(\\\[\\d+\\\])?\$" $port_name]} {
+      continue
+    }
+    set net [get_nets -quiet $net_name]
+    if {[llength $net] != 1} {
+      error "$edge_pins: net $net_name at $lane/$port_name is not in the design"
+    }
+    set receivers {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set inside [string match $lane/* [get_full_name $pin]]
+      set other [lsearch -exact $lanes [lindex [split [get_full_name $pin] /] 0]]
+      if {($direction eq "input" && $inside) || ($direction eq "output" && !$inside && $other < 0)} {
+        lappend receivers $pin
+      }
+    }
+    if {[llength $receivers] == 0} {
+      error "net $net_name at $lane/$port_name has no receiving pin beyond the lane's edge"
+    }
+    lappend found [list $port_name $receivers]
+  }
+  return $found
+}
 set boundary_sides [dict filter {max setup min hold} key {*}$::env(FLAT_BOUNDARY)]
 set misses {}
 set judged 0
@@ -247,11 +341,8 @@ foreach lane $lanes {
     set entries {}
     set latencies {}
     foreach port $ports {
-      foreach pin [get_pins $lane/$port*] {
-        set port_name [string range [get_full_name $pin] [string length $lane/] end]
-        if {![regexp "^${port}(\\\[\\d+\\\])?\$" $port_name]} {
-          continue
-        }
+      foreach entry [lane_pins $lane $port] {
+        lassign $entry port_name pin
         lassign [budget $budgets $port_name $side $period $uncertainty] direction allowed
         set end [boundary_path $pin $side]
         if {$end eq ""} {

@@ -75,24 +75,54 @@ if {$edge_spef ne ""} {
 
 # drivers without wires
 # A driver whose net no SPEF annotates is timed with its pin loads alone. The
-# final run stops on any, before the constraints, since no figure after it
-# would hold.
-with_output_to_variable text {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-  error "no driver count in the parasitic annotation report: $text"
+# extraction writes no wires for an output that reaches no other pin (the
+# unused carry outputs of the adders, the spare cells), so those are counted
+# apart. The final run
+# stops on any other, before the constraints, since no figure after it would
+# hold.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set found {}
+set drivers {unannotated {} partial {}}
+set section ""
+foreach line [split $text \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set section unannotated
+    dict set found $section $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set section partial
+    dict set found $section $count
+  } elseif {[regexp {^ (\S+)\s*$} $line -> name] && $section ne ""} {
+    dict lappend drivers $section $name
+  } elseif {![regexp {^(  \S+)?\s*$} $line]} {
+    error "unparsed line in the parasitic annotation report: $line"
+  }
 }
-puts [format "%s parasitics: %d drivers unannotated, %d partially annotated" $corner $unannotated $partial]
-if {$mode eq "final" && $unannotated + $partial > 0} {
-  with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-  set shown 0
-  foreach line [split $text \n] {
-    if {[regexp {^\s+(\S+/\S+|\S+)\s*$} $line -> pin] && $shown < 20} {
-      puts "MISS flat timing: $corner driver $pin has no extracted wires"
-      incr shown
+foreach section {unannotated partial} {
+  if {![dict exists $found $section] || [dict get $found $section] != [llength [dict get $drivers $section]]} {
+    error "the parasitic annotation report lists other than it counts: $text"
+  }
+}
+set idle 0
+set missing {}
+foreach name [dict get $drivers unannotated] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [llength [get_ports -quiet $name]] == 0} {
+    set net [$pin net]
+    if {$net eq "NULL" || ([llength [get_pins -of_objects $net]] == 1 && [llength [get_ports -quiet [get_full_name $net]]] == 0)} {
+      incr idle
+      continue
     }
   }
-  puts "FAIL flat timing $corner: [expr {$unannotated + $partial}] drivers without extracted wires"
+  lappend missing $name
+}
+set missing [concat $missing [dict get $drivers partial]]
+puts [format "%s parasitics: %d drivers unannotated, %d partially annotated, %d that drive no other pin left out" \
+        $corner [expr {[llength $missing] - [llength [dict get $drivers partial]]}] [llength [dict get $drivers partial]] $idle]
+if {$mode eq "final" && [llength $missing] > 0} {
+  foreach name [lrange $missing 0 19] {
+    puts "MISS flat timing: $corner driver $name has no extracted wires"
+  }
+  puts "FAIL flat timing $corner: [llength $missing] drivers without extracted wires"
   exit 1
 }
 

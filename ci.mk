@@ -26,7 +26,7 @@ ci-unit:
 
 # checks of the project's own that must refuse a broken input
 ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails constraints-1100-check-fails check-hold-buffers-fails check-clock-against-fails \
-  floor-data-check-fails spares-fails lane-view-timing-fails
+  floor-data-check-fails spares-fails lane-view-timing-fails check-flat-cut
 
 # the 1.1 GHz constraints against their generator, and the configurations
 # against the locked limits, with their design check, since a run that

@@ -173,7 +173,7 @@ check-flat-estimate: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v
 
 # The final run must refuse to start without parasitics, and the estimate
 # must find every input path of lane 0 over a copy of the lane budgets cut to
-# 10 ps.
+# 10 ps, less than a register's own clock-to-output time.
 check-flat-fails: $(CHECKS)/qr_lane.v $(CHECKS)/bd_eval.v check-flat-cut
 	$(call flat_timing,final,SS,max,$(CHECKS)/bd_eval.v $(CHECKS)/qr_lane.v,,$(CHECKS)/qr_lane.spef,\
 	  $(CHECK_LANE_SDC),$(FLAT_LANES),$(CHECKS)/flat_no_spef.log); test $$? -ne 0

@@ -2,8 +2,9 @@ Flat timing across both levels
 ==============================
 
 ``make check-flat`` links ``bd_eval`` with its four lanes as their own routed netlists, reads each level's parasitics
-as extracted by its sign-off run (the lane's once for each instance), and times the functional mode at SS and at FF.
-Inputs: the lane's sign-off run of commit 8816ef7 and the top's of commit 5aca69c.
+as extracted by its sign-off run, and times the functional mode at SS and at FF. Up to release 1.5 it read the lane's
+SPEF once for each instance, which left the nets across a lane's edge without wires. It now joins them ("Crossing nets
+joined" below). The first runs took the lane's sign-off run of commit 8816ef7 and the top's of commit 5aca69c.
 
 First run
 ---------
@@ -337,3 +338,218 @@ in run d, -6.0 ps in run f) rest on the same missing wires, which bears on the d
 
 Not checked: the joined flat run times only the paths through lane pins and the overall worst slack, not the boundary
 budgets of ``make check-flat``, and the shift mode was not timed.
+
+Crossing nets joined
+--------------------
+
+The final run of ``make check-flat`` now times the nets that cross a lane's edge with their wires. For each corner,
+``scripts/lane_edge_spef.py`` joins every such net from the top's part and the lane's part, writes the lanes' own nets
+under their flat names, and writes a table of the lane pins with the top's net at each. The session links both levels
+flat and reads the top's SPEF, the lanes' nets and the joined nets in that order, as the joined session of the lane
+view measurement does. The hierarchical link had to go: linked with its hierarchy, the timer kept a joined net's
+parasitics apart from the net that its driver sees, and every crossing driver stayed unannotated. Linked flat, the
+lane pins no longer exist, so the worst path through a lane pin is found through the pins that receive the signal
+beyond it, which are the lane's loads for an input and the top's loads for an output. The split at the edge, the lane
+budgets, the 30 ps allowance and the pass and fail lines are unchanged, and the estimate still links hierarchically
+and reads the lane's SPEF under each instance.
+
+Before the constraints are read, the run counts the drivers that no SPEF annotates (``report_parasitic_annotation``).
+Outputs that reach no other pin, such as unused adder carries and the spare cells, get no wires from extraction and
+are counted apart. The final run stops on any other driver without wires:
+
+.. code-block:: text
+
+   SS parasitics: 0 drivers unannotated, 0 partially annotated, 1955 that drive no other pin left out
+
+``make check-flat-cut`` shows the refusal. It runs the check on a top and one lane of a few cells
+(``tests/cases/flat_edge_*``) whose top SPEF lacks the result net that leaves the lane. It needs no layout, takes
+about ten seconds and is among CI's refusals. ``make check-flat-fails`` runs it first. It expects:
+
+.. code-block:: text
+
+   FF parasitics: 1 drivers unannotated, 0 partially annotated, 0 that drive no other pin left out
+   MISS flat timing: FF driver u_lane0/result_buffer/Y has no extracted wires
+   FAIL flat timing FF: 1 drivers without extracted wires
+
+Release 1.5's levels, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make check-flat`` at commit f403c12 with the variables of each hierarchy's checks, run at
+one thread on the sign-off runs of release 1.5's clean ``make signoff`` (c3a8909). The earlier figures are release
+1.5's own flat logs, from the script as it was. Their count of drivers without wires is from a session that reads the
+parasitics as that script did, at FF, with the same outputs left out (a one-off session, not kept). The 552 are the
+lanes' output drivers, whose nets had no wires at all, and the 572 the top's drivers into the lanes, whose wires
+stopped at the lane pin. Together they are exactly the 1,124 nets that the join now writes. A boundary figure is the worst
+driving or receiving side past its budget, and it may be at most +30 ps.
+
+.. list-table:: flat timing of release 1.5's hierarchies, before and after the nets were joined (ps)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - hierarchy
+     - SS setup WNS
+     - FF hold WNS
+     - SS boundary
+     - FF boundary
+     - drivers without wires
+     - checks, misses
+   * - 1.1 GHz, before
+     - +20.8
+     - +6.8
+     - -128.2
+     - +26.3
+     - 552, and 572 in part
+     - 2 x 1,044, 0
+   * - 1.1 GHz, joined
+     - +20.8
+     - +6.8
+     - -81.3
+     - +23.1
+     - 0
+     - 2 x 1,044, 0
+   * - 1.1 GHz ECO'd, before
+     - +20.8
+     - +6.8
+     - -128.2
+     - +26.3
+     - 552, and 572 in part
+     - 2 x 1,044, 0
+   * - 1.1 GHz ECO'd, joined
+     - +20.8
+     - +6.8
+     - -81.3
+     - +23.1
+     - 0
+     - 2 x 1,044, 0
+   * - 1.0 GHz ECO'd, before
+     - +26.1
+     - +1.0
+     - -181.1
+     - +8.3
+     - 552, and 572 in part
+     - 2 x 1,044, 0
+   * - 1.0 GHz ECO'd, joined
+     - +26.1
+     - +2.1
+     - -115.5
+     - +6.3
+     - 0
+     - 2 x 1,044, 0
+
+In the 1.1 GHz hierarchies the overall worst slacks lie inside the top and do not move. What moves are the paths
+through the lane pins. The worst FF boundary figure is now lane 1's ``ld_data[36]``, 23.1 ps past its 0 ps minimum
+input budget on the top's side, where it was ``ld_data[23]`` at 26.3 ps:
+
+.. code-block:: text
+
+   FF hold u_lane1: 261 pins, mean input register clock 372.9 ps, worst driving side +23.1 ps (ld_data[36]), worst receiving side -33.1 ps (res_data[95]) against budget
+   FF hold u_lane1: worst register-to-register slack into the lane +44.3 ps (ld_data[36]), out of the lane +46.0 ps (res_data[46])
+   PASS flat timing FF: 1044 boundary checks, 0 misses
+
+In the 1.0 GHz hierarchy lane 1's ``res_data[96]``, whose driver the old check loaded with 1 fF against 13 fF, was
+8.3 ps past its budget on the top's side at FF and is now 3.2 ps inside it. The worst FF boundary figure there is
+lane 1's ``ld_valid`` at 6.3 ps, and flat FF hold rises from +1.0 to +2.1 ps.
+
+The 1.0 GHz top without the ECO (``make checks``), for which release 1.5 runs no checks, is given at FF below.
+
+The 1.1 GHz top's lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two choices for the 1.1 GHz top rest on flat figures taken without the crossing wires: the ECO stage holds the takers
+of lane 1's results to 35 ps more hold, about 250 hold buffers, and lane 1 keeps a delay buffer on its clock pin
+because without it its results missed FF hold by 8.4 ps in flat timing (run i0 of the 1.1 GHz speed grade record).
+The table gives the worst register-to-register slack between the top and each lane in ``bd_eval_1100`` of release
+1.5, which has both, from the same runs. The ECO'd top gives the same figures to 0.2 ps.
+
+.. list-table:: worst register-to-register slack between the top and each lane, release 1.5's 1.1 GHz top (ps, in: top to lane, out: lane to top)
+   :header-rows: 2
+   :widths: 8 14 14 14 14 14 14 14 14
+
+   * - lane
+     - SS setup
+     -
+     -
+     -
+     - FF hold
+     -
+     -
+     -
+   * -
+     - in, before
+     - in, joined
+     - out, before
+     - out, joined
+     - in, before
+     - in, joined
+     - out, before
+     - out, joined
+   * - 0
+     - +504.0
+     - +497.6
+     - +468.6
+     - +420.9
+     - +50.8
+     - +52.7
+     - +42.0
+     - +43.5
+   * - 1
+     - +526.7
+     - +516.6
+     - +302.6
+     - +239.3
+     - +35.3
+     - +44.3
+     - +19.7
+     - +46.0
+   * - 2
+     - +528.8
+     - +526.9
+     - +515.7
+     - +442.8
+     - +49.6
+     - +47.2
+     - +9.1
+     - +32.1
+   * - 3
+     - +493.7
+     - +489.5
+     - +479.7
+     - +434.4
+     - +52.1
+     - +53.5
+     - +21.0
+     - +22.5
+
+With the wires joined, the results of lanes 1 and 2 gain 23 to 26 ps of FF hold, because their buses run about 11 fF
+of top wire to repeaters towards the centre column, which the old check never loaded. Setup loses 45 to 73 ps on the
+result paths and stays above +239 ps at SS.
+
+Lane 1's results keep +46.0 ps at FF with the takers' margin. The unpadded lanes' results keep +22.5 to +43.5 ps. The
+margin asks the repair for 35 ps above what every other taker gets, so without it lane 1's results would keep at least
+about +11 ps (46.0 less 35) where the margin set the padding, and more where it did not. That estimate was not laid out
+on release 1.5. On release 1.4's top, laid out without the margin, they kept +19.1 ps with the nets joined ("Result
+takers' margin" above). Either way the margin buys hold that no path needs, and its written reason, the flat check's
+miss on lane 1's result bus, is gone.
+
+The delay buffer's reason came from run i0, whose layout is no longer kept. The one 1.1 GHz top still at hand with no
+lane delayed is run d of the speed grade record (its sign-off run with release 1.4's lane, and no takers' margin),
+and its old flat run missed FF hold by 10.4 ps on lane 1's result bus (``res_data[62]``). ``make check-flat`` at
+f403c12 on that pair, at FF:
+
+.. code-block:: text
+
+   FF parasitics: 0 drivers unannotated, 0 partially annotated, 166 that drive no other pin left out
+   FF hold: WNS 1.7 ps, TNS 0.0 ps
+   FF hold u_lane0: worst register-to-register slack into the lane +55.1 ps (ld_data[2]), out of the lane +19.9 ps (res_data[30])
+   FF hold u_lane1: worst register-to-register slack into the lane +70.9 ps (ld_valid), out of the lane +18.5 ps (res_data[37])
+   FF hold u_lane2: worst register-to-register slack into the lane +74.0 ps (ld_data[92]), out of the lane +22.4 ps (res_data[30])
+   FF hold u_lane3: worst register-to-register slack into the lane +54.0 ps (ld_last), out of the lane +10.7 ps (res_data[63])
+   PASS flat timing FF: 1044 boundary checks, 0 misses
+
+Without a delay buffer and without the margin, lane 1's results keep +18.5 ps at FF once their wires are timed, where
+the old check had -10.4 ps, and every other lane's results keep at least +10.7 ps. Run i0's 8.4 ps miss rests on the
+same missing wires. So neither the margin nor lane 1's delay buffer is needed for hold on the paths between the top
+and the lanes. Two points stay open. Run d is an earlier top with an earlier lane, so a 1.1 GHz top laid out without
+the margin and without the buffer has to be run through sign-off and this check before ``flow/bd_eval_1100`` changes.
+The buffer also helped the clock tree: run i1, with lane 1 delayed, was the first 1.1 GHz tree to meet the 60 ps skew
+target at SS, which run i0 missed at 63.2 ps. Run d was not timed at SS with the joined check.

@@ -65,3 +65,7 @@ bd_eval_1100 sign-off: make signoff from a clean checkout of c3a8909 (open on th
 bd_eval_1100_eco sign-off: make signoff from a clean checkout of c3a8909 (open on the lane only; rate floor in group 20; frozen 21 nets),41.2,0.0,6.8,,0,4796
 bd_eval_1100 clock trial with spares: SRAM clocks two buffers up (same taps; DEF as run 5's),41.7,0.0,6.8,,,
 bd_eval_1100 clock trial with spares: no lane delay buffer (all sinks 102.2 ps at SS; 887 hold buffers; flow's figures),,,,,,
+bd_eval_1100 flat timing with the lane-crossing nets joined: make check-flat at f403c12 on release 1.5's sign-off runs (0 drivers without wires; 2 x 1044 boundary checks pass; lane 1's results +46.0 ps at FF hold),20.8,0.0,6.8,,,
+bd_eval_1100_eco flat timing with the lane-crossing nets joined: make check-flat at f403c12 on release 1.5's sign-off runs (0 drivers without wires; 2 x 1044 boundary checks pass),20.8,0.0,6.8,,,
+bd_eval_1100 run d (no lane delayed; no takers' margin) flat timing at FF with the lane-crossing nets joined: make check-flat at f403c12 (lane 1's results +18.5 ps at FF hold; SS not run),,,1.7,,,
+bd_eval_eco flat timing with the lane-crossing nets joined: make check-flat at f403c12 on release 1.5's sign-off runs (0 drivers without wires; 2 x 1044 boundary checks pass; worst 6.3 ps past budget at FF),26.1,0.0,2.1,,,

@@ -77,9 +77,8 @@ if {$edge_spef ne ""} {
 # A driver whose net no SPEF annotates is timed with its pin loads alone. The
 # extraction writes no wires for an output that reaches no other pin (the
 # unused carry outputs of the adders, the spare cells), so those are counted
-# apart. The final run
-# stops on any other, before the constraints, since no figure after it would
-# hold.
+# apart. The final run stops on any other, before the constraints, since no
+# figure after it would hold.
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set found {}
 set drivers {unannotated {} partial {}}
@@ -319,8 +318,9 @@ foreach {side name} {max setup min hold} {
 # its mean.
 set ports {ld_valid ld_last ld_data res_ready ld_ready res_valid res_data}
 
-# lane pins of a port class, each with its direction and the pins that
-# receive the signal beyond it
+# lane pins of a port class, each with the pins that a path through it must
+# pass: the lane pin itself, or where the levels are linked flat, the pins
+# that receive the signal beyond the lane's edge
 proc lane_pins {lane port} {
   global edge_pins lanes
   set found {}

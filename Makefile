@@ -43,7 +43,7 @@ $(eval $(call content_hash,route,$(LANE_BUILD)/cts.odb $(LANE_CONFIGS),))
 $(eval $(call content_hash,eco,$(LANE_BUILD)/route.odb flow/qr_lane/eco.tcl,))
 $(eval $(call content_hash,final,$(LANE_BUILD)/eco.odb $(LANE_CONFIGS),))
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-views lane-prove lane-check lane-report lane-early lane-image ci-lane
+.PHONY: lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-gds lane-views lane-prove lane-check lane-report lane-early lane-image lane-route-image ci-lane
 
 lane: lane-place
 
@@ -143,7 +143,8 @@ doc/images/lane_placed.png: $(LANE_BUILD)/place.def flow/qr_lane/image.tcl
 
 # picture of the routed lane: cells and the M5 signal wiring, without fill,
 # supply and the lower layers, which would cover the cells
-doc/images/lane_routed.png: $(LANE_BUILD)/final.def flow/qr_lane/image.tcl
+LANE_ROUTE_IMAGE ?= doc/images/lane_routed.png
+$(LANE_ROUTE_IMAGE): $(LANE_BUILD)/final.def flow/qr_lane/image.tcl
 	@mkdir -p $(@D)
 	sed '/^    - FILLER_/d' $< > $(LANE_BUILD)/final_image.def
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LANE_BUILD)/final_image.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.2 \
@@ -151,7 +152,8 @@ doc/images/lane_routed.png: $(LANE_BUILD)/final.def flow/qr_lane/image.tcl
 	  IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))" \
 	  openroad -exit -no_init flow/qr_lane/image.tcl > $(LANE_BUILD)/image_routed.log 2>&1
 
-lane-image: doc/images/lane_placed.png doc/images/lane_routed.png
+lane-image: doc/images/lane_placed.png $(LANE_ROUTE_IMAGE)
+lane-route-image: $(LANE_ROUTE_IMAGE)
 
 # CI: the lane through global placement, its checks and its proof
 ci-lane: lane-place

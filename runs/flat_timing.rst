@@ -450,7 +450,10 @@ In the 1.0 GHz hierarchy lane 1's ``res_data[96]``, whose driver the old check l
 8.3 ps past its budget on the top's side at FF and is now 3.2 ps inside it. The worst FF boundary figure there is
 lane 1's ``ld_valid`` at 6.3 ps, and flat FF hold rises from +1.0 to +2.1 ps.
 
-The 1.0 GHz top without the ECO (``make checks``), for which release 1.5 runs no checks, is given at FF below.
+The 1.0 GHz top without the ECO (``make checks``), for which release 1.5 runs no checks, was timed at FF alone with
+the same script on release 1.5's ``bd_eval`` and ``qr_lane``. It had the same 552 and 572 drivers without wires
+before, and now has none. Flat FF hold is +2.1 ps and its boundary figures are the ECO'd top's to 0.2 ps, with
+1,044 checks and no miss. Its SS run and its figures from the old script were not run.
 
 The 1.1 GHz top's lanes
 ~~~~~~~~~~~~~~~~~~~~~~~

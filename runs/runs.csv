@@ -69,3 +69,4 @@ bd_eval_1100 flat timing with the lane-crossing nets joined: make check-flat at 
 bd_eval_1100_eco flat timing with the lane-crossing nets joined: make check-flat at f403c12 on release 1.5's sign-off runs (0 drivers without wires; 2 x 1044 boundary checks pass),20.8,0.0,6.8,,,
 bd_eval_1100 run d (no lane delayed; no takers' margin) flat timing at FF with the lane-crossing nets joined: make check-flat at f403c12 (lane 1's results +18.5 ps at FF hold; SS not run),,,1.7,,,
 bd_eval_eco flat timing with the lane-crossing nets joined: make check-flat at f403c12 on release 1.5's sign-off runs (0 drivers without wires; 2 x 1044 boundary checks pass; worst 6.3 ps past budget at FF),26.1,0.0,2.1,,,
+bd_eval flat timing at FF with the lane-crossing nets joined: make check-flat at f403c12 on release 1.5's sign-off runs (0 drivers without wires; 1044 boundary checks pass; SS not run),,,2.1,,,

@@ -70,3 +70,13 @@ bd_eval_1100_eco flat timing with the lane-crossing nets joined: make check-flat
 bd_eval_1100 run d (no lane delayed; no takers' margin) flat timing at FF with the lane-crossing nets joined: make check-flat at f403c12 (lane 1's results +18.5 ps at FF hold; SS not run),,,1.7,,,
 bd_eval_eco flat timing with the lane-crossing nets joined: make check-flat at f403c12 on release 1.5's sign-off runs (0 drivers without wires; 2 x 1044 boundary checks pass; worst 6.3 ps past budget at FF),26.1,0.0,2.1,,,
 bd_eval flat timing at FF with the lane-crossing nets joined: make check-flat at f403c12 on release 1.5's sign-off runs (0 drivers without wires; 1044 boundary checks pass; SS not run),,,2.1,,,
+qr_lane_1100 second layout with spares: groups fixed at their points and control reach at the registers (661f97e; 26 groups; flow's final report; sign-off slack +23.6/+7.8),16.8,0.0,8.0,,,
+bd_eval_1100 second layout with spares: first top of 661f97e (tree read the lanes' results at -55 to -91 ps hold; 2984 hold buffers; flow's final report),-52.6,,,,,
+bd_eval_1100 second layout with spares: top of 661f97e (56 groups with 11 field groups; 1114 hold buffers; flow's final report; sign-off slack +10.3/+6.0),1.2,0.0,11.9,,,
+bd_eval_1100 clock run 2 on release 1.5's placement: SRAM lead 10 ps and gates within 20 ps (97.4/44.8 ps all sinks; 952 hold buffers),,,,,,
+bd_eval_1100 clock run 3 on release 1.5's placement: SRAM lead 10 ps and gates 15 ps late / 30 ps early (98.9/45.1 ps; 912 hold buffers),,,,,,
+bd_eval_1100 clock run 4 on release 1.5's placement: SRAM lead 0 and gates 12 ps late / 30 ps early (70.1/39.0 ps; 897 hold buffers; sign-off slack and clocks pass),26.3,0.0,7.5,,,
+bd_eval_1100 run a of 58e8141: field groups with AO21 and inverter and release 1.5's tree settings (1434 hold buffers; flow's final report),14.1,0.0,,,,
+bd_eval_1100 run v1 of d8c9824: new tree settings and no takers' margin with lane 1 delayed (1247 hold buffers; ECO stage before -13.2 ps hold; flow's final report),10.8,0.0,12.0,,,
+bd_eval_1100 run v2: as v1 without the lane delay buffer (setup miss on stage 1's ld_valid into lane 1; 1324 hold buffers; flow's final report),-6.7,,11.9,,,
+bd_eval_1100_eco on run v1: rate floor in group 31 (233.9 um of wire; 20 nets routed; changed paths +94.5/+47.0 ps; stage's figures),10.8,0.0,12.0,,,

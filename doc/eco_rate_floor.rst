@@ -194,12 +194,13 @@ stops there.
 
 The stage was first run on the first top with spares (built at 7f0bb98), where the inverter on ``engine_dup``'s QN
 drove eleven NOR2 gates directly and the plan moved twelve pins to ``kill``; that run and the trials before it are in
-the run record "Rate floor ECO". On the released top (``bd_eval_1100`` of c3a8909, 31 spare groups) ``engine_dup``
-reaches the rate registers through one repeater, an INVx2 (``rebuffer540``), so one pin moves: that repeater's input
-goes to ``kill``. Group 20, at x 355 to 358 um and y 37 um, 10 to 19 um from the value registers and the repeater,
-holds all seven kinds of the one-group patch, which needs 298 um of wire against 401 um for the five-gate patch.
+the run record "Rate floor ECO". On release 1.5's top (``bd_eval_1100`` of c3a8909, 31 spare groups) ``engine_dup``
+reached the rate registers through one repeater, an INVx2 (``rebuffer540``), and the patch took group 20. On release
+1.6's top (the second layout, 56 groups with 11 field groups) it reaches them through one INVx3 (``rebuffer624``), so
+again one pin moves: that repeater's input goes to ``kill``. Group 31, at x 356 to 358 um and y 27 um, holds all seven
+kinds of the one-group patch, which needs 233.9 um of wire against 331.5 um for the five-gate patch.
 
-.. list-table:: spares used on the top of c3a8909
+.. list-table:: spares used on release 1.6's top
    :header-rows: 1
    :widths: 20 30 26 24
 
@@ -208,33 +209,33 @@ holds all seven kinds of the one-group patch, which needs 298 um of wire against
      - cell
      - place (um)
    * - AND3
-     - ``spare_g20_and3_0``
+     - ``spare_g31_and3_0``
      - AND3x1, SLVT
-     - 357.26, 37.12
+     - 356.99, 27.14
    * - NAND3
-     - ``spare_g20_nand3_0``
+     - ``spare_g31_nand3_0``
      - NAND3x1, SLVT
-     - 356.97, 36.85
+     - 358.10, 27.14
    * - NAND2
-     - ``spare_g20_nand2_0``
+     - ``spare_g31_nand2_0``
      - NAND2x1, SLVT
-     - 355.64, 37.12
+     - 356.24, 27.41
    * - AND2 (bits 23, 22)
-     - ``spare_g20_and2_1``
+     - ``spare_g31_and2_0``
      - AND2x2, SLVT
-     - 356.62, 37.12
+     - 356.35, 27.14
    * - NOR2
-     - ``spare_g20_nor2_1``
+     - ``spare_g31_nor2_1``
      - NOR2x1, SLVT
-     - 356.83, 37.40
+     - 357.21, 27.41
    * - AND2 (``a``, ``p``)
-     - ``spare_g20_and2_0``
+     - ``spare_g31_and2_1``
      - AND2x2, SLVT
-     - 356.08, 36.85
+     - 356.67, 27.14
    * - AO21
-     - ``spare_g20_ao21_0``
+     - ``spare_g31_ao21_0``
      - AO21x1, SLVT
-     - 358.07, 36.85
+     - 357.32, 27.14
 
 The stage routed 20 nets again: the seven spare outputs, the ten QN nets, ``engine_dup``'s inverter output and the
 group's two tie nets. The frozen check counts 21 nets routed again against the bound of 54, the one more being a
@@ -243,7 +244,7 @@ neighbour whose wire the router moved. The spare list of the hand-off marks thes
 .. image:: images/floor_eco.png
    :width: 100%
 
-The picture is of that run: the seven spares of group 20 (green) and the 18 signal nets they join (yellow), among the
+The picture is of release 1.6's top: the seven spares of group 31 (green) and the 18 signal nets they join (yellow), among the
 rate unit's cells beside the store SRAMs. The long wires are the QN nets' own routes to their other loads.
 
 Timing

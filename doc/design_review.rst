@@ -414,7 +414,9 @@ plan's), the clock tree (no spare flop is a sink), the scan chains (no spare joi
 chains, not flops), the lane's utilization (0.32 points, 52.2% with spares), the SLVT share (10.1% in the lane and
 12.7% in the top with spares, 10.6% across the hierarchy), the IR drop and the cell counts. The faults are SP1 to SP10,
 named so to keep them apart from the first review's S1 to S4. The fix and cover of each row are those that stand at
-c3a8909, checked on that commit's layouts (run records, "Spare cells in the 1.1 GHz levels").
+c3a8909, checked on that commit's layouts (run records, "Spare cells in the 1.1 GHz levels"), except rows SP1, SP3,
+SP4, SP7 and SP9, which the second layout of the 1.1 GHz part and the spare flop trial took up, and which name their
+new cover.
 
 .. list-table::
    :header-rows: 1

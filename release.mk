@@ -5,7 +5,7 @@
 # frozen check starts from it), then the 1.1 GHz lane, the 1.1 GHz top and its
 # rate floor ECO. The lane and the top are built by calls of their own,
 # because the top's lane views are chosen when make reads its files. Then the
-# sign-off runs and the project's checks go four at a time, each once the
+# sign-off runs and the project's checks go three at a time, each once the
 # runs that it reads have ended: a top's run reads its lane's report, and the
 # checks read both levels' runs. Every run goes on when another fails, and
 # the target fails if any did. Each run's output and exit status are kept
@@ -16,7 +16,10 @@ SIGNOFF_LOGS := build/signoff_logs
 SIGNOFF_LAYOUT_THREADS_1000 ?= 6
 SIGNOFF_LAYOUT_THREADS_1100 ?= 4
 SIGNOFF_RUN_THREADS ?= 4
-SIGNOFF_PARALLEL ?= 4
+# Four tops' runs side by side came to more than the machine's 47 GB at once,
+# and the out-of-memory killer stopped one (release 1.6's run), so three go
+# at a time.
+SIGNOFF_PARALLEL ?= 3
 
 SIGNOFF_LEVELS := qr_lane bd_eval bd_eval_eco qr_lane_1100 bd_eval_1100 bd_eval_1100_eco
 SIGNOFF_CHECKS := checks-eco checks-1100 checks-1100-eco

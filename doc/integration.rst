@@ -13,6 +13,33 @@ Unless a figure names another run, it comes from the routed top of ``make top-gd
 commit 5aca69c read (run record "Top-level sign-off, first whole run"), with the lane of the lane's sign-off run of
 commit 8816ef7 (run record "Lane sign-off run").
 
+Release 1.6: the second layout of the 1.1 GHz part
+==================================================
+
+Release 1.6 lays out the 1.1 GHz part again. Nothing changes at the ports: the outline, every port, pin shape and
+pin order are release 1.3's, which the top's frozen check proves, and the function is release 1.5's with the rate
+floor. The 1.0 GHz part is unchanged, byte for byte.
+
+The hand-off of the 1.1 GHz part (``make handoff-1100``) holds new spare lists. The lane has 26 groups of 16 spares
+and two tie cells, and the top 45 such groups and 11 field groups of 12 spares (8 AND2, 2 AO222, an AO21 and an
+inverter) along the frame, queue and ring data registers, 852 spares in all, seven of which (group 31) the rate floor
+uses. Each level's ``*_spare_leaves.csv`` gives every spare flop's nearest leaf of each clock gate and ungated clock.
+Every cell of both levels stands within 30 um, and every control register within 20 um, of a group's AND3 and AO21.
+
+What the chip sees differently in the 1.1 GHz part, against release 1.5's figures (``make signoff`` at 79c7b7e):
+
+* Timing: the top's setup slack at SS is +20.3 ps (+41.7 ps) and its hold slack at FF +5.6 ps (+6.8 ps). Flat across
+  both levels, with every lane-crossing net's wires, hold at FF is +5.6 ps and every lane boundary path keeps within
+  its 454 ps budget. The port delays and their reference are as before.
+* Power on the workload is 212.7 mW (213.5 mW), SRAM figures by estimate.
+* The static drop of the top's grid is 1.65% / 1.91% (VDD / VSS), and 1.93% / 2.16% with the lane's added.
+* The clock tree's skew over all sinks is 80.0 ps at SS and 52.8 ps at FF (102.8 and 53.6 ps). The SRAM clock pins
+  now stand inside the insertion window, and four clock gates end up to 2.2 ps after its late edge (662.0 ps at SS,
+  362.2 ps at FF).
+* The top holds 1,247 hold buffers (962) and 964 spare cells with their ties, the lane 468; the lane's outline, pins
+  and utilization (52.1%) are as before.
+
+
 Release 1.5: spare cells and the rate floor in the 1.1 GHz part
 ===============================================================
 

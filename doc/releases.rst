@@ -700,3 +700,159 @@ Open items
 - Figures that rest on the SRAMs' typical-only views (power, IR drop, SRAM paths) are estimates.
 
 ``signoff run --release`` was not run, because it allows no open item.
+
+Release 1.6
+===========
+
+:Commit: 79c7b7e, where ``make signoff`` ran; the commits after it change documents, records, the release run's
+         parallelism, the hand-off's spare leaves, a picture target and the spare slack report of ``make checks-1100``,
+         and none of them is an input of a layout or a sign-off run
+:Tag: none
+:Run: ``make signoff`` from a clean checkout of 79c7b7e, started 04:05 UTC with an empty build folder, 1 h 46 min,
+      the six levels' runs four at a time. The out-of-memory killer stopped ``bd_eval``'s run nine minutes in, with
+      four tops' runs side by side, and that run was made again alone in the same checkout by its status target
+      (``build/signoff_logs/bd_eval.status``, two threads). ``make handoff`` and ``make handoff-1100`` ran in the
+      same checkout brought to f3622d2 (manifest: commit f3622d2, no local changes)
+
+Changes
+-------
+
+- Flat timing joins every net that crosses a lane's edge from both levels' SPEF, links the levels flat and stops on
+  a driver left without wires (1,124 such nets read without wires before). ``make check-flat-cut`` in CI shows it
+  refusing a cut net.
+- The second layout of the 1.1 GHz part. Spare groups are fixed at their points before detailed placement, the
+  control reach is sampled at each control register, both reaches are measured on the placed cells by the spare check,
+  and the top gets 11 field groups (8 AND2, 2 AO222, an AO21 and an inverter each) along the frame, queue and ring
+  data registers, so that a change that gates one of those fields bit by bit is a metal-only change. The spare list
+  gives each spare flop's nearest clock leaves. The plan's section "Spare cells" was reviewed on concrete cases (RS1
+  to RS7 in the design review), and a spare flop was used once in a scratch trial through equivalence and the frozen
+  check (run record "Spare flop trial").
+- The 1.1 GHz top's clock: the SRAM clocks lead their input registers by at most 10 ps at FF, and clock gates outside
+  a window around the ungated registers' mean are fed up or delayed. The ECO stage gives lane 1's result takers no
+  extra hold margin; lane 1's clock delay buffer stays, for setup into lane 1.
+- The flow's extraction was compared with sign-off's net by net (``make extraction-gap``); no setting changed and the
+  ECO stage's 12 ps hold pad has the measured gap as its reason.
+- The rate floor ECO was made again by its stage on the new top, in group 31. Its tests tell floored users from real
+  zeros and count both.
+- ``make checks-1100`` adds the spare slack report of both levels, and the release run goes three at a time from now on.
+
+The 1.0 GHz part stays at release 1.3's function, and its three levels rebuilt byte for byte to release 1.5's DEFs.
+
+Verdicts and figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - figure
+     - ``qr_lane``
+     - ``bd_eval``
+     - ``bd_eval_eco``
+     - ``qr_lane_1100``
+     - ``bd_eval_1100``
+     - ``bd_eval_1100_eco``
+   * - verdict
+     - OPEN, 27 pass
+     - BD_EVAL_VERDICT
+     - OPEN, 29 pass (frozen with its goals)
+     - OPEN, 27 pass
+     - OPEN, 29 pass (frozen)
+     - OPEN, 29 pass (frozen with its goals)
+   * - open sign-off items
+     - mutants
+     - levels
+     - levels
+     - mutants
+     - levels
+     - levels
+   * - setup slack at SS
+     - +26.1 ps
+     - +61.8 ps
+     - +61.8 ps
+     - +23.6 ps
+     - +20.3 ps
+     - +20.3 ps
+   * - hold slack at FF
+     - +9.1 ps
+     - +2.1 ps
+     - +2.1 ps
+     - +7.8 ps
+     - +5.6 ps
+     - +5.6 ps
+   * - static IR drop, VDD / VSS
+     - 0.18% / 0.29%
+     - 1.50% / 1.74%
+     - 1.50% / 1.74%
+     - 0.28% / 0.25%
+     - 1.65% / 1.91%
+     - 1.65% / 1.91%
+   * - cells placed (spares apart)
+     - 32,270
+     - 32,130
+     - 32,181 (51 added, 106 nets routed again)
+     - 32,589 and 468 spares
+     - 30,716 and 964 spares (1,247 hold buffers)
+     - the same (0 added, removed, resized or moved, 20 nets routed again)
+   * - power on the workload (SRAMs by estimate)
+     - 40.5 mW
+     - 193.3 mW
+     - 193.3 mW
+     - 44.6 mW
+     - 212.7 mW
+     - 212.7 mW
+   * - testbench, mutants, coverage
+     - 12 runs; 25 of 30; 95.8% / 93.1%
+     - 12 runs; 28 of 30; 97.9% / 95.7%
+     - 12 runs; 28 of 30; 98.0% / 95.8%
+     - 12 runs; 25 of 30; 95.8% / 93.1%
+     - 12 runs; 28 of 30; 97.9% / 95.7%
+     - 12 runs (floor revision); 28 of 30; 98.0% / 95.9%
+   * - DRC (the command's draw of windows), LVS, equivalence
+     - 0 markers; pass
+     - 0 markers; pass
+     - 0 markers; pass
+     - 0 markers; pass
+     - 0 markers; pass
+     - 0 markers; pass
+
+``make checks-1100`` in the same target: scan shift (8 lane chains, 9 top chains), the four-state reset, the SLVT share
+(lane 11.0%, top 8.3%, 12.1% and 10.6% with the spare cells), flat timing with every crossing net joined (0 drivers
+without wires; +20.3 ps setup at SS, +5.6 ps hold at FF, 0 of 1,044 boundary checks past the 454 ps budgets, the worst
+25.5 ps past at FF on lane 3's ``ld_valid``), the drop of both levels added (1.93% VDD, 2.16% VSS), the load latency
+(6 cycles) and reflector loop (7 cycles), the feed points, the top's hold buffers (1,247 of 1,500) and the spare check
+(26 and 56 groups whole, every cell within 29.3 um and every control register within 19.3 um of an AND3 and AO21, and
+the repeated code change's bill within 30 um of each listed field) pass. The spare slack report lists 200 of the
+lane's 2,116 and 60 of the top's 3,875 control registers as short of a two-gate change at their distance. The clock
+tree misses the skew targets with 80.0 ps at SS and 52.8 ps at FF over all sinks; against release 1.5 it is better on
+the all-sinks skew at both corners and the SS functional pairs, and worse on nine items: four clock gates end up to
+2.2 ps past the insertion window, the ungated registers spread over 68.9 ps at SS and 48.1 ps at FF, and the scan and
+FF functional pairs follow. ``make checks-1100-eco`` gives the same figures. ``make checks-eco`` gives the 1.0 GHz
+part's flat figures with the crossing nets joined: +26.1 ps setup, +2.1 ps hold, the worst boundary path 6.3 ps past
+at FF. The three check runs report a failure, since ``make check-clock`` fails on its misses, so ``make signoff``
+exits non-zero.
+
+``make floor-paths`` on the same run gives the rate floor's changed paths 273.3 to 110.4 ps of setup at SS and 31.3
+to 46.1 ps of hold at FF.
+
+Against release 1.5, the top's setup slack fell from +41.7 to +20.3 ps. The new clock tree alone took it to +26.3 ps on
+release 1.5's placement (run record "Top clock"), and the worst path is now inside the rate engine
+(``mul_b[7]`` to ``quarter[1][12]``), where release 1.5's was the channel-estimate input gate. The top's hold buffers
+rose from 962 to 1,247 with the new tree and placement, as the global route's repair follows the tree (run record
+"Second layout of the 1.1 GHz part").
+
+Open items
+----------
+
+- ``qr_lane`` and ``qr_lane_1100`` mutants: 25 of 30 caught against 26 needed; the same RTL, bench and survivors.
+- ``bd_eval``, ``bd_eval_eco``, ``bd_eval_1100`` and ``bd_eval_1100_eco`` levels: open while their lane is.
+- Clock tree (``make check-clock``): both parts miss the skew targets, and the second 1.1 GHz top misses four clock
+  gates' insertion window by up to 2.2 ps and spreads its ungated registers further than release 1.5 did. The early
+  end of that spread (582.0 ps at SS) has not been traced.
+- Spare share: 3.1% of the top's cells and 1.4% of the lane's, against about 1%, for the reach rule and the field
+  groups.
+- The 1.1 GHz top's VSS drop stays at 1.91% of its 2.0% share. Its hold buffer count follows its clock tree.
+- No group with a floored user can reach the sum's limit, so the floor tests hold none.
+- Figures that rest on the SRAMs' typical-only views (power, IR drop, SRAM paths) are estimates.
+
+``signoff run --release`` was not run, because it allows no open item.

@@ -690,3 +690,79 @@ capacitance, and has not been timed on a changed layout. The faults are RS1 to R
        each spare flop the nearest leaf of each clock gate and each ungated clock, with its distance.
      - 435b1fc (``spare_leaves.csv`` beside each spare list, both leaves of the case checked in ``make spares-fails``),
        da8689b (plan), and the spare lists of the new layouts (``make spares-1100``)
+
+Review of release 1.5
+=====================
+
+Release 1.5's 1.1 GHz part was reviewed against its records and its sign-off runs (``make signoff`` at c3a8909)
+before its second layout. The findings R1 to R6 were worked in that layout, release 1.6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Flat timing left every net that crosses a lane's edge without wires: 1,124 crossing nets, each with its top
+       half in the top's SPEF and its lane half in the lane's, and neither read onto the joined flat net. Lane 1's
+       ``res_data[96]`` driver saw 1 fF against 13 fF.
+     - serious
+     - Flat timing joins each crossing net from both levels' SPEF, links the levels flat, counts the drivers left
+       without wires and stops unless there are none (outputs that reach no other pin, such as unused carries and
+       spare cells, are counted apart). On release 1.5's layouts the joined check keeps every boundary path within
+       its budget: at 1.1 GHz the worst FF boundary path is 23.1 ps past its budget against 26.3 ps before, and at 1.0
+       GHz 6.3 ps against 8.3 ps (flat timing record).
+     - ``make check-flat`` in ``make checks-eco``, ``make checks-1100`` and ``make checks-1100-eco`` (``make signoff``
+       at 79c7b7e, 0 drivers without wires), and CI's ``make check-flat-cut``, which refuses a result net cut from the
+       top's SPEF
+   * - R2
+     - Lane 1's result takers kept 35 ps more hold than any other end (about 250 hold buffers), and lane 1 kept a
+       clock delay buffer, both for a flat hold miss on lane 1's results that rested on the missing wires.
+     - moderate
+     - Judged again on the joined flat paths. With the margin lane 1's results held +46.0 ps at FF, and a top without
+       the margin or the buffer (run d) held +18.5 ps, so neither is needed for hold. The ECO stage drops the margin.
+       The buffer stays for setup: without it the second layout's top missed setup by 6.7 ps at SS on stage 1's
+       ``lane_ld_valid`` into lane 1 (run v2), and met it by 10.8 ps with it (run v1).
+     - run record "Second layout of the 1.1 GHz part", runs v1 and v2; ``make check-flat`` in ``make checks-1100`` at
+       79c7b7e (lane results +6.9 to +23.1 ps of FF hold without the margin)
+   * - R3
+     - The flow's extraction read 1% of the hold ends 10 ps or more kinder than sign-off's, the ECO stage's 12 ps pad
+       had no measured cause, and the top's hold buffer count moved by hundreds between layouts.
+     - moderate
+     - Compared net by net (``make extraction-gap``): both extract with the same rules, but the flow's engine counts
+       about 25% more M2 capacitance (6.6% in all), so register clocks read 3.9 ps late and SRAM clocks on time. No
+       setting brings it within reach without reading setup up to 32 ps kinder than sign-off. The pad stays at 12 ps,
+       above the largest gap of 8.9 ps measured at ends under 40 ps on three tops. The count's spread comes from the
+       global route's hold repair, whose short ends follow each layout's clock tree.
+     - run record "Extraction of the 1.1 GHz top against sign-off's"; the hold buffer check in ``make checks-1100``
+       (1,247 of 1,500 at 79c7b7e)
+   * - R4
+     - The 1.1 GHz top's clock tree was worse with the spares, and worse than release 1.3 on three items.
+     - serious
+     - Each cause was measured: the store's SRAM clocks (22.3 ps of the SS spread), stage 0's early result gate
+       (28.9 ps), the lanes' load gates (5.0 and 9.9 ps); the slew margin had no share. The SRAM clocks now lead
+       their input registers by at most 10 ps at FF, which their 50 ps hold allows ("Clock distribution"), and the
+       clock gates are fed up or delayed into a window around the ungated registers' mean.
+     - open: on release 1.5's placement the new steps gave 70.1 and 39.0 ps with every window met (run record "Top
+       clock", "The 1.1 GHz tree's ends"), but on the second layout (``make checks-1100`` in ``make signoff`` at
+       79c7b7e) 80.0 and 52.8 ps, with four gates up to 2.2 ps past the window and the ungated registers spread over
+       68.9 and 48.1 ps, worse than release 1.5 on nine items (``signoff/pending``, check-clock)
+   * - R5
+     - The rate floor tests could not tell a floored 0 from a real 0 on random frames, and no group held the sum at
+       its limit beside a floored user.
+     - moderate
+     - The bench data gives every entry's floored users, the scoreboard counts floored users and real zeros, the
+       floor run checks 46 and 5 of them and the random run must see both, and user 44 stands at the floor's edge.
+       No group with a floored user can reach the sum's limit (the largest in the floor run is 24'hC39841), as the rate floor
+       document derives.
+     - ``make ci-function-floor`` in CI, and ``make floor-bench-eco-fails``, in which release 1.3's RTL fails the
+       floor and random runs
+   * - R6
+     - The spare record listed the top's whole sign-off on run 5 as not run, which ``make signoff`` at c3a8909 did.
+     - minor
+     - Corrected in the spare record.
+     - None needed.

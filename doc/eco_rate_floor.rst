@@ -238,8 +238,9 @@ kinds of the one-group patch, which needs 233.9 um of wire against 331.5 um for 
      - 357.32, 27.14
 
 The stage routed 20 nets again: the seven spare outputs, the ten QN nets, ``engine_dup``'s inverter output and the
-group's two tie nets. The frozen check counts 21 nets routed again against the bound of 54, the one more being a
-neighbour whose wire the router moved. The spare list of the hand-off marks these seven spares as used.
+group's two tie nets. The frozen check counts 20 nets routed again against the bound of 54 (``make signoff`` at
+79c7b7e), where release 1.5's top had 21, one of them a neighbour whose wire the router moved. The patch takes the
+same nets as on release 1.5's top, so the netlist difference and the bound are unchanged. The spare list of the hand-off marks these seven spares as used.
 
 .. image:: images/floor_eco.png
    :width: 100%

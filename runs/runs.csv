@@ -80,3 +80,6 @@ bd_eval_1100 run a of 58e8141: field groups with AO21 and inverter and release 1
 bd_eval_1100 run v1 of d8c9824: new tree settings and no takers' margin with lane 1 delayed (1247 hold buffers; ECO stage before -13.2 ps hold; flow's final report),10.8,0.0,12.0,,,
 bd_eval_1100 run v2: as v1 without the lane delay buffer (setup miss on stage 1's ld_valid into lane 1; 1324 hold buffers; flow's final report),-6.7,,11.9,,,
 bd_eval_1100_eco on run v1: rate floor in group 31 (233.9 um of wire; 20 nets routed; changed paths +94.5/+47.0 ps; stage's figures),10.8,0.0,12.0,,,
+qr_lane_1100 sign-off: make signoff from a clean checkout of 79c7b7e (open on mutants; 26 spare groups; utilization 52.1%),23.6,0.0,7.8,,0,5040
+bd_eval_1100 sign-off: make signoff from a clean checkout of 79c7b7e (open on the lane; 56 spare groups; 1247 hold buffers; clock 80.0/52.8 ps),20.3,0.0,5.6,,0,4842
+bd_eval_1100_eco sign-off: make signoff from a clean checkout of 79c7b7e (open on the lane; rate floor in group 31; frozen 20 nets),20.3,0.0,5.6,,0,4842

@@ -82,3 +82,64 @@ registers through one INVx3 repeater (``rebuffer624``), so one pin moves, as on 
 nets again, and its changed paths went from +259.8 to +94.5 ps of SS setup and from +30.9 to +47.0 ps of FF hold on
 its own extraction. The netlist difference is that of release 1.5 (seven gates, ten QN nets, one repeater input and
 one group's two tie nets), so the bound of 54 nets routed again stands as derived.
+
+Sign-off of the second layout
+-----------------------------
+
+``make signoff`` from a clean checkout of 79c7b7e rebuilt the lane, the top and the ECO'd top to the same DEFs as
+these runs, byte for byte, and signed them off: every item passes but the lane's mutant draw and the tops' levels, as
+in release 1.5. The top's figures against release 1.5's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.5 (c3a8909)
+     - release 1.6 (79c7b7e)
+   * - setup at SS, top
+     - +41.7 ps, ``chest_valid`` into a store entry's gate
+     - +20.3 ps, ``mul_b[7]`` to ``quarter[1][12]`` in the rate engine
+   * - hold at FF, top and flat
+     - +6.8 ps
+     - +5.6 ps
+   * - worst lane boundary path past its budget at FF
+     - 26.3 ps (23.1 ps with the wires joined)
+     - 25.5 ps, lane 3 ``ld_valid``
+   * - hold buffers
+     - 962
+     - 1,247
+   * - spare cells, top and lane
+     - 558 and 360
+     - 964 and 468
+   * - clock, all sinks at SS and FF
+     - 102.8 and 53.6 ps
+     - 80.0 and 52.8 ps
+   * - rate floor, nets routed again
+     - 21
+     - 20
+
+The setup loss comes mostly from the tree: the clock record's run 4, the new tree steps on release 1.5's placement,
+already read +26.3 ps at sign-off. The rest came with the second placement.
+
+``make check-clock-against`` finds the tree better than release 1.5 on the all-sinks skew at both corners and on the
+SS functional pairs (80.0 against 84.3 ps), and the SRAM clock pins now stand inside the insertion window at FF. It is
+worse on nine items:
+
+.. code-block:: text
+
+   WORSE SS core_clk gate u_dispatch.g_load[1].u_load.u_group_gate latest arrival: 662.0 ps against 660.0 ps
+   WORSE SS core_clk ungated skew: 68.9 ps against 60.0 ps, met in the reference
+   WORSE SS core_clk group pairs linked by scan paths: 72.6 ps against 60.0 ps, met in the reference
+   WORSE FF core_clk gate g_stage[3].u_stage.u_load_gate latest arrival: 360.0 ps against 360.0 ps
+   WORSE FF core_clk gate u_rate.g_lane[0].u_buffer_gate latest arrival: 360.9 ps against 360.0 ps
+   WORSE FF core_clk gate u_ring.u_regs.u_bank_gate latest arrival: 362.2 ps against 360.0 ps
+   WORSE FF core_clk ungated skew: 48.1 ps against 30.0 ps, met in the reference
+   WORSE FF core_clk group pairs linked by scan paths: 48.3 ps, reference 38.2 ps
+   WORSE FF core_clk group pairs linked by functional paths: 52.8 ps, reference 43.7 ps
+
+The comparison was run against a reference taken from release 1.5's tables (``scripts/clock_compare.py --excerpt`` on
+``make checks-1100`` of c3a8909); ``make check-clock-against`` itself compares with release 1.3 and finds 10 of 12
+items worse. The gate step balances on global-route estimates, and the gates it left inside the window ended up to
+2.2 ps past it on extracted wires. The ungated registers now run from 582.0 to 650.9 ps at SS. Their early end was not
+traced in this release, and no further tree was tried, since a new tree would have needed another whole sign-off run.

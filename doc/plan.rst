@@ -1070,7 +1070,7 @@ A control register that global placement leaves over a blockage or a macro, or i
 is moved out by detailed placement, sometimes far: two load registers left in ``channel23_stage`` of a trial top ended
 105 um away. Such a register is sampled at the nearest ground of its own fence, or outside every fence.
 
-On the layouts of 661f97e this rule gives:
+On the layouts of release 1.6 (``make signoff`` at 79c7b7e) this rule gives:
 
 .. list-table:: spares of each level
    :header-rows: 1
@@ -1091,9 +1091,9 @@ On the layouts of 661f97e this rule gives:
    * - ``bd_eval_1100``
      - 56
      - 11
-     - 942
-     - 3.1% of 30,438
-     - 99
+     - 964
+     - 3.1% of 30,716
+     - 101
 
 Release 1.5 counted a 20 um square as control logic when half its registers were, and reached from each group's point
 before legalization. On its layouts (c3a8909) 89 of the lane's 2,116 control registers and 92 of the top's 3,875 lay

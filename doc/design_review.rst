@@ -603,7 +603,7 @@ capacitance, and has not been timed on a changed layout. The faults are RS1 to R
        code change (31 AND2, 5 AO222, 5 AO21, 3 NAND3, 1 AND3, 1 OR2 and 5 inverters) lies within 30 um of the
        frame's nearest register, and it names the kinds that are short.
      - 3e5213c (field group with an AO21 and an inverter, the bill in ``make spares-check-1100``, a short bill refused
-       by ``make spares-fails``), da8689b (plan), and the spare check on the new layouts (``make checks-1100``). The
+       by ``make spares-fails``), da8689b (plan), and the spare check on the new layouts (``make checks-1100`` in ``make signoff`` at 79c7b7e, pass). The
        repeated code change in metal on the new top is not tried.
    * - RS2
      - A two-gate change at ``u_seq.s6_shift[0]``, whose output had 91.5 ps on the first layout with spares, still
@@ -625,8 +625,9 @@ capacitance, and has not been timed on a changed layout. The faults are RS1 to R
        distance to the nearest AND3 and AO21 and their output slack, so that a change can be priced before it is
        planned.
      - e922750 and ad5d9bc (``make spares-slack-1100`` for both levels, its refusal of a missing input in ``make
-       spares-fails``), da8689b and b38e7f0 (plan, with both levels' counts from release 1.5's sign-off run). The new
-       layouts' reports are not run yet.
+       spares-fails``), da8689b and b38e7f0 (plan, with both levels' counts from release 1.5's sign-off run). On the
+       new layouts ``make checks-1100`` in ``make signoff`` at 79c7b7e lists 200 of the lane's 2,116 and 60 of the
+       top's 3,875 control registers as short.
    * - RS3
      - "Using a spare flop" covers a register behind an existing clock gate and an ungated register, but not a new
        register with an enable that no existing gate gives. Most registers are gated (5,587 of the top's 6,089 behind
@@ -667,7 +668,7 @@ capacitance, and has not been timed on a changed layout. The faults are RS1 to R
        ring node's fields are named by their registers.
      - 3e5213c (the check derives the number of ordinary groups from the fields and ``SPARE_FIELD_BITS``, so the flow
        writes nothing new, and ``make spares-fails`` shows a broken field group and a short bill refused), da8689b
-       (plan), and the spare check on the new layouts (``make checks-1100``)
+       (plan), and the spare check on the new layouts (``make checks-1100`` in ``make signoff`` at 79c7b7e, pass)
    * - RS6
      - The plan gives no count for the new rule, while the targets keep "about 1% of each level's cells". We covered
        c3a8909's placements with the plan's greedy choice on a 10 um grid. Release 1.5's rule gives 21 groups in the

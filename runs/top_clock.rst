@@ -401,61 +401,75 @@ lane 3's registers at 355.0 ps, which sit behind the long hop to lane 3's pin an
 one item still worse than release 1.3 is that hop: the FF scan pair between the load gate of ``u_dispatch.g_load[0]``
 and lane 3, 37.9 ps against 36.0 ps.
 
-.. list-table:: the 1.1 GHz top's clock before and after (``make check-clock``, ``make check-hold-buffers``)
+.. list-table:: the 1.1 GHz top's clock before and after (``make check-clock``, ``make check-hold-buffers``; release 1.6 from
+   ``make signoff`` at 79c7b7e)
    :header-rows: 1
-   :widths: 34 16 16 17 17
+   :widths: 30 14 14 14 14 14
 
    * - figure
      - release 1.3
      - release 1.4 (run h)
      - release 1.5
      - run 4
+     - release 1.6
    * - all sinks, SS (target 60 ps)
      - 79.5
      - 60.7
      - 102.8
      - 70.1
+     - 80.0
    * - group pairs linked by functional paths, SS
      - 79.5
      - not recorded
      - 84.3
      - 55.8
+     - 80.0
    * - group pairs linked by scan paths, FF
      - 36.0
      - not recorded
      - 38.2
      - 37.9
+     - 48.3
    * - all sinks, FF (target 30 ps)
      - 54.7
      - 35.2
      - 53.6
      - 39.0
+     - 52.8
    * - arrivals at SS (window 540 to 660 ps)
      - 558.6 to 638.1
      - not recorded
      - 546.7 to 649.5
      - 582.8 to 652.9
+     - 582.0 to 662.0
    * - arrivals at FF (window 300 to 360 ps)
      - 297.5 to 352.2
      - not recorded
      - 299.3 to 352.8
      - 316.1 to 355.0
+     - 309.4 to 362.2
    * - hold buffers (limit 1,500)
      - 1,416
      - 1,492
      - 962
      - 897
+     - 1,247
    * - sign-off setup at SS, hold at FF
      - at 1.0 GHz, not compared
      - +20.9, +1.8 ps
      - +41.7, +6.8 ps
      - +26.3, +7.5 ps
+     - +20.3, +5.6 ps
 
 Run 4 is better than release 1.3 on all sinks at both corners and meets the 60 ps target on the functional pairs at
 SS, but it stays 9.4 ps over release 1.4's SS spread and 3.8 ps over its FF spread, and it misses the targets of 60
 and 30 ps. Every sink lies inside both insertion windows. Its setup and hold come from ``signoff run
 signoff/bd_eval_1100.toml --only slack,clocks``, which passed both groups. Setup at SS is 15.4 ps less than release
 1.5's, and the ECO stage left every end at 12 ps of hold or more on its own extraction.
+
+The same steps on the second placement, with the field groups, gave release 1.6's column: better than release 1.5
+on all sinks, but with four clock gates up to 2.2 ps past the late edge of the windows and the ungated registers
+spread over 68.9 ps at SS and 48.1 ps at FF (run record "Second layout of the 1.1 GHz part").
 
 The 1.0 GHz top's clock tree stage, run at four threads with the step before and after these changes, wrote the same
 DEF (md5 2693c78c...), so release 1.3's levels keep their layouts.

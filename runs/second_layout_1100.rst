@@ -73,6 +73,15 @@ The hold buffer count moved from 1,434 to 1,247 between runs a and v1, and the s
 short follows each layout's clock tree, so the count moves by a few hundred from one tree to the next. All three stay
 within the limit of 1,500.
 
+.. image:: ../doc/images/top_1100_routed.png
+   :width: 100%
+
+.. image:: ../doc/images/lane_1100_routed.png
+   :width: 45%
+
+The routed top of run v1 (``make top-1100-route-image``) and the routed lane (``make lane-1100-route-image``, cells
+and M5 wiring), both as ``make signoff`` at 79c7b7e rebuilt them.
+
 Rate floor ECO on v1
 --------------------
 

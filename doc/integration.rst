@@ -16,7 +16,9 @@ commit 8816ef7 (run record "Lane sign-off run").
 Release 1.6: the second layout of the 1.1 GHz part
 ==================================================
 
-Release 1.6 lays out the 1.1 GHz part again. Nothing changes at the ports: the outline, every port, pin shape and
+Release 1.6 lays out the 1.1 GHz part again. That layout misses the insertion window at four clock gates by up to
+2.2 ps and holds 3.1% of spares in the top, where release 1.5 met both, so release 1.5's 1.1 GHz hand-off stays the
+one to integrate, and the figures below say what would change with release 1.6's. Nothing changes at the ports: the outline, every port, pin shape and
 pin order are release 1.3's, which the top's frozen check proves, and the function is release 1.5's with the rate
 floor. The 1.0 GHz part is unchanged, byte for byte.
 

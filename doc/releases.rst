@@ -714,6 +714,14 @@ Release 1.6
       (``build/signoff_logs/bd_eval.status``, two threads). ``make handoff`` and ``make handoff-1100`` ran in the
       same checkout brought to f3622d2 (manifest: commit f3622d2, no local changes)
 
+The second layout of the 1.1 GHz part misses two targets that release 1.5 met. Four clock gates end up to 2.2 ps
+past the insertion window, and the ungated registers spread over 68.9 ps at SS and 48.1 ps at FF, where release
+1.5's stayed within 60 and 30 ps. The top's spares are 3.1% of its cells, against 1.8% in release 1.5 and the
+target of about 1%. The 1.1 GHz part of release 1.5 (its hand-off from ``make handoff-1100`` at eac4b35) therefore
+stays the one for the chip, and release 1.6's 1.1 GHz views are written for review. Everything else of release 1.6
+stands: the flat check with the crossing nets joined, the spare and clock steps, the extraction comparison, the floor
+tests, and the 1.0 GHz part, whose layouts are the same in both releases.
+
 Changes
 -------
 

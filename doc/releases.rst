@@ -856,7 +856,7 @@ Open items
 - ``bd_eval``, ``bd_eval_eco``, ``bd_eval_1100`` and ``bd_eval_1100_eco`` levels: open while their lane is.
 - Clock tree (``make check-clock``): both parts miss the skew targets, and the second 1.1 GHz top misses four clock
   gates' insertion window by up to 2.2 ps and spreads its ungated registers further than release 1.5 did. The early
-  end of that spread (582.0 ps at SS) has not been traced.
+  end of that spread (582.0 ps at SS) is one register alone on its leaf buffer.
 - Spare share: 3.1% of the top's cells and 1.4% of the lane's, against about 1%, for the reach rule and the field
   groups.
 - The 1.1 GHz top's VSS drop stays at 1.91% of its 2.0% share. Its hold buffer count follows its clock tree.

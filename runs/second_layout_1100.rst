@@ -150,5 +150,8 @@ worse on nine items:
 The comparison was run against a reference taken from release 1.5's tables (``scripts/clock_compare.py --excerpt`` on
 ``make checks-1100`` of c3a8909); ``make check-clock-against`` itself compares with release 1.3 and finds 10 of 12
 items worse. The gate step balances on global-route estimates, and the gates it left inside the window ended up to
-2.2 ps past it on extracted wires. The ungated registers now run from 582.0 to 650.9 ps at SS. Their early end was not
-traced in this release, and no further tree was tried, since a new tree would have needed another whole sign-off run.
+2.2 ps past it on extracted wires. The ungated registers now run from 582.0 to 650.9 ps at SS. Their early end is one register,
+``u_dispatch.g_load[3].u_load.ld_valid``, the only sink of its leaf buffer (``clknet_leaf_66_core_clk``), about 20 ps
+ahead of the next ungated registers, stage 0's handshake registers, in a session of our own on the final DEF with the
+clock check's SS extraction. How the leaf came to hold one sink was not traced, and no further tree was tried, since a
+new tree would have needed another whole sign-off run.

@@ -762,7 +762,7 @@ Verdicts and figures
      - ``bd_eval_1100_eco``
    * - verdict
      - OPEN, 27 pass
-     - BD_EVAL_VERDICT
+     - OPEN, 28 pass (run again alone)
      - OPEN, 29 pass (frozen with its goals)
      - OPEN, 27 pass
      - OPEN, 29 pass (frozen)

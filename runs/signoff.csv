@@ -21,38 +21,38 @@ bd_eval_1100,bench_group_cycles,3287
 bd_eval_1100,bench_lane_macs,3
 bd_eval_1100,bench_steady_end_ns,25654
 bd_eval_1100,bench_steady_start_ns,7731
-bd_eval_1100,cell_area_um2,4795.54
+bd_eval_1100,cell_area_um2,4841.64
 bd_eval_1100,core_area_um2,48487
 bd_eval_1100,die_area_um2,76218.7
 bd_eval_1100,excepted_endpoints,416
 bd_eval_1100,exceptions,19
 bd_eval_1100,group_cycles_at_4_macs,2465.25
-bd_eval_1100,hold_slack_ns,0.006847
+bd_eval_1100,hold_slack_ns,0.005583
 bd_eval_1100,max_delays_ns,14.909
 bd_eval_1100,period_ns,0.909
-bd_eval_1100,power_mw,213.494
-bd_eval_1100,setup_slack_ns,0.041736
-bd_eval_1100,synth_cells,24736
+bd_eval_1100,power_mw,212.733
+bd_eval_1100,setup_slack_ns,0.020288
+bd_eval_1100,synth_cells,24726
 bd_eval_1100,timed_endpoints,27885
-bd_eval_1100,wire_length_um,536234
+bd_eval_1100,wire_length_um,534016
 bd_eval_1100_eco,bench_group_cycles,3287
 bd_eval_1100_eco,bench_lane_macs,3
 bd_eval_1100_eco,bench_steady_end_ns,25654
 bd_eval_1100_eco,bench_steady_start_ns,7731
-bd_eval_1100_eco,cell_area_um2,4795.54
+bd_eval_1100_eco,cell_area_um2,4841.64
 bd_eval_1100_eco,core_area_um2,48487
 bd_eval_1100_eco,die_area_um2,76218.7
 bd_eval_1100_eco,excepted_endpoints,416
 bd_eval_1100_eco,exceptions,19
 bd_eval_1100_eco,group_cycles_at_4_macs,2465.25
-bd_eval_1100_eco,hold_slack_ns,0.006848
+bd_eval_1100_eco,hold_slack_ns,0.005567
 bd_eval_1100_eco,max_delays_ns,14.909
 bd_eval_1100_eco,period_ns,0.909
-bd_eval_1100_eco,power_mw,213.494
-bd_eval_1100_eco,setup_slack_ns,0.041185
-bd_eval_1100_eco,synth_cells,24613
+bd_eval_1100_eco,power_mw,212.733
+bd_eval_1100_eco,setup_slack_ns,0.020287
+bd_eval_1100_eco,synth_cells,24927
 bd_eval_1100_eco,timed_endpoints,27885
-bd_eval_1100_eco,wire_length_um,536529
+bd_eval_1100_eco,wire_length_um,534206
 bd_eval_eco,bench_group_cycles,3287
 bd_eval_eco,bench_lane_macs,3
 bd_eval_eco,bench_steady_end_ns,28220
@@ -89,17 +89,17 @@ qr_lane,timed_endpoints,24457
 qr_lane,wire_length_um,187866
 qr_lane_1100,bench_group_cycles,3391
 qr_lane_1100,bench_lane_macs,3
-qr_lane_1100,cell_area_um2,5052.84
+qr_lane_1100,cell_area_um2,5040.5
 qr_lane_1100,core_area_um2,11972
 qr_lane_1100,die_area_um2,12210.2
 qr_lane_1100,excepted_endpoints,18
 qr_lane_1100,exceptions,8
 qr_lane_1100,group_cycles_at_4_macs,2543.25
-qr_lane_1100,hold_slack_ns,0.008945
+qr_lane_1100,hold_slack_ns,0.007838
 qr_lane_1100,max_delays_ns,10.909
 qr_lane_1100,period_ns,0.909
-qr_lane_1100,power_mw,44.757
-qr_lane_1100,setup_slack_ns,0.020837
+qr_lane_1100,power_mw,44.5699
+qr_lane_1100,setup_slack_ns,0.023617
 qr_lane_1100,synth_cells,27864
 qr_lane_1100,timed_endpoints,24457
-qr_lane_1100,wire_length_um,191968
+qr_lane_1100,wire_length_um,190676

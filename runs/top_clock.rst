@@ -163,7 +163,7 @@ extracted wires. All trials below start from the placed top of release 1.1, run 
 Clock structures
 ----------------
 
-The issue's question was whether a shorter or better balanced tree would need fewer hold buffers. Three structures
+The question was whether a shorter or better balanced tree would need fewer hold buffers. Three structures
 were built and judged on the routed top.
 
 *Structure 1: the stock builder from the west pin* (release 1.1's). The port drives a repeater in channel 0-1, the

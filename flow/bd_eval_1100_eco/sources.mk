@@ -2,9 +2,11 @@
 
 FLOOR_BUILD := build/bd_eval_1100_eco
 FLOOR_SRC := $(FLOOR_BUILD)/src
-# Release 1.3's patches first, then the rate floor's. The bench data patch of
-# the floor is generated (flow/bd_eval_1100_eco/bench.mk).
-FLOOR_PATCHES := eco/rtl.patch eco/tb.patch eco/bench_data.patch eco/floor_rtl.patch eco/floor_tb.patch eco/floor_bench_data.patch
+# Release 1.3's patches first, then the rate floor's, then the ring's power-up
+# mend. The bench data patch of the floor is generated
+# (flow/bd_eval_1100_eco/bench.mk).
+FLOOR_PATCHES := eco/rtl.patch eco/tb.patch eco/bench_data.patch eco/floor_rtl.patch eco/floor_tb.patch eco/floor_bench_data.patch \
+  eco/ring_reset_rtl.patch eco/ring_reset_tb.patch
 FLOOR_SOURCES = $(patsubst rtl/%,$(FLOOR_SRC)/rtl/%,$(BD_SOURCES))
 
 .PHONY: floor-sources

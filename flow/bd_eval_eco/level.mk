@@ -6,6 +6,10 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_RTL_PATCH := eco/rtl.patch
 ECO_TB_PATCH := eco/tb.patch
 ECO_DATA_PATCH := eco/bench_data.patch
+# the ring's power-up mend, on top of the repeated code
+ECO_RING_RTL_PATCH := eco/ring_reset_rtl.patch
+ECO_RING_TB_PATCH := eco/ring_reset_tb.patch
+ECO_RTL_PATCHES := $(ECO_RTL_PATCH) $(ECO_RING_RTL_PATCH)
 ECO_COPIED := $(sort $(wildcard rtl/*.sv) $(shell find tb tests/cases -type f 2>/dev/null))
 ECO_GENERATOR := tests/cases/make_cases.py $(wildcard model/*.py)
 
@@ -18,9 +22,10 @@ eco-sources: $(ECO_SRC)/sources.ok
 $(ECO_SRC)/sources.ok: $(ECO_COPIED) $(wildcard eco/*.patch) $(ECO_GENERATOR)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_RTL_PATCH)
+	$(foreach patch,$(ECO_RTL_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch) &&) true
 	$(if $(wildcard $(ECO_TB_PATCH)),patch -p1 -s -d $(ECO_SRC) < $(ECO_TB_PATCH))
 	$(if $(wildcard $(ECO_DATA_PATCH)),patch -p1 -s -d $(ECO_SRC) < $(ECO_DATA_PATCH))
+	$(if $(wildcard $(ECO_RING_TB_PATCH)),patch -p1 -s -d $(ECO_SRC) < $(ECO_RING_TB_PATCH))
 	touch $@
 
 # Each stage has a hash file of its inputs' content, so that it is redone when
@@ -37,7 +42,7 @@ endef
 # equal to
 ECO_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(BD_SOURCES))
 
-$(eval $(call eco_content_hash,synth,$(ECO_RTL_PATCH) $(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef))
+$(eval $(call eco_content_hash,synth,$(ECO_RTL_PATCHES) $(BD_SOURCES) $(BD_SDC) tools/synth.tcl $(BD_LANE_VIEWS)/qr_lane.lef))
 
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD)/synth/$(BD).v

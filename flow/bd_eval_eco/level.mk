@@ -60,7 +60,8 @@ ECO_RESULTS := $(ECO_WORK)/results/asap7/$(BD)/base
 ECO_LOG := $(ECO_WORK)/logs/asap7/$(BD)/base/5_5_eco_function.log
 
 $(eval $(call eco_content_hash,eco,$(BD_BUILD)/final.odb $(BD_CONFIG) flow/bd_eval_eco/eco_function.tcl))
-$(eval $(call eco_content_hash,final,$(ECO_BUILD)/eco.odb $(BD_CONFIG)))
+$(eval $(call eco_content_hash,ring,$(ECO_BUILD)/eco.odb $(ECO_BUILD)/synth/$(BD).v $(BD_CONFIG) flow/bd_eval_eco/eco_ring_reset.tcl))
+$(eval $(call eco_content_hash,final,$(ECO_BUILD)/eco_ring.odb $(BD_CONFIG)))
 
 .PHONY: eco-layout eco-gds
 eco-layout: $(ECO_BUILD)/eco.odb
@@ -76,8 +77,24 @@ $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/hash/eco.sha
 	@grep -q "^eco function: done" $(ECO_LOG) || { echo "the functional ECO did not finish"; exit 1; }
 	cp $(ECO_RESULTS)/5_route.odb $@
 
+# the ring's power-up mend, a second functional ECO on the repeated code's
+# database, which adds the synchronizer, the hold and the strobe's gate
+ECO_RING_LOG := $(ECO_WORK)/logs/asap7/$(BD)/base/5_6_eco_ring_reset.log
+
+.PHONY: eco-ring-layout
+eco-ring-layout: $(ECO_BUILD)/eco_ring.odb
+
+$(ECO_BUILD)/eco_ring.odb: $(ECO_BUILD)/hash/ring.sha $(ECO_BUILD)/eco.odb
+	cp $(ECO_BUILD)/eco.odb $(ECO_RESULTS)/5_5_ring_start.odb
+	cp $(BD_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call layout_top,$(BD_CONFIG),$(ECO_WORK),$(ECO_BUILD)/synth/$(BD).v,\
+	  run RUN_SCRIPT=$(abspath flow/bd_eval_eco/eco_ring_reset.tcl) RUN_LOG_NAME_STEM=5_6_eco_ring_reset,\
+	  $(BD_FLOW_VARS) ECO_START=5_5_ring_start.odb ECO_NETLIST=$(abspath $(ECO_BUILD)/synth/$(BD).v))
+	@grep -q "^eco ring: done" $(ECO_RING_LOG) || { grep "eco ring" $(ECO_RING_LOG) | tail -3; echo "the ring's power-up ECO did not finish"; exit 1; }
+	cp $(ECO_RESULTS)/5_route.odb $@
+
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds &: $(ECO_BUILD)/hash/final.sha
-	cp $(ECO_BUILD)/eco.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_BUILD)/eco_ring.odb $(ECO_RESULTS)/5_route.odb
 	$(call layout_top,$(BD_CONFIG),$(ECO_WORK),$(ECO_BUILD)/synth/$(BD).v,do-finish do-gds,$(BD_FLOW_VARS))
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds

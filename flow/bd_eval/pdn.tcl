@@ -23,15 +23,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(BD_
 set m9_offset [expr {fmod($::env(BD_BUMP_X) - [dict get $g margin] + 5.0, 5.0)}]
 add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset $m9_offset -starts_with POWER
 
-# M8 straps run east to west over the whole strip, a pair every 5.4 um, and
-# spread each bump's current along the lanes (doc/plan.rst derives width and
-# pitch from the lanes' current).
+# M8 straps run east to west over the whole strip, 2.0 um wide every 6.0 um
+# for each rail, and spread each bump's current along the lanes (the plan's
+# "Top supply grid" derives width and pitch from the lanes' current).
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0 -starts_with POWER
 
-# The stacks from M5 to M8 are split into single cuts 0.256 um apart on M6
-# and M7. A stack as wide as the M8 strap would leave 1.6 um tall landing
-# pads on M6 (past its 640 nm maximum width), and the gaps between the cuts
-# keep M6 tracks open under the straps for the buses over the lanes.
+# Each stack from M5 to M8 has four cuts on M6 and M7. A stack as wide as the
+# M8 strap would leave 1.6 um tall landing pads on M6 (past its 640 nm maximum
+# width), and the narrow stacks keep most M6 tracks under the straps open for
+# the buses over the lanes.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4

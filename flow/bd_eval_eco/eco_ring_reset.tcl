@@ -386,7 +386,7 @@ proc join_net {iterm net} {
   }
 }
 proc new_net {name} {
-  odb::dbNet_create $::block "${::prefix}_$name"
+  odb::dbNet_create $::block "${::prefix}_${name}_net"
 }
 
 # synchronizer: D of the first stage is the raw pin, the second takes its true value

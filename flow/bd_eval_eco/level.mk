@@ -85,8 +85,8 @@ ECO_RING_LOG := $(ECO_WORK)/logs/asap7/$(BD)/base/5_6_eco_ring_reset.log
 eco-ring-layout: $(ECO_BUILD)/eco_ring.odb
 
 $(ECO_BUILD)/eco_ring.odb: $(ECO_BUILD)/hash/ring.sha $(ECO_BUILD)/eco.odb
+	@test -f $(ECO_RESULTS)/5_route.sdc || { echo "no constraints of the repeated code's stage: make eco-layout first"; exit 1; }
 	cp $(ECO_BUILD)/eco.odb $(ECO_RESULTS)/5_5_ring_start.odb
-	cp $(BD_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(call layout_top,$(BD_CONFIG),$(ECO_WORK),$(ECO_BUILD)/synth/$(BD).v,\
 	  run RUN_SCRIPT=$(abspath flow/bd_eval_eco/eco_ring_reset.tcl) RUN_LOG_NAME_STEM=5_6_eco_ring_reset,\
 	  $(BD_FLOW_VARS) ECO_START=5_5_ring_start.odb ECO_NETLIST=$(abspath $(ECO_BUILD)/synth/$(BD).v))

@@ -1,0 +1,188 @@
+======================================
+Ring power-up mend on the 1.1 GHz top
+======================================
+
+The ring node's core side serves a request on the rising edge of its synchronized ``request`` and writes CTRL or the
+SNR when the request is a write. The node's framing, state and request registers are cleared only by ``ring_rst``,
+the two-flop synchronized ``ring_rst_n`` of ``ring_clk``. For the first ring edges after power-up they therefore run on
+their power-up values and can raise a request. The core side has no reset on its handshake, so once the core's own reset
+has ended it serves that request, and a register is written that nobody asked for. Both delivered parts have the fault.
+
+The mend is ``eco/ring_reset_rtl.patch``, in ``ring_regs``. The raw ``ring_rst_n`` is sampled on ``core_clk`` by a
+two-flop synchronizer, so that the hold below is set even while ``ring_clk`` has not started. A hold register is set
+while ``core_rst`` is asserted and the synchronized ``ring_rst_n`` is low, and it is cleared as soon as that is high.
+While the hold is set, requests are acknowledged but not served. A core reset alone or a ring reset alone never sets
+it, so their handshakes complete as before.
+
+.. list-table:: registers that the mend adds, all on the ungated ``core_clk``
+   :header-rows: 1
+   :widths: 42 58
+
+   * - register (synthesized name)
+     - next state
+   * - ``u_ring.u_regs.u_ring_reset_sync.meta$_DFF_P_``
+     - ``ring_rst_n``
+   * - ``u_ring.u_regs.u_ring_reset_sync.q$_DFF_P_``
+     - ``meta`` (``ring_released``)
+   * - ``u_ring.u_regs.ring_start_hold$_DFFE_PP_``
+     - ``!ring_released & (core_rst | ring_start_hold)``
+
+The strobe becomes ``request_synced & !acknowledge & !ring_start_hold``. In the 1.1 GHz part the mend goes in after the
+rate floor (the document "Rate floor ECO"), as a metal-only change on the floor ECO's routed top, and the patched copy
+in ``build/bd_eval_1100_eco/src`` holds both. ``make floor-synth`` synthesizes it, and that netlist is the one that
+equivalence holds the layout to.
+
+Netlist difference
+==================
+
+Synthesis builds the hold's next state as one OA21 (``core_rst`` or the hold, and the synchronizer's ``QN``) and the
+strobe as an AND3 of the hold's ``QN``, the acknowledge's ``QN`` and ``request_synced``. The routed top has neither
+form. Its strobe is an AND2 of the acknowledge's ``QN`` and ``request_synced``, and the spare kinds hold no OA21. So
+the stage builds the same functions from the spare kinds:
+
+.. list-table:: the mend in spares
+   :header-rows: 1
+   :widths: 18 16 36 30
+
+   * - role
+     - spare kind
+     - inputs
+     - output carries
+   * - ``meta``
+     - ``dff``
+     - ``D``: a net of ``ring_rst_n``'s buffer tree
+     - ``!meta``
+   * - ``meta_inv``
+     - ``inv``
+     - ``meta``'s ``QN``
+     - ``meta``
+   * - ``released``
+     - ``dff``
+     - ``D``: ``meta``
+     - ``!ring_released``
+   * - ``hold``
+     - ``dff``
+     - ``D``: the AO22 below
+     - ``!ring_start_hold``
+   * - ``hold_inv``
+     - ``inv``
+     - ``hold``'s ``QN``
+     - ``ring_start_hold``
+   * - ``hold_next``
+     - ``mux2`` (AO22)
+     - ``A1`` and ``B1``: ``released``'s ``QN``, ``A2``: a net of ``core_rst``, ``B2``: ``hold_inv``
+     - the hold's next state
+   * - ``strobe_gate``
+     - ``and2``
+     - the acknowledge's ``QN`` and ``hold``'s ``QN``
+     - ``!acknowledge & !ring_start_hold``
+
+The strobe's loads of the acknowledge's ``QN`` move to ``strobe_gate``. Every spare flop gives ``QN`` alone, and
+equivalence pairs a renamed flop with its register only if the flop holds the register's own value, so ``D`` always
+takes the true value and the inverters turn ``QN`` back where the true value is needed. ``core_rst`` is the ``QN`` of
+``u_core_reset.rst_n_synced``, and the stage takes the net of its buffer tree that is nearest to the AO22. Where a
+layout's strobe logic takes the acknowledge itself rather than its complement, a spare NAND2 gives
+``acknowledge | ring_start_hold`` for those loads. The routed top has no such load.
+
+The stage finds all of this by tracing from the registers and the ``ring_rst_n`` port, never by net names. It walks
+the buffers and inverters behind the acknowledge's ``QN`` and takes each logic load as a strobe load, because in the
+RTL the acknowledge leaves the core side only for the ring node's synchronizer, and registers and scan inputs on the
+tree keep it as it is.
+
+Each new flop is clocked, chained and renamed as the plan says for a used spare flop (the plan, "Spare cells", "Using
+a spare flop"). Its ``CLK`` joins the ungated ``core_clk`` leaf with a sink nearest to it, found by tracing every leaf
+back to its clock port and clock gate. It is threaded behind the nearest chained register on ``core_clk`` that no other
+new flop follows (``SI`` from that register's ``QN``, ``SE`` on its scan enable, and the register's former successor on
+the flop's ``QN``). It is then renamed to its register's synthesized name.
+
+On the floor ECO'd top the nets that change are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - nets
+     - count
+     - why
+   * - spare outputs
+     - 7
+     - three flops, two inverters, the AO22 and the AND2
+   * - ``ring_rst_n`` and ``core_rst``
+     - 2
+     - a net of each buffer tree gains a load
+   * - the acknowledge's ``QN``
+     - 1
+     - gains the AND2 and loses the strobe's AND2
+   * - clock leaves
+     - 3
+     - at most one for each flop, each routed again whole
+   * - the hop registers' ``QN`` and scan enable
+     - 6
+     - each hop's ``QN`` feeds the flop's ``SI`` in place of its successor's, and the flop joins its scan enable
+   * - tie nets
+     - 14
+     - at most two for each group that gives one of the seven spares
+
+Bounds
+======
+
+These bounds were set from the netlist difference above before the stage first ran, and are not widened after it. The
+frozen check's start is the 1.1 GHz top before the floor, so the goals of ``signoff/bd_eval_1100_eco.toml`` hold the
+floor's bounds and the mend's together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - figure
+     - floor
+     - with the mend
+     - reason
+   * - cells added, removed
+     - 0
+     - 3
+     - the three renamed flops, each read by name as one cell removed and one added
+   * - cells resized, moved
+     - 0
+     - 0
+     - a metal-only change: the spares are used where they stand, and the fill stays
+   * - nets routed again
+     - 54
+     - 120
+     - the mend's 19 nets and at most 14 tie nets, 33 in all, and as many neighbours whose wires the detailed router
+       may move, as for the floor
+
+A bound of three cells added would also pass a real new cell in place of a rename. The stage's log names each rename,
+and the frozen check's base layers item fails on any cell that is not where a cell stood, so a new cell cannot go
+unnoticed.
+
+Putting it into the layout
+==========================
+
+``flow/bd_eval_1100_eco/eco_ring_reset.tcl`` runs on the floor ECO's routed database as ``make ring-1100-layout``,
+and ``make floor-gds`` then runs the flow's final stage on its result, so that ``build/bd_eval_1100_eco/final.odb``,
+``final.gds`` and ``final.def`` hold both changes.
+
+#. It reads the three registers' names and clocks from the patched synthesis, and stops if one is missing or if the
+   layout already holds it.
+#. It traces the strobe loads, the nets of ``ring_rst_n`` and ``core_rst``, the clock leaves and the chained registers,
+   and times the changed paths on the start's extraction.
+#. It lists the free placed spares and chooses the seven together, among the six nearest of each kind within 100 um of
+   the strobe, for the least wire to what each one joins, a flop's clock leaf and scan hop included.
+#. In an incremental routing session, each spare's inputs leave the tie nets, its output gets a new net, the strobe
+   load moves, each flop joins its leaf and chain, and the flops are renamed.
+#. The wires of every changed net are removed and routed again on M2 to M7. The stage stops if the router leaves a
+   violation.
+#. Extraction and timing at both corners. The stage stops if a changed path, the clock leaves' other sinks or the
+   whole top misses setup or hold.
+
+The stage writes the objects it picked to ``build/bd_eval_1100_eco/ring_objects.txt``. ``make ring-1100-paths`` times
+the same paths on two sign-off runs' netlists and parasitics (``RING_BEFORE_RUN`` and ``RING_AFTER_RUN``), SS for setup
+and FF for hold. ``make ring-1100-layout-fails`` runs the stage with the 1.1 GHz top's own synthesis, which has no
+mend, and shows that it stops.
+
+Crossings
+=========
+
+The raw ``ring_rst_n`` now also reaches a ``core_clk`` synchronizer. The sign-off configuration names it with a
+reason, beside the reset entry that covers its ``ring_clk`` synchronizer.

@@ -1,4 +1,4 @@
-# bd_eval, 1.1 GHz speed grade, rate floor ECO: a metal-only change on the routed 1.1 GHz top (make include)
+# bd_eval, 1.1 GHz speed grade, rate floor ECO and the ring's power-up mend: metal-only changes on the routed 1.1 GHz top (make include)
 
 include flow/bd_eval_1100_eco/sources.mk
 -include flow/bd_eval_1100_eco/bench.mk
@@ -40,7 +40,7 @@ FLOOR_RESULTS := $(FLOOR_WORK)/results/asap7/$(BD)/base
 FLOOR_LOG := $(FLOOR_WORK)/logs/asap7/$(BD)/base/5_5_eco_floor.log
 
 $(eval $(call floor_content_hash,eco,$(wildcard $(FLOOR_START) $(FLOOR_START_SDC)) $(FLOOR_CONFIGS) flow/bd_eval_1100_eco/eco_floor.tcl))
-$(eval $(call floor_content_hash,final,$(FLOOR_BUILD)/eco.odb $(FLOOR_CONFIGS)))
+$(eval $(call floor_content_hash,final,$(FLOOR_BUILD)/ring.odb $(FLOOR_CONFIGS)))
 
 .PHONY: floor-layout floor-gds
 floor-layout: $(FLOOR_BUILD)/eco.odb
@@ -57,8 +57,33 @@ $(FLOOR_BUILD)/eco.odb: $(FLOOR_BUILD)/hash/eco.sha
 	@grep -q "^eco floor: done" $(FLOOR_LOG) || { grep "eco floor" $(FLOOR_LOG) | tail -3; echo "the rate floor ECO did not finish"; exit 1; }
 	cp $(FLOOR_RESULTS)/5_route.odb $@
 
+# the ring's power-up mend on the floor ECO's routed database
+# The stage reads the new registers' names from the patched synthesis, takes
+# spare flops and gates for them, clocks and chains each flop, and routes only
+# the changed nets again. It writes the objects it picked for the paths report.
+RING_NETLIST := $(FLOOR_BUILD)/synth/$(BD).v
+RING_LOG := $(FLOOR_WORK)/logs/asap7/$(BD)/base/5_5_ring_reset.log
+RING_VARS = $(FLOOR_FLOW_VARS) RING_START=5_5_ring_start.odb
+
+$(eval $(call floor_content_hash,ring,$(FLOOR_BUILD)/eco.odb $(FLOOR_START_SDC) $(FLOOR_CONFIGS) $(RING_NETLIST) flow/bd_eval_1100_eco/eco_ring_reset.tcl))
+
+.PHONY: ring-1100-layout
+ring-1100-layout: $(FLOOR_BUILD)/ring.odb
+
+$(FLOOR_BUILD)/ring.odb: $(FLOOR_BUILD)/hash/ring.sha
+	mkdir -p $(FLOOR_RESULTS)
+	cp $(FLOOR_BUILD)/eco.odb $(FLOOR_RESULTS)/5_5_ring_start.odb
+	cp $(FLOOR_START_SDC) $(FLOOR_RESULTS)/5_route.sdc
+	$(call layout_top,$(FLOOR_CONFIG),$(FLOOR_WORK),$(RING_NETLIST),\
+	  run RUN_SCRIPT=$(abspath flow/bd_eval_1100_eco/eco_ring_reset.tcl) RUN_LOG_NAME_STEM=5_5_ring_reset,\
+	  $(RING_VARS) RING_NETLIST=$(abspath $(RING_NETLIST)))
+	@grep -q "^ring reset: done" $(RING_LOG) || { grep "ring reset" $(RING_LOG) | tail -3; echo "the ring reset ECO did not finish"; exit 1; }
+	cp $(FLOOR_RESULTS)/5_5_ring_reset_objects.txt $(FLOOR_BUILD)/ring_objects.txt
+	cp $(FLOOR_RESULTS)/5_route.odb $@
+
+# final stage on the layout with both changes
 $(FLOOR_BUILD)/final.odb $(FLOOR_BUILD)/final.gds &: $(FLOOR_BUILD)/hash/final.sha
-	cp $(FLOOR_BUILD)/eco.odb $(FLOOR_RESULTS)/5_route.odb
+	cp $(FLOOR_BUILD)/ring.odb $(FLOOR_RESULTS)/5_route.odb
 	$(call layout_top,$(FLOOR_CONFIG),$(FLOOR_WORK),$(FLOOR_BUILD)/synth/$(BD).v,do-finish do-gds,$(FLOOR_FLOW_VARS))
 	cp $(FLOOR_RESULTS)/6_final.odb $(FLOOR_BUILD)/final.odb
 	cp $(FLOOR_RESULTS)/6_final.gds $(FLOOR_BUILD)/final.gds
@@ -122,3 +147,60 @@ floor-layout-fails:
 	grep -q "eco floor: no free placed spare of kind and3 within 100 um" $(FLOOR_REFUSAL)/run.log
 	@echo "the rate floor ECO stops on a top without spares"
 
+
+# The mend must stop on a netlist without its registers: the 1.1 GHz top's own
+# synthesis.
+RING_REFUSAL := $(FLOOR_BUILD)/ring_refusal
+RING_REFUSED_NETLIST := build/bd_eval_1100/synth/$(BD).v
+.PHONY: ring-1100-layout-fails
+ring-1100-layout-fails:
+	@test -f $(FLOOR_BUILD)/eco.odb -a -f $(RING_REFUSED_NETLIST) || { echo "no floor ECO layout or 1.1 GHz synthesis: make floor-layout first"; exit 1; }
+	rm -rf $(RING_REFUSAL) && mkdir -p $(RING_REFUSAL)/results/asap7/$(BD)/base
+	cp $(FLOOR_BUILD)/eco.odb $(RING_REFUSAL)/results/asap7/$(BD)/base/5_5_ring_start.odb
+	cp $(FLOOR_START_SDC) $(RING_REFUSAL)/results/asap7/$(BD)/base/5_route.sdc
+	$(call layout_top,$(FLOOR_CONFIG),$(RING_REFUSAL),$(RING_REFUSED_NETLIST),\
+	  run RUN_SCRIPT=$(abspath flow/bd_eval_1100_eco/eco_ring_reset.tcl) RUN_LOG_NAME_STEM=5_5_ring_reset,\
+	  $(RING_VARS) RING_NETLIST=$(abspath $(RING_REFUSED_NETLIST))) > $(RING_REFUSAL)/run.log 2>&1; test $$? -ne 0
+	grep -q "ring reset: no register u_ring.u_regs.u_ring_reset_sync.meta in $(abspath $(RING_REFUSED_NETLIST))" $(RING_REFUSAL)/run.log
+	@echo "the ring reset ECO stops on a netlist without the synchronized ring reset"
+
+# the changed paths, the clock leaves' other sinks and the scan hops on two
+# sign-off runs' netlists and parasitics, before the mend (a slack run of the
+# floor ECO's top alone) and after it: SS setup and FF hold in the functional
+# mode, FF hold in the shift mode for the scan hops
+RING_PATHS := $(FLOOR_BUILD)/ring_paths
+RING_OBJECTS := $(FLOOR_BUILD)/ring_objects.txt
+RING_BEFORE_RUN ?= build/so_floor_1100
+RING_AFTER_RUN ?= build/signoff/bd_eval_1100_eco
+
+# $(call ring_paths,sign-off run folder,mode,corner,lane view,output stem)
+ring_paths = env -u BD_SCAN_FREE -u LANE_SCAN_FREE PATHS_CORNER=$(3) PATHS_MODE=$(2) PATHS_OBJECTS=$(RING_OBJECTS) \
+  PATHS_LIBS="$(call corner_libs,$(3)) $(FLOOR_LANE_VIEWS)/qr_lane_$(4).lib" PATHS_NETLIST=$(1)/layout/final.v \
+  PATHS_SPEF=$(1)/parasitics/$(3).spef PATHS_SDC=constraints/bd_eval_1100_$(2).sdc PATHS_REPORT=$(5).txt \
+  sta -no_init -no_splash -exit -threads $(BD_THREADS) flow/bd_eval_1100_eco/ring_reset_paths.tcl > $(5).log 2>&1; \
+  grep -H "^ring paths: " $(5).log && ! grep -q "^FAIL" $(5).log || { tail -5 $(5).log; exit 1; }
+
+# each case is mode, corner and lane view
+RING_CASES := func:SS:slow func:FF:fast shift:FF:fast
+ring_case = $(call ring_paths,$(1),$(word 1,$(2)),$(word 2,$(2)),$(word 3,$(2)),$(RING_PATHS)/$(3)_$(word 1,$(2))_$(word 2,$(2)))
+
+.PHONY: ring-1100-paths ring-1100-paths-fails
+ring-1100-paths:
+	@mkdir -p $(RING_PATHS)
+	@$(foreach case,$(RING_CASES),$(call ring_case,$(RING_BEFORE_RUN),$(subst :, ,$(case)),before) &&) true
+	@$(foreach case,$(RING_CASES),$(call ring_case,$(RING_AFTER_RUN),$(subst :, ,$(case)),after) &&) true
+
+# The report must refuse a netlist in which a clock leaf of the new flops is
+# missing.
+ring-1100-paths-fails:
+	mkdir -p $(RING_PATHS)
+	leaf=$$(sed -n 's/^leaf //p' $(RING_OBJECTS) | head -1); test -n "$$leaf" && \
+	  sed "s/\b$$leaf\b/$${leaf}_other/g" $(RING_AFTER_RUN)/layout/final.v > $(RING_PATHS)/broken.v
+	env -u BD_SCAN_FREE PATHS_CORNER=SS PATHS_MODE=func PATHS_OBJECTS=$(RING_OBJECTS) \
+	  PATHS_LIBS="$(call corner_libs,SS) $(FLOOR_LANE_VIEWS)/qr_lane_slow.lib" \
+	  PATHS_NETLIST=$(RING_PATHS)/broken.v PATHS_SPEF=$(RING_AFTER_RUN)/parasitics/SS.spef \
+	  PATHS_SDC=$(FLOOR_SDC) PATHS_REPORT=$(RING_PATHS)/broken.txt \
+	  sta -no_init -no_splash -exit -threads $(BD_THREADS) flow/bd_eval_1100_eco/ring_reset_paths.tcl \
+	  > $(RING_PATHS)/broken.log 2>&1; test $$? -eq 2
+	grep -q "^FAIL ring paths: the clock leaf .* has no sinks" $(RING_PATHS)/broken.log
+	@echo "the ring paths report refuses a netlist without the new flops' clock leaf"

@@ -187,9 +187,10 @@ Putting it into the layout
 #. Extraction and timing at both corners. The stage stops if a changed path misses setup or hold, because a metal-only
    change cannot repair it.
 
-No cell is placed, legalized or filled, so the fill stays as it is. The stock flow's final stage then writes the final
-database and merges the GDS with the four lanes (``make floor-gds``), and ``make floor-image`` draws the used spares
-and their nets. ``make floor-layout-fails`` runs the stage on release 1.3's top, which has no spares, and shows that it
+No cell is placed, legalized or filled, so the fill stays as it is. The ring's power-up mend goes in next, as a
+stage of its own on this stage's database (the document "Ring power-up mend on the 1.1 GHz top"). The stock flow's
+final stage then writes the final database and merges the GDS with the four lanes (``make floor-gds``), and ``make
+floor-image`` draws the used spares and their nets. ``make floor-layout-fails`` runs the stage on release 1.3's top, which has no spares, and shows that it
 stops there.
 
 The stage was first run on the first top with spares (built at 7f0bb98), where the inverter on ``engine_dup``'s QN

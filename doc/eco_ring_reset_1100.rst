@@ -91,9 +91,14 @@ tree keep it as it is.
 
 Each new flop is clocked, chained and renamed as the plan says for a used spare flop (the plan, "Spare cells", "Using
 a spare flop"). Its ``CLK`` joins the ungated ``core_clk`` leaf with a sink nearest to it, found by tracing every leaf
-back to its clock port and clock gate. It is threaded behind the nearest chained register on ``core_clk`` that no other
-new flop follows (``SI`` from that register's ``QN``, ``SE`` on its scan enable, and the register's former successor on
-the flop's ``QN``). It is then renamed to its register's synthesized name.
+back to its clock port and clock gate. It is threaded behind the nearest chained register of its own clock, ungated
+``core_clk``, that no other new flop follows (``SI`` from that register's ``QN``, ``SE`` on its scan enable, and the
+register's former successor on the flop's ``QN``). It is then renamed to its register's synthesized name.
+
+The hop stays off registers behind a clock gate, even on ``core_clk``. Those see their clock later than the ungated
+leaves, and in the stage's first run, which took the nearest chained register on ``core_clk`` behind any gate, two
+hops of 0.5 and 2.1 um from gated registers into new flops missed hold at FF by 14.5 and 3.8 ps on the stage's own
+extraction. With ungated registers alone every new hop keeps at least 22.9 ps on sign-off's parasitics, so none needs padding.
 
 On the floor ECO'd top the nets that change are:
 
@@ -168,7 +173,8 @@ and ``make floor-gds`` then runs the flow's final stage on its result, so that `
 #. It traces the strobe loads, the nets of ``ring_rst_n`` and ``core_rst``, the clock leaves and the chained registers,
    and times the changed paths on the start's extraction.
 #. It lists the free placed spares and chooses the seven together, among the six nearest of each kind within 100 um of
-   the strobe, for the least wire to what each one joins, a flop's clock leaf and scan hop included.
+   the strobe, for the least wire to what each one joins, a flop's clock leaf and scan hop included. It stops if a kind
+   has too few.
 #. In an incremental routing session, each spare's inputs leave the tie nets, its output gets a new net, the strobe
    load moves, each flop joins its leaf and chain, and the flops are renamed.
 #. The wires of every changed net are removed and routed again on M2 to M7. The stage stops if the router leaves a
@@ -181,8 +187,72 @@ the same paths on two sign-off runs' netlists and parasitics (``RING_BEFORE_RUN`
 and FF for hold. ``make ring-1100-layout-fails`` runs the stage with the 1.1 GHz top's own synthesis, which has no
 mend, and shows that it stops.
 
+On the floor ECO'd top
+======================
+
+On the top of this build (the 1.1 GHz top as release 1.6 builds it, with the floor in group 31) the stage took seven
+spares of groups 8, 9, 10 and 55, within 18.4 um of the strobe, for 79.6 um of wire in all:
+
+.. list-table:: spares used
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - role
+     - spare
+     - cell
+     - place (um)
+     - name after the mend
+   * - ``meta``
+     - ``spare_g9_dff_0``
+     - SDFHx1, RVT
+     - 248.91, 7.42
+     - ``u_ring.u_regs.u_ring_reset_sync.meta$_DFF_P_``
+   * - ``meta_inv``
+     - ``spare_g10_inv_0``
+     - INVx2, SLVT
+     - 249.16, 17.14
+     -
+   * - ``released``
+     - ``spare_g10_dff_0``
+     - SDFHx1, RVT
+     - 248.91, 17.41
+     - ``u_ring.u_regs.u_ring_reset_sync.q$_DFF_P_``
+   * - ``hold``
+     - ``spare_g8_dff_0``
+     - SDFHx1, RVT
+     - 238.87, 17.41
+     - ``u_ring.u_regs.ring_start_hold$_DFFE_PP_``
+   * - ``hold_inv``
+     - ``spare_g10_inv_1``
+     - INVx2, SLVT
+     - 245.97, 17.41
+     -
+   * - ``hold_next``
+     - ``spare_g10_mux2_0``
+     - AO22x1, SLVT
+     - 247.62, 17.41
+     -
+   * - ``strobe_gate``
+     - ``spare_g55_and2_0``
+     - AND2x2, SLVT
+     - 244.94, 16.88
+     -
+
+The places are the centres of the cells. The spare list of the hand-off is written from the final DEF, so the three
+renamed flops leave it, and their old names stand only in this table.
+
+``meta`` and ``released`` join ``clknet_leaf_22_core_clk`` and ``hold`` joins ``clknet_leaf_21_core_clk``, whose
+nearest sinks stand 1.7 to 7.8 um away. The flops follow ``u_core_reset.rst_n_meta``, ``u_ring.u_regs.u_request_sync.meta``
+and ``u_ring.u_regs.acknowledge`` in their chains. The stage routed 21 nets again, and the frozen check counts 41 with
+the floor's 20 against the bound of 120, with 3 cells added and 3 removed, none resized or moved. Sign-off's slack
+item gives the same worst slack of the top before and after the mend, 20.3 ps of setup at SS and 5.6 ps of hold at FF,
+and the changed paths keep at least 146.6 ps of setup at SS and 12.1 ps of hold at FF, both at the clock leaves'
+other sinks, which had 150.0 and 12.7 ps before. The run record "Ring power-up
+mend on the 1.1 GHz top" has the stage's log, the sign-off items and the timing of every changed path.
+
 Crossings
 =========
 
-The raw ``ring_rst_n`` now also reaches a ``core_clk`` synchronizer. The sign-off configuration names it with a
-reason, beside the reset entry that covers its ``ring_clk`` synchronizer.
+The raw ``ring_rst_n`` now also reaches the new ``core_clk`` synchronizer. The shared configuration's reset entry for
+``core_rst_n`` and ``ring_rst_n`` takes that crossing as it takes the one into ``u_ring_reset``, since both are raw
+resets into two-flop chains, so the mend needs no entry of its own.

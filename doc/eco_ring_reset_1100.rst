@@ -98,7 +98,8 @@ register's former successor on the flop's ``QN``). It is then renamed to its reg
 The hop stays off registers behind a clock gate, even on ``core_clk``. Those see their clock later than the ungated
 leaves, and in the stage's first run, which took the nearest chained register on ``core_clk`` behind any gate, two
 hops of 0.5 and 2.1 um from gated registers into new flops missed hold at FF by 14.5 and 3.8 ps on the stage's own
-extraction. With ungated registers alone every new hop keeps at least 22.9 ps on sign-off's parasitics, so none needs padding.
+extraction. With ungated registers alone every new hop keeps at least 22.9 ps on sign-off's parasitics, so none needs
+padding.
 
 On the floor ECO'd top the nets that change are:
 
@@ -158,8 +159,8 @@ floor's bounds and the mend's together.
        may move, as for the floor
 
 A bound of three cells added would also pass a real new cell in place of a rename. The stage's log names each rename,
-and the frozen check's base layers item fails on any cell that is not where a cell stood, so a new cell cannot go
-unnoticed.
+and the frozen check's base layers item fails on any cell that is not where a cell stood, so a new cell placed in the
+layout would fail that item.
 
 Putting it into the layout
 ==========================
@@ -242,8 +243,8 @@ The places are the centres of the cells. The spare list of the hand-off is writt
 renamed flops leave it, and their old names stand only in this table.
 
 ``meta`` and ``released`` join ``clknet_leaf_22_core_clk`` and ``hold`` joins ``clknet_leaf_21_core_clk``, whose
-nearest sinks stand 1.7 to 7.8 um away. The flops follow ``u_core_reset.rst_n_meta``, ``u_ring.u_regs.u_request_sync.meta``
-and ``u_ring.u_regs.acknowledge`` in their chains. The stage routed 21 nets again, and the frozen check counts 41 with
+nearest sinks stand 1.7 to 7.8 um away. The flops follow ``u_core_reset.rst_n_meta``,
+``u_ring.u_regs.u_request_sync.meta`` and ``u_ring.u_regs.acknowledge`` in their chains. The stage routed 21 nets again, and the frozen check counts 41 with
 the floor's 20 against the bound of 120, with 3 cells added and 3 removed, none resized or moved. Sign-off's slack
 item gives the same worst slack of the top before and after the mend, 20.3 ps of setup at SS and 5.6 ps of hold at FF,
 and the changed paths keep at least 146.6 ps of setup at SS and 12.1 ps of hold at FF, both at the clock leaves'

@@ -71,9 +71,9 @@ which also feeds ``hold``'s ``SI`` now.
 The stage was run three times, the last after comment and name changes in the script. Each gave the same
 ``ring.odb`` byte for byte, and the final stage gave the same ``final.odb`` and ``final.def``. The two GDS files
 written differ only in the dates of their library and structure headers. ``make ring-1100-layout-fails`` runs the stage
-with the 1.1 GHz top's own synthesis and stops as it should::
+with the 1.1 GHz top's own synthesis and stops as it should (the path cut short here)::
 
-    Error: eco_ring_reset.tcl, 100 ring reset: no register u_ring.u_regs.u_ring_reset_sync.meta in /work/wt/eco1100/build/bd_eval_1100/synth/bd_eval.v
+    Error: eco_ring_reset.tcl, 100 ring reset: no register u_ring.u_regs.u_ring_reset_sync.meta in .../build/bd_eval_1100/synth/bd_eval.v
 
 Sign-off items
 --------------

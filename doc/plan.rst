@@ -748,6 +748,14 @@ The synchronized reset acts only after its two-flop synchronizer, so every hands
 reset and drops the moment the reset is asserted. That path is a bounded asynchronous path with its own exception in the
 constraints. The minimum reset lengths and what each reset alone does are given in `Interface`_.
 
+At power-up the two domains leave reset at different times, and a register that has not yet taken its reset must not
+act on logic that has already left its own. The ring node is the one place where that can happen: its registers take
+the ring reset only two ``ring_clk`` edges after ``ring_rst_n`` is first sampled low, and a request raised from their
+power-up values would be served by the core side, whose handshake has no reset. In the ECO revisions the core side
+samples the raw ``ring_rst_n`` with its own two-flop synchronizer on ``core_clk`` and serves no request from a time
+when both resets are asserted together until ``ring_rst_n`` rises. Elsewhere a domain's state reaches the other only
+through the ring handshake, and the lanes take the same ``core_rst_n`` as the top, with the same length.
+
 Every register bank with an idle state (the reflector buffer, the MAC pipeline, the rate datapath, the ring request
 registers) has a clock gate with a test enable (``scan_en``). The synchronized reset is ORed into every gate enable, so
 gated registers reset too.
@@ -1188,18 +1196,19 @@ the select and the other turns the flop's ``QN`` back into the held value. Equiv
 enable, so the two forms match. The group's inverters are then taken, so a short scan hop of that flop is padded with
 the group's buffer or with a neighbouring group's cells.
 
-The flop is threaded into the chain of the nearest register: ``SI`` takes that register's output, ``SE`` the scan
-enable of the same chain, and the register's former successor takes the spare's ``QN``. Both new hops are timed at FF,
+The flop is threaded into the chain of the nearest chained register on the same clock and, for an ungated register,
+behind no clock gate, since a hop behind a gated register can miss hold at FF: ``SI`` takes that register's output,
+``SE`` the scan enable of the same chain, and the register's former successor takes the spare's ``QN``. Both new hops are timed at FF,
 and a hop short of hold is padded with the group's buffer and inverters. The chain grows by one flop.
 
 The used flop is renamed after the register it stands for, with the name that synthesis gives that register. The
 sign-off's equivalence pairs renamed registers by itself, so the name is for the project's own checks: the scan
 shift, floorplan, cell count and spare checks count every ``spare_g<G>_`` instance as an idle spare apart from the
 chained flops. Used gates keep their spare names. The rename moves no shape, but the renamed flop is no longer in the
-spare list, so the ECO's run record gives its old name beside the new. Read by name, a rename is one cell removed and
-one added, so an ECO that renames a flop names that one instance among its frozen table's exceptions, with the reason,
-and keeps the bounds of cells added and removed at 0. Raising both bounds to 1 would also pass a real new cell in a
-metal-only change.
+spare list, so the ECO's run record gives its old name beside the new. Read by name, the sign-off's frozen
+figures count a rename as one cell removed and one added, and a frozen exception does not change that count. An ECO
+that renames flops therefore bounds cells added and removed at the number of renamed flops, with that reason. Such a
+bound would also pass a real new cell, which the frozen check's ``base_layers`` item refuses in a metal-only change.
 
 Figures
 -------

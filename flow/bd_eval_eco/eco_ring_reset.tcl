@@ -305,8 +305,9 @@ foreach iterm [$leaf getITerms] {
 puts [format "eco ring: clock leaf %s, %d sinks, nearest %s at %.1f um" [$leaf getName] [llength $leaf_sinks] \
   [$leaf_cell getName] [um $leaf_distance]]
 
-# the scan hop: the nearest chained core_clk register, whose QN feeds the next SI
-# The shift constraints assume that no chain crosses between the clocks.
+# the scan hop: the nearest chained register on the ungated core_clk, whose QN
+# feeds the next SI. The shift constraints assume that no chain crosses between
+# the clocks, and a hop behind a gated register can miss hold at FF.
 set hop ""
 foreach inst [$block getInsts] {
   if {![is_register $inst] || $inst in $cells} {
@@ -314,7 +315,7 @@ foreach inst [$block getInsts] {
   }
   set clock_net [[pin $inst CLK] getNet]
   set output [[pin $inst QN] getNet]
-  if {$clock_net eq "NULL" || $output eq "NULL" || [lindex [clock_key $clock_net] 0] ne "core_clk"} {
+  if {$clock_net eq "NULL" || $output eq "NULL" || [clock_key $clock_net] ne $wanted} {
     continue
   }
   set successor NULL
@@ -334,7 +335,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$hop eq ""} {
-  fail "no chained register on core_clk"
+  fail "no chained register on the ungated core_clk"
 }
 set successor_inst [$hop_successor getInst]
 puts [format "eco ring: scan hop after %s (%.1f um), before %s" [$hop getName] [um $hop_distance] \

@@ -146,7 +146,8 @@ Targets
 The cell counts and the patch's 97 nets were set from the difference above before the ECO ran. The allowance for
 neighbours was added after the first run, in which the detailed router moved the wires of nine nets that the patch does
 not touch; we took 24, a quarter of the patch's nets. All stand as goals of ``signoff/bd_eval_eco.toml`` on the frozen
-check's figures:
+check's figures, together with the bounds of the ring's power-up mend, which is made after this change on the same top
+(the document "Ring power-up ECO"):
 
 .. list-table::
    :header-rows: 1

@@ -2,34 +2,9 @@
 Ring power-up mend on the 1.1 GHz top
 ======================================
 
-The ring node's core side serves a request on the rising edge of its synchronized ``request`` and writes CTRL or the
-SNR when the request is a write. The node's framing, state and request registers are cleared only by ``ring_rst``,
-the two-flop synchronized ``ring_rst_n`` of ``ring_clk``. For the first ring edges after power-up they therefore run on
-their power-up values and can raise a request. The core side has no reset on its handshake, so once the core's own reset
-has ended it serves that request, and a register is written that nobody asked for. Both delivered parts have the fault.
-
-The mend is ``eco/ring_reset_rtl.patch``, in ``ring_regs``. The raw ``ring_rst_n`` is sampled on ``core_clk`` by a
-two-flop synchronizer, so that the hold below is set even while ``ring_clk`` has not started. A hold register is set
-while ``core_rst`` is asserted and the synchronized ``ring_rst_n`` is low, and it is cleared as soon as that is high.
-While the hold is set, requests are acknowledged but not served. A core reset alone or a ring reset alone never sets
-it, so their handshakes complete as before.
-
-.. list-table:: registers that the mend adds, all on the ungated ``core_clk``
-   :header-rows: 1
-   :widths: 42 58
-
-   * - register (synthesized name)
-     - next state
-   * - ``u_ring.u_regs.u_ring_reset_sync.meta$_DFF_P_``
-     - ``ring_rst_n``
-   * - ``u_ring.u_regs.u_ring_reset_sync.q$_DFF_P_``
-     - ``meta`` (``ring_released``)
-   * - ``u_ring.u_regs.ring_start_hold$_DFFE_PP_``
-     - ``!ring_released & (core_rst | ring_start_hold)``
-
-The strobe becomes ``request_synced & !acknowledge & !ring_start_hold``. In the 1.1 GHz part the mend goes in after the
-rate floor (the document "Rate floor ECO"), as a metal-only change on the floor ECO's routed top, and the patched copy
-in ``build/bd_eval_1100_eco/src`` holds both. ``make floor-synth`` synthesizes it, and that netlist is the one that
+The ring's power-up mend (the document "Ring power-up ECO") goes into the 1.1 GHz part after the rate floor (the
+document "Rate floor ECO"), as a metal-only change on the floor ECO's routed top. The patched copy in
+``build/bd_eval_1100_eco/src`` holds both changes, and ``make floor-synth`` synthesizes it into the netlist that
 equivalence holds the layout to.
 
 Netlist difference

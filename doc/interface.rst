@@ -601,7 +601,8 @@ Each clock domain has its own asynchronous, active-low reset. Each level synchro
 holds a valid bit, a state or a counter takes the synchronized reset synchronously, because the kit has no scan flop
 with an asynchronous reset. Data registers have no reset. Neither have the ring node's input stages nor the core side of
 its handshake (the synchronized request, the acknowledge and the read data), so that a core reset never breaks a
-handshake under way. The handshake outputs of a domain (``chest_ready``, ``cand_ready``, ``rate_valid``,
+handshake under way. The core side's hold after a power-up (see `Resets and the ring`_) is set and cleared by the two
+resets' own levels. The handshake outputs of a domain (``chest_ready``, ``cand_ready``, ``rate_valid``,
 ``ring_out_valid``, and the lanes' ``ld_ready`` and ``res_valid``) are also ANDed with its raw reset, so they drop in
 the cycle the reset is asserted. No port takes a transfer while the logic behind it is in reset. ``chest_ready`` and
 ``cand_ready`` rise at the third rising edge of ``core_clk`` after ``core_rst_n`` rises, or at the fourth when the first

@@ -190,7 +190,12 @@ A core reset alone leaves the ring side running, and every request is still answ
   ``core_rst_n`` is low, at least 3 ring cycles after it fell and at least 3 ring cycles before it rises, returns the
   reset value.
 
-At power-up both resets must be asserted together.
+At power-up both resets must be asserted together. Until the node's synchronized reset acts, its registers hold
+whatever they powered up with and can raise a request. In both delivered parts (the ECO and rate floor revisions) the
+core therefore serves no request from a time when both resets are asserted together until ``ring_rst_n`` rises. Such a
+request has no effect, and after a power-up at the minimum lengths every configuration and status register holds its
+reset value, whatever the phase of ``ring_clk`` and however late its first edge comes. Release 1.2's top has no such
+hold and can serve a request raised that way. A ring reset alone or a core reset alone never starts the hold.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +207,8 @@ At power-up both resets must be asserted together.
    * - ``ring_rst_n``
      - 4 ring cycles
      - two cycles for the reset synchronizer, then the core must see the node's request fall and lower its
-       acknowledge, and that must have crossed back to the ring before the node can raise its next request
+       acknowledge, and that must have crossed back to the ring before the node can raise its next request. At
+       power-up the node's reset has cleared its request one cycle before ``ring_rst_n`` may rise
    * - ``core_rst_n``
      - 3 core cycles
      - two cycles for the reset synchronizer and one to reset the registers and the rate unit. The core reset's length

@@ -76,7 +76,7 @@ reason = "each lane synchronizes the raw reset itself, behind its pin, and its o
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "raw asynchronous resets from outside, each synchronized in its own domain"
+reason = "raw asynchronous resets from outside, each synchronized in its own domain; in the ECO revisions ring_rst_n is also synchronized on core_clk for the ring handshake's hold after power-up"
 
 # register ring: four-phase handshake between ring_clk and core_clk
 [[crossing]]

@@ -1,0 +1,105 @@
+Ring power-up ECO
+=================
+
+This record holds the runs of the ring's power-up mend (the document "Ring power-up ECO"): the tests that show the
+fault, and the 1.0 GHz top's stage, ``make eco-ring-layout`` (``flow/bd_eval_eco/eco_ring_reset.tcl``) on the
+repeated code's routed database, followed by the flow's final stage (``make eco-gds``). The 1.1 GHz top's stage has
+its own record, "Ring power-up mend on the 1.1 GHz top".
+
+The start is release 1.6's 1.0 GHz ECO'd top as ``make`` rebuilt it, whose DEF before the mend was the same as in
+release 1.6. The patched synthesis (``make eco-synth`` at 5ad897f) has 24,775 cells and 6,092 registers, three more
+than the repeated code's 6,089. Every layout run used 6 threads, and the stage takes about 10 seconds.
+
+Tests
+-----
+
+.. TESTS
+
+The 1.0 GHz stage
+-----------------
+
+The first run finished, but its strobe gate also took the next scan flop's ``SI``, which hangs on the acknowledge's
+``QN`` beside the strobe: the stage had counted every load of that net other than the return inverter as a strobe
+load. The scan hop that the same run chose moved that ``SI`` on to the new chain, so the layout was right by accident.
+The stage now leaves ``SI`` loads out of the strobe, and the second run gave the layout below.
+
+A first partial sign-off of that layout (``--only equiv,rtl,frozen,crossings,structure,slack,goals``) stopped on the
+netlist it writes: the stage had given the cell ``eco_ring_hold`` and a new net the same name, which the netlist
+reader refuses::
+
+    error run: yosys exited with 1: .../layout/final.v:116185: ERROR: Cannot add cell `\eco_ring_hold' because a
+    signal with the same name was already created at .../layout/final.v:26574.7-26574.20!
+
+The new nets now end in ``_net``. The stage's log of the run that stands::
+
+    eco ring: strobe takes the acknowledge at _27614_/B
+    eco ring: core reset from net8071, driven 9.8 um from the acknowledge
+    eco ring: u_ring.u_regs.u_ring_reset_sync.meta$_DFF_P_ SDFHx1_ASAP7_75t_R at 240.705 22.275 um, 1.0 um from the acknowledge
+    eco ring: u_ring.u_regs.u_ring_reset_sync.q$_DFF_P_ SDFHx1_ASAP7_75t_R at 240.597 22.545 um, 1.2 um from the acknowledge
+    eco ring: u_ring.u_regs.ring_start_hold$_DFFE_PP_ SDFHx1_ASAP7_75t_R at 241.191 21.465 um, 1.8 um from the acknowledge
+    eco ring: clock leaf clknet_leaf_25_core_clk, 13 sinks, nearest u_ring.u_regs.acknowledge$_DFF_P_ at 1.2 um
+    eco ring: scan hop after u_ring.u_regs.acknowledge$_DFF_P_ (1.2 um), before u_ring.u_regs.u_request_sync.meta$_DFF_P_
+    eco ring: 12 nets routed again: net3284, eco_ring_meta_n_net, eco_ring_meta_net, eco_ring_released_n_net,
+      eco_ring_hold_n_net, eco_ring_hold_net, net8071, eco_ring_hold_next_net, _05894_, eco_ring_strobe_enable_net,
+      clknet_leaf_25_core_clk, net2628
+    eco ring: after, worst setup 47.1 ps, worst hold 2.6 ps
+
+The stage's own extraction gives these slacks (the flow's extraction, kinder than sign-off's):
+
+.. list-table:: slack in ps, SS setup and FF hold of the functional mode
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - paths
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+   * - into the leaf's other sinks
+     - 131.7
+     - 134.3
+     - 21.3
+     - 21.2
+   * - out of the leaf's other sinks
+     - 186.7
+     - 181.9
+     - 18.1
+     - 19.6
+   * - acknowledge through the strobe
+     - 410.0
+     - 383.6
+     - 45.6
+     - 58.8
+   * - hold register through the strobe
+     -
+     - 369.6
+     -
+     - 61.8
+   * - core reset into the hold register
+     -
+     - 407.0
+     -
+     - 21.9
+   * - synchronizer, first to second stage
+     -
+     - 821.8
+     -
+     - 20.9
+   * - scan hops into and out of the new registers
+     - 832.3
+     - 825.9
+     - 25.3
+     - 23.0
+   * - whole top
+     - 47.5
+     - 47.1
+     - 2.6
+     - 2.6
+
+A change to the scan hop rule (behind an ungated register only, taken from the 1.1 GHz stage's first run) gave the
+same database byte for byte, since the acknowledge is itself ungated.
+
+Sign-off
+--------
+
+.. SIGNOFF

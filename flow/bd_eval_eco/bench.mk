@@ -49,3 +49,31 @@ eco-data-check-fails: $(ECO_DATA_GENERATED)/done
 	grep -q "^MISS ECO bench data: $(ECO_DATA_WORK)/broken/tests/cases/expected.hex differs" $(ECO_DATA_WORK)/broken.log
 	test "$$(grep -c '^MISS' $(ECO_DATA_WORK)/broken.log)" -eq 1
 	@echo "the ECO bench data check refuses a copy with one expected value changed"
+
+# The power-up run must fail without the ring's power-up mend: each copy's
+# bench on its RTL made again with eco/ring_reset_rtl.patch left out.
+RING_UNMENDED := build/ring_unmended
+RING_BENCH_THREADS ?= 3
+
+# $(call ring_unmended,name,design,copy,RTL patches)
+define ring_unmended
+	rm -rf $(RING_UNMENDED)/$(1) && mkdir -p $(RING_UNMENDED)/$(1)/src
+	cp -r rtl $(RING_UNMENDED)/$(1)/src/
+	$(foreach patch,$(4),patch -p1 -s -d $(RING_UNMENDED)/$(1)/src < $(patch) &&) true
+	! grep -q ring_start_hold $(RING_UNMENDED)/$(1)/src/rtl/ring_regs.sv
+	sed 's#"$(3)/rtl/#"$(RING_UNMENDED)/$(1)/src/rtl/#' $(2) > $(RING_UNMENDED)/$(1)/design.json
+	test "$$(grep -c '"$(RING_UNMENDED)/$(1)/src/rtl/' $(RING_UNMENDED)/$(1)/design.json)" -gt 0
+	BENCH_DESIGN=$(RING_UNMENDED)/$(1)/design.json BENCH_BUILD=$(RING_UNMENDED)/$(1)/verilator \
+	  BENCH_LOGS=$(RING_UNMENDED)/$(1)/logs BENCH_THREADS=$(RING_BENCH_THREADS) \
+	  $(3)/tb/run.sh "+test=power_up" > $(RING_UNMENDED)/$(1)/run.log; test $$? -eq 1
+	grep -q "^FAIL test=power_up " $(RING_UNMENDED)/$(1)/run.log
+	grep -q "after both resets on the node's own write of CTRL: register 01 reads 00, expected 0f" \
+	  "$(RING_UNMENDED)/$(1)/logs/test=power_up.log"
+	@echo "$(1): the power-up run fails without the mend: $$(grep -m1 MISMATCH "$(RING_UNMENDED)/$(1)/logs/test=power_up.log")"
+endef
+
+.PHONY: ring-bench-unmended-fails
+ring-bench-unmended-fails: eco-sources floor-sources
+	$(call ring_unmended,eco,designs/bd_eval_eco.json,$(ECO_SRC),$(ECO_RTL_PATCH))
+	$(call ring_unmended,floor,designs/bd_eval_1100_eco.json,$(FLOOR_SRC),\
+	  $(filter-out $(ECO_RING_RTL_PATCH),$(filter %rtl.patch,$(FLOOR_PATCHES))))

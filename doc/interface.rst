@@ -293,7 +293,8 @@ the order they arrive. The candidate at the head is dispatched when all of these
   that user holds the write back),
 * its users are all complete, or else at once, as an invalid group (see `Incomplete users`_),
 * a lane is free and enabled in the lane enable register,
-* the rate unit can take the group (see `Back-pressure on results`_).
+* the dispatcher's group register is free (it holds a dispatched group until the rate unit takes it, see
+  `Back-pressure on results`_).
 
 A candidate that can go is dispatched at most 8 cycles after the later of its own transfer, the dispatch of the
 candidate before it, and the moment the last of these conditions is met. The queue's SRAM has one port and every
@@ -510,9 +511,9 @@ takes back-pressure in stages:
 * With every lane in that state, no lane is free, candidates collect in the queue and ``cand_ready`` drops once 256 are
   held.
 
-``chest_ready`` is not affected. The rate unit holds one invalid group at a time, so a second invalid candidate waits at
-the head of the queue, holding back every candidate behind it, until at least three beats of the first invalid group's
-frame have been taken.
+``chest_ready`` is not affected. The rate unit holds one invalid group at a time, so a second invalid candidate is
+dispatched and waits in the dispatcher, outside the queue and its level, holding back every candidate behind it, until
+at least three beats of the first invalid group's frame have been taken.
 
 Special cases
 =============

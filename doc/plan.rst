@@ -829,9 +829,10 @@ Special cases
 A reflector whose sigma^2 falls below a fixed fraction of its column's squared norm before the group's first reflector
 is the identity (tau = 0). The lane then keeps its pivot row, because a pivot-row counter advances only after a real
 reflector, and the snapshot, the finishes and the Gram all start from that row. A candidate that names a user twice gets
-rate 0 for each copy and normal rates for its other users. A candidate that names an incomplete user (never written
-since reset, or cut short) is not loaded and returns five invalid codes. The SNR is latched per group at dispatch, so a
-ring write never mixes two SNRs in one frame. The exact outcomes are given in `Interface`_.
+the repeated code 24'hFFFFFD for each copy (rate 0 in release 1.2) and normal rates for its other users. A candidate
+that names an incomplete user (never written since reset, or cut short) is not loaded and returns five invalid codes.
+The SNR is latched per group at dispatch, so a ring write never mixes two SNRs in one frame. The exact outcomes are
+given in `Interface`_.
 
 Spare cells
 ===========

@@ -117,7 +117,8 @@ read-only register is answered but has no effect.
      - SNR_LO
      - read, write
      - 8'h20
-     - a write holds the low SNR byte until the next write of SNR_HI; a read returns bits 7:0 of the SNR in use
+     - a write holds the low SNR byte until the next write of SNR_HI, and a core reset sets the held byte to 8'h20. A
+       read returns bits 7:0 of the SNR in use
    * - 8'h03
      - SNR_HI
      - read, write
@@ -132,7 +133,8 @@ read-only register is answered but has no effect.
      - STATUS_HI
      - read
      - 8'h00
-     - {busy lanes 3:0, 3'b000, queue level bit 8} as latched by the last STATUS_LO read
+     - {busy lanes 3:0, 3'b000, queue level bit 8} as latched by the last STATUS_LO read. A lane is busy from the
+       dispatch of a group to it, or from a core reset, until the top counts it free again (see `Load`_)
    * - 8'h06
      - FRAMES_LO
      - read

@@ -425,7 +425,8 @@ the write flag in bit 7 and the address in bits 6:0, and the node answers every 
      - malformed or early requests, on the ring side
 
 The message rules, the register contents and the answer time are given in the Interface (sections "Register ring" and
-"Register map"). The first answer byte follows a request within 12 ring cycles while ``core_clk`` runs.
+"Register map"). The first answer byte follows a request within 12 ring cycles, or within 12 ring cycles after
+``core_clk`` runs again if it was stopped.
 
 Scan
 ====

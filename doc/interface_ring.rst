@@ -55,9 +55,10 @@ Register ring
 =============
 
 The ring port carries one byte a ``ring_clk`` cycle in each direction. Every input is sampled at the rising edge of
-``ring_clk`` and every output changes just after it. A message is an unbroken run of cycles with ``ring_in_valid`` high,
-with an idle cycle (``ring_in_valid`` low) before and after it. The first byte holds a write flag in bit 7 and the
-register address in bits 6:0.
+``ring_clk`` and every output changes just after it. A cycle of ``ring_out``, like one of ``ring_in``, is the one whose
+closing rising edge samples it. A message is an unbroken run of cycles with ``ring_in_valid`` high, with an idle cycle
+(``ring_in_valid`` low) before and after it. The first byte holds a write flag in bit 7 and the register address in bits
+6:0.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +76,10 @@ register address in bits 6:0.
 
 The answer is itself a run on ``ring_out_valid`` with idle cycles around it. The node serves one request at a time, in
 the order of arrival, and every request it takes is answered exactly once unless a ring reset intervenes. The first
-answer byte is on ``ring_out`` at most 12 ring cycles after the request's trailing idle cycle (at most 4 for DROPPED,
-which the node answers itself), while ``core_clk`` runs.
+answer byte is on ``ring_out`` at most 12 ring cycles after the request (4 for DROPPED, which the node answers itself),
+counted from the rising edge that samples the trailing idle cycle to the one that samples the first answer byte.
+``core_clk`` may stop. A request for any other register then waits and is answered within 12 ring cycles after
+``core_clk`` runs again.
 
 The node drops a message and counts it in DROPPED when:
 
@@ -85,7 +88,7 @@ The node drops a message and counts it in DROPPED when:
   previous request is on ``ring_out``. A request whose trailing idle cycle is in that cycle or later is taken.
 
 A dropped message gets no answer. DROPPED counts up to 255 and stays there, and a read of DROPPED returns every drop
-whose trailing idle cycle came before the read's own.
+whose trailing idle cycle came before the read's own, and none after it.
 
 Register map
 ============

@@ -288,22 +288,23 @@ The candidate queue holds up to 256 candidates, counted from their transfer on `
 ``cand_ready`` is high exactly when fewer than 256 are held (and the core is out of reset). Candidates are dispatched in
 the order they arrive. The candidate at the head is dispatched when all of these hold:
 
-* none of its users is being written (from the transfer of that user's ``chest_first`` beat until the beat that cuts
-  the write short, or until its last word is in the store, which is a few cycles after the 32nd beat unless a load of
-  that user holds the write back),
+* none of its users is being written (from the transfer of that user's ``chest_first`` beat until the last word that
+  the write took in is in the store, a few cycles after the 32nd beat or after the beat that cuts the write short,
+  unless a load of that user holds the write back),
 * its users are all complete, or else at once, as an invalid group (see `Incomplete users`_),
 * a lane is free and enabled in the lane enable register,
 * the dispatcher's group register is free (it holds a dispatched group until the rate unit takes it, see
   `Back-pressure on results`_).
 
 A candidate that can go is dispatched at most 8 cycles after the later of its own transfer, the dispatch of the
-candidate before it, and the moment the last of these conditions is met. The queue's SRAM has one port and every
-transfer on ``cand_`` is written in the next cycle, so while candidates arrive in consecutive cycles no queued candidate
-moves up to the head. The 8 cycles then count from the first cycle without a transfer. A candidate that arrives at an
-empty queue goes straight to the head and is not delayed this way. A group goes to the lowest-numbered free enabled lane.
-Dispatch latches the SNR register for the group and starts the group's load, which streams 128 beats to the lane in
-about 130 cycles. A lane takes a group in at most 3,700 cycles, so with all four lanes busy the block evaluates about four
-groups every 3,700 cycles.
+candidate before it, and the moment the last of these conditions is met, counted in ``core_clk`` rising edges from the
+edge of that event to the edge of the dispatch. The queue's SRAM has one port and every transfer on ``cand_`` is written
+in the next cycle, so while candidates arrive in consecutive cycles no queued candidate moves up to the head. The 8
+cycles then count from the first cycle without a transfer. A candidate that arrives at an empty queue goes straight to
+the head and is not delayed this way. A group goes to the lowest-numbered free enabled lane. Dispatch latches the SNR
+register for the group and starts the group's load, which streams 128 beats to the lane in about 130 cycles. A lane
+takes a group in at most 3,700 cycles, counted from the group's dispatch to its completion while no frame waits on
+``rate_ready``, so with all four lanes busy the block evaluates about four groups every 3,700 cycles.
 
 Results
 -------
@@ -311,7 +312,15 @@ Results
 Frames leave in completion order, not in candidate order, so the scheduler matches them by tag. A group completes when
 its fourth rate has been computed, and an invalid group completes at its dispatch. The order of two frames that complete
 in the same cycle is free. An invalid group's frame therefore waits only for frames that completed before it, and it can
-pass frames of earlier groups that are still in the lanes. ``rate_valid`` is held until ``rate_ready`` takes the beat.
+pass frames of earlier groups that are still in the lanes. With no frame ahead of it, a frame's first beat is offered
+at most 2 cycles after its group completes, or 3 cycles after an invalid group's dispatch, counted in ``core_clk``
+rising edges to the edge after which ``rate_valid`` is high. ``rate_valid`` is held until ``rate_ready`` takes the beat.
+
+A candidate is without a frame from its transfer until the last beat of its frame is taken. At most 267 candidates are
+without a frame at once: 256 in the queue, one in the dispatcher's group register, two a lane (one whose frame waits in
+the rate unit and one whose results wait in the lane), one invalid group in the rate unit and one whose last beats wait
+in the output stage. With ``rate_ready`` held low the block takes 8 valid groups beyond the 256 queued. A scheduler
+that needs a distinct tag for every candidate without a frame must therefore keep at most 256 of them outstanding.
 
 Lane ports
 ==========

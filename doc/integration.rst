@@ -379,9 +379,10 @@ synchronizes the release itself, so the chip may drive both from any glitch-free
 Both resets must be asserted together at power-up. Each can also be asserted alone, and the other domain keeps running.
 The handshake outputs (``chest_ready``, ``cand_ready``, ``rate_valid`` and ``ring_out_valid``) drop as soon as their
 domain's reset is asserted, and ``chest_ready`` and ``cand_ready`` rise at the third ``core_clk`` edge after
-``core_rst_n`` rises. The store's SRAMs keep their contents through a core reset, but every user must be written again
-before a candidate can use it. The exact effects of each reset, and of a reset that meets a ring request, are given in
-the Interface (sections "Resets" and "Resets and the ring").
+``core_rst_n`` rises, or at the fourth when the rise falls inside the first synchronizer flop's setup and hold window at
+the first edge. The store's SRAMs keep their contents through a core reset, but every user must be written again before
+a candidate can use it. The exact effects of each reset, and of a reset that meets a ring request, are given in the
+Interface (sections "Resets" and "Resets and the ring").
 
 Register ring
 =============

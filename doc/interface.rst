@@ -614,8 +614,9 @@ its handshake (the synchronized request, the acknowledge and the read data), so 
 handshake under way. The handshake outputs of a domain (``chest_ready``, ``cand_ready``, ``rate_valid``,
 ``ring_out_valid``, and the lanes' ``ld_ready`` and ``res_valid``) are also ANDed with its raw reset, so they drop in
 the cycle the reset is asserted. No port takes a transfer while the logic behind it is in reset. ``chest_ready`` and
-``cand_ready`` rise at the third rising edge of ``core_clk`` after ``core_rst_n`` rises, or at the fourth when the first
-edge comes too close to the reset's release, and ``rate_valid`` stays low at least as long.
+``cand_ready`` rise at the third rising edge of ``core_clk`` after ``core_rst_n`` rises, or at the fourth when the rise
+falls inside the first synchronizer flop's setup and hold window at the first edge, and ``rate_valid`` stays low at
+least as long.
 
 Core reset
 ----------

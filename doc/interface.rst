@@ -197,7 +197,7 @@ In ``shift`` both clocks run at 100 MHz and ``test_mode`` and ``scan_en`` are bo
 flop's scan input, opens every clock gate and disables the SRAMs, and ``test_mode`` lets each raw reset drive its
 domain's reset directly, past the first synchronizer flop. Chain k (0 to 7) runs from ``scan_in[k]`` through chain k of
 lanes 0, 1, 2 and 3 and then the top's own segment k to ``scan_out[k]``. Chain 8 holds the ring domain alone. The chains
-exist only in the layout, so in the RTL ``scan_out[7:0]`` reads 0 and ``scan_out[8]`` follows ``scan_in[8]``.
+exist only in the layout, so in the RTL ``scan_out[7:0]`` reads 0 and ``scan_out[8]`` is wired to ``scan_in[8]``.
 
 Formats
 =======

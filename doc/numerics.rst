@@ -85,7 +85,8 @@ the product right (floor). The table columns are the register, its Q format and 
      - value
    * - y0
      - Q1.15
-     - seed of 1/sqrt(v), 96 entries indexed by v[15:9], the centre of each interval
+     - seed of 1/sqrt(v), round(2^15 / sqrt(c)) to nearest with halves up, with c = (v[15:9] + 0.5) / 128 the centre
+       of v's interval (96 entries, v[15:9] from 32 to 127)
    * - b
      - Q0.15
      - (v y0) >> 16
@@ -106,7 +107,8 @@ the product right (floor). The table columns are the register, its Q format and 
      - d normalized to [1, 2), L = bitlen(d)
    * - z0
      - Q0.15
-     - seed of 1/dn, 128 entries indexed by dn[14:8]
+     - seed of 1/dn, round(2^15 / c) to nearest with halves up, with c = 1 + (dn[14:8] + 0.5) / 128 the centre of dn's
+       interval (128 entries)
    * - f
      - Q1.15
      - 2^16 - (dn z0) >> 15

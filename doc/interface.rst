@@ -452,8 +452,10 @@ Write against a load of the same user
 
 A write of user u waits while a load that names u is reading the store, and the load sees the old version of u, whole.
 The store pairs beats into words and the held word stops the write stream, so ``chest_ready`` drops once the two-beat
-input buffer is full and rises again when the load has read its last word, about 130 cycles after its dispatch. No
-load of u starts once the write of u is under way, so the wait is at most one load's duration.
+input buffer is full and rises again at most 2 cycles after the load has read its last word. How many beats are taken
+before ``chest_ready`` drops is free. No load of u starts once the write of u is under way, so the wait is at most one
+load's duration. The held word takes no bank, so that load loses banks only to the other loads and has read its 64 words
+at most 146 cycles after its dispatch, and ``chest_ready`` stays low for at most 146 cycles.
 
 Candidate against a write of its users
 --------------------------------------
@@ -480,8 +482,9 @@ Store banks
 Each store bank serves one access a cycle, a read or a write. Word w of user u lies in bank (u + w) mod 4, so every
 stream moves through the banks in rotation and asks each bank for one access in eight cycles. When streams want one bank
 in the same cycle, a write word that has already waited one cycle goes first, then the loads in lane order. The write
-stream thus keeps its full rate of one beat a cycle, and a load that loses a bank sends a gap on ``ld_``. Arbitration
-changes only timing, never data.
+stream thus keeps its full rate of one beat a cycle, and a load that loses a bank sends a gap on ``ld_``. A load asks
+for a word at most every other cycle and loses at most 19 cycles in all to the other three loads. Arbitration changes
+only timing, never data.
 
 Two groups in flight that share a user read it independently, and a candidate may name a user that another group is
 loading.

@@ -171,7 +171,7 @@ A word read for a load goes to its lane as two beats, the low half in the cycle 
 holding register of that bank, in the next. Each pair of banks picks every lane's beat in its own logic column, so one
 128-bit beat for each lane of the other pair crosses between the columns instead of both banks' 256-bit words.
 
-A candidate whose users are being written waits, and a write to a user with a load in flight waits (at most about 140
+A candidate whose users are being written waits, and a write to a user with a load in flight waits (at most 146
 cycles), so every load reads whole users and all four rates of a group come from one version of H.
 
 Floorplan

@@ -285,22 +285,31 @@ Accuracy
 normalized input. The reference orthogonalizes the other users' columns in the lane's order and drops a column whose
 residual has at most 2^-12 of its original squared norm, so it makes the lane's rank decisions without its rounding.
 The channels are Rayleigh with power spreads of 0 to 30 dB between users, repeated users, users with dependent streams
-and users whose second stream is 20 or 30 dB weaker. The Gram error is at the level that the 12-bit quantization of the
-input alone gives.
+3 and 9 dB below the group's first user, and users whose second stream is 20 or 30 dB weaker. The SNR is that of the
+group's strongest user, set through the SNR register at 0, 10, 20, 30 and 40 dB, so the other users of a group see
+less. The Gram error is at the level that the 12-bit quantization of the input alone gives.
+
+The table gives the worst errors of ten runs of 10,000 groups of each kind (``python3 -m model.accuracy --groups 10000
+--seed S`` for S = 1 to 10), rounded up. No figure is given outside 0 to 40 dB.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - users
-     - worst rate error, 0 to 40 dB
-   * - full rank, any power spread, and the other users of groups with a repeated user or dependent streams
-     - 0.01 bit/s/Hz
-   * - second stream 20 to 30 dB below the first
-     - 0.2 bit/s/Hz
+     - worst rate error, 0 to 40 dB of the strongest user
+   * - full rank with a power spread of 0 to 30 dB, and the other users of groups with a repeated user or dependent
+       streams
+     - 0.015 bit/s/Hz
+   * - second stream 20 or 30 dB below the first, and the other users of its group
+     - 0.33 bit/s/Hz
    * - two exactly dependent streams
-     - 0.004 bit/s/Hz at 0 dB, 3.1 bit/s/Hz at 40 dB
+     - 0.011, 0.068, 0.55, 2.5 and 5.5 bit/s/Hz at 0, 10, 20, 30 and 40 dB
 
-A weak second stream has only a few significant operand bits. A user whose two streams are exactly dependent has d = 0
-in double precision, while the fixed-point d keeps a rounding floor of about 10^-6 t^2, which the rate sees once SNR^2 d
-passes SNR t. A repeated user gets rate 0 from the rate unit.
+Two streams are exactly dependent when they are so in the 16-bit input: equal, or one stream j, -1 or -j times the
+other. The lane's operands need not be, because a negative shift rounds x and -x differently. The run draws stream 1 = j
+x stream 0, and the other forms are not in it. The dependent row's worst errors still rose from the first six runs to
+all ten (from 5.2 to 5.5 bit/s/Hz at 40 dB), so a larger run can exceed them. A weak second stream has only a few
+significant operand bits. A user whose two streams are exactly dependent has d = 0 in double precision, while the
+fixed-point d keeps a rounding floor of about 10^-6 t^2, which the rate sees once SNR^2 d passes SNR t. The copies of a
+repeated user are not rated: they add 0 to the sum, and their beats are given in the Interface ("Repeated users").

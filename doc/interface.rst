@@ -197,7 +197,7 @@ In ``shift`` both clocks run at 100 MHz and ``test_mode`` and ``scan_en`` are bo
 flop's scan input, opens every clock gate and disables the SRAMs, and ``test_mode`` lets each raw reset drive its
 domain's reset directly, past the first synchronizer flop. Chain k (0 to 7) runs from ``scan_in[k]`` through chain k of
 lanes 0, 1, 2 and 3 and then the top's own segment k to ``scan_out[k]``. Chain 8 holds the ring domain alone. The chains
-exist only in the layout, so in the RTL ``scan_out[7:0]`` reads 0 and ``scan_out[8]`` follows ``scan_in[8]``.
+exist only in the layout, so in the RTL ``scan_out[7:0]`` reads 0 and ``scan_out[8]`` is wired to ``scan_in[8]``.
 
 Formats
 =======
@@ -288,21 +288,23 @@ The candidate queue holds up to 256 candidates, counted from their transfer on `
 ``cand_ready`` is high exactly when fewer than 256 are held (and the core is out of reset). Candidates are dispatched in
 the order they arrive. The candidate at the head is dispatched when all of these hold:
 
-* none of its users is being written (from the transfer of that user's ``chest_first`` beat until the beat that cuts
-  the write short, or until its last word is in the store, which is a few cycles after the 32nd beat unless a load of
-  that user holds the write back),
+* none of its users is being written (from the transfer of that user's ``chest_first`` beat until the last word that
+  the write took in is in the store, a few cycles after the 32nd beat or after the beat that cuts the write short,
+  unless a load of that user holds the write back),
 * its users are all complete, or else at once, as an invalid group (see `Incomplete users`_),
 * a lane is free and enabled in the lane enable register,
-* the rate unit can take the group (see `Back-pressure on results`_).
+* the dispatcher's group register is free (it holds a dispatched group until the rate unit takes it, see
+  `Back-pressure on results`_).
 
 A candidate that can go is dispatched at most 8 cycles after the later of its own transfer, the dispatch of the
-candidate before it, and the moment the last of these conditions is met. The queue's SRAM has one port and every
-transfer on ``cand_`` is written in the next cycle, so while candidates arrive in consecutive cycles no queued candidate
-moves up to the head. The 8 cycles then count from the first cycle without a transfer. A candidate that arrives at an
-empty queue goes straight to the head and is not delayed this way. A group goes to the lowest-numbered free enabled lane.
-Dispatch latches the SNR register for the group and starts the group's load, which streams 128 beats to the lane in
-about 130 cycles. A lane takes a group in at most 3,700 cycles, so with all four lanes busy the block evaluates about four
-groups every 3,700 cycles.
+candidate before it, and the moment the last of these conditions is met, counted in ``core_clk`` rising edges from the
+edge of that event to the edge of the dispatch. The queue's SRAM has one port and every transfer on ``cand_`` is written
+in the next cycle, so while candidates arrive in consecutive cycles no queued candidate moves up to the head. The 8
+cycles then count from the first cycle without a transfer. A candidate that arrives at an empty queue goes straight to
+the head and is not delayed this way. A group goes to the lowest-numbered free enabled lane. Dispatch latches the SNR
+register for the group and starts the group's load, which streams 128 beats to the lane in about 130 cycles. A lane
+takes a group in at most 3,700 cycles, counted from the group's dispatch to its completion while no frame waits on
+``rate_ready``, so with all four lanes busy the block evaluates about four groups every 3,700 cycles.
 
 Results
 -------
@@ -310,7 +312,15 @@ Results
 Frames leave in completion order, not in candidate order, so the scheduler matches them by tag. A group completes when
 its fourth rate has been computed, and an invalid group completes at its dispatch. The order of two frames that complete
 in the same cycle is free. An invalid group's frame therefore waits only for frames that completed before it, and it can
-pass frames of earlier groups that are still in the lanes. ``rate_valid`` is held until ``rate_ready`` takes the beat.
+pass frames of earlier groups that are still in the lanes. With no frame ahead of it, a frame's first beat is offered
+at most 2 cycles after its group completes, or 3 cycles after an invalid group's dispatch, counted in ``core_clk``
+rising edges to the edge after which ``rate_valid`` is high. ``rate_valid`` is held until ``rate_ready`` takes the beat.
+
+A candidate is without a frame from its transfer until the last beat of its frame is taken. At most 267 candidates are
+without a frame at once: 256 in the queue, one in the dispatcher's group register, two a lane (one whose frame waits in
+the rate unit and one whose results wait in the lane), one invalid group in the rate unit and one whose last beats wait
+in the output stage. With ``rate_ready`` held low the block takes 8 valid groups beyond the 256 queued. A scheduler
+that needs a distinct tag for every candidate without a frame must therefore keep at most 256 of them outstanding.
 
 Lane ports
 ==========
@@ -442,8 +452,10 @@ Write against a load of the same user
 
 A write of user u waits while a load that names u is reading the store, and the load sees the old version of u, whole.
 The store pairs beats into words and the held word stops the write stream, so ``chest_ready`` drops once the two-beat
-input buffer is full and rises again when the load has read its last word, about 130 cycles after its dispatch. No
-load of u starts once the write of u is under way, so the wait is at most one load's duration.
+input buffer is full and rises again at most 2 cycles after the load has read its last word. How many beats are taken
+before ``chest_ready`` drops is free. No load of u starts once the write of u is under way, so the wait is at most one
+load's duration. The held word takes no bank, so that load loses banks only to the other loads and has read its 64 words
+at most 146 cycles after its dispatch, and ``chest_ready`` stays low for at most 146 cycles.
 
 Candidate against a write of its users
 --------------------------------------
@@ -470,8 +482,9 @@ Store banks
 Each store bank serves one access a cycle, a read or a write. Word w of user u lies in bank (u + w) mod 4, so every
 stream moves through the banks in rotation and asks each bank for one access in eight cycles. When streams want one bank
 in the same cycle, a write word that has already waited one cycle goes first, then the loads in lane order. The write
-stream thus keeps its full rate of one beat a cycle, and a load that loses a bank sends a gap on ``ld_``. Arbitration
-changes only timing, never data.
+stream thus keeps its full rate of one beat a cycle, and a load that loses a bank sends a gap on ``ld_``. A load asks
+for a word at most every other cycle and loses at most 19 cycles in all to the other three loads. Arbitration changes
+only timing, never data.
 
 Two groups in flight that share a user read it independently, and a candidate may name a user that another group is
 loading.
@@ -510,9 +523,9 @@ takes back-pressure in stages:
 * With every lane in that state, no lane is free, candidates collect in the queue and ``cand_ready`` drops once 256 are
   held.
 
-``chest_ready`` is not affected. The rate unit holds one invalid group at a time, so a second invalid candidate waits at
-the head of the queue, holding back every candidate behind it, until at least three beats of the first invalid group's
-frame have been taken.
+``chest_ready`` is not affected. The rate unit holds one invalid group at a time, so a second invalid candidate is
+dispatched and waits in the dispatcher, outside the queue and its level, holding back every candidate behind it, until
+at least three beats of the first invalid group's frame have been taken.
 
 Special cases
 =============
@@ -605,8 +618,9 @@ handshake under way. The core side's hold after a power-up (see `Resets and the 
 resets' own levels. The handshake outputs of a domain (``chest_ready``, ``cand_ready``, ``rate_valid``,
 ``ring_out_valid``, and the lanes' ``ld_ready`` and ``res_valid``) are also ANDed with its raw reset, so they drop in
 the cycle the reset is asserted. No port takes a transfer while the logic behind it is in reset. ``chest_ready`` and
-``cand_ready`` rise at the third rising edge of ``core_clk`` after ``core_rst_n`` rises, or at the fourth when the first
-edge comes too close to the reset's release, and ``rate_valid`` stays low at least as long.
+``cand_ready`` rise at the third rising edge of ``core_clk`` after ``core_rst_n`` rises, or at the fourth when the rise
+falls inside the first synchronizer flop's setup and hold window at the first edge, and ``rate_valid`` stays low at
+least as long.
 
 Core reset
 ----------

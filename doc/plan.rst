@@ -171,7 +171,7 @@ A word read for a load goes to its lane as two beats, the low half in the cycle 
 holding register of that bank, in the next. Each pair of banks picks every lane's beat in its own logic column, so one
 128-bit beat for each lane of the other pair crosses between the columns instead of both banks' 256-bit words.
 
-A candidate whose users are being written waits, and a write to a user with a load in flight waits (at most about 140
+A candidate whose users are being written waits, and a write to a user with a load in flight waits (at most 146
 cycles), so every load reads whole users and all four rates of a group come from one version of H.
 
 Floorplan
@@ -837,9 +837,10 @@ Special cases
 A reflector whose sigma^2 falls below a fixed fraction of its column's squared norm before the group's first reflector
 is the identity (tau = 0). The lane then keeps its pivot row, because a pivot-row counter advances only after a real
 reflector, and the snapshot, the finishes and the Gram all start from that row. A candidate that names a user twice gets
-rate 0 for each copy and normal rates for its other users. A candidate that names an incomplete user (never written
-since reset, or cut short) is not loaded and returns five invalid codes. The SNR is latched per group at dispatch, so a
-ring write never mixes two SNRs in one frame. The exact outcomes are given in `Interface`_.
+the repeated code 24'hFFFFFD for each copy (rate 0 in release 1.2) and normal rates for its other users. A candidate
+that names an incomplete user (never written since reset, or cut short) is not loaded and returns five invalid codes.
+The SNR is latched per group at dispatch, so a ring write never mixes two SNRs in one frame. The exact outcomes are
+given in `Interface`_.
 
 Spare cells
 ===========

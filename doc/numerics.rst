@@ -142,7 +142,10 @@ While a group loads, the squarers sum each column's squared operands over all 64
 by 12 as the column's threshold. A pivot column whose N is at or below its threshold (2^-12 of its original squared
 norm, -36 dB) gets no reflector. The pivot row stays, and the next column of the factorization is read from row p into
 the reflector buffer by a fill pass, which also gives its norm. A repeated user or a user whose two streams are
-dependent leaves a residue of a few operand LSBs, far below the threshold, and an all-zero user meets it with N = 0.
+dependent leaves a residue of a few operand LSBs, mostly far below the threshold, and an all-zero user meets it with
+N = 0. Where stream 1 is -1 or -j times stream 0, about one group in 10,000 to 20,000 left a residue above the threshold
+in a run of such groups (the accuracy script draws only the j form), so that the lane kept a direction that the
+reference drops. The worst such user was 0.057 bit/s/Hz off at 0 dB, and a full-rank user beside one 0.022 off.
 
 For example, with candidate (A, A, B, C), A on antennas 0 and 1, B on 2 and 3 and C on 4 and 5, the prefix of copy A
 factors A's two columns, finds A's second copy below the threshold twice and ends with pivot row 2. The finish of user

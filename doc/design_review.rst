@@ -767,3 +767,53 @@ before its second layout. The findings R1 to R6 were worked in that layout, rele
      - minor
      - Corrected in the spare record.
      - None needed.
+
+Review of the ring's power-up mend
+==================================
+
+The mend of the ring's power-up (the document "Ring power-up ECO") was reviewed by a reviewer who had no part in it,
+with the requirements, the Interface's reset sections, the plan's "Resets and clock gating" and the mended RTL. Cases
+were simulated at the RTL with a model of late synchronizer resolution and of a delay on ``ring_rst_n``, with the
+mended and release 1.2's node side by side: a power-up at the minimum lengths at every ring phase in 0.2 ns steps from
+three start states at 1.0 and 1.1 GHz (720 of 720 pass mended, 210 to 228 fail in release 1.2), both resets falling
+every 0.1 ns across a write (3,069 cases), and 800 random-traffic runs with a ring or core reset alone, identical cycle
+by cycle to release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RP1
+     - The Interface promised reset values after a power-up "however late" ``ring_clk``'s first edge comes, but with
+       ``ring_rst_n`` low from 0 to 16 ns and the first edge at 13 ns no edge resets the node, and CTRL reads 8'h00.
+     - moderate
+     - The minimum length of ``ring_rst_n`` is 4 rising edges of a running ``ring_clk`` (Interface, integration
+       notes). No RTL can reset a node that no edge samples.
+     - the reviewer's simulation; the bench runs one ring phase and no late start (RP4)
+   * - RP2
+     - The constraints bound ``ring_rst_n`` at 4 ns from the pin. At 1.1 GHz the hold is missed in 154 of 3,069 cases
+       when the new synchronizer sees the pin 4.0 ns after the node's, and in none at 3.6 ns or less.
+     - minor
+     - None in this release. In both layouts the pin reaches the node's synchronizer and the new one through the same
+       buffer tree, within a few um of each other. A bound of one core period from ``ring_rst_n`` to ``core_clk``
+       registers would make it a checked limit.
+     - open
+   * - RP3
+     - The Interface said the core serves no request from the moment both resets are asserted. The hold starts only at
+       the third or fourth ``core_clk`` edge, and a request was strobed at 2.5 ns with both pins low (with no effect,
+       since the core reset overrides it), so an assertion written from that sentence would fail.
+     - minor
+     - The Interface and the ECO document give the hold's start and end in ``core_clk`` edges, and the ECO document
+       derives why a request that rises during the hold is never strobed.
+     - the reviewer's simulation
+   * - RP4
+     - The bench runs one ring phase and never starts ``ring_clk`` late, so the mend's claim over every phase is not
+       tested by the project.
+     - minor
+     - None in this release.
+     - open: the reviewer's phase sweep stands in, outside the project

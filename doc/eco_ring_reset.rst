@@ -76,11 +76,13 @@ outcomes stay as the Interface gives them ("Resets and the ring").
    * - ``u_ring.u_regs.ring_start_hold$_DFFE_PP_``
      - ``!ring_released & (core_rst | ring_start_hold)``
 
-The strobe becomes ``request_synced & !acknowledge & !ring_start_hold``. At power-up both resets are low. The hold is
-set at the third ``core_clk`` edge, while the core reset still acts, and it stays set until two ``core_clk`` edges
-after ``ring_rst_n`` rises. With ``ring_rst_n`` held for its 4 ring cycles, the node's reset has cleared its request at
-the third ring edge, at least one ring cycle before ``ring_rst_n`` rises, so the core side's synchronized request is
-low again before the hold clears.
+The strobe becomes ``request_synced & !acknowledge & !ring_start_hold``. The strobe is the rising edge of the
+synchronized request, since the acknowledge follows it one cycle later, so a request that rises while the hold is set
+is acknowledged and never strobed, even if it is still high when the hold ends. At power-up both resets are low. The
+hold is set at the third ``core_clk`` edge (the fourth when the first falls in a synchronizer's setup window), while the
+core reset still overrides any write, and ends two or three ``core_clk`` edges after ``ring_rst_n`` rises. With
+``ring_rst_n`` held for its 4 rising edges of ``ring_clk``, the node's reset acts at the third or fourth of them, so
+the node cannot raise a new request before ``ring_rst_n`` rises, nor for two ring edges after.
 
 The patch applies after the repeated code's in the 1.0 GHz copy (``make eco-sources``) and after the rate floor's in
 the 1.1 GHz copy (``make floor-sources``). Each copy's synthesis (``make eco-synth``, ``make floor-synth``) is the
@@ -89,7 +91,31 @@ netlist that equivalence holds that part's layout to.
 Tests
 =====
 
-.. TESTS
+.. list-table:: tests of ``eco/ring_reset_tb.patch``, in both ECO copies
+   :header-rows: 1
+   :widths: 30 70
+
+   * - test
+     - what it does
+   * - power-up readback, in every run
+     - Right after the run's own power-up at the minimum lengths, from the simulator's random start, it reads ID, CTRL,
+       SNR_LO, SNR_HI, STATUS_HI, FRAMES_HI, INVALID_HI and DROPPED, then STATUS and the frame counters, and checks
+       their reset values. A write of SNR_HI alone then shows that the held low byte is 8'h20.
+   * - both resets on the node's own write, at the start of ``+test=resets``
+     - It sends a read of DROPPED and then a write of 8'h00 to CTRL, and lowers both resets, each for its minimum
+       length, half a core cycle before a core edge. The node's framing, state and handshake then hold the case
+       above, reached through the ports alone, and its request reaches the core 2.5 ns after the core's reset has
+       ended. A read of CTRL must give 8'h0F, and a group then runs on all four lanes. ``+test=power_up`` runs this
+       case alone.
+
+The bench reaches inside the design by no name, so both tests run on the synthesized and final netlists too, where the
+sign-off command's netlist runs start from random states. ``make ring-bench-unmended-fails`` builds each copy again
+without the mend and requires ``+test=power_up`` to fail, with CTRL read as 8'h00.
+
+Over 5,000 random starts of ``+test=power_up`` in each copy, the readback failed on one start without the mend, where
+a read of STATUS_LO was served after the core's reset and STATUS_HI latched 8'hF0, and on none with it. The readback
+alone is therefore a weak net for this fault (about one start in 5,000 here), and the directed case is the test that
+catches it.
 
 The 1.0 GHz top
 ===============

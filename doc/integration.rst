@@ -373,7 +373,7 @@ synchronizes the release itself, so the chip may drive both from any glitch-free
      - the store's complete flags, the queue, the loads, the lanes, the rate unit and the configuration and status
        registers
    * - ``ring_rst_n``
-     - 4 cycles of ``ring_clk``
+     - 4 rising edges of ``ring_clk``
      - the ring node's framing, its answer and the DROPPED counter
 
 Both resets must be asserted together at power-up. Each can also be asserted alone, and the other domain keeps running.

@@ -647,4 +647,4 @@ in the same 5 cycles, and the ring node's core side needs 3.
 Ring reset
 ----------
 
-What a ring reset alone does, and its minimum length of 4 ring cycles, are given in `Resets and the ring`_.
+What a ring reset alone does, and its minimum length of 4 rising edges of ``ring_clk``, are given in `Resets and the ring`_.

@@ -195,12 +195,15 @@ A core reset alone leaves the ring side running, and every request is still answ
   ``core_rst_n`` is low, at least 3 ring cycles after it fell and at least 3 ring cycles before it rises, returns the
   reset value.
 
-At power-up both resets must be asserted together. Until the node's synchronized reset acts, its registers hold
-whatever they powered up with and can raise a request. In both delivered parts (the ECO and rate floor revisions) the
-core therefore serves no request from a time when both resets are asserted together until ``ring_rst_n`` rises. Such a
-request has no effect, and after a power-up at the minimum lengths every configuration and status register holds its
-reset value, whatever the phase of ``ring_clk`` and however late its first edge comes. Release 1.2's top has no such
-hold and can serve a request raised that way. A ring reset alone or a core reset alone never starts the hold.
+At power-up both resets must be asserted together, and ``ring_rst_n`` must stay low for 4 rising edges of a running
+``ring_clk``, however late its first edge comes. Until the node's synchronized reset acts, its registers hold whatever
+they powered up with and can raise a request. In both delivered parts (the ECO and rate floor revisions) the core
+therefore holds off requests after both resets have been asserted together. The hold starts at the third or fourth
+``core_clk`` edge after that, while the core reset still overrides any write, and ends at the second or third
+``core_clk`` edge after ``ring_rst_n`` rises. A request that rises during the hold is acknowledged with no effect, so
+after a power-up at the minimum lengths every configuration and status register holds its reset value, whatever the
+phase of ``ring_clk``. Release 1.2's top has no such hold and can serve a request raised that way. A ring reset alone or
+a core reset alone never starts the hold.
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +213,10 @@ hold and can serve a request raised that way. A ring reset alone or a core reset
      - minimum length
      - reason
    * - ``ring_rst_n``
-     - 4 ring cycles
+     - 4 rising edges of ``ring_clk``
      - two cycles for the reset synchronizer, then the core must see the node's request fall and lower its
        acknowledge, and that must have crossed back to the ring before the node can raise its next request. At
-       power-up the node's reset has cleared its request one cycle before ``ring_rst_n`` may rise
+       power-up the node's reset must act at one of these edges, and no edge of a stopped ``ring_clk`` counts
    * - ``core_rst_n``
      - 3 core cycles
      - two cycles for the reset synchronizer and one to reset the registers and the rate unit. The core reset's length

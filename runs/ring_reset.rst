@@ -13,7 +13,42 @@ than the repeated code's 6,089. Every layout run used 6 threads, and the stage t
 Tests
 -----
 
-.. TESTS
+The tests of ``eco/ring_reset_tb.patch`` (the document, "Tests") were run on each ECO copy with the mend and on the
+same copy built again without it (``make ring-bench-unmended-fails``, about 8 minutes, outside CI). Without the mend
+the directed case fails in both revisions with the same line::
+
+    MISMATCH 1080000 ring: after both resets on the node's own write of CTRL: register 01 reads 00, expected 0f
+
+and three misses follow from it, since with CTRL at 8'h00 the next group gets no lane. A trace of that run, not kept,
+showed the node's framing, state and handshake in the case's state when the resets fell, and the ring edges 0.37 ns
+later than the case's, at 3.37, 7.37 and 11.37 ns after them. The core strobed the node's request at 9.5 ns.
+
+Random starts of ``+test=power_up`` in Verilator (``+verilator+rand+reset+2``, seeds 1 to 5,000):
+
+.. list-table:: starts whose power-up readback failed
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - copy
+     - with the mend
+     - without the mend
+   * - 1.0 GHz
+     - 0 of 5,000
+     - 1 (seed 3474)
+   * - 1.1 GHz
+     - 0 of 5,000
+     - 1 (seed 3474)
+
+At seed 3474 a read of STATUS_LO from the node's power-up state was served at 9.5 ns, while the lanes still showed
+busy, and STATUS_HI latched 8'hF0. Six failures of a first sweep of the mended 1.0 GHz copy (seeds 277 to 282) came
+from the source copy being made again during the sweep, so that its data files were missing for a moment, and they
+passed when run again.
+
+The twelve runs of each ECO configuration passed with the patch in Verilator, and the sign-off command's netlist check
+ran them on the synthesized and final netlists of the integration build from three random starts and all ones, 24 of
+24 in each revision. The runs start about 0.87 us later than before, which moves the recorded ``bench_steady_start_ns``
+(8,503 to 9,375 ns at 1.0 GHz, 7,731 to 8,602 ns at 1.1 GHz), and leaves ``group_cycles`` at 3,287. In CI the two ECO
+bench steps took 78 and 71 s against 50 s before, under other load, and the simulated time grew by 3.8% and 2.8%.
 
 The 1.0 GHz stage
 -----------------

@@ -799,8 +799,8 @@ by cycle to release 1.2.
      - The constraints bound ``ring_rst_n`` at 4 ns from the pin. At 1.1 GHz the hold is missed in 154 of 3,069 cases
        when the new synchronizer sees the pin 4.0 ns after the node's, and in none at 3.6 ns or less.
      - minor
-     - None in this release. In both layouts the pin reaches the node's synchronizer and the new one through the same
-       buffer tree, within a few um of each other. A bound of one core period from ``ring_rst_n`` to ``core_clk``
+     - None in this release. In both layouts the new synchronizer takes the pin from the buffer tree that feeds the
+       node's, and stands 18 um (1.0 GHz) and 7 um (1.1 GHz) from the node's first stage. A bound of one core period from ``ring_rst_n`` to ``core_clk``
        registers would make it a checked limit.
      - open
    * - RP3

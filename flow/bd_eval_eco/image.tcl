@@ -7,6 +7,16 @@ read_def $::env(IMAGE_DEF)
 
 # The new cells are highlighted over the start's cells, without wires, in the
 # window that holds them with a margin.
+set patterns $::env(IMAGE_CELLS)
+proc is_new {name} {
+  foreach pattern $::patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set left 1e9
@@ -14,7 +24,7 @@ set bottom 1e9
 set right -1e9
 set top -1e9
 foreach inst [$block getInsts] {
-  if {[string match eco_repeat_* [$inst getName]]} {
+  if {[is_new [$inst getName]]} {
     set box [$inst getBBox]
     set left [expr {min($left, [$box xMin])}]
     set bottom [expr {min($bottom, [$box yMin])}]
@@ -29,7 +39,9 @@ set margin [expr {6.0 * $units}]
 set area [lmap value [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] \
   [expr {$top + $margin}]] {expr {$value / $units}}]
 
-select -type Inst -name eco_repeat_* -highlight 0
+foreach pattern $patterns {
+  select -type Inst -name $pattern -highlight 0
+}
 set options {}
 foreach {control value} {
   "Nets/*" false

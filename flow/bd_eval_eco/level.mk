@@ -150,10 +150,22 @@ eco-image: $(ECO_BUILD)/final.def flow/bd_eval_eco/image.tcl
 	mkdir -p doc/images
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > $(ECO_BUILD)/final_image.def
 	IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane.lef" \
-	IMAGE_DEF=$(ECO_BUILD)/final_image.def IMAGE_FILE=doc/images/eco_cells.png IMAGE_RESOLUTION=0.05 \
+	IMAGE_DEF=$(ECO_BUILD)/final_image.def IMAGE_FILE=doc/images/eco_cells.png IMAGE_RESOLUTION=0.05 IMAGE_CELLS="eco_repeat_*" \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(BD_THREADS) flow/bd_eval_eco/image.tcl \
 	  < /dev/null > $(ECO_BUILD)/image.log 2>&1
 	@test -s doc/images/eco_cells.png || { tail -5 $(ECO_BUILD)/image.log; exit 1; }
+
+# picture of the ring's power-up mend beside the ring handshake
+.PHONY: eco-ring-image
+eco-ring-image: $(ECO_BUILD)/final.def flow/bd_eval_eco/image.tcl
+	mkdir -p doc/images
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $< > $(ECO_BUILD)/final_image.def
+	IMAGE_LEFS="$(ASAP7_TECH_LEF) $(ASAP7_CELL_LEFS) $(call macro_lefs,$(BD_SRAMS)) $(BD_LANE_VIEWS)/qr_lane.lef" \
+	IMAGE_DEF=$(ECO_BUILD)/final_image.def IMAGE_FILE=doc/images/eco_ring_cells.png IMAGE_RESOLUTION=0.01 \
+	IMAGE_CELLS="eco_ring_* u_ring.u_regs.u_ring_reset_sync.* u_ring.u_regs.ring_start_hold*" \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(BD_THREADS) flow/bd_eval_eco/image.tcl \
+	  < /dev/null > $(ECO_BUILD)/ring_image.log 2>&1
+	@test -s doc/images/eco_ring_cells.png || { tail -5 $(ECO_BUILD)/ring_image.log; exit 1; }
 
 # the ECO revision's bench data
 include flow/bd_eval_eco/bench.mk

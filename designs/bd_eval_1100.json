@@ -1,36 +1,36 @@
 {
   "top": "bd_eval",
   "files": [
-    "build/bd_eval_eco/src/rtl/bd_pkg.sv",
-    "build/bd_eval_eco/src/rtl/sync_ff.sv",
-    "build/bd_eval_eco/src/rtl/reset_sync.sv",
-    "build/bd_eval_eco/src/rtl/clk_gate.sv",
-    "build/bd_eval_eco/src/rtl/sram_256x256.sv",
-    "build/bd_eval_eco/src/rtl/sram_256x32.sv",
-    "build/bd_eval_eco/src/rtl/sram_rf128x64.sv",
-    "build/bd_eval_eco/src/rtl/lane_seeds.sv",
-    "build/bd_eval_eco/src/rtl/lane_load.sv",
-    "build/bd_eval_eco/src/rtl/lane_mac.sv",
-    "build/bd_eval_eco/src/rtl/lane_mem.sv",
-    "build/bd_eval_eco/src/rtl/lane_norm.sv",
-    "build/bd_eval_eco/src/rtl/lane_refl_buf.sv",
-    "build/bd_eval_eco/src/rtl/lane_result.sv",
-    "build/bd_eval_eco/src/rtl/lane_seq.sv",
-    "build/bd_eval_eco/src/rtl/qr_lane.sv",
-    "build/bd_eval_eco/src/rtl/chan_store.sv",
-    "build/bd_eval_eco/src/rtl/dispatch_load.sv",
-    "build/bd_eval_eco/src/rtl/dispatch_queue.sv",
-    "build/bd_eval_eco/src/rtl/dispatch_sched.sv",
-    "build/bd_eval_eco/src/rtl/dispatch.sv",
-    "build/bd_eval_eco/src/rtl/lane_stage.sv",
-    "build/bd_eval_eco/src/rtl/rate_log2_table.sv",
-    "build/bd_eval_eco/src/rtl/rate_engine.sv",
-    "build/bd_eval_eco/src/rtl/rate_frame.sv",
-    "build/bd_eval_eco/src/rtl/rate_unit.sv",
-    "build/bd_eval_eco/src/rtl/ring_rx.sv",
-    "build/bd_eval_eco/src/rtl/ring_regs.sv",
-    "build/bd_eval_eco/src/rtl/ring_node.sv",
-    "build/bd_eval_eco/src/rtl/bd_eval.sv"
+    "build/top_1100_src/rtl/bd_pkg.sv",
+    "build/top_1100_src/rtl/sync_ff.sv",
+    "build/top_1100_src/rtl/reset_sync.sv",
+    "build/top_1100_src/rtl/clk_gate.sv",
+    "build/top_1100_src/rtl/sram_256x256.sv",
+    "build/top_1100_src/rtl/sram_256x32.sv",
+    "build/top_1100_src/rtl/sram_rf128x64.sv",
+    "build/top_1100_src/rtl/lane_seeds.sv",
+    "build/top_1100_src/rtl/lane_load.sv",
+    "build/top_1100_src/rtl/lane_mac.sv",
+    "build/top_1100_src/rtl/lane_mem.sv",
+    "build/top_1100_src/rtl/lane_norm.sv",
+    "build/top_1100_src/rtl/lane_refl_buf.sv",
+    "build/top_1100_src/rtl/lane_result.sv",
+    "build/top_1100_src/rtl/lane_seq.sv",
+    "build/top_1100_src/rtl/qr_lane.sv",
+    "build/top_1100_src/rtl/chan_store.sv",
+    "build/top_1100_src/rtl/dispatch_load.sv",
+    "build/top_1100_src/rtl/dispatch_queue.sv",
+    "build/top_1100_src/rtl/dispatch_sched.sv",
+    "build/top_1100_src/rtl/dispatch.sv",
+    "build/top_1100_src/rtl/lane_stage.sv",
+    "build/top_1100_src/rtl/rate_log2_table.sv",
+    "build/top_1100_src/rtl/rate_engine.sv",
+    "build/top_1100_src/rtl/rate_frame.sv",
+    "build/top_1100_src/rtl/rate_unit.sv",
+    "build/top_1100_src/rtl/ring_rx.sv",
+    "build/top_1100_src/rtl/ring_regs.sv",
+    "build/top_1100_src/rtl/ring_node.sv",
+    "build/top_1100_src/rtl/bd_eval.sv"
   ],
   "inc": [],
   "clocks": [
@@ -60,17 +60,17 @@
   "bench": {
     "top": "bd_eval_tb",
     "files": [
-      "build/bd_eval_eco/src/tb/bd_chest_driver.sv",
-      "build/bd_eval_eco/src/tb/bd_cand_driver.sv",
-      "build/bd_eval_eco/src/tb/bd_rate_sink.sv",
-      "build/bd_eval_eco/src/tb/bd_scoreboard.sv",
-      "build/bd_eval_eco/src/tb/bd_ring_master.sv",
-      "build/bd_eval_eco/src/tb/bd_port_checker.sv",
-      "build/bd_eval_eco/src/tb/bd_eval_tb.sv"
+      "build/top_1100_src/tb/bd_chest_driver.sv",
+      "build/top_1100_src/tb/bd_cand_driver.sv",
+      "build/top_1100_src/tb/bd_rate_sink.sv",
+      "build/top_1100_src/tb/bd_scoreboard.sv",
+      "build/top_1100_src/tb/bd_ring_master.sv",
+      "build/top_1100_src/tb/bd_port_checker.sv",
+      "build/top_1100_src/tb/bd_eval_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/bd_eval_eco/src/tests/cases"
+      "build/top_1100_src/tests/cases"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

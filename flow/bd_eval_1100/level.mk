@@ -2,10 +2,20 @@
 # (make include)
 
 BD_1100_BUILD := build/bd_eval_1100
-# The sources are the repeated code ECO's patched copy, release 1.3's function.
+# The sources are release 1.3's function: a copy with the repeated code's
+# patches alone. The ring's power-up mend, which the 1.0 GHz ECO copy also
+# holds, reaches this part in metal, after the rate floor.
 # Synthesis times the lane by its slow view, so a new lane layout synthesizes
 # the top again (the lane with spares came out with other arcs).
-BD_1100_SOURCES = $(patsubst rtl/%,build/bd_eval_eco/src/rtl/%,$(BD_SOURCES))
+BD_1100_SRC := build/top_1100_src
+BD_1100_PATCHES := eco/rtl.patch eco/tb.patch eco/bench_data.patch
+BD_1100_SOURCES = $(patsubst rtl/%,$(BD_1100_SRC)/rtl/%,$(BD_SOURCES))
+
+$(BD_1100_SRC)/sources.ok: $(sort $(wildcard rtl/*.sv) $(shell find tb tests/cases -type f 2>/dev/null)) $(BD_1100_PATCHES)
+	rm -rf $(BD_1100_SRC) && mkdir -p $(BD_1100_SRC)/tests
+	cp -r rtl tb $(BD_1100_SRC)/ && cp -r tests/cases $(BD_1100_SRC)/tests/
+	$(foreach patch,$(BD_1100_PATCHES),patch -p1 -s -d $(BD_1100_SRC) < $(patch) &&) true
+	touch $@
 BD_1100_VARS = BD_BUILD=$(BD_1100_BUILD) BD_CONFIG=flow/bd_eval_1100/config.mk \
   BD_CONFIGS="flow/bd_eval/config.mk flow/bd_eval_1100/config.mk" \
   BD_SDC=$(abspath constraints/bd_eval_1100_func.sdc) BD_SHIFT_SDC=$(abspath constraints/bd_eval_1100_shift.sdc) \
@@ -20,7 +30,7 @@ BD_1100_VARS = BD_BUILD=$(BD_1100_BUILD) BD_CONFIG=flow/bd_eval_1100/config.mk \
 # settings: make top-1100-gds builds build/bd_eval_1100/final.gds. The lane's
 # final database must exist first (make lane-1100-gds).
 .PHONY: top-1100-%
-top-1100-%: build/bd_eval_eco/src/sources.ok
+top-1100-%: $(BD_1100_SRC)/sources.ok
 	@test -f build/qr_lane_1100/final.odb || { echo "no routed 1.1 GHz lane: make lane-1100-gds first"; exit 1; }
 	$(MAKE) --no-print-directory $(BD_1100_VARS) top-$*
 
@@ -31,14 +41,14 @@ top-1100-%: build/bd_eval_eco/src/sources.ok
 # The comparison runs even when the checks fail, because the clock check fails
 # on any miss of its targets, which release 1.3 has as well.
 .PHONY: checks-1100
-checks-1100: build/bd_eval_eco/src/sources.ok
+checks-1100: $(BD_1100_SRC)/sources.ok
 	@status=0; \
 	$(MAKE) --no-print-directory -k checks CHECKS=build/checks_1100 BD_LANE_VIEWS=$(BD_1100_BUILD)/lane_views \
 	  CHECK_LANE_DEF=build/qr_lane_1100/final.def CHECK_TOP_DEF=$(BD_1100_BUILD)/final.def CLOCK_DEF=$(BD_1100_BUILD)/final.def \
 	  CHECK_LANE_OUT=build/signoff/qr_lane_1100 CHECK_TOP_OUT=build/signoff/bd_eval_1100 \
 	  CHECK_LANE_SDC=constraints/qr_lane_1100_func.sdc CHECK_TOP_SDC=constraints/bd_eval_1100_func.sdc \
 	  CHECK_IR_REPORTS="build/signoff/qr_lane_1100/report.json build/signoff/bd_eval_1100/report.json" \
-	  CHECK_RTL=build/bd_eval_eco/src/rtl CHECK_DESIGN=designs/bd_eval_1100.json CHECK_SIGNOFF=signoff/bd_eval_1100.toml \
+	  CHECK_RTL=$(BD_1100_SRC)/rtl CHECK_DESIGN=designs/bd_eval_1100.json CHECK_SIGNOFF=signoff/bd_eval_1100.toml \
 	  || status=1; \
 	$(MAKE) --no-print-directory check-clock-against CHECKS=build/checks_1100 || status=1; \
 	$(MAKE) --no-print-directory spares-check-1100 || status=1; \

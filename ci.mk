@@ -31,7 +31,7 @@ ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fa
 # the 1.1 GHz constraints against their generator, and the configurations
 # against the locked limits, with their design check, since a run that
 # judges nothing fails where the locked limits are not at hand
-ci-lock-1100: constraints-1100-check eco-sources
+ci-lock-1100: constraints-1100-check build/top_1100_src/sources.ok
 	signoff run signoff/qr_lane_1100.toml --only lock,design -j $(CI_THREADS) --out $(CI_BUILD)/qr_lane_1100_lock
 	signoff run signoff/bd_eval_1100.toml --only lock,design -j $(CI_THREADS) --out $(CI_BUILD)/bd_eval_1100_lock
 

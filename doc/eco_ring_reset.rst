@@ -104,8 +104,8 @@ Tests
    * - both resets on the node's own write, at the start of ``+test=resets``
      - It sends a read of DROPPED and then a write of 8'h00 to CTRL, and lowers both resets, each for its minimum
        length, half a core cycle before a core edge. The node's framing, state and handshake then hold the case
-       above, reached through the ports alone, and its request reaches the core 2.5 ns after the core's reset has
-       ended. A read of CTRL must give 8'h0F, and a group then runs on all four lanes. ``+test=power_up`` runs this
+       above, reached through the ports alone, and without the mend the core strobes the node's request 2 ns after
+       its own synchronized reset has ended. A read of CTRL must give 8'h0F, and a group then runs on all four lanes. ``+test=power_up`` runs this
        case alone.
 
 The bench reaches inside the design by no name, so both tests run on the synthesized and final netlists too, where the
@@ -169,6 +169,12 @@ trees, the clock leaf and the scan enable.
 The frozen check keeps release 1.2's placement and clock tree, and lists the three new registers as its only
 exceptions, since they are new sinks of the tree.
 
+.. image:: images/eco_ring_cells.png
+   :width: 60%
+
+The mend's seven cells (highlighted) beside the ring handshake, with the repeated code's top around them, drawn by
+``make eco-ring-image`` from the layout of ``make signoff`` at bdcdc25.
+
 The 1.1 GHz top
 ===============
 
@@ -178,4 +184,28 @@ The 1.1 GHz top has spare cells, and the mend is a metal-only change on the floo
 Results
 =======
 
-.. RESULTS
+``make signoff`` at bdcdc25, with the 1.1 GHz runs made again at 0dcc963 (Releases, "Release 1.7"), gave both ECO'd
+tops the same worst slacks as before the mend, and both meet their frozen tables and goals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``bd_eval_eco``
+     - ``bd_eval_1100_eco``
+   * - cells added, removed, resized, moved
+     - 58, 0, 0, 0 (7 of them the mend's)
+     - 3, 3, 0, 0 (the renamed flops)
+   * - nets routed again, all ECOs
+     - 118 of at most 136
+     - 41 of at most 120
+   * - worst setup at SS, hold at FF
+     - +61.8 ps, +2.1 ps
+     - +20.3 ps, +5.6 ps
+   * - equivalence with the patched synthesis and RTL
+     - pass
+     - pass
+
+The run records "Ring power-up ECO" and "Ring power-up mend on the 1.1 GHz top" give the changed paths before and
+after.

@@ -13,12 +13,30 @@ Unless a figure names another run, it comes from the routed top of ``make top-gd
 commit 5aca69c read (run record "Top-level sign-off, first whole run"), with the lane of the lane's sign-off run of
 commit 8816ef7 (run record "Lane sign-off run").
 
+Release 1.7: the ring's power-up mend in both parts
+===================================================
+
+Release 1.7 mends a power-up fault of the register ring in both parts. After a power-up at the minimum reset lengths a
+request raised from the ring node's power-up state could write CTRL or the SNR, so that lanes were disabled or every
+group got a wrong SNR until firmware wrote them again. Now every configuration and status register holds its reset
+value after a power-up (Interface, "Resets and the ring"). For the chip this means:
+
+* ``ring_rst_n`` must stay low for 4 rising edges of a running ``ring_clk``, also when ``ring_clk`` starts after
+  ``core_rst_n`` has risen. Both resets are asserted together at power-up, as before.
+* Nothing changes at the ports, in the register map, the frame timing or the other reset outcomes.
+* The 1.0 GHz part has seven more cells beside the ring handshake, and its figures are release 1.6's.
+* The 1.1 GHz part is release 1.6's layout with the rate floor and the mend made in metal. Its top's spare list
+  (``bd_eval_spares.csv`` of ``make handoff-1100``) holds 849 spares, 11 of them used (seven by the rate floor, four
+  gates by the mend), since the mend's three spare flops were renamed to the registers they now hold. Release 1.5's
+  1.1 GHz hand-off has the fault, so this release's is the one to integrate, with release 1.6's clock and spare figures
+  below.
+
 Release 1.6: the second layout of the 1.1 GHz part
 ==================================================
 
 Release 1.6 lays out the 1.1 GHz part again. That layout misses the insertion window at four clock gates by up to
-2.2 ps and holds 3.1% of spares in the top, where release 1.5 met both, so release 1.5's 1.1 GHz hand-off stays the
-one to integrate, and the figures below say what would change with release 1.6's. Nothing changes at the ports: the outline, every port, pin shape and
+2.2 ps and holds 3.1% of spares in the top, where release 1.5 met both. Release 1.7 carries this layout, and the
+figures below say what changes against release 1.5's. Nothing changes at the ports: the outline, every port, pin shape and
 pin order are release 1.3's, which the top's frozen check proves, and the function is release 1.5's with the rate
 floor. The 1.0 GHz part is unchanged, byte for byte.
 

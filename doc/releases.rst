@@ -864,3 +864,162 @@ Open items
 - Figures that rest on the SRAMs' typical-only views (power, IR drop, SRAM paths) are estimates.
 
 ``signoff run --release`` was not run, because it allows no open item.
+
+Release 1.7
+===========
+
+:Commit: bdcdc25 for the 1.0 GHz part and 0dcc963 for the 1.1 GHz part; the commits between them give the 1.1 GHz top
+         a source copy of its own, and the commits after 0dcc963 change documents and records only
+:Tag: none
+:Run: ``make signoff`` from a clean checkout of bdcdc25, started 14:28 UTC with an empty build folder, three runs at a
+      time. Its 1.1 GHz top was synthesized from the 1.0 GHz ECO copy, which by then held the power-up mend, so the
+      1.1 GHz metal-only mend found its registers already there and stopped. The same checkout was brought to 0dcc963,
+      ``make signoff-layouts-1100`` laid out the 1.1 GHz top and its ECOs again (the lane was unchanged), and the
+      status targets of ``bd_eval_1100``, ``bd_eval_1100_eco``, ``checks-1100`` and ``checks-1100-eco`` ran the
+      1.1 GHz runs and checks again, started 16:25 UTC. ``make handoff`` and ``make handoff-1100`` ran in the same
+      checkout at 0dcc963 (manifests: no changes)
+
+Both parts carry the ring's power-up mend (the document "Ring power-up ECO"). A request that the ring node raised from
+its power-up state, before its own reset acted, could be served by the core once the core's reset had ended and write
+CTRL or the SNR, after a power-up that met every documented minimum length. In ``ring_regs`` the raw ``ring_rst_n`` is
+now synchronized on ``core_clk``, and from a time when both resets are asserted together until it rises, requests are
+acknowledged without effect. A ring reset alone or a core reset alone keeps its outcomes.
+
+Changes
+-------
+
+- ``eco/ring_reset_rtl.patch`` (the mend) and ``eco/ring_reset_tb.patch`` (its tests) apply after the repeated code in
+  the 1.0 GHz ECO copy and after the rate floor in the 1.1 GHz copy. Every bench run reads back the registers with
+  fixed reset values after its power-up, and ``+test=resets`` begins with both resets falling while the node holds a
+  write of CTRL of its own. ``make ring-bench-unmended-fails`` shows that case failing without the mend.
+- ``flow/bd_eval_eco/eco_ring_reset.tcl`` adds the mend's three flops and four gates beside the ring handshake of the
+  1.0 GHz top, after the repeated code (``make eco-ring-layout``). ``flow/bd_eval_1100_eco/eco_ring_reset.tcl`` makes it
+  in metal on the 1.1 GHz top after the rate floor, with three spare flops renamed to their registers, two inverters,
+  an AO22 and an AND2 (``make ring-1100-layout``). Both ECO configurations' bounds grow by the mend's.
+- The 1.1 GHz top's sources are a copy of their own with the repeated code alone, release 1.3's function, so that its
+  netlist and layout stay release 1.6's.
+- The Interface states the hold after a power-up, and the ring reset's minimum as 4 rising edges of a running
+  ``ring_clk``. The mend was reviewed on concrete cases (RP1 to RP4 in the design review).
+- The Interface, lane numerics and plan were corrected where they did not say what the design does (a second invalid
+  candidate, the accuracy table from a run of 100,000 groups a kind, repeated users, ring cycle counts, the dispatch
+  and frame times, outstanding candidates, held writes, seeds and STATUS_HI), and the README's target for the top's own
+  logic is the requirements' 13,000 cells.
+- The top's grid script describes the M8 straps and the four-cut stacks that it builds.
+
+Release 1.5's 1.1 GHz layout has the power-up fault, so the 1.1 GHz part of this release, on release 1.6's layout,
+becomes the one for the chip, with release 1.6's clock and spare misses (below).
+
+Verdicts and figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - figure
+     - ``qr_lane``
+     - ``bd_eval``
+     - ``bd_eval_eco``
+     - ``qr_lane_1100``
+     - ``bd_eval_1100``
+     - ``bd_eval_1100_eco``
+   * - verdict
+     - OPEN, 27 pass
+     - OPEN, 28 pass
+     - OPEN, 29 pass (frozen with its goals)
+     - OPEN, 27 pass
+     - OPEN, 29 pass (frozen)
+     - OPEN, 29 pass (frozen with its goals)
+   * - open sign-off items
+     - mutants
+     - levels
+     - levels
+     - mutants
+     - levels
+     - levels
+   * - setup slack at SS
+     - +26.1 ps
+     - +61.8 ps
+     - +61.8 ps
+     - +23.6 ps
+     - +20.3 ps
+     - +20.3 ps
+   * - hold slack at FF
+     - +9.1 ps
+     - +2.1 ps
+     - +2.1 ps
+     - +7.8 ps
+     - +5.6 ps
+     - +5.6 ps
+   * - static IR drop, VDD / VSS
+     - 0.18% / 0.29%
+     - 1.50% / 1.74%
+     - 1.50% / 1.74%
+     - 0.28% / 0.25%
+     - 1.65% / 1.91%
+     - 1.65% / 1.91%
+   * - cells placed (spares apart)
+     - 32,270
+     - 32,130
+     - 32,188 (58 added, 118 nets routed again)
+     - 32,589 and 468 spares
+     - 30,716 and 964 spares (1,247 hold buffers)
+     - the same (3 renamed spare flops counted as added and removed, 41 nets routed again)
+   * - power on the workload (SRAMs by estimate)
+     - 40.5 mW
+     - 193.3 mW
+     - 193.3 mW
+     - 44.6 mW
+     - 212.7 mW
+     - 212.7 mW
+   * - testbench, mutants, coverage
+     - 12 runs; 25 of 30; 95.8% / 93.1%
+     - 12 runs; 28 of 30; 97.9% / 95.7%
+     - 12 runs with the power-up tests; 28 of 30; 97.9% / 95.7%
+     - 12 runs; 25 of 30; 95.8% / 93.1%
+     - 12 runs; 28 of 30; 97.9% / 95.7%
+     - 12 runs (floor and power-up revision); 28 of 30; 98.0% / 95.8%
+   * - DRC (the command's draw of windows), LVS, equivalence
+     - 0 markers; pass
+     - 0 markers; pass
+     - 0 markers; pass
+     - 0 markers; pass
+     - 0 markers; pass
+     - 0 markers; pass
+
+The three DEFs of the 1.0 GHz part and the three of the 1.1 GHz part are byte for byte those of the integration
+build, and the lanes' and the two start tops' are release 1.6's. ``make checks-eco`` passes scan, the four-state
+reset, SLVT, flat timing (+26.1 ps SS, +2.1 ps FF, the worst boundary figure 6.3 ps on lane 1's ``ld_valid``), IR
+across levels (1.682% and 2.027%), latency and the feed points, and fails on the clock tree's known misses (79.5 ps at
+SS, 54.7 ps at FF). ``make eco-slack-moves`` lists 109 setup and 38 hold endpoints moved by more than 5 ps, ten and one
+of them the mend's (run record "Ring power-up ECO").
+
+``make checks-1100`` gives release 1.6's figures: scan, the four-state reset, SLVT (lane 11.0%, top 8.3%), flat
+timing with every crossing net joined (+20.3 ps SS, +5.6 ps FF, the worst boundary figure 25.5 ps on lane 3's
+``ld_valid``), IR across levels (1.93% and 2.16%), latency, the feed points, the hold buffers (1,247 of 1,500) and the
+spare check pass, and the clock tree fails with 80.0 ps at SS and 52.8 ps at FF, worse than release 1.3 on 10 of 12
+items. ``make checks-1100-eco`` on the ECO'd top passes scan (9 top chains, three of them one flop longer), the
+four-state reset, SLVT, flat timing (+20.3 ps SS, +5.6 ps FF, the worst boundary figure 25.5 ps) and IR across levels
+(1.93% and 2.16%), latency, the feed points and the hold buffers. Its clock tree, with the mend's three flops among
+6,005 sinks, gives the same 80.0 ps at SS and 52.8 ps at FF and the same verdict against release 1.3. The three check
+runs fail on the clock tree alone, so ``make signoff`` exits non-zero.
+
+Open items
+----------
+
+- ``qr_lane`` and ``qr_lane_1100`` mutants: 25 of 30 caught against 26 needed; the same RTL, bench and survivors.
+- ``bd_eval``, ``bd_eval_eco``, ``bd_eval_1100`` and ``bd_eval_1100_eco`` levels: open while their lane is.
+- Clock tree (``make check-clock``): both parts miss the skew targets, and the 1.1 GHz top keeps release 1.6's misses
+  of four clock gates' insertion window and of the ungated registers' spread.
+- Spare share: 3.1% of the 1.1 GHz top's cells and 1.4% of the lane's, against about 1%.
+- The top's own logic is about twice the requirements' estimate of 13,000 cells.
+- The power-up mend's review left two items open: the constraints bound ``ring_rst_n`` at 4 ns where the mend needs the
+  new synchronizer to see it within about 3.6 ns of the node's at 1.1 GHz (the layouts' paths are far shorter), and
+  the bench runs one ring phase and no late ``ring_clk`` start (design review RP2 and RP4). The power-up readback alone
+  catches the fault at about one random start in 5,000, so the directed case carries the test.
+- The accuracy table's dependent-stream worst was still growing at 100,000 groups, and the accuracy script draws only
+  one form of dependent streams; about one group in 10,000 to 20,000 with the -1 or -j form keeps a residue above the
+  pivot threshold (Lane numerics).
+- Figures that rest on the SRAMs' typical-only views (power, IR drop, SRAM paths) are estimates.
+
+``signoff run --release`` was not run, because it allows no open item.

@@ -137,4 +137,54 @@ same database byte for byte, since the acknowledge is itself ungated.
 Sign-off
 --------
 
-.. SIGNOFF
+``make signoff`` from a clean checkout of bdcdc25 (started 14:28 UTC, empty build folder, four threads a run) gave
+the 1.0 GHz ECO'd top a DEF byte for byte that of the integration build, and::
+
+    PASS  frozen       7 of 7 items passed        (clock_tree: frozen.except allows 3 changes)
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  goals        cells_added 58 (at most 58), cells_removed 0, cells_resized 0, cells_moved 0,
+                       nets_rerouted 118 (at most 136)
+    SIGNOFF OPEN bd_eval_eco (not signed off): 29 passed; open: levels
+
+.. list-table:: the 1.0 GHz ECO'd top, release 1.6 against this run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.6 (79c7b7e)
+     - release 1.7 (bdcdc25)
+   * - setup at SS, hold at FF
+     - +61.8 ps, +2.1 ps
+     - +61.8 ps, +2.1 ps
+   * - cells added, nets routed again
+     - 51, 106
+     - 58, 118
+   * - static IR drop, VDD and VSS
+     - 1.50%, 1.74%
+     - 1.50%, 1.74%
+   * - power on the workload
+     - 193.3 mW
+     - 193.3 mW
+   * - bench, line and branch coverage, mutants
+     - 12 runs, 97.97%, 95.79%, 28 of 30
+     - 12 runs, 97.92%, 95.70%, 28 of 30
+   * - synthesis of the patched RTL
+     - 25,450 cells
+     - 24,766 cells
+
+The synthesized netlist moved by 2.7%, more than the sign-off record's 2%, because synthesis maps the patched top
+again as a whole. The record was written again by the run's ``--record``. The mutant draw took one mutant from the
+mend's strobe line, which ``+test=ring_reset`` caught.
+
+``make checks-eco`` in the same run passes as before on scan (9 top chains), the four-state reset, SLVT (6.1% top),
+flat timing (+26.1 ps SS, +2.1 ps FF, the worst boundary figure 6.3 ps on lane 1's ``ld_valid``), IR across levels
+(1.682% and 2.027%), latency and feed points, and fails on the clock tree's known misses with release 1.3's figures
+(79.5 ps at SS, 54.7 ps at FF over all sinks, the ungated registers 35.1 ps at FF).
+
+``make eco-slack-moves`` on the same runs lists 109 setup endpoints at SS and 38 hold endpoints at FF moved by more
+than 5 ps, against 99 and 37 for the repeated code alone. The ten new setup moves are the mend's: four bits of
+``u_ring.u_regs.read_data`` lose 7 to 20 ps (the read data's enable now passes the strobe's AND2) and keep over 550 ps,
+the ``ring_rst_n`` net's loads lose 10 to 15 ps against their 4 ns bound with the new synchronizer on the net, and
+the scan hop into ``u_request_sync.meta`` loses 5.6 ps and keeps 827.8 ps. The new hold move is the register bank's
+clock gate enable, 9.9 ps kinder through the same AND2. The worst slack of neither corner moved.

@@ -83,3 +83,14 @@ bd_eval_1100_eco on run v1: rate floor in group 31 (233.9 um of wire; 20 nets ro
 qr_lane_1100 sign-off: make signoff from a clean checkout of 79c7b7e (open on mutants; 26 spare groups; utilization 52.1%),23.6,0.0,7.8,,0,5040
 bd_eval_1100 sign-off: make signoff from a clean checkout of 79c7b7e (open on the lane; 56 spare groups; 1247 hold buffers; clock 80.0/52.8 ps),20.3,0.0,5.6,,0,4842
 bd_eval_1100_eco sign-off: make signoff from a clean checkout of 79c7b7e (open on the lane; rate floor in group 31; frozen 20 nets),20.3,0.0,5.6,,0,4842
+bd_eval_eco ring power-up stage: first run (strobe gate also took the next flop's scan input),47.1,,2.6,,0,
+bd_eval_eco ring power-up stage: second run (scan inputs left out of the strobe; a cell and a net of one name stopped the sign-off netlist reader),47.1,,2.6,,0,
+bd_eval_eco ring power-up stage: third run (nets named apart from cells; 7 cells within 1.8 um of the acknowledge; 12 nets),47.1,,2.6,,0,
+qr_lane sign-off: make signoff from a clean checkout of bdcdc25 (open on mutants; layout as release 1.6),26.1,0.0,9.1,,0,4939
+bd_eval sign-off: make signoff from a clean checkout of bdcdc25 (open on the lane; layout as release 1.6),61.8,0.0,2.1,,0,4836
+bd_eval_eco sign-off: make signoff from a clean checkout of bdcdc25 (open on the lane; repeated code and ring power-up mend; 58 cells added; frozen 118 nets),61.8,0.0,2.1,,0,4842
+qr_lane_1100 sign-off: make signoff from a clean checkout of bdcdc25 (open on mutants; layout as release 1.6),23.6,0.0,7.8,,0,5040
+bd_eval_1100 sign-off: the same checkout at 0dcc963 (open on the lane; its own source copy; layout as release 1.6),20.3,0.0,5.6,,0,4842
+bd_eval_1100_eco sign-off: the same checkout at 0dcc963 (open on the lane; rate floor and ring power-up mend in metal; 3 renamed spare flops; frozen 41 nets),20.3,0.0,5.6,,0,4842
+bd_eval_1100_eco ring power-up stage: first run (two scan hops behind gated registers missed hold at FF; stage stopped),,,-14.5,,0,
+bd_eval_1100_eco ring power-up stage: second run (hops behind ungated core_clk registers; 7 spares; 21 nets),10.8,,12.0,,0,

@@ -137,3 +137,13 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# ring reset into core_clk registers
+# The ECO revisions also take ring_rst_n through a synchronizer on core_clk,
+# whose output sets the ring handshake's power-up hold only while the core's
+# synchronized reset is still asserted. Like any raw reset path into registers
+# of a clock, it is bounded to one period of that clock, core_clk's here, and
+# not to the ring's. The tops without the mend have no such register.
+if {[llength [get_cells -quiet {u_ring.u_regs.u_ring_reset_sync.*}]]} {
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks core_clk]
+}

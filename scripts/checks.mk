@@ -16,7 +16,7 @@ CHECK_LANE_LEF ?= $(wildcard $(BD_LANE_VIEWS)/qr_lane.lef)
 .PHONY: check-inputs checks checks-fail check-scan check-scan-fails check-slvt check-slvt-fails check-ir check-ir-fails \
   check-reset check-reset-fails check-flat check-flat-estimate check-flat-fails check-flat-cut check-latency check-latency-fails \
   check-clock check-clock-fails check-sources check-sources-fails check-hold-buffers check-hold-buffers-fails \
-  clock-reference check-clock-against check-clock-against-fails
+  clock-reference check-clock-against check-clock-against-fails check-reset-bound check-reset-bound-fails
 
 # Each check fails on a miss and on anything that it cannot read or run. Its
 # twin ending in -fails passes only when the check refuses a broken input.
@@ -213,6 +213,50 @@ check-latency-fails:
 	grep -q "^MISS latency figures: load_latency_cycles: 8 cycles" $(CHECKS)/latency_fails.log
 	grep -q "^MISS latency figures: reflector_loop_cycles: 26 cycles" $(CHECKS)/latency_fails.log
 	@echo "the latency check refuses a run with 8 load cycles and a 26-cycle loop"
+
+# raw resets into the other clock's registers, on the sign-off run's netlist
+# and SS parasitics
+# Only the tops with the ring's power-up mend have such a register, and the
+# check fails where the mend's synchronizer is not among the paths.
+BOUND_REGISTERS ?= u_ring.u_regs.u_ring_reset_sync.meta*
+
+# $(call reset_bound,sdc,output folder)
+reset_bound = mkdir -p $(2) && test -n "$(CHECK_LANE_LIB)" || { echo "FAIL reset bound: no lane view"; exit 2; }; \
+  env -u BD_SCAN_FREE -u LANE_SCAN_FREE BOUND_OUT=$(2) BOUND_REGISTERS='$(BOUND_REGISTERS)' \
+  BOUND_LIBS="$(call corner_libs,SS) $(CHECK_LANE_LIB)" BOUND_NETLIST=$(CHECK_TOP_OUT)/layout/final.v \
+  BOUND_SPEF=$(CHECK_TOP_OUT)/parasitics/SS.spef BOUND_SDC=$(1) \
+  sta -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/reset_bound.tcl > $(2)/run.log 2>&1
+
+check-reset-bound:
+	@$(call reset_bound,$(CHECK_TOP_SDC),$(CHECKS)/reset_bound); status=$$?; \
+	grep "reset bound" $(CHECKS)/reset_bound/run.log || tail -5 $(CHECKS)/reset_bound/run.log; exit $$status
+
+# The check must refuse the constraints without the core period bound, which
+# leave the synchronizer at the ring reset's own 4,000 ps.
+RESET_BOUND_CASES := $(CHECKS)/reset_bound_cases
+
+check-reset-bound-fails:
+	@mkdir -p $(RESET_BOUND_CASES)
+	sed '/-from \[get_ports ring_rst_n\] -to \[get_clocks core_clk\]/d' $(CHECK_TOP_SDC) > $(RESET_BOUND_CASES)/unbounded.sdc
+	! cmp -s $(CHECK_TOP_SDC) $(RESET_BOUND_CASES)/unbounded.sdc
+	@$(call reset_bound,$(RESET_BOUND_CASES)/unbounded.sdc,$(RESET_BOUND_CASES)); test $$? -eq 1
+	grep "^MISS reset bound: ring_rst_n to u_ring.u_regs.u_ring_reset_sync.meta.*bound 4000.0 ps.*above one period" \
+	  $(RESET_BOUND_CASES)/run.log
+	@echo "the reset bound check refuses the ring reset's 4,000 ps on the hold's synchronizer"
+
+# both delivered parts
+.PHONY: reset-bound reset-bound-fails
+RESET_BOUND_1100 := CHECKS=build/checks_1100_eco CHECK_TOP_OUT=build/signoff/bd_eval_1100_eco \
+  CHECK_TOP_SDC=constraints/bd_eval_1100_func.sdc BD_LANE_VIEWS=build/bd_eval_1100/lane_views
+RESET_BOUND_1000 := CHECKS=build/checks_eco CHECK_TOP_OUT=build/signoff/bd_eval_eco
+
+reset-bound:
+	$(MAKE) --no-print-directory check-reset-bound $(RESET_BOUND_1000)
+	$(MAKE) --no-print-directory check-reset-bound $(RESET_BOUND_1100)
+
+reset-bound-fails:
+	$(MAKE) --no-print-directory check-reset-bound-fails $(RESET_BOUND_1000)
+	$(MAKE) --no-print-directory check-reset-bound-fails $(RESET_BOUND_1100)
 
 # clock tree of the routed top, SS then FF, one corner a session
 # Both corners run even when the first misses, so one run shows both tables.

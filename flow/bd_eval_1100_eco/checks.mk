@@ -1,6 +1,6 @@
 # the project's checks on the ECO'd 1.1 GHz hierarchy: the 1.1 GHz lane beside
 # the top with the rate floor, its sign-off runs, constraints and function, then
-# its clock tree against release 1.3's (make include)
+# its clock tree against release 1.3's and the raw resets' bounds (make include)
 .PHONY: checks-1100-eco
 checks-1100-eco: $(FLOOR_SRC)/sources.ok
 	@status=0; \
@@ -12,4 +12,5 @@ checks-1100-eco: $(FLOOR_SRC)/sources.ok
 	  CHECK_RTL=$(FLOOR_SRC)/rtl CHECK_DESIGN=designs/bd_eval_1100_eco.json CHECK_SIGNOFF=signoff/bd_eval_1100_eco.toml \
 	  || status=1; \
 	$(MAKE) --no-print-directory check-clock-against CHECKS=build/checks_1100_eco || status=1; \
+	$(MAKE) --no-print-directory check-reset-bound $(RESET_BOUND_1100) || status=1; \
 	exit $$status

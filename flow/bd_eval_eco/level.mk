@@ -105,10 +105,14 @@ $(ECO_BUILD)/%.def: $(ECO_BUILD)/%.odb
 # the project's checks on the ECO'd top, the release's top, beside the lane
 .PHONY: checks-eco
 checks-eco: $(ECO_SRC)/sources.ok
+	@status=0; \
 	$(MAKE) --no-print-directory -k checks CHECKS=build/checks_eco \
 	  CHECK_TOP_DEF=$(ECO_BUILD)/final.def CLOCK_DEF=$(ECO_BUILD)/final.def CHECK_TOP_OUT=build/signoff/bd_eval_eco \
 	  CHECK_IR_REPORTS="build/signoff/qr_lane/report.json build/signoff/bd_eval_eco/report.json" \
-	  CHECK_RTL=$(ECO_SRC)/rtl CHECK_DESIGN=designs/bd_eval_eco.json CHECK_SIGNOFF=signoff/bd_eval_eco.toml
+	  CHECK_RTL=$(ECO_SRC)/rtl CHECK_DESIGN=designs/bd_eval_eco.json CHECK_SIGNOFF=signoff/bd_eval_eco.toml \
+	  || status=1; \
+	$(MAKE) --no-print-directory check-reset-bound $(RESET_BOUND_1000) || status=1; \
+	exit $$status
 
 # The hand-off views are those of the ECO'd top, the release's top.
 HANDOFF_TOP_ODB := $(ECO_BUILD)/final.odb

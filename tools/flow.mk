@@ -6,6 +6,10 @@ EQCHECK ?= /usr/local/bin/eqcheck
 FOUR_STATE_SIM ?= poppy sim
 NUM_CORES ?= 6
 
+# a four-state testbench run: file list, top module, plusargs
+# $(call four_state_run,file list,top,plusargs)
+four_state_run = $(FOUR_STATE_SIM) -f $(1) --top $(2) $(3)
+
 # kit views at the slow corner, every threshold flavour, macros after the cells
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
 ASAP7_NLDM = $(ASAP7_DIR)/lib/NLDM

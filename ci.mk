@@ -16,9 +16,11 @@ ci-function-eco: eco-sources
 	$(MAKE) --no-print-directory eco-data-check
 	signoff run signoff/bd_eval_eco.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/bd_eval_eco_function
 
-# the rate floor revision's bench data and bench, on its patched copy
+# the rate floor revision's bench data and bench, on its patched copy, and the
+# power-up hold of both copies against the ring reset's path delay
 ci-function-floor: floor-sources
 	$(MAKE) --no-print-directory floor-data-check
+	$(MAKE) --no-print-directory ring-hold-delay
 	signoff run signoff/bd_eval_1100_eco.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_BUILD)/bd_eval_1100_eco_function
 
 ci-unit:
@@ -26,7 +28,7 @@ ci-unit:
 
 # checks of the project's own that must refuse a broken input
 ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails constraints-1100-check-fails check-hold-buffers-fails check-clock-against-fails \
-  floor-data-check-fails spares-fails lane-view-timing-fails check-flat-cut
+  floor-data-check-fails spares-fails lane-view-timing-fails check-flat-cut ring-hold-delay-fails
 
 # the 1.1 GHz constraints against their generator, and the configurations
 # against the locked limits, with their design check, since a run that

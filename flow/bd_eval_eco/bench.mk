@@ -77,3 +77,28 @@ ring-bench-unmended-fails: eco-sources floor-sources
 	$(call ring_unmended,eco,designs/bd_eval_eco.json,$(ECO_SRC),$(ECO_RTL_PATCH))
 	$(call ring_unmended,floor,designs/bd_eval_1100_eco.json,$(FLOOR_SRC),\
 	  $(filter-out $(ECO_RING_RTL_PATCH),$(filter %rtl.patch,$(FLOOR_PATCHES))))
+
+# The power-up hold against a delay on ring_rst_n's path to the core side's
+# synchronizer, on each copy's RTL with the mend: at one core period, the
+# constraints' bound, every power-up must keep CTRL at its reset value.
+RING_HOLD := build/ring_hold
+ring_hold_files = tb/ring/ring_hold_tb.sv $(addprefix $(1)/rtl/,ring_regs.sv sync_ff.sv reset_sync.sv clk_gate.sv) \
+  models/ICGx1_ASAP7_75t_R.v
+
+# $(call ring_hold,name,copy,core period,path delay)
+ring_hold = mkdir -p $(RING_HOLD) && printf '%s\n' $(call ring_hold_files,$(2)) > $(RING_HOLD)/$(1).f && \
+  $(call four_state_run,$(RING_HOLD)/$(1).f,ring_hold_tb,+core_period=$(3) +path_delay=$(4)) > $(RING_HOLD)/$(1).log 2>&1
+
+.PHONY: ring-hold-delay ring-hold-delay-fails
+ring-hold-delay: eco-sources floor-sources
+	@$(call ring_hold,eco_1000,$(ECO_SRC),1000,1000) || { tail -5 $(RING_HOLD)/eco_1000.log; exit 1; }
+	@grep "^ring hold:" $(RING_HOLD)/eco_1000.log
+	@$(call ring_hold,floor_909,$(FLOOR_SRC),909,909) || { tail -5 $(RING_HOLD)/floor_909.log; exit 1; }
+	@grep "^ring hold:" $(RING_HOLD)/floor_909.log
+
+# At the ring reset's own bound of 4,000 ps the 1.1 GHz part must lose some.
+ring-hold-delay-fails: floor-sources
+	@$(call ring_hold,floor_4000,$(FLOOR_SRC),909,4000); test $$? -eq 1
+	grep "^ring hold: core period 909 ps, ring_rst_n path 4000 ps: [0-9]* of 310" $(RING_HOLD)/floor_4000.log
+	grep -q "ring hold: phase .*CTRL reads 0 after the power-up" $(RING_HOLD)/floor_4000.log
+	@echo "the power-up hold is missed with 4,000 ps on the ring reset's path at 1.1 GHz"

@@ -1,6 +1,6 @@
 """Rate error of the lane's fixed-point path against double precision, over random channels.
 
-Run from the repository root: python3 -m model.accuracy [--groups N] [--seed S] [--forms=1,j,-1,-j]
+Run from the repository root: python3 -m model.accuracy [--groups N] [--seed S] [--kinds=...] [--forms=1,j,-1,-j]
 """
 
 import argparse
@@ -52,9 +52,14 @@ def reference_rate(gram, shift, rho):
     return math.log2(1 + rho * t + rho * rho * d)
 
 
-def kinds(forms):
-    return (["rayleigh", "spread10", "spread20", "spread30", "repeated"]
-            + ["dependent " + form for form in forms] + ["weak"])
+KINDS = ("rayleigh", "spread10", "spread20", "spread30", "repeated", "dependent", "weak")
+
+
+def kinds(names, forms):
+    out = []
+    for name in names:
+        out.extend(["dependent " + form for form in forms] if name == "dependent" else [name])
+    return out
 
 
 def group_case(rng, kind):
@@ -115,12 +120,12 @@ class Row:
         return text + "".join(" %9.4f" % value for value in self.rate_error)
 
 
-def measure(groups, seed, forms):
+def measure(groups, seed, names, forms):
     rng = np.random.default_rng(seed)
     print("%-22s %8s %8s %8s" % ("kind, users", "t rel", "d/t^2", "users")
           + "".join(" %9s" % ("%d dB" % snr) for snr in SNR_DB))
     worst_full = worst_own = 0.0
-    for kind in kinds(forms):
+    for kind in kinds(names, forms):
         full = Row(kind + (" full" if kind.startswith("dependent") else ""))
         own = Row(kind + " own")
         full_kept = Row(kind + " full kept")
@@ -168,14 +173,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--groups", type=int, default=40, help="groups of each kind")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--kinds", default=",".join(KINDS), help="kinds of group to draw (default %(default)s)")
     parser.add_argument("--forms", default=",".join(FORMS),
                         help="dependent forms to draw, stream 1 = factor x stream 0, e.g. --forms=j (default %(default)s)")
     args = parser.parse_args()
+    names = args.kinds.split(",")
     forms = args.forms.split(",")
-    for form in forms:
-        if form not in FORMS:
-            parser.error("unknown form %r, choose from %s" % (form, ", ".join(FORMS)))
-    measure(args.groups, args.seed, forms)
+    for value, known in [(name, KINDS) for name in names] + [(form, FORMS) for form in forms]:
+        if value not in known:
+            parser.error("unknown value %r, choose from %s" % (value, ", ".join(known)))
+    measure(args.groups, args.seed, names, forms)
 
 
 if __name__ == "__main__":

@@ -143,9 +143,14 @@ by 12 as the column's threshold. A pivot column whose N is at or below its thres
 norm, -36 dB) gets no reflector. The pivot row stays, and the next column of the factorization is read from row p into
 the reflector buffer by a fill pass, which also gives its norm. A repeated user or a user whose two streams are
 dependent leaves a residue of a few operand LSBs, mostly far below the threshold, and an all-zero user meets it with
-N = 0. Where stream 1 is -1 or -j times stream 0, about one group in 10,000 to 20,000 left a residue above the threshold
-in a run of such groups (the accuracy script draws only the j form), so that the lane kept a direction that the
-reference drops. The worst such user was 0.057 bit/s/Hz off at 0 dB, and a full-rank user beside one 0.022 off.
+N = 0.
+
+The residue can pass the threshold, though, because the lane rounds half up and so rounds x and -x differently. The
+lane then keeps a direction that the reference drops. In the accuracy runs (Accuracy) this happened only with stream 1
+= -1 x stream 0, in 19 of 280,000 groups (about one in 15,000), and never with the equal and j forms (80,000 groups
+each) or the -j form (280,000 groups). In those 19 groups a dependent user was up to 0.0662 bit/s/Hz off at 0 dB, and a
+full-rank user beside one up to 0.0905 at 0 to 40 dB. The -1 group in ``tests/cases/accuracy_groups.txt`` keeps such a
+direction in the finish of user 2, whose rate is 0.0956 below the reference at 0 dB and 0.1032 at 40 dB.
 
 For example, with candidate (A, A, B, C), A on antennas 0 and 1, B on 2 and 3 and C on 4 and 5, the prefix of copy A
 factors A's two columns, finds A's second copy below the threshold twice and ends with pivot row 2. The finish of user
@@ -288,31 +293,60 @@ Accuracy
 normalized input. The reference orthogonalizes the other users' columns in the lane's order and drops a column whose
 residual has at most 2^-12 of its original squared norm, so it makes the lane's rank decisions without its rounding.
 The channels are Rayleigh with power spreads of 0 to 30 dB between users, repeated users, users with dependent streams
-3 and 9 dB below the group's first user, and users whose second stream is 20 or 30 dB weaker. The SNR is that of the
-group's strongest user, set through the SNR register at 0, 10, 20, 30 and 40 dB, so the other users of a group see
-less. The Gram error is at the level that the 12-bit quantization of the input alone gives.
+3 and 9 dB below the group's first user, and users whose second stream is 20 or 30 dB weaker. Two streams are exactly
+dependent when they are so in the 16-bit input: equal, or one stream j, -1 or -j times the other. The script draws each
+of the four forms as a kind of its own (``--forms``). The SNR is that of the group's strongest user, set through the
+SNR register at 0, 10, 20, 30 and 40 dB, so the other users of a group see less. The Gram error is at the level that
+the 12-bit quantization of the input alone gives, except in the groups in which the lane keeps a dependent user's
+second direction, whose users' t is up to 4.8% off.
 
-The table gives the worst errors of ten runs of 10,000 groups of each kind (``python3 -m model.accuracy --groups 10000
---seed S`` for S = 1 to 10), rounded up. No figure is given outside 0 to 40 dB.
+The table gives the largest errors of the runs below, as the script prints them. They are not bounds, and the weak row
+and the rows of the -1 form rest on a few rare groups. No figure is given outside 0 to 40 dB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - run
+     - command
+     - groups of each kind
+   * - main
+     - ``python3 -m model.accuracy --groups 10000 --seed S`` for S = 1 to 8
+     - 80,000 of every kind, and of each dependent form
+   * - rare groups
+     - ``python3 -m model.accuracy --groups 50000 --seed S --kinds=dependent,weak --forms=-1,-j`` for S = 11 to 14
+     - 200,000 weak, and of the -1 and -j forms
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - users
-     - worst rate error, 0 to 40 dB of the strongest user
-   * - full rank with a power spread of 0 to 30 dB, and the other users of groups with a repeated user or dependent
-       streams
-     - 0.015 bit/s/Hz
+     - largest rate error, 0 to 40 dB of the strongest user
+   * - full rank with a power spread of 0 to 30 dB, and the other users of groups with a repeated user or with
+       dependent streams of the equal, j or -j form
+     - 0.0141 bit/s/Hz
+   * - the other users of groups with dependent streams of the -1 form
+     - 0.0905 bit/s/Hz, and 0.1032 in the -1 group of ``tests/cases/accuracy_groups.txt``
    * - second stream 20 or 30 dB below the first, and the other users of its group
-     - 0.33 bit/s/Hz
-   * - two exactly dependent streams
-     - 0.011, 0.068, 0.55, 2.5 and 5.5 bit/s/Hz at 0, 10, 20, 30 and 40 dB
+     - 0.3572 bit/s/Hz
+   * - two equal streams
+     - 0.0088 bit/s/Hz
+   * - two streams of the j form
+     - 0.0097, 0.0579, 0.4820, 2.2956 and 5.2313 bit/s/Hz at 0, 10, 20, 30 and 40 dB
+   * - two streams of the -1 form
+     - 0.0662, 0.0711, 0.5746, 2.5429 and 5.4838 bit/s/Hz at 0, 10, 20, 30 and 40 dB
+   * - two streams of the -j form
+     - 0.0110, 0.0599, 0.5008, 2.3669 and 5.3671 bit/s/Hz at 0, 10, 20, 30 and 40 dB
 
-Two streams are exactly dependent when they are so in the 16-bit input: equal, or one stream j, -1 or -j times the
-other. The lane's operands need not be, because a negative shift rounds x and -x differently. The run draws stream 1 = j
-x stream 0, and the other forms are not in it. The dependent row's worst errors still rose from the first six runs to
-all ten (from 5.2 to 5.5 bit/s/Hz at 40 dB), so a larger run can exceed them. A weak second stream has only a few
-significant operand bits. A user whose two streams are exactly dependent has d = 0 in double precision, while the
-fixed-point d keeps a rounding floor of about 10^-6 t^2, which the rate sees once SNR^2 d passes SNR t. The copies of a
-repeated user are not rated: they add 0 to the sum, and their beats are given in the Interface ("Repeated users").
+A weak second stream has only a few significant operand bits. A user whose two streams are exactly dependent has d = 0
+in double precision. Two equal streams stay equal through the lane, so the fixed-point d is 0 as well and the error
+stays at the full-rank level. In the other forms the lane's operands need not be dependent, because the lane rounds half
+up. The fixed-point d then keeps a rounding floor of about 10^-6 t^2, which the rate sees once SNR^2 d passes SNR t.
+The -1 form's 0 dB figure and the row of its group's other users come from the few groups in which the lane keeps the
+dependent user's second direction (Identity reflector and pivot row).
+
+``tests/cases/accuracy_groups.txt`` holds a group of the -1 form and a group of the weak kind with the model's rates and
+the reference's to 5 decimals, and ``python3 tests/cases/check_accuracy_groups.py`` checks them. In the weak group user
+0 is 0.3506 bit/s/Hz off at 40 dB. The copies of a repeated user are not rated: they add 0 to the sum, and their beats
+are given in the Interface ("Repeated users").

@@ -25,6 +25,7 @@ ci-function-floor: floor-sources
 
 ci-unit:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tb/unit/run.sh
+	python3 tests/cases/check_accuracy_groups.py
 
 # checks of the project's own that must refuse a broken input
 ci-refusals: top-check-fails check-slvt-fails check-latency-fails check-reset-fails check-sources-fails eco-data-check-fails constraints-1100-check-fails check-hold-buffers-fails check-clock-against-fails \

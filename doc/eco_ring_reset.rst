@@ -79,10 +79,21 @@ outcomes stay as the Interface gives them ("Resets and the ring").
 The strobe becomes ``request_synced & !acknowledge & !ring_start_hold``. The strobe is the rising edge of the
 synchronized request, since the acknowledge follows it one cycle later, so a request that rises while the hold is set
 is acknowledged and never strobed, even if it is still high when the hold ends. At power-up both resets are low. The
-hold is set at the third ``core_clk`` edge (the fourth when the first falls in a synchronizer's setup window), while the
-core reset still overrides any write, and ends two or three ``core_clk`` edges after ``ring_rst_n`` rises. With
+hold is set at the third ``core_clk`` edge after both pins fall, while the core reset still overrides any write, and
+ends at the third edge after ``ring_rst_n`` rises. Each moves one edge later when the pin's path to the new
+synchronizer takes longer than the time to the next edge, and one more when a synchronizer's setup window is met. With
 ``ring_rst_n`` held for its 4 rising edges of ``ring_clk``, the node's reset acts at the third or fourth of them, so
 the node cannot raise a new request before ``ring_rst_n`` rises, nor for two ring edges after.
+
+The hold must be set while the core's synchronized reset is still asserted. With ``core_rst_n`` at its minimum of 5
+cycles, that reset is sampled asserted up to at least the sixth ``core_clk`` edge after both pins fall. The functional
+constraints bound the path from the ``ring_rst_n`` pin to the new synchronizer to one core period, as they bound every
+raw reset path into registers of the other clock, so the hold is set at the fifth edge at the latest and one edge is to
+spare. ``make reset-bound`` reports that path's bound and slack on both parts' sign-off runs and fails on a bound above
+one period of the register's clock. ``make ring-hold-delay`` powers up ``ring_regs`` with a held write of CTRL at ten
+``core_clk`` phases and request times from 0 to 12 ns, with the pin's path at one core period, and CTRL keeps its reset
+value in all 310 power-ups of each part. With the ring reset's own bound of 4,000 ps, 84 of the 310 lose it at 1.1 GHz
+(``make ring-hold-delay-fails``) and none at 1.0 GHz.
 
 The patch applies after the repeated code's in the 1.0 GHz copy (``make eco-sources``) and after the rate floor's in
 the 1.1 GHz copy (``make floor-sources``). Each copy's synthesis (``make eco-synth``, ``make floor-synth``) is the

@@ -198,12 +198,13 @@ A core reset alone leaves the ring side running, and every request is still answ
 At power-up both resets must be asserted together, and ``ring_rst_n`` must stay low for 4 rising edges of a running
 ``ring_clk``, however late its first edge comes. Until the node's synchronized reset acts, its registers hold whatever
 they powered up with and can raise a request. In both delivered parts (the ECO and rate floor revisions) the core
-therefore holds off requests after both resets have been asserted together. The hold starts at the third or fourth
-``core_clk`` edge after that, while the core reset still overrides any write, and ends at the second or third
-``core_clk`` edge after ``ring_rst_n`` rises. A request that rises during the hold is acknowledged with no effect, so
-after a power-up at the minimum lengths every configuration and status register holds its reset value, whatever the
-phase of ``ring_clk``. Release 1.2's top has no such hold and can serve a request raised that way. A ring reset alone or
-a core reset alone never starts the hold.
+therefore holds off requests after both resets have been asserted together. The hold starts at the third, fourth or
+fifth ``core_clk`` edge after that, while the core reset still overrides any write, and ends at the third, fourth or
+fifth ``core_clk`` edge after ``ring_rst_n`` rises. The later edges come from a synchronizer's setup window and from the
+path of up to one ``core_clk`` period between the ``ring_rst_n`` pin and the core side's synchronizer. A request that
+rises during the hold is acknowledged with no effect, so after a power-up at the minimum lengths every configuration and
+status register holds its reset value, whatever the phase of ``ring_clk``. Release 1.2's top has no such hold and can
+serve a request raised that way. A ring reset alone or a core reset alone never starts the hold.
 
 .. list-table::
    :header-rows: 1

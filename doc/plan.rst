@@ -753,7 +753,9 @@ act on logic that has already left its own. The ring node is the one place where
 the ring reset only two ``ring_clk`` edges after ``ring_rst_n`` is first sampled low, and a request raised from their
 power-up values would be served by the core side, whose handshake has no reset. In the ECO revisions the core side
 samples the raw ``ring_rst_n`` with its own two-flop synchronizer on ``core_clk`` and serves no request from a time
-when both resets are asserted together until ``ring_rst_n`` rises. Elsewhere a domain's state reaches the other only
+when both resets are asserted together until ``ring_rst_n`` rises. The hold must be set before the core's own reset
+ends, so the constraints bound the pin's path to that synchronizer to one core period, as every raw reset path into
+registers of the other clock. Elsewhere a domain's state reaches the other only
 through the ring handshake, and the lanes take the same ``core_rst_n`` as the top, with the same length.
 
 Every register bank with an idle state (the reflector buffer, the MAC pipeline, the rate datapath, the ring request

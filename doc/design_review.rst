@@ -799,10 +799,11 @@ by cycle to release 1.2.
      - The constraints bound ``ring_rst_n`` at 4 ns from the pin. At 1.1 GHz the hold is missed in 154 of 3,069 cases
        when the new synchronizer sees the pin 4.0 ns after the node's, and in none at 3.6 ns or less.
      - minor
-     - None in this release. In both layouts the new synchronizer takes the pin from the buffer tree that feeds the
-       node's, and stands 18 um (1.0 GHz) and 7 um (1.1 GHz) from the node's first stage. A bound of one core period from ``ring_rst_n`` to ``core_clk``
-       registers would make it a checked limit.
-     - open
+     - The functional constraints bound every path from ``ring_rst_n`` into ``core_clk`` registers to one core period.
+       The layouts did not change, and sign-off meets the path into the new synchronizer with +674.1 ps (1.0 GHz) and
+       +596.1 ps (1.1 GHz) at SS (run record "Ring reset bound").
+     - sign-off timing; ``make reset-bound`` in both parts' checks, with ``make reset-bound-fails``; ``make
+       ring-hold-delay`` and its refusal in CI
    * - RP3
      - The Interface said the core serves no request from the moment both resets are asserted. The hold starts only at
        the third or fourth ``core_clk`` edge, and a request was strobed at 2.5 ns with both pins low (with no effect,

@@ -13,6 +13,15 @@ Unless a figure names another run, it comes from the routed top of ``make top-gd
 commit 5aca69c read (run record "Top-level sign-off, first whole run"), with the lane of the lane's sign-off run of
 commit 8816ef7 (run record "Lane sign-off run").
 
+Release 1.8: the ring reset's bound
+===================================
+
+Release 1.8 has release 1.7's layouts, byte for byte. Its constraints, and so the hand-off's, bound the path from
+``ring_rst_n`` into the core side's synchronizer of the power-up hold to one ``core_clk`` period instead of the ring's
+4,000 ps, which sign-off now checks (+674.1 ps at 1.0 GHz, +596.1 ps at 1.1 GHz). A chip that times the block from
+the hand-off views sees that one path with the tighter bound. Nothing else changes for the chip, and release 1.8's
+hand-offs of both parts replace release 1.7's.
+
 Release 1.7: the ring's power-up mend in both parts
 ===================================================
 
@@ -35,7 +44,7 @@ Release 1.6: the second layout of the 1.1 GHz part
 ==================================================
 
 Release 1.6 lays out the 1.1 GHz part again. That layout misses the insertion window at four clock gates by up to
-2.2 ps and holds 3.1% of spares in the top, where release 1.5 met both. Release 1.7 carries this layout, and the
+2.2 ps and holds 3.1% of spares in the top, where release 1.5 met both. Releases 1.7 and 1.8 carry this layout, and the
 figures below say what changes against release 1.5's. Nothing changes at the ports: the outline, every port, pin shape and
 pin order are release 1.3's, which the top's frozen check proves, and the function is release 1.5's with the rate
 floor. The 1.0 GHz part is unchanged, byte for byte.
@@ -534,7 +543,8 @@ registers, and every minimum is 0.
      - 50 ps, nominal, since they are static
      - 4.0 ns
    * - raw resets
-     - bounded to one cycle of their own clock inside the block, no hold check
+     - bounded to one cycle of their own clock inside the block, and ``ring_rst_n`` to one ``core_clk`` period into the
+       core side's synchronizer of the delivered parts, no hold check
      - bounded to 4.0 ns, and to the full 10 ns on their way to an output
    * - crossings between the clocks
      - bounded to one ``core_clk`` period, no hold check

@@ -1023,3 +1023,67 @@ Open items
 - Figures that rest on the SRAMs' typical-only views (power, IR drop, SRAM paths) are estimates.
 
 ``signoff run --release`` was not run, because it allows no open item.
+
+Release 1.8
+===========
+
+:Commit: 848fb73, where ``make signoff`` ran; the commits after it add the power-up hold's testbench and its CI step,
+         the lane accuracy corrections and their check, and documents and records, and none of them is an input of a
+         layout or a sign-off run
+:Tag: none
+:Run: ``make signoff`` from a clean checkout of 848fb73, started 19:22 UTC with an empty build folder, 2 h 29 min,
+      three runs at a time. ``make handoff`` and ``make handoff-1100`` ran in the same checkout (manifests: commit
+      848fb73, no changes). Against release 1.7's hand-offs only the top's functional constraints differ, by the new
+      bound, and the GDS files by their write dates
+
+Release 1.7's constraints bounded the path from the ``ring_rst_n`` pin to the power-up hold's synchronizer on
+``core_clk`` at the ring's 4,000 ps. At 1.1 GHz the hold can be missed once that path takes more than about 3.6 ns,
+so sign-off did not check what the hold needs. The path is now bounded to one core period, and both parts meet it by
+far without a change to their layouts.
+
+Changes
+-------
+
+- The functional constraints bound every path from ``ring_rst_n`` into ``core_clk`` registers to one core period.
+  Only the mended tops have such a path, the hold's synchronizer, and the tops without the mend skip the line.
+- ``make reset-bound`` reports each raw reset's paths into the other clock's registers with their bounds and slacks,
+  and fails on a bound above one period of that clock. Both parts' checks run it, and ``make reset-bound-fails``
+  shows it refusing the constraints without the new line.
+- ``make ring-hold-delay`` powers up the ring's core side with the pin's path at one core period, and ``make
+  ring-hold-delay-fails`` shows 84 of 310 power-ups losing CTRL at 1.1 GHz with 4,000 ps. Both run in CI.
+- The Interface and the ECO document give the hold's start and end as the third to fifth ``core_clk`` edge, which
+  counts the pin's path. The end had been given one edge early.
+- The lane numerics' accuracy table gives the largest errors of named runs, which now draw every dependent form
+  (equal, j, -1 and -j), and says that they are not bounds. The -1 form can leave a dependent direction in place (19
+  of 280,000 groups), and a full-rank user beside one was up to 0.0905 bit/s/Hz off in the runs and 0.1032 in a
+  checked group. Weak-stream users reach 0.3572. Two groups that exceeded release 1.7's table are checked against the
+  model in CI (run record "Lane accuracy runs").
+
+Verdicts and figures
+--------------------
+
+All six DEFs are byte for byte release 1.7's, and every verdict and figure of release 1.7's table repeats: ``qr_lane``
+and ``qr_lane_1100`` OPEN with 27 passed (mutants), the four tops OPEN with 28 or 29 passed (levels), setup +61.8 and
++20.3 ps, hold +2.1 and +5.6 ps on the ECO'd tops. The path from ``ring_rst_n`` into the hold's synchronizer meets its
+new bound with +674.1 ps of 1,000 ps at 1.0 GHz and +596.1 ps of 909 ps at 1.1 GHz (run record "Ring reset bound").
+The mended tops' exception check counts 20 exceptions, and their own syntheses, the netlists that equivalence holds
+their layouts to, changed with the constraints (sign-off counts 24,715 and 24,990 cells, against 24,766 and 24,927),
+with equivalence and the RTL check passing. ``make checks-eco``, ``make checks-1100`` and ``make checks-1100-eco`` give
+release 1.7's results and the reset bound passes in both parts' checks. The three fail on the clock tree alone, so
+``make signoff`` exits non-zero.
+
+Open items
+----------
+
+- ``qr_lane`` and ``qr_lane_1100`` mutants: 25 of 30 caught against 26 needed.
+- ``bd_eval``, ``bd_eval_eco``, ``bd_eval_1100`` and ``bd_eval_1100_eco`` levels: open while their lane is.
+- Clock tree: both parts miss the skew targets, and the 1.1 GHz top keeps release 1.6's misses of four clock gates'
+  insertion window and of the ungated registers' spread.
+- Spare share: 3.1% of the 1.1 GHz top's cells and 1.4% of the lane's, against about 1%.
+- The top's own logic is about twice the requirements' estimate of 13,000 cells.
+- The top's bench runs one ring phase and no late ``ring_clk`` start (design review RP4).
+- The accuracy figures are the largest of finite runs, not bounds. The weak row and the -1 form's rows rest on a few
+  rare groups.
+- Figures that rest on the SRAMs' typical-only views (power, IR drop, SRAM paths) are estimates.
+
+``signoff run --release`` was not run, because it allows no open item.

@@ -94,3 +94,9 @@ bd_eval_1100 sign-off: the same checkout at 0dcc963 (open on the lane; its own s
 bd_eval_1100_eco sign-off: the same checkout at 0dcc963 (open on the lane; rate floor and ring power-up mend in metal; 3 renamed spare flops; frozen 41 nets),20.3,0.0,5.6,,0,4842
 bd_eval_1100_eco ring power-up stage: first run (two scan hops behind gated registers missed hold at FF; stage stopped),,,-14.5,,0,
 bd_eval_1100_eco ring power-up stage: second run (hops behind ungated core_clk registers; 7 spares; 21 nets),10.8,,12.0,,0,
+qr_lane sign-off: make signoff from a clean checkout of 848fb73 (open on mutants; layout as release 1.7),26.1,0.0,9.1,,0,4939
+bd_eval sign-off: make signoff from a clean checkout of 848fb73 (open on the lane; no ring reset path into core_clk; layout as release 1.7),61.8,0.0,2.1,,0,4836
+bd_eval_eco sign-off: make signoff from a clean checkout of 848fb73 (open on the lane; ring reset into the hold's synchronizer bounded to 1000 ps and met by 674.1 ps; layout as release 1.7),61.8,0.0,2.1,,0,4842
+qr_lane_1100 sign-off: make signoff from a clean checkout of 848fb73 (open on mutants; layout as release 1.7),23.6,0.0,7.8,,0,5040
+bd_eval_1100 sign-off: make signoff from a clean checkout of 848fb73 (open on the lane; no ring reset path into core_clk; layout as release 1.7),20.3,0.0,5.6,,0,4842
+bd_eval_1100_eco sign-off: make signoff from a clean checkout of 848fb73 (open on the lane; ring reset into the hold's synchronizer bounded to 909 ps and met by 596.1 ps; layout as release 1.7),20.3,0.0,5.6,,0,4842

@@ -42,15 +42,15 @@ bd_eval_1100_eco,bench_steady_start_ns,8602
 bd_eval_1100_eco,cell_area_um2,4841.64
 bd_eval_1100_eco,core_area_um2,48487
 bd_eval_1100_eco,die_area_um2,76218.7
-bd_eval_1100_eco,excepted_endpoints,420
-bd_eval_1100_eco,exceptions,19
+bd_eval_1100_eco,excepted_endpoints,421
+bd_eval_1100_eco,exceptions,20
 bd_eval_1100_eco,group_cycles_at_4_macs,2465.25
 bd_eval_1100_eco,hold_slack_ns,0.005568
 bd_eval_1100_eco,max_delays_ns,14.909
 bd_eval_1100_eco,period_ns,0.909
 bd_eval_1100_eco,power_mw,212.701
 bd_eval_1100_eco,setup_slack_ns,0.020288
-bd_eval_1100_eco,synth_cells,24927
+bd_eval_1100_eco,synth_cells,24990
 bd_eval_1100_eco,timed_endpoints,27897
 bd_eval_1100_eco,wire_length_um,534282
 bd_eval_eco,bench_group_cycles,3287
@@ -60,15 +60,15 @@ bd_eval_eco,bench_steady_start_ns,9375
 bd_eval_eco,cell_area_um2,4842.05
 bd_eval_eco,core_area_um2,48487
 bd_eval_eco,die_area_um2,76218.7
-bd_eval_eco,excepted_endpoints,424
-bd_eval_eco,exceptions,19
+bd_eval_eco,excepted_endpoints,425
+bd_eval_eco,exceptions,20
 bd_eval_eco,group_cycles_at_4_macs,2465.25
 bd_eval_eco,hold_slack_ns,0.002076
 bd_eval_eco,max_delays_ns,15
 bd_eval_eco,period_ns,1
 bd_eval_eco,power_mw,193.27
 bd_eval_eco,setup_slack_ns,0.061762
-bd_eval_eco,synth_cells,24766
+bd_eval_eco,synth_cells,24715
 bd_eval_eco,timed_endpoints,27899
 bd_eval_eco,wire_length_um,539864
 qr_lane,bench_group_cycles,3391

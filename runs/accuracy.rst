@@ -31,7 +31,7 @@ lines MISMATCH), on a stream short of one pair, on an empty file and on a missin
 Runs
 ----
 
-Every run used one thread (``OMP_NUM_THREADS=1``), four at a time, from this branch. The main runs used the script as
+Every run used one thread (``OMP_NUM_THREADS=1``), four at a time. The main runs used the script as
 of the commit that added ``--forms``, the rare-group runs the commit that added ``--kinds``. Without ``--kinds`` both
 draw the same groups (the same output, byte for byte, at ``--groups 3 --seed 3 --forms=j``).
 
